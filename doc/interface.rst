@@ -1,0 +1,138 @@
+Viseu-DMAP interface
+====================
+
+Viseu-DMAP has three streams on clk_dmap, an AHB-Lite register slave on hclk,
+and the scan ports. The arithmetic behind the extrinsic LLRs is in the
+specification (doc/plan.rst).
+
+Ports
+-----
+
+========================= ===== ======== ========= ====================================================
+Port                      Dir   Width    Clock     Use
+========================= ===== ======== ========= ====================================================
+``clk_dmap``              in    1                  datapath clock, 115 MHz
+``dmap_rst_n``            in    1        async     datapath reset, active low
+``hclk``                  in    1                  AHB clock, 50 MHz
+``hresetn``               in    1        hclk      AHB reset, active low, released on an hclk edge
+``cell_valid``            in    1        clk_dmap  cell stream valid
+``cell_first``            in    1        clk_dmap  first cell of a FEC block
+``cell_data``             in    32       clk_dmap  I [9:0], Q [19:10], I weight [25:20], Q weight [31:26]
+``cell_ready``            out   1        clk_dmap  cell stream ready
+``prior_valid``           in    1        clk_dmap  prior write valid
+``prior_last``            in    1        clk_dmap  last prior write before the next pass
+``prior_addr``            in    11       clk_dmap  prior word address w
+``prior_data``            in    64       clk_dmap  LLR 8w+k in byte k
+``prior_ready``           out   1        clk_dmap  prior write ready
+``llr_valid``             out   1        clk_dmap  extrinsic stream valid
+``llr_last``              out   1        clk_dmap  last point of a pass
+``llr_data``              out   64       clk_dmap  LLR of bit k in byte k, unused bytes zero
+``llr_ready``             in    1        clk_dmap  extrinsic stream ready
+``hsel``                  in    1        hclk      AHB slave select
+``haddr``                 in    12       hclk      AHB address
+``htrans``                in    2        hclk      AHB transfer type
+``hwrite``                in    1        hclk      AHB write
+``hsize``                 in    3        hclk      AHB transfer size
+``hwdata``                in    32       hclk      AHB write data
+``hready``                in    1        hclk      AHB bus ready
+``hrdata``                out   32       hclk      AHB read data
+``hreadyout``             out   1        hclk      always high: no wait states
+``hresp``                 out   1        hclk      always low: OKAY
+``irq``                   out   1        hclk      interrupt, active high, level
+``scan_en``               in    1                  scan shift enable
+``scan_mode``             in    1                  scan test mode
+``scan_in``               in    8                  scan chain inputs, chain 7 on hclk
+``scan_out``              out   8                  scan chain outputs
+========================= ===== ======== ========= ====================================================
+
+Streams
+-------
+
+Each stream transfers on a rising edge of clk_dmap with valid and ready both
+high. A valid, once high, must hold with its data until the transfer. The block
+keeps ``llr_valid`` and ``llr_data`` stable likewise. Ready may change in any
+cycle.
+
+Cell stream. A block is the N cells that follow a cell with ``cell_first``,
+which is the first of them. N follows from the configuration that was current
+when that first cell was taken (specification, "Input samples and
+realignment"). A cell with ``cell_first`` inside a block is taken as an
+ordinary cell of that block and counted as a misplaced ``cell_first``. A cell
+without ``cell_first`` between blocks is taken and discarded. While ENABLE is 0
+between blocks, and while the ring is full, ``cell_ready`` is low. A block that
+has started is always taken to its end.
+
+Extrinsic stream. One beat per point, points in order, ``llr_last`` on the last
+point of every pass. A block with P passes gives P N beats.
+
+Prior stream. ``prior_ready`` is high only between two passes of one block:
+from the end of a pass that is not the block's last until the write with
+``prior_last``. Each accepted write stores ``prior_data`` at word
+``prior_addr``. Writes to one address are applied in order, so the last one
+stands. The write with ``prior_last`` is stored too, and ``prior_ready`` is low
+from the next cycle on. The next pass's first beat follows the ``prior_last``
+write by at most 40 cycles when ``llr_ready`` is high.
+
+Registers
+---------
+
+The slave decodes ``haddr[11:2]``. It has no wait states, and every transfer
+gets OKAY. Writes with ``hsize`` other than word (2) are ignored; reads return
+the whole word. Addresses that are not listed read zero and ignore writes.
+A write takes effect at the end of its data phase.
+
+======== ============ ====== ========= ============================================================
+Address  Name         Access Reset     Fields
+======== ============ ====== ========= ============================================================
+0x000    ID           RO     44_4D_41_50 identifier "DMAP"
+0x004    CONFIG       RW     0         [0] ENABLE, [2:1] MODULATION (0 QPSK, 1 16-QAM, 2 64-QAM,
+                                       3 256-QAM), [3] LONG_FRAME, [4] ROTATION, [6:5] PASSES
+                                       (passes minus one)
+0x008    STATUS       RO     0         [0] BUSY, a block in flight; [1] ACTIVE, the dmap domain is
+                                       out of reset and holds the current CONFIG
+0x00C    BLOCKS       RO     0         [15:0] blocks completed (last beat of the last pass sent)
+0x010    FRAMING      RO     0         [15:0] misplaced ``cell_first`` count
+0x014    IRQ_STATUS   W1C    0         [0] BLOCK_DONE, [1] FRAMING
+0x018    IRQ_ENABLE   RW     0         [0] BLOCK_DONE, [1] FRAMING
+======== ============ ====== ========= ============================================================
+
+``irq`` is high while any bit of IRQ_STATUS and IRQ_ENABLE is set in both.
+STATUS, BLOCKS and FRAMING are copies of the dmap domain's values, renewed by
+each status handshake (about every 16 hclk cycles). They wrap at 16 bits, and
+read zero while the dmap domain is in reset.
+
+Where requests meet
+-------------------
+
+- A CONFIG write takes effect for the next block whose ``cell_first`` is taken
+  after the new value has crossed (a few hclk cycles). A block already started
+  keeps its configuration through all its passes.
+- A CONFIG write in the same cycle as the crossing loads its hold register: the
+  old value crosses now and the new one in the next handshake.
+- An IRQ_STATUS write of one in the same cycle as a new event on that bit: the
+  event wins and the bit stays set.
+- Several events between two status handshakes set the bit once. The counts
+  tell how many.
+- A cell write and a sequencer read on one cell bank: the read is served first,
+  invisibly at the ports.
+- Prior writes to the same address: applied in order.
+
+Resets
+------
+
+While ``dmap_rst_n`` is low, ``cell_ready``, ``prior_ready`` and ``llr_valid``
+are low, and after its release ``cell_ready`` stays low until the configuration
+has crossed (a few hclk cycles). Beats in flight are lost, and the decoder's
+port logic must be reset with ``dmap_rst_n``. The registers keep their values.
+While ``hresetn`` is low, ``hreadyout`` is high, ``hresp`` low, ``irq`` low,
+and the registers return to their reset values. The first AHB transfer after
+``hresetn`` rises is taken. A reset of either domain alone raises no event on
+the other.
+
+Scan
+----
+
+``scan_en`` selects shift, and ``scan_mode`` bypasses the reset synchronizer
+and holds the clock gates open through ``scan_en``. Chains 0 to 6 run on
+clk_dmap and chain 7 on hclk, from ``scan_in[c]`` to ``scan_out[c]``. In
+functional operation both must be held low.

@@ -1,0 +1,279 @@
+Viseu-DMAP specification
+========================
+
+Viseu-DMAP is the soft demapper of the receiver's decoded PLP. It takes the
+equalized cells of one FEC block, undoes the cyclic Q delay, and computes
+max-log extrinsic LLRs for every bit of every point. Short blocks at 16-, 64-
+and 256-QAM can be demapped up to four times, each pass with a priori LLRs
+written back by the LDPC decoder. The block is hardened as one flat IHP SG13G2
+macro, ``viseu_dmap``, clocked at 115 MHz, with eight
+RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs.
+
+What is seen at the ports and registers is specified in the interface notes
+(doc/interface.rst). This page fixes the arithmetic, the sequencing, the
+memories, the clocks and the floorplan. Every rule here is bit-exact, and the
+Python reference model (model/) implements it.
+
+Constellations
+--------------
+
+Rotation angles, normalization and bit labels follow ETSI EN 302 755 (DVB-T2),
+clauses "Mapping bits onto constellations" and "Constellation rotation and
+cyclic Q delay".
+
+========== ===== ============ ============= ======= ==============
+Modulation Code  Bits m       Levels K/axis Norm    Angle
+========== ===== ============ ============= ======= ==============
+QPSK       0     2            2             2       29.0 deg
+16-QAM     1     4            4             10      16.8 deg
+64-QAM     2     6            8             42      8.6 deg
+256-QAM    3     8            16            170     atan(1/16)
+========== ===== ============ ============= ======= ==============
+
+The PAM level of index i (0 to K-1) is L(i) = -(K-1) + 2i. A point has level
+index ia on the real axis and ib on the imaginary axis. Its bits y0, y2, y4,
+... (MSB first) are the K-1-ia entry of the reflected binary Gray code, and
+y1, y3, y5, ... are the K-1-ib entry, where gray(n) = n xor (n >> 1). So y0 =
+1 selects the negative half of its axis, as the standard's tables give. For
+64-QAM the real-axis labels y0 y2 y4 from level -7 to +7 are 100, 101, 111,
+110, 010, 011, 001, 000.
+
+Coordinates are integers in the units of the input samples, with the unit
+average power at 256. Each modulation has three per-axis tables over the level
+index, every entry rounded half away from zero:
+
+- N(i) = round(256 L(i) / sqrt(norm)), the unrotated level
+- C(i) = round(256 L(i) cos(angle) / sqrt(norm))
+- S(i) = round(256 L(i) sin(angle) / sqrt(norm))
+
+The tables are odd (entry K-1-i is minus entry i). Their upper halves are:
+
+======== =============================== =============================== ===========================
+Mod      N(K/2 .. K-1)                   C(K/2 .. K-1)                   S(K/2 .. K-1)
+======== =============================== =============================== ===========================
+QPSK     181                             158                             88
+16-QAM   81 243                          77 232                          23 70
+64-QAM   40 119 198 277                  39 117 195 273                  6 18 30 41
+256-QAM  20 59 98 137 177 216 255 295    20 59 98 137 176 216 255 294    1 4 6 9 11 13 16 18
+======== =============================== =============================== ===========================
+
+With rotation on, the candidate (ia, ib) lies at x = C(ia) - S(ib) and
+y = S(ia) + C(ib). With rotation off it lies at x = N(ia), y = N(ib).
+
+Input samples and realignment
+-----------------------------
+
+A cell carries I and Q as 10-bit two's complement integers and a 6-bit
+unsigned CSI weight for each. A point carries the same four fields, in the
+same 32-bit layout (I in [9:0], Q in [19:10], I weight in [25:20], Q weight in
+[31:26]).
+
+With rotation off, point q is cell q. With rotation on, the transmitter's
+cyclic Q delay put the imaginary part of point q into cell q+1, and that of
+point N-1 into cell 0. The input stage therefore forms point q from the I and
+I weight of cell q and the Q and Q weight of cell q+1, for q < N-1, and point
+N-1 from cell N-1 and the Q and Q weight held from cell 0. Point q is written
+once cell q+1 (for point N-1, the last cell) has arrived.
+
+A block has N = 16,200 / m points for a short frame and 64,800 / m for a long
+one: 8,100, 4,050, 2,700 and 2,025 short, 32,400, 16,200, 10,800 and 8,100
+long.
+
+Candidates
+----------
+
+QPSK, 16- and 64-QAM enumerate all K x K points. 256-QAM enumerates the 8 x 8
+window of level indices nearest the de-rotated sample. With rotation on the
+sample (I, Q) is de-rotated with CW = 4088 and SW = 256 (4096 cos and 4096 sin
+of atan(1/16), rounded), and with rotation off with CW = 4096 and SW = 0:
+
+- u = I CW + Q SW
+- v = Q CW - I SW
+
+The window starts at level index sa = the number of thresholds T(j), j = 1 to 8,
+with u >= T(j), and likewise sb from v. The thresholds are the positions of
+levels -7, -5, ..., +7 in these units, T(j) = round(4096 x 256 (2j - 9) /
+sqrt(170)): -562955, -402111, -241266, -80422, 80422, 241266, 402111, 562955.
+The window is level indices sa to sa+7 and sb to sb+7, so its middle is the
+boundary nearest the sample.
+
+Candidates are numbered n = 0 to Ncand-1 (4, 16, 64 and 64). Candidate n has
+ia = n div W and ib = n mod W, where W = K for QPSK to 64-QAM and W = 8 for
+256-QAM, and for 256-QAM ia and ib are offset by sa and sb. The ``LANES``
+metric lanes take candidates in this order: in candidate cycle t, lane l takes
+candidate n = t LANES + l. A point therefore takes T = ceil(Ncand / LANES)
+candidate cycles, and lanes past Ncand in the last cycle are idle.
+
+Metric
+------
+
+For candidate (x, y) with bits b0 .. b(m-1), and the point's priors La(0) ..
+La(m-1) (8-bit two's complement, zero in the first pass):
+
+- D = wI (I - x)^2 + wQ (Q - y)^2, unsigned, below 2^27
+- P = sum of La(k) over the bits k with bk = 1, signed, 12 bits
+- M = D + P x 2^12, 28-bit two's complement
+
+The scaling 2^12 makes one LLR unit equal to 4,096 units of D. A weight of 4,
+for example, gives a QPSK point at a noise-free position an LLR of about 128.
+Every operation is exact; no step truncates.
+
+Minimum fold and extrinsic output
+---------------------------------
+
+For each bit k < m and hypothesis h in {0, 1}, the fold holds min(k, h), the
+smallest M over the point's candidates with bk = h. The extrinsic LLR is
+
+- E(k) = min(k, 1) - min(k, 0) - La(k) x 2^12
+- LLR(k) = floor((E(k) + 2^11) / 2^12), which rounds half up, then saturated to
+  -127 .. +127
+
+A positive LLR favours bit value 0. Where no candidate has bk = 1 (possible
+only in the 256-QAM window), LLR(k) = +127, and where none has bk = 0 it is
+-127. The output beat of a point holds LLR(k) as a two's complement byte in
+byte k of ``llr_data``, and zero in bytes m to 7.
+
+Passes and priors
+-----------------
+
+A short frame at 16-, 64- or 256-QAM runs PASSES passes (1 to 4, from the
+configuration). QPSK and long frames run one pass whatever PASSES holds. Each
+pass sends the block's N points, in order, on the extrinsic stream, with
+``llr_last`` on point N-1.
+
+The first pass uses zero priors and reads each point as soon as it has been
+written. Each later pass rereads the stored points and takes the priors from
+the prior banks: the prior of bit k of point p is LLR index j = p m + k, held
+in byte j mod 8 of prior word j div 8. A pass ends when its last point has read
+its priors (for the first pass, its sample). Unless it was the block's last
+pass, ``prior_ready`` then rises, and the write that carries ``prior_last``
+starts the next pass. Words that the decoder does not write keep their earlier
+contents.
+
+From the accepted write with ``prior_last`` to the first LLR beat of the next
+pass is at most 40 cycles, with ``llr_ready`` high.
+
+Cell ring
+---------
+
+The cell banks hold 2,048 words of two points, a ring of 4,096 points. Each
+block starts on an even ring point, so a block with an odd point count (2,025)
+leaves the upper half of its last word unused. Ring words are freed when the
+block's last pass has read them. The input stage stalls (``cell_ready`` low)
+while the ring is full, so in one-pass operation the ring buffers up to 4,096
+points between the input stage and the sequencer. Blocks run strictly in
+order. The configuration of each block is taken by the input stage with its
+``cell_first`` and travels to the sequencer through a two-entry queue, so
+neighbouring blocks in the ring can differ in every field.
+
+Memories
+--------
+
+======================= ====================== =====================================
+Banks                   Word                   Mapping
+======================= ====================== =====================================
+Cell banks, 4 x 512x64  two points, point 2w   word w in bank w mod 4, row w div 4
+                        in [31:0]
+Prior banks, 4 x 512x64 eight LLRs, LLR 8w+k   word w in bank w mod 4, row w div 4
+                        in byte k
+======================= ====================== =====================================
+
+The LLRs of one point lie in at most two consecutive words, which are in
+different banks, so they are read in one cycle. The SRAMs are single-port.
+Where the input stage's write and the sequencer's read meet on one cell bank
+in the same cycle, the read is served and the write waits a cycle. Reads of a
+cell bank come at most every other cycle, so the wait never reaches
+``cell_ready``. Prior writes and prior reads never meet, because
+``prior_ready`` is high only between passes. Byte masks are tied high, the
+BIST pins low, and A_DLY high.
+
+Clocks, resets and modes
+------------------------
+
+========== =============== ====== ===============================================
+Clock      Period          Source Use
+========== =============== ====== ===============================================
+clk_dmap   8.695 ns        port   datapath, SRAMs, sequencer
+hclk       20 ns           port   AHB registers, asynchronous to clk_dmap
+========== =============== ====== ===============================================
+
+Setup uncertainty is 260 ps and hold uncertainty 50 ps on both clocks in every
+mode. Timing closes at slow (1.08 V, 125 C) for setup and at slow and fast for
+hold, with 5% OCV. The mode ``shift`` runs both clocks at 40 ns with
+``scan_en`` and ``scan_mode`` high.
+
+``dmap_rst_n`` is asserted asynchronously and released through a two-stage
+reset synchronizer on clk_dmap, which ``scan_mode`` bypasses. ``hresetn`` is
+used directly in the hclk domain, since AHB releases it on an hclk edge, and it
+is timed as an AHB input.
+
+- ``dmap_rst_n`` alone. The block in flight is dropped, the cell ring and the
+  queues empty, ``cell_ready``, ``prior_ready`` and ``llr_valid`` are low, and
+  the event counters return to zero. The registers keep their values, and
+  STATUS reads as zero while the dmap domain is in reset. After the release the
+  dmap side requests the configuration, and ``cell_ready`` stays low until it
+  has arrived. The decoder's port logic must be reset with ``dmap_rst_n``.
+- ``hresetn`` alone. The registers return to their defaults and ``irq`` is low.
+  A block in flight completes with the configuration it started with, and the
+  next block takes the defaults (so no block starts, because ENABLE is 0).
+- Neither reset alone raises an event on the other side.
+
+Configuration crosses into clk_dmap by a four-phase request and acknowledge
+that the dmap side starts, after its reset and whenever the hclk side flags a
+new value. The hclk side loads a hold register when it sees the request, and
+the hold register has no reset, so an ``hresetn`` in mid-handshake cannot
+change the word that the dmap side captures. Status crosses back by the same
+scheme. Events (block done, misplaced ``cell_first``) are counted in the dmap
+domain and carried as 16-bit counts in the status word, so back-to-back events
+are not lost. After either reset the hclk side takes the next status word as
+its new reference without raising an event.
+
+Units
+-----
+
+===================== ================================= ==========================================
+Unit                  Module                            Work
+===================== ================================= ==========================================
+Input stage           ``dmap_input``                    cell port register, block framing, Q
+                                                        realignment, word packing, ring writes
+Cell banks            ``dmap_cell_store``               four SRAMs with their channel registers
+Prior banks           ``dmap_prior_store``              four SRAMs, prior port register, pass reads
+Pass sequencer        ``dmap_sequencer``                block queue, pass state, point issue,
+                                                        read addressing, clock-gate requests
+Candidate generator   ``dmap_candidates``               tables, 256-QAM window, candidate issue
+Metric lanes          ``dmap_lane`` x ``LANES``         D, P and M of one candidate a cycle
+Minimum fold          ``dmap_fold``                     lane reduction and the held minima
+Extrinsic output      ``dmap_output``                   E, round, saturate, output FIFO
+Registers             ``dmap_ahb_regs``                 AHB-Lite slave, configuration, status, irq
+Crossings             ``dmap_config_cdc``,              configuration into clk_dmap, status into
+                      ``dmap_status_cdc``               hclk
+Clock control         ``dmap_clock_control``            root clock gates and their enable registers
+Wrappers              ``dmap_sram``, ``dmap_clock_gate``, the SRAM macro, sg13g2_slgcp_1, two-flop
+                      ``dmap_sync``, ``dmap_reset_sync`` synchronizer, reset synchronizer
+===================== ================================= ==========================================
+
+``LANES`` is set in ``dmap_pkg`` (planned 4, accepted 3 to 5). A point takes
+ceil(64 / LANES) cycles at 64- and 256-QAM, ceil(16 / LANES) at 16-QAM and
+ceil(4 / LANES) at QPSK, in every pass, with both streams running at full rate.
+
+The fold runs in two stages so that its loop holds one compare. The first
+stage forms, for every bit and hypothesis, the minimum over the lanes whose
+candidate carries that bit value. The second compares that against the held
+minimum and updates it. The sequencer issues a point only when an output FIFO
+entry is free for it, so no stall reaches the lanes.
+
+Power and test
+--------------
+
+Six root clock gates sit beside the clock entry: candidates and lanes, fold and
+output, input stage, prior write path, cell store and prior store. With no
+block in flight only the sequencer, the clock control, the crossings, the AHB
+slave and the two stream port registers stay clocked. The sequencer computes
+each unit's busy one cycle ahead, and ``dmap_clock_control`` registers it
+beside the gates. The input stage's gate opens from the registered
+``cell_valid``, so the first cell after idle is taken. Every clock gate is
+``dmap_clock_gate``, with its test enable on ``scan_en``.
+
+Full scan uses eight chains: chains 0 to 6 on clk_dmap and chain 7 on hclk,
+balanced by length and stitched by location after global placement. No chain
+crosses a domain or ends on a synchronizer's first stage.

@@ -1,0 +1,38 @@
+// Shared sizes and encodings of the demapper.
+package dmap_pkg;
+
+  // LANE COUNT
+  localparam int LANES = 4;
+
+  // MODULATION CODES
+  localparam logic [1:0] MOD_QPSK   = 2'd0;
+  localparam logic [1:0] MOD_QAM16  = 2'd1;
+  localparam logic [1:0] MOD_QAM64  = 2'd2;
+  localparam logic [1:0] MOD_QAM256 = 2'd3;
+
+  // CONFIGURATION WORD, AS IN THE CONFIG REGISTER
+  localparam int CFG_W = 7;
+  localparam int CFG_ENABLE = 0;
+  localparam int CFG_MOD_LSB = 1;
+  localparam int CFG_LONG = 3;
+  localparam int CFG_ROT = 4;
+  localparam int CFG_PASSES_LSB = 5;
+
+  // STATUS WORD: {busy, framing count, block count}
+  localparam int STATUS_W = 33;
+
+  // CORE HANDOFF
+  // Priors reach the candidate generator this many cycles after their point is issued.
+  localparam int PRIOR_LAG = 6;
+  localparam int OUT_FIFO_DEPTH = 16;
+
+  // ROOT CLOCK GATES
+  localparam int GATES = 6;
+  localparam int GATE_CAND = 0;    // candidates and lanes
+  localparam int GATE_FOLD = 1;    // fold and output
+  localparam int GATE_INPUT = 2;   // input stage
+  localparam int GATE_PWRITE = 3;  // prior write path
+  localparam int GATE_CSTORE = 4;  // cell store
+  localparam int GATE_PSTORE = 5;  // prior store
+
+endpackage

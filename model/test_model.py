@@ -1,0 +1,214 @@
+import re
+from pathlib import Path
+
+import pytest
+
+import dmap_model as model
+from dmap_model import QPSK, QAM16, QAM64, QAM256, MODULATIONS
+
+PLAN = Path(__file__).resolve().parents[1] / "doc" / "plan.rst"
+
+
+# TABLES
+
+@pytest.mark.parametrize("mod", MODULATIONS, ids=lambda mod: mod.name)
+def test_tables_are_odd(mod):
+    for table in model.TABLES[mod.code]:
+        assert len(table) == mod.levels
+        for i in range(mod.levels):
+            assert table[mod.levels - 1 - i] == -table[i]
+
+
+def typed_plan_tables():
+    names = {"QPSK": QPSK, "16-QAM": QAM16, "64-QAM": QAM64, "256-QAM": QAM256}
+    rows = {}
+    in_table = False
+    for line in PLAN.read_text().splitlines():
+        if "N(K/2 .. K-1)" in line:
+            in_table = True
+            continue
+        if not in_table:
+            continue
+        fields = re.split(r"\s{2,}", line.strip())
+        if fields[0] in names:
+            rows[names[fields[0]].code] = tuple(tuple(int(value) for value in column.split()) for column in fields[1:])
+        if len(rows) == len(names):
+            break
+    return rows
+
+
+def test_tables_match_plan():
+    rows = typed_plan_tables()
+    assert sorted(rows) == [0, 1, 2, 3]
+    for mod in MODULATIONS:
+        upper = tuple(table[mod.levels // 2:] for table in model.TABLES[mod.code])
+        assert upper == rows[mod.code], mod.name
+
+
+def test_window_constants():
+    assert model.derotation_weights(True) == (4088, 256)
+    assert model.derotation_weights(False) == (4096, 0)
+    assert model.THRESHOLDS == (-562955, -402111, -241266, -80422, 80422, 241266, 402111, 562955)
+
+
+# LABELS
+
+def test_64qam_real_axis_labels():
+    labels = ["".join(str(bit) for bit in model.axis_label(QAM64, i)) for i in range(8)]
+    assert labels == ["100", "101", "111", "110", "010", "011", "001", "000"]
+
+
+def test_16qam_point_label_interleaves_axes():
+    # y0 y2 from the real axis, y1 y3 from the imaginary axis
+    assert model.point_label(QAM16, 0, 3) == (1, 0, 0, 0)
+    assert model.point_label(QAM16, 3, 0) == (0, 1, 0, 0)
+    assert model.point_label(QAM16, 1, 2) == (1, 0, 1, 1)
+
+
+# REALIGNMENT
+
+def test_realignment_tiny_block():
+    cells = [model.pack(10 + n, -20 - n, 30 + n, 40 + n) for n in range(3)]
+    rotated = [model.unpack(word) for word in model.realign(cells, True)]
+    assert rotated == [(10, -21, 30, 41), (11, -22, 31, 42), (12, -20, 32, 40)]
+    plain = [model.unpack(word) for word in model.realign(cells, False)]
+    assert plain == [(10, -20, 30, 40), (11, -21, 31, 41), (12, -22, 32, 42)]
+
+
+# NOISE-FREE POINTS
+
+@pytest.mark.parametrize("rotation", [False, True], ids=["plain", "rotated"])
+@pytest.mark.parametrize("mod", MODULATIONS, ids=lambda mod: mod.name)
+def test_noise_free_point_signs(mod, rotation):
+    for ia in range(mod.levels):
+        for ib in range(mod.levels):
+            x, y = model.position(mod, rotation, ia, ib)
+            llrs = model.demap_point(mod, rotation, model.pack(x, y, 63, 63))
+            for bit, llr in zip(model.point_label(mod, ia, ib), llrs):
+                assert (llr > 0) if bit == 0 else (llr < 0), (ia, ib, llrs)
+
+
+# SATURATION AND MISSING HYPOTHESES
+
+def test_rounding_half_up():
+    assert model.round_llr(2047) == 0
+    assert model.round_llr(2048) == 1
+    assert model.round_llr(-2048) == 0
+    assert model.round_llr(-2049) == -1
+    assert model.round_llr(-6144) == -1
+    assert model.round_llr(127 * 4096 + 2047) == 127
+    assert model.round_llr(1 << 27) == 127
+    assert model.round_llr(-(1 << 27)) == -127
+
+
+def test_saturation():
+    assert model.demap_point(QPSK, False, model.pack(-512, 511, 63, 63)) == [-127, 127]
+    assert model.demap_point(QPSK, True, model.pack(511, -512, 63, 63)) == [127, -127]
+
+
+def test_no_candidate_rule():
+    priors = [127] * 8
+    low = model.demap_point(QAM256, False, model.pack(-512, 0, 0, 0), priors)
+    assert low[0] == -127
+    high = model.demap_point(QAM256, False, model.pack(511, 0, 0, 0), [-128] * 8)
+    assert high[0] == 127
+    corner = model.demap_point(QAM256, True, model.pack(511, -512, 0, 0), priors)
+    assert corner[0] == 127 and corner[1] == -127
+
+
+def test_metric_extremes_stay_in_range():
+    for mod in MODULATIONS:
+        for rotation in (False, True):
+            for i in (-512, 511):
+                for q in (-512, 511):
+                    word = model.pack(i, q, 63, 63)
+                    model.demap_point(mod, rotation, word, [-128] * mod.bits)
+                    model.demap_point(mod, rotation, word, [127] * mod.bits)
+
+
+# HAND-WORKED EXAMPLE
+
+def test_hand_worked_qpsk_metric():
+    # QPSK, rotation off, I 100, Q -50, weights 3 and 5, priors 10 and -20
+    word = model.pack(100, -50, 3, 5)
+    priors = [10, -20]
+    expected = {
+        (0, 0): (322688, -10, 281728),
+        (0, 1): (503688, 10, 544648),
+        (1, 0): (105488, -20, 23568),
+        (1, 1): (286488, 0, 286488),
+    }
+    for (ia, ib), values in expected.items():
+        x, y = model.position(QPSK, False, ia, ib)
+        bits = model.point_label(QPSK, ia, ib)
+        assert model.metric(word, x, y, bits, priors) == values
+    assert model.minima(QPSK, False, word, priors) == [[23568, 281728], [286488, 23568]]
+    assert model.demap_point(QPSK, False, word, priors) == [53, -44]
+
+
+# FRAMING
+
+def test_framing_counts_and_discards():
+    config = model.config_word(QPSK, rotation=True)
+    count = 8100
+    stream = [(0, 1), (0, 2), (0, 3)]
+    stream += [(1, 100)] + [(int(n in (10, 11)), 100 + n) for n in range(1, count)]
+    stream += [(0, 4), (0, 5)]
+    stream += [(1, 200)] + [(int(n == count - 1), 200 + n) for n in range(1, count)]
+    stream += [(0, 6)]
+    blocks, discarded = model.frame(stream, [config, config])
+    assert [block.first_cell for block in blocks] == [3, count + 5]
+    assert [block.misplaced for block in blocks] == [2, 1]
+    assert all(block.complete for block in blocks)
+    assert discarded == [0, 1, 2, count + 3, count + 4, 2 * count + 5]
+    assert blocks[1].cells[:2] == [200, 201]
+
+
+def test_framing_needs_a_configuration_per_block():
+    with pytest.raises(ValueError):
+        model.frame([(1, 0)], [])
+
+
+# PASSES AND PRIORS
+
+def test_pass_count_rule():
+    assert model.Config(model.config_word(QPSK, passes=4)).passes == 1
+    assert model.Config(model.config_word(QAM256, long_frame=True, passes=3)).passes == 1
+    assert model.Config(model.config_word(QAM16, passes=3)).passes == 3
+    assert model.Config(model.config_word(QAM64, long_frame=True)).points == 10800
+    assert model.Config(model.config_word(QAM256)).points == 2025
+
+
+def test_prior_addressing_64qam():
+    memory = model.PriorMemory()
+    memory.write(0, 0x80_7F_06_05_04_03_02_01)
+    memory.write(1, 0x0F_0E_0D_0C_FE_FD_FC_FB)
+    assert memory.priors(QAM64, 0) == [1, 2, 3, 4, 5, 6]
+    assert memory.priors(QAM64, 1) == [127, -128, -5, -4, -3, -2]
+    with pytest.raises(ValueError):
+        memory.priors(QAM64, 2)
+
+
+def test_unused_output_bytes_are_zero():
+    assert model.llr_word([-1, 2, -127, 127]) == 0x7F_81_02_FF
+
+
+def test_second_pass_uses_last_write():
+    config = model.config_word(QAM16, rotation=False, passes=2)
+    cells = [model.pack((n * 37) % 1024 - 512, (n * 91) % 1024 - 512, n % 64, (n * 7) % 64) for n in range(4050)]
+    stream = [(int(n == 0), cell) for n, cell in enumerate(cells)]
+
+    def clean(block, pass_number, llrs):
+        return [(w, 0x0102030405060708 * (w % 3), w == 2024) for w in range(2025)]
+
+    def repeated(block, pass_number, llrs):
+        writes = [(w, 0x7F7F7F7F80808080, False) for w in range(0, 2025, 5)]
+        return writes + clean(block, pass_number, llrs)
+
+    first = model.run_stream(stream, [config], clean)
+    second = model.run_stream(stream, [config], repeated)
+    assert len(first.beats) == 8100
+    assert [n for n, (last, _) in enumerate(first.beats) if last] == [4049, 8099]
+    assert first.beats == second.beats
+    assert first.beats[4050:] != first.beats[:4050]
+    assert first.blocks[0].completed == 1

@@ -1,12 +1,15 @@
+import random
 import re
 from pathlib import Path
 
 import pytest
 
 import dmap_model as model
+import gen_cases
 from dmap_model import QPSK, QAM16, QAM64, QAM256, MODULATIONS
 
-PLAN = Path(__file__).resolve().parents[1] / "doc" / "plan.rst"
+ROOT = Path(__file__).resolve().parents[1]
+PLAN = ROOT / "doc" / "plan.rst"
 
 
 # TABLES
@@ -212,3 +215,23 @@ def test_second_pass_uses_last_write():
     assert first.beats == second.beats
     assert first.beats[4050:] != first.beats[:4050]
     assert first.blocks[0].completed == 1
+
+
+# TRANSMITTER AGAINST MODEL
+
+@pytest.mark.parametrize("rotation", [False, True], ids=["plain", "rotated"])
+@pytest.mark.parametrize("mod", MODULATIONS, ids=lambda mod: mod.name)
+def test_transmitter_and_model_agree(mod, rotation):
+    labels, symbols = gen_cases.transmit(random.Random(mod.code), mod, rotation, 300)
+    cells = [model.pack(gen_cases.quantize(256 * symbol.real, -512, 511),
+                        gen_cases.quantize(256 * symbol.imag, -512, 511), 63, 63) for symbol in symbols]
+    for word, label in zip(model.realign(cells, rotation), labels):
+        llrs = model.demap_point(mod, rotation, word)
+        assert all((llr > 0) if bit == 0 else (llr < 0) for bit, llr in zip(label, llrs))
+
+
+# COMMITTED CASES
+
+@pytest.mark.parametrize("name", ["framing", "qam16_3_passes"])
+def test_committed_case_matches_model(name):
+    gen_cases.check_case(ROOT / "tests" / "cases" / name)

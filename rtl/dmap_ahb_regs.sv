@@ -1,0 +1,131 @@
+// AHB-Lite register slave with configuration, status copies and interrupt.
+module dmap_ahb_regs (
+  input  logic        hclk,
+  input  logic        hresetn,
+  input  logic        hsel,
+  input  logic [11:0] haddr,
+  input  logic [1:0]  htrans,
+  input  logic        hwrite,
+  input  logic [2:0]  hsize,
+  input  logic [31:0] hwdata,
+  input  logic        hready,
+  output logic [31:0] hrdata,
+  output logic        hreadyout,
+  output logic        hresp,
+  output logic        irq,
+  output logic [6:0]  cfg_word,
+  output logic        cfg_changed,
+  input  logic        cfg_current,
+  input  logic [32:0] status_word,
+  input  logic        status_update,
+  input  logic        status_reload,
+  input  logic        dmap_up
+);
+
+  // REGISTER MAP, WORD INDEX
+  localparam logic [9:0] INDEX_ID = 10'h000;
+  localparam logic [9:0] INDEX_CONFIG = 10'h001;
+  localparam logic [9:0] INDEX_STATUS = 10'h002;
+  localparam logic [9:0] INDEX_BLOCKS = 10'h003;
+  localparam logic [9:0] INDEX_FRAMING = 10'h004;
+  localparam logic [9:0] INDEX_IRQ_STATUS = 10'h005;
+  localparam logic [9:0] INDEX_IRQ_ENABLE = 10'h006;
+
+  localparam logic [31:0] ID_VALUE = 32'h444D_4150;  // "DMAP"
+  localparam logic [2:0] SIZE_WORD = 3'd2;
+
+  logic        data_phase;        // a transfer to this slave is in its data phase
+  logic        data_write;
+  logic        data_word;
+  logic [9:0]  data_index;
+  logic        write_enable;
+  logic        irq_status_write;
+  logic        irq_enable_write;
+  logic [6:0]  config_value;
+  logic [1:0]  irq_status;        // [0] BLOCK_DONE, [1] FRAMING
+  logic [1:0]  irq_enable;
+  logic [1:0]  irq_clear;
+  logic [15:0] blocks_reference;
+  logic [15:0] framing_reference;
+  logic        fresh_update;
+  logic        block_event;
+  logic        framing_event;
+  logic [31:0] read_value;
+
+  // ZERO WAIT STATES
+  assign hreadyout = 1'b1;
+  assign hresp = 1'b0;
+
+  // ADDRESS PHASE
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      data_phase <= 1'b0;
+      data_write <= 1'b0;
+      data_word <= 1'b0;
+      data_index <= '0;
+    end else if (hready) begin
+      data_phase <= hsel && htrans[1];
+      data_write <= hwrite;
+      data_word <= hsize == SIZE_WORD;
+      data_index <= haddr[11:2];
+    end
+  end
+
+  // WRITE STROBES
+  assign write_enable = data_phase && data_write && data_word;
+  assign cfg_changed = write_enable && data_index == INDEX_CONFIG;
+  assign irq_status_write = write_enable && data_index == INDEX_IRQ_STATUS;
+  assign irq_enable_write = write_enable && data_index == INDEX_IRQ_ENABLE;
+  assign irq_clear = irq_status_write ? hwdata[1:0] : 2'b00;
+
+  // EVENTS
+  // A reload word follows a reset of either domain. It only sets the
+  // references, so no reset alone raises an event.
+  assign fresh_update = status_update && !status_reload;
+  assign block_event = fresh_update && status_word[15:0] != blocks_reference;
+  assign framing_event = fresh_update && status_word[31:16] != framing_reference;
+
+  // REGISTERS
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      config_value <= '0;
+      irq_enable <= '0;
+      irq_status <= '0;
+      blocks_reference <= '0;
+      framing_reference <= '0;
+    end else begin
+      if (cfg_changed) begin
+        config_value <= hwdata[6:0];
+      end
+      if (irq_enable_write) begin
+        irq_enable <= hwdata[1:0];
+      end
+      irq_status <= (irq_status & ~irq_clear) | {framing_event, block_event};
+      if (status_update) begin
+        blocks_reference <= status_word[15:0];
+        framing_reference <= status_word[31:16];
+      end
+    end
+  end
+
+  assign cfg_word = config_value;
+  assign irq = |(irq_status & irq_enable);
+
+  // READ DATA
+  always_comb begin
+    read_value = '0;
+    case (data_index)
+      INDEX_ID: read_value = ID_VALUE;
+      INDEX_CONFIG: read_value[6:0] = config_value;
+      INDEX_STATUS: read_value[1:0] = dmap_up ? {cfg_current, status_word[32]} : 2'b00;
+      INDEX_BLOCKS: read_value[15:0] = dmap_up ? status_word[15:0] : 16'h0000;
+      INDEX_FRAMING: read_value[15:0] = dmap_up ? status_word[31:16] : 16'h0000;
+      INDEX_IRQ_STATUS: read_value[1:0] = irq_status;
+      INDEX_IRQ_ENABLE: read_value[1:0] = irq_enable;
+      default: read_value = '0;
+    endcase
+  end
+
+  assign hrdata = (data_phase && !data_write) ? read_value : '0;
+
+endmodule

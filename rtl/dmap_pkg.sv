@@ -25,6 +25,8 @@ package dmap_pkg;
   // Priors reach the candidate generator this many cycles after their point is issued.
   localparam int PRIOR_LAG = 6;
   localparam int OUT_FIFO_DEPTH = 16;
+  localparam int METRIC_W = 28;
+  localparam int LANE_DEPTH = 4;   // lane registers from candidate to metric
 
   // ROOT CLOCK GATES
   localparam int GATES = 6;

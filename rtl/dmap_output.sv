@@ -1,0 +1,149 @@
+// Extrinsic output stage that removes each bit's own prior, rounds, saturates and queues the beats.
+module dmap_output
+  import dmap_pkg::*;
+(
+  input  logic                            clk,
+  input  logic                            rst_n,
+
+  // POINT RESULT FROM THE FOLD
+  input  logic                            point_valid,
+  input  logic [15:0][METRIC_W-1:0]       point_min,
+  input  logic [15:0]                     point_seen,
+  input  logic [63:0]                     point_priors,
+  input  logic [1:0]                      point_mod,
+  input  logic                            point_pass_last,
+
+  // EXTRINSIC STREAM
+  output logic                            llr_valid,
+  output logic                            llr_last,
+  output logic [63:0]                     llr_data,
+  input  logic                            llr_ready
+);
+
+  // EXTRINSIC LLRS
+  // LLR = floor((min1 - min0 - La x 2^12 + 2^11) / 2^12). Two more bits than the metric keep the
+  // sum exact for any pair of metrics.
+  logic [7:0]  bit_used;
+  logic [63:0] beat_data;
+
+  always_comb begin
+    case (point_mod)
+      MOD_QPSK:  bit_used = 8'h03;
+      MOD_QAM16: bit_used = 8'h0f;
+      MOD_QAM64: bit_used = 8'h3f;
+      default:   bit_used = 8'hff;
+    endcase
+  end
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      logic signed [METRIC_W+1:0] extrinsic;
+      logic signed [METRIC_W-12+1:0] rounded;
+      logic [7:0] llr;
+      extrinsic = (METRIC_W+2)'(signed'(point_min[2*k+1])) - (METRIC_W+2)'(signed'(point_min[2*k]))
+                - ((METRIC_W+2)'(signed'(point_priors[8*k +: 8])) <<< 12) + (METRIC_W+2)'(2048);
+      rounded = extrinsic[METRIC_W+1:12];
+      if (rounded > 127) begin
+        llr = 8'sd127;
+      end else if (rounded < -127) begin
+        llr = -8'sd127;
+      end else begin
+        llr = rounded[7:0];
+      end
+      if (!point_seen[2*k+1]) begin
+        llr = 8'sd127;
+      end else if (!point_seen[2*k]) begin
+        llr = -8'sd127;
+      end
+      if (!bit_used[k]) begin
+        llr = 8'd0;
+      end
+      beat_data[8*k +: 8] = llr;
+    end
+  end
+
+  // OUTPUT FIFO
+  // The port register is the head entry, so llr_valid and llr_data come straight from flops.
+  // The sequencer holds its points in flight to OUT_FIFO_DEPTH, so a beat always finds room.
+  localparam int STORE_DEPTH = OUT_FIFO_DEPTH - 1;
+  localparam int POINTER_W = $clog2(STORE_DEPTH);
+  localparam int COUNT_W = $clog2(STORE_DEPTH + 1);
+
+  logic [64:0]          store [STORE_DEPTH];
+  logic [POINTER_W-1:0] write_pointer;
+  logic [POINTER_W-1:0] read_pointer;
+  logic [COUNT_W-1:0]   stored;
+  logic                 head_free;
+  logic                 store_empty;
+  logic                 to_head;
+  logic                 to_store;
+  logic                 from_store;
+
+  assign head_free = !llr_valid || llr_ready;
+  assign store_empty = stored == '0;
+  assign to_head = head_free && store_empty && point_valid;
+  assign to_store = point_valid && !to_head;
+  assign from_store = head_free && !store_empty;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      llr_valid <= 1'b0;
+    end else if (head_free) begin
+      llr_valid <= !store_empty || point_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (from_store) begin
+      {llr_last, llr_data} <= store[read_pointer];
+    end else if (to_head) begin
+      {llr_last, llr_data} <= {point_pass_last, beat_data};
+    end
+  end
+
+  // Every beat is written at the write pointer, and only the pointer waits for llr_ready. That keeps
+  // the 4.3 ns port delay of llr_ready off the enables of the store. The slot is free whenever the
+  // beat goes straight to the head, since the store is then empty.
+  always_ff @(posedge clk) begin
+    if (point_valid) begin
+      store[write_pointer] <= {point_pass_last, beat_data};
+    end
+  end
+
+  function automatic logic [POINTER_W-1:0] next_pointer(input logic [POINTER_W-1:0] pointer);
+    if (pointer == POINTER_W'(STORE_DEPTH - 1)) begin
+      next_pointer = '0;
+    end else begin
+      next_pointer = pointer + 1'b1;
+    end
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      stored <= '0;
+    end else begin
+      if (to_store) begin
+        write_pointer <= next_pointer(write_pointer);
+      end
+      if (from_store) begin
+        read_pointer <= next_pointer(read_pointer);
+      end
+      if (to_store && !from_store) begin
+        stored <= stored + 1'b1;
+      end else if (from_store && !to_store) begin
+        stored <= stored - 1'b1;
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n && to_store && !from_store && stored == COUNT_W'(STORE_DEPTH)) begin
+      $error("output FIFO overflow: more points in flight than OUT_FIFO_DEPTH");
+    end
+  end
+`endif
+
+endmodule

@@ -1,0 +1,53 @@
+Viseu-DMAP integration notes
+============================
+
+Viseu-DMAP is delivered as one flat hard macro, ``viseu_dmap``, with routed
+GDS, LEF, a Verilog netlist, the constraints by mode, Liberty views at the slow
+and fast corners, and SPEF. Its ports and registers are specified in the
+interface notes (doc/interface.rst).
+
+Placement and pins
+------------------
+
+- The cell stream (``cell_*``) leaves the west edge, south of the cell banks.
+  The deinterleaver should abut that edge, because the input budget is 3.5 ns.
+- Both decoder ports (``prior_*`` and ``llr_*``) sit on the east edge, south of
+  the prior banks. Their budget is 4.3 ns each way, which allows a channel
+  crossing to the LDPC decoder.
+- AHB, ``irq``, both clocks, both resets and the scan ports sit on the north
+  edge between the two SRAM stacks.
+- Signal pins are on Metal2 to Metal5. The block uses Metal1 to TopMetal1 and
+  leaves TopMetal2 free for the chip grid.
+
+Supplies
+--------
+
+- VDD and VSS come in as TopMetal1 straps, which are the block's supply pins.
+  The chip grid on TopMetal2 must drop vias onto every strap.
+- The SRAM array supply (VDDARRAY!) is tied to VDD inside the block.
+- The block's own static IR drop is held to 3% of the supply on each rail,
+  measured from the TopMetal1 straps. The chip grid's drop down to those straps
+  adds to it and must be budgeted at the chip level.
+
+Clocks and resets
+-----------------
+
+- ``clk_dmap`` (115 MHz) and ``hclk`` (50 MHz) are asynchronous. Every path
+  between them is a synchronized crossing inside the block.
+- ``dmap_rst_n`` can be asserted at any time and is released inside the block
+  through a synchronizer. The decoder's port logic on the prior and extrinsic
+  streams must be reset together with ``dmap_rst_n``, because a reset of the
+  demapper drops a pass without a marker.
+- ``hresetn`` must be released on an hclk edge, as AHB requires. It is used
+  directly and timed as an AHB input.
+- Either reset alone leaves the other domain running and raises no event.
+
+Test
+----
+
+- ``scan_mode`` high bypasses the reset synchronizer, and ``scan_en`` high
+  opens every clock gate and selects shift. Both must be low in functional
+  operation.
+- Chains 0 to 6 shift on ``clk_dmap`` and chain 7 on ``hclk``, at 25 MHz.
+- The SRAMs' BIST pins are tied off inside the block, so the memories are
+  tested through the functional ports.

@@ -1,0 +1,76 @@
+# KIT
+PDK_ROOT ?= /opt/pdk
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MACRO := RM_IHPSG13_1P_512x64_c2_bm_bist
+CELL_LIB_SLOW := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIB_SLOW := $(KIT_REF)/sg13g2_sram/lib/$(SRAM_MACRO)_slow_1p08V_125C.lib
+CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/$(SRAM_MACRO).v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+TOOL_THREADS := 4
+
+# LAYOUT
+PNR := laypnr -exit -no_init -threads $(TOOL_THREADS)
+
+# SYNTHESIS
+# The run writes into its own folder, and the netlist is copied out only when it
+# differs, so the layout stages see a content change and nothing else.
+SYNTH_DIR := build/synth
+SYNTH_RUN := $(SYNTH_DIR)/run
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_INPUTS := tools/synth.tcl tools/tools.mk $(FUNC_SDC) constraints/common.sdc $(RTL_FILES)
+
+$(SYNTH_RUN)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
+	@echo "synthesis: $(SYNTH_RUN)/synth.log"
+	rm -rf $(SYNTH_RUN)
+	mkdir -p $(SYNTH_RUN)
+	gatesyn tools/synth.tcl $(SYNTH_RUN) $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_RUN)/synth.log 2>&1 \
+	  || { tail -n 30 $(SYNTH_RUN)/synth.log; exit 1; }
+	grep -E '^(Note|Warning): \[(FLOW-04[0-9]|PROOF-001)\]' $(SYNTH_RUN)/synth.log || true
+
+$(SYNTH_NETLIST): $(SYNTH_RUN)/$(TOP).v
+	cmp -s $< $@ || cp $< $@
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real build folder with its inputs one folder below.
+EQUIV_INPUTS := tools/equiv/synth.yaml tools/tools.mk $(RTL_FILES)
+EQUIV_DIR := $(SYNTH_DIR)/equiv
+
+$(SYNTH_DIR)/equiv.pass: $(SYNTH_DIR)/equiv.sha
+	rm -rf $(EQUIV_DIR) $@
+	mkdir -p $(EQUIV_DIR)/in
+	gatesyn ref --top $(TOP) --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) --threads $(TOOL_THREADS) \
+	  --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  || { tail -n 30 $(EQUIV_DIR)/ref.log; exit 1; }
+	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_RUN)/stages $(EQUIV_DIR)/in/stages
+	cp $(CELL_LIB_SLOW) $(EQUIV_DIR)/in/cells.lib
+	cp $(SRAM_LIB_SLOW) $(EQUIV_DIR)/in/sram.lib
+	cp tools/equiv/synth.yaml $(EQUIV_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_DIR))" && eqcheck --config job.yaml > eqcheck.log 2>&1 \
+	  || { tail -n 30 eqcheck.log; exit 1; }
+	tail -n 5 $(EQUIV_DIR)/eqcheck.log
+	touch $@
+
+# SIMULATION
+# One run for each plusargs entry of design.json, as the sign-off's bench does.
+SIM_DIR := build/sim
+SIM_INPUTS := tools/tools.mk
+SIM_SEED := 1
+
+$(SIM_DIR)/sim.pass: $(SIM_DIR)/inputs.sha
+	rm -f $@
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	  > $(SIM_DIR)/runs.txt
+	failed=0; \
+	while read -r run; do \
+	  name=$$(echo "$$run" | tr -d '+' | tr ' ' ','); \
+	  log=$(SIM_DIR)/$$name.log; \
+	  poppy sim $(CELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) \
+	    --threads $(TOOL_THREADS) --seed $(SIM_SEED) $$run +period_ns=$(FUNC_PERIOD_NS) > $$log 2>&1 \
+	    && tail -n 1 $$log | grep -qx 'BENCH PASS' \
+	    && echo "pass $$name" || { echo "FAIL $$name: $$log"; failed=1; }; \
+	done < $(SIM_DIR)/runs.txt; \
+	test $$failed = 0
+	touch $@

@@ -1,0 +1,188 @@
+source flow/settings.tcl
+read_kit
+read_verilog $::env(LAYOUT_NETLIST)
+link_design $top
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc to_dbu {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+# CORE SIZE
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Before the first synthesis the core is sized from an assumed cell area.
+if {[info exists ::env(LAYOUT_CELL_AREA)]} {
+  set cell_area $::env(LAYOUT_CELL_AREA)
+}
+
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_width [expr {ceil(sqrt($core_area * $core_aspect) / $track_pitch_x) * $track_pitch_x}]
+set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um, utilization %.2f %%" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
+
+# TRACKS
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+make_tracks TopMetal1
+
+# SRAM STACKS
+set stacks(west) {}
+set stacks(east) {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  set name [$inst getName]
+  if {[string match $cell_banks $name]} {
+    set side west
+  } elseif {[string match $prior_banks $name]} {
+    set side east
+  } else {
+    error "SRAM $name is neither a cell bank nor a prior bank"
+  }
+  if {![regexp {store[^0-9]*([0-9]+)} $name -> bank]} {
+    error "SRAM $name has no bank index"
+  }
+  lappend stacks($side) [list $bank $inst]
+}
+foreach side {west east} {
+  set stacks($side) [lsort -integer -index 0 $stacks($side)]
+  if {[lmap entry $stacks($side) {lindex $entry 0}] ne {0 1 2 3}} {
+    error "the $side stack needs banks 0 to 3, found [lmap entry $stacks($side) {lindex $entry 0}]"
+  }
+}
+
+# The pairs face each other across their channel, so the orientation follows the pin edge in the LEF.
+set sram [[lindex $stacks(west) 0 1] getMaster]
+set sram_width [microns [$sram getWidth]]
+set sram_height [microns [$sram getHeight]]
+set pin_low 0
+set pin_high 0
+foreach mterm [$sram getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set box [$mterm getBBox]
+  if {[$box yMax] <= [$sram getHeight] / 4} {
+    incr pin_low
+  } elseif {[$box yMin] >= 3 * [$sram getHeight] / 4} {
+    incr pin_high
+  } else {
+    error "SRAM pin [$mterm getName] is on neither long edge"
+  }
+}
+if {$pin_low > 0 && $pin_high == 0} {
+  set facing_down R0
+  set facing_up MX
+} elseif {$pin_high > 0 && $pin_low == 0} {
+  set facing_down MX
+  set facing_up R0
+} else {
+  error "SRAM pins lie on both long edges"
+}
+
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_right [microns [$core xMax]]
+set core_bottom [microns [$core yMin]]
+set core_top [microns [$core yMax]]
+set bank_y(0) [expr {$core_top - $sram_height}]
+set bank_y(1) [expr {$bank_y(0) - $sram_channel - $sram_height}]
+set bank_y(2) [expr {$bank_y(1) - $sram_gap - $sram_height}]
+set bank_y(3) [expr {$bank_y(2) - $sram_channel - $sram_height}]
+set bank_orient(0) $facing_down
+set bank_orient(1) $facing_up
+set bank_orient(2) $facing_down
+set bank_orient(3) $facing_up
+set stack_x(west) $core_left
+set stack_x(east) [expr {$core_right - $sram_width}]
+set stack_bottom $bank_y(3)
+
+foreach side {west east} {
+  foreach entry $stacks($side) {
+    lassign $entry bank inst
+    $inst setOrient $bank_orient($bank)
+    $inst setLocation [to_dbu $stack_x($side)] [to_dbu $bank_y($bank)]
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    puts [format "floorplan: %s bank %d %s at (%.2f, %.2f)" $side $bank $bank_orient($bank) \
+      [microns [$box xMin]] [microns [$box yMin]]]
+  }
+}
+
+# KEEP-OUTS
+cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+# Cells in the gap between the pairs would sit far from both channels, so it takes none.
+foreach side {west east} {
+  set x0 $stack_x($side)
+  set x1 [expr {$x0 + $sram_width}]
+  create_blockage -region [list $x0 [expr {$bank_y(2) + $sram_height}] $x1 $bank_y(1)]
+}
+
+if {$mouth_depth > 0} {
+  foreach side {west east} {
+    if {$side eq "west"} {
+      set x1 [expr {$stack_x(west) + $sram_width}]
+      set x0 [expr {$x1 - $mouth_depth}]
+    } else {
+      set x0 $stack_x(east)
+      set x1 [expr {$x0 + $mouth_depth}]
+    }
+    foreach upper {0 2} {
+      set lower [expr {$upper + 1}]
+      create_blockage -soft -region [list $x0 [expr {$bank_y($lower) + $sram_height}] $x1 $bank_y($upper)]
+    }
+  }
+}
+
+# LANE COLUMN
+if {$lane_fence} {
+  set region [odb::dbRegion_create $block lanes]
+  odb::dbBox_create $region \
+    [to_dbu [expr {$stack_x(west) + $sram_width + $sram_halo}]] [to_dbu $stack_bottom] \
+    [to_dbu [expr {$stack_x(east) - $sram_halo}]] [to_dbu $core_top]
+  set group [odb::dbGroup_create $region lanes]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach pattern $lane_cells {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  puts "floorplan: $members cells in the lane column"
+}
+
+source flow/pins.tcl
+
+write_db $::env(LAYOUT_DIR)/1_floorplan.odb
+write_def $::env(LAYOUT_DIR)/1_floorplan.def

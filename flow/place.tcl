@@ -1,0 +1,85 @@
+source flow/settings.tcl
+read_kit
+set layout $::env(LAYOUT_DIR)
+
+proc save {name} {
+  write_db $::env(LAYOUT_DIR)/$name.odb
+  write_def $::env(LAYOUT_DIR)/$name.def
+}
+
+# FIRST GLOBAL PLACEMENT
+# It gives the scan flops their places for stitching, and timing-driven placement goes on from here.
+if {$::env(LAYOUT_PLACE_STEP) eq "global"} {
+  read_db $layout/3_pdn.odb
+  read_timing
+  set_routing_layers -signal $min_route_layer-$max_route_layer
+  global_placement -density $place_density
+  detailed_placement
+  save 4_1_global
+  exit
+}
+
+# TRIAL GLOBAL ROUTE
+if {$::env(LAYOUT_PLACE_STEP) eq "route"} {
+  read_db $layout/4_4_placed.odb
+  read_timing
+  set_routing_layers -signal $min_route_layer-$max_route_layer
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -allow_congestion -verbose -congestion_report_file $layout/reports/congestion.rpt
+  estimate_parasitics -global_routing
+  report_worst_slack -max > $layout/reports/route_slack.rpt
+  report_tns >> $layout/reports/route_slack.rpt
+  exit
+}
+
+read_db $layout/4_2_stitch.odb
+read_timing
+set_routing_layers -signal $min_route_layer-$max_route_layer
+estimate_parasitics -placement
+
+# PORT BUFFERS AND ELECTRICAL REPAIR
+buffer_ports
+repair_tie_fanout -separation 1 $tie_low
+repair_tie_fanout -separation 1 $tie_high
+repair_design
+save 4_3_resized
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -timing_driven -incremental -density $place_density
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement -verbose
+
+# SUPPLY CHECK
+global_connect
+foreach net {VDD VSS} {
+  if {![check_power_grid -net $net]} {
+    error "supply net $net is not fully connected"
+  }
+}
+save 4_4_placed
+
+# REPORTS
+# Paths are grouped by what the RTL can change: SRAM reads, the fold's held minima, clock-gate enables, lanes.
+estimate_parasitics -placement
+set reports $layout/reports
+proc group {name direction objects} {
+  if {[llength $objects] > 0} {
+    group_path -name $name $direction $objects
+  }
+}
+group sram_read -from [get_cells -hierarchical -filter "ref_name == $sram_master"]
+group clock_gate -to [get_pins -hierarchical -filter "lib_pin_name == GATE"]
+group fold -to [get_cells -quiet -hierarchical *u_fold*]
+group lanes -to [get_cells -quiet -hierarchical *u_lane*]
+report_design_area > $reports/place_area.rpt
+report_worst_slack -max > $reports/place_slack.rpt
+report_tns >> $reports/place_slack.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 3 > $reports/place_setup.rpt
+report_checks -path_delay max -group_path_count 200 -format end > $reports/place_endpoints.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt

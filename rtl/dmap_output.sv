@@ -70,6 +70,7 @@ module dmap_output
   localparam int COUNT_W = $clog2(STORE_DEPTH + 1);
 
   logic [64:0]          store [STORE_DEPTH];
+  logic [64:0]          store_head;
   logic [POINTER_W-1:0] write_pointer;
   logic [POINTER_W-1:0] read_pointer;
   logic [COUNT_W-1:0]   stored;
@@ -93,9 +94,19 @@ module dmap_output
     end
   end
 
+  // The read covers the used entries only, so a pointer past the end gives no unknown value.
+  always_comb begin
+    store_head = '0;
+    for (int e = 0; e < STORE_DEPTH; e++) begin
+      if (read_pointer == POINTER_W'(e)) begin
+        store_head = store[e];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (from_store) begin
-      {llr_last, llr_data} <= store[read_pointer];
+      {llr_last, llr_data} <= store_head;
     end else if (to_head) begin
       {llr_last, llr_data} <= {point_pass_last, beat_data};
     end

@@ -1,0 +1,113 @@
+// Four cell banks that hold the ring of realigned points, two points a word.
+module dmap_cell_store (
+  input  logic        clk,               // cell store root gate
+  input  logic        rst_n,
+
+  // RING WRITE FROM THE INPUT STAGE
+  input  logic        write_valid,
+  input  logic [10:0] write_word,
+  input  logic [63:0] write_data,
+  output logic        write_grant,
+
+  // READ FROM THE SEQUENCER
+  input  logic        read_valid,
+  input  logic [10:0] read_word,
+  output logic        read_data_valid,
+  output logic [63:0] read_data,
+
+  output logic        busy
+);
+
+  // ARBITRATION
+  // The sequencer's read takes the bank, and a write to the same bank waits a cycle.
+  logic bank_clash;
+
+  assign bank_clash = read_valid & (read_word[1:0] == write_word[1:0]);
+  assign write_grant = write_valid & ~bank_clash;
+
+  // CHANNEL REGISTERS
+  logic [3:0]  bank_enable;
+  logic [3:0]  bank_write;
+  logic [8:0]  bank_address [4];
+  logic [63:0] bank_data [4];
+  logic [63:0] bank_dout [4];
+  logic [63:0] bank_capture [4];
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    logic read_here;
+    logic write_here;
+
+    assign read_here = read_valid & (read_word[1:0] == b);
+    assign write_here = write_grant & (write_word[1:0] == b);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_enable[b] <= 1'b0;
+        bank_write[b] <= 1'b0;
+      end else begin
+        bank_enable[b] <= read_here | write_here;
+        bank_write[b] <= write_here;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (read_here) begin
+        bank_address[b] <= read_word[10:2];
+      end else if (write_here) begin
+        bank_address[b] <= write_word[10:2];
+      end
+      if (write_here) begin
+        bank_data[b] <= write_data;
+      end
+    end
+
+    dmap_sram u_sram (
+      .clk        (clk),
+      .enable     (bank_enable[b]),
+      .write      (bank_write[b]),
+      .address    (bank_address[b]),
+      .write_data (bank_data[b]),
+      .read_data  (bank_dout[b])
+    );
+
+    // A_DOUT settles late in the cycle, so it goes straight into a register.
+    always_ff @(posedge clk) begin
+      bank_capture[b] <= bank_dout[b];
+    end
+  end
+
+  // READ PIPE
+  // channel, SRAM access, capture, bank select
+  logic       channel_read;
+  logic       access_read;
+  logic       capture_read;
+  logic [1:0] channel_bank;
+  logic [1:0] access_bank;
+  logic [1:0] capture_bank;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      channel_read <= 1'b0;
+      access_read <= 1'b0;
+      capture_read <= 1'b0;
+      read_data_valid <= 1'b0;
+    end else begin
+      channel_read <= read_valid;
+      access_read <= channel_read;
+      capture_read <= access_read;
+      read_data_valid <= capture_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    channel_bank <= read_word[1:0];
+    access_bank <= channel_bank;
+    capture_bank <= access_bank;
+    if (capture_read) begin
+      read_data <= bank_capture[capture_bank];
+    end
+  end
+
+  assign busy = (|bank_enable) | channel_read | access_read | capture_read | read_data_valid;
+
+endmodule

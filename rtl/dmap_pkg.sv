@@ -24,7 +24,7 @@ package dmap_pkg;
   // CORE HANDOFF
   // Priors reach the candidate generator this many cycles after their point is issued.
   localparam int PRIOR_LAG = 6;
-  localparam int OUT_FIFO_DEPTH = 16;
+  localparam int OUT_FIFO_DEPTH = 14;   // QPSK at one point a cycle needs 12 plus the credit return cycles
   localparam int METRIC_W = 28;
   localparam int LANE_DEPTH = 4;   // lane registers from candidate to metric
 

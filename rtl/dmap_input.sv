@@ -87,6 +87,7 @@ module dmap_input
   logic        cell_is_last;
   logic        in_block_next;
   logic        config_multipass;
+  logic        misplaced;
 
   assign take = cell_valid & cell_ready;
   assign block_begins = take & ~in_block & cell_first;
@@ -107,6 +108,7 @@ module dmap_input
     if (!rst_n) begin
       in_block <= 1'b0;
       cell_count <= '0;
+      misplaced <= 1'b0;
       framing_count <= '0;
     end else begin
       in_block <= in_block_next;
@@ -115,7 +117,8 @@ module dmap_input
       end else if (take & in_block) begin
         cell_count <= cell_count + 15'd1;
       end
-      if (take & in_block & cell_first) begin
+      misplaced <= take & in_block & cell_first;
+      if (misplaced) begin
         framing_count <= framing_count + 16'd1;
       end
     end
@@ -150,22 +153,21 @@ module dmap_input
     end
   end
 
+  // The free entry loads whenever ready is high, so the port's valid only reaches the count.
+  logic skid_slot;
+
+  assign skid_slot = ~((skid_count == 2'd0) | ((skid_count == 2'd1) & pop));
+
   always_ff @(posedge clk) begin
     if (pop) begin
       skid_data[0] <= skid_data[1];
       skid_first[0] <= skid_first[1];
       skid_last[0] <= skid_last[1];
     end
-    if (cell_kept) begin
-      if (skid_count_next == 2'd1) begin
-        skid_data[0] <= cell_data;
-        skid_first[0] <= ~in_block;
-        skid_last[0] <= cell_is_last;
-      end else begin
-        skid_data[1] <= cell_data;
-        skid_first[1] <= ~in_block;
-        skid_last[1] <= cell_is_last;
-      end
+    if (cell_ready) begin
+      skid_data[skid_slot] <= cell_data;
+      skid_first[skid_slot] <= ~in_block;
+      skid_last[skid_slot] <= cell_is_last;
     end
   end
 

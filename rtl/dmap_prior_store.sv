@@ -64,8 +64,9 @@ module dmap_prior_store
     end
   end
 
+  // The port registers load on ready alone, so prior_valid only reaches port_valid.
   always_ff @(posedge clk) begin
-    if (handshake) begin
+    if (prior_ready) begin
       port_addr <= prior_addr;
       port_data <= prior_data;
     end

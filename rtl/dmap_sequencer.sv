@@ -339,15 +339,17 @@ module dmap_sequencer
   logic       end_final;
 
   assign end_push = issue_go & point_is_last;
-  assign end_pop = beat & llr_last;
   assign end_final = end_flags[0];
 
+  // The last beat of a pass is counted a cycle late, to keep llr_ready off the counters.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      end_pop <= 1'b0;
       end_count <= '0;
       end_flags <= '0;
       blocks_count <= '0;
     end else begin
+      end_pop <= beat & llr_last;
       end_count <= end_count + {2'd0, end_push} - {2'd0, end_pop};
       if (end_pop & end_push) begin
         end_flags <= (end_flags >> 1);

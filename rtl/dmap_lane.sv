@@ -29,7 +29,7 @@ module dmap_lane
     $error("dmap_lane has four stages");
   end
 
-  // Every width is exact: |I - x| <= 826, so a square is below 2^20 and D below 2^27.
+  // Widths are exact because |I - x| is at most 826, which keeps a square below 2^20 and D below 2^27.
   logic [LANE_DEPTH-1:0]        valid;
   logic [LANE_DEPTH-1:0][7:0]   bits;
 

@@ -21,8 +21,7 @@ module dmap_output
 );
 
   // EXTRINSIC LLRS
-  // LLR = floor((min1 - min0 - La x 2^12 + 2^11) / 2^12). Two more bits than the metric keep the
-  // sum exact for any pair of metrics.
+  // Two bits above the metric width keep min1 - min0 - La x 2^12 + 2^11 exact for any pair of metrics.
   logic [7:0]  bit_used;
   logic [63:0] beat_data;
 

@@ -1,0 +1,84 @@
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := help
+
+# DESIGN
+TOP := viseu_dmap
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("design.json"))$(1)))')
+RTL_FILES := $(call design_list,["files"])
+BENCH_TOP := $(call design_list,["bench"]["top"].split())
+BENCH_FILES := $(call design_list,["bench"]["files"])
+CASE_FILES := $(shell find tests/cases -type f 2>/dev/null | sort)
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/common.sdc
+FUNC_PERIOD_NS := 8.695
+
+# CONTENT STAMPS
+# A stamp holds the hash of its inputs' names and contents and is rewritten only
+# when that hash changes, so a stage reruns on a changed input and not on a
+# touched one. Stamp rules run every time and cost a hash.
+define content_stamp
+mkdir -p $(@D)
+sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+include tools/tools.mk
+-include flow/layout.mk
+
+LAYOUT_PLACED_DEF ?= build/layout/placed.def
+
+.PHONY: help synth equiv sim model cases early early-synth signoff signoff-front ci clean
+
+help:
+	@echo "targets: synth equiv sim model cases $(LAYOUT_TARGETS) early early-synth signoff ci clean"
+
+# SYNTHESIS
+build/synth/inputs.sha: $(SYNTH_INPUTS) design.json FORCE
+	@$(content_stamp)
+
+synth: $(SYNTH_NETLIST)
+
+# EQUIVALENCE
+build/synth/equiv.sha: $(SYNTH_NETLIST) $(EQUIV_INPUTS) FORCE
+	@$(content_stamp)
+
+equiv: build/synth/equiv.pass
+
+# SIMULATION
+build/sim/inputs.sha: $(RTL_FILES) $(BENCH_FILES) $(CASE_FILES) $(SIM_INPUTS) design.json FORCE
+	@$(content_stamp)
+
+sim: build/sim/sim.pass
+
+# MODEL AND CASES
+model:
+	python3 -m pytest -q model
+
+cases:
+	python3 model/gen_cases.py
+
+# SIGN-OFF
+early: $(LAYOUT_PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_PLACED_DEF)
+
+early-synth: $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out build/signoff/$(TOP).early-synth
+
+signoff-front:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/$(TOP).front
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG)
+
+# CI
+ci: model signoff-front synth equiv early-synth $(CI_LAYOUT_TARGETS)
+
+clean:
+	rm -rf build/synth build/sim build/signoff

@@ -1,0 +1,91 @@
+# UNCERTAINTY
+set_clock_uncertainty -setup 0.26 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Budgets count from the mean clock arrival at the registers once the tree is built.
+source /opt/signoff/sdc.tcl
+set dmap_clock [at_mean_arrival clk_dmap]
+set ahb_clock [at_mean_arrival hclk]
+
+proc input_budget {clock budget ports} {
+  set_input_delay {*}$clock -max $budget $ports
+  set_input_delay {*}$clock -min 0.0 $ports
+}
+
+proc output_budget {clock budget ports} {
+  set_output_delay {*}$clock -max $budget $ports
+  set_output_delay {*}$clock -min 0.0 $ports
+}
+
+# CELL STREAM
+input_budget $dmap_clock $cell_budget [get_ports {cell_valid cell_first cell_data[*]}]
+output_budget $dmap_clock $cell_budget [get_ports cell_ready]
+
+# PRIOR WRITE
+input_budget $dmap_clock $decoder_budget [get_ports {prior_valid prior_last prior_addr[*] prior_data[*]}]
+output_budget $dmap_clock $decoder_budget [get_ports prior_ready]
+
+# EXTRINSIC LLRS
+input_budget $dmap_clock $decoder_budget [get_ports llr_ready]
+output_budget $dmap_clock $decoder_budget [get_ports {llr_valid llr_last llr_data[*]}]
+
+# AHB
+input_budget $ahb_clock $ahb_budget [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+output_budget $ahb_clock $ahb_budget [get_ports {hrdata[*] hreadyout hresp irq}]
+
+# SCAN
+set dmap_scan_budget [expr {$scan_share * [get_property [get_clocks clk_dmap] period]}]
+set ahb_scan_budget [expr {$scan_share * [get_property [get_clocks hclk] period]}]
+set dmap_chains {0 1 2 3 4 5 6}
+input_budget $dmap_clock $dmap_scan_budget [get_ports [lmap chain $dmap_chains {string cat scan_in \[ $chain \]}]]
+output_budget $dmap_clock $dmap_scan_budget [get_ports [lmap chain $dmap_chains {string cat scan_out \[ $chain \]}]]
+input_budget $ahb_clock $ahb_scan_budget [get_ports {scan_in[7]}]
+output_budget $ahb_clock $ahb_scan_budget [get_ports {scan_out[7]}]
+
+# The scan controls reach registers of both clocks.
+input_budget $dmap_clock $dmap_scan_budget [get_ports {scan_en scan_mode}]
+set_input_delay {*}$ahb_clock -add_delay -max $ahb_scan_budget [get_ports {scan_en scan_mode}]
+set_input_delay {*}$ahb_clock -add_delay -min 0.0 [get_ports {scan_en scan_mode}]
+
+# CROSSINGS
+# clk_dmap and hclk are unrelated. Each crossing is bounded from its launching
+# register to its capturing one at 8 ns without clock latency, so that the
+# handshake keeps its latency, and its hold check is cut. No other path between
+# the two clocks is excepted.
+proc bound_crossing {from to} {
+  set_max_delay 8.0 -ignore_clock_latency -from [get_cells $from] -to [get_cells $to]
+  set_false_path -hold -from [get_cells $from] -to [get_cells $to]
+}
+
+# Configuration handshake: the link flag, the request and the captured flag go
+# to hclk synchronizers, the acknowledge, the pending flag and the link reply
+# come back through clk_dmap synchronizers.
+bound_crossing u_config_cdc.up* u_config_cdc.u_up_sync.first_stage*
+bound_crossing u_config_cdc.u_up_sync.q* u_config_cdc.u_down_sync.first_stage*
+bound_crossing u_config_cdc.request* u_config_cdc.u_request_sync.first_stage*
+bound_crossing u_config_cdc.acknowledge* u_config_cdc.u_acknowledge_sync.first_stage*
+bound_crossing u_config_cdc.pending* u_config_cdc.u_pending_sync.first_stage*
+bound_crossing u_config_cdc.cfg_valid* u_config_cdc.u_valid_sync.first_stage*
+
+# Configuration word: the hold register stands still from load to capture,
+# which the synchronized acknowledge qualifies.
+bound_crossing u_config_cdc.hold* u_config_cdc.cfg_word*
+
+# Status handshake, the same scheme in the other direction.
+bound_crossing u_status_cdc.up* u_status_cdc.u_up_sync.first_stage*
+bound_crossing u_status_cdc.u_up_sync.q* u_status_cdc.u_down_sync.first_stage*
+bound_crossing u_status_cdc.request* u_status_cdc.u_request_sync.first_stage*
+bound_crossing u_status_cdc.acknowledge* u_status_cdc.u_acknowledge_sync.first_stage*
+
+# Status word: held from the request until the synchronized request captures it.
+bound_crossing u_status_cdc.hold* u_status_cdc.status_h*

@@ -1,0 +1,47 @@
+{
+  "top": "viseu_dmap",
+  "files": [
+    "rtl/dmap_pkg.sv",
+    "rtl/dmap_sync.sv",
+    "rtl/dmap_reset_sync.sv",
+    "rtl/dmap_clock_gate.sv",
+    "rtl/dmap_sram.sv",
+    "rtl/dmap_clock_control.sv",
+    "rtl/dmap_ahb_regs.sv",
+    "rtl/dmap_config_cdc.sv",
+    "rtl/dmap_status_cdc.sv",
+    "rtl/dmap_input.sv",
+    "rtl/dmap_cell_store.sv",
+    "rtl/dmap_prior_store.sv",
+    "rtl/dmap_sequencer.sv",
+    "rtl/dmap_candidates.sv",
+    "rtl/dmap_lane.sv",
+    "rtl/dmap_fold.sv",
+    "rtl/dmap_output.sv",
+    "rtl/viseu_dmap.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_dmap", "period_ns": 8.695, "target_ns": 8.695},
+    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "dmap_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "hresetn", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "dmap_tb",
+    "files": ["tb/dmap_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": null,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/dmap_model.py",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": ["ETSI EN 302 755 (DVB-T2)"]}
+}

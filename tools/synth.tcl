@@ -22,7 +22,8 @@ set_thread_count 4
 
 # CELLS
 # Scan flops are left to scan insertion, delay cells to hold repair. The clock gate
-# with a test pin stays free because the RTL instantiates it.
+# with a test pin, which the library marks dont_use, is freed because the RTL
+# instantiates it.
 set_dont_use {
   sg13g2_lgcp_1
   sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
@@ -31,6 +32,7 @@ set_dont_use {
   sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8
   sg13g2_sighold sg13g2_antennanp
 }
+unset_dont_use sg13g2_slgcp_1
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
 # REGISTERS

@@ -5,6 +5,7 @@ module dmap_input
   input  logic             clk,               // ungated, for the cell port
   input  logic             gclk,              // input stage root gate
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // CONFIGURATION
   input  logic [CFG_W-1:0] cfg_word,
@@ -154,21 +155,39 @@ module dmap_input
   end
 
   // The free entry loads whenever ready is high, so the port's valid only reaches the count.
-  logic skid_slot;
+  logic       skid_slot;
+  logic [1:0] skid_load;
+  logic [1:0] skid_clk;
 
   assign skid_slot = ~((skid_count == 2'd0) | ((skid_count == 2'd1) & pop));
+  assign skid_load[0] = pop | (cell_ready & ~skid_slot);
+  assign skid_load[1] = cell_ready & skid_slot;
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
+  for (genvar k = 0; k < 2; k++) begin : g_skid_gate
+    dmap_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (skid_load[k]),
+      .test_enable (scan_en),
+      .gclk        (skid_clk[k])
+    );
+  end
+
+  always_ff @(posedge skid_clk[0]) begin
+    if (cell_ready & ~skid_slot) begin
+      skid_data[0] <= cell_data;
+      skid_first[0] <= ~in_block;
+      skid_last[0] <= cell_is_last;
+    end else begin
       skid_data[0] <= skid_data[1];
       skid_first[0] <= skid_first[1];
       skid_last[0] <= skid_last[1];
     end
-    if (cell_ready) begin
-      skid_data[skid_slot] <= cell_data;
-      skid_first[skid_slot] <= ~in_block;
-      skid_last[skid_slot] <= cell_is_last;
-    end
+  end
+
+  always_ff @(posedge skid_clk[1]) begin
+    skid_data[1] <= cell_data;
+    skid_first[1] <= ~in_block;
+    skid_last[1] <= cell_is_last;
   end
 
   // READY

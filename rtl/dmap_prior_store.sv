@@ -6,6 +6,7 @@ module dmap_prior_store
   input  logic        write_clk,         // prior write path root gate
   input  logic        store_clk,         // prior store root gate
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // PRIOR STREAM
   input  logic        prior_valid,
@@ -65,11 +66,18 @@ module dmap_prior_store
   end
 
   // The port registers load on ready alone, so prior_valid only reaches port_valid.
-  always_ff @(posedge clk) begin
-    if (prior_ready) begin
-      port_addr <= prior_addr;
-      port_data <= prior_data;
-    end
+  logic port_clk;
+
+  dmap_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (prior_ready),
+    .test_enable (scan_en),
+    .gclk        (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_addr <= prior_addr;
+    port_data <= prior_data;
   end
 
   assign prior_last_seen = port_valid & port_last;

@@ -4,6 +4,7 @@ module dmap_sequencer
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // BLOCKS FROM THE INPUT STAGE
   input  logic             block_push,
@@ -61,16 +62,25 @@ module dmap_sequencer
   localparam int SAMPLE_DEPTH = 4;
 
   // BLOCK QUEUE
-
+  // The wide register groups of this always-clocked unit load through leaf gates, so they stand
+  // still in idle.
   localparam int ENTRY_W = 2 + 1 + 15 + 2 + 12;
 
   logic [ENTRY_W-1:0] queue [2];
   logic [1:0]         queue_count;
   logic               queue_pop;
   logic [ENTRY_W-1:0] queue_head;
+  logic [ENTRY_W-1:0] queue_entry;
+  logic               queue_slot;          // entry that a push fills
+  logic [1:0]         queue_load;
+  logic [1:0]         queue_clk;
 
   assign queue_head = queue[0];
   assign block_queue_full = (queue_count == 2'd2);
+  assign queue_entry = {block_mod, block_rot, block_last_point, block_last_pass, block_start};
+  assign queue_slot = ~((queue_count == 2'd0) | ((queue_count == 2'd1) & queue_pop));
+  assign queue_load[0] = queue_pop | (block_push & ~queue_slot);
+  assign queue_load[1] = block_push & queue_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -80,17 +90,21 @@ module dmap_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      queue[0] <= queue[1];
-    end
-    if (block_push) begin
-      if ((queue_count == 2'd0) | ((queue_count == 2'd1) & queue_pop)) begin
-        queue[0] <= {block_mod, block_rot, block_last_point, block_last_pass, block_start};
-      end else begin
-        queue[1] <= {block_mod, block_rot, block_last_point, block_last_pass, block_start};
-      end
-    end
+  for (genvar k = 0; k < 2; k++) begin : g_queue_gate
+    dmap_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (queue_load[k]),
+      .test_enable (scan_en),
+      .gclk        (queue_clk[k])
+    );
+  end
+
+  always_ff @(posedge queue_clk[0]) begin
+    queue[0] <= queue_slot ? queue[1] : queue_entry;
+  end
+
+  always_ff @(posedge queue_clk[1]) begin
+    queue[1] <= queue_entry;
   end
 
   // CELL READS
@@ -168,16 +182,26 @@ module dmap_sequencer
     end
   end
 
+  logic handover_clk;
+
+  dmap_clock_gate u_handover_gate (
+    .clk         (clk),
+    .enable      (queue_pop),
+    .test_enable (scan_en),
+    .gclk        (handover_clk)
+  );
+
+  always_ff @(posedge handover_clk) begin
+    read_start <= queue_head[11:0];
+    read_last_pass <= queue_head[13:12];
+    read_last_index <= queue_head[28:15];
+    handover_mod <= queue_head[31:30];
+    handover_rot <= queue_head[29];
+    handover_last_point <= queue_head[28:14];
+    handover_last_pass <= queue_head[13:12];
+  end
+
   always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      read_start <= queue_head[11:0];
-      read_last_pass <= queue_head[13:12];
-      read_last_index <= queue_head[28:15];
-      handover_mod <= queue_head[31:30];
-      handover_rot <= queue_head[29];
-      handover_last_point <= queue_head[28:14];
-      handover_last_pass <= queue_head[13:12];
-    end
     if (read_go) begin
       cell_read_word <= read_word[10:0];
     end
@@ -207,9 +231,18 @@ module dmap_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cell_data_valid) begin
-      sample[sample_write] <= cell_data;
+  for (genvar k = 0; k < SAMPLE_DEPTH; k++) begin : g_sample
+    logic sample_clk;
+
+    dmap_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (cell_data_valid & (sample_write == k)),
+      .test_enable (scan_en),
+      .gclk        (sample_clk)
+    );
+
+    always_ff @(posedge sample_clk) begin
+      sample[k] <= cell_data;
     end
   end
 
@@ -309,23 +342,39 @@ module dmap_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_block) begin
-      issue_block_mod <= handover_mod;
-      issue_block_rot <= handover_rot;
-      issue_last_point <= handover_last_point;
-      issue_last_pass <= handover_last_pass;
-    end
-    if (issue_go) begin
-      issue_point <= issue_index[0] ? sample_head[63:32] : sample_head[31:0];
-      issue_mod <= issue_block_mod;
-      issue_rot <= issue_block_rot;
-      issue_last <= point_is_last;
-      prior_read_zero <= (issue_pass == 2'd0);
-      prior_read_word <= prior_index[13:3];
-      prior_read_offset <= prior_index[2:0];
-      prior_read_mod <= issue_block_mod;
-    end
+  logic block_clk;
+  logic point_clk;
+
+  dmap_clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (take_block),
+    .test_enable (scan_en),
+    .gclk        (block_clk)
+  );
+
+  dmap_clock_gate u_point_gate (
+    .clk         (clk),
+    .enable      (issue_go),
+    .test_enable (scan_en),
+    .gclk        (point_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    issue_block_mod <= handover_mod;
+    issue_block_rot <= handover_rot;
+    issue_last_point <= handover_last_point;
+    issue_last_pass <= handover_last_pass;
+  end
+
+  always_ff @(posedge point_clk) begin
+    issue_point <= issue_index[0] ? sample_head[63:32] : sample_head[31:0];
+    issue_mod <= issue_block_mod;
+    issue_rot <= issue_block_rot;
+    issue_last <= point_is_last;
+    prior_read_zero <= (issue_pass == 2'd0);
+    prior_read_word <= prior_index[13:3];
+    prior_read_offset <= prior_index[2:0];
+    prior_read_mod <= issue_block_mod;
   end
 
   // BLOCK COMPLETION

@@ -150,6 +150,7 @@ module viseu_dmap
     .clk              (clk_dmap),
     .gclk             (gclk[GATE_INPUT]),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .cfg_word         (cfg_word),
     .cfg_valid        (cfg_valid),
     .cell_valid       (cell_valid),
@@ -212,6 +213,7 @@ module viseu_dmap
     .write_clk          (gclk[GATE_PWRITE]),
     .store_clk          (gclk[GATE_PSTORE]),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .prior_valid        (prior_valid),
     .prior_last         (prior_last),
     .prior_addr         (prior_addr),
@@ -242,6 +244,7 @@ module viseu_dmap
   dmap_sequencer u_sequencer (
     .clk               (clk_dmap),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .block_push        (block_push),
     .block_mod         (block_mod),
     .block_rot         (block_rot),

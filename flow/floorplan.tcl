@@ -162,6 +162,133 @@ if {$mouth_depth > 0} {
   }
 }
 
+# CHANNEL REGISTERS
+# A_DOUT has only what is left of the cycle after the read, so its capture register, and the
+# registers that drive A_DIN and A_ADDR, are fixed in the rows next to their pins. They are
+# packed at the width of their scan twins, which replace them later at the same places.
+proc feeds {inst target depth} {
+  foreach output [$inst getITerms] {
+    set net [$output getNet]
+    if {![$output isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    if {$net eq $target} {
+      return 1
+    }
+    if {$depth > 1} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [feeds [$load getInst] $target [expr {$depth - 1}]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set db [ord::get_db]
+array set scan_twin $scan_map
+set site_width [to_dbu $track_pitch_x]
+set reach [to_dbu $channel_register_reach]
+set fixed 0
+set missed {}
+foreach side {west east} {
+  foreach entry $stacks($side) {
+    lassign $entry bank sram
+    set box [$sram getBBox]
+    if {$bank_orient($bank) eq $facing_down} {
+      set edge [$box yMin]
+      set inner [expr {$edge - [to_dbu [expr {$sram_channel / 2}]]}]
+    } else {
+      set edge [$box yMax]
+      set inner [expr {$edge + [to_dbu [expr {$sram_channel / 2}]]}]
+    }
+
+    set rows {}
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      set low [expr {min($edge, $inner)}]
+      set high [expr {max($edge, $inner)}]
+      if {[$row_box yMin] >= $low && [$row_box yMax] <= $high && \
+          [$row_box xMin] < [$box xMax] && [$row_box xMax] > [$box xMin]} {
+        lappend rows [list [expr {abs(([$row_box yMin] + [$row_box yMax]) / 2 - $edge)}] $row]
+      }
+    }
+    set rows [lmap entry [lsort -integer -index 0 $rows] {lindex $entry 1}]
+    foreach row $rows {
+      set next_free($row) [expr {max([[$row getBBox] xMin], [$box xMin])}]
+    }
+
+    set registers {}
+    foreach iterm [$sram getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![regexp {^A_(DOUT|DIN|ADDR)\[} $pin -> kind]} {
+        continue
+      }
+      # A register with an enable may also feed its own hold mux, which goes along.
+      set register_pin [expr {$kind eq "DOUT" ? "D" : "Q"}]
+      set register NULL
+      set others {}
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {$other eq $iterm} {
+          continue
+        } elseif {$register eq "NULL" && [[$other getMTerm] getName] eq $register_pin && \
+                  [info exists scan_twin([[$inst getMaster] getName])]} {
+          set register $inst
+        } else {
+          lappend others $inst
+        }
+      }
+      foreach inst $others {
+        if {$register ne "NULL" && ![feeds $inst [[$register findITerm D] getNet] 2]} {
+          set register NULL
+        }
+      }
+      if {$register eq "NULL"} {
+        lappend missed "[$sram getName]/$pin"
+        continue
+      }
+      lassign [$iterm getAvgXY] ok pin_x pin_y
+      lappend registers [list $pin_x $register]
+    }
+
+    foreach entry [lsort -integer -index 0 $registers] {
+      lassign $entry pin_x register
+      set width [[$db findMaster $scan_twin([[$register getMaster] getName])] getWidth]
+      set target [expr {$pin_x - $width / 2}]
+      set done 0
+      foreach row $rows {
+        set row_box [$row getBBox]
+        set origin [$row_box xMin]
+        set limit [expr {min([$row_box xMax], [$box xMax]) - $width}]
+        set x [expr {min(max($target, $next_free($row)), $limit)}]
+        set x [expr {$origin + (($x - $origin) / $site_width) * $site_width}]
+        if {$x < $next_free($row)} {
+          set x [expr {$x + $site_width}]
+        }
+        if {$x <= $limit && abs($x - $target) <= $reach} {
+          $register setOrient [$row getOrient]
+          $register setLocation $x [$row_box yMin]
+          $register setPlacementStatus FIRM
+          set next_free($row) [expr {$x + $width}]
+          incr fixed
+          set done 1
+          break
+        }
+      }
+      if {!$done} {
+        lappend missed [$register getName]
+      }
+    }
+  }
+}
+puts "floorplan: $fixed channel registers fixed beside their SRAM pins, [llength $missed] left to the placer"
+foreach name [lrange $missed 0 9] {
+  puts "floorplan:   $name"
+}
+
 # LANE COLUMN
 if {$lane_fence} {
   set region [odb::dbRegion_create $block lanes]

@@ -39,10 +39,74 @@ read_timing
 set_routing_layers -signal $min_route_layer-$max_route_layer
 estimate_parasitics -placement
 
+# TIE CELLS
+# Synthesis leaves one tie cell for each constant. Its loads are split into groups of neighbours
+# along the curve, each with a tie cell of its own at the group's centre.
+proc share_ties {master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set output [lindex [$master getMTerms] 0]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      set output $mterm
+    }
+  }
+  set loads {}
+  set old {}
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $master} {
+      continue
+    }
+    set net [[$inst findITerm [$output getName]] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] ok x y
+        lappend loads [list [curve_index $x $y] $iterm $x $y]
+      }
+    }
+    if {[llength [$net getBTerms]] == 0} {
+      lappend old $inst $net
+    }
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set count 0
+  for {set i 0} {$i < [llength $loads]} {incr i $::tie_fanout} {
+    set group [lrange $loads $i [expr {$i + $::tie_fanout - 1}]]
+    set x 0
+    set y 0
+    foreach entry $group {
+      incr x [lindex $entry 2]
+      incr y [lindex $entry 3]
+    }
+    set name ${master_name}_shared_$count
+    set tie [odb::dbInst_create $block $master $name]
+    $tie setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $tie setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    [$tie findITerm [$output getName]] connect $net
+    foreach entry $group {
+      set iterm [lindex $entry 1]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr count
+  }
+  foreach {inst net} $old {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  puts "place: [llength $loads] loads of $master_name on $count cells"
+}
+
+foreach tie $tie_cells {
+  share_ties $tie
+}
+
 # PORT BUFFERS AND ELECTRICAL REPAIR
 buffer_ports
-repair_tie_fanout -separation 1 $tie_low
-repair_tie_fanout -separation 1 $tie_high
 repair_design
 save 4_3_resized
 
@@ -51,6 +115,9 @@ global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# Timing repair takes out buffers that the first repair put in, so slew and load are repaired again.
+repair_design
 detailed_placement
 check_placement -verbose
 

@@ -34,6 +34,9 @@ foreach inst $flops {
   if {$twin eq "NULL"} {
     error "no scan flop $scan_twin([$plain getName]) in the library"
   }
+  set status [$inst getPlacementStatus]
+  set orient [$inst getOrient]
+  lassign [$inst getLocation] x y
   set pins {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -43,6 +46,11 @@ foreach inst $flops {
   }
   odb::dbInst_destroy $inst
   set scan_flop [odb::dbInst_create $block $twin $name]
+  if {$status ne "NONE"} {
+    $scan_flop setOrient $orient
+    $scan_flop setLocation $x $y
+    $scan_flop setPlacementStatus $status
+  }
   foreach {pin net} $pins {
     set iterm [$scan_flop findITerm $pin]
     if {$iterm eq "NULL"} {

@@ -81,30 +81,9 @@ proc location {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc hilbert {x y} {
-  set n 65536
-  set d 0
-  for {set s [expr {$n / 2}]} {$s > 0} {set s [expr {$s / 2}]} {
-    set rx [expr {($x & $s) > 0}]
-    set ry [expr {($y & $s) > 0}]
-    set d [expr {$d + $s * $s * ((3 * $rx) ^ $ry)}]
-    if {!$ry} {
-      if {$rx} {
-        set x [expr {$n - 1 - $x}]
-        set y [expr {$n - 1 - $y}]
-      }
-      lassign [list $y $x] x y
-    }
-  }
-  return $d
-}
-
-set die [$block getDieArea]
-set scale [expr {65535.0 / max([$die dx], [$die dy])}]
-
 proc curve_position {inst} {
   lassign [location $inst] x y
-  return [hilbert [expr {int($x * $::scale)}] [expr {int($y * $::scale)}]]
+  return [curve_index $x $y]
 }
 
 proc new_net {prefix} {
@@ -296,6 +275,7 @@ foreach iterm $loads {
   $iterm disconnect
   $iterm connect $port_net
 }
+detailed_placement
 
 # CONSTRAINT CHECK
 read_timing

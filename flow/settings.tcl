@@ -11,8 +11,8 @@ set slow_libs [list \
   $kit_dir/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
 set site CoreSite
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
-set tie_low sg13g2_tielo/L_LO
-set tie_high sg13g2_tiehi/L_HI
+set tie_cells {sg13g2_tielo sg13g2_tiehi}
+set tie_fanout 8                   ;# the library's fanout limit
 if {[info exists ::env(LAYOUT_THREADS)]} {
   set threads $::env(LAYOUT_THREADS)
 } else {
@@ -29,6 +29,29 @@ proc read_kit {} {
   set_thread_count $::threads
 }
 
+# Index of a point along a Hilbert curve over the die, so that points close in the index lie close together.
+proc curve_index {x y} {
+  set die [[ord::get_db_block] getDieArea]
+  set scale [expr {65535.0 / max([$die dx], [$die dy])}]
+  set x [expr {int($x * $scale)}]
+  set y [expr {int($y * $scale)}]
+  set n 65536
+  set d 0
+  for {set s [expr {$n / 2}]} {$s > 0} {set s [expr {$s / 2}]} {
+    set rx [expr {($x & $s) > 0}]
+    set ry [expr {($y & $s) > 0}]
+    set d [expr {$d + $s * $s * ((3 * $rx) ^ $ry)}]
+    if {!$ry} {
+      if {$rx} {
+        set x [expr {$n - 1 - $x}]
+        set y [expr {$n - 1 - $y}]
+      }
+      lassign [list $y $x] x y
+    }
+  }
+  return $d
+}
+
 proc read_timing {} {
   read_sdc $::env(LAYOUT_SDC)
   source $::platform_dir/setRC.tcl
@@ -39,7 +62,7 @@ proc read_timing {} {
 set top viseu_dmap
 set core_utilization 0.53          ;# cells and SRAMs over the core, at the floorplan
 set core_aspect 1.6                ;# width over height
-set core_margin_x 10.08            ;# whole sites and tracks from the die edge
+set core_margin_x 40.32            ;# a routing lane beside each stack, in whole sites and tracks
 set core_margin_y 11.34            ;# whole rows and tracks
 set track_pitch_x 0.48
 set track_pitch_y 0.42
@@ -51,7 +74,8 @@ set prior_banks *u_prior_store*
 set sram_channel 80.0              ;# between the two pin edges of a pair
 set sram_gap 20.0                  ;# between the pairs, pinless edges face each other
 set sram_halo 5.0                  ;# rows kept off every SRAM edge
-set mouth_depth 0.0                ;# soft blockage at the inner end of each channel, 0 for none
+set channel_register_reach 50.0    ;# farthest a channel register sits from its SRAM pin
+set mouth_depth 30.0               ;# soft blockage at the inner end of each channel, 0 for none
 
 # LANE COLUMN
 set lane_cells {*u_lane* *u_candidates*}

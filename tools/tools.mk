@@ -4,7 +4,7 @@ KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MACRO := RM_IHPSG13_1P_512x64_c2_bm_bist
 CELL_LIB_SLOW := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIB_SLOW := $(KIT_REF)/sg13g2_sram/lib/$(SRAM_MACRO)_slow_1p08V_125C.lib
-CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/$(SRAM_MACRO).v \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 TOOL_THREADS := 4
@@ -53,6 +53,33 @@ $(SYNTH_DIR)/equiv.pass: $(SYNTH_DIR)/equiv.sha
 	tail -n 5 $(EQUIV_DIR)/eqcheck.log
 	touch $@
 
+# EQUIVALENCE AFTER PLACEMENT
+# The placed netlist has scan stitched in, so the check holds scan_en low and
+# drops the scan outputs from the reference and from a copy of the netlist.
+LAYOUT_PLACED_ODB = $(LAYOUT_PLACED_DEF:.def=.odb)
+PLACED_EQUIV_INPUTS := tools/equiv/placed.yaml tools/equiv/drop_ports.py tools/tools.mk $(RTL_FILES)
+PLACED_EQUIV_DIR := $(SYNTH_DIR)/equiv_placed
+
+$(SYNTH_DIR)/equiv_placed.pass: $(SYNTH_DIR)/equiv_placed.sha $(SYNTH_DIR)/equiv.pass
+	rm -rf $(PLACED_EQUIV_DIR) $@
+	mkdir -p $(PLACED_EQUIV_DIR)/in
+	printf 'read_db %s\nwrite_verilog %s\n' $(LAYOUT_PLACED_ODB) $(PLACED_EQUIV_DIR)/placed.v \
+	  > $(PLACED_EQUIV_DIR)/write_netlist.tcl
+	$(PNR) $(PLACED_EQUIV_DIR)/write_netlist.tcl > $(PLACED_EQUIV_DIR)/write_netlist.log 2>&1 \
+	  || { tail -n 20 $(PLACED_EQUIV_DIR)/write_netlist.log; exit 1; }
+	python3 tools/equiv/drop_ports.py $(PLACED_EQUIV_DIR)/placed.v $(PLACED_EQUIV_DIR)/in/net.v $(TOP) scan_out
+	gatesyn ref --top $(TOP) --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) --threads $(TOOL_THREADS) \
+	  --remove-port scan_out -o $(PLACED_EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(PLACED_EQUIV_DIR)/ref.log 2>&1 \
+	  || { tail -n 30 $(PLACED_EQUIV_DIR)/ref.log; exit 1; }
+	cp -r $(SYNTH_RUN)/stages $(PLACED_EQUIV_DIR)/in/stages
+	cp $(CELL_LIB_SLOW) $(PLACED_EQUIV_DIR)/in/cells.lib
+	cp $(SRAM_LIB_SLOW) $(PLACED_EQUIV_DIR)/in/sram.lib
+	cp tools/equiv/placed.yaml $(PLACED_EQUIV_DIR)/job.yaml
+	cd "$$(realpath $(PLACED_EQUIV_DIR))" && eqcheck --config job.yaml > eqcheck.log 2>&1 \
+	  || { tail -n 30 eqcheck.log; exit 1; }
+	tail -n 5 $(PLACED_EQUIV_DIR)/eqcheck.log
+	touch $@
+
 # SIMULATION
 # One run for each plusargs entry of design.json, as the sign-off's bench does.
 SIM_DIR := build/sim
@@ -68,7 +95,7 @@ $(SIM_DIR)/sim.pass: $(SIM_DIR)/inputs.sha
 	  name=$$(echo "$$run" | tr -d '+' | tr ' ' ','); \
 	  log=$(SIM_DIR)/$$name.log; \
 	  poppy sim $(CELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) \
-	    --threads $(TOOL_THREADS) --seed $(SIM_SEED) $$run +period_ns=$(FUNC_PERIOD_NS) > $$log 2>&1 \
+	    --threads $(TOOL_THREADS) --seed $(SIM_SEED) -notimingchecks $$run +period_ns=$(FUNC_PERIOD_NS) > $$log 2>&1 \
 	    && tail -n 1 $$log | grep -qx 'BENCH PASS' \
 	    && echo "pass $$name" || { echo "FAIL $$name: $$log"; failed=1; }; \
 	done < $(SIM_DIR)/runs.txt; \

@@ -27,9 +27,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Before the first synthesis the core is sized from an assumed cell area.
-if {[info exists ::env(LAYOUT_CELL_AREA)]} {
-  set cell_area $::env(LAYOUT_CELL_AREA)
+# Once the outline is frozen, the core is sized from the frozen cell area.
+if {$frozen_cell_area ne ""} {
+  set cell_area $frozen_cell_area
 }
 
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
@@ -110,7 +110,6 @@ if {$pin_low > 0 && $pin_high == 0} {
 set core [$block getCoreArea]
 set core_left [microns [$core xMin]]
 set core_right [microns [$core xMax]]
-set core_bottom [microns [$core yMin]]
 set core_top [microns [$core yMax]]
 set bank_y(0) [expr {$core_top - $sram_height}]
 set bank_y(1) [expr {$bank_y(0) - $sram_channel - $sram_height}]
@@ -122,7 +121,6 @@ set bank_orient(2) $facing_down
 set bank_orient(3) $facing_up
 set stack_x(west) $core_left
 set stack_x(east) [expr {$core_right - $sram_width}]
-set stack_bottom $bank_y(3)
 
 foreach side {west east} {
   foreach entry $stacks($side) {
@@ -144,22 +142,6 @@ foreach side {west east} {
   set x0 $stack_x($side)
   set x1 [expr {$x0 + $sram_width}]
   create_blockage -region [list $x0 [expr {$bank_y(2) + $sram_height}] $x1 $bank_y(1)]
-}
-
-if {$mouth_depth > 0} {
-  foreach side {west east} {
-    if {$side eq "west"} {
-      set x1 [expr {$stack_x(west) + $sram_width}]
-      set x0 [expr {$x1 - $mouth_depth}]
-    } else {
-      set x0 $stack_x(east)
-      set x1 [expr {$x0 + $mouth_depth}]
-    }
-    foreach upper {0 2} {
-      set lower [expr {$upper + 1}]
-      create_blockage -soft -region [list $x0 [expr {$bank_y($lower) + $sram_height}] $x1 $bank_y($upper)]
-    }
-  }
 }
 
 # CHANNEL REGISTERS
@@ -287,26 +269,6 @@ foreach side {west east} {
 puts "floorplan: $fixed channel registers fixed beside their SRAM pins, [llength $missed] left to the placer"
 foreach name [lrange $missed 0 9] {
   puts "floorplan:   $name"
-}
-
-# LANE COLUMN
-if {$lane_fence} {
-  set region [odb::dbRegion_create $block lanes]
-  odb::dbBox_create $region \
-    [to_dbu [expr {$stack_x(west) + $sram_width + $sram_halo}]] [to_dbu $stack_bottom] \
-    [to_dbu [expr {$stack_x(east) - $sram_halo}]] [to_dbu $core_top]
-  set group [odb::dbGroup_create $region lanes]
-  set members 0
-  foreach inst [$block getInsts] {
-    foreach pattern $lane_cells {
-      if {[string match $pattern [$inst getName]]} {
-        $group addInst $inst
-        incr members
-        break
-      }
-    }
-  }
-  puts "floorplan: $members cells in the lane column"
 }
 
 source flow/pins.tcl

@@ -41,11 +41,10 @@ estimate_parasitics -placement
 
 # TIE CELLS
 # Synthesis leaves one tie cell for each constant. Its loads are split into groups of neighbours
-# along the curve, each with a tie cell of its own at the group's centre.
+# along a Hilbert curve, each with a tie cell of its own at the group's centre.
 proc share_ties {master_name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
-  set output [lindex [$master getMTerms] 0]
   foreach mterm [$master getMTerms] {
     if {[$mterm getIoType] eq "OUTPUT"} {
       set output $mterm

@@ -29,6 +29,12 @@ proc read_kit {} {
   set_thread_count $::threads
 }
 
+proc read_timing {} {
+  read_sdc $::env(LAYOUT_SDC)
+  source $::platform_dir/setRC.tcl
+  set_dont_use $::dont_use
+}
+
 # Index of a point along a Hilbert curve over the die, so that points close in the index lie close together.
 proc curve_index {x y} {
   set die [[ord::get_db_block] getDieArea]
@@ -52,16 +58,11 @@ proc curve_index {x y} {
   return $d
 }
 
-proc read_timing {} {
-  read_sdc $::env(LAYOUT_SDC)
-  source $::platform_dir/setRC.tcl
-  set_dont_use $::dont_use
-}
-
 # FLOORPLAN
 set top viseu_dmap
 set core_utilization 0.53          ;# cells and SRAMs over the core, at the floorplan
 set core_aspect 1.6                ;# width over height
+set frozen_cell_area {}            ;# um2, set at RTL freeze to hold the outline, empty to size from the netlist
 set core_margin_x 40.32            ;# a routing lane beside each stack, in whole sites and tracks
 set core_margin_y 11.34            ;# whole rows and tracks
 set track_pitch_x 0.48
@@ -75,11 +76,6 @@ set sram_channel 80.0              ;# between the two pin edges of a pair
 set sram_gap 20.0                  ;# between the pairs, pinless edges face each other
 set sram_halo 5.0                  ;# rows kept off every SRAM edge
 set channel_register_reach 50.0    ;# farthest a channel register sits from its SRAM pin
-set mouth_depth 30.0               ;# soft blockage at the inner end of each channel, 0 for none
-
-# LANE COLUMN
-set lane_cells {*u_lane* *u_candidates*}
-set lane_fence 0                   ;# 1 keeps the lanes in the column between the stacks
 
 # PINS
 set pin_layer_horizontal Metal3
@@ -113,4 +109,5 @@ set min_route_layer Metal2
 set max_route_layer Metal5
 
 # TRIAL GLOBAL ROUTE
+# Capacity held back for the detailed router, most on the crowded lower layers.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -30,19 +30,7 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
-# UNCONNECTED SUPPLIES
-set open 0
-foreach inst [[ord::get_db_block] getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      puts "pdn: [$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
-      incr open
-    }
-  }
-}
-if {$open > 0} {
-  error "$open supply pins are on no supply net"
-}
+check_supplies
 
 write_db $::env(LAYOUT_DIR)/3_pdn.odb
 write_def $::env(LAYOUT_DIR)/3_pdn.def

@@ -15,6 +15,7 @@ if {$::env(LAYOUT_PLACE_STEP) eq "global"} {
   set_routing_layers -signal $min_route_layer-$max_route_layer
   global_placement -density $place_density
   detailed_placement
+  check_placement -verbose
   save 4_1_global
   exit
 }
@@ -121,7 +122,7 @@ detailed_placement
 check_placement -verbose
 
 # SUPPLY CHECK
-global_connect
+check_supplies
 foreach net {VDD VSS} {
   if {![check_power_grid -net $net]} {
     error "supply net $net is not fully connected"

@@ -276,6 +276,8 @@ foreach iterm $loads {
   $iterm connect $port_net
 }
 detailed_placement
+check_placement -verbose
+check_supplies
 
 # CONSTRAINT CHECK
 read_timing

@@ -35,6 +35,21 @@ proc read_timing {} {
   set_dont_use $::dont_use
 }
 
+proc check_supplies {} {
+  global_connect
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    error "$open supply pins are on no supply net"
+  }
+}
+
 # Index of a point along a Hilbert curve over the die, so that points close in the index lie close together.
 proc curve_index {x y} {
   set die [[ord::get_db_block] getDieArea]

@@ -40,11 +40,11 @@ from = [
   "u_config_cdc.cfg_valid",
   "u_config_cdc.acknowledge",
   "u_config_cdc.pending",
-  "u_config_cdc.up_h",
+  "u_config_cdc.u_up_sync.q",
   "u_status_cdc.up",
   "u_status_cdc.request",
   "u_status_cdc.acknowledge",
-  "u_status_cdc.dmap_up_h",
+  "u_status_cdc.u_up_sync.q",
 ]
 reason = "handshake and link flags, each a level from one register into a two-flop synchronizer"
 
@@ -59,3 +59,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["hreadyout", "hresp", "hrdata[17]", "hrdata[20]", "hrdata[21]", "hrdata[23]", "hrdata[24]", "hrdata[25]", "hrdata[27]", "hrdata[28]", "hrdata[29]", "hrdata[31]"]
+reason = "the slave has no wait states and answers OKAY, and these read-data bits are zero in every register, the ID included"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "haddr[0]", "haddr[1]", "htrans[0]",
+  "hwdata[7]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]",
+  "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]",
+  "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]",
+  "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]",
+  "hwdata[31]",
+]
+reason = "the slave decodes haddr[11:2] and takes a transfer on htrans[1], and no register holds write data above bit 6"

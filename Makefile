@@ -6,14 +6,12 @@ SHELL := bash
 # DESIGN
 TOP := viseu_dmap
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("design.json"))$(1)))')
+design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))$(1)))')
 RTL_FILES := $(call design_list,["files"])
 BENCH_TOP := $(call design_list,["bench"]["top"].split())
 BENCH_FILES := $(call design_list,["bench"]["files"])
 CASE_FILES := $(shell find tests/cases -type f 2>/dev/null | sort)
 FUNC_SDC := constraints/func.sdc
-SHIFT_SDC := constraints/shift.sdc
-SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/common.sdc
 FUNC_PERIOD_NS := 8.695
 
 # CONTENT STAMPS
@@ -34,10 +32,10 @@ include tools/tools.mk
 
 LAYOUT_PLACED_DEF ?= build/layout/placed.def
 
-.PHONY: help synth equiv sim model cases early early-synth signoff signoff-front ci clean
+.PHONY: help synth equiv equiv-placed sim model cases early early-synth signoff signoff-front ci clean
 
 help:
-	@echo "targets: synth equiv sim model cases $(LAYOUT_TARGETS) early early-synth signoff ci clean"
+	@echo "targets: synth equiv equiv-placed sim model cases $(LAYOUT_TARGETS) early early-synth signoff ci clean"
 
 # SYNTHESIS
 build/synth/inputs.sha: $(SYNTH_INPUTS) design.json FORCE
@@ -50,6 +48,11 @@ build/synth/equiv.sha: $(SYNTH_NETLIST) $(EQUIV_INPUTS) FORCE
 	@$(content_stamp)
 
 equiv: build/synth/equiv.pass
+
+build/synth/equiv_placed.sha: $(LAYOUT_PLACED_ODB) $(PLACED_EQUIV_INPUTS) FORCE
+	@$(content_stamp)
+
+equiv-placed: build/synth/equiv_placed.pass
 
 # SIMULATION
 build/sim/inputs.sha: $(RTL_FILES) $(BENCH_FILES) $(CASE_FILES) $(SIM_INPUTS) design.json FORCE
@@ -74,11 +77,11 @@ early-synth: $(SYNTH_NETLIST)
 signoff-front:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/$(TOP).front
 
-signoff:
+signoff: synth $(LAYOUT_FINAL_TARGETS)
 	signoff run $(SIGNOFF_CONFIG)
 
 # CI
-ci: model signoff-front synth equiv early-synth $(CI_LAYOUT_TARGETS)
+ci: model signoff-front synth equiv early-synth $(CI_LAYOUT_TARGETS) equiv-placed
 
 clean:
 	rm -rf build/synth build/sim build/signoff

@@ -52,10 +52,13 @@ output_budget $dmap_clock $dmap_scan_budget [get_ports [lmap chain $dmap_chains 
 input_budget $ahb_clock $ahb_scan_budget [get_ports {scan_in[7]}]
 output_budget $ahb_clock $ahb_scan_budget [get_ports {scan_out[7]}]
 
-# The scan controls reach registers of both clocks.
-input_budget $dmap_clock $dmap_scan_budget [get_ports {scan_en scan_mode}]
-set_input_delay {*}$ahb_clock -add_delay -max $ahb_scan_budget [get_ports {scan_en scan_mode}]
-set_input_delay {*}$ahb_clock -add_delay -min 0.0 [get_ports {scan_en scan_mode}]
+# The scan controls reach registers of both clocks. Every delay on them is
+# added, so that sourcing the file again after the clock tree ousts none.
+set scan_controls [get_ports {scan_en scan_mode}]
+set_input_delay {*}$dmap_clock -add_delay -max $dmap_scan_budget $scan_controls
+set_input_delay {*}$dmap_clock -add_delay -min 0.0 $scan_controls
+set_input_delay {*}$ahb_clock -add_delay -max $ahb_scan_budget $scan_controls
+set_input_delay {*}$ahb_clock -add_delay -min 0.0 $scan_controls
 
 # CROSSINGS
 # clk_dmap and hclk are unrelated. Each crossing is bounded from its launching

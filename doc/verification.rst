@@ -56,7 +56,8 @@ Run                                                              What it checks 
                                                                  cells, shuffled priors with rewrites and spare
                                                                  writes, extreme cell values; back-pressure
 ``+test=long +case=tests/cases/long``                            long QPSK and long 16-QAM with PASSES set, one
-                                                                 pass each, at full rate
+                                                                 pass each, at full rate; ENABLE cleared while the
+                                                                 first block streams in does not stop it
 ``+test=ring +case=tests/cases/ring_config_change +seed=3``      long 256-QAM, long 64-QAM without rotation and       R1
                                                                  short 16-QAM with 2 passes back to back in ring
                                                                  mode, each CONFIG written during the block before

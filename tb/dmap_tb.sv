@@ -956,6 +956,27 @@ module dmap_tb;
     run_blocks("after the blocks");
   endtask
 
+  // ENABLE is cleared while the first block streams in, which must not stop it
+  task automatic test_long();
+    longint taken_before;
+    full_rate = 1'b1;
+    power_up();
+    aim_stream(0, block_count - 1);
+    program_block(0);
+    wait (cells_taken >= 1000);
+    ahb_write(ADDR_CONFIG, block_config[0] & ~32'(1 << CFG_ENABLE));
+    wait_active();
+    taken_before = cells_taken;
+    #2000.0;
+    if (cells_taken - taken_before < 100)
+      fail($sformatf("%0d cells of a started block taken in 2 us with ENABLE 0", cells_taken - taken_before));
+    fork
+      config_thread(1, block_count - 1);
+    join_none
+    wait_beats(llr_stop);
+    expect_counts(block_count, count_misplaced(0, block_count - 1), "after the blocks");
+  endtask
+
   // two back-to-back blocks, idle, then a block whose first cell comes in
   // the first cycle after the idle time
   task automatic test_back_to_back();
@@ -1366,7 +1387,7 @@ module dmap_tb;
       "stress": test_stream(40, 40, 45, 1'b1);
       "unrotated": test_stream(25, 25, 65, 1'b1);
       "ring": test_stream(10, 10, 75, 1'b0);
-      "long": test_stream(0, 0, 100, 1'b0);
+      "long": test_long();
       "back_to_back": test_back_to_back();
       "dmap_reset": test_dmap_reset();
       "hresetn": test_hresetn();

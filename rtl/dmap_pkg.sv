@@ -2,7 +2,7 @@
 package dmap_pkg;
 
   // LANE COUNT
-  localparam int LANES = 4;
+  localparam int LANES = 3;
 
   // MODULATION CODES
   localparam logic [1:0] MOD_QPSK   = 2'd0;
@@ -24,7 +24,9 @@ package dmap_pkg;
   // CORE HANDOFF
   // Priors reach the candidate generator this many cycles after their point is issued.
   localparam int PRIOR_LAG = 6;
-  localparam int OUT_FIFO_DEPTH = 14;   // QPSK at one point a cycle needs 12 plus the credit return cycles
+  // QPSK at full rate keeps about 12 cycles of points in flight, plus one cycle of credit return and
+  // one spare entry: 14 entries at one point a cycle, 8 at one point every two cycles.
+  localparam int OUT_FIFO_DEPTH = (LANES >= 4) ? 14 : 8;
   localparam int METRIC_W = 28;
   localparam int LANE_DEPTH = 4;   // lane registers from candidate to metric
 

@@ -277,3 +277,46 @@ beside the gates. The input stage's gate opens from the registered
 Full scan uses eight chains: chains 0 to 6 on clk_dmap and chain 7 on hclk,
 balanced by length and stitched by location after global placement. No chain
 crosses a domain or ends on a synchronizer's first stage.
+
+Sizes and floorplan
+-------------------
+
+``LANES`` was set from the first synthesis and placement (runs/, lane count
+record). Four lanes placed 38,788 standard cells and three lanes 33,081, so we
+use three, which brings the count nearest the planned 31,000. The output FIFO
+holds the QPSK points in flight, 8 entries at two cycles a point. With three
+lanes a point takes 22 cycles at 64- and 256-QAM, 6 at 16-QAM and 2 at QPSK.
+
+==================================== =================================================
+Quantity                             Value
+==================================== =================================================
+Synthesized cells (r03)              28,470, of them 5,202 registers
+Standard-cell area at synthesis      466,834 um2
+SRAM area                            8 x 784.48 x 191.34 um = 1,200,819 um2
+Core at 53% and 1.6:1                (466,834 + 1,200,819) / 0.53 = 3,146,500 um2,
+                                     so 2,244.00 x 1,402.38 um (whole sites and rows)
+Die                                  core plus 40.32 um at each side and 11.34 um at
+                                     top and bottom: 2,324.64 x 1,425.06 um
+SRAM stack height                    4 x 191.34 + 80 + 20 + 80 = 945.36 um
+Column between the stacks            2,244.00 - 2 x 784.48 = 675.04 um
+Band south of the stacks             1,402.38 - 945.36 = 457.02 um
+==================================== =================================================
+
+The cell banks stand in the north-west corner and the prior banks in the
+north-east corner, each as two facing pairs. From the north edge down, bank 0
+is placed R0 with its pins down, then an 80 um channel, bank 1 in MX with pins
+up, a 20 um gap, bank 2 in R0, an 80 um channel and bank 3 in MX. Each channel
+holds both SRAMs' address, data and capture registers within 50 um of their
+pins. The side margins of 40.32 um leave a routing lane past each stack.
+
+The lanes and the candidate generator fill the column between the stacks, the
+fold sits below them, and the sequencer and clock control sit under the clock
+pins. The band south of the stacks holds the input stage at the west and the
+output stage and prior port at the east. The cell stream enters on the west
+edge south of the cell banks, both decoder ports leave the east edge south of
+the prior banks, and AHB, clocks, resets, scan and ``irq`` are on the north
+edge between the stacks.
+
+The grid has Metal1 rails, Metal5 straps across the SRAMs' Metal4 supply pins,
+and TopMetal1 straps as the block's supply pins. TopMetal2 belongs to the chip
+grid and is left empty. Signals route on Metal2 to Metal5.

@@ -162,5 +162,5 @@ Running the bench
 
 The bench needs the RTL, the SRAM model of the PDK with ``FUNCTIONAL``
 defined, and a model of ``sg13g2_slgcp_1``. In the simulator at hand, the ten
-runs take about 16 s together, between 0.5 s (registers) and 3 s (ring and
+runs take about 15 s together, between 0.5 s (registers) and 3.5 s (ring and
 workload).

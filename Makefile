@@ -84,4 +84,4 @@ signoff: synth $(LAYOUT_FINAL_TARGETS)
 ci: model signoff-front synth equiv early-synth $(CI_LAYOUT_TARGETS) equiv-placed
 
 clean:
-	rm -rf build/synth build/sim build/signoff
+	rm -rf build/synth build/sim

@@ -1,0 +1,132 @@
+// Configuration crossing from hclk into clk_dmap by four-phase handshake.
+module dmap_config_cdc (
+  input  logic       hclk,
+  input  logic       hresetn,
+  input  logic [6:0] cfg_word_h,
+  input  logic       cfg_changed_h,
+  output logic       cfg_current_h,
+  input  logic       clk,
+  input  logic       rst_n,
+  output logic [6:0] cfg_word,
+  output logic       cfg_valid
+);
+
+  // DMAP SIDE
+  logic       up;                // hclk side has seen this domain's reset
+  logic       down_seen;         // hclk side reports this domain down
+  logic       linked;
+  logic       request;
+  logic       acknowledge_seen;
+  logic       pending_seen;
+  logic       capture;
+
+  // HCLK SIDE
+  logic       up_h;
+  logic       request_h;
+  logic       acknowledge;
+  logic       load;
+  logic       pending;           // a new value waits to cross
+  logic       valid_h;
+  logic [6:0] hold;              // no reset
+
+  // LINK
+  // After its reset this side keeps up low until the hclk side has seen it
+  // low. The hclk side has then dropped any open acknowledge and flushed its
+  // request synchronizer, so the first request after a reset starts clean.
+  dmap_sync u_up_sync (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (up),
+    .q     (up_h)
+  );
+
+  dmap_sync u_down_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (!up_h),
+    .q     (down_seen)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      up <= 1'b0;
+    end else if (down_seen) begin
+      up <= 1'b1;
+    end
+  end
+
+  assign linked = up && !down_seen;
+
+  // REQUEST AND CAPTURE
+  dmap_sync u_acknowledge_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (acknowledge),
+    .q     (acknowledge_seen)
+  );
+
+  dmap_sync u_pending_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (pending),
+    .q     (pending_seen)
+  );
+
+  assign capture = request && acknowledge_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request <= 1'b0;
+      cfg_valid <= 1'b0;
+      cfg_word <= '0;
+    end else if (capture) begin
+      request <= 1'b0;
+      cfg_valid <= 1'b1;
+      cfg_word <= hold;
+    end else if (linked && !request && !acknowledge_seen && (pending_seen || !cfg_valid)) begin
+      request <= 1'b1;
+    end
+  end
+
+  // HOLD AND ACKNOWLEDGE
+  // The request synchronizer and the acknowledge take no reset from hresetn,
+  // so an AHB reset never cuts a handshake short. They follow the dmap side,
+  // which is reset, within three hclk edges.
+  dmap_sync u_request_sync (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (request),
+    .q     (request_h)
+  );
+
+  assign load = request_h && !acknowledge && up_h;
+
+  always_ff @(posedge hclk) begin
+    acknowledge <= request_h && up_h;
+  end
+
+  always_ff @(posedge hclk) begin
+    if (load) begin
+      hold <= cfg_word_h;
+    end
+  end
+
+  // PENDING AND CURRENT
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      pending <= 1'b1;
+    end else begin
+      pending <= cfg_changed_h || (pending && !load);
+    end
+  end
+
+  dmap_sync u_valid_sync (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (cfg_valid),
+    .q     (valid_h)
+  );
+
+  assign cfg_current_h = valid_h && !pending && !request_h && !acknowledge;
+
+endmodule

@@ -12,9 +12,12 @@ module dmap_clock_control (
   // ENABLE REGISTERS
   // They stay on the ungated clock next to the gates, so the long enable
   // wires from the sequencer end in a flop with a full cycle to arrive.
+  // Every gate is held open through the reset, so the registers behind it see
+  // clock edges while reset is asserted and leave it in a known state even
+  // where the reset arrives without an edge (a power-up with reset already low).
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      enable <= '0;
+      enable <= '1;
     end else begin
       enable <= busy_next;
     end

@@ -1294,7 +1294,15 @@ module dmap_tb;
       ahb_run(ops);
       blocks_before = ops[2].rdata;
       framing_before = ops[3].rdata;
-      repeat ($urandom % 60) @(posedge hclk);
+      // Near the end of a block the window after the clear is stretched over its completion, so the
+      // loop is certain to see one block event whatever the lane count does to the timing.
+      if (blocks_done < block_count - 1 && llr_block == blocks_done && llr_pass == block_passes[llr_block] - 1
+          && llr_beat + 40 >= block_points[llr_block]) begin
+        wait (blocks_done > int'(blocks_before));
+        repeat (100) @(posedge hclk);
+      end else begin
+        repeat ($urandom % 60) @(posedge hclk);
+      end
       ops.delete();
       ops.push_back(op_read(ADDR_BLOCKS));
       ops.push_back(op_read(ADDR_FRAMING));

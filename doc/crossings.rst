@@ -1,0 +1,188 @@
+Clock-domain crossings
+======================
+
+Viseu-DMAP has two asynchronous clocks, clk_dmap (8.695 ns) and hclk (20 ns).
+Everything that passes between them goes through two modules,
+``dmap_config_cdc`` and ``dmap_status_cdc``. The only other crossing is the
+datapath reset, which enters through ``dmap_reset_sync``. Every synchronizer
+is a ``dmap_sync`` instance with two flops, and its first stage
+(``first_stage``) feeds the second and nothing else.
+
+Both data crossings use the same four-phase handshake, and the dmap side is
+always the requester. It raises ``request``, the hclk side answers with
+``acknowledge``, the dmap side drops ``request`` and waits for
+``acknowledge`` to fall before it starts again. One word moves per handshake,
+held stable in a register without reset (``hold``) from the moment it is
+loaded until the other side has taken it.
+
+Crossings
+---------
+
+============================== ============ ======== ============================================================================
+Signal                         From         To       Scheme
+============================== ============ ======== ============================================================================
+``dmap_rst_n`` (port)          asynchronous clk_dmap reset synchronizer, ``u_reset_sync``
+config ``request``             clk_dmap     hclk     two flops, ``u_request_sync``
+config ``up``                  clk_dmap     hclk     two flops, ``u_up_sync``
+config ``cfg_valid``           clk_dmap     hclk     two flops, ``u_valid_sync``
+config ``acknowledge``         hclk         clk_dmap two flops, ``u_acknowledge_sync``
+config ``pending``             hclk         clk_dmap two flops, ``u_pending_sync``
+config ``up_h``, inverted      hclk         clk_dmap two flops, ``u_down_sync``
+config ``hold``                hclk         clk_dmap held data into ``cfg_word``, enabled by ``u_acknowledge_sync``
+status ``request``             clk_dmap     hclk     two flops, ``u_request_sync``
+status ``up``                  clk_dmap     hclk     two flops, ``u_up_sync``, output ``dmap_up_h``
+status ``acknowledge``         hclk         clk_dmap two flops, ``u_acknowledge_sync``
+status ``dmap_up_h``, inverted hclk         clk_dmap two flops, ``u_down_sync``
+status ``hold``                clk_dmap     hclk     held data into ``status_h``, enabled by ``u_request_sync`` and ``dmap_up_h``
+============================== ============ ======== ============================================================================
+
+``hresetn`` is not synchronized. AHB releases it on an hclk edge and it is
+timed as an AHB input, so the first transfer after its release is taken.
+``scan_mode`` and ``scan_en`` are static in functional mode.
+
+Normal operation
+----------------
+
+Configuration. An AHB write of CONFIG sets ``pending`` on the edge that
+writes the register. The dmap side sees ``pending``, raises ``request``, and
+the hclk side loads ``hold`` from CONFIG on the edge where it first sees the
+request, clears ``pending`` and raises ``acknowledge`` on the same edge. A
+CONFIG write on that same edge keeps ``pending`` set, so the old word crosses
+now and the new one in the next handshake. The dmap side copies ``hold`` into
+``cfg_word`` on the edge where it first sees ``acknowledge``, sets
+``cfg_valid`` and drops ``request``. The dmap side also requests on its own
+while ``cfg_valid`` is low, that is after its reset.
+
+Status. The dmap side loads ``hold`` from the status word and raises
+``request`` on the same edge, then repeats as soon as the previous handshake
+has closed. The hclk side copies ``hold`` into ``status_h`` on the edge where
+it first sees the request, pulses ``status_update_h`` in the next cycle and
+raises ``acknowledge``. The events (block done, misplaced ``cell_first``)
+travel as 16-bit counts, so two events between words are both counted, and
+the register slave sets an interrupt bit when a count differs from the
+previous word.
+
+``cfg_current_h`` (STATUS.ACTIVE) is high when nothing is pending, no
+configuration handshake is open and the synchronized ``cfg_valid`` is high.
+
+========================================================== ===================================== ===============
+Figure                                                     Cycles                                Measured
+========================================================== ===================================== ===============
+CONFIG write edge to ``cfg_word``                          2 to 3 hclk and 4 to 6 clk_dmap       77 to 108 ns
+CONFIG write edge to ``cfg_current_h`` high                about 8 hclk                          at most 162 ns
+status word period                                         8 hclk                                160 ns
+status word age at ``status_update_h`` (load to update)    about 4 hclk                          at most 82 ns
+dmap reset to ``cfg_valid``                                at most 9 hclk and 9 clk_dmap edges   165 ns after
+                                                                                                 the release
+dmap reset to ``dmap_up_h`` and ``cfg_current_h`` low      at most 3 hclk edges                  checked
+========================================================== ===================================== ===============
+
+A change of a count is therefore visible in BLOCKS or FRAMING at most about
+12 hclk cycles later.
+
+Why the held words are stable
+-----------------------------
+
+Configuration. ``hold`` loads only on an edge where the hclk side sees the
+request while ``acknowledge`` is low, and ``acknowledge`` rises on that same
+edge. The dmap side captures two or three clk_dmap edges later, at least
+17.4 ns after the load. ``hold`` cannot load again before ``acknowledge`` has
+fallen, which needs the request to fall, which the dmap side does only when it
+captures.
+
+Status. ``hold`` loads only when the dmap side starts a request, with its
+synchronized ``acknowledge`` low. The hclk side captures two or three hclk
+edges later, at least 40 ns after the load, and the dmap side does not load
+again until it has seen that capture's ``acknowledge``.
+
+Both held paths and every synchronizer input are bounded to 8 ns with
+``set_max_delay``, well inside those windows.
+
+Reset of one side
+-----------------
+
+dmap reset alone. ``request`` and ``up`` go low, ``cfg_valid`` and
+``cfg_word`` clear, and the hold registers keep their contents. The hclk side
+sees ``up`` low within three hclk edges. It then drops ``acknowledge``, takes
+no new capture or load, clears ``status_h`` and marks the next status word as
+a reload. The dmap side keeps ``up`` low until it has seen the hclk side
+report it down, and it starts no request until it has seen ``up`` come back
+(``linked``). So every request after a dmap reset, however short, meets an
+hclk side whose ``acknowledge`` is low and whose request synchronizer holds
+only samples taken after the reset. The configuration then crosses again
+without any AHB access, and the registers keep their values. The first status
+word is the dmap side's new counts, taken as a reference without an event.
+
+``hresetn`` alone. The hclk side's handshake flops (the request and up
+synchronizers and ``acknowledge``) take no reset from ``hresetn``, so a
+handshake in progress finishes normally and the configuration ``hold`` keeps
+the word being captured. ``pending`` is set by the reset, so the defaults
+cross next. ``status_h``, the update pulse and the reload flag are reset. A
+status word acknowledged during the reset is dropped, and the first word after
+it is a reload, so the old counts are not compared with zero.
+
+A variant that also resets these flops with ``hresetn`` was simulated. With
+synchronizer inputs delayed by up to the 8 ns bound, it captured status words
+5 to 8 ns after their hold register changed, because an AHB reset let the hclk
+side take a request that the dmap side had already given up on a stale
+acknowledge. Leaving the handshake out of ``hresetn`` removes the case.
+
+Power-up. The flops without reset follow the dmap side's reset state through
+the synchronizers within three hclk edges. At power-up, and after scan test,
+``dmap_rst_n`` must therefore be held low for at least three hclk cycles with
+hclk running. Until then these flops are unknown in a four-state simulation.
+
+Constraints
+-----------
+
+- ``set_max_delay 8`` (data path only) from each source flop to the
+  ``first_stage`` of its synchronizer, for the eleven synchronizers in the
+  table. The two ``u_down_sync`` inputs pass through an inverter.
+- ``set_max_delay 8`` from ``u_config_cdc.hold`` to ``u_config_cdc.cfg_word``
+  and from ``u_status_cdc.hold`` to ``u_status_cdc.status_h``.
+- The crossing check lists the two-flop synchronizers as synchronizers, the
+  two hold paths as qualified data (``u_config_cdc.u_acknowledge_sync``, and
+  ``u_status_cdc.u_request_sync`` with ``u_status_cdc.u_up_sync``), and
+  ``dmap_rst_n`` as a reset.
+- No scan chain may end on a ``first_stage`` flop.
+
+Clock gates
+-----------
+
+``dmap_clock_control`` registers ``busy_next`` on the ungated clock beside the
+six root gates, with all gates closed in reset. A unit whose ``busy_next`` is
+high in cycle t receives the clock edge that ends cycle t+1. The gate is the
+kit's latch-based cell, so an enable that changes while the clock is high
+cannot glitch the gated clock. ``scan_en`` opens every gate. Units behind a
+root gate see no edge during reset, so their flops need asynchronous resets.
+
+Verification
+------------
+
+The crossings were simulated at unit level with random clock phases, random
+one-sided resets of random length, a synchronizer model whose first stage
+resolves either way within 1.5 ns of an input change, and optionally random
+input delays up to 8 ns. Each run checks that no word is captured within
+10 ns after its hold register changed, that ``cfg_current_h`` implies the dmap
+side holds CONFIG, and that a status word is a reload exactly when a reset of
+either side came since the previous word.
+
+=========================== ======================= ============================= ===============
+Run                         Resets in an open       Result                        Seeds
+                            handshake, per seed
+=========================== ======================= ============================= ===============
+configuration, 3000 cases   about 700 AHB, 950 dmap no error                      6, each model
+status, 3000 cases          about 1000 AHB, 1500    no error                      6, each model;
+                            dmap                                                  12 with delays
+registers and crossings     40 AHB, 40 dmap         no event, configuration       5
+together                                            crossed again, first access
+                                                    after reset taken
+=========================== ======================= ============================= ===============
+
+Deliberate faults were caught: a hold register reset by ``hresetn``, an
+unsynchronized acknowledge, no link after a dmap reset, ``pending`` not set by
+``hresetn`` or lost on a load edge, no reload after either reset, and the
+handshake reset by ``hresetn`` (status, with delays). The configuration
+crossing with its handshake reset by ``hresetn`` passed, as expected from its
+margin of about 22 ns. Gate-level behaviour and real metastability are not covered by
+these runs.

@@ -150,11 +150,12 @@ Clock gates
 -----------
 
 ``dmap_clock_control`` registers ``busy_next`` on the ungated clock beside the
-six root gates, with all gates closed in reset. A unit whose ``busy_next`` is
-high in cycle t receives the clock edge that ends cycle t+1. The gate is the
-kit's latch-based cell, so an enable that changes while the clock is high
-cannot glitch the gated clock. ``scan_en`` opens every gate. Units behind a
-root gate see no edge during reset, so their flops need asynchronous resets.
+six root gates. The enable registers reset to one, so every gate is open while
+``dmap_rst_n`` is asserted and the units see clock edges during reset. After
+the release, a unit whose ``busy_next`` is high in cycle t receives the clock
+edge that ends cycle t+1. The gate is the kit's latch-based cell, so an enable
+that changes while the clock is high cannot glitch the gated clock.
+``scan_en`` opens every gate.
 
 Verification
 ------------

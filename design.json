@@ -22,26 +22,69 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_dmap", "period_ns": 8.695, "target_ns": 8.695},
-    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_dmap",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "dmap_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "dmap_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "hresetn", "active": "low", "sync": false}
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "dmap_tb",
-    "files": ["tb/dmap_tb.sv"],
+    "files": [
+      "tb/dmap_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": null,
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +case=tests/cases/workload",
+      "+test=rate +case=tests/cases/rate",
+      "+test=unrotated +case=tests/cases/unrotated +seed=2",
+      "+test=long +case=tests/cases/long",
+      "+test=ring +case=tests/cases/ring_config_change +seed=3",
+      "+test=stress +case=tests/cases/qam16_3_passes +seed=4",
+      "+test=back_to_back +case=tests/cases/back_to_back +seed=5",
+      "+test=dmap_reset +case=tests/cases/dmap_reset +seed=6",
+      "+test=hresetn +case=tests/cases/hresetn +seed=7",
+      "+test=registers +case=tests/cases/framing +seed=8"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/dmap_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": ["ETSI EN 302 755 (DVB-T2)"]}
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "ETSI EN 302 755 (DVB-T2)"
+    ]
+  }
 }

@@ -138,7 +138,7 @@ module dmap_input
   // SKID BUFFER
   logic [1:0]  skid_count;
   logic [1:0]  skid_count_next;
-  logic [31:0] skid_data [2];
+  logic [1:0][31:0] skid_data;
   logic [1:0]  skid_first;
   logic [1:0]  skid_last;
   logic        pop;

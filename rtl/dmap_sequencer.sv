@@ -66,7 +66,7 @@ module dmap_sequencer
   // still in idle.
   localparam int ENTRY_W = 2 + 1 + 15 + 2 + 12;
 
-  logic [ENTRY_W-1:0] queue [2];
+  logic [1:0][ENTRY_W-1:0] queue;
   logic [1:0]         queue_count;
   logic               queue_pop;
   logic [ENTRY_W-1:0] queue_head;
@@ -208,7 +208,7 @@ module dmap_sequencer
   end
 
   // SAMPLE BUFFER
-  logic [63:0] sample [SAMPLE_DEPTH];
+  logic [SAMPLE_DEPTH-1:0][63:0] sample;
   logic [1:0]  sample_write;
   logic [1:0]  sample_read;
   logic [63:0] sample_head;

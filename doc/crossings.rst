@@ -4,8 +4,8 @@ Clock-domain crossings
 Viseu-DMAP has two asynchronous clocks, clk_dmap (8.695 ns) and hclk (20 ns).
 Everything that passes between them goes through two modules,
 ``dmap_config_cdc`` and ``dmap_status_cdc``. The only other crossing is the
-datapath reset, which enters through ``dmap_reset_sync``. Every synchronizer
-is a ``dmap_sync`` instance with two flops, and its first stage
+datapath reset, which enters through ``dmap_reset_sync``. Every other
+synchronizer is a ``dmap_sync`` instance with two flops, and its first stage
 (``first_stage``) feeds the second and nothing else.
 
 Both data crossings use the same four-phase handshake, and the dmap side is
@@ -136,8 +136,8 @@ Constraints
 -----------
 
 - ``set_max_delay 8`` (data path only) from each source flop to the
-  ``first_stage`` of its synchronizer, for the eleven synchronizers in the
-  table. The two ``u_down_sync`` inputs pass through an inverter.
+  ``first_stage`` of its synchronizer, for the ten two-flop synchronizers in
+  the table. The two ``u_down_sync`` inputs pass through an inverter.
 - ``set_max_delay 8`` from ``u_config_cdc.hold`` to ``u_config_cdc.cfg_word``
   and from ``u_status_cdc.hold`` to ``u_status_cdc.status_h``.
 - The crossing check lists the two-flop synchronizers as synchronizers, the

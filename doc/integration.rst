@@ -35,7 +35,9 @@ Clocks and resets
 - ``clk_dmap`` (115 MHz) and ``hclk`` (50 MHz) are asynchronous. Every path
   between them is a synchronized crossing inside the block.
 - ``dmap_rst_n`` can be asserted at any time and is released inside the block
-  through a synchronizer. The decoder's port logic on the prior and extrinsic
+  through a synchronizer. It must stay low for at least three hclk cycles with
+  hclk running, at power-up and after scan, because the hclk side of both
+  crossings takes its state from the dmap reset. The decoder's port logic on the prior and extrinsic
   streams must be reset together with ``dmap_rst_n``, because a reset of the
   demapper drops a pass without a marker.
 - ``hresetn`` must be released on an hclk edge, as AHB requires. It is used

@@ -98,7 +98,7 @@ Address  Name         Access Reset     Fields
 
 ``irq`` is high while any bit of IRQ_STATUS and IRQ_ENABLE is set in both.
 STATUS, BLOCKS and FRAMING are copies of the dmap domain's values, renewed by
-each status handshake (about every 16 hclk cycles). They wrap at 16 bits, and
+each status handshake (every 8 hclk cycles). They wrap at 16 bits, and
 read zero while the dmap domain is in reset.
 
 Where requests meet

@@ -75,7 +75,7 @@ early-synth: $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out build/signoff/$(TOP).early-synth
 
 signoff-front:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/$(TOP).front
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP).front
 
 signoff: synth $(LAYOUT_FINAL_TARGETS)
 	signoff run $(SIGNOFF_CONFIG)

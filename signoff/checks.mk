@@ -4,15 +4,15 @@
 include tools/checks.mk
 
 CHECKS_DIR := build/checks
-CHECK_RUN := python3 signoff/checks/run_tool.py
-CHECKS := reset-x utilization scan-shift
+CHECK_RUN := python3 -B signoff/checks/run_tool.py
+CHECKS := reset-x utilization scan-shift clock-tree
 
 .PHONY: checks $(addprefix check-,$(CHECKS))
 
 checks:
 	@failed=0; \
 	for check in $(CHECKS); do \
-	  $(MAKE) --no-print-directory check-$$check || failed=$$((failed + 1)); \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || failed=$$((failed + 1)); \
 	done; \
 	echo "checks: $$(( $(words $(CHECKS)) - failed )) passed, $$failed failed"; \
 	test $$failed = 0
@@ -20,7 +20,7 @@ checks:
 # FOUR-STATE RESET
 check-reset-x:
 	@mkdir -p $(CHECKS_DIR)/reset_x
-	@python3 signoff/checks/reset_x.py --simulator "$(CHECK_SIM)" --models $(CHECK_MODELS) \
+	@python3 -B signoff/checks/reset_x.py --simulator "$(CHECK_SIM)" --models $(CHECK_MODELS) \
 	  --log $(CHECKS_DIR)/reset_x/sim.log
 
 # UTILIZATION AT THE FLOORPLAN
@@ -37,5 +37,16 @@ check-utilization:
 CHECK_SCAN_LAYOUT ?= $(if $(wildcard build/layout/final.def),build/layout/final.def,build/layout/4_2_stitch.odb)
 
 check-scan-shift:
-	@python3 signoff/checks/scan_shift.py --simulator "$(CHECK_GATE_SIM)" --models $(CHECK_MODELS) \
+	@python3 -B signoff/checks/scan_shift.py --simulator "$(CHECK_GATE_SIM)" --models $(CHECK_MODELS) \
 	  --pnr "$(CHECK_PNR)" --layout $(CHECK_SCAN_LAYOUT) --work $(CHECKS_DIR)/scan
+
+# CLOCK TREE
+# Bounds and their reasons are in the checks notes. The routed layout is read with its extracted
+# parasitics once they exist, else the tree stage with placement estimates.
+CHECK_TREE_LAYOUT ?= $(if $(wildcard build/layout/final.def),build/layout/final.def,build/layout/5_cts.odb)
+CHECK_TREE_SPEF ?= $(if $(wildcard build/layout/final.def),$(wildcard build/layout/final.spef))
+
+check-clock-tree:
+	@$(CHECK_RUN) --name clock_tree --log $(CHECKS_DIR)/clock_tree/run.log -- \
+	  env CHECK_LAYOUT=$(CHECK_TREE_LAYOUT) CHECK_SPEF=$(CHECK_TREE_SPEF) CHECK_SDC=$(FUNC_SDC) \
+	  CHECK_MAX_SKEW_NS=0.3 CHECK_MAX_INSERTION_NS=2.5 $(CHECK_PNR) signoff/checks/clock_tree.tcl

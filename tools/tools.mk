@@ -92,7 +92,7 @@ $(SIM_DIR)/sim.pass: $(SIM_DIR)/inputs.sha
 	  > $(SIM_DIR)/runs.txt
 	failed=0; \
 	while read -r run; do \
-	  name=$$(echo "$$run" | tr -d '+' | tr ' ' ','); \
+	  name=$$(echo "$$run" | tr -d '+' | tr ' /' ',_'); \
 	  log=$(SIM_DIR)/$$name.log; \
 	  poppy sim $(CELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) \
 	    --threads $(TOOL_THREADS) --seed $(SIM_SEED) -notimingchecks $$run +period_ns=$(FUNC_PERIOD_NS) > $$log 2>&1 \

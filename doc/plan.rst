@@ -320,3 +320,44 @@ edge between the stacks.
 The grid has Metal1 rails, Metal5 straps across the SRAMs' Metal4 supply pins,
 and TopMetal1 straps as the block's supply pins. TopMetal2 belongs to the chip
 grid and is left empty. Signals route on Metal2 to Metal5.
+
+Timing budget and turnaround
+----------------------------
+
+The clock period is 8.695 ns. Setup uncertainty (0.26 ns) and the 5% late
+derate on cells and wires leave about 8.0 ns of logic and wire per stage at the
+slow corner.
+
+- SRAM read. Clock to A_DOUT is 6.4 to 6.7 ns at slow. Each A_DOUT bit is
+  captured by a register in the SRAM's channel, within 50 um of its pin, with no
+  logic between. Bank select and byte alignment take the next two cycles.
+- SRAM input hold. A_DIN needs about 1.05 ns of hold at slow and 0.41 ns at
+  fast, A_ADDR about 0.9 and 0.36 ns. The SRAM clock pins are therefore clocked
+  about 0.9 ns ahead of their channel registers, and one delay cell on each
+  A_DIN and A_ADDR pin covers the rest. This lead also shortens the A_DOUT
+  path by the same amount, which leaves it about 0.4 ns.
+- Fold loop. The held minimum takes one 28-bit compare and its select per
+  cycle. The lane reduction (one compare for each pair of lanes, shared by all
+  sixteen minima) runs a stage ahead.
+- Clock-gate enables. The sequencer computes every unit's busy a cycle ahead,
+  and ``dmap_clock_control`` registers it beside the root gates, so the long
+  wire from the sequencer has a full cycle.
+
+The decoder turnaround runs from the accepted write with ``prior_last`` to the
+first beat of the next pass. The next pass's first sample is read while the
+priors are written, so only the prior path counts. With three lanes:
+
+======================================================== ======
+Step                                                     Cycles
+======================================================== ======
+Port register, issue of the first point                  2
+Prior write, read, capture beside the SRAM               3
+Bank select and byte alignment (priors reach the lanes)  2
+Prior sum, metric add, lane reduction                    2
+Candidate cycles of the first point (64/256-QAM)         22
+Last compare, extrinsic, round and saturate, FIFO head   3
+Total                                                    34
+======================================================== ======
+
+The testbench measures 34 cycles, against the limit of 40. Any stage added on
+this path for wire delay comes out of the remaining six cycles.

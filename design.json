@@ -63,6 +63,7 @@
       "+test=ring +case=tests/cases/ring_config_change +seed=3",
       "+test=stress +case=tests/cases/qam16_3_passes +seed=4",
       "+test=back_to_back +case=tests/cases/back_to_back +seed=5",
+      "+test=block_queue +case=tests/cases/block_queue",
       "+test=dmap_reset +case=tests/cases/dmap_reset +seed=6",
       "+test=hresetn +case=tests/cases/hresetn +seed=7",
       "+test=registers +case=tests/cases/framing +seed=8"

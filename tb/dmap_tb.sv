@@ -977,6 +977,18 @@ module dmap_tb;
     expect_counts(block_count, count_misplaced(0, block_count - 1), "after the blocks");
   endtask
 
+  // Single-pass blocks at full cell rate keep the ring full, so the first cell
+  // of each block from the fourth on meets a full two-entry block queue.
+  task automatic test_block_queue();
+    full_rate = 1'b1;
+    power_up();
+    run_blocks("after the blocks");
+    require_rate(3);
+    for (int b = 1; b < block_count; b++)
+      $display("block %0d: first cell taken %0d cycles after it was offered", b,
+               first_taken_cycle[b] - first_offer_cycle[b]);
+  endtask
+
   // two back-to-back blocks, idle, then a block whose first cell comes in
   // the first cycle after the idle time
   task automatic test_back_to_back();
@@ -1397,6 +1409,7 @@ module dmap_tb;
       "ring": test_stream(10, 10, 75, 1'b0);
       "long": test_long();
       "back_to_back": test_back_to_back();
+      "block_queue": test_block_queue();
       "dmap_reset": test_dmap_reset();
       "hresetn": test_hresetn();
       "registers": test_registers();

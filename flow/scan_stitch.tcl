@@ -247,11 +247,12 @@ proc buffer_loads {loads level} {
       incr x $load_x
       incr y $load_y
     }
-    set name scan_en_tree_${level}_[llength $drivers]
-    set inst [odb::dbInst_create $::block $buffer $name]
+    set index [llength $drivers]
+    set inst [odb::dbInst_create $::block $buffer scan_en_tree_${level}_$index]
     $inst setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $::block $name]
+    # A net may not share its name with a cell, which the netlist reader of sign-off refuses.
+    set net [odb::dbNet_create $::block scan_en_net_${level}_$index]
     [$inst findITerm X] connect $net
     foreach iterm $group {
       $iterm disconnect

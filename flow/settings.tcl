@@ -9,6 +9,9 @@ set sram_lef $platform_dir/lef/$sram_master.lef
 set slow_libs [list \
   $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $kit_dir/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+set fast_libs [list \
+  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit_dir/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
 set site CoreSite
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set tie_cells {sg13g2_tielo sg13g2_tiehi}
@@ -25,6 +28,21 @@ proc read_kit {} {
   read_lef $::sram_lef
   foreach lib $::slow_libs {
     read_liberty $lib
+  }
+  set_thread_count $::threads
+}
+
+# Both corners, for the stages from the clock tree on, which repair setup at slow and hold at both.
+proc read_kit_corners {} {
+  define_corners slow fast
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  read_lef $::sram_lef
+  foreach lib $::slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::fast_libs {
+    read_liberty -corner fast $lib
   }
   set_thread_count $::threads
 }
@@ -124,5 +142,123 @@ set min_route_layer Metal2
 set max_route_layer Metal5
 
 # TRIAL GLOBAL ROUTE
-# Capacity held back for the detailed router, most on the crowded lower layers.
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Capacity held back for the detailed router. The horizontal layers carry the SRAM channels' wires
+# out of the channel ends, and Metal2 reaches the SRAM pins, so little is held back on either. The
+# detailed router takes seconds on this block, so a larger reserve buys no run time.
+set route_adjustments {Metal2 0.3 Metal3 0.1 Metal4 0.1 Metal5 0.05}
+
+# ROUTING
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30              ;# percent below the allowed ratios
+set route_seed 1
+# The via stack of the TopMetal1 strap at the end of the lower prior channel leaves a few gcell edges
+# one track over the reserve, with free tracks left, which the detailed router clears.
+set route_overflow_allowed 8
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# FINISH
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# CLOCK TREE
+set clock_cluster_size 8           ;# the library's fanout limit binds the tree's leaves too
+set clock_cluster_diameter 60.0    ;# um
+set clock_max_skew 0.2             ;# ns, the tree's own skew
+set sram_clock_lead 0.9            ;# ns at slow, SRAM clock pins ahead of their channel registers
+set hold_margin 0.1                ;# ns, the notes' figure for hold into the SRAMs
+
+# Lines of a report that match a pattern; a missing report is an error.
+proc report_count {path pattern} {
+  set file [open $path]
+  set count 0
+  foreach line [split [read $file] "\n"] {
+    if {[regexp $pattern $line]} {
+      incr count
+    }
+  }
+  close $file
+  return $count
+}
+
+# STAGE REPORTS
+# Worst slack and its sum at each corner, the tree's latency and skew, hold into the SRAM inputs,
+# and the electrical limits.
+proc report_stage {stage} {
+  set reports $::env(LAYOUT_DIR)/reports
+  set summary [open $reports/${stage}_summary.rpt w]
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach {side check} {max setup min hold} {
+      set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+      set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+      puts $summary [format "%-5s %-6s worst %8.3f ns  total %10.3f ns" $corner $check $worst $total]
+      report_checks -scenes $corner -path_delay $side -group_path_count 5 -format full_clock_expanded \
+        -fields {slew capacitance fanout} -digits 3 > $reports/${stage}_${check}_$corner.rpt
+    }
+  }
+
+  # Hold into the SRAM inputs, which the early SRAM clock and the delay cells cover.
+  set srams [get_cells -hierarchical -filter "ref_name == $::sram_master"]
+  set inputs [get_pins -of_objects $srams -filter "lib_pin_name =~ A_DIN* || lib_pin_name =~ A_ADDR* || lib_pin_name == A_MEN || lib_pin_name == A_WEN || lib_pin_name == A_REN"]
+  set sram_report [open $reports/${stage}_sram_hold.rpt w]
+  foreach corner {slow fast} {
+    with_output_to_variable text {report_checks -scenes $corner -path_delay min -to $inputs \
+      -group_path_count 1000 -endpoint_path_count 1 -format end -digits 3}
+    puts $sram_report $text
+    if {[regexp {\(RM_\S+\)\s+\S+\s+\S+\s+(\S+)} $text -> worst]} {
+      puts $summary [format "%-5s hold into SRAM inputs, worst %8.3f ns over %d pins" $corner $worst [llength $inputs]]
+    }
+  }
+  close $sram_report
+  close $summary
+
+  set clock_report [open $reports/${stage}_clock.rpt w]
+  puts $clock_report [register_latency]
+  close $clock_report
+  report_clock_latency -digits 3 >> $reports/${stage}_clock.rpt
+  foreach corner {slow fast} {
+    report_clock_skew -scenes $corner -digits 3 >> $reports/${stage}_clock.rpt
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
+  report_design_area > $reports/${stage}_area.rpt
+  puts [string trim [exec cat $reports/${stage}_summary.rpt]]
+  puts [string trim [exec head -n 10 $reports/${stage}_clock.rpt]]
+}
+
+# Rising-edge latency at the clock pins of registers and of SRAMs apart, midway between early and
+# late, at each corner. Clock gates are left out.
+proc register_latency {} {
+  set lines {}
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set groups [dict create registers {} srams {}]
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+      set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+      dict lappend groups [expr {[[$inst getMaster] isBlock] ? "srams" : "registers"}] $pin
+    }
+    dict for {group pins} $groups {
+      if {[llength $pins] == 0} {
+        continue
+      }
+      foreach corner {slow fast} {
+        set times {}
+        foreach pin $pins {
+          with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+          if {[regexp "\\($name \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+            lappend times [expr {($early + $late) / 2}]
+          }
+        }
+        if {[llength $times] == 0} {
+          lappend lines [format "%-9s %-5s %-9s no propagated arrivals" $name $corner $group]
+          continue
+        }
+        set times [lsort -real $times]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set low [lindex $times 0]
+        set high [lindex $times end]
+        lappend lines [format "%-9s %-5s %-9s %5d  latency min %.3f mean %.3f max %.3f ns  spread %.3f ns" \
+          $name $corner $group [llength $times] $low $mean $high [expr {$high - $low}]]
+      }
+    }
+  }
+  return [join $lines "\n"]
+}

@@ -8,11 +8,13 @@ LAYOUT_THREADS ?= $(or $(TOOL_THREADS),4)
 LAYOUT_VIEWER ?= openroad
 LAYOUT_PLACED_DEF ?= $(LAYOUT_DIR)/4_2_stitch.def
 LAYOUT_CHECK_DEF ?= $(LAYOUT_PLACED_DEF)
-LAYOUT_PICTURE_DEF ?= $(LAYOUT_DIR)/4_4_placed.def
+LAYOUT_PICTURE_DEF ?= $(LAYOUT_DIR)/final.def
 LAYOUT_PICTURE ?= $(LAYOUT_DIR)/viseu_dmap.png
 LAYOUT_PICTURE_WIDTH ?= 1200
 
-LAYOUT_TARGETS := layout-floorplan layout-global layout-place layout-route-trial layout-picture layout-check
+LAYOUT_TARGETS := layout-floorplan layout-global layout-place layout-route-trial layout-cts layout-route layout-eco \
+  layout-final layout-gds layout-picture layout-check
+LAYOUT_FINAL_TARGETS := $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 CI_LAYOUT_TARGETS := layout-global layout-check early
 
 layout_env = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) \
@@ -31,32 +33,96 @@ define layout_step
 endef
 
 LAYOUT_SETTINGS := flow/settings.tcl
+LAYOUT_SDC_FILES := $(LAYOUT_SDC) $(wildcard $(dir $(LAYOUT_SDC))common.sdc)
+LAYOUT_STAMPS := $(LAYOUT_DIR)/stamps
 
-$(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/1_floorplan.def &: $(LAYOUT_NETLIST) flow/floorplan.tcl flow/pins.tcl $(LAYOUT_SETTINGS)
+# CONTENT STAMPS
+# Each stage depends on a stamp of its inputs, which changes only with their contents.
+$(LAYOUT_STAMPS)/1_floorplan.sha: $(LAYOUT_NETLIST) flow/floorplan.tcl flow/pins.tcl $(LAYOUT_SETTINGS) FORCE
+	@$(content_stamp)
+$(LAYOUT_STAMPS)/2_scan.sha: $(LAYOUT_DIR)/1_floorplan.odb flow/scan_insert.tcl $(LAYOUT_SETTINGS) FORCE
+	@$(content_stamp)
+$(LAYOUT_STAMPS)/3_pdn.sha: $(LAYOUT_DIR)/2_scan.odb flow/pdn.tcl $(LAYOUT_SETTINGS) FORCE
+	@$(content_stamp)
+$(LAYOUT_STAMPS)/4_1_global.sha: $(LAYOUT_DIR)/3_pdn.odb flow/place.tcl $(LAYOUT_SDC_FILES) $(LAYOUT_SETTINGS) FORCE
+	@$(content_stamp)
+$(LAYOUT_STAMPS)/4_2_stitch.sha: $(LAYOUT_DIR)/4_1_global.odb flow/scan_stitch.tcl $(LAYOUT_SDC_FILES) $(LAYOUT_SETTINGS) FORCE
+	@$(content_stamp)
+$(LAYOUT_STAMPS)/4_4_placed.sha: $(LAYOUT_DIR)/4_2_stitch.odb flow/place.tcl $(LAYOUT_SDC_FILES) $(LAYOUT_SETTINGS) FORCE
+	@$(content_stamp)
+$(LAYOUT_STAMPS)/route_trial.sha: $(LAYOUT_DIR)/4_4_placed.odb flow/place.tcl $(LAYOUT_SDC_FILES) $(LAYOUT_SETTINGS) FORCE
+	@$(content_stamp)
+$(LAYOUT_STAMPS)/5_cts.sha: $(LAYOUT_DIR)/4_4_placed.odb flow/cts.tcl $(LAYOUT_SDC_FILES) $(LAYOUT_SETTINGS) FORCE
+	@$(content_stamp)
+$(LAYOUT_STAMPS)/6_route.sha: $(LAYOUT_DIR)/5_cts.odb flow/route.tcl $(LAYOUT_SDC_FILES) $(LAYOUT_SETTINGS) FORCE
+	@$(content_stamp)
+$(LAYOUT_STAMPS)/6_eco.sha: $(LAYOUT_DIR)/6_route.odb flow/eco.tcl $(LAYOUT_SDC_FILES) $(LAYOUT_SETTINGS) FORCE
+	@$(content_stamp)
+$(LAYOUT_STAMPS)/7_final.sha: $(LAYOUT_DIR)/6_eco.odb flow/finish.tcl $(LAYOUT_SDC_FILES) $(LAYOUT_SETTINGS) FORCE
+	@$(content_stamp)
+$(LAYOUT_STAMPS)/gds.sha: $(LAYOUT_DIR)/final.def flow/gds.py FORCE
+	@$(content_stamp)
+$(LAYOUT_STAMPS)/picture.sha: $(LAYOUT_PICTURE_DEF) flow/picture.tcl FORCE
+	@$(content_stamp)
+
+# PLACEMENT
+$(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/1_floorplan.def &: $(LAYOUT_STAMPS)/1_floorplan.sha
 	$(call layout_step,flow/floorplan.tcl,1_floorplan)
 
-$(LAYOUT_DIR)/2_scan.odb $(LAYOUT_DIR)/2_scan.def &: $(LAYOUT_DIR)/1_floorplan.odb flow/scan_insert.tcl $(LAYOUT_SETTINGS)
+$(LAYOUT_DIR)/2_scan.odb $(LAYOUT_DIR)/2_scan.def &: $(LAYOUT_STAMPS)/2_scan.sha
 	$(call layout_step,flow/scan_insert.tcl,2_scan)
 
-$(LAYOUT_DIR)/3_pdn.odb $(LAYOUT_DIR)/3_pdn.def &: $(LAYOUT_DIR)/2_scan.odb flow/pdn.tcl $(LAYOUT_SETTINGS)
+$(LAYOUT_DIR)/3_pdn.odb $(LAYOUT_DIR)/3_pdn.def &: $(LAYOUT_STAMPS)/3_pdn.sha
 	$(call layout_step,flow/pdn.tcl,3_pdn)
 
-$(LAYOUT_DIR)/4_1_global.odb $(LAYOUT_DIR)/4_1_global.def &: $(LAYOUT_DIR)/3_pdn.odb flow/place.tcl $(LAYOUT_SDC) $(LAYOUT_SETTINGS)
+$(LAYOUT_DIR)/4_1_global.odb $(LAYOUT_DIR)/4_1_global.def &: $(LAYOUT_STAMPS)/4_1_global.sha
 	$(call layout_step,flow/place.tcl,4_1_global,LAYOUT_PLACE_STEP=global)
 
-$(LAYOUT_DIR)/4_2_stitch.odb $(LAYOUT_DIR)/4_2_stitch.def &: $(LAYOUT_DIR)/4_1_global.odb flow/scan_stitch.tcl $(LAYOUT_SDC) $(LAYOUT_SETTINGS)
+$(LAYOUT_DIR)/4_2_stitch.odb $(LAYOUT_DIR)/4_2_stitch.def &: $(LAYOUT_STAMPS)/4_2_stitch.sha
 	$(call layout_step,flow/scan_stitch.tcl,4_2_stitch)
 
-$(LAYOUT_DIR)/4_4_placed.odb $(LAYOUT_DIR)/4_4_placed.def &: $(LAYOUT_DIR)/4_2_stitch.odb flow/place.tcl $(LAYOUT_SDC) $(LAYOUT_SETTINGS)
+$(LAYOUT_DIR)/4_4_placed.odb $(LAYOUT_DIR)/4_4_placed.def &: $(LAYOUT_STAMPS)/4_4_placed.sha
 	$(call layout_step,flow/place.tcl,4_4_placed,LAYOUT_PLACE_STEP=timing)
 	@cat $(LAYOUT_DIR)/reports/place_slack.rpt
 
-$(LAYOUT_DIR)/reports/route_slack.rpt: $(LAYOUT_DIR)/4_4_placed.odb
+$(LAYOUT_DIR)/reports/route_slack.rpt: $(LAYOUT_STAMPS)/route_trial.sha
 	$(call layout_step,flow/place.tcl,route_trial,LAYOUT_PLACE_STEP=route)
 	@grep -E 'Total|overflow' $(LAYOUT_DIR)/logs/route_trial.log | tail -n 8
 
+# CLOCK TREE, ROUTING AND FINISH
+# Repair and routing run on a fixed count of threads, so that a run repeats.
+LAYOUT_REPAIR_THREADS := 8
+
+$(LAYOUT_DIR)/5_cts.odb $(LAYOUT_DIR)/5_cts.def &: $(LAYOUT_STAMPS)/5_cts.sha
+	$(call layout_step,flow/cts.tcl,5_cts,LAYOUT_THREADS=$(LAYOUT_REPAIR_THREADS))
+
+$(LAYOUT_DIR)/6_route.odb $(LAYOUT_DIR)/6_route.def &: $(LAYOUT_STAMPS)/6_route.sha
+	$(call layout_step,flow/route.tcl,6_route,LAYOUT_THREADS=$(LAYOUT_REPAIR_THREADS))
+
+$(LAYOUT_DIR)/6_eco.odb $(LAYOUT_DIR)/6_eco.def &: $(LAYOUT_STAMPS)/6_eco.sha
+	$(call layout_step,flow/eco.tcl,6_eco,LAYOUT_THREADS=$(LAYOUT_REPAIR_THREADS))
+
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOUT_STAMPS)/7_final.sha
+	$(call layout_step,flow/finish.tcl,7_final,LAYOUT_THREADS=$(LAYOUT_REPAIR_THREADS))
+	@cat $(LAYOUT_DIR)/reports/7_final_summary.rpt
+
+# GDS
+# The routed DEF is streamed with the kit's cell and SRAM layouts under the design's own top cell.
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+LAYOUT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_STAMPS)/gds.sha
+	@echo "layout: gds, log in $(LAYOUT_DIR)/logs/gds.log"
+	$(LAYOUT_PYTHON) flow/gds.py --def $(LAYOUT_DIR)/final.def --top $(TOP) --out $@ \
+	  --tech $(LAYOUT_PLATFORM)/sg13g2.lyt \
+	  --lef $(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef --lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef \
+	  --lef $(LAYOUT_PLATFORM)/lef/$(SRAM_MACRO).lef \
+	  --gds $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds --gds $(KIT_REF)/sg13g2_sram/gds/$(SRAM_MACRO).gds \
+	  > $(LAYOUT_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/gds.log; exit 1; }
+	@tail -n 1 $(LAYOUT_DIR)/logs/gds.log
+
 # The viewer reads the DEF and draws it without a display.
-$(LAYOUT_PICTURE): $(LAYOUT_PICTURE_DEF) flow/picture.tcl
+$(LAYOUT_PICTURE): $(LAYOUT_STAMPS)/picture.sha
 	LAYOUT_PICTURE_DEF=$(LAYOUT_PICTURE_DEF) LAYOUT_PICTURE=$@ LAYOUT_PICTURE_WIDTH=$(LAYOUT_PICTURE_WIDTH) \
 	  QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -gui flow/picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1 \
 	  || { tail -n 20 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
@@ -67,6 +133,11 @@ layout-floorplan: $(LAYOUT_DIR)/3_pdn.odb
 layout-global: $(LAYOUT_DIR)/4_2_stitch.odb
 layout-place: $(LAYOUT_DIR)/4_4_placed.odb
 layout-route-trial: $(LAYOUT_DIR)/reports/route_slack.rpt
+layout-cts: $(LAYOUT_DIR)/5_cts.odb
+layout-route: $(LAYOUT_DIR)/6_route.odb
+layout-eco: $(LAYOUT_DIR)/6_eco.odb
+layout-final: $(LAYOUT_DIR)/final.def
+layout-gds: $(LAYOUT_DIR)/final.gds
 layout-picture: $(LAYOUT_PICTURE)
 
 layout-check: $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_CHECK_DEF)

@@ -12,8 +12,7 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Without -allow_congestion the router stops on any overflow that it cannot clear, and the
-# congestion report tells where. A trial (LAYOUT_ROUTE_STEP=global) takes the overflow and times it.
+# A trial (LAYOUT_ROUTE_STEP=global) ends after the first global route, with its timing.
 if {[info exists ::env(LAYOUT_ROUTE_STEP)] && $::env(LAYOUT_ROUTE_STEP) eq "global"} {
   global_route -allow_congestion -verbose -congestion_report_file $reports/6_global_congestion.rpt
   estimate_parasitics -global_routing
@@ -35,7 +34,8 @@ estimate_parasitics -global_routing
 report_stage 6_repaired
 
 # OVERFLOW
-# The congestion report lists each gcell edge that is over its capacity.
+# The router goes on past overflow, so it is counted from the congestion report, which lists
+# each gcell edge over its capacity.
 set overflow [report_count $reports/6_route_congestion.rpt {^violation type}]
 puts "route: $overflow gcell edges over capacity after repair"
 if {$overflow > $route_overflow_allowed} {

@@ -66,6 +66,10 @@ Run                                                              What it checks 
 ``+test=back_to_back +case=tests/cases/back_to_back +seed=5``    two short 256-QAM blocks with 2 passes back to       R7, R8
                                                                  back, 10 us idle, then a block whose first cell
                                                                  comes in the first cycle after the idle time
+``+test=block_queue +case=tests/cases/block_queue``              five short single-pass 256-QAM blocks back to back,
+                                                                 rotation alternating, at full rate; the ring and
+                                                                 the block queue fill, and each block keeps its own
+                                                                 configuration
 ``+test=dmap_reset +case=tests/cases/dmap_reset +seed=6``        ``dmap_rst_n`` alone in pass 2 with a beat waiting   R3, R4, R6
                                                                  and the decoder reset with it; registers during the
                                                                  reset, the next block bit-exact with no CONFIG
@@ -114,14 +118,14 @@ every edge, no valid gaps, and (in the first pass) cells at full rate. They are
 the clk_dmap cycles from the first beat's handshake to the last beat's,
 divided by N-1, and the largest over such passes is printed with two decimals
 (``FIGURE cycles_per_point_256qam``, ``_64qam``, ``_16qam`` and ``_qpsk``).
-Each pass is held to ceil(Ncand / LANES), that is 16, 16, 4 and 1 cycles with
-four lanes.
+Each pass is held to ceil(Ncand / LANES), that is 22, 22, 6 and 2 cycles with
+three lanes, and the bench measures exactly these figures.
 
 Turnaround is counted in clk_dmap cycles from the edge that takes the write
 with ``prior_last`` to the edge of the next pass's first beat, with
 ``llr_ready`` high throughout. Every such gap must be at most 40 cycles, and
-the workload prints the largest as ``FIGURE turnaround_cycles``. It also
-prints ``FIGURE lanes``.
+the workload prints the largest as ``FIGURE turnaround_cycles`` (34 cycles with
+three lanes). It also prints ``FIGURE lanes``.
 
 Power windows
 -------------
@@ -143,9 +147,9 @@ We took the following as users of the block would expect:
   IRQ_ENABLE 2 bits back).
 - ACTIVE means the dmap domain holds the value now in CONFIG, so it reads 0 in
   the first read after a write that changes CONFIG.
-- ``prior_ready`` may rise while up to 32 beats of the pass are still to come
-  (twice the output FIFO depth), because the pass ends when its last point has
-  read its priors, ahead of its last beat.
+- ``prior_ready`` may rise while up to 16 beats of the pass are still to come
+  (twice the output FIFO depth of 8), because the pass ends when its last point
+  has read its priors, ahead of its last beat.
 - ``irq`` may lag IRQ_STATUS by one hclk cycle.
 
 Not checked
@@ -157,10 +161,45 @@ Not checked
 - The cell bank priority between a write and a read is invisible at the ports.
 - Scan is held off. The scan shift simulation covers it.
 
+Changes that no port shows
+--------------------------
+
+Some one-bit changes of the RTL leave every port as it was in every input
+sequence, so no run can catch them. For each of the following we compared the
+port values at every clock edge with those of the unchanged RTL, in all eleven
+runs from registers at zero and at one, and with ``dmap_rst_n`` asserted at
+twenty more places in live traffic. They were equal throughout.
+
+- The clock of the leaf gate of the block queue's second entry inverted. The
+  entry then loads on the falling edge, half a cycle early, with the same value.
+  Only a pop that moves it to the first entry in the cycle of a push into it
+  could read the early value, and the input stage never pushes while both
+  entries are held (the block queue run checks this).
+- The enable registers of the root clock gates without their reset. The gates
+  then follow the units' busy requests through the reset instead of standing
+  open. Every register behind them that matters after a reset has its own
+  asynchronous reset, and the others are read only under those.
+- The lane valid register of the candidate generator without its reset. Its
+  only input, the enumeration flag, is reset, and the candidate gate is open in
+  reset, so the first clk_dmap edge in any reset clears it while the register
+  that reads it is still held. The reset synchronizer makes every internal
+  reset span at least one edge.
+- A bit of a lane's candidate number stuck at one while the generator is not
+  enumerating. The number is reloaded when the next point is issued, before
+  enumeration starts, and in between the lanes' results are marked invalid.
+
+The first stage of the reset synchronizer stuck at one takes the dmap domain
+out of reset one clk_dmap edge early. At the ports this shows only in timing.
+After ``dmap_rst_n`` rises, STATUS.ACTIVE is set and ``cell_ready`` rises a few
+clk_dmap cycles earlier, or at the same edge, depending on the phase of hclk.
+The specification bounds that time only from below, by the two synchronizer
+edges that the bench checks, so a run could catch the change only by pinning
+the crossing's own latency.
+
 Running the bench
 -----------------
 
 The bench needs the RTL, the SRAM model of the PDK with ``FUNCTIONAL``
-defined, and a model of ``sg13g2_slgcp_1``. In the simulator at hand, the ten
-runs take about 15 s together, between 0.5 s (registers) and 3.5 s (ring and
-workload).
+defined, and a model of ``sg13g2_slgcp_1``. In the simulator at hand, the
+eleven runs take about 22 s one after another, between 0.7 s (stress) and
+3.6 s (ring). The block queue run takes 1.7 s.

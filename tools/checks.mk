@@ -5,3 +5,8 @@ CHECK_SIM := poppy sim --threads $(TOOL_THREADS) --seed 1 -notimingchecks --top 
 CHECK_GATE_SIM := poppy sim --threads $(TOOL_THREADS) --seed 1 -nospecify -notimingchecks --top {top}
 CHECK_MODELS := $(CELL_MODELS) $(SRAM_MODELS)
 CHECK_PNR := $(PNR)
+
+# The workload on the netlist starts its registers at random, as a chip does, since flops without reset
+# would hold X and spread it through the datapath.
+CHECK_POWER_SIM := poppy sim --threads $(TOOL_THREADS) --seed 1 -nospecify -notimingchecks -initreg random:1 --top {top}
+CHECK_ACTIVITY_TCL := tools/read_activity.tcl

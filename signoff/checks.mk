@@ -5,7 +5,7 @@ include tools/checks.mk
 
 CHECKS_DIR := build/checks
 CHECK_RUN := python3 -B signoff/checks/run_tool.py
-CHECKS := reset-x utilization scan-shift clock-tree
+CHECKS := reset-x utilization scan-shift clock-tree idle-power
 
 .PHONY: checks $(addprefix check-,$(CHECKS))
 
@@ -41,12 +41,25 @@ check-scan-shift:
 	  --pnr "$(CHECK_PNR)" --layout $(CHECK_SCAN_LAYOUT) --work $(CHECKS_DIR)/scan
 
 # CLOCK TREE
-# Bounds and their reasons are in the checks notes. The routed layout is read with its extracted
-# parasitics once they exist, else the tree stage with placement estimates.
+# Bounds and their reasons are in the checks notes. A routed layout without a SPEF is extracted,
+# and the tree stage is read with placement estimates.
 CHECK_TREE_LAYOUT ?= $(if $(wildcard build/layout/final.def),build/layout/final.def,build/layout/5_cts.odb)
 CHECK_TREE_SPEF ?= $(if $(wildcard build/layout/final.def),$(wildcard build/layout/final.spef))
 
 check-clock-tree:
 	@$(CHECK_RUN) --name clock_tree --log $(CHECKS_DIR)/clock_tree/run.log -- \
 	  env CHECK_LAYOUT=$(CHECK_TREE_LAYOUT) CHECK_SPEF=$(CHECK_TREE_SPEF) CHECK_SDC=$(FUNC_SDC) \
+	  CHECK_SCRATCH=$(CHECKS_DIR)/clock_tree \
 	  CHECK_MAX_SKEW_NS=0.3 CHECK_MAX_INSERTION_NS=2.5 $(CHECK_PNR) signoff/checks/clock_tree.tcl
+
+# IDLE POWER
+# The routed layout once it exists, extracted when it has no SPEF, else the latest placed stage,
+# which gives an estimate.
+CHECK_POWER_LAYOUT ?= $(or $(wildcard build/layout/final.def),$(wildcard build/layout/5_cts.odb),build/layout/4_4_placed.odb)
+CHECK_POWER_SPEF ?= $(if $(wildcard build/layout/final.def),$(wildcard build/layout/final.spef))
+
+check-idle-power:
+	@python3 -B signoff/checks/power.py --simulator "$(CHECK_POWER_SIM)" --rtl-simulator "$(CHECK_SIM)" \
+	  --pnr "$(CHECK_PNR)" --activity $(CHECK_ACTIVITY_TCL) --models $(CHECK_MODELS) \
+	  --layout $(CHECK_POWER_LAYOUT) --spef "$(CHECK_POWER_SPEF)" --sdc $(FUNC_SDC) --limit-pct 15 \
+	  --work $(CHECKS_DIR)/power

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source signoff/checks/parasitics.tcl
 
 proc verdict {passed figure} {
   puts "[expr {$passed ? "PASS" : "FAIL"}] clock_tree: $figure"
@@ -28,14 +29,7 @@ if {[file extension $layout] eq ".def"} {
 read_sdc $::env(CHECK_SDC)
 unset_timing_derate
 set_propagated_clock [all_clocks]
-if {$spef ne ""} {
-  read_spef $spef
-  set source "extracted"
-} else {
-  source $platform_dir/setRC.tcl
-  estimate_parasitics -placement
-  set source "placement estimate"
-}
+set source [load_parasitics $spef $::env(CHECK_SCRATCH)/clock_tree.spef]
 
 # INSERTION DELAY
 set block [ord::get_db_block]

@@ -141,6 +141,13 @@ set setup_margin 0.0
 set min_route_layer Metal2
 set max_route_layer Metal5
 
+# CLOCK TREE
+set clock_cluster_size 8           ;# the library's fanout limit binds the tree's leaves too
+set clock_cluster_diameter 60.0    ;# um
+set clock_max_skew 0.2             ;# ns, the tree's own skew
+set sram_clock_lead 0.9            ;# ns at slow, SRAM clock pins ahead of their channel registers
+set hold_margin 0.1                ;# ns, a reserve for the step from estimated to extracted wires
+
 # TRIAL GLOBAL ROUTE
 # Capacity held back for the detailed router. The horizontal layers carry the SRAM channels' wires
 # out of the channel ends, and Metal2 reaches the SRAM pins, so little is held back on either. The
@@ -158,13 +165,6 @@ set rcx_rules $platform_dir/rcx_patterns.rules
 
 # FINISH
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-
-# CLOCK TREE
-set clock_cluster_size 8           ;# the library's fanout limit binds the tree's leaves too
-set clock_cluster_diameter 60.0    ;# um
-set clock_max_skew 0.2             ;# ns, the tree's own skew
-set sram_clock_lead 0.9            ;# ns at slow, SRAM clock pins ahead of their channel registers
-set hold_margin 0.1                ;# ns, the notes' figure for hold into the SRAMs
 
 # Lines of a report that match a pattern; a missing report is an error.
 proc report_count {path pattern} {

@@ -24,7 +24,8 @@ parser.add_argument("--models", nargs="*", default=[], help="kit cell and SRAM m
 parser.add_argument("--design", default="design.json")
 parser.add_argument("--limit-pct", type=float, required=True, help="idle over full-load standard-cell power")
 parser.add_argument("--work", default="build/checks/power")
-parser.add_argument("--simulated", nargs=2, metavar=("LOG", "VCD"), help="measure this gate-level run")
+parser.add_argument("--simulated", nargs=4, metavar=("LOAD_LOG", "LOAD_VCD", "IDLE_LOG", "IDLE_VCD"),
+                    help="measure these gate-level runs")
 parser.add_argument("--timeout", type=int, default=5400)
 args = parser.parse_args()
 
@@ -52,6 +53,8 @@ def passed_bench(log, what):
         raise CheckError(f"the {what} workload run did not pass")
 
 
+# Each window is dumped by a run of its own, so that the reader takes a small file for the idle
+# window and the memory of one large file for the load.
 def simulate(work):
     sources = [*args.models, *design["files"], *bench["files"]]
     for path in sources:
@@ -61,19 +64,26 @@ def simulate(work):
     if code != 0:
         raise CheckError(f"the RTL workload run exited {code}, log in {work}/rtl.log")
     passed_bench(log, "RTL")
-    span = figures(log)
+    windows = figures(log)
 
     netlist = write_netlist(args.pnr, args.layout, work)
     package = [path for path in design["files"] if path.endswith("_pkg.sv")]
-    vcd = work / "workload.vcd"
-    vcd.unlink(missing_ok=True)
-    dump = [f"+dump={vcd}", f"+dump_from_ns={span['load_start_ns']}", f"+dump_to_ns={span['idle_end_ns'] + period}"]
     command = shlex.split(args.simulator.format(top=bench["top"])) + ["--top", "power_dump"]
-    command += [*args.models, *package, str(netlist), *bench["files"], "signoff/checks/power_dump.sv"] + plusargs + dump
-    code, _ = run(command, work / "gate.log", args.timeout)
-    if code != 0:
-        raise CheckError(f"the gate-level workload run exited {code}, log in {work}/gate.log")
-    return work / "gate.log", vcd
+    command += [*args.models, *package, str(netlist), *bench["files"], "signoff/checks/power_dump.sv"] + plusargs
+
+    def dump(name):
+        vcd = work / f"{name}.vcd"
+        vcd.unlink(missing_ok=True)
+        span = [f"+dump={vcd}", f"+dump_from_ns={windows[name + '_start_ns']}",
+                f"+dump_to_ns={windows[name + '_end_ns'] + period}"]
+        code, _ = run(command + span, work / f"{name}_gate.log", args.timeout)
+        if code != 0:
+            raise CheckError(f"the gate-level workload run for the {name} window exited {code}, log in {work}")
+        return work / f"{name}_gate.log", vcd
+
+    with ThreadPoolExecutor(2) as pool:
+        runs = {name: pool.submit(dump, name) for name in ("load", "idle")}
+        return {name: job.result() for name, job in runs.items()}
 
 
 def digest(path):
@@ -109,9 +119,23 @@ def measure(name, vcd, start_ns, end_ns, step_ps, work):
     share = int(pins[2]) / max(int(pins[1]), 1)
     if share < MIN_ANNOTATED:
         raise CheckError(f"the dump gives the activity of {100 * share:.1f}% of the pins in the {name} window")
+    source = re.search(r"^POWER parasitics (.+)$", log, re.M)
     groups = json.loads(report.read_text())
     cells = groups["Total"]["total"] - groups["Macro"]["total"]
-    return cells, groups["Macro"]["total"]
+    return cells, groups["Macro"]["total"], source[1] if source else "unknown"
+
+
+def window(name, log_file, vcd, layout_hash, work):
+    log = need(log_file, "gate-level log").read_text(errors="replace")
+    passed_bench(log, "gate-level")
+    start, end = figures(log)[f"{name}_start_ns"], figures(log)[f"{name}_end_ns"]
+    dumped = [float(value) for value in re.findall(r"^POWER_DUMP (?:from|to) ([\d.]+) ns$", log, re.M)]
+    if len(dumped) != 2:
+        raise CheckError(f"the gate-level run did not dump its span, log in {log_file}")
+    if start < dumped[0] or end > dumped[1]:
+        raise CheckError(f"the {name} window {start} to {end} ns leaves the dumped span {dumped[0]} to {dumped[1]} ns")
+    need(vcd, "dump")
+    return measure(name, vcd, start, end, timescale_ps(vcd), work)
 
 
 def check():
@@ -120,33 +144,23 @@ def check():
     need(args.layout, "layout")
     layout_hash = None
     if args.simulated:
-        log_file, vcd = map(Path, args.simulated)
+        runs = {"load": tuple(map(Path, args.simulated[:2])), "idle": tuple(map(Path, args.simulated[2:]))}
     else:
         layout_hash = digest(args.layout)
-        log_file, vcd = simulate(work)
-    log = need(log_file, "gate-level log").read_text(errors="replace")
-    passed_bench(log, "gate-level")
-    windows = figures(log)
-    dumped = [float(value) for value in re.findall(r"^POWER_DUMP (?:from|to) ([\d.]+) ns$", log, re.M)]
-    if len(dumped) != 2:
-        raise CheckError(f"the gate-level run did not dump its span, log in {log_file}")
-    if windows["load_start_ns"] < dumped[0] or windows["idle_end_ns"] > dumped[1]:
-        raise CheckError(f"the windows {windows} leave the dumped span {dumped[0]} to {dumped[1]} ns")
-    need(vcd, "dump")
+        runs = simulate(work)
 
-    # Both windows are read at once, because each read goes through the whole dump.
-    step = timescale_ps(vcd)
     with ThreadPoolExecutor(2) as pool:
-        load_job = pool.submit(measure, "load", vcd, windows["load_start_ns"], windows["load_end_ns"], step, work)
-        idle_job = pool.submit(measure, "idle", vcd, windows["idle_start_ns"], windows["idle_end_ns"], step, work)
-        load, load_macros = load_job.result()
-        idle, idle_macros = idle_job.result()
+        jobs = {name: pool.submit(window, name, *runs[name], layout_hash, work) for name in runs}
+        (load, load_macros, source), (idle, idle_macros, _) = jobs["load"].result(), jobs["idle"].result()
     if layout_hash is not None and digest(args.layout) != layout_hash:
         raise CheckError(f"{args.layout} changed while the check ran")
+
     ratio = 100 * idle / load
-    source = "extracted parasitics" if args.spef else f"placement estimate on {Path(args.layout).name}"
+    if source != "extracted":
+        source = f"{source}, an estimate"
     figure = (f"idle {1000 * idle:.3f} mW is {ratio:.1f}% of full load {1000 * load:.3f} mW, limit {args.limit_pct:g}% "
-              f"(standard cells at typical, {source}; SRAMs {1000 * load_macros:.3f} and {1000 * idle_macros:.3f} mW left out)")
+              f"(standard cells of {Path(args.layout).name} at typical, {source} parasitics; SRAMs {1000 * load_macros:.3f} and {1000 * idle_macros:.3f} mW "
+              "left out)")
     return ratio <= args.limit_pct, figure
 
 

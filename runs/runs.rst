@@ -14,6 +14,14 @@ r01   f739960    placement           +1.28     0       -0.66    0.2 % of gcells 
 r02   f739960    placement           +1.04     0       n/a      not run             n/a   35,197 cells (LANES 3)
       + LANES 3
 r03   c3e569c    placement           +1.29     0       n/a      not run             n/a   33,081 cells, 2244 x 1402 um
+r04   e7fb6f2    clock tree          n/a       n/a     +0.158   n/a                 n/a   SRAM clock lead trial
+                                                       (A_DIN)
+r05   e7fb6f2    clock tree          +1.09     0       +0.10    n/a                 n/a   root gates held at the pin
+r06   0d791b9    global route        n/a       n/a     n/a      1,284 edges, then   n/a   routing reserve lowered
+                                                                4 after repair
+r07   0d791b9    GDS                 +1.287    0       +0.056   4 edges (1 track)   0     35,525 cells, 57 % with SRAMs
+                                     (+1.404                    before detailed
+                                     sign-off)                  route
 ===== ========== =================== ========= ======= ======== =================== ===== ==============================
 
-Records: r01-r03 in lane_count.rst.
+Records: r01-r03 in lane_count.rst, r04-r07 in clock_tree_and_route.rst.

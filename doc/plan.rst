@@ -321,6 +321,32 @@ The grid has Metal1 rails, Metal5 straps across the SRAMs' Metal4 supply pins,
 and TopMetal1 straps as the block's supply pins. TopMetal2 belongs to the chip
 grid and is left empty. Signals route on Metal2 to Metal5.
 
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit c2861dc. After freeze an RTL change needs a reason
+from a report, a review or a failing test, and it is recorded in runs/.
+
+The outline follows from the frozen netlist at the 53% starting utilization
+and a 1.6:1 core. Synthesis of the frozen RTL gives 28,479 cells, of them 8
+SRAMs and 5,202 registers, with 1,667,649 um2 in all. The floorplan reads
+467,023 um2 of standard cells from that netlist.
+
+=============================== ============================================================
+Quantity                        Value
+=============================== ============================================================
+Core area at 53%                (467,023 + 1,200,819) / 0.53 = 3,146,872 um2
+Core width and height           sqrt(3,146,872 x 1.6) = 2,243.9 um, and 1,402.4 um, rounded
+                                to whole sites (0.48 um) and rows (3.78 um): 2,244.00 x
+                                1,402.38 um, 3,146,941 um2
+Die                             core plus 40.32 um at each side and 11.34 um at top and
+                                bottom: 2,324.64 x 1,425.06 um
+Die area                        3,312,751 um2 (3.31 mm2)
+=============================== ============================================================
+
+The floorplan settings hold this standard-cell area, so the die stays the same
+whatever later netlists give.
+
 Timing budget and turnaround
 ----------------------------
 

@@ -95,7 +95,7 @@ proc curve_index {x y} {
 set top viseu_dmap
 set core_utilization 0.53          ;# cells and SRAMs over the core, at the floorplan
 set core_aspect 1.6                ;# width over height
-set frozen_cell_area {}            ;# um2, set at RTL freeze to hold the outline, empty to size from the netlist
+set frozen_cell_area 467023.0      ;# um2, standard cells of the netlist frozen at RTL freeze, which holds the outline
 set core_margin_x 40.32            ;# a routing lane beside each stack, in whole sites and tracks
 set core_margin_y 11.34            ;# whole rows and tracks
 set track_pitch_x 0.48

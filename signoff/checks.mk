@@ -1,6 +1,5 @@
 # OWN CHECKS
-# Each check prints one PASS or FAIL line with its figure and fails when it cannot run.
-# None builds the layout: each reads the stage that make has left in build/layout.
+# No check builds the layout. Each reads the stage that make has left in build/layout.
 include tools/checks.mk
 
 CHECKS_DIR := build/checks

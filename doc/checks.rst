@@ -1,0 +1,185 @@
+Viseu-DMAP own checks
+=====================
+
+Viseu-DMAP is signed off by the sign-off command, which judges timing, the
+electrical limits, IR drop, DRC, LVS, the testbench on RTL and netlists,
+coverage, mutants and equivalence. A few targets of the specification lie
+outside what it measures. We cover them with five short scripts in
+``signoff/checks/``, run from the project's root by make.
+
+Each check prints one line that starts with ``PASS`` or ``FAIL`` and gives its
+figure, and exits non-zero on a fail. A check that cannot run (a missing file,
+a line it cannot parse, a crash or a time-out) prints ``FAIL`` with the
+reason. No check builds the layout. Each reads what the flow has left in
+``build/layout`` and works in ``build/checks``.
+
+Checks
+------
+
+============ ===================================================== ====================== ======================================
+Target       What is measured                                      Bound                  Input
+============ ===================================================== ====================== ======================================
+reset-x      control outputs unknown after both resets, RTL        no unknown bit         RTL and ``reset_x_tb.sv``
+             started from X, four-state simulation
+utilization  cell and SRAM area over the core area                 53% within 0.5 points  ``1_floorplan.def``
+scan-shift   length of every chain in shift mode, and its clock    the stitched lengths   final netlist, else ``4_2_stitch.odb``
+clock-tree   insertion delay to every register clock pin at slow,  skew 0.3 ns,           ``final.def``, else ``5_cts.odb``
+             largest and smallest, and their difference            insertion 2.5 ns
+idle-power   standard-cell power in the idle window over that in   15%                    ``final.def``, else ``5_cts.odb``
+             the load window, typical corner
+============ ===================================================== ====================== ======================================
+
+``make checks`` runs all five and closes with ``checks: N passed, N failed``.
+``make check-NAME`` runs one. The power check takes about 25 minutes on a busy
+machine, and the others under a minute each. Its load window dumps about
+11 GB, and the reader holds the whole dump in memory, so the power check needs
+that much disk and memory.
+
+Decoder turnaround and throughput need no script. The testbench prints them
+(``FIGURE turnaround_cycles`` and ``cycles_per_point_*``), and the sign-off
+command holds them to the goals in the sign-off configuration.
+
+Four-state reset
+----------------
+
+A small testbench of its own (``reset_x_tb.sv``) starts the RTL with both
+resets unknown, asserts them, releases ``hresetn`` and then ``dmap_rst_n``,
+writes CONFIG with ENABLE, and runs 400 clk_dmap cycles. The simulator is
+four-state, and registers without reset start at X. From the second hclk edge
+in reset on, every edge of either clock samples ``cell_ready``,
+``prior_ready``, ``llr_valid``, ``llr_last``, ``hreadyout``, ``hresp`` and
+``irq``. One unknown bit fails the check. Data outputs (``llr_data``,
+``hrdata``) are not held to this, because their valid qualifies them.
+
+Utilization
+-----------
+
+The area of every instance in ``1_floorplan.def`` is summed, SRAMs included
+and filler, tap and end cells left out, and divided by the core area. The
+specification asks for a starting utilization of 53%. The core is rounded to
+whole sites (0.48 um) and rows (3.78 um), which moves the figure by less than
+0.2 points at this size, so we allow 0.5 points either way.
+
+Scan shift
+----------
+
+The netlist is written from the layout by the place-and-route tool, and
+simulated with the PDK's cell and SRAM models, without delays, from X. Both
+clocks run at 40 ns with ``scan_en`` and ``scan_mode`` high and both resets
+inactive. A random pattern of the longest chain plus 200 bits is shifted into
+all eight ``scan_in`` pins at once, and ``scan_out`` is sampled at every
+falling edge. For each chain the script finds every delay at which the output
+repeats the input exactly. There must be one, and it must equal the length
+that the stitch stage recorded in its log. The run is repeated with clk_dmap
+alone and with hclk alone. Chains 0 to 6 must shift only with clk_dmap and
+chain 7 only with hclk, which shows that the clock gates open under
+``scan_en`` and that no chain crosses a domain.
+
+Clock tree
+----------
+
+The layout is read at slow (1.08 V, 125 C) with propagated clocks and without
+the OCV derates, so the figures are the tree's own. A routed layout without a
+SPEF is extracted with the platform's extraction rules, and the tree stage is
+read with placement estimates. For each clock the script takes the arrival of
+the rising edge at the clock pin of every edge-triggered register, and reports
+the smallest and largest insertion delay and their difference, the global
+skew. SRAM clock pins are listed apart and left out of the skew, because the
+tree gives them a lead of 0.9 ns at slow on purpose.
+
+The bounds, for both clocks, are:
+
+- Global skew at most 0.3 ns. The sign-off command times every path with the
+  propagated clocks, so skew is no timing fault on its own. The bound holds
+  the tree to what it is built for: the tree builder is asked for 0.2 ns, and
+  the repair after it resizes leaf buffers, which we allow 0.1 ns. A larger
+  skew would point to a broken tree or repair, and would fall on the fold
+  loop, which spans the whole column between the SRAM stacks.
+- Insertion delay at most 2.5 ns. The root clock gates sit beside the clock
+  entry, so two registers behind different gates share almost none of their
+  clock paths, and 5% OCV on launch and capture costs them about 10% of the
+  insertion delay. At 2.5 ns that is 0.25 ns, within the 260 ps setup
+  uncertainty. The bound also leaves the decoder ports their share of the
+  period: 8.695 - 4.3 - 0.26 = 4.135 ns cover insertion, clock-to-Q (about
+  0.5 ns at slow) and the wire to the east edge.
+
+The skew of the port registers against 2% of the period is judged by the
+sign-off command, not here.
+
+Idle power
+----------
+
+The specification limits idle standard-cell power to 15% of full-load power.
+The workload run of the testbench prints the two windows
+(``load_start_ns``, ``load_end_ns``, ``idle_start_ns``, ``idle_end_ns``).
+
+The script first runs the workload on the RTL to learn the windows, then runs
+it on the netlist of the layout, with registers starting at random values,
+and dumps the nets of the top from the start of the load window to the end of
+the idle window. The netlist run must pass the testbench, and its windows must
+lie inside the dump. The place-and-route tool then reads the layout at the
+typical corner (1.2 V, 25 C) with propagated clocks, takes the activity of
+each window from the dump (every net's changes go to all pins on it), and
+reports power by group. The SRAM macros' group is left out of both figures.
+At least 95% of the pins must get their activity from the dump or from a
+running clock. Clock pins ahead of the clock gates take the clock's activity,
+and every pin behind a gate takes the dump's, so a stopped clock counts as
+stopped and a running one as running.
+
+A routed layout is measured with extracted parasitics. Before routing, the
+clock tree stage is measured with placement estimates, and the result is
+marked as an estimate. A layout that changes while the check runs fails it.
+
+How each check was seen to fail
+-------------------------------
+
+Each check was run once on a bad input made for the purpose in
+``build/checks``. None of these inputs is kept in the repository.
+
+============ ============================================================ ===========================================================
+Check        Bad input                                                    Result
+============ ============================================================ ===========================================================
+reset-x      the current RTL, whose ``llr_last`` has no reset             FAIL, 597 of 597 edges unknown, ``llr_last=x``
+utilization  the placed DEF given as the floorplan DEF                    FAIL, 56.46%
+scan-shift   a netlist copy in which the second flop of chain 3 takes     FAIL, chain 3 shifts through 727 flops, stitched 728
+             ``scan_in[3]``, so the first is bypassed
+clock-tree   ``4_4_placed.odb``, which has no clock tree                  FAIL, clk_dmap skew 39.7 ns
+idle-power   a testbench copy that prints an idle window 1 ms into the     FAIL, see below
+             load window, named by a copy of ``design.json``
+============ ============================================================ ===========================================================
+
+Each script was also seen to fail with a clear message on a missing input.
+The four-state check passes on a copy of the RTL in which ``llr_last`` is
+reset with ``llr_valid``.
+
+Results
+-------
+
+============ ============================================================================ ======
+Check        Figure                                                                       Status
+============ ============================================================================ ======
+reset-x      597 of 597 clock edges with ``llr_last`` unknown after reset                 FAIL
+utilization  53.00%, from 467,023 um2 of cells and 1,200,819 um2 of SRAMs over a core of  PASS
+             3,146,941 um2
+scan-shift   chains 0 to 6 of 727, 727, 727, 728, 727, 727 and 727 flops, chain 7 of 112, PASS
+             each on its own clock
+clock-tree   clk_dmap 1.896 to 2.147 ns with a skew of 0.252 ns, hclk 0.443 to 0.447 ns   PASS
+             with a skew of 0.004 ns, routed and extracted
+idle-power   idle 2.638 mW is 9.2% of full load 28.652 mW, routed and extracted (SRAMs    PASS
+             1.125 and 0.003 mW left out)
+============ ============================================================================ ======
+
+The figures are from the layout of the current build, with ``final.def``
+routed and extracted by the scripts. Before routing, the clock tree stage gave
+clk_dmap insertion delays of 2.101 to 2.148 ns with a skew of 0.047 ns, and an
+idle power of 9.2% (2.693 of 29.130 mW), both with placement estimates.
+
+Open items
+----------
+
+- ``llr_last`` is loaded only with a beat and has no reset, so it stays
+  unknown until the first beat. The four-state check fails until it is reset
+  with ``llr_valid``.
+- The clock tree check on the routed layout gives clk_dmap an insertion delay
+  of up to 2.147 ns against the bound of 2.5 ns, and a skew of 0.252 ns against
+  0.3 ns. Both are met, with little margin on the skew.

@@ -19,8 +19,8 @@ try:
 except CheckError as error:
     print(f"FAIL {args.name}: cannot run: {error}")
     sys.exit(1)
-verdicts = re.findall(rf"^(PASS|FAIL) {re.escape(args.name)}: .*$", log, re.M)
 lines = re.findall(rf"^(?:PASS|FAIL) {re.escape(args.name)}: .*$", log, re.M)
+verdicts = [line.split()[0] for line in lines]
 for line in lines:
     print(line)
 if code == 0 and verdicts and all(verdict == "PASS" for verdict in verdicts):
@@ -28,4 +28,6 @@ if code == 0 and verdicts and all(verdict == "PASS" for verdict in verdicts):
 if not verdicts:
     tail = " | ".join(log.strip().splitlines()[-3:])
     print(f"FAIL {args.name}: cannot run: exit {code}, no verdict, log in {args.log}: {tail}")
+elif code != 0:
+    print(f"FAIL {args.name}: the tool exited {code} after its verdict, log in {args.log}")
 sys.exit(1)

@@ -144,7 +144,7 @@ utilization  the placed DEF given as the floorplan DEF                    FAIL, 
 scan-shift   a netlist copy in which the second flop of chain 3 takes     FAIL, chain 3 shifts through 727 flops, stitched 728
              ``scan_in[3]``, so the first is bypassed
 clock-tree   ``4_4_placed.odb``, which has no clock tree                  FAIL, clk_dmap skew 39.7 ns
-idle-power   a testbench copy that prints an idle window 1 ms into the     FAIL, see below
+idle-power   a testbench copy that prints an idle window 1 ms into the     FAIL, idle 30.512 mW is 106.5% of full load 28.652 mW
              load window, named by a copy of ``design.json``
 ============ ============================================================ ===========================================================
 

@@ -29,6 +29,7 @@ FORCE:
 
 include tools/tools.mk
 -include flow/layout.mk
+include signoff/checks.mk
 
 LAYOUT_PLACED_DEF ?= build/layout/placed.def
 
@@ -77,8 +78,13 @@ early-synth: $(SYNTH_NETLIST)
 signoff-front:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP).front
 
+# The project's own checks run after the sign-off command whatever its verdict, and the target
+# fails if either failed.
 signoff: synth $(LAYOUT_FINAL_TARGETS)
-	signoff run $(SIGNOFF_CONFIG)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 # CI
 ci: model signoff-front synth equiv early-synth $(CI_LAYOUT_TARGETS) equiv-placed

@@ -85,11 +85,18 @@ module dmap_output
   assign to_store = point_valid && !to_head;
   assign from_store = head_free && !store_empty;
 
+  // llr_last is a control output, so it is reset with llr_valid and never shows unknown.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       llr_valid <= 1'b0;
+      llr_last <= 1'b0;
     end else if (head_free) begin
       llr_valid <= !store_empty || point_valid;
+      if (from_store) begin
+        llr_last <= store_head[64];
+      end else if (to_head) begin
+        llr_last <= point_pass_last;
+      end
     end
   end
 
@@ -105,9 +112,9 @@ module dmap_output
 
   always_ff @(posedge clk) begin
     if (from_store) begin
-      {llr_last, llr_data} <= store_head;
+      llr_data <= store_head[63:0];
     end else if (to_head) begin
-      {llr_last, llr_data} <= {point_pass_last, beat_data};
+      llr_data <= beat_data;
     end
   end
 

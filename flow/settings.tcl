@@ -144,7 +144,7 @@ set max_route_layer Metal5
 # CLOCK TREE
 set clock_cluster_size 8           ;# the library's fanout limit binds the tree's leaves too
 set clock_cluster_diameter 60.0    ;# um
-set clock_max_skew 0.2             ;# ns, the tree's own skew
+set clock_max_skew 0.1             ;# ns, the tree's own skew, so that routing leaves it under the 0.3 ns bound
 set sram_clock_lead 0.9            ;# ns at slow, SRAM clock pins ahead of their channel registers
 set hold_margin 0.1                ;# ns, a reserve for the step from estimated to extracted wires
 

@@ -28,6 +28,10 @@ Supplies
 - The block's own static IR drop is held to 3% of the supply on each rail,
   measured from the TopMetal1 straps. The chip grid's drop down to those straps
   adds to it and must be budgeted at the chip level.
+- The drop was computed with every TopMetal1 strap fed along its whole length,
+  which assumes that the chip grid crosses the straps often (a TopMetal2 pitch
+  well under the 75.6 um strap pitch). A sparser chip grid feeds fewer points
+  and gives the block a larger share of the drop.
 
 Clocks and resets
 -----------------

@@ -325,7 +325,10 @@ RTL freeze and outline
 ----------------------
 
 The RTL is frozen at commit c2861dc. After freeze an RTL change needs a reason
-from a report, a review or a failing test, and it is recorded in runs/.
+from a report, a review or a failing test, and it is recorded in runs/. One
+change followed: ``llr_last`` now resets with ``llr_valid`` (commit 3ac5418),
+because the four-state reset check found it unknown after reset. It adds 21
+cells and leaves the outline as it is.
 
 The outline follows from the frozen netlist at the 53% starting utilization
 and a 1.6:1 core. Synthesis of the frozen RTL gives 28,479 cells, of them 8

@@ -15,7 +15,7 @@ into the SRAM inputs failed as the design review (R9) predicted:
 We gave the SRAM clock pins a latency of -0.9 ns before the tree, which the
 tree builder turns into real skew. The SRAM pins then arrive 0.89 ns (slow) and
 0.37 ns (fast) ahead of the register mean, and hold repair adds delay cells
-only where the lead does not cover the pin.
+only where the early SRAM clock does not cover the pin.
 
 ========================================== ============ ================
 Figure                                     Plain tree   0.9 ns SRAM lead

@@ -22,6 +22,12 @@ r06   0d791b9    global route        n/a       n/a     n/a      1,284 edges, the
 r07   0d791b9    GDS                 +1.287    0       +0.056   4 edges (1 track)   0     35,525 cells, 57 % with SRAMs
                                      (+1.404                    before detailed
                                      sign-off)                  route
+r08   3ac5418    GDS                 +1.472    0       +0.076   4 edges             0     llr_last reset; tree skew
+                                                                                          0.314 ns over its bound
+r09   8477636    GDS                 +1.461    0       +0.057   1 edge              0     tree asked for 0.1 ns skew
+r10   8477636    full sign-off       +1.648    0       +0.088   1 edge              0     35,431 cells, SIGNOFF OPEN
+                                                                                          (mutant bar)
 ===== ========== =================== ========= ======= ======== =================== ===== ==============================
 
-Records: r01-r03 in lane_count.rst, r04-r07 in clock_tree_and_route.rst.
+Records: r01-r03 in lane_count.rst, r04-r07 in clock_tree_and_route.rst, r08-r10 in
+freeze_and_signoff.rst. WNS and hold of r10 are the sign-off command's, the others the flow's.

@@ -7,27 +7,38 @@ up to four passes that use a priori LLRs fed back by the LDPC decoder. It is
 hardened as one flat IHP SG13G2 macro, `viseu_dmap`, at 115 MHz, with eight
 512x64 SRAMs and three metric lanes.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The block is **not signed off**. The layout has been taken through placement;
-clock tree, routing, GDS and the full sign-off are the open work, and the items
-that still fail stand in `signoff/pending`.
+The block is **not signed off**. The full sign-off on the routed layout gives
+SIGNOFF OPEN: 28 checks pass, including timing in both modes at every corner,
+DRC, LVS, IR drop, power, equivalence and gate-level simulation, and the
+mutant bar is open (24 of 30 mutants caught, 26 needed; the survivors and why
+no port shows them are in `signoff/pending`). The project's own checks all
+pass. The RTL is frozen at c2861dc, with one later fix (3ac5418, `llr_last`
+reset), and the outline is 2,324.64 x 1,425.06 um (`doc/plan.rst`, "RTL
+freeze and outline").
 
 ## Targets
 
+Figures are from the full sign-off run r10 on commit 8477636 (`runs/`), unless
+the row names another source.
+
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk_dmap setup, slow corner | 115 MHz (8.695 ns), 260 ps uncertainty, 5% OCV | +1.29 ns worst slack after placement, ideal clocks | run r03, c3e569c |
-| Hold, slow and fast | met | not measured yet: placement reads -0.66 ns into the SRAM inputs with ideal clocks | run r01 |
-| hclk | 50 MHz, asynchronous | no failing endpoint after placement | run r03 |
-| Port budgets | cell 3.5 ns, decoder ports 4.3 ns, AHB 8 ns | constrained as specified; met after placement | run r03 |
-| Starting utilization | 53% | 52.99% | run r03 |
-| Placed cells | about 31,000 | 33,081 with three lanes | run r03 |
-| Throughput, 64/256-QAM | ceil(64 / lanes) = 22 cycles a point | 22.00 | testbench, c2861dc |
-| Throughput, 16-QAM | ceil(16 / lanes) = 6 cycles a point | 6.00 | testbench, c2861dc |
-| Decoder turnaround | at most 40 cycles | 34 cycles | testbench, c2861dc |
-| Static IR drop | at most 3% per rail | not measured yet | |
-| Idle standard-cell power | at most 15% of full load | not measured yet | |
+| clk_dmap setup, slow corner | 115 MHz (8.695 ns), 260 ps uncertainty, 5% OCV | +1.648 ns worst slack | r10 |
+| Hold, slow and fast | met | +0.101 ns func at fast, +0.162 ns at slow, +0.088 ns in shift at fast | r10 |
+| hclk, scan shift | 50 MHz; 25 MHz shift as its own mode | met in both modes | r10 |
+| Port budgets | cell 3.5 ns, decoder ports 4.3 ns, AHB 8 ns | met; port register skew 0.134 ns | r10 |
+| Starting utilization | 53% | 53.00% at the floorplan (57.5% routed, with the SRAMs) | r10, own check |
+| Placed cells | about 31,000 | 35,431 routed with three lanes, 33,081 at first placement | r10, r03 |
+| Static IR drop | at most 3% per rail | 0.058% (fed along the TopMetal1 straps) | r10 |
+| Idle standard-cell power | at most 15% of full load | 11.7% (3.57 of 30.48 mW, typical) | r10, own check |
+| Throughput, 64/256-QAM | ceil(64 / lanes) = 22 cycles a point | 22.00 | r10 bench |
+| Throughput, 16-QAM | ceil(16 / lanes) = 6 cycles a point | 6.00 | r10 bench |
+| Decoder turnaround | at most 40 cycles | 34 cycles | r10 bench |
+| Clock tree | own bound: skew 0.3 ns, insertion 2.5 ns | skew 0.219 ns, insertion 1.52 to 1.74 ns | r10, own check |
+| Coverage | 90% of lines and branches | 99.3% lines, 98.7% branches | r10 |
+| Mutants | 85% of 30, 70% of 20 in control | 80% (open), 100% in control | r10 |
 
 Runs are listed in `runs/runs.rst`, each with its record.
 
@@ -44,7 +55,9 @@ flow's platform files under `$FLOW_HOME`.
 | `make sim` | every testbench run in the simulator |
 | `make synth` | synthesis into `build/synth/` |
 | `make layout-place` | floorplan, scan, power grid, placement and repair into `build/layout/` |
-| `make signoff` | the layout to GDS and the full sign-off |
+| `make layout-final layout-gds` | clock tree, routing, fill, the final DEF and the GDS |
+| `make signoff` | the layout to GDS, the full sign-off and the project's own checks (`doc/checks.rst`) |
+| `make checks` | the project's own checks on the current build |
 
 `build/` is a link to a cache folder outside the repository, and every result
 is rebuilt from committed files. CI calls `.ci/run`, which installs what it
@@ -57,4 +70,5 @@ needs and runs `make ci`.
 - `doc/integration.rst`: pin sides, supplies and reset rules for chip integration
 - `doc/crossings.rst`: the clock-domain crossings
 - `doc/verification.rst`: the testbench and its runs
+- `doc/checks.rst`: the project's own sign-off checks
 - `doc/design_review.rst`: the review findings and what covers each

@@ -9,7 +9,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The timing views for integration are written without the driving cell, since a model would
+# otherwise count that buffer into every input arc and the chip counts its own.
+if {![info exists ::timing_model_view]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers once the tree is built.

@@ -58,6 +58,7 @@ flow's platform files under `$FLOW_HOME`.
 | `make layout-final layout-gds` | clock tree, routing, fill, the final DEF and the GDS |
 | `make signoff` | the layout to GDS, the full sign-off and the project's own checks (`doc/checks.rst`) |
 | `make checks` | the project's own checks on the current build |
+| `make handoff` | the hand-off views in `build/handoff/`: netlist, abstract LEF, SDC, and SPEF and Liberty timing model at the slow and fast corners, beside `build/layout/final.gds` |
 
 `build/` is a link to a cache folder outside the repository, and every result
 is rebuilt from committed files. CI calls `.ci/run`, which installs what it

@@ -41,7 +41,7 @@ output_budget $dmap_clock $decoder_budget [get_ports prior_ready]
 
 # EXTRINSIC LLRS
 input_budget $dmap_clock $decoder_budget [get_ports llr_ready]
-output_budget $dmap_clock $decoder_budget [get_ports {llr_valid llr_last llr_data[*]}]
+output_budget $dmap_clock $decoder_budget [get_ports {llr_valid llr_last llr_final llr_data[*]}]
 
 # AHB
 input_budget $ahb_clock $ahb_budget [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]

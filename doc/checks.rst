@@ -47,8 +47,8 @@ resets unknown, asserts them, releases ``hresetn`` and then ``dmap_rst_n``,
 writes CONFIG with ENABLE, and runs 400 clk_dmap cycles. The simulator is
 four-state, and registers without reset start at X. From the second hclk edge
 in reset on, every edge of either clock samples ``cell_ready``,
-``prior_ready``, ``llr_valid``, ``llr_last``, ``hreadyout``, ``hresp`` and
-``irq``. One unknown bit fails the check. Data outputs (``llr_data``,
+``prior_ready``, ``llr_valid``, ``llr_last``, ``llr_final``, ``hreadyout``,
+``hresp`` and ``irq``. One unknown bit fails the check. Data outputs (``llr_data``,
 ``hrdata``) are not held to this, because their valid qualifies them.
 
 Utilization

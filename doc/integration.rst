@@ -41,9 +41,19 @@ Clocks and resets
 - ``dmap_rst_n`` can be asserted at any time and is released inside the block
   through a synchronizer. It must stay low for at least three hclk cycles with
   hclk running, at power-up and after scan, because the hclk side of both
-  crossings takes its state from the dmap reset. The decoder's port logic on the prior and extrinsic
-  streams must be reset together with ``dmap_rst_n``, because a reset of the
-  demapper drops a pass without a marker.
+  crossings takes its state from the dmap reset.
+- The deinterleaver's cell port logic and the decoder's port logic on the prior
+  and extrinsic streams must be reset together with ``dmap_rst_n``. The
+  assertion of ``dmap_rst_n`` clears ``cell_ready``, ``prior_ready`` and
+  ``llr_valid`` at once, at any point of the clock cycle, and no port budget
+  covers that change. A port register that samples one of them while it falls
+  can go metastable or disagree with its neighbours, so it must be in reset
+  itself. A reset of the demapper also drops a pass without a marker, so the
+  decoder must drop its block and pass state as well.
+- The decoder must take the number of passes from ``llr_final``, never from its
+  own copy of PASSES. A CONFIG write reaches the demapper only at the next
+  ``cell_first``, and ``hresetn`` alone returns CONFIG to its defaults, so the
+  two copies can differ for a block in flight.
 - ``hresetn`` must be released on an hclk edge, as AHB requires. It is used
   directly and timed as an AHB input.
 - Either reset alone leaves the other domain running and raises no event.

@@ -26,6 +26,7 @@ Port                      Dir   Width    Clock     Use
 ``prior_ready``           out   1        clk_dmap  prior write ready
 ``llr_valid``             out   1        clk_dmap  extrinsic stream valid
 ``llr_last``              out   1        clk_dmap  last point of a pass
+``llr_final``             out   1        clk_dmap  every beat of a block's last pass
 ``llr_data``              out   64       clk_dmap  LLR of bit k in byte k, unused bytes zero
 ``llr_ready``             in    1        clk_dmap  extrinsic stream ready
 ``hsel``                  in    1        hclk      AHB slave select
@@ -50,8 +51,10 @@ Streams
 
 Each stream transfers on a rising edge of clk_dmap with valid and ready both
 high. A valid, once high, must hold with its data until the transfer. The block
-keeps ``llr_valid`` and ``llr_data`` stable likewise. Ready may change in any
-cycle.
+keeps ``llr_valid``, ``llr_last``, ``llr_final`` and ``llr_data`` stable
+likewise. Ready may change in any cycle. The decoder must not make
+``llr_ready`` wait for ``prior_ready`` or for one of its own prior writes,
+because the pass that raises ``prior_ready`` needs its beats taken first.
 
 Cell stream. A block is the N cells that follow a cell with ``cell_first``,
 which is the first of them. N follows from the configuration that was current
@@ -60,18 +63,32 @@ realignment"). A cell with ``cell_first`` inside a block is taken as an
 ordinary cell of that block and counted as a misplaced ``cell_first``. A cell
 without ``cell_first`` between blocks is taken and discarded. While ENABLE is 0
 between blocks, and while the ring is full, ``cell_ready`` is low. A block that
-has started is always taken to its end.
+has started is always taken to its end. After ``dmap_rst_n`` the input stage is
+between blocks, so the rest of a block that was cut by the reset is discarded
+up to the next cell with ``cell_first``.
 
 Extrinsic stream. One beat per point, points in order, ``llr_last`` on the last
-point of every pass. A block with P passes gives P N beats.
+point of every pass. A block with P passes gives P N beats. ``llr_final`` is
+high on every beat of the block's last pass and low on every beat of its other
+passes, and is valid with ``llr_valid``. Like ``llr_last`` it travels with its
+point through the pipeline, so a beat carries its own block's flag even while
+the next block is already being demapped. It comes from the configuration that
+the block took with its ``cell_first``, so the decoder must decide from it, not
+from its own copy of PASSES, whether priors follow the pass. The decoder writes
+a set of priors after each pass whose beats carry ``llr_final`` low, and after
+no other pass. A decoder may start that set as soon as it has seen the pass's
+first beat, because its writes wait for ``prior_ready``.
 
 Prior stream. ``prior_ready`` is high only between two passes of one block:
-from the end of a pass that is not the block's last until the write with
-``prior_last``. Each accepted write stores ``prior_data`` at word
+from the end of a pass that is not the block's last (a pass with ``llr_final``
+low) until the write with ``prior_last``. The pass ends when its last point has
+left the metric lanes, and at that time at most 16 of the pass's beats are
+still to be sent. Each accepted write stores ``prior_data`` at word
 ``prior_addr``. Writes to one address are applied in order, so the last one
 stands. The write with ``prior_last`` is stored too, and ``prior_ready`` is low
 from the next cycle on. The next pass's first beat follows the ``prior_last``
-write by at most 40 cycles when ``llr_ready`` is high.
+write by at most 40 cycles when ``llr_ready`` is high, whatever the number of
+writes in the set.
 
 Registers
 ---------
@@ -81,25 +98,39 @@ gets OKAY. Writes with ``hsize`` other than word (2) are ignored; reads return
 the whole word. Addresses that are not listed read zero and ignore writes.
 A write takes effect at the end of its data phase.
 
-======== ============ ====== ========= ============================================================
-Address  Name         Access Reset     Fields
-======== ============ ====== ========= ============================================================
-0x000    ID           RO     44_4D_41_50 identifier "DMAP"
-0x004    CONFIG       RW     0         [0] ENABLE, [2:1] MODULATION (0 QPSK, 1 16-QAM, 2 64-QAM,
-                                       3 256-QAM), [3] LONG_FRAME, [4] ROTATION, [6:5] PASSES
-                                       (passes minus one)
-0x008    STATUS       RO     0         [0] BUSY, a block in flight; [1] ACTIVE, the dmap domain is
-                                       out of reset and holds the current CONFIG
-0x00C    BLOCKS       RO     0         [15:0] blocks completed (last beat of the last pass sent)
-0x010    FRAMING      RO     0         [15:0] misplaced ``cell_first`` count
-0x014    IRQ_STATUS   W1C    0         [0] BLOCK_DONE, [1] FRAMING
-0x018    IRQ_ENABLE   RW     0         [0] BLOCK_DONE, [1] FRAMING
-======== ============ ====== ========= ============================================================
+======== ============ ====== =========== ============================================================
+Address  Name         Access Reset       Fields
+======== ============ ====== =========== ============================================================
+0x000    ID           RO     444D_4150   identifier "DMAP"
+0x004    CONFIG       RW     0           [0] ENABLE, [2:1] MODULATION (0 QPSK, 1 16-QAM, 2 64-QAM,
+                                         3 256-QAM), [3] LONG_FRAME, [4] ROTATION, [6:5] PASSES
+                                         (passes minus one)
+0x008    STATUS       RO     0           [0] BUSY, a block in flight; [1] ACTIVE, the dmap domain is
+                                         out of reset and holds the current CONFIG
+0x00C    BLOCKS       RO     0           [15:0] blocks completed (last beat of the last pass sent)
+0x010    FRAMING      RO     0           [15:0] misplaced ``cell_first`` count
+0x014    IRQ_STATUS   W1C    0           [0] BLOCK_DONE, [1] FRAMING
+0x018    IRQ_ENABLE   RW     0           [0] BLOCK_DONE, [1] FRAMING
+======== ============ ====== =========== ============================================================
 
 ``irq`` is high while any bit of IRQ_STATUS and IRQ_ENABLE is set in both.
 STATUS, BLOCKS and FRAMING are copies of the dmap domain's values, renewed by
 each status handshake (every 8 hclk cycles). They wrap at 16 bits, and
 read zero while the dmap domain is in reset.
+
+An event is a change of BLOCKS or FRAMING between two status words. The hclk
+side keeps the last word's counts as its references.
+
+- After ``dmap_rst_n`` the counts restart at zero, and the references are
+  zero while the dmap domain is in reset, so every event after the reset is
+  raised and the reset itself raises none. A dmap reset of any length, shorter
+  than an hclk period included, is held at the crossing until the hclk side has
+  seen it. An event in the last status interval before the reset (about 8 hclk
+  cycles) can be lost with the counts.
+- After ``hresetn`` the hclk side does not know the counts, so the first status
+  word only sets the references. An event while ``hresetn`` is low, or before
+  that first word (one status handshake, about 8 hclk cycles), is counted but
+  sets no IRQ_STATUS bit.
 
 Where requests meet
 -------------------
@@ -122,8 +153,16 @@ Resets
 
 While ``dmap_rst_n`` is low, ``cell_ready``, ``prior_ready`` and ``llr_valid``
 are low, and after its release ``cell_ready`` stays low until the configuration
-has crossed (a few hclk cycles). Beats in flight are lost, and the decoder's
-port logic must be reset with ``dmap_rst_n``. The registers keep their values.
+has crossed (a few hclk cycles). These three outputs fall asynchronously when
+``dmap_rst_n`` falls, so the deinterleaver's cell port logic and the decoder's
+port logic must be reset with ``dmap_rst_n`` (integration notes, "Clocks and
+resets"). The decoder must also drop every block and pass state with it, such
+as a write set that it is preparing, because the first beat after a dmap reset
+belongs to the first pass of a new block. Beats in flight are lost, and the
+registers keep their values. At power-up and after scan, ``dmap_rst_n`` must
+stay low for at least three hclk cycles with both clocks running. In operation
+a pulse of any length is taken, and the dmap domain stays in reset for at least
+two clk_dmap edges after it ends.
 While ``hresetn`` is low, ``hreadyout`` is high, ``hresp`` low, ``irq`` low,
 and the registers return to their reset values. The first AHB transfer after
 ``hresetn`` rises is taken. A reset of either domain alone raises no event on

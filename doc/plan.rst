@@ -79,6 +79,16 @@ A block has N = 16,200 / m points for a short frame and 64,800 / m for a long
 one: 8,100, 4,050, 2,700 and 2,025 short, 32,400, 16,200, 10,800 and 8,100
 long.
 
+Framing follows only the count. A block is the cell that carries
+``cell_first`` outside a block and the N-1 cells after it, with N from the
+configuration current when that first cell is taken. A ``cell_first`` inside a
+block is counted as a misplaced event, and the cell is used as an ordinary
+cell of the block. Cells between blocks that do not carry ``cell_first`` are
+taken and discarded. The input stage and the sequencer therefore always see
+blocks of full length, and after a framing fault upstream they resynchronize
+at the first ``cell_first`` that arrives between blocks. The model's framing
+function implements this rule.
+
 Candidates
 ----------
 
@@ -139,16 +149,24 @@ Passes and priors
 A short frame at 16-, 64- or 256-QAM runs PASSES passes (1 to 4, from the
 configuration). QPSK and long frames run one pass whatever PASSES holds. Each
 pass sends the block's N points, in order, on the extrinsic stream, with
-``llr_last`` on point N-1.
+``llr_last`` on point N-1. Every beat of the block's last pass carries
+``llr_final``, taken from the block's queued configuration, and this is how the
+decoder knows whether priors follow. Its own PASSES setting can differ from the
+block's, after a CONFIG write that has not yet met a ``cell_first`` or after an
+``hresetn`` alone, and a decoder that trusted it would wait for a
+``prior_ready`` that never comes, or leave the sequencer waiting for
+``prior_last``.
 
 The first pass uses zero priors and reads each point as soon as it has been
 written. Each later pass rereads the stored points and takes the priors from
 the prior banks: the prior of bit k of point p is LLR index j = p m + k, held
 in byte j mod 8 of prior word j div 8. A pass ends when its last point has read
-its priors (for the first pass, its sample). Unless it was the block's last
-pass, ``prior_ready`` then rises, and the write that carries ``prior_last``
-starts the next pass. Words that the decoder does not write keep their earlier
-contents.
+its priors (for the first pass, its sample) and has finished its candidate
+cycles in the lanes. Unless it was the block's last pass, ``prior_ready`` then
+rises, and the write that carries ``prior_last`` starts the next pass. Words
+that the decoder does not write keep their earlier contents. Waiting for the
+lanes keeps the turnaround bound below for a write set of any length, a single
+``prior_last`` write included.
 
 From the accepted write with ``prior_last`` to the first LLR beat of the next
 pass is at most 40 cycles, with ``llr_ready`` high.
@@ -212,7 +230,11 @@ is timed as an AHB input.
   the event counters return to zero. The registers keep their values, and
   STATUS reads as zero while the dmap domain is in reset. After the release the
   dmap side requests the configuration, and ``cell_ready`` stays low until it
-  has arrived. The decoder's port logic must be reset with ``dmap_rst_n``.
+  has arrived. The input stage starts between blocks, so cells offered without
+  ``cell_first``, such as the rest of a block that the reset cut, are taken and
+  discarded. The deinterleaver's cell port logic and the decoder's port logic
+  must be reset with ``dmap_rst_n``, because the three port outputs fall
+  asynchronously with it.
 - ``hresetn`` alone. The registers return to their defaults and ``irq`` is low.
   A block in flight completes with the configuration it started with, and the
   next block takes the defaults (so no block starts, because ENABLE is 0).
@@ -225,8 +247,12 @@ the hold register has no reset, so an ``hresetn`` in mid-handshake cannot
 change the word that the dmap side captures. Status crosses back by the same
 scheme. Events (block done, misplaced ``cell_first``) are counted in the dmap
 domain and carried as 16-bit counts in the status word, so back-to-back events
-are not lost. After either reset the hclk side takes the next status word as
-its new reference without raising an event.
+are not lost. While the dmap domain is in reset the hclk side holds its
+references at zero, the counts' value after the reset. After ``hresetn`` the
+hclk side takes the first status word as its reference without raising an
+event, since it cannot know the counts. A dmap reset shorter than an hclk
+period still reaches the hclk side, because the dmap side holds its link flag
+low after every reset until it sees that the hclk side has dropped it too.
 
 Units
 -----
@@ -248,8 +274,10 @@ Registers             ``dmap_ahb_regs``                 AHB-Lite slave, configur
 Crossings             ``dmap_config_cdc``,              configuration into clk_dmap, status into
                       ``dmap_status_cdc``               hclk
 Clock control         ``dmap_clock_control``            root clock gates and their enable registers
-Wrappers              ``dmap_sram``, ``dmap_clock_gate``, the SRAM macro, sg13g2_slgcp_1, two-flop
-                      ``dmap_sync``, ``dmap_reset_sync`` synchronizer, reset synchronizer
+Wrappers              ``dmap_sram``,                    the SRAM macro, sg13g2_slgcp_1, two-flop
+                      ``dmap_clock_gate``,              synchronizer, reset synchronizer
+                      ``dmap_sync``,
+                      ``dmap_reset_sync``
 ===================== ================================= ==========================================
 
 ``LANES`` is set in ``dmap_pkg`` (planned 4, accepted 3 to 5). A point takes
@@ -319,16 +347,32 @@ edge between the stacks.
 
 The grid has Metal1 rails, Metal5 straps across the SRAMs' Metal4 supply pins,
 and TopMetal1 straps as the block's supply pins. TopMetal2 belongs to the chip
-grid and is left empty. Signals route on Metal2 to Metal5.
+grid and is left empty. Signals route on Metal2 to Metal5. Every wire of an
+SRAM channel leaves it on the horizontal layers through the end that faces the
+middle column, and a strap's via stack takes one such track on every rail, so
+the straps drop no via stacks to the rails in the last 160 um of each channel.
+Those rails are fed from the straps further in.
 
 RTL freeze and outline
 ----------------------
 
 The RTL is frozen at commit c2861dc. After freeze an RTL change needs a reason
-from a report, a review or a failing test, and it is recorded in runs/. One
-change followed: ``llr_last`` now resets with ``llr_valid`` (commit 3ac5418),
-because the four-state reset check found it unknown after reset. It adds 21
-cells and leaves the outline as it is.
+from a report, a review or a failing test, and it is recorded in runs/. These
+changes followed, and none moves the outline:
+
+- ``llr_last`` resets with ``llr_valid`` (commit 3ac5418), because the
+  four-state reset check found it unknown after reset. It adds 21 cells.
+- The output ``llr_final``, carried with each point from the sequencer to the
+  output FIFO, so that the decoder takes the pass count from the block
+  (design review R11).
+- ``prior_ready`` rises only once the lanes can take the next pass's first
+  point, because a one-write set after ``prior_ready`` met the next pass 52
+  cycles later (R15).
+- The hclk side holds its event references at zero while the dmap domain is in
+  reset, so events after a dmap reset are raised from zero (R18).
+
+The last three add one port and a few registers; run r11 in runs/ gives the
+cell counts.
 
 The outline follows from the frozen netlist at the 53% starting utilization
 and a 1.6:1 core. Synthesis of the frozen RTL gives 28,479 cells, of them 8

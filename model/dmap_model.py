@@ -375,8 +375,9 @@ def run_stream(stream, configs, decoder, memory=None):
                 for address, data, _ in writes:
                     memory.write(address, data)
                 llrs = demap_pass(config, points, memory)
+            final = int(pass_number == config.passes)
             for index, point_llrs in enumerate(llrs):
-                beats.append((int(index == config.points - 1), llr_word(point_llrs)))
+                beats.append((int(index == config.points - 1), final, llr_word(point_llrs)))
         completed += 1
         reports.append(BlockReport(config, block.first_cell, block.misplaced, completed))
     return StreamResult(beats, reports, discarded, pending)

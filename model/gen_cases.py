@@ -22,7 +22,7 @@ DEFAULT_WEIGHT_SCALE = {"qpsk": 3.0, "16qam": 10.0, "64qam": 24.0, "256qam": 40.
 CASE_KEYS = {"name", "seed", "tail", "blocks"}
 BLOCK_KEYS = {
     "modulation", "long_frame", "rotation", "passes", "snr_db", "weight_scale", "edge",
-    "gap", "misplaced", "prior_order", "rewrites", "spare_writes", "prior_extremes",
+    "gap", "misplaced", "prior_order", "rewrites", "spare_writes", "prior_extremes", "short_sets",
 }
 
 
@@ -187,6 +187,11 @@ def build_case(case):
         values = decoder_priors(decoder_rng, labels[block_index], llrs, pass_number,
                                 block.get("prior_extremes", 0.01))
         writes = write_order(decoder_rng, prior_words(values), block)
+
+        # A short set rewrites word 0 alone, with prior_last, and the other words keep the last
+        # full set's values.
+        if block.get("short_sets", False) and pass_number > 1:
+            writes = [(0, prior_words(values)[0], 1)]
         prior_writes.extend(writes)
         return writes
 
@@ -210,7 +215,7 @@ def write_case(folder, stream, result, prior_writes):
     blocks = [f"{(report.first_cell << 32) | report.config.word:016x}" for report in result.blocks]
     cells = [f"{(first << 32) | data:09x}" for first, data in stream]
     priors = [f"{(last << 75) | (address << 64) | data:019x}" for address, data, last in prior_writes]
-    llrs = [f"{(last << 64) | data:017x}" for last, data in result.beats]
+    llrs = [f"{(final << 65) | (last << 64) | data:017x}" for last, final, data in result.beats]
     events = [f"{(report.misplaced << 16) | report.completed:08x}" for report in result.blocks]
     counts = [f"{len(lines):08x}" for lines in (blocks, cells, priors, llrs)]
     write_hex(folder / "counts.hex", counts)
@@ -249,7 +254,7 @@ def check_case(folder):
     assert next(lasts, None) is None, f"{folder.name}: prior writes left over"
     assert [(report.first_cell << 32) | report.config.word for report in result.blocks] == blocks
     assert [(report.misplaced << 16) | report.completed for report in result.blocks] == events
-    assert [(last << 64) | beat for last, beat in result.beats] == llrs, folder.name
+    assert [(final << 65) | (last << 64) | beat for last, final, beat in result.beats] == llrs, folder.name
 
 
 # STATISTICS
@@ -262,7 +267,7 @@ def summary(case, stream, result, prior_writes, labels, seconds):
     for report, block_labels in zip(result.blocks, labels):
         for _ in range(report.config.passes):
             for point_labels in block_labels:
-                word = result.beats[beat][1]
+                word = result.beats[beat][2]
                 beat += 1
                 for k, bit in enumerate(point_labels):
                     llr = model.signed(word >> (8 * k), 8)

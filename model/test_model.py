@@ -211,7 +211,8 @@ def test_second_pass_uses_last_write():
     first = model.run_stream(stream, [config], clean)
     second = model.run_stream(stream, [config], repeated)
     assert len(first.beats) == 8100
-    assert [n for n, (last, _) in enumerate(first.beats) if last] == [4049, 8099]
+    assert [n for n, (last, _, _) in enumerate(first.beats) if last] == [4049, 8099]
+    assert [final for _, final, _ in first.beats] == [0] * 4050 + [1] * 4050
     assert first.beats == second.beats
     assert first.beats[4050:] != first.beats[:4050]
     assert first.blocks[0].completed == 1

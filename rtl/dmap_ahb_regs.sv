@@ -79,8 +79,8 @@ module dmap_ahb_regs (
   assign irq_clear = irq_status_write ? hwdata[1:0] : 2'b00;
 
   // EVENTS
-  // A reload word follows a reset of either domain. It only sets the
-  // references, so no reset alone raises an event.
+  // A reload word follows hresetn and only sets the references. While the dmap
+  // domain is down its counts are zero, and so are the references.
   assign fresh_update = status_update && !status_reload;
   assign block_event = fresh_update && status_word[15:0] != blocks_reference;
   assign framing_event = fresh_update && status_word[31:16] != framing_reference;
@@ -104,6 +104,9 @@ module dmap_ahb_regs (
       if (status_update) begin
         blocks_reference <= status_word[15:0];
         framing_reference <= status_word[31:16];
+      end else if (!dmap_up) begin
+        blocks_reference <= '0;
+        framing_reference <= '0;
       end
     end
   end

@@ -11,6 +11,7 @@ module dmap_candidates
   input  logic [1:0]                 issue_mod,
   input  logic                       issue_rot,
   input  logic                       issue_last,
+  input  logic                       issue_final,
   input  logic [63:0]                issue_priors,
   input  logic                       issue_priors_valid,
 
@@ -30,6 +31,7 @@ module dmap_candidates
   output logic                       fold_first,
   output logic                       fold_last,
   output logic                       fold_pass_last,
+  output logic                       fold_final,
   output logic [1:0]                 fold_mod,
   output logic [63:0]                fold_priors
 );
@@ -75,6 +77,8 @@ module dmap_candidates
   logic        rot_c;
   logic        last_a;
   logic        last_b;
+  logic        final_a;
+  logic        final_b;
 
   always_ff @(posedge clk) begin
     if (issue_valid) begin
@@ -82,12 +86,14 @@ module dmap_candidates
       mod_a <= issue_mod;
       rot_a <= issue_rot;
       last_a <= issue_last;
+      final_a <= issue_final;
     end
     if (issued[1]) begin
       point_b <= point_a;
       mod_b <= mod_a;
       rot_b <= rot_a;
       last_b <= last_a;
+      final_b <= final_a;
     end
     if (issued[2]) begin
       point_c <= point_b;
@@ -200,6 +206,7 @@ module dmap_candidates
   logic                  index_first;
   logic                  index_last;
   logic                  index_pass_last;
+  logic                  index_final;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -217,6 +224,7 @@ module dmap_candidates
     index_first <= number[0] == '0;
     index_last <= final_cycle;
     index_pass_last <= last_b && final_cycle;
+    index_final <= final_b;
     for (int l = 0; l < LANES; l++) begin
       case (mod_b)
         MOD_QPSK: begin
@@ -408,6 +416,7 @@ module dmap_candidates
   logic [LANE_DEPTH:0]       control_first;
   logic [LANE_DEPTH:0]       control_last;
   logic [LANE_DEPTH:0]       control_pass_last;
+  logic [LANE_DEPTH:0]       control_final;
   logic [LANE_DEPTH:0][1:0]  control_mod;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -422,6 +431,7 @@ module dmap_candidates
     control_first <= {control_first[LANE_DEPTH-1:0], index_first};
     control_last <= {control_last[LANE_DEPTH-1:0], index_last};
     control_pass_last <= {control_pass_last[LANE_DEPTH-1:0], index_pass_last};
+    control_final <= {control_final[LANE_DEPTH-1:0], index_final};
     control_mod <= {control_mod[LANE_DEPTH-1:0], mod_c};
   end
 
@@ -436,6 +446,7 @@ module dmap_candidates
   assign fold_first = control_first[LANE_DEPTH];
   assign fold_last = control_last[LANE_DEPTH];
   assign fold_pass_last = control_pass_last[LANE_DEPTH];
+  assign fold_final = control_final[LANE_DEPTH];
   assign fold_mod = control_mod[LANE_DEPTH];
 
 `ifndef SYNTHESIS

@@ -15,6 +15,7 @@ module dmap_fold
   input  logic                            fold_first,
   input  logic                            fold_last,
   input  logic                            fold_pass_last,
+  input  logic                            fold_final,
   input  logic [1:0]                      fold_mod,
   input  logic [63:0]                     fold_priors,
 
@@ -24,7 +25,8 @@ module dmap_fold
   output logic [15:0]                     point_seen,
   output logic [63:0]                     point_priors,
   output logic [1:0]                      point_mod,
-  output logic                            point_pass_last
+  output logic                            point_pass_last,
+  output logic                            point_final
 );
 
   // LANE ORDER
@@ -73,6 +75,7 @@ module dmap_fold
   logic                      reduced_first;
   logic                      reduced_last;
   logic                      reduced_pass_last;
+  logic                      reduced_final;
   logic [1:0]                reduced_mod;
   logic [63:0]               reduced_priors;
 
@@ -93,6 +96,7 @@ module dmap_fold
     end
     if (fold_cycle && fold_last) begin
       reduced_pass_last <= fold_pass_last;
+      reduced_final <= fold_final;
       reduced_mod <= fold_mod;
       reduced_priors <= fold_priors;
     end
@@ -139,6 +143,7 @@ module dmap_fold
       point_priors <= reduced_priors;
       point_mod <= reduced_mod;
       point_pass_last <= reduced_pass_last;
+      point_final <= reduced_final;
     end
   end
 

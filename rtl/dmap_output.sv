@@ -12,10 +12,12 @@ module dmap_output
   input  logic [63:0]                     point_priors,
   input  logic [1:0]                      point_mod,
   input  logic                            point_pass_last,
+  input  logic                            point_final,
 
   // EXTRINSIC STREAM
   output logic                            llr_valid,
   output logic                            llr_last,
+  output logic                            llr_final,
   output logic [63:0]                     llr_data,
   input  logic                            llr_ready
 );
@@ -68,8 +70,8 @@ module dmap_output
   localparam int POINTER_W = $clog2(STORE_DEPTH);
   localparam int COUNT_W = $clog2(STORE_DEPTH + 1);
 
-  logic [64:0]          store [STORE_DEPTH];
-  logic [64:0]          store_head;
+  logic [65:0]          store [STORE_DEPTH];
+  logic [65:0]          store_head;
   logic [POINTER_W-1:0] write_pointer;
   logic [POINTER_W-1:0] read_pointer;
   logic [COUNT_W-1:0]   stored;
@@ -85,17 +87,20 @@ module dmap_output
   assign to_store = point_valid && !to_head;
   assign from_store = head_free && !store_empty;
 
-  // llr_last is a control output, so it is reset with llr_valid and never shows unknown.
+  // llr_last and llr_final are control outputs, so they are reset with llr_valid and never show unknown.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       llr_valid <= 1'b0;
       llr_last <= 1'b0;
+      llr_final <= 1'b0;
     end else if (head_free) begin
       llr_valid <= !store_empty || point_valid;
       if (from_store) begin
         llr_last <= store_head[64];
+        llr_final <= store_head[65];
       end else if (to_head) begin
         llr_last <= point_pass_last;
+        llr_final <= point_final;
       end
     end
   end
@@ -123,7 +128,7 @@ module dmap_output
   // beat goes straight to the head, since the store is then empty.
   always_ff @(posedge clk) begin
     if (point_valid) begin
-      store[write_pointer] <= {point_pass_last, beat_data};
+      store[write_pointer] <= {point_final, point_pass_last, beat_data};
     end
   end
 

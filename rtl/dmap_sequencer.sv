@@ -42,6 +42,7 @@ module dmap_sequencer
   output logic [1:0]       issue_mod,
   output logic             issue_rot,
   output logic             issue_last,
+  output logic             issue_final,
 
   // EXTRINSIC STREAM
   input  logic             llr_valid,
@@ -256,6 +257,7 @@ module dmap_sequencer
   logic [1:0]          issue_pass;
   logic [14:0]         issue_index;
   logic                waiting;
+  logic                open_due;          // pass ended, prior_ready not yet raised
   logic [13:0]         prior_index;
   logic [4:0]          spacing;
   logic [4:0]          spacing_load;
@@ -298,6 +300,7 @@ module dmap_sequencer
       issue_pass <= '0;
       issue_index <= '0;
       waiting <= 1'b0;
+      open_due <= 1'b0;
       prior_index <= '0;
       spacing <= '0;
       credits <= CREDIT_W'(OUT_FIFO_DEPTH);
@@ -307,8 +310,15 @@ module dmap_sequencer
     end else begin
       issue_valid <= issue_go;
       prior_read_valid <= issue_go;
-      prior_open <= 1'b0;
       credits <= credits - CREDIT_W'(issue_go) + CREDIT_W'(beat);
+
+      // prior_ready rises only once the lanes can take the next pass's first point, so a write set
+      // of any length, even a single prior_last write, meets the turnaround bound.
+      prior_open <= open_due & (spacing == 5'd0);
+      if (open_due & (spacing == 5'd0)) begin
+        open_due <= 1'b0;
+      end
+
       if (prior_last_seen) begin
         waiting <= 1'b0;
       end
@@ -332,7 +342,7 @@ module dmap_sequencer
           end else begin
             issue_pass <= issue_pass + 2'd1;
             waiting <= 1'b1;
-            prior_open <= 1'b1;
+            open_due <= 1'b1;
           end
         end else begin
           issue_index <= issue_index + 15'd1;
@@ -371,6 +381,7 @@ module dmap_sequencer
     issue_mod <= issue_block_mod;
     issue_rot <= issue_block_rot;
     issue_last <= point_is_last;
+    issue_final <= pass_is_last;
     prior_read_zero <= (issue_pass == 2'd0);
     prior_read_word <= prior_index[13:3];
     prior_read_offset <= prior_index[2:0];

@@ -24,7 +24,7 @@ module dmap_status_cdc (
   logic        request_h;
   logic        acknowledge;
   logic        capture;
-  logic        reload;            // next word is a new reference
+  logic        reload;            // next word is a new reference, after hresetn
 
   // LINK
   // After its reset this side keeps up low until the hclk side has seen it
@@ -97,6 +97,8 @@ module dmap_status_cdc (
   end
 
   // DELIVERY
+  // After hresetn the counts are unknown here, so the first word only sets the references. After a
+  // dmap reset they restart from zero, and the register side clears its references instead.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       reload <= 1'b1;
@@ -107,7 +109,6 @@ module dmap_status_cdc (
       status_update_h <= capture;
       status_reload_h <= capture && reload;
       if (!dmap_up_h) begin
-        reload <= 1'b1;
         status_h <= '0;
       end else if (capture) begin
         reload <= 1'b0;

@@ -24,6 +24,7 @@ module viseu_dmap
   // EXTRINSIC LLRS
   output logic        llr_valid,
   output logic        llr_last,
+  output logic        llr_final,
   output logic [63:0] llr_data,
   input  logic        llr_ready,
 
@@ -238,6 +239,7 @@ module viseu_dmap
   logic [1:0]  issue_mod;
   logic        issue_rot;
   logic        issue_last;
+  logic        issue_final;
   logic        busy;
   logic [15:0] blocks_count;
 
@@ -274,6 +276,7 @@ module viseu_dmap
     .issue_mod         (issue_mod),
     .issue_rot         (issue_rot),
     .issue_last        (issue_last),
+    .issue_final       (issue_final),
     .llr_valid         (llr_valid),
     .llr_ready         (llr_ready),
     .llr_last          (llr_last),
@@ -299,6 +302,7 @@ module viseu_dmap
   logic                            fold_first;
   logic                            fold_last;
   logic                            fold_pass_last;
+  logic                            fold_final;
   logic [1:0]                      fold_mod;
   logic [63:0]                     fold_priors;
   logic [LANES-1:0]                lane_valid;
@@ -310,6 +314,7 @@ module viseu_dmap
   logic [63:0]                     result_priors;
   logic [1:0]                      result_mod;
   logic                            result_pass_last;
+  logic                            result_final;
 
   dmap_candidates u_candidates (
     .clk                (gclk[GATE_CAND]),
@@ -319,6 +324,7 @@ module viseu_dmap
     .issue_mod          (issue_mod),
     .issue_rot          (issue_rot),
     .issue_last         (issue_last),
+    .issue_final        (issue_final),
     .issue_priors       (issue_priors),
     .issue_priors_valid (issue_priors_valid),
     .cand_valid         (cand_valid),
@@ -334,6 +340,7 @@ module viseu_dmap
     .fold_first         (fold_first),
     .fold_last          (fold_last),
     .fold_pass_last     (fold_pass_last),
+    .fold_final         (fold_final),
     .fold_mod           (fold_mod),
     .fold_priors        (fold_priors)
   );
@@ -367,6 +374,7 @@ module viseu_dmap
     .fold_first      (fold_first),
     .fold_last       (fold_last),
     .fold_pass_last  (fold_pass_last),
+    .fold_final      (fold_final),
     .fold_mod        (fold_mod),
     .fold_priors     (fold_priors),
     .point_valid     (result_valid),
@@ -374,7 +382,8 @@ module viseu_dmap
     .point_seen      (result_seen),
     .point_priors    (result_priors),
     .point_mod       (result_mod),
-    .point_pass_last (result_pass_last)
+    .point_pass_last (result_pass_last),
+    .point_final     (result_final)
   );
 
   dmap_output u_output (
@@ -386,8 +395,10 @@ module viseu_dmap
     .point_priors    (result_priors),
     .point_mod       (result_mod),
     .point_pass_last (result_pass_last),
+    .point_final     (result_final),
     .llr_valid       (llr_valid),
     .llr_last        (llr_last),
+    .llr_final       (llr_final),
     .llr_data        (llr_data),
     .llr_ready       (llr_ready)
   );

@@ -32,6 +32,7 @@ module reset_x_tb;
   logic        prior_ready;
   logic        llr_valid;
   logic        llr_last;
+  logic        llr_final;
   logic [63:0] llr_data;
   logic        llr_ready = 1'b1;
   logic        hsel = 1'b0;
@@ -63,6 +64,7 @@ module reset_x_tb;
     .prior_ready (prior_ready),
     .llr_valid   (llr_valid),
     .llr_last    (llr_last),
+    .llr_final   (llr_final),
     .llr_data    (llr_data),
     .llr_ready   (llr_ready),
     .hsel        (hsel),
@@ -89,14 +91,14 @@ module reset_x_tb;
   int   unknown = 0;
 
   task automatic sample(input string clock_name);
-    logic [6:0] controls;
-    controls = {cell_ready, prior_ready, llr_valid, llr_last, hreadyout, hresp, irq};
+    logic [7:0] controls;
+    controls = {cell_ready, prior_ready, llr_valid, llr_last, llr_final, hreadyout, hresp, irq};
     samples++;
     if ($isunknown(controls)) begin
       unknown++;
       if (unknown <= 10)
-        $display("RESET_X unknown at %0.3f ns on %s: cell_ready=%b prior_ready=%b llr_valid=%b llr_last=%b hreadyout=%b hresp=%b irq=%b",
-                 $realtime, clock_name, cell_ready, prior_ready, llr_valid, llr_last, hreadyout, hresp, irq);
+        $display("RESET_X unknown at %0.3f ns on %s: cell_ready=%b prior_ready=%b llr_valid=%b llr_last=%b llr_final=%b hreadyout=%b hresp=%b irq=%b",
+                 $realtime, clock_name, cell_ready, prior_ready, llr_valid, llr_last, llr_final, hreadyout, hresp, irq);
     end
   endtask
 

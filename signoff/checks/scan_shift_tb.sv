@@ -43,6 +43,7 @@ module scan_shift_tb;
     .prior_ready (),
     .llr_valid   (),
     .llr_last    (),
+    .llr_final   (),
     .llr_data    (),
     .llr_ready   (1'b0),
     .hsel        (1'b0),

@@ -66,7 +66,8 @@
       "+test=block_queue +case=tests/cases/block_queue",
       "+test=dmap_reset +case=tests/cases/dmap_reset +seed=6",
       "+test=hresetn +case=tests/cases/hresetn +seed=7",
-      "+test=registers +case=tests/cases/framing +seed=8"
+      "+test=registers +case=tests/cases/framing +seed=8",
+      "+test=passes +case=tests/cases/passes +seed=9"
     ]
   },
   "spec": "doc/plan.rst",

@@ -26,13 +26,25 @@ The bench has four agents:
 - The configuration thread writes CONFIG (with ENABLE) for block b once the
   first cell of block b-1 has been taken, and then polls STATUS until ACTIVE
   is set. The cell source sends block b's first cell only after that.
-- The decoder model sends the next write set of ``priors.hex`` while
-  ``prior_ready`` is high. In the stress runs it also raises ``prior_valid``
-  before ``prior_ready``. It takes the extrinsic beats with ``llr_ready`` held
-  high, at random, or low, as the run asks.
+- The decoder model takes the extrinsic beats with ``llr_ready`` held high, at
+  random, or low, as the run asks. It learns from ``llr_final`` on the first
+  beat of a pass whether it owes a write set, and never from CONFIG or the
+  case. It sends the next write set of ``priors.hex`` only while it owes one,
+  and then while ``prior_ready`` is high. In the stress runs and the passes run
+  it raises ``prior_valid`` as soon as it owes a set, ahead of
+  ``prior_ready``.
 - The AHB master runs transfers back to back, with IDLE, BUSY and SEQ
   transfers, byte and halfword sizes, deselected transfers, and address
   phases stretched by ``hready`` low.
+
+The port logic of the cell source and of the decoder model is reset by
+``dmap_rst_n`` itself, as the integration notes require. ``cell_valid``,
+``prior_valid`` and ``llr_ready`` fall in the same instant as the reset, at
+any point of the cycle, and stay low until it is released. The decoder drops
+the write set it owes and its place in the pass. The cell source goes on after
+the release with the cell it had not delivered, so the rest of a block that the
+reset cut is offered without ``cell_first``. The test then points its
+expectations at the next block.
 
 Valid gaps on cells and priors and the pattern of ``llr_ready`` come from
 ``$urandom``, seeded by ``+seed``. While ``cell_valid`` or ``prior_valid`` is
@@ -50,8 +62,10 @@ Run                                                              What it checks 
 ================================================================ ==================================================== ===========
 ``+test=workload +case=tests/cases/workload``                    two short 256-QAM blocks with 4 passes at full       R7
                                                                  rate, then 25 us idle; figures and power windows
-``+test=rate +case=tests/cases/rate``                            full-rate QPSK, 64-QAM with 3 passes and 16-QAM
-                                                                 (rotation off) with 4 passes; rate figures
+``+test=rate +case=tests/cases/rate``                            rate figures at full rate for QPSK, 64-QAM with 3    R15
+                                                                 passes and 16-QAM (rotation off) with 4 passes, and
+                                                                 the turnaround after a write set that holds only
+                                                                 its ``prior_last`` write
 ``+test=unrotated +case=tests/cases/unrotated +seed=2``          rotation off at every modulation, discarded          R2
                                                                  cells, shuffled priors with rewrites and spare
                                                                  writes, extreme cell values; back-pressure
@@ -70,18 +84,25 @@ Run                                                              What it checks 
                                                                  rotation alternating, at full rate; the ring and
                                                                  the block queue fill, and each block keeps its own
                                                                  configuration
-``+test=dmap_reset +case=tests/cases/dmap_reset +seed=6``        ``dmap_rst_n`` alone in pass 2 with a beat waiting   R3, R4, R6
-                                                                 and the decoder reset with it; registers during the
-                                                                 reset, the next block bit-exact with no CONFIG
-                                                                 write, no event from the reset
-``+test=hresetn +case=tests/cases/hresetn +seed=7``              ``hresetn`` alone a few cycles after a CONFIG        R3, R4, R5
-                                                                 write, with a block in flight; a write and read
-                                                                 back in the first cycle after it, the block in
-                                                                 flight completes, the next waits for ENABLE
+``+test=dmap_reset +case=tests/cases/dmap_reset +seed=6``        three resets of ``dmap_rst_n`` alone: in pass 2      R3, R4, R6,
+                                                                 with a beat waiting, while a block streams in (its   R12, R13,
+                                                                 rest sent without ``cell_first``), and a 6 ns pulse  R14, R18,
+                                                                 after two blocks; registers during the reset, the    R19, R20
+                                                                 next block bit-exact each time, counts from zero,
+                                                                 events after the reset raised, none from it
+``+test=hresetn +case=tests/cases/hresetn +seed=7``              ``hresetn`` alone a few cycles after a CONFIG        R3, R4, R5,
+                                                                 write, with BLOCKS at 2 and a block in flight; a     R14
+                                                                 write and read back in the first cycle after it, no
+                                                                 event and no ``irq``, the block in flight
+                                                                 completes, the next waits for ENABLE
 ``+test=registers +case=tests/cases/framing +seed=8``            every register: reset values, read-write fields,     R4
                                                                  read-only registers, unmapped addresses, non-word
                                                                  and ignored transfers; events against W1C, irq,
                                                                  two misplaced ``cell_first`` on consecutive cells
+``+test=passes +case=tests/cases/passes +seed=9``                short 16-QAM blocks whose pass count differs from    R11
+                                                                 CONFIG: PASSES set to 1 after a 3-pass block has
+                                                                 started, and left at its reset value after
+                                                                 ``hresetn`` during a 2-pass block
 ================================================================ ==================================================== ===========
 
 Every modulation runs with rotation on and off, short and long frames occur,
@@ -92,11 +113,21 @@ Checks
 
 In every run:
 
-- every beat equals its line of ``llrs.hex``, ``llr_last`` is high on point
-  N-1 of each pass alone, and bytes m to 7 are zero
-- ``llr_valid``, ``llr_data`` and ``llr_last`` hold until the handshake
+- every beat equals its line of ``llrs.hex`` (``llr_data``, ``llr_last`` and
+  ``llr_final``), ``llr_last`` is high on point N-1 of each pass alone, and
+  bytes m to 7 are zero
+- ``llr_valid``, ``llr_data``, ``llr_last`` and ``llr_final`` hold until the
+  handshake
+- the decoder's choice from ``llr_final`` at the first beat of each pass agrees
+  with the case layout, and at the end every write set has been written and
+  none is owed
 - ``cell_ready``, ``prior_ready`` and ``llr_valid`` are low while
-  ``dmap_rst_n`` is low, and ``cell_ready`` stays low for two cycles after it
+  ``dmap_rst_n`` is low, and ``cell_ready`` stays low for two cycles after it,
+  also after a pulse that spans no clock edge
+- ``cell_ready``, ``prior_ready`` and ``llr_valid`` change only at a rising
+  edge of clk_dmap, except for their fall when ``dmap_rst_n`` is asserted
+- the bench's own ``cell_valid``, ``prior_valid`` and ``llr_ready`` are low
+  1 ps after ``dmap_rst_n`` falls and at every clk_dmap edge while it is low
 - ``prior_ready`` is high only between the pass that a write set follows and
   that set's ``prior_last`` write, and a pass does not start before it
 - no cell is taken outside a block while ENABLE has been 0 for 2 us
@@ -109,6 +140,32 @@ In every run:
 The registers run also checks that a count that rose after a clear has its
 IRQ_STATUS bit set, so that no event is lost, and that BLOCKS never runs ahead
 of the completed blocks.
+
+The reset runs add these checks:
+
+- After each ``dmap_rst_n`` in the dmap_reset run, BLOCKS and FRAMING count
+  from zero and no IRQ_STATUS bit is set until the next block's own events.
+  The first reset is followed at once by a block with a misplaced
+  ``cell_first`` on its second cell, whose FRAMING event must be raised.
+- The reset during cell input comes once 1,500 of the block's 4,050 cells
+  have been taken and its first beats have been sent. The rest of the block
+  must be taken and discarded, and the next block is bit-exact and counts as
+  the only block.
+- After the 6 ns pulse, which comes after two blocks and one misplaced
+  ``cell_first``, BLOCKS and FRAMING read 0, ACTIVE returns, IRQ_STATUS stays
+  0 for 30 reads, and the next block is bit-exact and sets BLOCK_DONE.
+- In the hresetn run, BLOCKS reads 2 before the reset. ``irq`` must stay low
+  at every hclk edge from the fall of ``hresetn`` through 150 reads of
+  IRQ_STATUS after the release, which all come before the block in flight
+  completes. IRQ_ENABLE is written to 3 in the first cycle after the release.
+
+The passes run holds the second block's first cell until the first block is
+in its second pass, and writes CONFIG with one pass as soon as that cell has
+been taken. The second block must still give three passes and take its two
+write sets, and the third block must give one pass and take none. ``hresetn``
+then falls in the first pass of the fourth block, which keeps its second pass,
+and the fifth block is enabled with PASSES at its reset value and takes no
+priors.
 
 Throughput and turnaround
 -------------------------
@@ -147,9 +204,6 @@ We took the following as users of the block would expect:
   IRQ_ENABLE 2 bits back).
 - ACTIVE means the dmap domain holds the value now in CONFIG, so it reads 0 in
   the first read after a write that changes CONFIG.
-- ``prior_ready`` may rise while up to 16 beats of the pass are still to come
-  (twice the output FIFO depth of 8), because the pass ends when its last point
-  has read its priors, ahead of its last beat.
 - ``irq`` may lag IRQ_STATUS by one hclk cycle.
 
 Not checked
@@ -166,9 +220,11 @@ Changes that no port shows
 
 Some one-bit changes of the RTL leave every port as it was in every input
 sequence, so no run can catch them. For each of the following we compared the
-port values at every clock edge with those of the unchanged RTL, in all eleven
-runs from registers at zero and at one, and with ``dmap_rst_n`` asserted at
-twenty more places in live traffic. They were equal throughout.
+port values at every clock edge with those of the unchanged RTL. This was done
+before the passes run was added, so it covered the other eleven runs, with the
+RTL and cases of that time, from registers at zero and at one, and with
+``dmap_rst_n`` asserted at twenty more places in live traffic. They were equal
+throughout.
 
 - The clock of the leaf gate of the block queue's second entry inverted. The
   entry then loads on the falling edge, half a cycle early, with the same value.
@@ -201,5 +257,6 @@ Running the bench
 
 The bench needs the RTL, the SRAM model of the PDK with ``FUNCTIONAL``
 defined, and a model of ``sg13g2_slgcp_1``. In the simulator at hand, the
-eleven runs take about 22 s one after another, between 0.7 s (stress) and
-3.6 s (ring). The block queue run takes 1.7 s.
+twelve runs take about 25 s one after another, between 0.6 s (registers and
+stress) and 4.5 s (ring). The dmap_reset run takes 2.1 s and the passes run
+2.8 s.

@@ -38,11 +38,17 @@ module dmap_tb;
   logic clk_dmap = 1'b0;
   logic hclk = 1'b0;
   longint cycle = 0;
+  realtime clk_rise_time = -1.0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period))
       clk_period = 8.695;
-    forever #(clk_period / 2.0) clk_dmap = ~clk_dmap;
+    forever begin
+      #(clk_period / 2.0);
+      if (!clk_dmap)
+        clk_rise_time = $realtime;
+      clk_dmap = ~clk_dmap;
+    end
   end
 
   // hclk starts at an odd offset, so its edges walk across those of clk_dmap
@@ -68,6 +74,7 @@ module dmap_tb;
   wire prior_ready;
   wire llr_valid;
   wire llr_last;
+  wire llr_final;
   wire [63:0] llr_data;
   logic llr_ready = 1'b0;
   logic hsel = 1'b0;
@@ -102,6 +109,7 @@ module dmap_tb;
     .prior_ready(prior_ready),
     .llr_valid(llr_valid),
     .llr_last(llr_last),
+    .llr_final(llr_final),
     .llr_data(llr_data),
     .llr_ready(llr_ready),
     .hsel(hsel),
@@ -136,7 +144,7 @@ module dmap_tb;
   logic [63:0] block_mem [0:MAX_BLOCKS-1];
   logic [32:0] cell_mem [0:MAX_CELLS-1];
   logic [75:0] prior_mem [0:MAX_PRIORS-1];
-  logic [64:0] llr_mem [0:MAX_LLRS-1];
+  logic [65:0] llr_mem [0:MAX_LLRS-1];
 
   int block_count = 0;
   int cell_count = 0;
@@ -231,6 +239,10 @@ module dmap_tb;
             fail($sformatf("case %s: llr_last of line %0d disagrees with the block layout", case_dir, line));
             return;
           end
+          if (line < llr_count && llr_mem[line][65] != (p == block_passes[b] - 1)) begin
+            fail($sformatf("case %s: llr_final of line %0d disagrees with the block layout", case_dir, line));
+            return;
+          end
         end
 
     // write sets, one for each pass after the first
@@ -258,7 +270,6 @@ module dmap_tb;
 
   // ENVIRONMENT CONTROL
   bit checks_on = 1'b0;
-  bit env_reset = 1'b0;            // cell source and decoder held in reset
   bit full_rate = 1'b0;            // no valid gaps and llr_ready high, for the rate figures
   bit junk_inputs = 1'b1;          // random data on the inputs while valid is low
   int cell_gap_pct = 0;
@@ -293,6 +304,8 @@ module dmap_tb;
   int prior_set_stop = 0;
   bit prior_shown = 1'b0;
   longint writes_taken = 0;
+  bit llr_in_pass = 1'b0;          // a beat of the current pass has been taken
+  int sets_owed = 0;               // passes seen with llr_final low, minus sets written
 
   // TURNAROUND AND RATE STATE
   bit ta_armed = 1'b0;
@@ -332,10 +345,10 @@ module dmap_tb;
   int misplaced_taken = 0;
 
   always @(posedge clk_dmap) begin
-    if (env_reset) begin
+    if (!dmap_rst_n) begin
       cell_shown = 1'b0;
     end else begin
-      if (cell_shown && cell_ready && checks_on && dmap_rst_n)
+      if (cell_shown && cell_ready && checks_on)
         take_cell();
       if (!cell_shown && cell_next < cell_stop && !(cell_gap_pct > 0 && $urandom % 100 < cell_gap_pct)) begin
         if (cell_block < block_count && cell_next == block_start[cell_block]) begin
@@ -347,7 +360,7 @@ module dmap_tb;
         end
       end
     end
-    cell_valid_next = cell_shown;
+    cell_valid_next = cell_shown && dmap_rst_n;
     if (cell_shown) begin
       cell_first_next = cell_mem[cell_next][32];
       cell_data_next = cell_mem[cell_next][31:0];
@@ -381,14 +394,15 @@ module dmap_tb;
   always @(posedge clk_dmap) begin
     bit set_ended;
     set_ended = 1'b0;
-    if (env_reset) begin
+    if (!dmap_rst_n) begin
       prior_shown = 1'b0;
     end else begin
-      if (checks_on && dmap_rst_n && prior_ready)
+      if (checks_on && prior_ready)
         check_prior_ready();
-      if (prior_shown && prior_ready && checks_on && dmap_rst_n) begin
+      if (prior_shown && prior_ready && checks_on) begin
         if (prior_mem[prior_next][75]) begin
           prior_set++;
+          sets_owed--;
           set_ended = 1'b1;
           ta_start = cycle;
           ta_armed = 1'b1;
@@ -399,11 +413,11 @@ module dmap_tb;
         prior_shown = 1'b0;
         last_progress = $realtime;
       end
-      if (!prior_shown && !set_ended && prior_set < prior_set_stop && (prior_ready || prior_early)
-          && !(prior_gap_pct > 0 && $urandom % 100 < prior_gap_pct))
+      if (!prior_shown && !set_ended && sets_owed > 0 && prior_set < prior_set_stop
+          && (prior_ready || prior_early) && !(prior_gap_pct > 0 && $urandom % 100 < prior_gap_pct))
         prior_shown = 1'b1;
     end
-    prior_valid_next = prior_shown;
+    prior_valid_next = prior_shown && dmap_rst_n;
     if (prior_shown) begin
       prior_last_next = prior_mem[prior_next][75];
       prior_addr_next = prior_mem[prior_next][74:64];
@@ -438,11 +452,15 @@ module dmap_tb;
   // DECODER: EXTRINSIC LLRS
   always @(posedge clk_dmap) begin
     bit next_ready;
-    if (env_reset) begin
+    if (!dmap_rst_n) begin
       next_ready = 1'b0;
     end else begin
-      if (llr_valid && llr_ready && checks_on && dmap_rst_n)
+      if (llr_valid && llr_ready && checks_on) begin
+        if (!llr_in_pass)
+          start_pass();
+        llr_in_pass = !llr_last;
         take_beat();
+      end
       if (!llr_ready || !full_rate)
         pass_clean = 1'b0;
       if (!llr_ready)
@@ -475,8 +493,41 @@ module dmap_tb;
     llr_ready = llr_ready_next;
   end
 
+  // The port logic of the cell source and the decoder is reset by dmap_rst_n
+  // itself. It must drop its outputs in the same instant, because the block's
+  // readys and llr_valid fall asynchronously with the reset.
+  always @(negedge dmap_rst_n) begin
+    cell_shown = 1'b0;
+    cell_valid_next = 1'b0;
+    cell_valid = 1'b0;
+    prior_shown = 1'b0;
+    prior_valid_next = 1'b0;
+    prior_valid = 1'b0;
+    llr_ready_next = 1'b0;
+    llr_ready = 1'b0;
+    ready_run = 0;
+    llr_in_pass = 1'b0;
+    sets_owed = 0;
+  end
+
+  // The decoder takes from llr_final on the first beat of a pass whether it
+  // owes a write set, and the case layout must agree.
+  task automatic start_pass();
+    bit owes;
+    bit listed;
+    owes = !llr_final;
+    if (owes)
+      sets_owed++;
+    if (llr_next >= llr_stop)
+      return;
+    listed = llr_pass < block_passes[llr_block] - 1;
+    if (owes != listed)
+      fail($sformatf("block %0d pass %0d: the decoder owes %0s write set by llr_final, the case lists %0s",
+                     llr_block, llr_pass + 1, owes ? "a" : "no", listed ? "one" : "none"));
+  endtask
+
   task automatic take_beat();
-    logic [64:0] expected;
+    logic [65:0] expected;
     logic [1:0] modulation;
     int points;
     int bits;
@@ -490,9 +541,10 @@ module dmap_tb;
     bits = block_bits[llr_block];
     modulation = block_config[llr_block][CFG_MOD_LSB +: 2];
     expected = llr_mem[llr_next];
-    if (llr_data !== expected[63:0] || llr_last !== expected[64])
-      fail($sformatf("block %0d pass %0d point %0d: llr_data %h last %b, expected %h last %b", llr_block,
-                     llr_pass + 1, llr_beat, llr_data, llr_last, expected[63:0], expected[64]));
+    if (llr_data !== expected[63:0] || llr_last !== expected[64] || llr_final !== expected[65])
+      fail($sformatf("block %0d pass %0d point %0d: llr_data %h last %b final %b, expected %h last %b final %b",
+                     llr_block, llr_pass + 1, llr_beat, llr_data, llr_last, llr_final, expected[63:0], expected[64],
+                     expected[65]));
     if (llr_last !== (llr_beat == points - 1))
       fail($sformatf("block %0d pass %0d: llr_last %b on point %0d of %0d", llr_block, llr_pass + 1, llr_last,
                      llr_beat, points));
@@ -553,12 +605,35 @@ module dmap_tb;
                         $sampled(prior_ready), $sampled(llr_valid)));
 
   a_llr_hold: assert property (@(posedge clk_dmap) disable iff (!checks_on || !dmap_rst_n)
-      llr_valid && !llr_ready |=> llr_valid && $stable(llr_data) && $stable(llr_last))
-    else fail("llr_valid, llr_data or llr_last changed before the handshake");
+      llr_valid && !llr_ready |=> llr_valid && $stable(llr_data) && $stable(llr_last) && $stable(llr_final))
+    else fail("llr_valid, llr_data, llr_last or llr_final changed before the handshake");
+
+  // The stream outputs move only at a rising edge of clk_dmap, apart from
+  // their asynchronous fall with dmap_rst_n.
+  always @(cell_ready or prior_ready or llr_valid)
+    if (checks_on && dmap_rst_n !== 1'b0 && $realtime != clk_rise_time)
+      fail($sformatf("cell_ready %b, prior_ready %b, llr_valid %b changed %0.3f ns after a rising edge of clk_dmap",
+                     cell_ready, prior_ready, llr_valid, $realtime - clk_rise_time));
+
+  // cell source and decoder held in reset
+  task automatic check_port_reset(string when);
+    if (checks_on && (cell_valid !== 1'b0 || prior_valid !== 1'b0 || llr_ready !== 1'b0))
+      fail($sformatf("cell_valid %b, prior_valid %b, llr_ready %b %s", cell_valid, prior_valid, llr_ready, when));
+  endtask
+
+  always @(negedge dmap_rst_n) begin
+    #0.001;
+    if (!dmap_rst_n)
+      check_port_reset("1 ps after dmap_rst_n fell");
+  end
+
+  always @(posedge clk_dmap or negedge clk_dmap)
+    if (!dmap_rst_n)
+      check_port_reset("at a clk_dmap edge during dmap_rst_n");
 
   // the reset synchronizer alone holds cell_ready low for two cycles
   int since_dmap_release = 0;
-  always @(posedge clk_dmap) begin
+  always @(posedge clk_dmap or negedge dmap_rst_n) begin
     if (!dmap_rst_n)
       since_dmap_release = 0;
     else if (since_dmap_release < 1000)
@@ -738,6 +813,12 @@ module dmap_tb;
   a_irq_reset: assert property (@(posedge hclk) disable iff (!checks_on) !hresetn |-> !irq)
     else fail("irq high during hresetn");
 
+  bit irq_quiet = 1'b0;            // no event is due
+
+  always @(posedge hclk)
+    if (checks_on && irq_quiet && irq !== 1'b0)
+      fail("irq high while no event is due");
+
   always @(posedge hclk)
     if (checks_on && hresetn && irq !== 1'b0 && irq_enable_shadow == 0
         && $realtime - irq_enable_change_time > 2.5 * HCLK_PERIOD)
@@ -782,6 +863,12 @@ module dmap_tb;
     cell_block = first_block;
     cell_next = (first_block == 0) ? 0 : block_start[first_block];
     cell_stop = block_start[last_block+1];
+    aim_decoder(first_block, last_block);
+    for (int b = first_block; b <= last_block; b++)
+      first_taken[b] = 1'b0;
+  endtask
+
+  task automatic aim_decoder(int first_block, int last_block);
     prior_set = block_set_base[first_block];
     prior_next = set_start[prior_set];
     prior_set_stop = block_set_base[last_block+1];
@@ -790,8 +877,6 @@ module dmap_tb;
     llr_beat = 0;
     llr_next = block_llr_base[first_block];
     llr_stop = block_llr_base[last_block+1];
-    for (int b = first_block; b <= last_block; b++)
-      first_taken[b] = 1'b0;
   endtask
 
   task automatic start_stream(int first_block, int last_block, int last_programmed);
@@ -808,6 +893,27 @@ module dmap_tb;
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk_dmap);
   endtask
+
+  // masked IRQ_STATUS bits stay clear until the given beat has been taken
+  task automatic expect_no_event(int line, logic [1:0] mask, string what);
+    logic [31:0] status;
+    while (llr_next < line) begin
+      read_irq_status(status);
+      if ((status[1:0] & mask) !== 2'b00 && llr_next < line)
+        fail($sformatf("IRQ_STATUS %h %s, before the next block completed", status, what));
+      repeat (40) @(posedge hclk);
+    end
+  endtask
+
+  // within 0.2 ns of an edge of clk_dmap
+  function automatic bit near_clk_edge(realtime when);
+    real half;
+    real phase;
+    half = clk_period / 2.0;
+    phase = when - clk_rise_time;
+    phase = phase - half * $floor(phase / half);
+    return phase < 0.2 || phase > half - 0.2;
+  endfunction
 
   function automatic int count_misplaced(int first_block, int last_block);
     int total = 0;
@@ -862,6 +968,8 @@ module dmap_tb;
   endtask
 
   task automatic finish_run();
+    if (prior_set != prior_set_stop || sets_owed != 0)
+      fail($sformatf("write set %0d next of %0d, with %0d owed at the end", prior_set, prior_set_stop, sets_owed));
     print_rates();
     $display("%s: %0d cells, %0d prior writes, %0d beats, %0d AHB transfers, largest turnaround %0d over %0d",
              test_name, cells_taken, writes_taken, beats_taken, ahb_transfers, turnaround_max, turnaround_count);
@@ -1012,18 +1120,24 @@ module dmap_tb;
     expect_counts(block_count, count_misplaced(0, block_count - 1), "after the blocks");
   endtask
 
-  // Block 0 completes, block 1 is reset in its second pass with a beat
-  // waiting, and block 2 follows the reset with no CONFIG write.
+  // Block 0 completes and block 1 is reset in its second pass with a beat
+  // waiting. Block 2 follows with no CONFIG write. Block 3 is reset while its
+  // cells stream in, and the source goes on with the rest of it, without
+  // cell_first, ahead of block 4. After blocks 4 and 5 a pulse shorter than an
+  // hclk period comes before block 6.
   task automatic test_dmap_reset();
     ahb_op_t ops[$];
     logic [31:0] status;
-    int resume;
+    int discarded;
+    longint release_cycle;
+    longint fall_cycle;
     ready_mode = READY_RANDOM;
     ready_pct = 80;
     cell_gap_pct = 10;
     power_up();
     ahb_write(ADDR_IRQ_ENABLE, 32'h3);
-    start_stream(0, block_count - 1, block_count - 1);
+    cell_hold = 2;
+    start_stream(0, block_count - 1, 2);
     wait_beats(block_llr_base[1]);
     expect_counts(1, count_misplaced(0, 0), "after block 0");
     ahb_write(ADDR_IRQ_STATUS, 32'h3);
@@ -1041,16 +1155,14 @@ module dmap_tb;
     if ({cell_ready, prior_ready, llr_valid} !== 3'b000)
       fail("cell_ready, prior_ready or llr_valid high just after dmap_rst_n fell");
 
-    // decoder and cell source reset with it, aimed at block 2
-    env_reset = 1'b1;
-    resume = block_count - 1;
-    wait_cycles(2);
-    aim_stream(resume, block_count - 1);
+    // scoreboard aimed at block 2, which is offered from the first cycle after the reset
+    aim_stream(2, block_count - 1);
     blocks_done = 0;
     misplaced_taken = 0;
     ta_armed = 1'b0;
     ready_mode = READY_RANDOM;
-    env_reset = 1'b0;
+    cell_gap_pct = 0;
+    cell_hold = 3;
 
     repeat (12) @(posedge hclk);
     ops.push_back(op_read(ADDR_STATUS));
@@ -1062,36 +1174,108 @@ module dmap_tb;
     expect_op(ops[0], 32'h0, "STATUS during dmap_rst_n");
     expect_op(ops[1], 32'h0, "BLOCKS during dmap_rst_n");
     expect_op(ops[2], 32'h0, "FRAMING during dmap_rst_n");
-    expect_op(ops[3], block_config[resume] | 32'h1, "CONFIG during dmap_rst_n");
+    expect_op(ops[3], block_config[2] | 32'h1, "CONFIG during dmap_rst_n");
     expect_op(ops[4], 32'h0, "IRQ_STATUS during dmap_rst_n");
     if (irq !== 1'b0)
       fail("irq high during dmap_rst_n");
 
-    // first cell of block 2 already waiting when the reset ends
-    if (!cell_valid || !cell_first)
-      fail("bench: block 2 not offered during the reset");
     repeat (20) @(posedge clk_dmap);
     #2.9;
     dmap_rst_n = 1'b1;
+    release_cycle = cycle;
+    @(posedge clk_dmap);
+    @(negedge clk_dmap);
+    #0.1;
+    if (!cell_valid || !cell_first)
+      fail("bench: block 2 not offered in the first cycle after the reset");
+    cell_gap_pct = 10;
     ahb_read(ADDR_CONFIG, status);
-    if (status !== (block_config[resume] | 32'h1))
-      fail($sformatf("CONFIG %h after dmap_rst_n, expected %h", status, block_config[resume] | 32'h1));
+    if (status !== (block_config[2] | 32'h1))
+      fail($sformatf("CONFIG %h after dmap_rst_n, expected %h", status, block_config[2] | 32'h1));
 
-    // no event until block 2 has finished
-    while (llr_next < llr_stop) begin
-      read_irq_status(status);
-      if (status !== 32'h0 && llr_next < llr_stop)
-        fail($sformatf("IRQ_STATUS %h before any block completed after dmap_rst_n", status));
-      repeat (40) @(posedge hclk);
-    end
-    expect_counts(1, count_misplaced(resume, resume), "after the block that followed dmap_rst_n");
+    // CONFIG of the later blocks only once block 2 has taken its own
+    wait (first_taken[2]);
+    $display("first cell of block 2 taken %0d cycles after dmap_rst_n rose", first_taken_cycle[2] - release_cycle);
+    fork
+      config_thread(3, block_count - 1);
+    join_none
+    expect_no_event(block_llr_base[3], 2'b01, "after dmap_rst_n");
+    expect_counts(1, count_misplaced(2, 2), "after the block that followed dmap_rst_n");
+    read_irq_status(status);
+    if (status !== 32'h3)
+      fail($sformatf("IRQ_STATUS %h after the block that followed dmap_rst_n, expected both events", status));
+    ahb_write(ADDR_IRQ_STATUS, 32'h3);
+
+    // reset while block 3 streams in, with its first pass under way
+    cell_hold = 5;
+    wait (cfg_ready[4] && cell_next >= block_start[3] + 1500 && llr_next > block_llr_base[3]);
+    wait_cycles(1);
+    #1.3;
+    dmap_rst_n = 1'b0;
+    #0.5;
+    if ({cell_ready, prior_ready, llr_valid} !== 3'b000)
+      fail("cell_ready, prior_ready or llr_valid high just after dmap_rst_n fell during cell input");
+    discarded = block_start[3] + block_points[3] - cell_next;
+    $display("dmap_rst_n at cell %0d of block 3 and beat %0d of its first pass, %0d cells left", cell_next
+             - block_start[3], llr_beat, discarded);
+    aim_decoder(4, block_count - 1);
+    blocks_done = 0;
+    misplaced_taken = 0;
+    ta_armed = 1'b0;
+    wait_cycles(15);
+    #4.4;
+    dmap_rst_n = 1'b1;
+
+    // the rest of block 3 is discarded and block 4 runs as if alone
+    expect_no_event(block_llr_base[5], 2'b11, "after dmap_rst_n during cell input");
+    expect_counts(1, count_misplaced(4, 4), "after the block that followed the discarded cells");
     read_irq_status(status);
     if (status[0] !== 1'b1)
-      fail("no BLOCK_DONE for the block after dmap_rst_n");
+      fail("no BLOCK_DONE for the block after the discarded cells");
+    cell_hold = 6;
+    wait_beats(block_llr_base[6]);
+    expect_counts(2, count_misplaced(4, 5), "before the short dmap_rst_n pulse");
+    wait (cfg_ready[6]);
+    ahb_write(ADDR_IRQ_STATUS, 32'h3);
+    read_irq_status(status);
+    if (status !== 32'h0)
+      fail($sformatf("bench: IRQ_STATUS %h not clear before the short pulse", status));
+
+    // 6 ns pulse on neither clock's edge
+    do begin
+      @(posedge hclk);
+      #2.5;
+    end while (near_clk_edge($realtime) || near_clk_edge($realtime + 6.0));
+    dmap_rst_n = 1'b0;
+    fall_cycle = cycle;
+    #0.5;
+    if ({cell_ready, prior_ready, llr_valid} !== 3'b000)
+      fail("cell_ready, prior_ready or llr_valid high during a short dmap_rst_n pulse");
+    #5.5;
+    dmap_rst_n = 1'b1;
+    blocks_done = 0;
+    misplaced_taken = 0;
+    $display("short dmap_rst_n pulse from %0.3f to %0.3f ns, over %0d rising edges of clk_dmap", $realtime - 6.0,
+             $realtime, cycle - fall_cycle);
+
+    // counts cleared without an event, then block 6
+    expect_counts(0, 0, "after a short dmap_rst_n pulse");
+    wait_active();
+    repeat (30) begin
+      read_irq_status(status);
+      if (status !== 32'h0)
+        fail($sformatf("IRQ_STATUS %h after a short dmap_rst_n pulse", status));
+    end
+    cell_hold = -1;
+    wait_beats(llr_stop);
+    expect_counts(1, count_misplaced(6, 6), "after the block that followed the short pulse");
+    read_irq_status(status);
+    if (status[0] !== 1'b1)
+      fail("no BLOCK_DONE for the block after the short pulse");
   endtask
 
-  // Block 0 completes, hresetn falls during block 1 just after CONFIG was
-  // written, and block 2 waits for ENABLE
+  // Blocks 0 and 1 complete, hresetn falls during block 2 just after CONFIG
+  // was written, and block 3 waits for ENABLE
   task automatic test_hresetn();
     ahb_op_t ops[$];
     logic [31:0] status;
@@ -1102,20 +1286,21 @@ module dmap_tb;
     prior_gap_pct = 20;
     power_up();
     ahb_write(ADDR_IRQ_ENABLE, 32'h3);
-    cell_hold = 2;
-    start_stream(0, 2, 1);
-    wait_beats(block_llr_base[1]);
-    expect_counts(1, count_misplaced(0, 0), "after block 0");
+    cell_hold = 3;
+    start_stream(0, 3, 2);
+    wait_beats(block_llr_base[2]);
+    expect_counts(2, count_misplaced(0, 1), "after blocks 0 and 1");
     ahb_write(ADDR_IRQ_STATUS, 32'h3);
-    wait_beats(block_llr_base[1] + 500);
+    wait_beats(block_llr_base[2] + 500);
 
-    // reset during the handshake of a CONFIG write
-    value = block_config[2] | 32'h1;
+    // reset during the handshake of a CONFIG write, with BLOCKS at 2
+    value = block_config[3] | 32'h1;
     ahb_write(ADDR_CONFIG, value);
     hold = 1 + $urandom % 4;
     repeat (hold) @(posedge hclk);
     #7.7;
     hresetn = 1'b0;
+    irq_quiet = 1'b1;
     #0.5;
     if (irq !== 1'b0)
       fail("irq high just after hresetn fell");
@@ -1134,37 +1319,79 @@ module dmap_tb;
     expect_op(ops[4], ID_VALUE, "ID after hresetn");
     wait_active();
 
-    // block 1 runs on, the counts return and no event appears
-    expect_counts(1, count_misplaced(0, 0), "after hresetn");
+    // block 2 runs on, the counts return and no event appears
+    expect_counts(2, count_misplaced(0, 1), "after hresetn");
 
-    // block 2 offered against the reset value of ENABLE
-    cfg_ready[2] = 1'b1;
+    // block 3 offered against the reset value of ENABLE
+    cfg_ready[3] = 1'b1;
     cell_hold = -1;
     repeat (150) begin
       read_irq_status(status);
       if (status !== 32'h0)
         fail($sformatf("IRQ_STATUS %h after hresetn with no event", status));
-      if (irq !== 1'b0)
-        fail("irq after hresetn with no event");
     end
-    if (first_taken[2])
-      fail("block 2 started with ENABLE 0 after hresetn");
-    if (llr_next >= block_llr_base[2])
-      fail("bench: block 1 ended before the event checks");
+    if (first_taken[3])
+      fail("block 3 started with ENABLE 0 after hresetn");
+    if (llr_next >= block_llr_base[3])
+      fail("bench: block 2 ended before the event checks");
+    irq_quiet = 1'b0;
 
-    // block 1 completes with its own configuration, then block 2 is enabled
-    wait_beats(block_llr_base[2]);
-    expect_counts(2, count_misplaced(0, 1), "after block 1");
-    read_irq_status(status);
-    if (status !== 32'h1)
-      fail($sformatf("IRQ_STATUS %h after block 1, expected BLOCK_DONE", status));
-    ahb_write(ADDR_IRQ_STATUS, 32'h1);
-    program_block(2);
-    wait_beats(llr_stop);
+    // block 2 completes with its own configuration, then block 3 is enabled
+    wait_beats(block_llr_base[3]);
     expect_counts(3, count_misplaced(0, 2), "after block 2");
     read_irq_status(status);
+    if (status !== 32'h1)
+      fail($sformatf("IRQ_STATUS %h after block 2, expected BLOCK_DONE", status));
+    ahb_write(ADDR_IRQ_STATUS, 32'h1);
+    program_block(3);
+    wait_beats(llr_stop);
+    expect_counts(4, count_misplaced(0, 3), "after block 3");
+    read_irq_status(status);
     if (status[0] !== 1'b1)
-      fail("no BLOCK_DONE after block 2");
+      fail("no BLOCK_DONE after block 3");
+  endtask
+
+  // Blocks 0 and 1 run three passes. CONFIG for block 2, with one pass, is
+  // written once block 1 has started behind the later passes of block 0.
+  // hresetn then falls during block 3, and block 4 is enabled with PASSES at
+  // its reset value.
+  task automatic test_passes();
+    ahb_op_t ops[$];
+    prior_early = 1'b1;
+    prior_gap_pct = 10;
+    power_up();
+    cell_hold = 1;
+    start_stream(0, block_count - 1, 1);
+
+    // one pass from block 2 on, while blocks 0 and 1 keep three
+    wait (llr_block == 0 && llr_pass == 1 && llr_beat >= 100);
+    cell_hold = -1;
+    wait (first_taken[1]);
+    program_block(2);
+    if (llr_block != 0 || llr_pass == 0)
+      fail("bench: block 0 left its later passes before CONFIG changed");
+    $display("CONFIG with one pass active in pass %0d of block 0, %0d cycles after the first cell of block 1",
+             llr_pass + 1, cycle - first_taken_cycle[1]);
+    wait (first_taken[2]);
+    program_block(3);
+    wait_beats(block_llr_base[3]);
+    if (prior_set != block_set_base[3] || sets_owed != 0)
+      fail($sformatf("write set %0d next and %0d owed after block 2, expected set %0d and none owed", prior_set,
+                     sets_owed, block_set_base[3]));
+
+    // hresetn while block 3 is in its first pass
+    wait_beats(block_llr_base[3] + 300);
+    @(posedge hclk);
+    #DRIVE;
+    hresetn = 1'b0;
+    $display("hresetn at beat %0d of block 3 pass %0d, with %0d write sets owed", llr_beat, llr_pass + 1,
+             sets_owed);
+    repeat (4) @(posedge hclk);
+    release_hresetn(ops);
+    expect_read(ADDR_CONFIG, 32'h0, "CONFIG after hresetn");
+    program_block(4);
+    wait_beats(llr_stop);
+    expect_counts(block_count, 0, "after the blocks");
   endtask
 
   task automatic test_registers();
@@ -1412,6 +1639,7 @@ module dmap_tb;
       "block_queue": test_block_queue();
       "dmap_reset": test_dmap_reset();
       "hresetn": test_hresetn();
+      "passes": test_passes();
       "registers": test_registers();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase

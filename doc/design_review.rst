@@ -52,7 +52,76 @@ R10   The lane count is chosen for size,     medium   No change: the requirement
       which changes throughput.                       count the sizing parameter and accept 3 to   and placement; the choice (three
                                                       5. The limits' throughput goals follow the   lanes) is derived in the
                                                       count chosen.                                specification.
+R11   Short 64-QAM blocks with PASSES = 3;   high     New output ``llr_final``, high on every      ``llr_final`` checked on every beat
+      PASSES written to 1 while block B is            beat of a block's last pass and taken from   of every run; ``+test=passes`` (the
+      queued, or ``hresetn`` alone returns            the block's queued configuration. The        decoder model decides from
+      it to its default. The decoder's own            decoder writes priors only after a pass      ``llr_final`` alone, through both
+      PASSES differs from the block's, and            with it low (interface notes, "Streams").    mismatches)
+      both sides wait for each other.
+R12   ``cell_first`` again at cell 1,000 of  medium   None needed: the specification already       ``+test=registers`` (two misplaced
+      a 2,700-point block, and the rest of            framed by count. A ``cell_first`` inside a   ``cell_first``), ``+test=dmap_reset``
+      a block offered without                         block is counted and otherwise ignored,      (rest of a cut block offered without
+      ``cell_first`` after a dmap reset.              cells between blocks without it are          ``cell_first``), model self-check of
+      Input stage and sequencer could lose            discarded, and the model frames alike. The   the framing function
+      step for good.                                  rule now also stands in the specification's
+                                                      framing paragraph.
+R13   ``dmap_rst_n`` falls in mid-traffic    medium   Integration rule: the deinterleaver's cell   The bench holds its cell source and
+      and clears ``cell_ready`` within the            port logic is reset with ``dmap_rst_n``,     decoder model in reset with
+      deinterleaver's setup window. Its               as the decoder's already was. No port        ``dmap_rst_n`` and asserts that the
+      registers disagree or go metastable,            budget can cover an asynchronous clear.      three port outputs change only on a
+      and timing sign-off cannot see it.                                                           clk_dmap edge outside reset
+R14   Five blocks done, then ``hresetn``     medium   None needed: as in R4, the first status      ``+test=hresetn`` (reset with BLOCKS
+      alone (the next word carries 5                  word after either reset only sets the        non-zero), ``+test=dmap_reset``
+      against a reference of 0), or a dmap            references, and the dmap side holds its      (pulse shorter than an hclk period
+      reset shorter than an hclk period.              link flag low after every reset until the    after two blocks, no event)
+                                                      hclk side has seen it.
+R15   A set of one write, with               high     ``prior_ready`` rises only once the lanes    ``+test=rate`` (the later sets of the
+      ``prior_last``, accepted as soon as             can take the next pass's first point. The    3-pass 64-QAM block hold one write
+      ``prior_ready`` rises. The pass's last          unchanged RTL gave 52 cycles on this case.   each; turnaround 34 cycles)
+      point still holds the lanes, and the
+      next pass starts more than 40 cycles
+      after the write.
+R16   A one-pass block's last beats wait in  medium   None needed: ``llr_final`` travels with its  ``llr_final`` on every beat of every
+      the output FIFO while the next block            point through the pipeline, as               run; ``+test=back_to_back`` (one-pass
+      is in its first pass. A flag taken              ``llr_last`` does. The interface notes now   block after two 2-pass blocks, with
+      from the current block would mark               say so.                                      back-pressure)
+      them wrongly.
+R17   ``llr_final`` has no stability rule    low      The interface notes hold ``llr_last`` and    Hold assertion in every run; the
+      and no reset value.                             ``llr_final`` with ``llr_data`` and reset    four-state reset check (doc/checks.rst)
+                                                      both low with ``llr_valid``, as the RTL
+                                                      does.
+R18   A FRAMING or BLOCKS event in the first medium   While the dmap domain is in reset the hclk   ``+test=dmap_reset`` (events after the
+      status interval after a dmap reset is           side holds its references at zero, so        reset are raised)
+      taken as the new reference and raises           events after it are raised. The first-word
+      no interrupt; an event in the last              rule stays for ``hresetn`` alone, with its
+      interval before the reset is lost.              window stated, and the loss before a dmap
+                                                      reset is stated.
+R19   ``dmap_rst_n`` with only the           medium   Integration rule: the decoder drops its      ``+test=dmap_reset`` (decoder model
+      decoder's port logic reset. Its core            block and pass state with ``dmap_rst_n``.    drops its state with the reset)
+      later offers the old block's priors,
+      which the next block's pass 2 takes.
+R20   The integration notes ask for three    low      The interface notes give both: three hclk    Power-up in every run; the short
+      hclk cycles of ``dmap_rst_n`` at                cycles at power-up and after scan, any       pulse in ``+test=dmap_reset``
+      power-up, the interface takes a pulse           length in operation.
+      of any length.
+R21   A lost ``cell_first`` discards a whole low      None: a lost block shows in BLOCKS and in    ``+test=registers`` (discarded cells
+      block with no event.                            the missing beats. Cells between blocks      between blocks, FRAMING unchanged)
+                                                      are legal and discarded, so counting them
+                                                      would flag normal streams.
+R22   A decoder that holds ``llr_ready`` low low      Interface rule: ``llr_ready`` must not wait  A rule on the decoder; the stress runs
+      until its prior write is taken                  for ``prior_ready`` or for the decoder's     keep ``llr_ready`` independent of the
+      deadlocks, because the pass needs its           own writes.                                  prior writes
+      beats taken before ``prior_ready``
+      rises.
+R23   The freeze section lists one change    low      The specification lists every change after   runs/ record of r11
+      after freeze, with new ports since.             freeze with its reason.
 ===== ====================================== ======== ============================================ =====================================
+
+R11 to R14 come from a second review of the specification against the requirements.
+R15 to R23 come from a review of the changes for R11 to R14, from the
+requirements and the specification alone.
+R11 and R13 changed the design and its integration rules; R12 and R14 were
+already handled and now have directed tests.
 
 Two points were checked and found not to be faults. The lane reduction ahead
 of the held minima was estimated at about 7.8 ns at slow, so it may take two

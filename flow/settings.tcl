@@ -123,6 +123,9 @@ set top_strap_offset 20.0
 set sram_strap_width 2.0
 set sram_strap_pitch 20.0
 set sram_strap_offset 5.0
+# A channel's wires thin out with the distance from its open end. With 80 um cleared the overflow
+# moved to the next strap in, and 160 um (four straps) left none at any strap.
+set channel_end_clearance 160.0    ;# um at the open end of each SRAM channel without strap vias
 
 # SCAN
 set scan_domains {clk_dmap {0 1 2 3 4 5 6} hclk {7}}
@@ -158,9 +161,9 @@ set route_adjustments {Metal2 0.3 Metal3 0.1 Metal4 0.1 Metal5 0.05}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30              ;# percent below the allowed ratios
 set route_seed 1
-# The via stack of the TopMetal1 strap at the end of the lower prior channel leaves a few gcell edges
-# one track over the reserve, with free tracks left, which the detailed router clears.
-set route_overflow_allowed 8
+# Two gcell edges at the corner of the lower prior channel's open end stay at or one track over the
+# reserve, where the strip beside the SRAM edge is mostly blocked. The detailed router clears them.
+set route_overflow_allowed 2
 set rcx_rules $platform_dir/rcx_patterns.rules
 
 # FINISH

@@ -371,8 +371,8 @@ changes followed, and none moves the outline:
 - The hclk side holds its event references at zero while the dmap domain is in
   reset, so events after a dmap reset are raised from zero (R18).
 
-The last three add one port and a few registers; run r11 in runs/ gives the
-cell counts.
+The last three add one port and a few registers. Synthesis then gives 28,520
+cells, 20 more than before them (runs/, r11).
 
 The outline follows from the frozen netlist at the 53% starting utilization
 and a 1.6:1 core. Synthesis of the frozen RTL gives 28,479 cells, of them 8

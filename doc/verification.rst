@@ -220,11 +220,14 @@ Changes that no port shows
 
 Some one-bit changes of the RTL leave every port as it was in every input
 sequence, so no run can catch them. For each of the following we compared the
-port values at every clock edge with those of the unchanged RTL. This was done
-before the passes run was added, so it covered the other eleven runs, with the
-RTL and cases of that time, from registers at zero and at one, and with
+port values at every clock edge with those of the unchanged RTL. This was first
+done before the passes run was added, so it covered the other eleven runs, with
+the RTL and cases of that time, from registers at zero and at one, and with
 ``dmap_rst_n`` asserted at twenty more places in live traffic. They were equal
-throughout.
+throughout. On the RTL with ``llr_final`` and the later crossing and
+``prior_ready`` changes, the comparison was repeated over all twelve runs from
+registers at one, as the mutant runs start, and the ports were again equal for
+these four at every edge of either clock.
 
 - The clock of the leaf gate of the block queue's second entry inverted. The
   entry then loads on the falling edge, half a cycle early, with the same value.
@@ -250,7 +253,9 @@ After ``dmap_rst_n`` rises, STATUS.ACTIVE is set and ``cell_ready`` rises a few
 clk_dmap cycles earlier, or at the same edge, depending on the phase of hclk.
 The specification bounds that time only from below, by the two synchronizer
 edges that the bench checks, so a run could catch the change only by pinning
-the crossing's own latency.
+the crossing's own latency. In the repeated comparison this was the only change
+seen at a port: in every run one STATUS read after the power-up reset returned
+ACTIVE where the unchanged RTL still returned 0.
 
 Running the bench
 -----------------

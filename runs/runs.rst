@@ -27,7 +27,13 @@ r08   3ac5418    GDS                 +1.472    0       +0.076   4 edges         
 r09   8477636    GDS                 +1.461    0       +0.057   1 edge              0     tree asked for 0.1 ns skew
 r10   8477636    full sign-off       +1.648    0       +0.088   1 edge              0     35,431 cells, SIGNOFF OPEN
                                                                                           (mutant bar)
+r11   bf266cf    GDS                 +1.408    0       +0.061   7 edges             0     llr_final, prior_ready and
+                                                                                          event reference changes
+r12   c5f56ab    full sign-off       +1.601    0       +0.050   2 edges             0     35,183 cells, SIGNOFF OPEN
+                                                                                          (mutant bar); no strap vias
+                                                                                          at the channel ends
 ===== ========== =================== ========= ======= ======== =================== ===== ==============================
 
 Records: r01-r03 in lane_count.rst, r04-r07 in clock_tree_and_route.rst, r08-r10 in
-freeze_and_signoff.rst. WNS and hold of r10 are the sign-off command's, the others the flow's.
+freeze_and_signoff.rst, r11-r12 in review_fixes.rst. WNS and hold of r10 and r12 are the
+sign-off command's, the others the flow's.

@@ -3,13 +3,13 @@ viseu_dmap,bench_cycles_per_point_16qam,6
 viseu_dmap,bench_cycles_per_point_256qam,22
 viseu_dmap,bench_cycles_per_point_64qam,22
 viseu_dmap,bench_cycles_per_point_qpsk,2
-viseu_dmap,bench_idle_end_ns,3.23105e+06
-viseu_dmap,bench_idle_start_ns,3.20605e+06
+viseu_dmap,bench_idle_end_ns,3.23221e+06
+viseu_dmap,bench_idle_start_ns,3.20721e+06
 viseu_dmap,bench_lanes,3
-viseu_dmap,bench_load_end_ns,3.20477e+06
+viseu_dmap,bench_load_end_ns,3.20592e+06
 viseu_dmap,bench_load_start_ns,1039.17
 viseu_dmap,bench_turnaround_cycles,34
-viseu_dmap,cell_area_um2,609252
+viseu_dmap,cell_area_um2,608430
 viseu_dmap,core_area_um2,3.14694e+06
 viseu_dmap,die_area_um2,3.31275e+06
 viseu_dmap,excepted_endpoints,204
@@ -17,11 +17,11 @@ viseu_dmap,exceptions,30
 viseu_dmap,excess_cycles_16qam,0
 viseu_dmap,excess_cycles_256qam,0
 viseu_dmap,excess_cycles_64qam,0
-viseu_dmap,hold_slack_ns,0.088497
+viseu_dmap,hold_slack_ns,0.0504
 viseu_dmap,max_delays_ns,8
 viseu_dmap,period_ns,8.695
-viseu_dmap,power_mw,38.4662
-viseu_dmap,setup_slack_ns,1.64793
-viseu_dmap,synth_cells,28492
-viseu_dmap,timed_endpoints,23026
-viseu_dmap,wire_length_um,2.16758e+06
+viseu_dmap,power_mw,37.2477
+viseu_dmap,setup_slack_ns,1.60065
+viseu_dmap,synth_cells,28520
+viseu_dmap,timed_endpoints,23112
+viseu_dmap,wire_length_um,2.12905e+06

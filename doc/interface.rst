@@ -161,8 +161,28 @@ as a write set that it is preparing, because the first beat after a dmap reset
 belongs to the first pass of a new block. Beats in flight are lost, and the
 registers keep their values. At power-up and after scan, ``dmap_rst_n`` must
 stay low for at least three hclk cycles with both clocks running. In operation
-a pulse of any length is taken, and the dmap domain stays in reset for at least
-two clk_dmap edges after it ends.
+a pulse of any length is taken, and the dmap domain leaves reset at the second
+rising edge of clk_dmap after the pulse ends.
+
+After a reset that held ``dmap_rst_n`` low for at least three hclk periods, the
+configuration crosses in the sequence below. Each step counts rising edges of
+its own clock, from the first such edge after the step before, and the first
+step counts from the release of ``dmap_rst_n``. ``cell_ready`` rises at the last
+edge of the sequence if the CONFIG value that crossed has ENABLE set, and it is
+low at every edge before.
+
+=============================================================== ================
+Step                                                            Rising edges
+=============================================================== ================
+The reset synchronizer releases the dmap domain                 2 of clk_dmap
+The dmap side raises its link flag                              3 of clk_dmap
+The hclk side sees the link flag                                2 of hclk
+The dmap side sees the answer and raises its request            3 of clk_dmap
+The hclk side sees the request, loads CONFIG and acknowledges   3 of hclk
+The dmap side sees the acknowledge and takes the value          3 of clk_dmap
+``cell_ready`` rises                                            1 of clk_dmap
+=============================================================== ================
+
 While ``hresetn`` is low, ``hreadyout`` is high, ``hresp`` low, ``irq`` low,
 and the registers return to their reset values. The first AHB transfer after
 ``hresetn`` rises is taken. A reset of either domain alone raises no event on

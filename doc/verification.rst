@@ -124,6 +124,11 @@ In every run:
 - ``cell_ready``, ``prior_ready`` and ``llr_valid`` are low while
   ``dmap_rst_n`` is low, and ``cell_ready`` stays low for two cycles after it,
   also after a pulse that spans no clock edge
+- after a release of ``dmap_rst_n`` that ends a reset of at least three hclk
+  periods, ``cell_ready`` is low up to the last edge of the configuration
+  crossing, counted step by step in edges of each step's own clock as the
+  interface notes give them, and high after that edge if CONFIG had ENABLE set
+  at the hclk edge that loads it
 - ``cell_ready``, ``prior_ready`` and ``llr_valid`` change only at a rising
   edge of clk_dmap, except for their fall when ``dmap_rst_n`` is asserted
 - the bench's own ``cell_valid``, ``prior_valid`` and ``llr_ready`` are low
@@ -154,6 +159,12 @@ The reset runs add these checks:
 - After the 6 ns pulse, which comes after two blocks and one misplaced
   ``cell_first``, BLOCKS and FRAMING read 0, ACTIVE returns, IRQ_STATUS stays
   0 for 30 reads, and the next block is bit-exact and sets BLOCK_DONE.
+- The first two resets of the dmap_reset run are long enough for the crossing
+  check, and CONFIG has ENABLE set both times, so ``cell_ready`` must rise at
+  the last edge of the crossing. At the power-up release of every run CONFIG
+  still holds its reset value, and only the low part of the check applies. The
+  6 ns pulse is too short for the crossing check and is covered by the
+  two-cycle check alone.
 - In the hresetn run, BLOCKS reads 2 before the reset. ``irq`` must stay low
   at every hclk edge from the fall of ``hresetn`` through 150 reads of
   IRQ_STATUS after the release, which all come before the block in flight
@@ -251,17 +262,21 @@ The first stage of the reset synchronizer stuck at one takes the dmap domain
 out of reset one clk_dmap edge early. At the ports this shows only in timing.
 After ``dmap_rst_n`` rises, STATUS.ACTIVE is set and ``cell_ready`` rises a few
 clk_dmap cycles earlier, or at the same edge, depending on the phase of hclk.
-The specification bounds that time only from below, by the two synchronizer
-edges that the bench checks, so a run could catch the change only by pinning
-the crossing's own latency. In the repeated comparison this was the only change
-seen at a port: in every run one STATUS read after the power-up reset returned
-ACTIVE where the unchanged RTL still returned 0.
+The early edge is lost when no hclk edge falls between it and the edge that
+ends the second step of the crossing, because the next hclk step then ends at
+the same hclk edge. In the repeated comparison this was the only change seen at
+a port: in every run one STATUS read after the power-up reset returned ACTIVE
+where the unchanged RTL still returned 0. The crossing check now catches it in
+the dmap_reset run, at the second long reset, where ``cell_ready`` rises before
+the last edge of the crossing. At the first long reset the crossing ends at the
+same edge, and at the power-up releases CONFIG holds ENABLE clear and
+``cell_ready`` stays low either way.
 
 Running the bench
 -----------------
 
 The bench needs the RTL, the SRAM model of the PDK with ``FUNCTIONAL``
-defined, and a model of ``sg13g2_slgcp_1``. In the simulator at hand, the
-twelve runs take about 25 s one after another, between 0.6 s (registers and
-stress) and 4.5 s (ring). The dmap_reset run takes 2.1 s and the passes run
-2.8 s.
+defined, and a model of ``sg13g2_slgcp_1``. In the simulator at hand, with
+the crossing check in place, the twelve runs took 32 s one after another, on a
+machine that was running other jobs, between 1.1 s (registers) and 5.1 s
+(ring).

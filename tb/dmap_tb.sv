@@ -642,6 +642,84 @@ module dmap_tb;
       fail("cell_ready high in the first cycles after dmap_rst_n");
   end
 
+  // CONFIGURATION CROSSING AFTER A DMAP RESET
+  typedef struct packed {
+    logic on_hclk;
+    logic [3:0] edges;
+  } crossing_step_t;
+
+  // rising edges of each step, after a reset of three hclk periods or more
+  localparam crossing_step_t CROSSING [7] = '{
+    '{1'b0, 4'd2},                 // domain leaves reset
+    '{1'b0, 4'd3},                 // link flag raised
+    '{1'b1, 4'd2},                 // link flag seen
+    '{1'b0, 4'd3},                 // request raised
+    '{1'b1, 4'd3},                 // request seen, CONFIG loaded at the last edge
+    '{1'b0, 4'd3},                 // acknowledge seen, value taken
+    '{1'b0, 4'd1}                  // cell_ready rises
+  };
+  localparam int CROSSING_LOAD = 4;
+
+  realtime dmap_fall_time = 0.0;
+  realtime crossing_release_time = 0.0;
+  int dmap_releases = 0;
+  bit crossing_open = 1'b0;        // cell_ready must be low
+  logic [31:0] config_at_hclk = '0;  // CONFIG as the next rising edge of hclk takes it
+
+  always @(negedge hclk or negedge hresetn)
+    config_at_hclk = hresetn ? config_shadow : '0;
+
+  always @(negedge dmap_rst_n) begin
+    dmap_fall_time = $realtime;
+    crossing_open = 1'b0;
+  end
+
+  always @(posedge dmap_rst_n) begin
+    dmap_releases++;
+    if (checks_on && $realtime - dmap_fall_time >= 3.0 * HCLK_PERIOD)
+      fork
+        follow_crossing(dmap_releases);
+      join_none
+  end
+
+  always @(negedge clk_dmap)
+    if (crossing_open && cell_ready !== 1'b0)
+      fail($sformatf("cell_ready high before CONFIG crossed after the release of dmap_rst_n at %0.3f ns",
+                     crossing_release_time));
+
+  // A later reset ends this check at its next edge, and the release of that
+  // reset starts a new one.
+  task automatic follow_crossing(int release_number);
+    logic [31:0] crossed;
+    longint release_cycle;
+    crossed = '0;
+    release_cycle = cycle;
+    crossing_release_time = $realtime;
+    crossing_open = 1'b1;
+    foreach (CROSSING[step])
+      for (int count = 1; count <= int'(CROSSING[step].edges); count++) begin
+        if (CROSSING[step].on_hclk)
+          @(posedge hclk);
+        else
+          @(posedge clk_dmap);
+        if (release_number != dmap_releases || !dmap_rst_n)
+          return;
+        if (step == CROSSING_LOAD && count == int'(CROSSING[step].edges))
+          crossed = config_at_hclk;
+      end
+    crossing_open = 1'b0;
+
+    // value launched by the last edge
+    @(negedge clk_dmap);
+    if (release_number != dmap_releases || !dmap_rst_n)
+      return;
+    if (crossed[CFG_ENABLE] && cell_ready !== 1'b1)
+      fail($sformatf("cell_ready low after CONFIG %h crossed, %0d clk_dmap edges after dmap_rst_n rose", crossed,
+                     cycle - release_cycle));
+    $display("CONFIG %h crossed at clk_dmap edge %0d after the release of dmap_rst_n at %0.3f ns", crossed,
+             cycle - release_cycle, crossing_release_time);
+  endtask
+
   // AHB MASTER
   typedef struct {
     bit write;

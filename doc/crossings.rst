@@ -104,14 +104,15 @@ Reset of one side
 dmap reset alone. ``request`` and ``up`` go low, ``cfg_valid`` and
 ``cfg_word`` clear, and the hold registers keep their contents. The hclk side
 sees ``up`` low within three hclk edges. It then drops ``acknowledge``, takes
-no new capture or load, clears ``status_h`` and marks the next status word as
-a reload. The dmap side keeps ``up`` low until it has seen the hclk side
+no new capture or load, clears ``status_h``, and the register side holds its
+event references at zero, the value the counts restart from. The dmap side keeps ``up`` low until it has seen the hclk side
 report it down, and it starts no request until it has seen ``up`` come back
 (``linked``). So every request after a dmap reset, however short, meets an
 hclk side whose ``acknowledge`` is low and whose request synchronizer holds
 only samples taken after the reset. The configuration then crosses again
 without any AHB access, and the registers keep their values. The first status
-word is the dmap side's new counts, taken as a reference without an event.
+word is compared with the zero references, so an event that the dmap side
+counted before that word is still raised, and the reset itself raises none.
 
 ``hresetn`` alone. The hclk side's handshake flops (the request and up
 synchronizers and ``acknowledge``) take no reset from ``hresetn``, so a
@@ -166,7 +167,10 @@ resolves either way within 1.5 ns of an input change, and optionally random
 input delays up to 8 ns. Each run checks that no word is captured within
 10 ns after its hold register changed, that ``cfg_current_h`` implies the dmap
 side holds CONFIG, and that a status word is a reload exactly when a reset of
-either side came since the previous word.
+either side came since the previous word. These runs were made on the RTL
+before the change that ends the reload after a dmap reset (specification, "RTL
+freeze and outline"), and were not repeated. Events after a dmap reset are
+covered by the bench's dmap_reset run since then.
 
 =========================== ======================= ============================= ===============
 Run                         Resets in an open       Result                        Seeds

@@ -6,6 +6,13 @@ GDS, LEF, a Verilog netlist, the constraints by mode, Liberty views at the slow
 and fast corners, and SPEF. Its ports and registers are specified in the
 interface notes (doc/interface.rst).
 
+Each Liberty view is written in a session that loads only its own corner, so
+the fast view carries the fast clock-to-output times. The kit's extraction
+rules are nominal only, so the SPEF files of both corners hold the same nominal
+extraction, and both timing models are built on it. Sign-off scales the
+extracted capacitance by 1.12 at the slow corner and 0.88 at the fast one, so
+the block's own timing figures in runs/ are the sign-off's, not the models'.
+
 Placement and pins
 ------------------
 

@@ -62,8 +62,9 @@ Full sign-off (r12)
 
 The sign-off command ran in full on the r12 database (commit c5f56ab), both
 modes at the slow, typical and fast corners, with ``--record``. The database
-was built by make from the committed files; ``make signoff`` itself was not
-run from a clean checkout. Verdict, as printed:
+was built by make from the committed files in the work tree, and r13 later
+repeated the whole of ``make signoff`` from a clean checkout. Verdict, as
+printed::
 
     PASS  lock, design, size, structure, bench, crossings, equiv, placement,
           parasitics, antenna, electrical, grid, slack, corners, coverage,
@@ -104,3 +105,45 @@ over all twelve runs found a difference for one only, the reset synchronizer
 released one edge early, and only in the time at which STATUS.ACTIVE can first
 be read (doc/verification.rst, "Changes that no port shows"). The mutant bar
 stays in signoff/pending, and the block is not signed off.
+
+The last survivor with a port effect, and sign-off from a clean checkout (r13)
+------------------------------------------------------------------------------
+
+Of the five survivors of r12, only the reset synchronizer's first stage stuck at
+one changed a port, and only in time: the dmap domain left reset one edge
+early, so STATUS.ACTIVE and ``cell_ready`` could come sooner after a dmap
+reset. The interface notes bounded that time only from below. They now give
+the release edge and each step of the configuration crossing in edges of its
+own clock, and the bench follows those steps after every long dmap reset. At
+the second long reset of the dmap_reset run, the early release made
+``cell_ready`` rise 43.5 ns (five clk_dmap cycles) before the last edge of the
+crossing, because an hclk edge fell between the early edge and the right one.
+The mutants run on the new bench then caught 26 of 30.
+
+``make signoff`` then ran on a fresh clone of commit 8f79be8 with an empty
+build folder: synthesis, the layout to GDS, the sign-off command and the
+project's own checks, one after another. The layout's figures equal those of
+r12 to the last digit, and the ``record`` check compared the main figures with
+runs/signoff.csv. The clone had no locked limits beside it, so ``lock`` was not
+applicable there, and it passed on the work tree. The verdict and the project's
+own checks, as printed::
+
+    PASS  design, size, structure, placement, grid, antenna, bench, macros,
+          crossings, equiv, parasitics, electrical, slack, corners, coverage,
+          exceptions, clocks, constrained, sdc, gatesim, routing, power,
+          mutants, ir, rtl, lvs, drc, goals, record
+            mutants all: 86.667 % (at least 85), 26 of 30 caught (3 others proved equivalent)
+            mutants control: 100 % (at least 70), 20 of 20 caught (2 others proved equivalent)
+    SIGNOFF PASS viseu_dmap: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+    PASS reset_x: 0 of 597 clock edges with an unknown control output after reset
+    PASS utilization: 53.04 % at the floorplan, target 53 +- 0.5 %
+    PASS scan_shift: chains 0:730 1:730 2:730 3:730 4:730 5:730 6:730 7:112
+    PASS clock_tree: clk_dmap insertion 1.631 to 1.855 ns, skew 0.224 ns
+    PASS idle_power: idle 3.254 mW is 11.1% of full load 29.226 mW, limit 15%
+
+The whole make run took 69 minutes, and the sign-off command 49 of them, 48 in
+DRC with the extra rules.
+DRC ran without the density rules, which the configuration does not ask for,
+and IR drop was computed with every TopMetal1 strap fed along its length
+(integration notes, "Supplies").

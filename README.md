@@ -9,37 +9,36 @@ hardened as one flat IHP SG13G2 macro, `viseu_dmap`, at 115 MHz, with eight
 
 ![Routed layout](doc/layout.png)
 
-The block is **not signed off**. The full sign-off on the routed layout gives
-SIGNOFF OPEN: 28 checks pass, including timing in both modes at every corner,
-DRC, LVS, IR drop, power, equivalence and gate-level simulation, and the
-mutant bar is open (25 of 30 mutants caught, 26 needed; the survivors and why
-no port shows them are in `signoff/pending`). The project's own checks all
-pass. The RTL is frozen at c2861dc, with the later changes listed in
+The block is **signed off**: `make signoff` on a clean checkout of commit
+8f79be8 gave SIGNOFF PASS (29 checks, among them timing in both modes at every
+corner, DRC, LVS, IR drop, power, equivalence, gate-level simulation, coverage
+and the mutant bars), and the project's own checks passed (run r13 in
+`runs/`). The RTL is frozen at c2861dc, with the later changes listed in
 `doc/plan.rst`, "RTL freeze and outline" (the `llr_last` reset, the
 `llr_final` output, the `prior_ready` timing and the event references), and
 the outline is 2,324.64 x 1,425.06 um.
 
 ## Targets
 
-Figures are from the full sign-off run r12 on commit c5f56ab (`runs/`), unless
+Figures are from the sign-off run r13 on commit 8f79be8 (`runs/`), unless
 the row names another source.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk_dmap setup, slow corner | 115 MHz (8.695 ns), 260 ps uncertainty, 5% OCV | +1.601 ns worst slack | r12 |
-| Hold, slow and fast | met | +0.093 ns func at fast, +0.239 ns at slow, +0.050 ns in shift at fast | r12 |
-| hclk, scan shift | 50 MHz; 25 MHz shift as its own mode | met in both modes | r12 |
-| Port budgets | cell 3.5 ns, decoder ports 4.3 ns, AHB 8 ns | met; port register skew 0.146 ns | r12 |
-| Starting utilization | 53% | 53.04% at the floorplan (57.5% routed, with the SRAMs) | r12, own check |
-| Placed cells | about 31,000 | 35,183 routed with three lanes, 33,081 at first placement | r12, r03 |
-| Static IR drop | at most 3% per rail | 0.066% (fed along the TopMetal1 straps) | r12 |
-| Idle standard-cell power | at most 15% of full load | 11.1% (3.25 of 29.23 mW, typical) | r12, own check |
-| Throughput, 64/256-QAM | ceil(64 / lanes) = 22 cycles a point | 22.00 | r12 bench |
-| Throughput, 16-QAM | ceil(16 / lanes) = 6 cycles a point | 6.00 | r12 bench |
-| Decoder turnaround | at most 40 cycles | 34 cycles, also after a one-write set | r12 bench |
-| Clock tree | own bound: skew 0.3 ns, insertion 2.5 ns | skew 0.224 ns, insertion 1.63 to 1.86 ns | r12, own check |
-| Coverage | 90% of lines and branches | 99.3% lines, 98.7% branches | r12 |
-| Mutants | 85% of 30, 70% of 20 in control | 83% (open), 100% in control | r12 |
+| clk_dmap setup, slow corner | 115 MHz (8.695 ns), 260 ps uncertainty, 5% OCV | +1.601 ns worst slack | r13 |
+| Hold, slow and fast | met | +0.093 ns func at fast, +0.239 ns at slow, +0.050 ns in shift at fast | r13 |
+| hclk, scan shift | 50 MHz; 25 MHz shift as its own mode | met in both modes | r13 |
+| Port budgets | cell 3.5 ns, decoder ports 4.3 ns, AHB 8 ns | met; port register skew 0.146 ns | r13 |
+| Starting utilization | 53% | 53.04% at the floorplan (57.5% routed, with the SRAMs) | r13, own check |
+| Placed cells | about 31,000 | 35,183 routed with three lanes, 33,081 at first placement | r13, r03 |
+| Static IR drop | at most 3% per rail | 0.066% (fed along the TopMetal1 straps) | r13 |
+| Idle standard-cell power | at most 15% of full load | 11.1% (3.25 of 29.23 mW, typical) | r13, own check |
+| Throughput, 64/256-QAM | ceil(64 / lanes) = 22 cycles a point | 22.00 | r13 bench |
+| Throughput, 16-QAM | ceil(16 / lanes) = 6 cycles a point | 6.00 | r13 bench |
+| Decoder turnaround | at most 40 cycles | 34 cycles, also after a one-write set | r13 bench |
+| Clock tree | own bound: skew 0.3 ns, insertion 2.5 ns | skew 0.224 ns, insertion 1.63 to 1.86 ns | r13, own check |
+| Coverage | 90% of lines and branches | 99.3% lines, 98.7% branches | r13 |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 100% in control | r13 |
 
 Runs are listed in `runs/runs.rst`, each with its record.
 

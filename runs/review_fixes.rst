@@ -147,3 +147,9 @@ DRC with the extra rules.
 DRC ran without the density rules, which the configuration does not ask for,
 and IR drop was computed with every TopMetal1 strap fed along its length
 (integration notes, "Supplies").
+
+``signoff run --release`` then ran on the work tree's build of the same commit
+(run r14). It applies the release bars, under which nothing may be open, and
+on a block of over 10,000 cells it leaves the DRC deck's extra rules out. It
+gave ``SIGNOFF PASS viseu_dmap: 30 passed; not applicable: frozen, rebuilt,
+levels, faults``, with ``lock`` passing.

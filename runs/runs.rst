@@ -34,8 +34,10 @@ r12   c5f56ab    full sign-off       +1.601    0       +0.050   2 edges         
                                                                                           at the channel ends
 r13   8f79be8    make signoff from   +1.601    0       +0.050   2 edges             0     35,183 cells, SIGNOFF PASS
                  a clean checkout
+r14   8f79be8    release sign-off    +1.601    0       +0.050   2 edges             0     SIGNOFF PASS under the
+                                                                                          release bars
 ===== ========== =================== ========= ======= ======== =================== ===== ==============================
 
 Records: r01-r03 in lane_count.rst, r04-r07 in clock_tree_and_route.rst, r08-r10 in
-freeze_and_signoff.rst, r11-r13 in review_fixes.rst. WNS and hold of r10, r12 and r13 are
-the sign-off command's, the others the flow's.
+freeze_and_signoff.rst, r11-r14 in review_fixes.rst. WNS and hold of r10 and r12 to r14
+are the sign-off command's, the others the flow's.

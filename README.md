@@ -13,7 +13,7 @@ The block is **signed off**: `make signoff` on a clean checkout of commit
 8f79be8 gave SIGNOFF PASS (29 checks, among them timing in both modes at every
 corner, DRC, LVS, IR drop, power, equivalence, gate-level simulation, coverage
 and the mutant bars), and the project's own checks passed (run r13 in
-`runs/`). The RTL is frozen at c2861dc, with the later changes listed in
+`runs/`). A run under the release bars passed as well (r14). The RTL is frozen at c2861dc, with the later changes listed in
 `doc/plan.rst`, "RTL freeze and outline" (the `llr_last` reset, the
 `llr_final` output, the `prior_ready` timing and the event references), and
 the outline is 2,324.64 x 1,425.06 um.

@@ -41,6 +41,11 @@ every wire of the channel leaves through that end. We left the strap via stacks
 out of the last stretch of each of the four channels (``flow/pdn.tcl``). The
 rails there are fed from the straps further in.
 
+The first version removed only the vias and left their landing shapes on
+Metal2 to Metal5 floating, and the placement stage stopped on the supply check
+(``PSM-0069 Check connectivity failed on VDD``, 40 parts cut off from the net).
+The landing shapes are now removed with the vias.
+
 =============================== ============ ============ ============
 Figure (flow timer)             r11          80 um clear  160 um clear
 =============================== ============ ============ ============

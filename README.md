@@ -40,6 +40,18 @@ the row names another source.
 | Coverage | 90% of lines and branches | 99.3% lines, 98.7% branches | r13 |
 | Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 100% in control | r13 |
 
+Nothing stands in a pending list. These points are not covered by the figures
+above:
+
+- IR drop assumes that the chip grid feeds every TopMetal1 strap along its
+  length (`doc/integration.rst`, "Supplies"); no chip-grid feed points were
+  given. DRC ran without the kit's density rules.
+- Two gcell edges at one SRAM channel corner are at the routing reserve before
+  detailed routing, which clears them.
+- The hand-off SPEF is the nominal extraction at both corners, and the hand-off
+  views are not compared by the sign-off's rebuilt check.
+- Four mutants survive; `doc/verification.rst` says why no port shows them.
+
 Runs are listed in `runs/runs.rst`, each with its record.
 
 ## Building

@@ -94,3 +94,21 @@ max = 0
 [[goal]]
 figure = "bench_turnaround_cycles"
 max = 40
+
+# OUTLINE
+# Fixed at RTL freeze: 53% starting utilization over the frozen netlist's cells and SRAMs,
+# a 1.6:1 core, and the margins to the die, give 2,324.64 x 1,425.06 um
+[[goal]]
+figure = "die_area_um2"
+min = 3312700
+max = 3312800
+
+[[goal]]
+figure = "die_width_um"
+min = 2324.6
+max = 2324.7
+
+[[goal]]
+figure = "die_height_um"
+min = 1425.0
+max = 1425.1

@@ -17,12 +17,12 @@ extract_parasitics -for_timing
 report_stage 6_eco_before
 
 # ROUTED REPAIR
-# Setup or hold that misses at either corner, or a broken slew, load or fanout limit, gets a
+# Setup or hold that misses in either mode at either corner, or a broken slew, load or fanout limit, gets a
 # round of repair on the routed database. Each round reroutes and extracts again.
 set misses 0
-foreach corner {slow fast} {
+foreach scene [sta::scenes] {
   foreach side {max min} {
-    if {[sta::worst_slack_scene [sta::find_scene $corner] $side] < 0} {
+    if {[sta::worst_slack_scene $scene $side] < 0} {
       incr misses
     }
   }

@@ -4,6 +4,7 @@
 LAYOUT_DIR := build/layout
 LAYOUT_NETLIST ?= build/synth/viseu_dmap.v
 LAYOUT_SDC ?= constraints/func.sdc
+LAYOUT_SHIFT_SDC ?= constraints/shift.sdc
 LAYOUT_THREADS ?= $(or $(TOOL_THREADS),4)
 LAYOUT_VIEWER ?= openroad
 LAYOUT_PLACED_DEF ?= $(LAYOUT_DIR)/4_2_stitch.def
@@ -18,7 +19,7 @@ LAYOUT_FINAL_TARGETS := $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 CI_LAYOUT_TARGETS := layout-global layout-check early
 
 layout_env = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) \
-  LAYOUT_THREADS=$(LAYOUT_THREADS)
+  LAYOUT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC) LAYOUT_THREADS=$(LAYOUT_THREADS)
 
 # A constraint that names nothing leaves a warning in the log, which fails the stage.
 define layout_step
@@ -33,7 +34,7 @@ define layout_step
 endef
 
 LAYOUT_SETTINGS := flow/settings.tcl
-LAYOUT_SDC_FILES := $(LAYOUT_SDC) $(wildcard $(dir $(LAYOUT_SDC))common.sdc)
+LAYOUT_SDC_FILES := $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(wildcard $(dir $(LAYOUT_SDC))common.sdc)
 LAYOUT_STAMPS := $(LAYOUT_DIR)/stamps
 
 # CONTENT STAMPS

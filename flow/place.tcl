@@ -150,3 +150,4 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 3 > $reports/place_setup.rpt
 report_checks -path_delay max -group_path_count 200 -format end > $reports/place_endpoints.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+report_modes $reports/place_summary.rpt

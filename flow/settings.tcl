@@ -22,35 +22,53 @@ if {[info exists ::env(LAYOUT_THREADS)]} {
   set threads 4
 }
 
-proc read_kit {} {
+# The slow corner alone up to placement, and both corners from the clock tree on, where hold is
+# repaired at both.
+proc read_kit {{corners slow}} {
+  set ::corners $corners
+  define_corners {*}$corners
   read_lef $::tech_lef
   read_lef $::cell_lef
   read_lef $::sram_lef
-  foreach lib $::slow_libs {
-    read_liberty $lib
+  foreach corner $corners {
+    foreach lib [set ::${corner}_libs] {
+      read_liberty -corner $corner $lib
+    }
   }
   set_thread_count $::threads
 }
 
-# Both corners, for the stages from the clock tree on, which repair setup at slow and hold at both.
 proc read_kit_corners {} {
-  define_corners slow fast
-  read_lef $::tech_lef
-  read_lef $::cell_lef
-  read_lef $::sram_lef
-  foreach lib $::slow_libs {
-    read_liberty -corner slow $lib
-  }
-  foreach lib $::fast_libs {
-    read_liberty -corner fast $lib
-  }
-  set_thread_count $::threads
+  read_kit {slow fast}
 }
 
+# MODES
+# Each corner's scene times the func constraints, and a second scene the shift constraints,
+# because the func mode holds scan_en low and leaves every scan path out of hold repair.
 proc read_timing {} {
-  read_sdc $::env(LAYOUT_SDC)
+  read_sdc -mode func $::env(LAYOUT_SDC)
+  read_sdc -mode shift $::env(LAYOUT_SHIFT_SDC)
+  set scenes [lmap scene [sta::scenes] {$scene name}]
+  foreach corner $::corners {
+    if {"shift_$corner" ni $scenes} {
+      define_scene shift_$corner -mode shift -liberty [set ::${corner}_libs]
+    }
+  }
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use
+}
+
+# Worst setup and hold slack and their sums in each scene, that is each mode at each corner.
+proc report_modes {path} {
+  set summary [open $path w]
+  foreach scene [sta::scenes] {
+    foreach {side check} {max setup min hold} {
+      set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+      set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+      puts $summary [format "%-10s %-6s worst %8.3f ns  total %10.3f ns" [$scene name] $check $worst $total]
+    }
+  }
+  close $summary
 }
 
 proc check_supplies {} {
@@ -127,6 +145,7 @@ set sram_strap_offset 5.0
 # moved to the next strap in, and 160 um (four straps) left none at any strap.
 set channel_end_clearance 160.0    ;# um at the open end of each SRAM channel without strap vias
 
+
 # SCAN
 set scan_domains {clk_dmap {0 1 2 3 4 5 6} hclk {7}}
 set scan_map {
@@ -187,17 +206,14 @@ proc report_count {path pattern} {
 # and the electrical limits.
 proc report_stage {stage} {
   set reports $::env(LAYOUT_DIR)/reports
-  set summary [open $reports/${stage}_summary.rpt w]
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
+  report_modes $reports/${stage}_summary.rpt
+  foreach scene [sta::scenes] {
     foreach {side check} {max setup min hold} {
-      set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
-      set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
-      puts $summary [format "%-5s %-6s worst %8.3f ns  total %10.3f ns" $corner $check $worst $total]
-      report_checks -scenes $corner -path_delay $side -group_path_count 5 -format full_clock_expanded \
-        -fields {slew capacitance fanout} -digits 3 > $reports/${stage}_${check}_$corner.rpt
+      report_checks -scenes [$scene name] -path_delay $side -group_path_count 5 -format full_clock_expanded \
+        -fields {slew capacitance fanout} -digits 3 > $reports/${stage}_${check}_[$scene name].rpt
     }
   }
+  set summary [open $reports/${stage}_summary.rpt a]
 
   # Hold into the SRAM inputs, which the early SRAM clock and the delay cells cover.
   set srams [get_cells -hierarchical -filter "ref_name == $::sram_master"]
@@ -208,7 +224,7 @@ proc report_stage {stage} {
       -group_path_count 1000 -endpoint_path_count 1 -format end -digits 3}
     puts $sram_report $text
     if {[regexp {\(RM_\S+\)\s+\S+\s+\S+\s+(\S+)} $text -> worst]} {
-      puts $summary [format "%-5s hold into SRAM inputs, worst %8.3f ns over %d pins" $corner $worst [llength $inputs]]
+      puts $summary [format "%-10s hold into SRAM inputs, worst %8.3f ns over %d pins" $corner $worst [llength $inputs]]
     }
   }
   close $sram_report

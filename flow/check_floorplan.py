@@ -27,8 +27,8 @@ def plain(name):
 
 
 # SETTINGS
-def read_settings(path):
-    names = ["core_utilization", "core_aspect", "sram_channel", "sram_gap", "sram_halo", "sram_master",
+def read_settings(path, names=None):
+    names = names or ["core_utilization", "core_aspect", "sram_channel", "sram_gap", "sram_halo", "sram_master",
              "cell_banks", "prior_banks", "scan_domains", "scan_map", "max_route_layer", "min_route_layer",
              "pin_layer_horizontal", "pin_layer_vertical", "tech_lef", "cell_lef", "sram_lef"]
     script = f"source {path}\n" + "".join(f'puts "{name}\\t[string map {{\\n " "}} [set {name}]]"\n' for name in names)

@@ -16,7 +16,7 @@ LAYOUT_PICTURE_WIDTH ?= 1200
 LAYOUT_TARGETS := layout-floorplan layout-global layout-place layout-route-trial layout-cts layout-route layout-eco \
   layout-final layout-gds layout-picture layout-check
 LAYOUT_FINAL_TARGETS := $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
-CI_LAYOUT_TARGETS := layout-global layout-check early
+CI_LAYOUT_TARGETS := layout-global layout-check chip-grid-check early
 
 layout_env = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) \
   LAYOUT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC) LAYOUT_THREADS=$(LAYOUT_THREADS)
@@ -144,5 +144,17 @@ layout-picture: $(LAYOUT_PICTURE)
 layout-check: $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_CHECK_DEF)
 	python3 flow/check_floorplan.py --settings $(LAYOUT_SETTINGS) \
 	  --floorplan $(LAYOUT_DIR)/1_floorplan.def --placed $(LAYOUT_CHECK_DEF)
+
+# CHIP GRID
+# The IR analysis is fed where the chip's TopMetal2 grid lands on the block's straps. The points are
+# written from the grid stage and committed beside the sign-off configuration.
+CHIP_GRID := signoff/chip_grid.toml
+
+.PHONY: chip-grid chip-grid-check
+chip-grid: $(LAYOUT_DIR)/3_pdn.def
+	python3 flow/chip_grid.py --settings $(LAYOUT_SETTINGS) --def $< --out $(CHIP_GRID)
+
+chip-grid-check: $(LAYOUT_DIR)/3_pdn.def
+	python3 flow/chip_grid.py --settings $(LAYOUT_SETTINGS) --def $< --out $(CHIP_GRID) --check
 
 include flow/handoff.mk

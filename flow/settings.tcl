@@ -145,6 +145,12 @@ set sram_strap_offset 5.0
 # moved to the next strap in, and 160 um (four straps) left none at any strap.
 set channel_end_clearance 160.0    ;# um at the open end of each SRAM channel without strap vias
 
+# CHIP GRID
+# The TopMetal2 grid that the block is signed off against. It is the chip's, so nothing here is
+# drawn; the landing points feed the IR analysis.
+set chip_strap_width 10.0          ;# um, TopMetal2, horizontal
+set chip_strap_pitch 200.0         ;# um between straps of one net, VSS halfway between VDD
+set chip_strap_offset 100.0        ;# um, first VDD strap's centre above the die's lower edge
 
 # SCAN
 set scan_domains {clk_dmap {0 1 2 3 4 5 6} hclk {7}}

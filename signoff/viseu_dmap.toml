@@ -1,4 +1,4 @@
-include = "signoff/viseu_dmap.limits.toml"
+include = ["signoff/viseu_dmap.limits.toml", "signoff/chip_grid.toml"]
 design = "design.json"
 
 [files]

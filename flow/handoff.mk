@@ -1,14 +1,114 @@
 # HAND-OFF VIEWS
-# Netlist, abstract LEF, SDC, and a SPEF and a timing model for each corner, written from the final
-# database one corner a session.
+# GDS, abstract LEF and netlist, SPEF for each corner, and an SDC and a timing model for each mode
+# and corner, all from the final database. Each corner and mode is written in a session of its own.
 HANDOFF_DIR := build/handoff
-HANDOFF_VIEWS := $(HANDOFF_DIR)/viseu_dmap.lef $(HANDOFF_DIR)/viseu_dmap.v $(HANDOFF_DIR)/viseu_dmap.sdc \
-  $(foreach corner,slow fast,$(HANDOFF_DIR)/viseu_dmap_$(corner).lib $(HANDOFF_DIR)/viseu_dmap_$(corner).spef)
+HANDOFF_BASE = $(HANDOFF_DIR)/$(TOP)
+HANDOFF_LOGS = $(HANDOFF_DIR)/logs
+HANDOFF_CHECKS = $(HANDOFF_DIR)/readback
+HANDOFF_CORNERS := slow fast
+HANDOFF_MODES := func shift
+HANDOFF_DATABASE = $(LAYOUT_DIR)/final.odb
+HANDOFF_SDC_INPUTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
-$(HANDOFF_VIEWS) &: $(LAYOUT_DIR)/final.def flow/handoff.tcl $(LAYOUT_SDC) constraints/common.sdc $(LAYOUT_SETTINGS)
-	@mkdir -p $(HANDOFF_DIR)
-	$(call layout_step,flow/handoff.tcl,handoff_slow,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=slow)
-	$(call layout_step,flow/handoff.tcl,handoff_fast,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=fast)
+HANDOFF_VIEWS = $(HANDOFF_BASE).gds $(HANDOFF_BASE).lef $(HANDOFF_BASE).v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BASE)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BASE)_$(mode)_$(corner).sdc)) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BASE)_$(mode)_$(corner).lib))
+
+# POWER
+# The power results of the idle and sustained workloads join the hand-off here.
+HANDOFF_POWER :=
+
+# A session fails on an error and on a constraint that names nothing, as a layout stage does. With a
+# fourth argument it fails on any warning too, which is how the netlist's SPEF and SDC are read back.
+define handoff_step
+	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_CHECKS)
+	@echo "handoff: $(2), log in $(HANDOFF_LOGS)/$(2).log"
+	@LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) HANDOFF_DIR=$(HANDOFF_DIR) $(3) $(PNR) $(1) \
+	  > $(HANDOFF_LOGS)/$(2).log 2>&1 || { tail -n 30 $(HANDOFF_LOGS)/$(2).log; exit 1; }
+	@! grep -E '^\[ERROR|^\[WARNING STA-[0-9]+\] .* not found\.$$' $(HANDOFF_LOGS)/$(2).log
+	$(if $(4),@! grep -E '^\[WARNING' $(HANDOFF_LOGS)/$(2).log)
+endef
+
+# VIEWS
+$(HANDOFF_BASE).gds: $(LAYOUT_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_BASE).lef $(HANDOFF_BASE).v &: $(HANDOFF_DATABASE) flow/handoff_abstract.tcl $(LAYOUT_SETTINGS)
+	$(call handoff_step,flow/handoff_abstract.tcl,abstract)
+
+$(HANDOFF_BASE)_%.spef: $(HANDOFF_DATABASE) flow/handoff_extract.tcl $(LAYOUT_SETTINGS)
+	$(call handoff_step,flow/handoff_extract.tcl,extract_$*,HANDOFF_CORNER=$*)
+
+$(HANDOFF_BASE)_func_%.lib $(HANDOFF_BASE)_func_%.sdc: $(HANDOFF_BASE)_%.spef flow/handoff.tcl $(HANDOFF_SDC_INPUTS) $(LAYOUT_SETTINGS)
+	$(call handoff_step,flow/handoff.tcl,model_func_$*,HANDOFF_MODE=func HANDOFF_CORNER=$* HANDOFF_SDC=constraints/func.sdc)
+
+$(HANDOFF_BASE)_shift_%.lib $(HANDOFF_BASE)_shift_%.sdc: $(HANDOFF_BASE)_%.spef flow/handoff.tcl $(HANDOFF_SDC_INPUTS) $(LAYOUT_SETTINGS)
+	$(call handoff_step,flow/handoff.tcl,model_shift_$*,HANDOFF_MODE=shift HANDOFF_CORNER=$* HANDOFF_SDC=constraints/shift.sdc)
+
+# READ-BACK
+# The views are read as the chip will read them, and a check that fails stops the hand-off.
+$(HANDOFF_CHECKS)/pins.rpt: $(HANDOFF_BASE).lef $(HANDOFF_BASE).v $(HANDOFF_BASE).gds flow/handoff_pins.py
+	@mkdir -p $(@D)
+	$(LAYOUT_PYTHON) flow/handoff_pins.py --lef $(HANDOFF_BASE).lef --netlist $(HANDOFF_BASE).v --gds $(HANDOFF_BASE).gds \
+	  --map $(LAYOUT_PLATFORM)/sg13g2.map --top $(TOP) > $@ || { cat $@; exit 1; }
+	@cat $@
+
+$(HANDOFF_CHECKS)/models_%.rpt: $(HANDOFF_BASE)_%_slow.lib $(HANDOFF_BASE)_%_fast.lib flow/handoff_liberty.py
+	@mkdir -p $(@D)
+	$(LAYOUT_PYTHON) flow/handoff_liberty.py --slow $(HANDOFF_BASE)_$*_slow.lib --fast $(HANDOFF_BASE)_$*_fast.lib \
+	  --cell $(TOP) > $@ || { cat $@; exit 1; }
+	@cat $@
+
+$(HANDOFF_CHECKS)/chip_top.v: $(HANDOFF_BASE).v flow/handoff_wrapper.py
+	@mkdir -p $(@D)
+	$(LAYOUT_PYTHON) flow/handoff_wrapper.py --netlist $< --block $(TOP) --top chip_top --instance u_dmap --out $@
+
+# The netlist with each corner's SPEF and each mode's SDC, which also gives the table its netlist columns.
+HANDOFF_BLOCK_INPUTS = $(HANDOFF_BASE).v flow/handoff_block.tcl flow/handoff_groups.tcl $(LAYOUT_SETTINGS)
+
+$(HANDOFF_CHECKS)/block_func_%.rpt $(HANDOFF_CHECKS)/block_func_%.tcl: $(HANDOFF_BASE)_%.spef $(HANDOFF_BASE)_func_%.sdc \
+  $(HANDOFF_BLOCK_INPUTS)
+	$(call handoff_step,flow/handoff_block.tcl,block_func_$*,HANDOFF_MODE=func HANDOFF_CORNER=$* \
+	  HANDOFF_TABLE=$(HANDOFF_CHECKS)/block_func_$*.tcl HANDOFF_REPORT=$(HANDOFF_CHECKS)/block_func_$*.rpt,strict)
+
+$(HANDOFF_CHECKS)/block_shift_%.rpt $(HANDOFF_CHECKS)/block_shift_%.tcl: $(HANDOFF_BASE)_%.spef $(HANDOFF_BASE)_shift_%.sdc \
+  $(HANDOFF_BLOCK_INPUTS)
+	$(call handoff_step,flow/handoff_block.tcl,block_shift_$*,HANDOFF_MODE=shift HANDOFF_CORNER=$* \
+	  HANDOFF_TABLE=$(HANDOFF_CHECKS)/block_shift_$*.tcl HANDOFF_REPORT=$(HANDOFF_CHECKS)/block_shift_$*.rpt,strict)
+
+# The LEF and the timing model under a chip top that holds the block once, timed at the port budgets.
+HANDOFF_TOP_INPUTS = $(HANDOFF_CHECKS)/chip_top.v $(HANDOFF_BASE).lef flow/handoff_top.tcl flow/handoff_groups.tcl \
+  $(LAYOUT_SETTINGS)
+
+$(HANDOFF_CHECKS)/top_func_%.rpt: $(HANDOFF_BASE)_func_%.lib $(HANDOFF_CHECKS)/block_func_%.tcl $(HANDOFF_TOP_INPUTS)
+	$(call handoff_step,flow/handoff_top.tcl,top_func_$*,HANDOFF_MODE=func HANDOFF_CORNER=$* \
+	  HANDOFF_WRAPPER=$(HANDOFF_CHECKS)/chip_top.v HANDOFF_TABLE=$(HANDOFF_CHECKS)/block_func_$*.tcl HANDOFF_REPORT=$@)
+	@cat $@
+
+$(HANDOFF_CHECKS)/top_shift_%.rpt: $(HANDOFF_BASE)_shift_%.lib $(HANDOFF_CHECKS)/block_shift_%.tcl $(HANDOFF_TOP_INPUTS)
+	$(call handoff_step,flow/handoff_top.tcl,top_shift_$*,HANDOFF_MODE=shift HANDOFF_CORNER=$* \
+	  HANDOFF_WRAPPER=$(HANDOFF_CHECKS)/chip_top.v HANDOFF_TABLE=$(HANDOFF_CHECKS)/block_shift_$*.tcl HANDOFF_REPORT=$@)
+	@cat $@
+
+# The netlist's slack tables are kept beside the reports.
+.SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/block_$(mode)_$(corner).tcl))
+
+HANDOFF_READBACK = $(HANDOFF_CHECKS)/pins.rpt \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECKS)/models_$(mode).rpt) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/block_$(mode)_$(corner).rpt)) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/top_$(mode)_$(corner).rpt))
+
+$(HANDOFF_DIR)/readback.rpt: $(HANDOFF_READBACK)
+	{ echo "Read-back of the $(TOP) hand-off views, written by make handoff (flow/handoff.mk)."; \
+	  echo "Every session ran without an error, and the netlist's SPEF and SDC read without a warning."; \
+	  echo; echo "PINS"; cat $(HANDOFF_CHECKS)/pins.rpt; \
+	  for mode in $(HANDOFF_MODES); do echo; echo "TIMING MODELS, FAST AGAINST SLOW, $$mode"; \
+	    cat $(HANDOFF_CHECKS)/models_$$mode.rpt; done; \
+	  echo; echo "NETLIST, SPEF AND SDC"; cat $(filter $(HANDOFF_CHECKS)/block_%,$^); \
+	  echo; echo "PORT GROUPS THROUGH THE MODEL"; \
+	  for report in $(filter $(HANDOFF_CHECKS)/top_%,$^); do echo; cat $$report; done; } > $@
 
 .PHONY: handoff
-handoff: $(HANDOFF_VIEWS) $(LAYOUT_DIR)/final.gds
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_POWER) $(HANDOFF_DIR)/readback.rpt

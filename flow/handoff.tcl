@@ -1,39 +1,24 @@
 source flow/settings.tcl
-set layout $::env(LAYOUT_DIR)
 set handoff $::env(HANDOFF_DIR)
 set corner $::env(HANDOFF_CORNER)
+set mode $::env(HANDOFF_MODE)
 
-# One corner a session, so each timing model gets its own corner's clock to output.
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $sram_lef
-if {$corner eq "slow"} {
-  set libs $slow_libs
-} else {
-  set libs $fast_libs
-}
-foreach lib $libs {
+# One corner a session, because with both loaded the fast model takes the slow clock to output.
+foreach lib [set ${corner}_libs] {
   read_liberty $lib
 }
+read_db $::env(LAYOUT_DIR)/final.odb
 set_thread_count $threads
-read_db $layout/final.odb
-
-# PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $handoff/viseu_dmap_$corner.spef
-read_spef $handoff/viseu_dmap_$corner.spef
+read_spef $handoff/${top}_$corner.spef
 
 # CONSTRAINTS
+# The port budgets count from the register nearest this corner's mean clock arrival, so each corner
+# gets its own SDC. The chip counts its own drivers, and the driving cell is left out of both views.
 set ::clock_tree_built 1
 set ::timing_model_view 1
-read_sdc $::env(LAYOUT_SDC)
+read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
+write_sdc -digits 4 $handoff/${top}_${mode}_$corner.sdc
 
-# VIEWS
-write_timing_model -library_name viseu_dmap_$corner $handoff/viseu_dmap_$corner.lib
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $handoff/viseu_dmap.lef
-  write_verilog $handoff/viseu_dmap.v
-  write_sdc $handoff/viseu_dmap.sdc
-}
+# TIMING MODEL
+write_timing_model -library_name ${top}_${mode}_$corner $handoff/${top}_${mode}_$corner.lib

@@ -29,16 +29,26 @@ Placement and pins
 Supplies
 --------
 
-- VDD and VSS come in as TopMetal1 straps, which are the block's supply pins.
-  The chip grid on TopMetal2 must drop vias onto every strap.
+- VDD and VSS come in as TopMetal1 straps, 4 um wide, which are the block's
+  supply pins. They run vertically over the whole core, VDD and VSS
+  alternating every 37.8 um.
 - The SRAM array supply (VDDARRAY!) is tied to VDD inside the block.
-- The block's own static IR drop is held to 3% of the supply on each rail,
-  measured from the TopMetal1 straps. The chip grid's drop down to those straps
-  adds to it and must be budgeted at the chip level.
-- The drop was computed with every TopMetal1 strap fed along its whole length,
-  which assumes that the chip grid crosses the straps often (a TopMetal2 pitch
-  well under the 75.6 um strap pitch). A sparser chip grid feeds fewer points
-  and gives the block a larger share of the drop.
+- The chip grid must run TopMetal2 straps horizontally across the block: VDD
+  and VSS straps at least 10 um wide, each net every 200 um or closer, the
+  first VDD strap centred 100 um above the block's lower edge and each VSS
+  strap halfway between two VDD straps. The block is placed on that grid's
+  pitch so that these positions hold.
+- Every crossing of a TopMetal2 strap with a TopMetal1 strap of the same net
+  must carry a TopVia2 array of at least 2 x 5 cuts. These are the 203 VDD and
+  210 VSS landing points at which the block's IR drop was signed off
+  (signoff/chip_grid.toml lists them in block coordinates).
+- Static IR drop is limited to 3% of the supply on each rail, shared between
+  block and chip. The block keeps 1% (12 mV) from the landing points down and
+  measures 0.078% (0.94 mV) at the sign-off's power of 36.8 mW. The chip has
+  2% (24 mV) from its bumps or pads down to the landing points, TopVia2 arrays
+  included. Each landing point carries about 0.15 mA.
+- Nothing of the block is drawn on TopMetal2. The chip may route its grid and
+  other wires there over the whole block.
 
 Clocks and resets
 -----------------

@@ -330,6 +330,55 @@ Column between the stacks            2,244.00 - 2 x 784.48 = 675.04 um
 Band south of the stacks             1,402.38 - 945.36 = 457.02 um
 ==================================== =================================================
 
+Placed cells by class
+~~~~~~~~~~~~~~~~~~~~~
+
+The specification's estimate of about 31,000 placed cells counted the logic
+and left out what the layout adds. The routed database of r16 holds 35,367
+standard cells, 6,839 more than synthesis gave. flow/cell_classes.py counts
+them by the step that added each one.
+
+=========================== ======= ==============================================================
+Class                       Cells   Cause
+=========================== ======= ==============================================================
+Synthesized netlist          28,528 RTL with three lanes, 5,222 registers
+Removed or replaced          -1,788 repair took out synthesis buffers and rebuilt cones
+Scan enable tree                749 fanout limit of 8 over 5,222 scan flops and 18 gates' test
+                                    enables, 655 + 82 + 10 + 2 buffers
+Port buffers                    247 one for each port that is neither a clock nor a constant
+Design repair buffers           852 fanout limit of 8, and slew and load, on the broadcast nets
+Setup repair                  2,161 rebuilt cones and their buffers, in place of 1,185 buffers
+                                    that the same repair removed (net -161 at placement and
+                                    -117 after the tree)
+Hold delay cells                705 func and shift hold at fast, with 0.1 ns in hand
+SRAM input delay cells          324 A_DIN and A_ADDR hold behind the 0.9 ns SRAM clock lead
+Clock tree buffers            1,259 clusters of 8 (the fanout limit) under 18 gates
+Tie cells into SRAM pins      1,516 the SRAMs' tied BIST and write-mask pins (A_BM, A_BIST_BM and
+                                    A_BIST_DIN alone are 1,536), nearly one tie each
+Other tie cells                 807 4,829 reset pins of registers without reset and other
+                                    constants, in groups of up to 8
+Antenna diodes                   15 antenna repair after global route
+Placed standard cells        35,367 and 8 SRAMs
+=========================== ======= ==============================================================
+
+Every class is set by the library's limits, the SRAM's hold and tied pins, or
+a report, and none by a layout setting tighter than the library. The fanout
+limits that the flow sets (scan enable tree, tie groups, clock-tree clusters)
+are the library's 8, no wire-length limit is set, and setup repair, which also
+runs on paths with slack, removes more buffers than it adds. The tie cells
+into SRAM pins are the design repair's own rule, one for each pin, which its
+tie-cell settings did not change (r16 record). Taking the synthesis buffers
+out before placement gave 411 more cells and a worse setup slack (r17), so
+they stay.
+
+The planned size is therefore corrected to about 35,400 standard cells with
+three lanes: 28,500 from synthesis, 750 for the scan enable tree, 250 port
+buffers, 2,300 tie cells, 1,250 clock-tree buffers, 1,050 delay cells, 850
+design repair buffers and about 400 net from setup repair.
+
+Floorplan
+~~~~~~~~~
+
 The cell banks stand in the north-west corner and the prior banks in the
 north-east corner, each as two facing pairs. From the north edge down, bank 0
 is placed R0 with its pins down, then an 80 um channel, bank 1 in MX with pins
@@ -352,6 +401,41 @@ SRAM channel leaves it on the horizontal layers through the end that faces the
 middle column, and a strap's via stack takes one such track on every rail, so
 the straps drop no via stacks to the rails in the last 160 um of each channel.
 Those rails are fed from the straps further in.
+
+Chip grid
+---------
+
+The block is signed off against one chip grid, which the integration notes
+state as a requirement. TopMetal2 runs horizontally, across the block's
+vertical TopMetal1 straps, with VDD and VSS straps 10 um wide. Each net repeats
+every 200 um, the first VDD strap 100 um above the block's lower edge and each
+VSS strap halfway between two VDD straps. Wherever a TopMetal2 strap crosses a
+TopMetal1 strap of its own net it drops a TopVia2 array. That gives seven
+straps of each net over the block's 1,425 um height and 203 VDD and 210 VSS
+landing points, which are the sign-off's IR feed points
+(signoff/chip_grid.toml, written by flow/chip_grid.py from the grid stage).
+
+=============================== ============================================================
+Quantity                        Value
+=============================== ============================================================
+Supply current                  36.8 mW / 1.2 V = 30.6 mA on each rail (r16)
+Current per landing point       30.6 mA / 203 = 0.15 mA on VDD
+TopVia2 array                   2 x 5 cuts of 0.9 um at 1.96 um pitch on a 4 x 10 um
+                                crossing, 2.2 / 10 = 0.22 ohm, so 33 uV at a landing point
+TopMetal1 strap between feeds   4 um at 0.021 ohm/sq = 5.25 mohm/um, 30.6 mA / 29 straps
+                                = 1.05 mA over 1,403 um. Fed every 200 um, the midpoint
+                                drop is 0.75 uA/um x 5.25 mohm/um x 200^2 / 8 = 20 uV
+Current density                 1.05 mA a strap against 15 mA/um x 4 um on TopMetal1, and
+                                0.15 mA a landing point against 10 mA a TopVia2 cut
+=============================== ============================================================
+
+The sparse feed therefore adds only tens of microvolts, and the block's drop
+stays in the Metal1 rails and the via stacks below TopMetal1. The 3% limit
+(36 mV) is shared with the chip, because the drops add. The block keeps 1%
+(12 mV) for its own drop from the landing points, and leaves 2% (24 mV) to the
+chip from its bumps or pads down to the landing points, TopVia2 arrays
+included. The sign-off measures 0.078% (0.94 mV) on VDD from the landing
+points (r17), against 0.077% with every strap fed along its length.
 
 RTL freeze and outline
 ----------------------
@@ -392,7 +476,8 @@ Die area                        3,312,751 um2 (3.31 mm2)
 =============================== ============================================================
 
 The floorplan settings hold this standard-cell area, so the die stays the same
-whatever later netlists give.
+whatever later netlists give. The sign-off limits hold the die's area, width
+and height as goals within 0.1 um of these figures.
 
 Timing budget and turnaround
 ----------------------------
@@ -415,6 +500,14 @@ slow corner.
 - Clock-gate enables. The sequencer computes every unit's busy a cycle ahead,
   and ``dmap_clock_control`` registers it beside the root gates, so the long
   wire from the sequencer has a full cycle.
+- Hold in both modes. The func constraints hold ``scan_en`` low, so they
+  leave every scan input path untimed. Each layout stage from placement on
+  times func and shift as separate scenes at each corner it reads, and the
+  hold repairs after the clock tree and on global routes cover all four, with
+  0.1 ns kept in hand for the step from estimated to extracted wires. The
+  paths closest to that margin in shift are the ``dmap_rst_n`` removal check
+  at the reset synchronizer (the tester drives the reset as an input timed to
+  clk_dmap) and the scan inputs behind the two clock-gate levels.
 
 The decoder turnaround runs from the accepted write with ``prior_last`` to the
 first beat of the next pass. The next pass's first sample is read while the

@@ -36,8 +36,18 @@ r13   8f79be8    make signoff from   +1.601    0       +0.050   2 edges         
                  a clean checkout
 r14   8f79be8    release sign-off    +1.601    0       +0.050   2 edges             0     SIGNOFF PASS under the
                                                                                           release bars
+r15   b225d76    sign-off timing,    +1.601    0       +0.050   2 edges             0     rebuilt on a new machine,
+                 power and IR                                                             equal to r13
+r16   a03b6a1    GDS, sign-off       +1.511    0       +0.084   2 edges             0     35,367 cells; hold repair in
+                 timing                                                                   func and shift; shift hold
+                                                                                          +0.050 to +0.084
+r17   a03b6a1    GDS                 +1.121    0       +0.026   2 edges             0     35,786 cells; synthesis
+      + trial    (flow figures)                                                           buffers removed before
+                                                                                          placement, not kept
+r18   74a73bd    sign-off IR         n/a       n/a     n/a      n/a                 n/a   IR 0.078 % fed at the chip
+                                                                                          grid's 413 landing points
 ===== ========== =================== ========= ======= ======== =================== ===== ==============================
 
 Records: r01-r03 in lane_count.rst, r04-r07 in clock_tree_and_route.rst, r08-r10 in
-freeze_and_signoff.rst, r11-r14 in review_fixes.rst. WNS and hold of r10 and r12 to r14
-are the sign-off command's, the others the flow's.
+freeze_and_signoff.rst, r11-r14 in review_fixes.rst, r15-r18 in closure.rst. WNS and hold of r10,
+r12 to r16 are the sign-off command's, the others the flow's.

@@ -79,10 +79,12 @@ signoff-front:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP).front
 
 # The project's own checks run after the sign-off command whatever its verdict, and the target
-# fails if either failed.
+# fails if either failed. SIGNOFF_ARGS=--record rewrites runs/signoff.csv from the run.
+SIGNOFF_ARGS ?=
+
 signoff: synth $(LAYOUT_FINAL_TARGETS)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 

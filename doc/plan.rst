@@ -335,13 +335,13 @@ Placed cells by class
 
 The specification's estimate of about 31,000 placed cells counted the logic
 and left out what the layout adds. The routed database of r16 holds 35,367
-standard cells, 6,839 more than synthesis gave. flow/cell_classes.py counts
+standard cells, 6,847 more than synthesis gave. flow/cell_classes.py counts
 them by the step that added each one.
 
 =========================== ======= ==============================================================
 Class                       Cells   Cause
 =========================== ======= ==============================================================
-Synthesized netlist          28,528 RTL with three lanes, 5,222 registers
+Synthesized netlist          28,520 RTL with three lanes, 5,222 registers, and 8 SRAMs
 Removed or replaced          -1,788 repair took out synthesis buffers and rebuilt cones
 Scan enable tree                749 fanout limit of 8 over 5,222 scan flops and 18 gates' test
                                     enables, 655 + 82 + 10 + 2 buffers

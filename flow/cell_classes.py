@@ -101,13 +101,15 @@ def main():
         counts[kind] += 1
 
     removed = sum(1 for name in synthesized if name not in components)
+    synthesized_cells = len(synthesized) - counts["SRAMs"]
     order = ["synthesized cells kept", "scan enable tree", "port buffers", "design repair buffers", "setup repair",
              "hold delay cells", "SRAM input delay cells", "clock tree buffers", "tie cells into SRAM pins",
              "other tie cells", "antenna diodes", "SRAMs"]
-    print(f"synthesized netlist: {len(synthesized)} cells, {removed} of them removed or replaced by the layout")
+    print(f"synthesized netlist: {synthesized_cells} standard cells and {counts['SRAMs']} SRAMs, "
+          f"{removed} cells removed or replaced by the layout")
     for kind in order:
         print(f"{kind:<26} {counts[kind]:>7}")
-    print(f"{'placed cells':<26} {sum(counts.values()):>7}")
+    print(f"{'placed standard cells':<26} {sum(counts.values()) - counts['SRAMs']:>7}")
     return 0
 
 

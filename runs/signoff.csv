@@ -9,7 +9,7 @@ viseu_dmap,bench_lanes,3
 viseu_dmap,bench_load_end_ns,3.20592e+06
 viseu_dmap,bench_load_start_ns,1039.17
 viseu_dmap,bench_turnaround_cycles,34
-viseu_dmap,cell_area_um2,608430
+viseu_dmap,cell_area_um2,606984
 viseu_dmap,core_area_um2,3.14694e+06
 viseu_dmap,die_area_um2,3.31275e+06
 viseu_dmap,excepted_endpoints,204
@@ -17,11 +17,11 @@ viseu_dmap,exceptions,30
 viseu_dmap,excess_cycles_16qam,0
 viseu_dmap,excess_cycles_256qam,0
 viseu_dmap,excess_cycles_64qam,0
-viseu_dmap,hold_slack_ns,0.0504
+viseu_dmap,hold_slack_ns,0.084424
 viseu_dmap,max_delays_ns,8
 viseu_dmap,period_ns,8.695
-viseu_dmap,power_mw,37.2477
-viseu_dmap,setup_slack_ns,1.60065
+viseu_dmap,power_mw,36.7541
+viseu_dmap,setup_slack_ns,1.51087
 viseu_dmap,synth_cells,28520
 viseu_dmap,timed_endpoints,23112
-viseu_dmap,wire_length_um,2.12905e+06
+viseu_dmap,wire_length_um,2.11433e+06

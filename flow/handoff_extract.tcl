@@ -1,7 +1,13 @@
 source flow/settings.tcl
 set handoff $::env(HANDOFF_DIR)
 set corner $::env(HANDOFF_CORNER)
-read_db $::env(LAYOUT_DIR)/final.odb
+
+# The DEF is read, not the database, because the database's technology holds the placement
+# estimate's resistances (2 ohm a via cut against the kit's 20), and the extraction takes them.
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_def $::env(LAYOUT_DIR)/final.def
 set_thread_count $threads
 
 # The kit's extraction rules hold one nominal model, so every corner takes model 0 and the SPEF

@@ -30,6 +30,7 @@ FORCE:
 include tools/tools.mk
 -include flow/layout.mk
 include signoff/checks.mk
+include flow/power.mk
 
 LAYOUT_PLACED_DEF ?= build/layout/placed.def
 

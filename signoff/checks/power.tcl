@@ -2,12 +2,21 @@ source flow/settings.tcl
 source signoff/checks/parasitics.tcl
 source $::env(CHECK_ACTIVITY_TCL)
 
-# TYPICAL CORNER
+# CORNERS
+# Pairs of a standard-cell view and an SRAM view, each corner named after its cell view.
+set views $::env(CHECK_CORNERS)
+define_corners {*}[dict keys $views]
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
-read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $kit_dir/sg13g2_sram/lib/${sram_master}_typ_1p20V_25C.lib
+set libraries {}
+dict for {cell_view sram_view} $views {
+  dict set libraries $cell_view [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib \
+    $kit_dir/sg13g2_sram/lib/${sram_master}_$sram_view.lib]
+  foreach library [dict get $libraries $cell_view] {
+    read_liberty -corner $cell_view $library
+  }
+}
 # Two windows are read side by side.
 set_thread_count 2
 set layout $::env(CHECK_LAYOUT)
@@ -20,6 +29,9 @@ read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 set source [load_parasitics $::env(CHECK_SPEF) [file rootname $::env(CHECK_REPORT)].spef]
 puts "POWER parasitics $source"
+foreach clock [all_clocks] {
+  puts "POWER clock [get_name $clock] period [get_property $clock period]"
+}
 
 # ACTIVITY OF THE WINDOW
 read_window_activity $::env(CHECK_VCD) $::env(CHECK_SCOPE) $::env(CHECK_BEGIN) $::env(CHECK_END)
@@ -34,4 +46,14 @@ foreach pin [get_pins -hierarchical *] {
   }
 }
 puts "POWER pins $pins annotated $annotated"
-report_power -digits 6 -format json > $::env(CHECK_REPORT)
+
+# GROUPS AT EACH CORNER
+set corners {}
+dict for {corner files} $libraries {
+  with_output_to_variable groups {report_power -corner $corner -digits 6 -format json}
+  set files [join [lmap file $files {string cat \" $file \"}] ", "]
+  lappend corners "\"$corner\": {\"libraries\": \[$files\], \"groups\": $groups}"
+}
+set report [open $::env(CHECK_REPORT) w]
+puts $report "{[join $corners ",\n"]}"
+close $report

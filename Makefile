@@ -31,6 +31,7 @@ include tools/tools.mk
 -include flow/layout.mk
 include signoff/checks.mk
 include flow/power.mk
+include flow/integration.mk
 
 LAYOUT_PLACED_DEF ?= build/layout/placed.def
 

@@ -15,9 +15,6 @@ HANDOFF_VIEWS = $(HANDOFF_BASE).gds $(HANDOFF_BASE).lef $(HANDOFF_BASE).v \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BASE)_$(mode)_$(corner).sdc)) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BASE)_$(mode)_$(corner).lib))
 
-# POWER
-# The power results of the idle and sustained workloads join the hand-off here.
-HANDOFF_POWER :=
 
 # A session fails on an error and on a constraint that names nothing, as a layout stage does. With a
 # fourth argument it fails on any warning too, which is how the netlist's SPEF and SDC are read back.
@@ -38,7 +35,7 @@ $(HANDOFF_BASE).gds: $(LAYOUT_DIR)/final.gds
 $(HANDOFF_BASE).lef $(HANDOFF_BASE).v &: $(HANDOFF_DATABASE) flow/handoff_abstract.tcl $(LAYOUT_SETTINGS)
 	$(call handoff_step,flow/handoff_abstract.tcl,abstract)
 
-$(HANDOFF_BASE)_%.spef: $(HANDOFF_DATABASE) flow/handoff_extract.tcl $(LAYOUT_SETTINGS)
+$(HANDOFF_BASE)_%.spef: $(LAYOUT_DIR)/final.def flow/handoff_extract.tcl $(LAYOUT_SETTINGS)
 	$(call handoff_step,flow/handoff_extract.tcl,extract_$*,HANDOFF_CORNER=$*)
 
 $(HANDOFF_BASE)_func_%.lib $(HANDOFF_BASE)_func_%.sdc: $(HANDOFF_BASE)_%.spef flow/handoff.tcl $(HANDOFF_SDC_INPUTS) $(LAYOUT_SETTINGS)
@@ -111,4 +108,4 @@ $(HANDOFF_DIR)/readback.rpt: $(HANDOFF_READBACK)
 	  for report in $(filter $(HANDOFF_CHECKS)/top_%,$^); do echo; cat $$report; done; } > $@
 
 .PHONY: handoff
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_POWER) $(HANDOFF_DIR)/readback.rpt
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/readback.rpt

@@ -41,3 +41,11 @@ $(FILL_DIR)/density.rpt: $(LAYOUT_DIR)/final.gds flow/fill_check.py
 	@mkdir -p $(FILL_DIR)
 	python3 flow/fill_check.py --gds $< --top $(TOP) --work $(FILL_DIR) --threads $(TOOL_THREADS) \
 	  --timeout $(FILL_TIMEOUT) $(if $(FILL_ACTIV),--activ) --report $@
+
+# DOCUMENT TABLES
+# The integration notes include the pin table and the power tables as make handoff wrote them.
+.PHONY: doc-tables
+doc-tables: $(HANDOFF_DIR)/pin_table.rst $(POWER_RESULTS)
+	mkdir -p doc/tables
+	cp $(HANDOFF_DIR)/pin_table.rst doc/tables/pins.rst
+	cp $(HANDOFF_DIR)/power.rst doc/tables/power.rst

@@ -1,17 +1,63 @@
 Viseu-DMAP integration notes
 ============================
 
-Viseu-DMAP is delivered as one flat hard macro, ``viseu_dmap``, with routed
-GDS, LEF, a Verilog netlist, the constraints by mode, Liberty views at the slow
-and fast corners, and SPEF. Its ports and registers are specified in the
-interface notes (doc/interface.rst).
+Viseu-DMAP is delivered as one flat hard macro, ``viseu_dmap``, of 2,324.64 x
+1,425.06 um. Its ports and registers are specified in the interface notes.
+``make handoff`` writes every view from the final routed database and reads
+each one back as the chip will read it.
 
-Each Liberty view is written in a session that loads only its own corner, so
-the fast view carries the fast clock-to-output times. The kit's extraction
-rules are nominal only, so the SPEF files of both corners hold the same nominal
-extraction, and both timing models are built on it. Sign-off scales the
-extracted capacitance by 1.12 at the slow corner and 0.88 at the fast one, so
-the block's own timing figures in runs/ are the sign-off's, not the models'.
+Hand-off views
+--------------
+
+=============== ==================================================================
+View            Files in ``build/handoff/``
+=============== ==================================================================
+Layout          ``viseu_dmap.gds``, the routed stream, without fill
+Abstract        ``viseu_dmap.lef``
+Netlist         ``viseu_dmap.v``, without fill cells
+Parasitics      ``viseu_dmap_slow.spef`` and ``viseu_dmap_fast.spef``
+Constraints     ``viseu_dmap_<mode>_<corner>.sdc``, func and shift at slow and fast
+Timing models   ``viseu_dmap_<mode>_<corner>.lib``, func and shift at slow and fast
+Power           ``power.rst`` and ``power.json``, the tables of "Power" below
+Pins and clocks ``pin_table.rst``, ``insertion_slow.rpt`` and ``insertion_fast.rpt``
+Read-back       ``readback.rpt``
+=============== ==================================================================
+
+- The LEF holds the 290 signal pins on Metal3 and Metal4 at the die edge, and
+  VDD and VSS as the TopMetal1 straps. Metal1 to TopMetal1 are obstructed over
+  the whole block.
+- The SPEF is extracted from the final DEF with the platform's
+  ``rcx_patterns.rules``. These rules hold a single nominal model, so both SPEF
+  files come from the same nominal extraction, and both timing models are
+  built on it. Sign-off scales the extracted capacitance by 1.12 at slow and
+  0.88 at fast, so the views' figures are close to the sign-off's but not the
+  same.
+- Each SDC is written out from a session that read that mode's constraints,
+  so it sources nothing and reads alone. The port budgets count from the
+  register nearest the mean clock arrival at one corner, and that register
+  differs between corners, so each corner has its own file. The files carry
+  no driving cell, because the chip drives the ports with its own cells.
+- Each timing model is written in a session that loads only its own corner
+  and mode, so the fast model carries the fast clock-to-output times. A model
+  leaves out the exceptions that end inside the block. In func,
+  ``dmap_rst_n`` therefore shows setup and hold arcs at clk_dmap, and the chip
+  must bound it at 8 ns and cut its hold check, as the block's SDC does.
+- Ten ``hrdata`` bits, ``hreadyout`` and ``hresp`` are driven from tie cells,
+  and ``haddr[1:0]``, ``htrans[0]`` and ``hwdata[31:7]`` are not read, so these
+  ports have no arcs in the models.
+
+The read-back fails ``make handoff`` unless the LEF pins match the netlist's
+ports and the GDS labels, the SPEF annotates every net of the netlist, each
+SDC reads onto the netlist without a warning, and every fast model is faster
+than its slow one. It then times a chip top that holds the block once, through
+the LEF and the models, with the port budgets below as the outside delays and
+the outside registers clocked at the model's longest clock tree path. Every
+port group meets setup and hold in both modes at both corners. In the
+release's read-back the least setup slack is +1.463 ns (func at slow) and
+the least hold slack +0.131 ns through the models and +0.104 ns on the
+netlist with its SPEF (at fast). The models' clock tree paths, which the
+chip's tree must allow for, are 0.614 to 1.655 ns on clk_dmap and 0.355 to
+0.374 ns on hclk at slow, and 0.291 to 0.783 ns and 0.166 to 0.182 ns at fast.
 
 Placement and pins
 ------------------
@@ -23,8 +69,32 @@ Placement and pins
   crossing to the LDPC decoder.
 - AHB, ``irq``, both clocks, both resets and the scan ports sit on the north
   edge between the two SRAM stacks.
-- Signal pins are on Metal2 to Metal5. The block uses Metal1 to TopMetal1 and
-  leaves TopMetal2 free for the chip grid.
+- Signal pins are 0.72 x 0.20 um rectangles at the die edge, on Metal3 on the
+  west and east edges and on Metal4 on the north edge. The pin placer orders
+  them by the cells they reach, so the bits of a bus are not in bit order
+  along the edge, and the chip's wiring must follow the pin table.
+- The block uses Metal1 to TopMetal1, and its LEF obstructs them over the
+  whole outline. The chip may route over the block on TopMetal2 only, which
+  carries its grid.
+- The block's cells, wells and SRAMs stay inside its core, 11.34 um from the
+  top and bottom edges and 40.32 um from the sides, so chip cells may abut the
+  outline. Its signal wires use the margins up to the outline (the side
+  margins are routing lanes past the SRAM stacks). Chip wires on Metal1 to
+  TopMetal1, other than those that join the pins, must keep 2 um from the
+  outline, which covers the largest spacing rule of those layers (TopMetal1,
+  1.64 um).
+
+The pin table below is generated by ``make handoff`` (flow/pin_table.py) from
+the final DEF and both modes' constraints, and checked against the abstract
+LEF. Offsets are pin centres in um from the die's lower-left corner, along the
+edge (y on the west and east edges, x on the north edge), and ``bus[a:b]`` has
+bit a at the first offset. The budget is the external delay the block was
+closed against, counted from the mean clock arrival at the block's registers,
+with every minimum delay 0. In func the scan ports have half their clock's
+period, and ``scan_en`` and ``scan_mode`` have it on both clocks. Shift runs
+both clocks at 40 ns with 20 ns on every port.
+
+.. include:: tables/pins.rst
 
 Supplies
 --------
@@ -75,6 +145,79 @@ Clocks and resets
   directly and timed as an AHB input.
 - Either reset alone leaves the other domain running and raises no event.
 
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The chip's clock tree should balance each clock pin against the mean latency
+of the block's registers on that clock, because the port budgets count from
+that mean. The SRAM clock pins are clocked ahead of their channel registers on
+purpose, to cover the SRAMs' input hold, and need no balancing by the chip.
+The figures below are from the clock pin to the rising edge at each sink of
+the final DEF, with the nominal extraction and one corner loaded a session,
+without derates (``insertion_slow.rpt`` and ``insertion_fast.rpt``).
+
+========= ========= ===== ======================= =======================
+Clock     Sinks     Count Slow min / mean / max   Fast min / mean / max
+========= ========= ===== ======================= =======================
+clk_dmap  registers 5,110 1.538 / 1.624 / 1.755   0.689 / 0.752 / 0.822
+clk_dmap  SRAMs     8     0.747 / 0.791 / 0.875   0.349 / 0.384 / 0.452
+hclk      registers 112   0.458 / 0.461 / 0.464   0.207 / 0.211 / 0.214
+========= ========= ===== ======================= =======================
+
+All figures are in ns. The timing models carry clock tree paths of their own
+(see "Hand-off views"), which the chip's timing reads. This table is for
+building the chip's clock tree.
+
+.. include:: tables/power.rst
+
+The sign-off's own power check runs its own simulation of the whole workload
+run and reads 36.75 mW at typical (r19), against the 29.87 mW of the
+sustained window in the table above. Most of the difference is internal power
+(27.1 against 20.0 mW), and we have not traced it. The IR analysis uses the
+sign-off's figure.
+
+Fill and density
+----------------
+
+The GDS holds no fill: it has no shape on the kit's fill datatype on any layer
+from Activ to TopMetal2. The sign-off's DRC does not run the kit's density
+rules. ``make fill-check`` runs them on the routed GDS and on a copy filled by
+the kit's own fill script, with metal and TopMetal1 fill only, because the
+kit's Activ and GatPoly fill had not finished after 20 minutes on this die.
+The fill script fills only inside a seal ring, so the copy gets a ring along
+the die edge for the fill and loses it again, with the TopMetal2 fill, before
+the rules run. The run on the release layout gave:
+
+========== ======= ======================== ========================
+Rule       Limit   Routed GDS               Filled copy
+========== ======= ======================== ========================
+AFil.g     min 35% fail, 31.35%             fail, 31.35% (no Activ fill)
+M1.j       min 35% fail, 25.98%             fail, 28.29%
+M2.j       min 35% fail, 17.20%             fail, 30.13%
+M3.j       min 35% fail, 19.42%             fail, 29.91%
+M4.j       min 35% fail, 20.49%             fail, 31.22%
+M5.j       min 35% fail, 10.38%             fail, 25.47%
+M1Fil.h    min 25% fail, 3 windows, 21.47%  fail, 3 windows, 23.04%
+M2Fil.h    min 25% fail, 11 windows, 9.67%  fail, 3 windows, 18.39%
+M3Fil.h    min 25% fail, 11 windows, 10.56% fail, 4 windows, 18.98%
+M4Fil.h    min 25% fail, 9 windows, 9.37%   fail, 4 windows, 18.16%
+M5Fil.h    min 25% fail, 15 windows, 5.42%  fail, 5 windows, 20.28%
+TM1.c      min 25% fail, 10.00%             pass, 35.42%
+TM2.c      min 25% fail, 0.00%              fail, 0.00% (the chip's layer)
+========== ======= ======================== ========================
+
+Every maximum rule, GFil.g, AFil.g2, AFil.g3, LBE.i and the slot rules pass
+in both. The window rules take 800 x 800 um windows in steps of 400 um, and
+the table gives the failing windows and the lowest density among them. The
+windows that stay under 25% after fill all take in the middle column or the
+band south of the SRAM stacks, where the logic and its routing are, and we
+have not found what keeps the fill out of them.
+
+The block therefore meets the density rules only through the chip's fill on
+the merged GDS, which must fill Activ, GatPoly and Metal1 to TopMetal2 over
+the block's area as well. We have not shown that the kit's fill passes the
+rules there. A fill run takes about 35 minutes on four threads.
+
 Test
 ----
 
@@ -82,5 +225,34 @@ Test
   opens every clock gate and selects shift. Both must be low in functional
   operation.
 - Chains 0 to 6 shift on ``clk_dmap`` and chain 7 on ``hclk``, at 25 MHz.
-- The SRAMs' BIST pins are tied off inside the block, so the memories are
-  tested through the functional ports.
+- Every register is a scan flop on one of the eight chains, so stuck-at
+  faults of the standard-cell logic are reachable by scan ATPG with the SRAMs
+  modelled as black boxes.
+
+Memory test
+~~~~~~~~~~~
+
+The block contains no memory BIST. The eight SRAMs' BIST pins are tied off
+inside it (``A_BIST_EN`` low), and their functional pins are wired only to the
+channel registers beside each SRAM. What each kind of test reaches:
+
+- Scan reaches the channel registers around every SRAM: the enable, write,
+  address and write-data registers that drive its inputs, and the capture
+  registers that take ``A_DOUT``. These are scan flops, so they are
+  controlled, observed and shifted like every other register.
+- Scan does not reach the SRAM's own pins as logic. A fault on a net between a
+  driving register and an SRAM input is observable only through the array,
+  and the capture registers' data inputs are unknown to ATPG during capture,
+  because they come from the array. Patterns that write and read the SRAM
+  through scan (RAM-sequential patterns) are not part of the delivered test.
+- No test of the block reaches the arrays, their decoders and sense
+  amplifiers, or the tied BIST logic. The functional ports exercise them only
+  as far as a test's blocks use words and bits, and the LLR outputs show an
+  array fault only through the metric.
+
+The chip must therefore provide the memory test. Either a functional test is
+run at production test, with cell and prior streams whose expected LLRs come
+from the bit-exact model of the specification, and its coverage of the arrays
+is graded by the chip, or a chip-level memory BIST is required. The second
+needs a revision of the block that brings the SRAMs' BIST ports out, because
+the tie-offs are inside the GDS.

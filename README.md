@@ -9,47 +9,57 @@ hardened as one flat IHP SG13G2 macro, `viseu_dmap`, at 115 MHz, with eight
 
 ![Routed layout](doc/layout.png)
 
-The block is **signed off**: `make signoff` on a clean checkout of commit
-8f79be8 gave SIGNOFF PASS (29 checks, among them timing in both modes at every
-corner, DRC, LVS, IR drop, power, equivalence, gate-level simulation, coverage
-and the mutant bars), and the project's own checks passed (run r13 in
-`runs/`). A run under the release bars passed as well (r14). The RTL is frozen at c2861dc, with the later changes listed in
-`doc/plan.rst`, "RTL freeze and outline" (the `llr_last` reset, the
-`llr_final` output, the `prior_ready` timing and the event references), and
-the outline is 2,324.64 x 1,425.06 um.
+The block is **signed off**: the full sign-off r19 on the layout of commit
+c19253f gave SIGNOFF PASS (28 checks, among them timing in both modes at every
+corner, DRC, LVS, IR drop fed at the chip grid's landing points, power,
+equivalence, gate-level simulation, coverage, the mutant bars and the frozen
+outline), and the project's own checks passed on that layout. The RTL is
+frozen at c2861dc, with the later changes listed in `doc/plan.rst`, "RTL
+freeze and outline", and the outline is 2,324.64 x 1,425.06 um.
 
 ## Targets
 
-Figures are from the sign-off run r13 on commit 8f79be8 (`runs/`), unless
-the row names another source.
+Figures are from the sign-off run r19 (`runs/`), unless the row names another
+source.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk_dmap setup, slow corner | 115 MHz (8.695 ns), 260 ps uncertainty, 5% OCV | +1.601 ns worst slack | r13 |
-| Hold, slow and fast | met | +0.093 ns func at fast, +0.239 ns at slow, +0.050 ns in shift at fast | r13 |
-| hclk, scan shift | 50 MHz; 25 MHz shift as its own mode | met in both modes | r13 |
-| Port budgets | cell 3.5 ns, decoder ports 4.3 ns, AHB 8 ns | met; port register skew 0.146 ns | r13 |
-| Starting utilization | 53% | 53.04% at the floorplan (57.5% routed, with the SRAMs) | r13, own check |
-| Placed cells | about 31,000 | 35,183 routed with three lanes, 33,081 at first placement | r13, r03 |
-| Static IR drop | at most 3% per rail | 0.066% (fed along the TopMetal1 straps) | r13 |
-| Idle standard-cell power | at most 15% of full load | 11.1% (3.25 of 29.23 mW, typical) | r13, own check |
-| Throughput, 64/256-QAM | ceil(64 / lanes) = 22 cycles a point | 22.00 | r13 bench |
-| Throughput, 16-QAM | ceil(16 / lanes) = 6 cycles a point | 6.00 | r13 bench |
-| Decoder turnaround | at most 40 cycles | 34 cycles, also after a one-write set | r13 bench |
-| Clock tree | own bound: skew 0.3 ns, insertion 2.5 ns | skew 0.224 ns, insertion 1.63 to 1.86 ns | r13, own check |
-| Coverage | 90% of lines and branches | 99.3% lines, 98.7% branches | r13 |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 100% in control | r13 |
+| clk_dmap setup, slow corner | 115 MHz (8.695 ns), 260 ps uncertainty, 5% OCV | +1.511 ns worst slack | r19 |
+| Hold, slow and fast | met | func +0.216 ns at slow, +0.084 ns at fast; shift +0.216 ns at slow, +0.084 ns at fast | r19 |
+| hclk, scan shift | 50 MHz; 25 MHz shift as its own mode | met in both modes | r19 |
+| Port budgets | cell 3.5 ns, decoder ports 4.3 ns, AHB 8 ns | met; port register skew 0.114 ns | r19 |
+| Outline | fixed at RTL freeze | 2,324.64 x 1,425.06 um, 3,312,751 um2 | r19 goals |
+| Starting utilization | 53% | 53.04% at the floorplan (57.4% routed, with the SRAMs) | r19, own check |
+| Placed cells | about 31,000 | 35,367 standard cells, against 35,400 planned once the layout's cells are counted (`doc/plan.rst`, "Placed cells by class") | r19 |
+| Static IR drop | at most 3% per rail | 0.078% at the chip grid's 413 landing points (block share 1%) | r19 |
+| Idle standard-cell power | at most 15% of full load | 11.1% (3.20 of 28.74 mW, typical) | r19 layout, own check |
+| Throughput, 64/256-QAM | ceil(64 / lanes) = 22 cycles a point | 22.00 | r19 bench |
+| Throughput, 16-QAM | ceil(16 / lanes) = 6 cycles a point | 6.00 | r19 bench |
+| Decoder turnaround | at most 40 cycles | 34 cycles, also after a one-write set | r19 bench |
+| Clock tree | own bound: skew 0.3 ns, insertion 2.5 ns | skew 0.217 ns, insertion 1.54 to 1.76 ns | r19 layout, own check |
+| Coverage | 90% of lines and branches | 99.3% lines, 98.7% branches | r19 |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 100% in control | r19 |
 
-Nothing stands in a pending list. These points are not covered by the figures
-above:
+Power at the sustained and idle workloads, pins, clock insertion delays and
+the fill policy are in `doc/integration.rst`. Nothing stands in a pending
+list. These points are not covered by the figures above:
 
-- IR drop assumes that the chip grid feeds every TopMetal1 strap along its
-  length (`doc/integration.rst`, "Supplies"); no chip-grid feed points were
-  given. DRC ran without the kit's density rules.
+- The block's GDS holds no fill, and the kit's density rules fail on it and on
+  a copy with the kit's metal fill (`doc/integration.rst`, "Fill and
+  density"). The chip's fill over the block is required and has not been
+  shown to pass.
 - Two gcell edges at one SRAM channel corner are at the routing reserve before
   detailed routing, which clears them.
-- The hand-off SPEF is the nominal extraction at both corners, and the hand-off
-  views are not compared by the sign-off's rebuilt check.
+- The hand-off SPEF is the nominal extraction at both corners, and the
+  hand-off views are not compared by the sign-off's rebuilt check.
+- The layout stages' own timing reads the placement estimate's layer
+  resistances, which the routed database keeps, so their figures run below the
+  sign-off's (setup +1.329 against +1.511 ns).
+- The sign-off's power check reads 36.75 mW, and the project's gate-level
+  window 29.87 mW; the difference, in internal power, is not traced.
+- The testbench runs clk_dmap at 8.700 ns, since it takes the cell models'
+  10 ps precision.
+- No test of the block reaches the SRAM arrays; the chip must provide it.
 - Four mutants survive; `doc/verification.rst` says why no port shows them.
 
 Runs are listed in `runs/runs.rst`, each with its record.
@@ -63,14 +73,16 @@ flow's platform files under `$FLOW_HOME`.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model self-checks, the sign-off's lock, design, bench, coverage and mutant checks, synthesis, equivalence, the constraint checks on the netlist, the layout through global placement with its floorplan check, and equivalence of the placed netlist |
+| `make ci` | the test command: model self-checks, the sign-off's lock, design, bench, coverage and mutant checks, synthesis, equivalence, the constraint checks on the netlist, the layout through global placement with its floorplan and chip-grid checks, and equivalence of the placed netlist |
 | `make sim` | every testbench run in the simulator |
 | `make synth` | synthesis into `build/synth/` |
 | `make layout-place` | floorplan, scan, power grid, placement and repair into `build/layout/` |
 | `make layout-final layout-gds` | clock tree, routing, fill, the final DEF and the GDS |
 | `make signoff` | the layout to GDS, the full sign-off and the project's own checks (`doc/checks.rst`) |
 | `make checks` | the project's own checks on the current build |
-| `make handoff` | the hand-off views in `build/handoff/`: netlist, abstract LEF, SDC, and SPEF and Liberty timing model at the slow and fast corners, beside `build/layout/final.gds` |
+| `make handoff` | the hand-off views in `build/handoff/`: GDS, abstract LEF, netlist, SPEF at slow and fast, SDC and Liberty timing model for each mode and corner, power results, pin table and clock insertion delays, each read back (`readback.rpt`) |
+| `make fill-check` | the kit's density rules on the routed GDS and on a filled copy, in `build/fill/` |
+| `make chip-grid` | the chip grid's landing points for the IR check, `signoff/chip_grid.toml` |
 
 `build/` is a link to a cache folder outside the repository, and every result
 is rebuilt from committed files. CI calls `.ci/run`, which installs what it

@@ -105,3 +105,37 @@ VSS                 n/a                   0.072 %, 0.86 mV
 The sign-off log reads ``VDD at the 203 points of power.sources; VSS at the
 210 points of power.sources``. The drop stays in the Metal1 rails and the via
 stacks, as the specification's estimate of 20 uV along a strap predicts.
+
+Full sign-off (r19)
+-------------------
+
+A full sign-off with ``--record`` on the layout of c19253f, in the work tree,
+where the lock has no copy to compare and reads N/A::
+
+    PASS  drc          3 of 3 items passed, 3127 s
+    PASS  goals        12 of 12 items passed
+    PASS  ir           2 of 2 items passed
+            note: static, with ideal supplies: VDD at the 203 points of power.sources; VSS at the 210 points of power.sources
+    SIGNOFF PASS viseu_dmap: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The die measured 2,324.64 x 1,425.06 um (3,312,751 um2), inside the three
+outline goals. runs/signoff.csv took this run's figures. The project's own
+checks passed on the same layout (``make checks``): idle power 11.1% of full
+load, clock skew 0.217 ns, utilization 53.04%, every scan chain, reset-x.
+
+Hand-off and density on the r19 layout
+--------------------------------------
+
+``make handoff`` built every view and read each back in 31 minutes, most of
+it the gate-level runs of the power results. The least setup slack through
+the timing models is +1.463 ns and the least hold +0.131 ns, and the netlist
+with its SPEF reads +0.104 ns of hold at fast. The extraction for the hand-off
+SPEF first read the routed database, whose technology keeps the placement
+estimate's resistances (2 ohm a via cut against the kit's 20), and gave clock
+latencies about 3% short of the sign-off's. It now reads the final DEF.
+
+``make fill-check`` took 34 minutes. Every metal layer stays under its global
+minimum density of 35% after the kit's metal fill (25.5 to 31.2%), and 3 to 5
+windows on each of Metal1 to Metal5 stay under 25%. The table is in the
+integration notes ("Fill and density"). The kit's Activ fill had not finished
+after 20 minutes in an earlier trial and is off by default.

@@ -46,8 +46,11 @@ r17   a03b6a1    GDS                 +1.121    0       +0.026   2 edges         
                                                                                           placement, not kept
 r18   74a73bd    sign-off IR         n/a       n/a     n/a      n/a                 n/a   IR 0.078 % fed at the chip
                                                                                           grid's 413 landing points
+r19   c19253f    full sign-off       +1.511    0       +0.084   2 edges             0     35,367 cells, SIGNOFF PASS,
+                                                                                          outline goals met; hand-off
+                                                                                          and density check
 ===== ========== =================== ========= ======= ======== =================== ===== ==============================
 
 Records: r01-r03 in lane_count.rst, r04-r07 in clock_tree_and_route.rst, r08-r10 in
-freeze_and_signoff.rst, r11-r14 in review_fixes.rst, r15-r18 in closure.rst. WNS and hold of r10,
-r12 to r16 are the sign-off command's, the others the flow's.
+freeze_and_signoff.rst, r11-r14 in review_fixes.rst, r15-r19 in closure.rst. WNS and hold of r10,
+r12 to r16 and r19 are the sign-off command's, the others the flow's.

@@ -367,7 +367,7 @@ limits that the flow sets (scan enable tree, tie groups, clock-tree clusters)
 are the library's 8, no wire-length limit is set, and setup repair, which also
 runs on paths with slack, removes more buffers than it adds. The tie cells
 into SRAM pins are the design repair's own rule, one for each pin, which its
-tie-cell settings did not change (r16 record). Taking the synthesis buffers
+tie-cell settings did not change (record of r16 and r17). Taking the synthesis buffers
 out before placement gave 411 more cells and a worse setup slack (r17), so
 they stay.
 
@@ -435,7 +435,7 @@ stays in the Metal1 rails and the via stacks below TopMetal1. The 3% limit
 (12 mV) for its own drop from the landing points, and leaves 2% (24 mV) to the
 chip from its bumps or pads down to the landing points, TopVia2 arrays
 included. The sign-off measures 0.078% (0.94 mV) on VDD from the landing
-points (r17), against 0.077% with every strap fed along its length.
+points (r18 and r19), against 0.077% with every strap fed along its length.
 
 RTL freeze and outline
 ----------------------

@@ -19,6 +19,9 @@ if {[info exists ::env(LAYOUT_ROUTE_STEP)] && $::env(LAYOUT_ROUTE_STEP) eq "glob
   report_stage 6_global
   exit
 }
+# The router writes a congestion report only when it has a gcell edge to list, so a report
+# left by an earlier run is deleted first.
+file delete $reports/6_route_congestion.rpt
 global_route -verbose -congestion_report_file $reports/6_route_congestion.rpt
 estimate_parasitics -global_routing
 report_stage 6_global
@@ -29,14 +32,20 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+file delete $reports/6_route_congestion.rpt
 global_route -end_incremental -congestion_report_file $reports/6_route_congestion.rpt
 estimate_parasitics -global_routing
 report_stage 6_repaired
 
 # OVERFLOW
-# The router goes on past overflow, so it is counted from the congestion report, which lists
-# each gcell edge over its capacity.
-set overflow [report_count $reports/6_route_congestion.rpt {^violation type}]
+# The router goes on past edges at their capacity, so they are counted from the congestion report,
+# which lists each one. With no such edge the router writes no report.
+if {[file exists $reports/6_route_congestion.rpt]} {
+  set overflow [report_count $reports/6_route_congestion.rpt {^violation type}]
+} else {
+  set overflow 0
+  puts "route: the router wrote no congestion report, so it listed no gcell edge"
+}
 puts "route: $overflow gcell edges over capacity after repair"
 if {$overflow > $route_overflow_allowed} {
   error "global route leaves $overflow gcell edges over capacity, see $reports/6_route_congestion.rpt"

@@ -186,9 +186,9 @@ set route_adjustments {Metal2 0.3 Metal3 0.1 Metal4 0.1 Metal5 0.05}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30              ;# percent below the allowed ratios
 set route_seed 1
-# Two gcell edges at the corner of the lower prior channel's open end stay at or one track over the
-# reserve, where the strip beside the SRAM edge is mostly blocked. The detailed router clears them.
-set route_overflow_allowed 2
+# The router's congestion report lists the gcell edges at or over their capacity after the reserve.
+# Since hold repair covers the shift mode, the placement leaves none.
+set route_overflow_allowed 0
 set rcx_rules $platform_dir/rcx_patterns.rules
 
 # FINISH

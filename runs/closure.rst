@@ -139,3 +139,19 @@ minimum density of 35% after the kit's metal fill (25.5 to 31.2%), and 3 to 5
 windows on each of Metal1 to Metal5 stay under 25%. The table is in the
 integration notes ("Fill and density"). The kit's Activ fill had not finished
 after 20 minutes in an earlier trial and is off by default.
+
+Stale congestion report
+-----------------------
+
+The first ``make signoff`` from a clean checkout of the intended release
+commit (85fe9bd) stopped in the routing stage::
+
+    Error: route.tcl, 39 couldn't open "build/layout/reports/6_route_congestion.rpt": no such file or directory
+
+The router writes its congestion report only when it lists a gcell edge. With
+hold repair in both modes, the global route of this placement ends with none
+(the final congestion table reads 0 on every layer), so no report was
+written. The work tree's runs r16 to r19 had read the report that r15 left
+behind and counted its 2 edges. The stage now deletes the report before each
+global route, counts no report as no edge, and allows none. The rerun of the
+stage gave the same final DEF, byte for byte, and 0 edges.

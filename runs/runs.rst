@@ -38,15 +38,15 @@ r14   8f79be8    release sign-off    +1.601    0       +0.050   2 edges         
                                                                                           release bars
 r15   b225d76    sign-off timing,    +1.601    0       +0.050   2 edges             0     rebuilt on a new machine,
                  power and IR                                                             equal to r13
-r16   a03b6a1    GDS, sign-off       +1.511    0       +0.084   2 edges             0     35,367 cells; hold repair in
-                 timing                                                                   func and shift; shift hold
+r16   a03b6a1    GDS, sign-off       +1.511    0       +0.084   0 (stale report     0     35,367 cells; hold repair in
+                 timing                                         read 2 edges)             func and shift; shift hold
                                                                                           +0.050 to +0.084
-r17   a03b6a1    GDS                 +1.121    0       +0.026   2 edges             0     35,786 cells; synthesis
+r17   a03b6a1    GDS                 +1.121    0       +0.026   not counted         0     35,786 cells; synthesis
       + trial    (flow figures)                                                           buffers removed before
                                                                                           placement, not kept
 r18   74a73bd    sign-off IR         n/a       n/a     n/a      n/a                 n/a   IR 0.078 % fed at the chip
                                                                                           grid's 413 landing points
-r19   c19253f    full sign-off       +1.511    0       +0.084   2 edges             0     35,367 cells, SIGNOFF PASS,
+r19   c19253f    full sign-off       +1.511    0       +0.084   0                   0     35,367 cells, SIGNOFF PASS,
                                                                                           outline goals met; hand-off
                                                                                           and density check
 ===== ========== =================== ========= ======= ======== =================== ===== ==============================

@@ -48,8 +48,6 @@ list. These points are not covered by the figures above:
   a copy with the kit's metal fill (`doc/integration.rst`, "Fill and
   density"). The chip's fill over the block is required and has not been
   shown to pass.
-- Two gcell edges at one SRAM channel corner are at the routing reserve before
-  detailed routing, which clears them.
 - The hand-off SPEF is the nominal extraction at both corners, and the
   hand-off views are not compared by the sign-off's rebuilt check.
 - The layout stages' own timing reads the placement estimate's layer

@@ -51,6 +51,16 @@ r19   c19253f    full sign-off       +1.511    0       +0.084   0               
                                                                                           and density check
 ===== ========== =================== ========= ======= ======== =================== ===== ==============================
 
+Worst hold slack of each mode at each corner, from the sign-off, before hold
+repair covered the shift mode (r15, the same layout as r13) and after (r19):
+
+===== ================ ================ ================= =================
+Run   func slow (ns)   func fast (ns)   shift slow (ns)   shift fast (ns)
+===== ================ ================ ================= =================
+r15   +0.239           +0.093           +0.163            +0.050
+r19   +0.216           +0.084           +0.216            +0.084
+===== ================ ================ ================= =================
+
 Records: r01-r03 in lane_count.rst, r04-r07 in clock_tree_and_route.rst, r08-r10 in
 freeze_and_signoff.rst, r11-r14 in review_fixes.rst, r15-r19 in closure.rst. WNS and hold of r10,
 r12 to r16 and r19 are the sign-off command's, the others the flow's.

@@ -49,6 +49,11 @@ r18   74a73bd    sign-off IR         n/a       n/a     n/a      n/a             
 r19   c19253f    full sign-off       +1.511    0       +0.084   0                   0     35,367 cells, SIGNOFF PASS,
                                                                                           outline goals met; hand-off
                                                                                           and density check
+r20   b96b611    make signoff from   +1.511    0       +0.084   0                   0     release 1.0: SIGNOFF PASS,
+                 a clean checkout,                                                        29 checks, layout equal to
+                 make handoff                                                             r19; every view read back
+r21   b96b611    release sign-off    +1.511    0       +0.084   0                   0     SIGNOFF PASS under the
+                                                                                          release bars, 30 checks
 ===== ========== =================== ========= ======= ======== =================== ===== ==============================
 
 Worst hold slack of each mode at each corner, from the sign-off, before hold
@@ -59,8 +64,9 @@ Run   func slow (ns)   func fast (ns)   shift slow (ns)   shift fast (ns)
 ===== ================ ================ ================= =================
 r15   +0.239           +0.093           +0.163            +0.050
 r19   +0.216           +0.084           +0.216            +0.084
+r20   +0.216           +0.084           +0.216            +0.084
 ===== ================ ================ ================= =================
 
 Records: r01-r03 in lane_count.rst, r04-r07 in clock_tree_and_route.rst, r08-r10 in
-freeze_and_signoff.rst, r11-r14 in review_fixes.rst, r15-r19 in closure.rst. WNS and hold of r10,
-r12 to r16 and r19 are the sign-off command's, the others the flow's.
+freeze_and_signoff.rst, r11-r14 in review_fixes.rst, r15-r19 in closure.rst, r20-r21 in release.rst.
+WNS and hold of r10, r12 to r16 and r19 to r21 are the sign-off command's, the others the flow's.

@@ -9,40 +9,51 @@ hardened as one flat IHP SG13G2 macro, `viseu_dmap`, at 115 MHz, with eight
 
 ![Routed layout](doc/layout.png)
 
-The block is **signed off**: the full sign-off r19 on the layout of commit
-c19253f gave SIGNOFF PASS (28 checks, among them timing in both modes at every
-corner, DRC, LVS, IR drop fed at the chip grid's landing points, power,
-equivalence, gate-level simulation, coverage, the mutant bars and the frozen
-outline), and the project's own checks passed on that layout. The RTL is
-frozen at c2861dc, with the later changes listed in `doc/plan.rst`, "RTL
-freeze and outline", and the outline is 2,324.64 x 1,425.06 um.
+**Release 1.0** is commit b96b611 (tag `v1.0`). On a clean checkout of it,
+`make signoff` gave SIGNOFF PASS (29 checks, among them the lock, timing in
+both modes at every corner, DRC, LVS, IR drop fed at the chip grid's landing
+points, power, equivalence, gate-level simulation, coverage, the mutant bars
+and the frozen outline) and the project's own checks passed (run r20);
+`make handoff` built every hand-off view and read each back; and the sign-off
+under the release bars passed on the same build (r21). The RTL is frozen at
+c2861dc, with the later changes listed in `doc/plan.rst`, "RTL freeze and
+outline", and the outline is 2,324.64 x 1,425.06 um.
 
 ## Targets
 
-Figures are from the sign-off run r19 (`runs/`), unless the row names another
-source.
+Figures are from the release sign-off r20 on commit b96b611 (`runs/`), unless
+the row names another source. Its layout is the one of r19, byte for byte.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk_dmap setup, slow corner | 115 MHz (8.695 ns), 260 ps uncertainty, 5% OCV | +1.511 ns worst slack | r19 |
-| Hold, slow and fast | met | func +0.216 ns at slow, +0.084 ns at fast; shift +0.216 ns at slow, +0.084 ns at fast | r19 |
-| hclk, scan shift | 50 MHz; 25 MHz shift as its own mode | met in both modes | r19 |
-| Port budgets | cell 3.5 ns, decoder ports 4.3 ns, AHB 8 ns | met; port register skew 0.114 ns | r19 |
-| Outline | fixed at RTL freeze | 2,324.64 x 1,425.06 um, 3,312,751 um2 | r19 goals |
-| Starting utilization | 53% | 53.04% at the floorplan (57.4% routed, with the SRAMs) | r19, own check |
-| Placed cells | about 31,000 | 35,367 standard cells, against 35,400 planned once the layout's cells are counted (`doc/plan.rst`, "Placed cells by class") | r19 |
-| Static IR drop | at most 3% per rail | 0.078% at the chip grid's 413 landing points (block share 1%) | r19 |
-| Idle standard-cell power | at most 15% of full load | 11.1% (3.20 of 28.74 mW, typical) | r19 layout, own check |
-| Throughput, 64/256-QAM | ceil(64 / lanes) = 22 cycles a point | 22.00 | r19 bench |
-| Throughput, 16-QAM | ceil(16 / lanes) = 6 cycles a point | 6.00 | r19 bench |
-| Decoder turnaround | at most 40 cycles | 34 cycles, also after a one-write set | r19 bench |
-| Clock tree | own bound: skew 0.3 ns, insertion 2.5 ns | skew 0.217 ns, insertion 1.54 to 1.76 ns | r19 layout, own check |
-| Coverage | 90% of lines and branches | 99.3% lines, 98.7% branches | r19 |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 100% in control | r19 |
+| clk_dmap setup, slow corner | 115 MHz (8.695 ns), 260 ps uncertainty, 5% OCV | +1.511 ns worst slack | r20 |
+| Hold, slow and fast | met | func +0.216 ns at slow, +0.084 ns at fast; shift +0.216 ns at slow, +0.084 ns at fast | r20 |
+| hclk, scan shift | 50 MHz; 25 MHz shift as its own mode | met in both modes | r20 |
+| Port budgets | cell 3.5 ns, decoder ports 4.3 ns, AHB 8 ns | met; port register skew 0.114 ns | r20 |
+| Outline | fixed at RTL freeze | 2,324.64 x 1,425.06 um, 3,312,751 um2 | r20 goals |
+| Starting utilization | 53% | 53.04% at the floorplan (57.4% routed, with the SRAMs) | r20, own check |
+| Placed cells | about 31,000 | 35,367 standard cells, against 35,400 planned once the layout's cells are counted (`doc/plan.rst`, "Placed cells by class") | r20 |
+| Static IR drop | at most 3% per rail | 0.078% at the chip grid's 413 landing points (block share 1%) | r20 |
+| Idle standard-cell power | at most 15% of full load | 11.1% (3.20 of 28.74 mW, typical) | r20, own check |
+| Throughput, 64/256-QAM | ceil(64 / lanes) = 22 cycles a point | 22.00 | r20 bench |
+| Throughput, 16-QAM | ceil(16 / lanes) = 6 cycles a point | 6.00 | r20 bench |
+| Decoder turnaround | at most 40 cycles | 34 cycles, also after a one-write set | r20 bench |
+| Clock tree | own bound: skew 0.3 ns, insertion 2.5 ns | skew 0.217 ns, insertion 1.54 to 1.76 ns | r20, own check |
+| Coverage | 90% of lines and branches | 99.3% lines, 98.7% branches | r20 |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 100% in control | r20 |
 
 Power at the sustained and idle workloads, pins, clock insertion delays and
-the fill policy are in `doc/integration.rst`. Nothing stands in a pending
-list. These points are not covered by the figures above:
+the fill policy are in `doc/integration.rst`.
+
+## Release 1.0
+
+Closed for this release: the outline as sign-off goals, hold repair in both
+modes at both corners, IR drop against a stated chip grid, the placed cells
+counted by class against a corrected planned size, the hand-off views of both
+modes with their read-back, the power results, and integration notes for a
+hard macro. Later work (an ECO, a faster grade, a derivative) starts from the
+tag and leaves what make builds for 1.0 as it is. Nothing stands in a pending
+list. These points stay open and are not covered by the figures above:
 
 - The block's GDS holds no fill, and the kit's density rules fail on it and on
   a copy with the kit's metal fill (`doc/integration.rst`, "Fill and
@@ -60,7 +71,7 @@ list. These points are not covered by the figures above:
 - No test of the block reaches the SRAM arrays; the chip must provide it.
 - Four mutants survive; `doc/verification.rst` says why no port shows them.
 
-Runs are listed in `runs/runs.rst`, each with its record.
+Runs are listed in `runs/runs.rst`, each with its record; the release runs are in `runs/release.rst`.
 
 ## Building
 

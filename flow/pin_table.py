@@ -221,7 +221,7 @@ foreach command {set_case_analysis set_clock_uncertainty set_timing_derate set_d
   proc $command {args} {}
 }
 
-# The sign-off's SDC helper is not read. Its at_mean_arrival is modelled above as the clock that a
+# The sign-off's SDC procedures are not read. at_mean_arrival is modelled above as the clock that a
 # budget counts from.
 rename source tcl_source
 proc source {path} {

@@ -49,6 +49,9 @@ r18   74a73bd    sign-off IR         n/a       n/a     n/a      n/a             
 r19   c19253f    full sign-off       +1.511    0       +0.084   0                   0     35,367 cells, SIGNOFF PASS,
                                                                                           outline goals met; hand-off
                                                                                           and density check
+r19a  85fe9bd    make signoff from   n/a       n/a     n/a      report missing      n/a   failed in routing: stale
+                 a clean checkout                                                         congestion report, fixed in
+                                                                                          1e1d8ce
 r20   b96b611    make signoff from   +1.511    0       +0.084   0                   0     release 1.0: SIGNOFF PASS,
                  a clean checkout,                                                        29 checks, layout equal to
                  make handoff                                                             r19; every view read back

@@ -80,6 +80,29 @@ $(SYNTH_DIR)/equiv_placed.pass: $(SYNTH_DIR)/equiv_placed.sha $(SYNTH_DIR)/equiv
 	tail -n 5 $(PLACED_EQUIV_DIR)/eqcheck.log
 	touch $@
 
+# EQUIVALENCE OF THE ROUTED NETLIST
+# Run at release on the routed netlist that the layout left, which this target does not build.
+# The job takes no synthesis stages as hints, because the routed netlist no longer follows them
+# and the search through them more than doubled the run time.
+FINAL_EQUIV_NETLIST ?= build/layout/final.v
+FINAL_EQUIV_DIR := $(SYNTH_DIR)/equiv_final
+
+.PHONY: equiv-final
+equiv-final:
+	test -s $(FINAL_EQUIV_NETLIST) || { echo "equiv-final: no routed netlist $(FINAL_EQUIV_NETLIST)"; exit 1; }
+	rm -rf $(FINAL_EQUIV_DIR)
+	mkdir -p $(FINAL_EQUIV_DIR)/in
+	python3 tools/equiv/drop_ports.py $(FINAL_EQUIV_NETLIST) $(FINAL_EQUIV_DIR)/in/net.v $(TOP) scan_out
+	gatesyn ref --top $(TOP) --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) --threads $(TOOL_THREADS) \
+	  --remove-port scan_out -o $(FINAL_EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(FINAL_EQUIV_DIR)/ref.log 2>&1 \
+	  || { tail -n 30 $(FINAL_EQUIV_DIR)/ref.log; exit 1; }
+	cp $(CELL_LIB_SLOW) $(FINAL_EQUIV_DIR)/in/cells.lib
+	cp $(SRAM_LIB_SLOW) $(FINAL_EQUIV_DIR)/in/sram.lib
+	cp tools/equiv/final.yaml $(FINAL_EQUIV_DIR)/job.yaml
+	cd "$$(realpath $(FINAL_EQUIV_DIR))" && eqcheck --config job.yaml > eqcheck.log 2>&1 \
+	  || { tail -n 30 eqcheck.log; exit 1; }
+	tail -n 1 $(FINAL_EQUIV_DIR)/eqcheck.log
+
 # SIMULATION
 # One run for each plusargs entry of design.json, as the sign-off's bench does.
 SIM_DIR := build/sim

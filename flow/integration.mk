@@ -1,14 +1,17 @@
 # INTEGRATION DATA
-# The pin table, the clock insertion delay at each corner and the kit's density rules, all read from
-# the routed layout that make has left in LAYOUT_DIR.
+# The pin table, the clock insertion delay at each corner and the timing with fill, all read from the
+# routed layout that make has left in LAYOUT_DIR.
 INTEGRATION_LOGS := $(HANDOFF_DIR)/logs
-FILL_DIR := build/fill
+
+# The open timer runs the sessions that must agree with the sign-off's timing. The place-and-route
+# command takes its own branch of the sign-off's SDC procedures, which picks another register as the
+# port budgets' reference and put the func setup slack 1.9 ps off the sign-off's figure.
+OPEN_TIMER ?= openroad -exit -no_init -threads $(LAYOUT_THREADS)
 SHIFT_SDC := constraints/shift.sdc
 
-.PHONY: pin-table insertion fill-check
+.PHONY: pin-table insertion
 pin-table: $(HANDOFF_DIR)/pin_table.rst
 insertion: $(HANDOFF_DIR)/insertion_slow.rpt $(HANDOFF_DIR)/insertion_fast.rpt
-fill-check: $(FILL_DIR)/density.rpt
 handoff: pin-table insertion
 
 # PIN TABLE
@@ -31,16 +34,65 @@ $(HANDOFF_DIR)/insertion_%.rpt: $(LAYOUT_DIR)/final.def flow/insertion.tcl $(LAY
 	rm -f $(INTEGRATION_LOGS)/insertion_$*.spef
 	@! grep -E '^\[WARNING STA-[0-9]+\] .* not found\.$$' $(INTEGRATION_LOGS)/insertion_$*.log
 
-# FILL AND DENSITY
-# The kit's fill and density scripts run on a copy of the GDS. Each step is stopped after 20 minutes.
-# The kit's Activ fill had not finished in that time on this die, so it runs only with FILL_ACTIV=1.
-FILL_TIMEOUT := 1200
-FILL_ACTIV ?=
+# TIMING WITH FILL
+# The routed layout is extracted without and with its metal fill, and each mode is timed at slow and
+# fast on both, one session each. The kit's extraction rules hold one nominal model, so capacitance
+# is scaled by 1.12 at slow and 0.88 at fast, the sign-off's own corner factors.
+FILL_TIMING_DIR = $(LAYOUT_DIR)/fill_timing
+FILL_TIMING_REPORT = $(LAYOUT_DIR)/reports/fill_timing.rst
+FILL_CAPACITANCE_slow := 1.12
+FILL_CAPACITANCE_fast := 0.88
 
-$(FILL_DIR)/density.rpt: $(LAYOUT_DIR)/final.gds flow/fill_check.py
-	@mkdir -p $(FILL_DIR)
-	python3 flow/fill_check.py --gds $< --top $(TOP) --work $(FILL_DIR) --threads $(TOOL_THREADS) \
-	  --timeout $(FILL_TIMEOUT) $(if $(FILL_ACTIV),--activ) --report $@
+.PHONY: fill-timing
+fill-timing: $(FILL_TIMING_REPORT)
+handoff: fill-timing
+
+define fill_extract
+	@mkdir -p $(FILL_TIMING_DIR)
+	@echo "fill-timing: extract $(1), log in $(FILL_TIMING_DIR)/extract_$(1).log"
+	@FILL_LAYOUT=$(LAYOUT_DIR)/final.def FILL_SHAPES=$(2) FILL_SPEF=$@ LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	  $(OPEN_TIMER) flow/fill_extract.tcl > $(FILL_TIMING_DIR)/extract_$(1).log 2>&1 \
+	  || { tail -n 20 $(FILL_TIMING_DIR)/extract_$(1).log; exit 1; }
+	@! grep -E '^\[ERROR' $(FILL_TIMING_DIR)/extract_$(1).log
+endef
+
+$(FILL_TIMING_DIR)/plain.spef: $(LAYOUT_DIR)/final.def flow/fill_extract.tcl
+	$(call fill_extract,plain,)
+
+$(FILL_TIMING_DIR)/filled.spef: $(LAYOUT_DIR)/final.def $(FILL_SHAPES) flow/fill_extract.tcl
+	$(call fill_extract,filled,$(FILL_SHAPES))
+
+# One SPEF for each corner, with the unit of capacitance scaled.
+define fill_corner
+$(FILL_TIMING_DIR)/$(1)_$(2).spef: $(FILL_TIMING_DIR)/$(1).spef
+	sed '0,/^\*C_UNIT 1 PF$$$$/s//*C_UNIT $(FILL_CAPACITANCE_$(2)) PF/' $$< > $$@
+	grep -q '^\*C_UNIT $(FILL_CAPACITANCE_$(2)) PF$$$$' $$@
+endef
+
+define fill_session
+$(FILL_TIMING_DIR)/$(1)_$(2)_$(3).rpt: $(FILL_TIMING_DIR)/$(1)_$(3).spef flow/fill_timing.tcl $(HANDOFF_SDC_INPUTS) $(LAYOUT_SETTINGS)
+	@echo "fill-timing: $(2) at $(3) $(1), log in $(FILL_TIMING_DIR)/$(1)_$(2)_$(3).log"
+	@FILL_LAYOUT=$(LAYOUT_DIR)/final.def FILL_SPEF=$$< FILL_SDC=constraints/$(2).sdc FILL_CORNER=$(3) \
+	  FILL_REPORT=$$@ LAYOUT_THREADS=$(LAYOUT_THREADS) $(OPEN_TIMER) flow/fill_timing.tcl \
+	  > $(FILL_TIMING_DIR)/$(1)_$(2)_$(3).log 2>&1 || { tail -n 20 $(FILL_TIMING_DIR)/$(1)_$(2)_$(3).log; exit 1; }
+	@! grep -E '^\[ERROR|^\[WARNING STA-[0-9]+\] .* not found\.$$$$' $(FILL_TIMING_DIR)/$(1)_$(2)_$(3).log
+endef
+
+FILL_KINDS := plain filled
+FILL_MODES := func shift
+FILL_CORNERS := slow fast
+$(foreach kind,$(FILL_KINDS),$(foreach corner,$(FILL_CORNERS),$(eval $(call fill_corner,$(kind),$(corner)))))
+$(foreach kind,$(FILL_KINDS),$(foreach mode,$(FILL_MODES),$(foreach corner,$(FILL_CORNERS),\
+  $(eval $(call fill_session,$(kind),$(mode),$(corner))))))
+
+FILL_TIMING_REPORTS = $(foreach kind,$(FILL_KINDS),$(foreach mode,$(FILL_MODES),\
+  $(foreach corner,$(FILL_CORNERS),$(FILL_TIMING_DIR)/$(kind)_$(mode)_$(corner).rpt)))
+
+$(FILL_TIMING_REPORT): $(FILL_TIMING_REPORTS) $(FILL_TIMING_DIR)/plain.spef $(FILL_TIMING_DIR)/filled.spef \
+  flow/fill_timing.py
+	@mkdir -p $(@D)
+	python3 flow/fill_timing.py --dir $(FILL_TIMING_DIR) --out $@
+	@cat $@
 
 # DOCUMENT TABLES
 # The integration notes include the pin table and the power tables as make handoff wrote them.

@@ -14,7 +14,7 @@ LAYOUT_PICTURE ?= $(LAYOUT_DIR)/viseu_dmap.png
 LAYOUT_PICTURE_WIDTH ?= 1200
 
 LAYOUT_TARGETS := layout-floorplan layout-global layout-place layout-route-trial layout-cts layout-route layout-eco \
-  layout-final layout-gds layout-picture layout-check
+  layout-final layout-gds layout-fill layout-picture layout-check
 LAYOUT_FINAL_TARGETS := $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 CI_LAYOUT_TARGETS := layout-global layout-check chip-grid-check early
 
@@ -63,6 +63,8 @@ $(LAYOUT_STAMPS)/7_final.sha: $(LAYOUT_DIR)/6_eco.odb flow/finish.tcl $(LAYOUT_S
 	@$(content_stamp)
 $(LAYOUT_STAMPS)/gds.sha: $(LAYOUT_DIR)/final.def flow/gds.py FORCE
 	@$(content_stamp)
+$(LAYOUT_STAMPS)/fill.sha: $(LAYOUT_DIR)/routed.gds flow/fill.py FORCE
+	@$(content_stamp)
 $(LAYOUT_STAMPS)/picture.sha: $(LAYOUT_PICTURE_DEF) flow/picture.tcl FORCE
 	@$(content_stamp)
 
@@ -108,11 +110,12 @@ $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOU
 	@cat $(LAYOUT_DIR)/reports/7_final_summary.rpt
 
 # GDS
-# The routed DEF is streamed with the kit's cell and SRAM layouts under the design's own top cell.
+# The routed DEF is streamed with the kit's cell and SRAM layouts under the design's own top cell,
+# and the fill stage draws its fill into that cell for the final GDS.
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 LAYOUT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_STAMPS)/gds.sha
+$(LAYOUT_DIR)/routed.gds: $(LAYOUT_STAMPS)/gds.sha
 	@echo "layout: gds, log in $(LAYOUT_DIR)/logs/gds.log"
 	$(LAYOUT_PYTHON) flow/gds.py --def $(LAYOUT_DIR)/final.def --top $(TOP) --out $@ \
 	  --tech $(LAYOUT_PLATFORM)/sg13g2.lyt \
@@ -121,6 +124,17 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_STAMPS)/gds.sha
 	  --gds $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds --gds $(KIT_REF)/sg13g2_sram/gds/$(SRAM_MACRO).gds \
 	  > $(LAYOUT_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/gds.log; exit 1; }
 	@tail -n 1 $(LAYOUT_DIR)/logs/gds.log
+
+# FILL
+# The metal fill is also written as rectangles, which the timing with fill reads.
+FILL_SHAPES = $(LAYOUT_DIR)/fill_shapes.txt
+
+$(LAYOUT_DIR)/final.gds $(FILL_SHAPES) &: $(LAYOUT_STAMPS)/fill.sha
+	@mkdir -p $(LAYOUT_DIR)/reports
+	@echo "layout: fill, log in $(LAYOUT_DIR)/logs/fill.log"
+	$(LAYOUT_PYTHON) flow/fill.py --gds $(LAYOUT_DIR)/routed.gds --top $(TOP) --out $(LAYOUT_DIR)/final.gds \
+	  --shapes $(FILL_SHAPES) --report $(LAYOUT_DIR)/reports/fill.rpt --threads $(LAYOUT_THREADS) \
+	  > $(LAYOUT_DIR)/logs/fill.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/fill.log; exit 1; }
 
 # The viewer reads the DEF and draws it without a display.
 $(LAYOUT_PICTURE): $(LAYOUT_STAMPS)/picture.sha
@@ -138,7 +152,8 @@ layout-cts: $(LAYOUT_DIR)/5_cts.odb
 layout-route: $(LAYOUT_DIR)/6_route.odb
 layout-eco: $(LAYOUT_DIR)/6_eco.odb
 layout-final: $(LAYOUT_DIR)/final.def
-layout-gds: $(LAYOUT_DIR)/final.gds
+layout-gds: $(LAYOUT_DIR)/routed.gds
+layout-fill: $(LAYOUT_DIR)/final.gds
 layout-picture: $(LAYOUT_PICTURE)
 
 layout-check: $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_CHECK_DEF)

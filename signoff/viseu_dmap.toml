@@ -6,6 +6,11 @@ synth = "build/synth/viseu_dmap.v"
 def = "build/layout/final.def"
 gds = "build/layout/final.gds"
 
+# DECKS
+# The kit's density rules run on the GDS with the fill that the flow draws.
+[decks]
+density = true
+
 # MODES
 [[mode]]
 name = "func"

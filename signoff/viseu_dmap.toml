@@ -6,6 +6,13 @@ synth = "build/synth/viseu_dmap.v"
 def = "build/layout/final.def"
 gds = "build/layout/final.gds"
 
+# POWER
+# The sustained figure is the load window's, which the workload prints, not the average over reset,
+# load and the idle tail.
+[power]
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+
 # DECKS
 # The kit's density rules run on the GDS with the fill that the flow draws.
 [decks]

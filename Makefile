@@ -32,13 +32,14 @@ include tools/tools.mk
 include signoff/checks.mk
 include flow/power.mk
 include flow/integration.mk
+include flow/paths.mk
 
 LAYOUT_PLACED_DEF ?= build/layout/placed.def
 
-.PHONY: help synth equiv equiv-placed sim model cases early early-synth signoff signoff-front ci clean
+.PHONY: help synth equiv equiv-placed equiv-final sim model cases early early-synth signoff signoff-front ci clean
 
 help:
-	@echo "targets: synth equiv equiv-placed sim model cases $(LAYOUT_TARGETS) early early-synth signoff ci clean"
+	@echo "targets: synth equiv equiv-placed equiv-final sim model cases $(LAYOUT_TARGETS) early early-synth signoff ci clean"
 
 # SYNTHESIS
 build/synth/inputs.sha: $(SYNTH_INPUTS) design.json FORCE
@@ -80,14 +81,16 @@ early-synth: $(SYNTH_NETLIST)
 signoff-front:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP).front
 
-# The project's own checks run after the sign-off command whatever its verdict, and the target
-# fails if either failed. SIGNOFF_ARGS=--record rewrites runs/signoff.csv from the run.
+# The project's own checks and the equivalence of the routed netlist run after the sign-off command
+# whatever its verdict, and the target fails if any failed. SIGNOFF_ARGS=--record rewrites
+# runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
 
 signoff: synth $(LAYOUT_FINAL_TARGETS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory equiv-final || status=1; \
 	exit $$status
 
 # CI

@@ -272,6 +272,50 @@ the last edge of the crossing. At the first long reset the crossing ends at the
 same edge, and at the power-up releases CONFIG holds ENABLE clear and
 ``cell_ready`` stays low either way.
 
+Equivalence
+-----------
+
+The equivalence checker proves three netlists equal to the RTL. CI runs
+``make equiv`` on the synthesized netlist and ``make equiv-placed`` on the
+stitched placement, and ``make signoff`` runs ``make equiv-final`` on the
+routed netlist. Registers are matched by behaviour, not by name, and each
+proof covers every output bit and every input pin of the eight SRAMs. A proof
+passes only when the checker's proof certificate is accepted, and no point is
+left to simulation. The placed and routed netlists are compared with
+``scan_en`` held low and without the eight scan outputs. Glitches and clock
+crossings are left to the crossing check.
+
+==================== ================ ======= ========= ========== ===== ====
+Netlist              Target           Outputs SRAM pins Sequential Total Time
+                                                        inputs
+==================== ================ ======= ========= ========== ===== ====
+synthesized          ``equiv``        112     2,272     54         2,438 10 s
+stitched placement   ``equiv-placed`` 104     2,272     54         2,430 10 s
+routed               ``equiv-final``  104     2,272     54         2,430 8 s
+==================== ================ ======= ========= ========== ===== ====
+
+Every point was compared and none is open (runs on commit 259f44b and its
+routed layout, which release 1.1 keeps).
+
+These proofs are what shows the lanes' distance bits equal to the RTL. The
+distance, square and metric registers are not points of their own here. They
+are covered through the extrinsic LLRs and the bank pins that they reach. A
+fault put into lane 0's multiplier six gate levels ahead of ``distance[15]``
+was found at ``llr_data[11]``, and one in the routed netlist at
+``llr_data[24]``.
+
+The sign-off's RTL check pairs registers one to one. It does not decide the
+lanes' multipliers, so it leaves 321 of its 18,044 points (the lanes' squares,
+distances and metrics, the output store and two candidate registers) to random
+simulation. Its own netlist check proves the routed netlist equal to the
+synthesized one register by register, with no point open. A register-by-register
+proof of the distance bits with our checker ends undecided, because synthesis
+drops eight unread bits of the prior store's select words that the RTL keeps,
+and the option that lets such bits off is not available with paired registers.
+The reference netlist of our proofs is read from the RTL by the synthesis
+tool's own reader, so an error shared by that reader and synthesis would not
+show.
+
 Running the bench
 -----------------
 

@@ -13,11 +13,11 @@ NO_METAL_FILL = (160, 0)
 DEVICE_LAYERS = [(1, 0), (5, 0), (31, 0)]      # Activ, GatPoly, NWell
 
 # FILL PLAN
-# Tiles are (width, height) in um, tried largest first. The gap between tiles and the clearance to drawn
-# shapes follow the kit's fill rules (AFil, GFil, MFil, TM1Fil) with margin. Metal2 to Metal5 fill keeps
-# 1.0 um from wires, more than the rules' 0.42, so that a signal wire next to fill gains little coupling.
-# Metal1 carries no signal wires, only the cells' own shapes and the rails, and keeps 0.45 um.
-# TopMetal2 is the chip grid's layer and is not filled here.
+# Tiles are (width, height) in um, tried largest first. The gap between tiles and the clearance to
+# drawn shapes follow the kit's fill rules (AFil, GFil, MFil, TM1Fil) with margin. Metal2 to Metal5
+# fill keeps 1.0 um from wires, more than the rules' 0.42, so that a signal wire next to fill gains
+# little coupling. Metal1 carries no signal wires, only the cells' own shapes and the rails, and keeps
+# 0.45 um. TopMetal2 is the chip grid's layer, so it gets no tiles and is only measured.
 PLAN = [
     {"name": "Activ", "layer": 1, "tiles": [(5.0, 5.0), (2.4, 2.4), (1.2, 1.2)], "gap": 1.0,
      "device": True, "over_macros": False},
@@ -35,7 +35,14 @@ PLAN = [
      "clearance": 1.0, "over_macros": True},
     {"name": "TopMetal1", "layer": 126, "tiles": [(6.0, 6.0), (5.0, 5.0)], "gap": 3.0,
      "clearance": 3.0, "over_macros": True},
+    {"name": "TopMetal2", "layer": 134, "tiles": [], "gap": 3.0, "clearance": 3.0, "over_macros": True},
 ]
+
+# The density rules count these datatypes with the fill, and the 800 um windows of the window rules
+# step by 400 um from the lower left, with a last window flush with the far edge.
+DENSITY_DATATYPES = {1: (0, 20)}
+WINDOW = 800.0
+WINDOW_STEP = 400.0
 
 # Activ and GatPoly fill keep 1.1 um from every cell's outline, which covers the rules to the cells'
 # Activ, GatPoly, Cont and NWell (1.1, 1.1 and 1.0 um), so the cells' own shapes need not be read.
@@ -116,6 +123,14 @@ def fill_tiles(region, tiles, gap):
     return placed
 
 
+def density_windows(die_box):
+    size = um(WINDOW)
+    step = um(WINDOW_STEP)
+    xs = sorted(set(list(range(die_box.left, die_box.right - size + 1, step)) + [die_box.right - size]))
+    ys = sorted(set(list(range(die_box.bottom, die_box.top - size + 1, step)) + [die_box.top - size]))
+    return [db.Box(x, y, x + size, y + size) for x in xs for y in ys]
+
+
 # FILL ONE TILE
 def fill_tile(corners):
     tile_box = db.Box(*corners)
@@ -161,9 +176,22 @@ def fill_tile(corners):
         fill = fill_tiles(allowed, entry["tiles"], entry["gap"])
         if entry["name"] == "Activ":
             activ_fill = fill
-        drawn_area = (drawn & db.Region(tile_box)).area()
         boxes = [(box.left, box.bottom, box.right, box.top) for box in (polygon.bbox() for polygon in fill.each())]
-        results[entry["name"]] = (boxes, drawn_area, fill.area())
+
+        # DENSITY
+        # Fill keeps its clearance, so drawn and fill areas add up. Each window gets the part of it
+        # that lies in this tile.
+        counted = db.Region()
+        for datatype in DENSITY_DATATYPES.get(layer, (0,)):
+            counted += shapes_in(layer, datatype, tile_box)
+        counted.merge()
+        areas = {"tile": (counted.area(), fill.area())}
+        for number, window in enumerate(density_windows(die_box)):
+            piece = window & tile_box
+            if not piece.empty() and piece.area() > 0:
+                area = db.Region(piece)
+                areas[number] = ((counted & area).area(), (fill & area).area())
+        results[entry["name"]] = (boxes, areas)
     return results
 
 
@@ -188,41 +216,56 @@ with multiprocessing.Pool(args.threads, initializer=open_layout) as pool:
 print(f"fill: {len(tiles)} tiles on {args.threads} processes, {time.time() - start:.0f} s", flush=True)
 
 # WRITE
+windows = density_windows(die)
 totals = {}
 with open(args.shapes, "w") as shape_file:
     for entry in PLAN:
         name = entry["name"]
         target = top.shapes(layout.layer(entry["layer"], FILL_DATATYPE))
         count = 0
-        drawn_area = 0
-        fill_area = 0
+        sums = {}
         for part in parts:
-            boxes, drawn, filled = part[name]
+            boxes, areas = part[name]
             for box in boxes:
                 target.insert(db.Box(*box))
                 if not entry.get("device"):
                     shape_file.write(f"{name} {box[0]} {box[1]} {box[2]} {box[3]}\n")
             count += len(boxes)
-            drawn_area += drawn
-            fill_area += filled
-        totals[name] = (count, drawn_area, fill_area)
+            for key, (drawn, filled) in areas.items():
+                before = sums.get(key, (0, 0))
+                sums[key] = (before[0] + drawn, before[1] + filled)
+        if sorted(key for key in sums if key != "tile") != list(range(len(windows))):
+            sys.exit(f"fill: the tiles do not cover every density window of {name}")
+        totals[name] = (count, sums)
 layout.write(args.out)
 
 # REPORT
+def window_row(sums, pick):
+    density, number = pick(((sums[number][0] + sums[number][1]) / windows[number].area(), number)
+                           for number in range(len(windows)))
+    corner = windows[number]
+    return f"{density * 100:.2f}%", f"{corner.left * layout.dbu:.0f}, {corner.bottom * layout.dbu:.0f}"
+
+
 die_area = die.area()
 rows = []
 for entry in PLAN:
-    count, drawn_area, fill_area = totals[entry["name"]]
-    rows.append((entry["name"], str(count), f"{fill_area * layout.dbu ** 2:.0f}",
-                 f"{drawn_area / die_area * 100:.2f}%", f"{(drawn_area + fill_area) / die_area * 100:.2f}%"))
-header = ("Layer", "Shapes", "Fill (um2)", "Drawn", "With fill")
+    count, sums = totals[entry["name"]]
+    drawn, filled = sums["tile"]
+    lowest, lowest_at = window_row(sums, min)
+    highest, _ = window_row(sums, max)
+    rows.append((entry["name"], str(count), f"{filled * layout.dbu ** 2:.0f}", f"{drawn / die_area * 100:.2f}%",
+                 f"{(drawn + filled) / die_area * 100:.2f}%", lowest, lowest_at, highest))
+header = ("Layer", "Fill shapes", "Fill (um2)", "Die, drawn", "Die, with fill", "Lowest window", "At (um)",
+          "Highest window")
 widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
 rule = " ".join("=" * width for width in widths)
 with open(args.report, "w") as out:
-    out.write(f"Fill drawn into {args.top} by flow/fill.py from {args.gds}, {time.time() - start:.0f} s.\n")
-    out.write("Density over the die, of drawn shapes alone and with fill. The SRAM's own shapes are counted.\n\n")
-    out.write(rule + "\n" + " ".join(text.ljust(width) for text, width in zip(header, widths)) + "\n" + rule + "\n")
+    out.write(f".. Generated by flow/fill.py from {args.gds}.\n\n")
+    out.write(rule + "\n" + " ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip() + "\n")
+    out.write(rule + "\n")
     for row in rows:
-        out.write(" ".join(text.ljust(width) for text, width in zip(row, widths)) + "\n")
+        out.write(" ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() + "\n")
     out.write(rule + "\n")
 print(open(args.report).read())
+print(f"fill: done in {time.time() - start:.0f} s")

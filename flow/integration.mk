@@ -95,9 +95,12 @@ $(FILL_TIMING_REPORT): $(FILL_TIMING_REPORTS) $(FILL_TIMING_DIR)/plain.spef $(FI
 	@cat $@
 
 # DOCUMENT TABLES
-# The integration notes include the pin table and the power tables as make handoff wrote them.
+# The integration notes include the pin table, the power tables, the density and the timing with
+# fill as make handoff wrote them.
 .PHONY: doc-tables
-doc-tables: $(HANDOFF_DIR)/pin_table.rst $(POWER_RESULTS)
+doc-tables: $(HANDOFF_DIR)/pin_table.rst $(POWER_RESULTS) $(LAYOUT_DIR)/final.gds $(FILL_TIMING_REPORT)
 	mkdir -p doc/tables
 	cp $(HANDOFF_DIR)/pin_table.rst doc/tables/pins.rst
 	cp $(HANDOFF_DIR)/power.rst doc/tables/power.rst
+	cp $(LAYOUT_DIR)/reports/fill.rpt doc/tables/density.rst
+	cp $(FILL_TIMING_REPORT) doc/tables/fill_timing.rst

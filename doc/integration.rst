@@ -170,53 +170,80 @@ building the chip's clock tree.
 
 .. include:: tables/power.rst
 
-The sign-off's own power check runs its own simulation of the whole workload
-run and reads 36.75 mW at typical (r19), against the 29.87 mW of the
-sustained window in the table above. Most of the difference is internal power
-(27.1 against 20.0 mW), and we have not traced it. The IR analysis uses the
-sign-off's figure.
+Integration should budget 38 mW for the block, 28.7 mA from VDD at 1.32 V.
+This is the sustained figure at the fast corner (37.24 mW), with about
+0.56 mW more for wire capacitance 12% above the nominal extraction and
+0.05 mW for leakage at 125 C. The slow (24.14 mW) and typical (29.87 mW)
+corners draw less power and less current. The idle window takes 11.1% of the
+sustained standard-cell power at typical (3.20 of 28.74 mW, the SRAMs'
+1.13 mW left out of both), and 11.1% and 11.2% at slow and fast, against the
+limit of 15%. Both windows come from the same gate-level run, extraction and
+analysis.
+
+The sign-off's power check reads 37.03 mW at typical on the same layout
+(r22). Release 1.0 quoted three figures: 36.75 mW from the sign-off, 29.87 mW
+from this table and 28.74 mW as the idle check's reference. The last is this
+table's typical figure without the SRAMs. The first two differ as follows on
+the release layout. Each of the first three steps was measured alone, and the
+engine's share is what remains (7.30 mW when measured over the whole run):
+
+============================================ ======
+Step                                         mW
+============================================ ======
+Sustained window at typical (table above)    29.87
+Sign-off's extraction rules                  -0.19
+Sign-off's copy of the cell Liberty          +0.01
+Sign-off's power engine                      +7.34
+Sign-off's power check, load window (r22)    37.03
+============================================ ======
+
+- Release 1.0's sign-off averaged its activity over the whole workload run,
+  with reset and the idle tail, which took 0.23 mW off. The sign-off now takes
+  the load window that the workload prints, as this table does.
+- The sign-off extracts with the kit's rules, which give less wire
+  capacitance than the platform's rules used here and for the hand-off SPEF.
+- The sign-off's power engine adds the scan flops' internal power tables
+  without a ``when`` condition on top of their state-dependent tables. In the
+  kit's Liberty such a table repeats the values of a covered state and stands
+  for the states that no condition covers, so a flop that keeps its value pays
+  its clock-pin energy twice there. The place-and-route tool applies it to the
+  uncovered states only. We checked two flops by hand from the Liberty tables,
+  and each engine's figure fits one reading. The excess is 6.60 mW on clock
+  pins, 0.51 mW on data and scan-data pins and 0.17 mW on outputs.
+
+The IR analysis takes the sign-off's figure, 30.9 mA at 1.20 V, which is more
+than the block draws at any corner, so its result covers them all.
 
 Fill and density
 ----------------
 
-The GDS holds no fill: it has no shape on the kit's fill datatype on any layer
-from Activ to TopMetal2. The sign-off's DRC does not run the kit's density
-rules. ``make fill-check`` runs them on the routed GDS and on a copy filled by
-the kit's own fill script, with metal and TopMetal1 fill only, because the
-kit's Activ and GatPoly fill had not finished after 20 minutes on this die.
-The fill script fills only inside a seal ring, so the copy gets a ring along
-the die edge for the fill and loses it again, with the TopMetal2 fill, before
-the rules run. The run on the release layout gave:
+The GDS holds the block's own fill, drawn into its top cell on the kit's fill
+datatype (22) after routing: Activ and GatPoly, and Metal1 to TopMetal1. The
+plan ("Fill") gives the shapes, spacings and keep-outs. The DEF and the
+abstract LEF hold no fill, and the LEF obstructs Metal1 to TopMetal1 over the
+whole block. The sign-off runs the kit's density rules on this GDS. With fill
+the layers have these densities over the die and over the 800 um windows of
+the window rules, in steps of 400 um (``density.rst``):
 
-========== ======= ======================== ========================
-Rule       Limit   Routed GDS               Filled copy
-========== ======= ======================== ========================
-AFil.g     min 35% fail, 31.35%             fail, 31.35% (no Activ fill)
-M1.j       min 35% fail, 25.98%             fail, 28.29%
-M2.j       min 35% fail, 17.20%             fail, 30.13%
-M3.j       min 35% fail, 19.42%             fail, 29.91%
-M4.j       min 35% fail, 20.49%             fail, 31.22%
-M5.j       min 35% fail, 10.38%             fail, 25.47%
-M1Fil.h    min 25% fail, 3 windows, 21.47%  fail, 3 windows, 23.04%
-M2Fil.h    min 25% fail, 11 windows, 9.67%  fail, 3 windows, 18.39%
-M3Fil.h    min 25% fail, 11 windows, 10.56% fail, 4 windows, 18.98%
-M4Fil.h    min 25% fail, 9 windows, 9.37%   fail, 4 windows, 18.16%
-M5Fil.h    min 25% fail, 15 windows, 5.42%  fail, 5 windows, 20.28%
-TM1.c      min 25% fail, 10.00%             pass, 35.42%
-TM2.c      min 25% fail, 0.00%              fail, 0.00% (the chip's layer)
-========== ======= ======================== ========================
+.. include:: tables/density.rst
 
-Every maximum rule, GFil.g, AFil.g2, AFil.g3, LBE.i and the slot rules pass
-in both. The window rules take 800 x 800 um windows in steps of 400 um, and
-the table gives the failing windows and the lowest density among them. The
-windows that stay under 25% after fill all take in the middle column or the
-band south of the SRAM stacks, where the logic and its routing are, and we
-have not found what keeps the fill out of them.
-
-The block therefore meets the density rules only through the chip's fill on
-the merged GDS, which must fill Activ, GatPoly and Metal1 to TopMetal2 over
-the block's area as well. We have not shown that the kit's fill passes the
-rules there. A fill run takes about 35 minutes on four threads.
+- Activ passes its global rule (AFil.g, 35%) by 0.24 points only. Its fill
+  can go only where no cell stands, which is the lanes between the core and
+  the die edge and the SRAM halos and channels. A chip-level Activ fill
+  cannot add to it over the block.
+- GatPoly needs no fill (15%). It got 41 shapes where Activ fill left room.
+- TopMetal2 holds nothing of the block, and its rule (TM2.c, 25% over the
+  die) cannot pass on the block alone. The chip grid covers 10% of the
+  block's area (10 um straps of each net every 200 um), so the chip must add
+  TopMetal2 fill over the block to at least 25%, and 30% leaves margin. The
+  fill must keep 3 um from the grid's straps (TM2Fil.c) and may lie anywhere
+  else over the block.
+- The block's fill keeps 2 um from its outline on every layer. Chip fill
+  outside the outline needs 1 um from it to keep the 3 um spacing of
+  TopMetal1 fill (TM1Fil.b), less on the other layers, and chip cells may
+  still abut the outline.
+- The chip's own fill must not go over the block on any layer but
+  TopMetal2.
 
 Test
 ----

@@ -437,6 +437,72 @@ chip from its bumps or pads down to the landing points, TopVia2 arrays
 included. The sign-off measures 0.078% (0.94 mV) on VDD from the landing
 points (r18 and r19), against 0.077% with every strap fed along its length.
 
+Fill
+----
+
+The kit's density rules ask for 35% of Activ and of Metal1 to Metal5 over the
+die, 25% of Metal1 to Metal5 and of Activ in every 800 um window, 15% of
+GatPoly and 25% of TopMetal1 and TopMetal2. The routed block has 31.4% Activ,
+26.0% Metal1 and 10 to 20% on Metal2 to Metal5. The SRAMs carry 38 to 48% of
+Metal1 to Metal4 of their own, while the logic outside them has only about 5%
+on Metal2 to Metal5, so the fill has to go into the logic. The fill stage
+(flow/fill.py) runs after the GDS is streamed and draws the fill into the
+block's top cell. It works in tiles of 250 um on eight processes, each tile
+reading the shapes within 10 um of it, and takes about 2.5 minutes.
+
+========= ================= ====== ========== ===================================
+Layer     Tiles (um)        Gap    Clearance  Where
+========= ================= ====== ========== ===================================
+Activ     5.0, 2.4, 1.2     1.0    1.1 um     outside every cell outline and the
+                                   to cells   SRAMs
+GatPoly   2.4, 1.0          0.8    1.1 um     where Activ fill leaves room
+Metal1    3.0 x 2.0, 2.0 x  0.6    0.45       everywhere but the SRAMs
+          1.2, 1.2
+Metal2-4  3.0, 1.6, 1.0     0.6    1.0        everywhere but the SRAMs
+Metal5    3.0, 1.6, 1.0     0.6    1.0        everywhere, SRAMs included
+TopMetal1 6.0, 5.0          3.0    3.0        everywhere, SRAMs included
+========= ================= ====== ========== ===================================
+
+- Each tile size fills what the larger ones left, with the pattern's origin
+  set for each free piece, so that the narrow gaps between wires and the
+  2.4 um between the Metal1 rails take fill too.
+- Metal2 to Metal5 keep 1.0 um from wires, more than the 0.42 um of rule
+  MFil.c. A signal wire beside fill then gains little coupling, and the layers
+  still reach 40 to 51% over the die.
+- Metal1 carries no signal wire, only the cells' own shapes and the rails, so
+  it keeps 0.45 um. The SRAMs' own metal and their obstructions on Metal1 to
+  Metal4 keep that fill off them. Metal5 and TopMetal1 fill over them between
+  the straps.
+- The cell rows are full of the kit's filler cells, which carry Activ and
+  GatPoly of their own, and fill of a device layer may not lie over a cell.
+  Activ fill therefore goes only into the lanes between the core and the die
+  edge and the SRAM halos and channels, 1.1 um from every cell outline, which
+  covers the rules to the cells' Activ, GatPoly, Cont and NWell. That brings
+  Activ to 35.2%, just above the rule, and it is the least margin of any
+  density rule. GatPoly passes at 23.6% without fill.
+- Nothing is filled within 2 um of the die edge, the keep-out of the
+  integration notes, nor within 2 um of a pin on the pin's layer. TopMetal2
+  belongs to the chip grid and gets no fill.
+
+With fill, Metal1 to Metal5 have 40 to 51% over the die and at least 28.5% in
+any window (Metal2 over the south band), and the kit's density rules pass on
+every layer but TopMetal2 (r22). The integration notes ("Fill and density")
+give each layer's figures and what the chip must add on TopMetal2.
+
+The sign-off's extraction reads the DEF, which holds no fill, and it does not
+read fill written into the DEF either: 100,000 Metal5 fill shapes there left
+its SPEF unchanged. ``make fill-timing`` therefore extracts the routed layout
+twice with the kit's rules, once as it is and once with the metal fill drawn in
+as the wires of one grounded special net, which the extractor takes as
+context. Grounded fill couples more than the floating fill does, so the
+figures bound its effect from above. Each mode is then timed at slow and fast
+on both extractions, with capacitance scaled by 1.12 and 0.88 as the
+sign-off does. Without fill the four sessions give exactly the sign-off's
+slacks. The fill adds 9.8% of net capacitance (313.4 to 344.0 pF) and costs
+79 ps of func setup at slow, and hold gains a little at both corners:
+
+.. include:: tables/fill_timing.rst
+
 RTL freeze and outline
 ----------------------
 

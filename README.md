@@ -86,11 +86,12 @@ flow's platform files under `$FLOW_HOME`.
 | `make sim` | every testbench run in the simulator |
 | `make synth` | synthesis into `build/synth/` |
 | `make layout-place` | floorplan, scan, power grid, placement and repair into `build/layout/` |
-| `make layout-final layout-gds` | clock tree, routing, fill, the final DEF and the GDS |
-| `make signoff` | the layout to GDS, the full sign-off and the project's own checks (`doc/checks.rst`) |
+| `make layout-final layout-gds layout-fill` | clock tree, routing, filler cells, the final DEF, the routed GDS and the GDS with the block's fill (`doc/plan.rst`, "Fill") |
+| `make signoff` | the layout to GDS, the full sign-off, the project's own checks (`doc/checks.rst`) and the equivalence of the routed netlist |
 | `make checks` | the project's own checks on the current build |
-| `make handoff` | the hand-off views in `build/handoff/`: GDS, abstract LEF, netlist, SPEF at slow and fast, SDC and Liberty timing model for each mode and corner, power results, pin table and clock insertion delays, each read back (`readback.rpt`) |
-| `make fill-check` | the kit's density rules on the routed GDS and on a filled copy, in `build/fill/` |
+| `make handoff` | the hand-off views in `build/handoff/`: GDS, abstract LEF, netlist, SPEF at slow and fast, SDC and Liberty timing model for each mode and corner, power results, pin table and clock insertion delays, each read back (`readback.rpt`), and the timing with fill |
+| `make fill-timing` | each mode timed at slow and fast on extractions without and with the metal fill, `build/layout/reports/fill_timing.rst` |
+| `make worst-paths` | the worst setup and hold paths from a finished sign-off run's SPEF, `build/handoff/worst_paths.rst` |
 | `make chip-grid` | the chip grid's landing points for the IR check, `signoff/chip_grid.toml` |
 
 `build/` is a link to a cache folder outside the repository, and every result

@@ -114,7 +114,7 @@ Supplies
   (signoff/chip_grid.toml lists them in block coordinates).
 - Static IR drop is limited to 3% of the supply on each rail, shared between
   block and chip. The block keeps 1% (12 mV) from the landing points down and
-  measures 0.078% (0.94 mV) at the sign-off's power of 36.8 mW. The chip has
+  measures 0.079% (0.95 mV) at the sign-off's power of 37.0 mW (r22). The chip has
   2% (24 mV) from its bumps or pads down to the landing points, TopVia2 arrays
   included. Each landing point carries about 0.15 mA.
 - Nothing of the block is drawn on TopMetal2. The chip may route its grid and

@@ -418,14 +418,14 @@ landing points, which are the sign-off's IR feed points
 =============================== ============================================================
 Quantity                        Value
 =============================== ============================================================
-Supply current                  36.8 mW / 1.2 V = 30.6 mA on each rail (r16)
-Current per landing point       30.6 mA / 203 = 0.15 mA on VDD
+Supply current                  37.0 mW / 1.2 V = 30.9 mA on each rail (r22)
+Current per landing point       30.9 mA / 203 = 0.15 mA on VDD
 TopVia2 array                   2 x 5 cuts of 0.9 um at 1.96 um pitch on a 4 x 10 um
                                 crossing, 2.2 / 10 = 0.22 ohm, so 33 uV at a landing point
-TopMetal1 strap between feeds   4 um at 0.021 ohm/sq = 5.25 mohm/um, 30.6 mA / 29 straps
-                                = 1.05 mA over 1,403 um. Fed every 200 um, the midpoint
-                                drop is 0.75 uA/um x 5.25 mohm/um x 200^2 / 8 = 20 uV
-Current density                 1.05 mA a strap against 15 mA/um x 4 um on TopMetal1, and
+TopMetal1 strap between feeds   4 um at 0.021 ohm/sq = 5.25 mohm/um, 30.9 mA / 29 straps
+                                = 1.07 mA over 1,403 um. Fed every 200 um, the midpoint
+                                drop is 0.76 uA/um x 5.25 mohm/um x 200^2 / 8 = 20 uV
+Current density                 1.07 mA a strap against 15 mA/um x 4 um on TopMetal1, and
                                 0.15 mA a landing point against 10 mA a TopVia2 cut
 =============================== ============================================================
 
@@ -435,7 +435,8 @@ stays in the Metal1 rails and the via stacks below TopMetal1. The 3% limit
 (12 mV) for its own drop from the landing points, and leaves 2% (24 mV) to the
 chip from its bumps or pads down to the landing points, TopVia2 arrays
 included. The sign-off measures 0.078% (0.94 mV) on VDD from the landing
-points (r18 and r19), against 0.077% with every strap fed along its length.
+points (r18 and r19), against 0.077% with every strap fed along its length,
+and 0.079% (0.95 mV) once its power is taken over the load window (r22).
 
 Fill
 ----

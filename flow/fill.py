@@ -174,6 +174,15 @@ def fill_tile(corners):
         half_gap = um(entry["gap"]) // 2
         allowed &= db.Region(tile_box.enlarged(-half_gap, -half_gap))
         fill = fill_tiles(allowed, entry["tiles"], entry["gap"])
+
+        # SPACING
+        # Pieces filled with different pattern origins can meet corner to corner closer than the gap.
+        # Both shapes of such a pair are dropped, and a pair still too close stops the run.
+        close = fill.space_check(um(entry["gap"]), False, db.Metrics.Euclidian)
+        if not close.is_empty():
+            fill -= fill.interacting(close.polygons(1))
+            if not fill.space_check(um(entry["gap"]), False, db.Metrics.Euclidian).is_empty():
+                raise RuntimeError(f"{entry['name']} fill closer than {entry['gap']} um in tile {corners}")
         if entry["name"] == "Activ":
             activ_fill = fill
         boxes = [(box.left, box.bottom, box.right, box.top) for box in (polygon.bbox() for polygon in fill.each())]

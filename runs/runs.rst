@@ -57,6 +57,10 @@ r20   b96b611    make signoff from   +1.511    0       +0.084   0               
                  make handoff                                                             r19; every view read back
 r21   b96b611    release sign-off    +1.511    0       +0.084   0                   0     SIGNOFF PASS under the
                                                                                           release bars, 30 checks
+r22   e23b830    fill, density,      +1.511    0       +0.084   0                   101   fill stage; 101 MFil.b markers
+                 DRC, LVS, power                                                          fixed in e163e84; density
+                 window                                                                   passes but TM2.c; LVS passes;
+                                                                                          +1.432 ns with fill; 37.035 mW
 ===== ========== =================== ========= ======= ======== =================== ===== ==============================
 
 Worst hold slack of each mode at each corner, from the sign-off, before hold
@@ -71,5 +75,6 @@ r20   +0.216           +0.084           +0.216            +0.084
 ===== ================ ================ ================= =================
 
 Records: r01-r03 in lane_count.rst, r04-r07 in clock_tree_and_route.rst, r08-r10 in
-freeze_and_signoff.rst, r11-r14 in review_fixes.rst, r15-r19 in closure.rst, r20-r21 in release.rst.
+freeze_and_signoff.rst, r11-r14 in review_fixes.rst, r15-r19 in closure.rst, r20-r21 in release.rst,
+r22 in fill.rst.
 WNS and hold of r10, r12 to r16 and r19 to r21 are the sign-off command's, the others the flow's.

@@ -61,10 +61,20 @@ r22   e23b830    fill, density,      +1.511    0       +0.084   0               
                  DRC, LVS, power                                                          fixed in e163e84; density
                  window                                                                   passes but TM2.c; LVS passes;
                                                                                           +1.432 ns with fill; 37.035 mW
+r23   e163e84    make signoff from   +1.511    0       +0.084   0                   TM2.c release 1.1: SIGNOFF OPEN,
+                 a clean checkout                                                         28 passed, TM2.c open; DEF
+                                                                                          equal to r20
+r24   e163e84    make handoff,       +1.511    0       +0.084   0                   n/a   views read back; +1.432 ns
+                 worst paths                                                              with fill; worst paths equal
+                                                                                          1.0's
+r25   e163e84    release sign-off    +1.511    0       +0.084   0                   TM2.c SIGNOFF FAIL under the
+                                                                                          release bars on TM2.c alone,
+                                                                                          29 passed
 ===== ========== =================== ========= ======= ======== =================== ===== ==============================
 
 Worst hold slack of each mode at each corner, from the sign-off, before hold
-repair covered the shift mode (r15, the same layout as r13) and after (r19):
+repair covered the shift mode (r15, the same layout as r13) and after (r19 on;
+r23 gives the same figures):
 
 ===== ================ ================ ================= =================
 Run   func slow (ns)   func fast (ns)   shift slow (ns)   shift fast (ns)
@@ -76,5 +86,5 @@ r20   +0.216           +0.084           +0.216            +0.084
 
 Records: r01-r03 in lane_count.rst, r04-r07 in clock_tree_and_route.rst, r08-r10 in
 freeze_and_signoff.rst, r11-r14 in review_fixes.rst, r15-r19 in closure.rst, r20-r21 in release.rst,
-r22 in fill.rst.
-WNS and hold of r10, r12 to r16 and r19 to r21 are the sign-off command's, the others the flow's.
+r22 in fill.rst, r23-r25 in release.rst.
+WNS and hold of r10, r12 to r16 and r19 to r25 are the sign-off command's, the others the flow's.

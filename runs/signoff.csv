@@ -20,7 +20,7 @@ viseu_dmap,excess_cycles_64qam,0
 viseu_dmap,hold_slack_ns,0.084424
 viseu_dmap,max_delays_ns,8
 viseu_dmap,period_ns,8.695
-viseu_dmap,power_mw,36.7541
+viseu_dmap,power_mw,37.0346
 viseu_dmap,setup_slack_ns,1.51087
 viseu_dmap,synth_cells,28520
 viseu_dmap,timed_endpoints,23112

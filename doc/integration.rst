@@ -223,7 +223,7 @@ plan ("Fill") gives the shapes, spacings and keep-outs. The DEF and the
 abstract LEF hold no fill, and the LEF obstructs Metal1 to TopMetal1 over the
 whole block. The sign-off runs the kit's density rules on this GDS. With fill
 the layers have these densities over the die and over the 800 um windows of
-the window rules, in steps of 400 um (``density.rst``):
+the window rules, in steps of 400 um, as the fill stage reports them (r23):
 
 .. include:: tables/density.rst
 

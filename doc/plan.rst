@@ -576,6 +576,14 @@ slow corner.
   at the reset synchronizer (the tester drives the reset as an input timed to
   clk_dmap) and the scan inputs behind the two clock-gate levels.
 
+The sign-off's worst paths (release 1.1 record) bear out the last two points
+and part of the fold. The worst setup path runs from ``llr_ready`` through
+the output FIFO's head select into ``u_output.llr_data`` (+1.511 ns), and the
+worst inner paths from the fold's held minima through the output stage's
+one-cycle extrinsic, round and saturate (45 cells, +1.576 ns). Neither was
+budgeted above. The bank reads keep +2.05 ns, and the worst hold paths are the
+prior banks' ``A_DIN`` pins (+0.084 ns).
+
 The decoder turnaround runs from the accepted write with ``prior_last`` to the
 first beat of the next pass. The next pass's first sample is read while the
 priors are written, so only the prior path counts. With three lanes:

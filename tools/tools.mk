@@ -18,15 +18,21 @@ PNR := laypnr -exit -no_init -threads $(TOOL_THREADS)
 SYNTH_DIR := build/synth
 SYNTH_RUN := $(SYNTH_DIR)/run
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-SYNTH_INPUTS := tools/synth.tcl tools/tools.mk $(FUNC_SDC) constraints/common.sdc $(RTL_FILES)
+SYNTH_SETUP := tools/synth.tcl tools/tools.mk $(FUNC_SDC) constraints/common.sdc
+SYNTH_INPUTS := $(SYNTH_SETUP) $(RTL_FILES)
+
+# $(1) is the run folder and $(2) the RTL files.
+define synth_run
+	@echo "synthesis: $(1)/synth.log"
+	rm -rf $(1)
+	mkdir -p $(1)
+	gatesyn tools/synth.tcl $(1) $(FUNC_SDC) $(2) > $(1)/synth.log 2>&1 \
+	  || { tail -n 30 $(1)/synth.log; exit 1; }
+	grep -E '^(Note|Warning): \[(FLOW-04[0-9]|PROOF-001)\]' $(1)/synth.log || true
+endef
 
 $(SYNTH_RUN)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
-	@echo "synthesis: $(SYNTH_RUN)/synth.log"
-	rm -rf $(SYNTH_RUN)
-	mkdir -p $(SYNTH_RUN)
-	gatesyn tools/synth.tcl $(SYNTH_RUN) $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_RUN)/synth.log 2>&1 \
-	  || { tail -n 30 $(SYNTH_RUN)/synth.log; exit 1; }
-	grep -E '^(Note|Warning): \[(FLOW-04[0-9]|PROOF-001)\]' $(SYNTH_RUN)/synth.log || true
+	$(call synth_run,$(SYNTH_RUN),$(RTL_FILES))
 
 $(SYNTH_NETLIST): $(SYNTH_RUN)/$(TOP).v
 	cmp -s $< $@ || cp $< $@
@@ -109,18 +115,47 @@ SIM_DIR := build/sim
 SIM_INPUTS := tools/tools.mk
 SIM_SEED := 1
 
-$(SIM_DIR)/sim.pass: $(SIM_DIR)/inputs.sha
+# $(1) is the run folder, $(2) the design description, $(3) the RTL files, $(4) the bench files
+# and $(5) the bench top.
+define sim_runs
 	rm -f $@
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
-	  > $(SIM_DIR)/runs.txt
+	python3 -c 'import json; print("\n".join(json.load(open("$(2)"))["bench"]["plusargs"]))' \
+	  > $(1)/runs.txt
 	failed=0; \
 	while read -r run; do \
 	  name=$$(echo "$$run" | tr -d '+' | tr ' /' ',_'); \
-	  log=$(SIM_DIR)/$$name.log; \
-	  poppy sim $(CELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) \
+	  log=$(1)/$$name.log; \
+	  poppy sim $(CELL_MODELS) $(SRAM_MODELS) $(3) $(4) --top $(5) \
 	    --threads $(TOOL_THREADS) --seed $(SIM_SEED) -notimingchecks $$run +period_ns=$(FUNC_PERIOD_NS) > $$log 2>&1 \
 	    && tail -n 1 $$log | grep -qx 'BENCH PASS' \
 	    && echo "pass $$name" || { echo "FAIL $$name: $$log"; failed=1; }; \
-	done < $(SIM_DIR)/runs.txt; \
+	done < $(1)/runs.txt; \
 	test $$failed = 0
 	touch $@
+endef
+
+$(SIM_DIR)/sim.pass: $(SIM_DIR)/inputs.sha
+	$(call sim_runs,$(SIM_DIR),design.json,$(RTL_FILES),$(BENCH_FILES),$(BENCH_TOP))
+
+# EQUIVALENCE OF THE PATCHED NETLIST
+# The ECO stage writes the routed database's netlist once the cones are copied and before placement,
+# and this proves it equal to the patched RTL of the ECO copy, as equiv-final does for the frozen one.
+ECO_PATCHED_NETLIST ?= build/eco/layout/patched.v
+ECO_EQUIV_DIR := build/eco/equiv_patched
+
+.PHONY: eco-equiv-patched
+eco-equiv-patched:
+	test -s $(ECO_PATCHED_NETLIST) || { echo "eco-equiv-patched: no patched netlist $(ECO_PATCHED_NETLIST)"; exit 1; }
+	test -n "$(ECO_RTL_FILES)" || { echo "eco-equiv-patched: no RTL file list in $(ECO_DESIGN)"; exit 1; }
+	rm -rf $(ECO_EQUIV_DIR)
+	mkdir -p $(ECO_EQUIV_DIR)/in
+	python3 tools/equiv/drop_ports.py $(ECO_PATCHED_NETLIST) $(ECO_EQUIV_DIR)/in/net.v $(TOP) scan_out
+	gatesyn ref --top $(TOP) --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) --threads $(TOOL_THREADS) \
+	  --remove-port scan_out -o $(ECO_EQUIV_DIR)/in/ref.v $(ECO_RTL_FILES) > $(ECO_EQUIV_DIR)/ref.log 2>&1 \
+	  || { tail -n 30 $(ECO_EQUIV_DIR)/ref.log; exit 1; }
+	cp $(CELL_LIB_SLOW) $(ECO_EQUIV_DIR)/in/cells.lib
+	cp $(SRAM_LIB_SLOW) $(ECO_EQUIV_DIR)/in/sram.lib
+	cp tools/equiv/final.yaml $(ECO_EQUIV_DIR)/job.yaml
+	cd "$$(realpath $(ECO_EQUIV_DIR))" && eqcheck --config job.yaml > eqcheck.log 2>&1 \
+	  || { tail -n 30 eqcheck.log; exit 1; }
+	tail -n 1 $(ECO_EQUIV_DIR)/eqcheck.log

@@ -33,6 +33,7 @@ include signoff/checks.mk
 include flow/power.mk
 include flow/integration.mk
 include flow/paths.mk
+include eco/eco.mk
 
 LAYOUT_PLACED_DEF ?= build/layout/placed.def
 

@@ -79,6 +79,16 @@ a set of priors after each pass whose beats carry ``llr_final`` low, and after
 no other pass. A decoder may start that set as soon as it has seen the pass's
 first beat, because its writes wait for ``prior_ready``.
 
+Each LLR byte holds a W-bit value, sign-extended to 8 bits, where W is 8, 7, 6
+or 5 for LLR_WIDTH 0 to 3. Values are saturated to plus or minus
+(2^(W-1) - 1), that is 127, 63, 31 or 15 (specification, "Minimum fold and
+extrinsic output"). The width comes from the configuration that the block took
+with its ``cell_first``, travels with each point as ``llr_final`` does, and
+holds for every pass of the block. No port tells the decoder which block a new
+width has reached, so software must change LLR_WIDTH only while ENABLE is 0 and
+STATUS.BUSY is 0 (sequence below). Priors are always 8-bit and are used as
+written, whatever the width.
+
 Prior stream. ``prior_ready`` is high only between two passes of one block:
 from the end of a pass that is not the block's last (a pass with ``llr_final``
 low) until the write with ``prior_last``. The pass ends when its last point has
@@ -104,7 +114,8 @@ Address  Name         Access Reset       Fields
 0x000    ID           RO     444D_4150   identifier "DMAP"
 0x004    CONFIG       RW     0           [0] ENABLE, [2:1] MODULATION (0 QPSK, 1 16-QAM, 2 64-QAM,
                                          3 256-QAM), [3] LONG_FRAME, [4] ROTATION, [6:5] PASSES
-                                         (passes minus one)
+                                         (passes minus one), [8:7] LLR_WIDTH (0 8-bit, 1 7-bit,
+                                         2 6-bit, 3 5-bit)
 0x008    STATUS       RO     0           [0] BUSY, a block in flight; [1] ACTIVE, the dmap domain is
                                          out of reset and holds the current CONFIG
 0x00C    BLOCKS       RO     0           [15:0] blocks completed (last beat of the last pass sent)
@@ -140,6 +151,11 @@ Where requests meet
   keeps its configuration through all its passes.
 - A CONFIG write in the same cycle as the crossing loads its hold register: the
   old value crosses now and the new one in the next handshake.
+- A CONFIG write that changes LLR_WIDTH while a block is in flight is defined
+  as any other CONFIG write: that block and every block already started keep
+  the width they took, and the new width applies from the next block whose
+  ``cell_first`` is taken after the value has crossed. The decoder cannot tell
+  where that is, which is why the change sequence below is required.
 - An IRQ_STATUS write of one in the same cycle as a new event on that bit: the
   event wins and the bit stays set.
 - Several events between two status handshakes set the bit once. The counts
@@ -147,6 +163,20 @@ Where requests meet
 - A cell write and a sequencer read on one cell bank: the read is served first,
   invisibly at the ports.
 - Prior writes to the same address: applied in order.
+
+Changing the LLR width
+----------------------
+
+Software changes LLR_WIDTH between blocks, with the block idle:
+
+1. Write CONFIG with ENABLE 0 and the other fields unchanged. A block that has
+   started is still taken to its end and demapped in all its passes.
+2. Read STATUS until ACTIVE is 1, which shows that the write has crossed. Then
+   read it until BUSY is 0, at least 16 hclk cycles after ACTIVE was seen, so
+   that the status word was taken after the crossing.
+3. Let the decoder switch to the new width.
+4. Write CONFIG with the new LLR_WIDTH and ENABLE 1. The next block whose
+   ``cell_first`` is taken uses the new width.
 
 Resets
 ------

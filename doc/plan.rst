@@ -136,12 +136,18 @@ smallest M over the point's candidates with bk = h. The extrinsic LLR is
 
 - E(k) = min(k, 1) - min(k, 0) - La(k) x 2^12
 - LLR(k) = floor((E(k) + 2^11) / 2^12), which rounds half up, then saturated to
-  -127 .. +127
+  -S .. +S with S = 2^(W-1) - 1
 
-A positive LLR favours bit value 0. Where no candidate has bk = 1 (possible
-only in the 256-QAM window), LLR(k) = +127, and where none has bk = 0 it is
--127. The output beat of a point holds LLR(k) as a two's complement byte in
-byte k of ``llr_data``, and zero in bytes m to 7.
+W is the LLR width of the block's configuration: 8, 7, 6 or 5 bits for
+LLR_WIDTH 0 to 3, so S is 127, 63, 31 or 15. A positive LLR favours bit
+value 0. Where no candidate has bk = 1 (possible only in the 256-QAM window),
+LLR(k) = +S, and where none has bk = 0 it is -S. The output beat of a point
+holds LLR(k) as a two's complement byte, sign-extended from W bits, in byte k
+of ``llr_data``, and zero in bytes m to 7. Width 8 is the block's original
+output. The width is taken with the rest of the block's configuration and is
+carried with each point to the output stage, so beats of neighbouring blocks
+can differ in width. Priors are 8-bit at every width, and the metric uses them
+as written.
 
 Passes and priors
 -----------------

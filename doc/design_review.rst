@@ -115,8 +115,31 @@ R22   A decoder that holds ``llr_ready`` low low      Interface rule: ``llr_read
       rises.
 R23   The freeze section lists one change    low      The specification lists every change after   runs/ record of r11
       after freeze, with new ports since.             freeze with its reason.
+E1    CONFIG written with LLR_WIDTH 2 and    high     The ECO copies every register and output     The ECO's equivalence with the
+      read back: ``hrdata`` comes from a              port cone that differs, ``hrdata[7]`` and    patched RTL before placement and on
+      combinational mux, so a patch of the            ``hrdata[8]`` included, and the patched      the routed netlist; ``+test=
+      register cones alone reads 0 in                 netlist is proved equal to the patched RTL   registers`` (read-back of each
+      bits [8:7].                                     before placement.                            width)
+E2    ``hwdata[7]`` and ``hwdata[8]`` are    high     The ECO's sign-off configuration has its     The ECO configuration's structure
+      allowed as unread inputs in the base            own allow list without them, and the ECO     check; the ECO's equivalence
+      configuration, and have no input                gives both ports an input buffer like the
+      buffer in the frozen netlist.                   other inputs.
+E3    New flops on the clock tree, whose     medium   New flops hang on leaf nets with room or on  The ECO sign-off's frozen, slack and
+      leaves are full at the Liberty                  new leaf buffers, each listed under the      clocks checks in both modes at both
+      fanout limit of 8.                              frozen table's exceptions with its reason,   corners, and the own clock-tree
+                                                      and skew and hold are timed again in both    check on the ECO's layout
+                                                      modes at both corners.
+E4    The ECO adds cells, and Activ density  high     The density configuration runs the kit's     ``make signoff``: the density run
+      (35.24% against 35%) can fall under             density deck on the delivered GDS, which is  on the ECO's GDS, open on TM2.c
+      the rule while a verdict without the            the ECO's, beside the sign-off, and fails    alone
+      density deck still passes.                      on anything but TM2.c.
+E5    LLR_WIDTH written while a block is in  medium   Defined: the block keeps the width it took   ``+test=registers`` (block 2 keeps
+      flight: no port tells the decoder               with ``cell_first``. Software changes the    its width through both passes; the
+      which block the new width reaches.              width only with ENABLE 0 and BUSY 0, in the  change sequence)
+                                                      sequence of the interface notes.
 ===== ====================================== ======== ============================================ =====================================
 
+E1 to E5 come from a review of the LLR width change and of its ECO plan.
 R11 to R14 come from a second review of the specification against the requirements.
 R15 to R23 come from a review of the changes for R11 to R14, from the
 requirements and the specification alone.

@@ -272,6 +272,48 @@ the last edge of the crossing. At the first long reset the crossing ends at the
 same edge, and at the power-up releases CONFIG holds ENABLE clear and
 ``cell_ready`` stays low either way.
 
+LLR width
+---------
+
+The LLR width is a change made after freeze (specification, "RTL freeze and
+outline"), so its bench changes stand in ``eco/llr_width_2_bench.patch`` and
+run on the patched copy in ``build/eco/src`` (``make eco-sim``). The frozen
+bench above is unchanged and still runs on the frozen RTL. On the patched
+RTL it passes every run but registers, which reads CONFIG back as 7 bits.
+
+The patch sets widths on the existing cases, so that ring, block_queue,
+back_to_back and passes change width from block to block. Sixteen blocks,
+one for each width and modulation, are marked to saturate: the generator
+stops unless they reach both +S and -S, and at 256-QAM points that miss each
+hypothesis. The workload and stress runs stay at width 8, so the figures and
+the power windows are those of the frozen bench. In every run the bench also
+holds each used byte of every beat within plus or minus S of its own block's
+width, apart from the model, and prints how many LLRs it saw at each limit.
+
+The registers run takes the width checks, because the sign-off allows twelve
+runs. Its case gains three blocks after the two of the frozen case, whose
+stimulus and beats are unchanged. Once the register checks are done, the run
+writes each LLR_WIDTH value with the other fields set and reads it back, and
+checks that byte and halfword writes leave CONFIG as it was. It then writes
+block 3's width during block 2's first pass, so block 2 must keep its width
+through both passes (E5), and runs the change sequence of the interface notes
+(ENABLE 0, ACTIVE, BUSY 0 read at least 16 hclk cycles later, the new width).
+Blocks 2 to 4 run at 6, 5 and 7 bits and are bit-exact (E1, E5).
+
+The reset runs hold narrow widths. dmap_reset cuts a 6-bit block in its
+second pass, and the next block runs at 5 bits with no new CONFIG write.
+hresetn falls in the first pass of a 5-bit 64-QAM block. CONFIG then reads 0,
+and the block keeps the width that it took with ``cell_first`` in both passes.
+The registers run expects CONFIG to read back 9 bits.
+
+Seven broken copies of the patched RTL were run once to see the new checks
+fail (width from the current CONFIG, width tied to 8, missing hypothesis at
+127, negative limit one too far, read-back of 7 bits, BUSY stuck at 0, and the
+frozen RTL). Each failed in the registers run or in block_queue. After the
+width checks moved into the registers run, four of them (width from the
+current CONFIG, read-back of 7 bits, BUSY stuck at 0, width tied to 8) were
+run against it again, and each failed there.
+
 Equivalence
 -----------
 

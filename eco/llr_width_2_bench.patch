@@ -103,7 +103,15 @@
      $display("%s: %0d cells, %0d prior writes, %0d beats, %0d AHB transfers, largest turnaround %0d over %0d",
               test_name, cells_taken, writes_taken, beats_taken, ahb_transfers, turnaround_max, turnaround_count);
      if (errors == 0)
-@@ -1521,7 +1557,7 @@
+@@ -1483,6 +1519,7 @@
+     int seen_block_event;
+     int seen_framing_event;
+     int last_blocks;
++    int last_framing_block = 1;      // the width blocks follow
+ 
+     // reset values, read from the first cycle after hresetn, while the dmap
+     // domain is still in reset
+@@ -1521,7 +1558,7 @@
      ops.push_back(op_read(ADDR_IRQ_ENABLE));
      ops.push_back(op_read(ADDR_CONFIG));
      ahb_run(ops);
@@ -112,7 +120,7 @@
      expect_op(ops[3], 32'h55, "CONFIG after writing 55");
      expect_op(ops[5], 32'h2A, "CONFIG after writing 2A");
      expect_op(ops[7], 32'h3, "IRQ_ENABLE after writing FFFFFFFF");
-@@ -1543,9 +1579,9 @@
+@@ -1543,9 +1580,9 @@
      ops.push_back(op_write(12'h804, 32'hFFFF_FFFF));
      ops.push_back(op_write(12'h818, 32'hFFFF_FFFF));
      ops.push_back(op_write(12'hFFC, 32'hFFFF_FFFF));
@@ -125,10 +133,62 @@
      ops.push_back(op_write(ADDR_CONFIG, 32'hFF, 3'd0));
      ops.push_back(op_write(12'h005, 32'hFFFF_FFFF, 3'd0));
      ops.push_back(op_write(ADDR_CONFIG, 32'hFFFF, 3'd1));
-@@ -1688,6 +1724,89 @@
-     expect_read(ADDR_STATUS, 32'h2, "STATUS after the traffic");
-   endtask
+@@ -1596,12 +1633,12 @@
+     cell_gap_pct = 20;
+     ready_mode = READY_RANDOM;
+     ready_pct = 60;
+-    cell_hold = block_count - 1;
+-    start_stream(0, block_count - 1, block_count - 1);
++    cell_hold = last_framing_block;
++    start_stream(0, last_framing_block, last_framing_block);
+     seen_block_event = 0;
+     seen_framing_event = 0;
+     last_blocks = 0;
+-    while (last_blocks < block_count - 1) begin
++    while (last_blocks < last_framing_block) begin
+       ops.delete();
+       enable = 2'($urandom);
+       ops.push_back(op_write(ADDR_IRQ_ENABLE, 32'(enable)));
+@@ -1613,7 +1650,7 @@
+       framing_before = ops[3].rdata;
+       // Near the end of a block the window after the clear is stretched over its completion, so the
+       // loop is certain to see one block event whatever the lane count does to the timing.
+-      if (blocks_done < block_count - 1 && llr_block == blocks_done && llr_pass == block_passes[llr_block] - 1
++      if (blocks_done < last_framing_block && llr_block == blocks_done && llr_pass == block_passes[llr_block] - 1
+           && llr_beat + 40 >= block_points[llr_block]) begin
+         wait (blocks_done > int'(blocks_before));
+         repeat (100) @(posedge hclk);
+@@ -1650,14 +1687,14 @@
+     if (seen_block_event == 0)
+       fail("bench: the polling loop saw no block complete");
+     $display("polling saw %0d block and %0d framing count changes", seen_block_event, seen_framing_event);
+-    expect_counts(block_count - 1, count_misplaced(0, block_count - 2), "before the last block");
++    expect_counts(last_framing_block, count_misplaced(0, last_framing_block - 1), "before the last block");
  
+     // the last block sets both bits with nobody clearing them
+     ahb_write(ADDR_IRQ_ENABLE, 32'h0);
+     ahb_write(ADDR_IRQ_STATUS, 32'h3);
+     cell_hold = -1;
+     wait_beats(llr_stop);
+-    expect_counts(block_count, count_misplaced(0, block_count - 1), "after the last block");
++    expect_counts(last_framing_block + 1, count_misplaced(0, last_framing_block), "after the last block");
+     read_irq_status(status);
+     if (status !== 32'h3)
+       fail($sformatf("IRQ_STATUS %h after the last block, expected both events", status));
+@@ -1686,6 +1723,97 @@
+       fail("irq low with BLOCK_DONE set and enabled");
+     read_irq_status(status);
+     expect_read(ADDR_STATUS, 32'h2, "STATUS after the traffic");
++
++    // LLR width field and changes
++    ahb_write(ADDR_IRQ_ENABLE, 32'h0);
++    check_width_field();
++    cell_gap_pct = 0;
++    ready_pct = 80;
++    prior_gap_pct = 10;
++    check_width_change(last_framing_block + 1);
++  endtask
++
 +  // LLR_WIDTH read back at each value, beside other fields, and kept through
 +  // writes of other sizes
 +  task automatic check_width_field();
@@ -160,34 +220,34 @@
 +    wait_active();
 +  endtask
 +
-+  // Block 0 takes its width, and CONFIG gets block 1's width while block 0 is
-+  // in its first pass. Block 1 starts during the second pass of block 0. The
-+  // width then changes for block 2 in the idle sequence of the interface notes.
-+  task automatic test_width_change();
++  // The first block takes its width, and CONFIG gets the second block's width
++  // during the first block's first pass. The second block starts during the
++  // first block's second pass. The width then changes for the third block in
++  // the idle sequence of the interface notes.
++  task automatic check_width_change(int first);
 +    logic [31:0] status;
 +    bit busy_seen;
 +    realtime active_time;
 +    int reads;
-+    ready_mode = READY_RANDOM;
-+    ready_pct = 80;
-+    prior_gap_pct = 10;
-+    power_up();
-+    check_width_field();
++    if (block_count < first + 3) begin
++      fail($sformatf("case %s: %0d blocks, the width change needs %0d", case_dir, block_count, first + 3));
++      return;
++    end
 +
 +    // width change with a block in flight
-+    cell_hold = 1;
-+    start_stream(0, block_count - 1, 1);
-+    wait (cfg_ready[1]);
-+    if (llr_block != 0 || llr_pass != 0)
-+      fail("bench: CONFIG of block 1 active after the first pass of block 0");
-+    $display("CONFIG %h active at beat %0d of block 0 pass 1", config_shadow, llr_beat);
-+    wait (llr_block == 0 && llr_pass == 1 && llr_beat >= 100);
++    cell_hold = first + 1;
++    start_stream(first, block_count - 1, first + 1);
++    wait (cfg_ready[first+1]);
++    if (llr_block != first || llr_pass != 0)
++      fail($sformatf("bench: CONFIG of block %0d active after the first pass of block %0d", first + 1, first));
++    $display("CONFIG %h active at beat %0d of block %0d pass 1", config_shadow, llr_beat, first);
++    wait (llr_block == first && llr_pass == 1 && llr_beat >= 100);
 +    cell_hold = -1;
-+    wait (first_taken[1]);
-+    $display("block 1 started at beat %0d of block 0 pass 2", llr_beat);
++    wait (first_taken[first+1]);
++    $display("block %0d started at beat %0d of block %0d pass 2", first + 1, llr_beat, first);
 +
-+    // idle sequence, begun while block 1 streams in
-+    ahb_write(ADDR_CONFIG, block_config[1] & ~32'(1 << CFG_ENABLE));
++    // idle sequence, begun while the second block streams in
++    ahb_write(ADDR_CONFIG, block_config[first+1] & ~32'(1 << CFG_ENABLE));
 +    wait_active();
 +    active_time = $realtime;
 +    busy_seen = 1'b0;
@@ -200,22 +260,20 @@
 +    if (status !== 32'h2)
 +      fail($sformatf("STATUS %h after %0d reads in the idle sequence, expected ACTIVE alone", status, reads));
 +    if (!busy_seen)
-+      fail("bench: BUSY never seen while block 1 was in flight");
-+    if (llr_next != block_llr_base[2] || sets_owed != 0)
-+      fail($sformatf("BUSY 0 with beat %0d of %0d taken and %0d write sets owed", llr_next, block_llr_base[2],
-+                     sets_owed));
-+    expect_counts(2, count_misplaced(0, 1), "after the idle sequence");
++      fail($sformatf("bench: BUSY never seen while block %0d was in flight", first + 1));
++    if (llr_next != block_llr_base[first+2] || sets_owed != 0)
++      fail($sformatf("BUSY 0 with beat %0d of %0d taken and %0d write sets owed", llr_next,
++                     block_llr_base[first+2], sets_owed));
++    expect_counts(first + 2, count_misplaced(0, first + 1), "after the idle sequence");
 +
 +    // new width with ENABLE
-+    program_block(2);
++    program_block(first + 2);
 +    wait_beats(llr_stop);
-+    expect_counts(block_count, count_misplaced(0, block_count - 1), "after the blocks");
-+  endtask
-+
++    expect_counts(block_count, count_misplaced(0, block_count - 1), "after the width blocks");
+   endtask
+ 
    // MAIN
-   initial begin
-     int seed;
-@@ -1700,6 +1819,9 @@
+@@ -1700,6 +1828,9 @@
      for (int m = 0; m < 4; m++) begin
        cpp_max[m] = 0.0;
        cpp_seen[m] = 1'b0;
@@ -225,14 +283,6 @@
      end
      if ($value$plusargs("seed=%d", seed))
        void'($urandom(seed));
-@@ -1719,6 +1841,7 @@
-       "hresetn": test_hresetn();
-       "passes": test_passes();
-       "registers": test_registers();
-+      "width_change": test_width_change();
-       default: fail($sformatf("unknown test '%s'", test_name));
-     endcase
-     finish_run();
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -23,6 +23,7 @@
@@ -459,7 +509,7 @@
  
  # BACK-TO-BACK BLOCKS, THEN A BLOCK AFTER IDLE TIME
  
-@@ -86,51 +88,55 @@
+@@ -86,61 +88,70 @@
  name = "back_to_back"
  seed = 704
  blocks = [
@@ -534,25 +584,22 @@
    { modulation = "16qam", rotation = false },
  ]
  
-@@ -141,6 +147,19 @@
+-# REGISTERS AND FRAMING EVENTS
++# REGISTERS, FRAMING EVENTS AND LLR WIDTH CHANGES
++# The register run polls the counters over blocks 0 and 1. CONFIG then gets the
++# width of block 3 while block 2 is in its first pass, and that of block 4 in
++# the idle sequence after block 3.
+ 
+ [[case]]
+ name = "framing"
  seed = 403
- tail = 4
+-tail = 4
  blocks = [
 -  { modulation = "64qam", rotation = true, gap = 3, misplaced = [1000, 1001] },
 -  { modulation = "16qam", rotation = false, gap = 5, misplaced = [4049] },
 +  { modulation = "64qam", rotation = true, gap = 3, misplaced = [1000, 1001], llr_width = 2, saturates = true },
 +  { modulation = "16qam", rotation = false, gap = 5, misplaced = [4049], llr_width = 1 },
-+]
-+
-+# LLR WIDTH CHANGES
-+# CONFIG gets the width of block 1 while block 0 is in its first pass, and that
-+# of block 2 in the idle sequence after block 1.
-+
-+[[case]]
-+name = "width_change"
-+seed = 709
-+blocks = [
-+  { modulation = "16qam", rotation = true, passes = 2, llr_width = 2 },
++  { modulation = "16qam", rotation = true, passes = 2, gap = 4, llr_width = 2 },
 +  { modulation = "16qam", rotation = false, passes = 2, llr_width = 3 },
 +  { modulation = "qpsk", rotation = true, llr_width = 1 },
  ]
@@ -641,19 +688,7 @@
 -                        4 discarded cells
 +                        ``cell_first`` on cells 1000 and 1001 (w2), 5 discarded cells,
 +                        short 16-QAM unrotated with a misplaced ``cell_first`` on its last
-+                        cell (w1), 4 discarded cells
-+``width_change``        short 16-QAM rotated with 2 passes (w2), 16-QAM unrotated with 2
-+                        passes (w3), QPSK rotated (w1)
++                        cell (w1), 4 discarded cells, then the width changes: short 16-QAM
++                        rotated with 2 passes (w2), 16-QAM unrotated with 2 passes (w3),
++                        QPSK rotated (w1)
  ======================= =====================================================================
---- a/design.json
-+++ b/design.json
-@@ -67,7 +67,8 @@
-       "+test=dmap_reset +case=tests/cases/dmap_reset +seed=6",
-       "+test=hresetn +case=tests/cases/hresetn +seed=7",
-       "+test=registers +case=tests/cases/framing +seed=8",
--      "+test=passes +case=tests/cases/passes +seed=9"
-+      "+test=passes +case=tests/cases/passes +seed=9",
-+      "+test=width_change +case=tests/cases/width_change +seed=10"
-     ]
-   },
-   "spec": "doc/plan.rst",

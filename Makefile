@@ -33,11 +33,12 @@ include signoff/checks.mk
 include flow/power.mk
 include flow/integration.mk
 include flow/paths.mk
+include flow/eco_layout.mk
 include eco/eco.mk
 
 LAYOUT_PLACED_DEF ?= build/layout/placed.def
 
-.PHONY: help synth equiv equiv-placed equiv-final sim model cases early early-synth signoff signoff-front ci clean
+.PHONY: help synth equiv equiv-placed equiv-final sim model cases early early-synth signoff signoff-front eco-front ci clean
 
 help:
 	@echo "targets: synth equiv equiv-placed equiv-final sim model cases $(LAYOUT_TARGETS) early early-synth signoff ci clean"
@@ -82,20 +83,35 @@ early-synth: $(SYNTH_NETLIST)
 signoff-front:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP).front
 
+# The kit's density rules run in a configuration of their own, on the delivered GDS, beside the
+# block's sign-off. Its one open item is TopMetal2, the chip's layer, and any other miss fails it.
 # The project's own checks and the equivalence of the routed netlist run after the sign-off command
 # whatever its verdict, and the target fails if any failed. SIGNOFF_ARGS=--record rewrites
 # runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
+SIGNOFF_DENSITY_CONFIG := signoff/$(TOP)_density.toml
+SIGNOFF_DENSITY_OUT := build/signoff/$(TOP)_density
 
 signoff: synth $(LAYOUT_FINAL_TARGETS)
+	mkdir -p build/signoff
 	status=0; \
+	signoff run $(SIGNOFF_DENSITY_CONFIG) --only drc --out $(SIGNOFF_DENSITY_OUT) \
+	  > build/signoff/$(TOP)_density.log 2>&1 & density=$$!; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	wait $$density || status=1; \
+	tail -n 4 build/signoff/$(TOP)_density.log; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory equiv-final || status=1; \
 	exit $$status
 
 # CI
-ci: model signoff-front synth equiv early-synth $(CI_LAYOUT_TARGETS) equiv-placed
+# The ECO's design and bench checks run on the patched copy of the sources.
+SIGNOFF_ECO_CONFIG := signoff/$(TOP)_eco.toml
+
+eco-front: eco-src
+	signoff run $(SIGNOFF_ECO_CONFIG) --only design,bench --out build/signoff/$(TOP)_eco.front
+
+ci: model signoff-front synth equiv early-synth $(CI_LAYOUT_TARGETS) equiv-placed eco-model eco-front
 
 clean:
 	rm -rf build/synth build/sim

@@ -221,8 +221,9 @@ The GDS holds the block's own fill, drawn into its top cell on the kit's fill
 datatype (22) after routing: Activ and GatPoly, and Metal1 to TopMetal1. The
 plan ("Fill") gives the shapes, spacings and keep-outs. The DEF and the
 abstract LEF hold no fill, and the LEF obstructs Metal1 to TopMetal1 over the
-whole block. The sign-off runs the kit's density rules on this GDS. With fill
-the layers have these densities over the die and over the 800 um windows of
+whole block. The kit's density rules run on this GDS in a sign-off
+configuration of their own, beside the block's sign-off, whose verdict leaves
+out the chip's TopMetal2 rule. With fill the layers have these densities over the die and over the 800 um windows of
 the window rules, in steps of 400 um, as the fill stage reports them (r23):
 
 .. include:: tables/density.rst
@@ -233,7 +234,9 @@ the window rules, in steps of 400 um, as the fill stage reports them (r23):
   cannot add to it over the block.
 - GatPoly needs no fill (15%). It got 41 shapes where Activ fill left room.
 - TopMetal2 holds nothing of the block, and its rule (TM2.c, 25% over the
-  die) cannot pass on the block alone. The chip grid covers 10% of the
+  die) cannot pass on the block alone. It is the density run's one open item,
+  and every other density rule must pass there for the block to be signed
+  off. The chip grid covers 10% of the
   block's area (10 um straps of each net every 200 um), so the chip must add
   TopMetal2 fill over the block to at least 25%, and 30% leaves margin. The
   fill must keep 3 um from the grid's straps (TM2Fil.c) and may lie anywhere

@@ -70,6 +70,9 @@ r24   e163e84    make handoff,       +1.511    0       +0.084   0               
 r25   e163e84    release sign-off    +1.511    0       +0.084   0                   TM2.c SIGNOFF FAIL under the
                                                                                           release bars on TM2.c alone,
                                                                                           29 passed
+r26   3480ad5    sign-off without    +1.511    0       +0.084   0                   0     SIGNOFF PASS, 30 passed;
+                 the density deck,                                                        density run open on TM2.c
+                 density run                                                              alone
 ===== ========== =================== ========= ======= ======== =================== ===== ==============================
 
 Worst hold slack of each mode at each corner, from the sign-off, before hold
@@ -86,5 +89,5 @@ r20   +0.216           +0.084           +0.216            +0.084
 
 Records: r01-r03 in lane_count.rst, r04-r07 in clock_tree_and_route.rst, r08-r10 in
 freeze_and_signoff.rst, r11-r14 in review_fixes.rst, r15-r19 in closure.rst, r20-r21 in release.rst,
-r22 in fill.rst, r23-r25 in release.rst.
-WNS and hold of r10, r12 to r16 and r19 to r25 are the sign-off command's, the others the flow's.
+r22 in fill.rst, r23-r25 in release.rst, r26 on in eco.rst.
+WNS and hold of r10, r12 to r16 and r19 to r26 are the sign-off command's, the others the flow's.

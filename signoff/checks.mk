@@ -2,7 +2,8 @@
 # No check builds the layout. Each reads the stage that make has left in build/layout.
 include tools/checks.mk
 
-CHECKS_DIR := build/checks
+CHECKS_DIR ?= build/checks
+CHECK_DESIGN ?= design.json
 CHECK_RUN := python3 -B signoff/checks/run_tool.py
 CHECKS := reset-x utilization scan-shift clock-tree idle-power
 
@@ -19,7 +20,7 @@ checks:
 # FOUR-STATE RESET
 check-reset-x:
 	@mkdir -p $(CHECKS_DIR)/reset_x
-	@python3 -B signoff/checks/reset_x.py --simulator "$(CHECK_SIM)" --models $(CHECK_MODELS) \
+	@python3 -B signoff/checks/reset_x.py --simulator "$(CHECK_SIM)" --models $(CHECK_MODELS) --design $(CHECK_DESIGN) \
 	  --log $(CHECKS_DIR)/reset_x/sim.log
 
 # UTILIZATION AT THE FLOORPLAN
@@ -34,10 +35,11 @@ check-utilization:
 # SCAN SHIFT
 # The routed netlist once the final DEF exists, else the stitched placement.
 CHECK_SCAN_LAYOUT ?= $(if $(wildcard build/layout/final.def),build/layout/final.def,build/layout/4_2_stitch.odb)
+CHECK_STITCH_LOG ?= build/layout/logs/4_2_stitch.log
 
 check-scan-shift:
 	@python3 -B signoff/checks/scan_shift.py --simulator "$(CHECK_GATE_SIM)" --models $(CHECK_MODELS) \
-	  --pnr "$(CHECK_PNR)" --layout $(CHECK_SCAN_LAYOUT) --work $(CHECKS_DIR)/scan
+	  --pnr "$(CHECK_PNR)" --layout $(CHECK_SCAN_LAYOUT) --stitch-log $(CHECK_STITCH_LOG) --work $(CHECKS_DIR)/scan
 
 # CLOCK TREE
 # Bounds and their reasons are in the checks notes. A routed layout without a SPEF is extracted,
@@ -60,5 +62,5 @@ CHECK_POWER_SPEF ?= $(if $(wildcard build/layout/final.def),$(wildcard build/lay
 check-idle-power:
 	@python3 -B signoff/checks/power.py --simulator "$(CHECK_POWER_SIM)" --rtl-simulator "$(CHECK_SIM)" \
 	  --pnr "$(CHECK_PNR)" --activity $(CHECK_ACTIVITY_TCL) --models $(CHECK_MODELS) \
-	  --layout $(CHECK_POWER_LAYOUT) --spef "$(CHECK_POWER_SPEF)" --sdc $(FUNC_SDC) --limit-pct 15 \
+	  --layout $(CHECK_POWER_LAYOUT) --spef "$(CHECK_POWER_SPEF)" --sdc $(FUNC_SDC) --limit-pct 15 --design $(CHECK_DESIGN) \
 	  --work $(CHECKS_DIR)/power

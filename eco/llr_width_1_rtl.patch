@@ -332,25 +332,28 @@ diff -ruN a/rtl/dmap_sequencer.sv b/rtl/dmap_sequencer.sv
    output logic             issue_rot,
    output logic             issue_last,
    output logic             issue_final,
-@@ -65,7 +67,7 @@
-   // BLOCK QUEUE
-   // The wide register groups of this always-clocked unit load through leaf gates, so they stand
-   // still in idle.
--  localparam int ENTRY_W = 2 + 1 + 15 + 2 + 12;
-+  localparam int ENTRY_W = 2 + 2 + 1 + 15 + 2 + 12;
+@@ -68,6 +70,7 @@
+   localparam int ENTRY_W = 2 + 1 + 15 + 2 + 12;
  
    logic [1:0][ENTRY_W-1:0] queue;
++  logic [1:0][1:0]    queue_llr_width;     // beside the entries, so that their bits keep their places
    logic [1:0]         queue_count;
-@@ -78,7 +80,7 @@
+   logic               queue_pop;
+   logic [ENTRY_W-1:0] queue_head;
+@@ -102,10 +105,12 @@
  
-   assign queue_head = queue[0];
-   assign block_queue_full = (queue_count == 2'd2);
--  assign queue_entry = {block_mod, block_rot, block_last_point, block_last_pass, block_start};
-+  assign queue_entry = {block_llr_width, block_mod, block_rot, block_last_point, block_last_pass, block_start};
-   assign queue_slot = ~((queue_count == 2'd0) | ((queue_count == 2'd1) & queue_pop));
-   assign queue_load[0] = queue_pop | (block_push & ~queue_slot);
-   assign queue_load[1] = block_push & queue_slot;
-@@ -121,6 +123,7 @@
+   always_ff @(posedge queue_clk[0]) begin
+     queue[0] <= queue_slot ? queue[1] : queue_entry;
++    queue_llr_width[0] <= queue_slot ? queue_llr_width[1] : block_llr_width;
+   end
+ 
+   always_ff @(posedge queue_clk[1]) begin
+     queue[1] <= queue_entry;
++    queue_llr_width[1] <= block_llr_width;
+   end
+ 
+   // CELL READS
+@@ -121,6 +126,7 @@
    logic [1:0]  read_last_pass;
    logic        handover;
    logic [1:0]  handover_mod;
@@ -358,15 +361,15 @@ diff -ruN a/rtl/dmap_sequencer.sv b/rtl/dmap_sequencer.sv
    logic        handover_rot;
    logic [14:0] handover_last_point;
    logic [1:0]  handover_last_pass;
-@@ -197,6 +200,7 @@
+@@ -197,6 +203,7 @@
      read_last_pass <= queue_head[13:12];
      read_last_index <= queue_head[28:15];
      handover_mod <= queue_head[31:30];
-+    handover_llr_width <= queue_head[33:32];
++    handover_llr_width <= queue_llr_width[0];
      handover_rot <= queue_head[29];
      handover_last_point <= queue_head[28:14];
      handover_last_pass <= queue_head[13:12];
-@@ -251,6 +255,7 @@
+@@ -251,6 +258,7 @@
  
    logic                issue_active;
    logic [1:0]          issue_block_mod;
@@ -374,7 +377,7 @@ diff -ruN a/rtl/dmap_sequencer.sv b/rtl/dmap_sequencer.sv
    logic                issue_block_rot;
    logic [14:0]         issue_last_point;
    logic [1:0]          issue_last_pass;
-@@ -371,6 +376,7 @@
+@@ -371,6 +379,7 @@
  
    always_ff @(posedge block_clk) begin
      issue_block_mod <= handover_mod;
@@ -382,7 +385,7 @@ diff -ruN a/rtl/dmap_sequencer.sv b/rtl/dmap_sequencer.sv
      issue_block_rot <= handover_rot;
      issue_last_point <= handover_last_point;
      issue_last_pass <= handover_last_pass;
-@@ -379,6 +385,7 @@
+@@ -379,6 +388,7 @@
    always_ff @(posedge point_clk) begin
      issue_point <= issue_index[0] ? sample_head[63:32] : sample_head[31:0];
      issue_mod <= issue_block_mod;

@@ -159,3 +159,9 @@ eco-equiv-patched:
 	cd "$$(realpath $(ECO_EQUIV_DIR))" && eqcheck --config job.yaml > eqcheck.log 2>&1 \
 	  || { tail -n 30 eqcheck.log; exit 1; }
 	tail -n 1 $(ECO_EQUIV_DIR)/eqcheck.log
+
+# The routed netlist of the ECO against the same RTL.
+.PHONY: eco-equiv-final
+eco-equiv-final:
+	$(MAKE) --no-print-directory eco-equiv-patched ECO_PATCHED_NETLIST=build/eco/layout/final.v \
+	  ECO_EQUIV_DIR=build/eco/equiv_final

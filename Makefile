@@ -83,30 +83,39 @@ early-synth: $(SYNTH_NETLIST)
 signoff-front:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP).front
 
-# The kit's density rules run in a configuration of their own, on the delivered GDS, beside the
-# block's sign-off. Its one open item is TopMetal2, the chip's layer, and any other miss fails it.
-# The project's own checks and the equivalence of the routed netlist run after the sign-off command
+# The base layout and the ECO on it are both built and signed off. The kit's density rules run in a
+# configuration of their own, on the delivered GDS (the ECO's), beside the two sign-offs. Its one open
+# item is TopMetal2, the chip's layer, and any other miss fails it. The project's own checks, the
+# equivalence of the routed netlists and the ECO's exception list run after the sign-off command
 # whatever its verdict, and the target fails if any failed. SIGNOFF_ARGS=--record rewrites
 # runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
+SIGNOFF_ECO_CONFIG := signoff/$(TOP)_eco.toml
 SIGNOFF_DENSITY_CONFIG := signoff/$(TOP)_density.toml
 SIGNOFF_DENSITY_OUT := build/signoff/$(TOP)_density
 
-signoff: synth $(LAYOUT_FINAL_TARGETS)
+signoff: synth $(LAYOUT_FINAL_TARGETS) eco-synth
+	$(MAKE) --no-print-directory eco-layout
 	mkdir -p build/signoff
 	status=0; \
 	signoff run $(SIGNOFF_DENSITY_CONFIG) --only drc --out $(SIGNOFF_DENSITY_OUT) \
 	  > build/signoff/$(TOP)_density.log 2>&1 & density=$$!; \
+	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_ARGS) > build/signoff/$(TOP)_eco.log 2>&1 & eco=$$!; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	wait $$eco || status=1; \
+	grep -v '^        ' build/signoff/$(TOP)_eco.log; \
 	wait $$density || status=1; \
 	tail -n 4 build/signoff/$(TOP)_density.log; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory equiv-final || status=1; \
+	$(MAKE) --no-print-directory eco-equiv-patched || status=1; \
+	$(MAKE) --no-print-directory eco-equiv-final || status=1; \
+	$(MAKE) --no-print-directory eco-frozen-list-check || status=1; \
 	exit $$status
 
 # CI
 # The ECO's design and bench checks run on the patched copy of the sources.
-SIGNOFF_ECO_CONFIG := signoff/$(TOP)_eco.toml
 
 eco-front: eco-src
 	signoff run $(SIGNOFF_ECO_CONFIG) --only design,bench --out build/signoff/$(TOP)_eco.front

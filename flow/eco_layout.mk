@@ -84,8 +84,21 @@ $(ECO_LAYOUT_DIR)/reports/changes.rpt: $(ECO_STAMPS)/changes.sha
 	python3 flow/eco_changes.py --start $(ECO_START_DEF) --end $(ECO_LAYOUT_DIR)/final.def \
 	  --cells $(ECO_LAYOUT_DIR)/reports/eco_cells.txt --before $(ECO_LAYOUT_DIR)/reports/before_summary.rpt \
 	  --after $(ECO_LAYOUT_DIR)/reports/after_summary.rpt --leaves $(ECO_LAYOUT_DIR)/reports/clock_leaves.rpt \
-	  --out $@ --except-list $(ECO_LAYOUT_DIR)/reports/frozen_except.txt
+	  --out $@ --except-list $(ECO_LAYOUT_DIR)/reports/frozen_except.txt \
+	  --except-toml $(ECO_LAYOUT_DIR)/reports/frozen_except.toml
 	@head -n 30 $@
+
+# The frozen comparison's exceptions are committed beside the sign-off configuration. This target
+# copies them there, and the check fails when the committed list differs from the ECO's.
+ECO_FROZEN_LIST := signoff/$(TOP)_eco_frozen.toml
+
+.PHONY: eco-frozen-list eco-frozen-list-check
+eco-frozen-list: $(ECO_LAYOUT_DIR)/reports/changes.rpt
+	cp $(ECO_LAYOUT_DIR)/reports/frozen_except.toml $(ECO_FROZEN_LIST)
+
+eco-frozen-list-check: $(ECO_LAYOUT_DIR)/reports/changes.rpt
+	cmp $(ECO_LAYOUT_DIR)/reports/frozen_except.toml $(ECO_FROZEN_LIST) \
+	  || { echo "eco: $(ECO_FROZEN_LIST) differs from the ECO's exceptions, run make eco-frozen-list"; exit 1; }
 
 .PHONY: eco-layout-patch eco-layout-final eco-layout-gds eco-layout-fill eco-layout
 eco-layout-patch: $(ECO_LAYOUT_DIR)/eco.odb

@@ -64,3 +64,27 @@ check-idle-power:
 	  --pnr "$(CHECK_PNR)" --activity $(CHECK_ACTIVITY_TCL) --models $(CHECK_MODELS) \
 	  --layout $(CHECK_POWER_LAYOUT) --spef "$(CHECK_POWER_SPEF)" --sdc $(FUNC_SDC) --limit-pct 15 --design $(CHECK_DESIGN) \
 	  --work $(CHECKS_DIR)/power
+
+# ECO'D BLOCK
+# The same checks on the ECO's layout and the patched RTL. Utilization is the patched netlist's at the
+# frozen floorplan, which the ECO keeps, and the scan check takes the chain lengths that the ECO
+# stage reports after stitching its new flops.
+ECO_CHECKS_DIR := build/eco/checks
+ECO_FLOORPLAN_DIR := build/eco/floorplan
+
+$(ECO_FLOORPLAN_DIR)/1_floorplan.def: LAYOUT_DIR := $(ECO_FLOORPLAN_DIR)
+$(ECO_FLOORPLAN_DIR)/1_floorplan.def: LAYOUT_NETLIST := build/eco/synth/$(TOP).v
+$(ECO_FLOORPLAN_DIR)/1_floorplan.def: build/eco/synth/$(TOP).v flow/floorplan.tcl flow/pins.tcl $(LAYOUT_SETTINGS)
+	$(call layout_step,flow/floorplan.tcl,1_floorplan)
+
+$(ECO_CHECKS_DIR)/stitch.log: build/eco/layout/reports/scan_chains.rpt
+	@mkdir -p $(@D)
+	sed -nE 's/^chain ([0-9]+) +([a-z_]+) +([0-9]+) flops,.*$$/scan: chain \1 on \2, \3 flops/p' $< > $@
+	test $$(grep -c '^scan: chain' $@) = 8
+
+.PHONY: eco-checks
+eco-checks: $(ECO_FLOORPLAN_DIR)/1_floorplan.def $(ECO_CHECKS_DIR)/stitch.log
+	$(MAKE) --no-print-directory checks CHECKS_DIR=$(ECO_CHECKS_DIR) CHECK_DESIGN=build/eco/design.json \
+	  CHECK_FLOORPLAN_DEF=$(ECO_FLOORPLAN_DIR)/1_floorplan.def CHECK_STITCH_LOG=$(ECO_CHECKS_DIR)/stitch.log \
+	  CHECK_SCAN_LAYOUT=build/eco/layout/final.def CHECK_TREE_LAYOUT=build/eco/layout/final.def CHECK_TREE_SPEF= \
+	  CHECK_POWER_LAYOUT=build/eco/layout/final.def CHECK_POWER_SPEF=

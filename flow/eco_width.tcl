@@ -749,7 +749,7 @@ proc repair {} {
   lock_start_cells
   repair_design
   puts "eco: [llength [moved_start_cells]] start cells moved by repair_design"
-  repair_timing -setup -setup_margin $::eco_setup_margin
+  repair_timing -setup -setup_margin $::eco_setup_margin -skip_buffering
   puts "eco: [llength [moved_start_cells]] start cells moved by setup repair"
   repair_timing -hold -hold_margin $::hold_margin
   puts "eco: [llength [moved_start_cells]] start cells moved by hold repair"
@@ -774,7 +774,10 @@ proc detailed_route_checked {stage} {
 }
 
 set fanout_limit 8                 ;# the library's fanout limit
-set eco_setup_margin 0.1           ;# ns, the routed change read 0.15 to 0.25 ns worse than its global routes
+# Setup repair sizes the copied cones with 0.6 ns in hand. With 0.1 ns they kept their synthesized sizes
+# and the sign-off read 0.09 ns, below zero with the metal fill extracted. Larger margins, or repair with
+# buffering, read no better here (0.40 to 0.64 ns) and added 20 to 230 more cells.
+set eco_setup_margin 0.6           ;# ns
 set tie_reach 50.0                 ;# um, farthest shared tie cell a new load takes
 set tie_count 0
 set leaf_count 0

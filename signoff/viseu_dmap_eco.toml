@@ -35,9 +35,11 @@ reason = "the LLR width ECO removes the logic that its copied cones replace and 
 # ECO GOALS
 # From the ECO stage's plan on the frozen database: the cones that differ, their repair buffers, and
 # every start cell held in place. Net counts are the sign-off's, rerouted, added and removed together.
+# Setup repair of the copied cones joined the plan after its first sign-off, and cells_added went from
+# 4,600 to 4,900 with it.
 [[goal]]
 figure = "cells_added"
-max = 4600
+max = 4900
 
 [[goal]]
 figure = "cells_removed"

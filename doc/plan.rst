@@ -531,6 +531,16 @@ changes followed, and none moves the outline:
 The last three add one port and a few registers. Synthesis then gives 28,520
 cells, 20 more than before them (runs/, r11).
 
+The LLR width (CONFIG[8:7]) came after the layout had been signed off, so it
+is made as an ECO. The frozen RTL, testbench and scripts still build the
+release 1.1 database, and the change stands as patches in ``eco/``, which make
+applies to a copy of the sources. Synthesis of the patched copy with the frozen
+settings gives 29,071 cells, 551 more, of them 5,262 registers, 40 more. A
+stage of the flow copies the register and output-port cones that differ into
+the frozen routed database, with every start cell held in place (runs/,
+"LLR width ECO"). At the frozen floorplan the patched netlist gives 53.24%,
+within the starting utilization's half point, and the outline stays.
+
 The outline follows from the frozen netlist at the 53% starting utilization
 and a 1.6:1 core. Synthesis of the frozen RTL gives 28,479 cells, of them 8
 SRAMs and 5,202 registers, with 1,667,649 um2 in all. The floorplan reads

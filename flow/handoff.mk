@@ -2,12 +2,18 @@
 # GDS, abstract LEF and netlist, SPEF for each corner, and an SDC and a timing model for each mode
 # and corner, all from the final database. Each corner and mode is written in a session of its own.
 HANDOFF_DIR := build/handoff
+
+# The delivered block is the ECO's, so the views, the power and the integration data are read from
+# its layout and its patched sources.
+HANDOFF_LAYOUT ?= build/eco/layout
+HANDOFF_DESIGN ?= build/eco/design.json
+HANDOFF_SIGNOFF ?= build/signoff/$(TOP)_eco
 HANDOFF_BASE = $(HANDOFF_DIR)/$(TOP)
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_CHECKS = $(HANDOFF_DIR)/readback
 HANDOFF_CORNERS := slow fast
 HANDOFF_MODES := func shift
-HANDOFF_DATABASE = $(LAYOUT_DIR)/final.odb
+HANDOFF_DATABASE = $(HANDOFF_LAYOUT)/final.odb
 HANDOFF_SDC_INPUTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
 HANDOFF_VIEWS = $(HANDOFF_BASE).gds $(HANDOFF_BASE).lef $(HANDOFF_BASE).v \
@@ -21,21 +27,21 @@ HANDOFF_VIEWS = $(HANDOFF_BASE).gds $(HANDOFF_BASE).lef $(HANDOFF_BASE).v \
 define handoff_step
 	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_CHECKS)
 	@echo "handoff: $(2), log in $(HANDOFF_LOGS)/$(2).log"
-	@LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) HANDOFF_DIR=$(HANDOFF_DIR) $(3) $(PNR) $(1) \
+	@LAYOUT_DIR=$(HANDOFF_LAYOUT) LAYOUT_THREADS=$(LAYOUT_THREADS) HANDOFF_DIR=$(HANDOFF_DIR) $(3) $(PNR) $(1) \
 	  > $(HANDOFF_LOGS)/$(2).log 2>&1 || { tail -n 30 $(HANDOFF_LOGS)/$(2).log; exit 1; }
 	@! grep -E '^\[ERROR|^\[WARNING STA-[0-9]+\] .* not found\.$$' $(HANDOFF_LOGS)/$(2).log
 	$(if $(4),@! grep -E '^\[WARNING' $(HANDOFF_LOGS)/$(2).log)
 endef
 
 # VIEWS
-$(HANDOFF_BASE).gds: $(LAYOUT_DIR)/final.gds
+$(HANDOFF_BASE).gds: $(HANDOFF_LAYOUT)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
 $(HANDOFF_BASE).lef $(HANDOFF_BASE).v &: $(HANDOFF_DATABASE) flow/handoff_abstract.tcl $(LAYOUT_SETTINGS)
 	$(call handoff_step,flow/handoff_abstract.tcl,abstract)
 
-$(HANDOFF_BASE)_%.spef: $(LAYOUT_DIR)/final.def flow/handoff_extract.tcl $(LAYOUT_SETTINGS)
+$(HANDOFF_BASE)_%.spef: $(HANDOFF_LAYOUT)/final.def flow/handoff_extract.tcl $(LAYOUT_SETTINGS)
 	$(call handoff_step,flow/handoff_extract.tcl,extract_$*,HANDOFF_CORNER=$*)
 
 $(HANDOFF_BASE)_func_%.lib $(HANDOFF_BASE)_func_%.sdc: $(HANDOFF_BASE)_%.spef flow/handoff.tcl $(HANDOFF_SDC_INPUTS) $(LAYOUT_SETTINGS)

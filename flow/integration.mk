@@ -1,6 +1,6 @@
 # INTEGRATION DATA
 # The pin table, the clock insertion delay at each corner and the timing with fill, all read from the
-# routed layout that make has left in LAYOUT_DIR.
+# delivered routed layout, HANDOFF_LAYOUT.
 INTEGRATION_LOGS := $(HANDOFF_DIR)/logs
 
 # The open timer runs the sessions that must agree with the sign-off's timing. The place-and-route
@@ -16,7 +16,7 @@ handoff: pin-table insertion
 
 # PIN TABLE
 # The table is checked against the abstract LEF of the hand-off.
-$(HANDOFF_DIR)/pin_table.rst: $(LAYOUT_DIR)/final.def flow/pin_table.py $(FUNC_SDC) $(SHIFT_SDC) \
+$(HANDOFF_DIR)/pin_table.rst: $(HANDOFF_LAYOUT)/final.def flow/pin_table.py $(FUNC_SDC) $(SHIFT_SDC) \
   constraints/common.sdc $(HANDOFF_BASE).lef
 	@mkdir -p $(@D)
 	python3 flow/pin_table.py --def $< --sdc func=$(FUNC_SDC) --sdc shift=$(SHIFT_SDC) --top $(TOP) \
@@ -24,7 +24,7 @@ $(HANDOFF_DIR)/pin_table.rst: $(LAYOUT_DIR)/final.def flow/pin_table.py $(FUNC_S
 
 # CLOCK INSERTION DELAY
 # One session for each corner. The extracted SPEF is scratch and is deleted once the report is written.
-$(HANDOFF_DIR)/insertion_%.rpt: $(LAYOUT_DIR)/final.def flow/insertion.tcl $(LAYOUT_SDC_FILES) $(LAYOUT_SETTINGS)
+$(HANDOFF_DIR)/insertion_%.rpt: $(HANDOFF_LAYOUT)/final.def flow/insertion.tcl $(LAYOUT_SDC_FILES) $(LAYOUT_SETTINGS)
 	@mkdir -p $(INTEGRATION_LOGS)
 	@test -n "$(PNR)" || { echo "insertion: PNR is not set"; exit 1; }
 	INSERTION_CORNER=$* INSERTION_LAYOUT=$< INSERTION_SDC=$(LAYOUT_SDC) INSERTION_REPORT=$@ \
@@ -38,8 +38,8 @@ $(HANDOFF_DIR)/insertion_%.rpt: $(LAYOUT_DIR)/final.def flow/insertion.tcl $(LAY
 # The routed layout is extracted without and with its metal fill, and each mode is timed at slow and
 # fast on both, one session each. The kit's extraction rules hold one nominal model, so capacitance
 # is scaled by 1.12 at slow and 0.88 at fast, the sign-off's own corner factors.
-FILL_TIMING_DIR = $(LAYOUT_DIR)/fill_timing
-FILL_TIMING_REPORT = $(LAYOUT_DIR)/reports/fill_timing.rst
+FILL_TIMING_DIR = $(HANDOFF_LAYOUT)/fill_timing
+FILL_TIMING_REPORT = $(HANDOFF_LAYOUT)/reports/fill_timing.rst
 FILL_CAPACITANCE_slow := 1.12
 FILL_CAPACITANCE_fast := 0.88
 
@@ -50,17 +50,17 @@ handoff: fill-timing
 define fill_extract
 	@mkdir -p $(FILL_TIMING_DIR)
 	@echo "fill-timing: extract $(1), log in $(FILL_TIMING_DIR)/extract_$(1).log"
-	@FILL_LAYOUT=$(LAYOUT_DIR)/final.def FILL_SHAPES=$(2) FILL_SPEF=$@ LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	@FILL_LAYOUT=$(HANDOFF_LAYOUT)/final.def FILL_SHAPES=$(2) FILL_SPEF=$@ LAYOUT_THREADS=$(LAYOUT_THREADS) \
 	  $(OPEN_TIMER) flow/fill_extract.tcl > $(FILL_TIMING_DIR)/extract_$(1).log 2>&1 \
 	  || { tail -n 20 $(FILL_TIMING_DIR)/extract_$(1).log; exit 1; }
 	@! grep -E '^\[ERROR' $(FILL_TIMING_DIR)/extract_$(1).log
 endef
 
-$(FILL_TIMING_DIR)/plain.spef: $(LAYOUT_DIR)/final.def flow/fill_extract.tcl
+$(FILL_TIMING_DIR)/plain.spef: $(HANDOFF_LAYOUT)/final.def flow/fill_extract.tcl
 	$(call fill_extract,plain,)
 
-$(FILL_TIMING_DIR)/filled.spef: $(LAYOUT_DIR)/final.def $(FILL_SHAPES) flow/fill_extract.tcl
-	$(call fill_extract,filled,$(FILL_SHAPES))
+$(FILL_TIMING_DIR)/filled.spef: $(HANDOFF_LAYOUT)/final.def $(HANDOFF_LAYOUT)/fill_shapes.txt flow/fill_extract.tcl
+	$(call fill_extract,filled,$(HANDOFF_LAYOUT)/fill_shapes.txt)
 
 # One SPEF for each corner, with the unit of capacitance scaled.
 define fill_corner
@@ -72,7 +72,7 @@ endef
 define fill_session
 $(FILL_TIMING_DIR)/$(1)_$(2)_$(3).rpt: $(FILL_TIMING_DIR)/$(1)_$(3).spef flow/fill_timing.tcl $(HANDOFF_SDC_INPUTS) $(LAYOUT_SETTINGS)
 	@echo "fill-timing: $(2) at $(3) $(1), log in $(FILL_TIMING_DIR)/$(1)_$(2)_$(3).log"
-	@FILL_LAYOUT=$(LAYOUT_DIR)/final.def FILL_SPEF=$$< FILL_SDC=constraints/$(2).sdc FILL_CORNER=$(3) \
+	@FILL_LAYOUT=$(HANDOFF_LAYOUT)/final.def FILL_SPEF=$$< FILL_SDC=constraints/$(2).sdc FILL_CORNER=$(3) \
 	  FILL_REPORT=$$@ LAYOUT_THREADS=$(LAYOUT_THREADS) $(OPEN_TIMER) flow/fill_timing.tcl \
 	  > $(FILL_TIMING_DIR)/$(1)_$(2)_$(3).log 2>&1 || { tail -n 20 $(FILL_TIMING_DIR)/$(1)_$(2)_$(3).log; exit 1; }
 	@! grep -E '^\[ERROR|^\[WARNING STA-[0-9]+\] .* not found\.$$$$' $(FILL_TIMING_DIR)/$(1)_$(2)_$(3).log
@@ -98,9 +98,9 @@ $(FILL_TIMING_REPORT): $(FILL_TIMING_REPORTS) $(FILL_TIMING_DIR)/plain.spef $(FI
 # The integration notes include the pin table, the power tables, the density and the timing with
 # fill as make handoff wrote them.
 .PHONY: doc-tables
-doc-tables: $(HANDOFF_DIR)/pin_table.rst $(POWER_RESULTS) $(LAYOUT_DIR)/final.gds $(FILL_TIMING_REPORT)
+doc-tables: $(HANDOFF_DIR)/pin_table.rst $(POWER_RESULTS) $(HANDOFF_LAYOUT)/final.gds $(FILL_TIMING_REPORT)
 	mkdir -p doc/tables
 	cp $(HANDOFF_DIR)/pin_table.rst doc/tables/pins.rst
 	cp $(HANDOFF_DIR)/power.rst doc/tables/power.rst
-	cp $(LAYOUT_DIR)/reports/fill.rpt doc/tables/density.rst
+	cp $(HANDOFF_LAYOUT)/reports/fill.rpt doc/tables/density.rst
 	cp $(FILL_TIMING_REPORT) doc/tables/fill_timing.rst

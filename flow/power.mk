@@ -4,13 +4,14 @@
 $(if $(CHECK_POWER_SIM),,$(error flow/power.mk needs the check commands, so include it after signoff/checks.mk))
 
 POWER_DIR := build/power
-POWER_LAYOUT ?= $(LAYOUT_DIR)/final.def
-POWER_SPEF ?= $(wildcard $(LAYOUT_DIR)/final.spef)
+POWER_LAYOUT ?= $(HANDOFF_LAYOUT)/final.def
+POWER_SPEF ?= $(wildcard $(HANDOFF_LAYOUT)/final.spef)
+POWER_RUNS ?= $(ECO_CHECKS_DIR)/power
 POWER_RESULTS := $(HANDOFF_DIR)/power.rst $(HANDOFF_DIR)/power.json
-POWER_INPUTS := flow/power_results.py signoff/checks/power.py signoff/checks/power.tcl signoff/checks/power_dump.sv \
+POWER_INPUTS = flow/power_results.py signoff/checks/power.py signoff/checks/power.tcl signoff/checks/power_dump.sv \
   signoff/checks/parasitics.tcl signoff/checks/write_netlist.tcl signoff/checks/common.py flow/settings.tcl \
   $(CHECK_ACTIVITY_TCL) $(CHECK_MODELS) tools/checks.mk tools/tools.mk $(FUNC_SDC) constraints/common.sdc \
-  design.json $(RTL_FILES) $(BENCH_FILES) $(CASE_FILES)
+  $(HANDOFF_DESIGN) $(ECO_RTL_FILES) $(ECO_BENCH_FILES) $(ECO_CASE_FILES)
 
 $(POWER_DIR)/inputs.sha: $(POWER_LAYOUT) $(POWER_SPEF) $(POWER_INPUTS) FORCE
 	@$(content_stamp)
@@ -18,7 +19,7 @@ $(POWER_DIR)/inputs.sha: $(POWER_LAYOUT) $(POWER_SPEF) $(POWER_INPUTS) FORCE
 $(POWER_RESULTS) &: $(POWER_DIR)/inputs.sha
 	python3 -B flow/power_results.py --simulator "$(CHECK_POWER_SIM)" --rtl-simulator "$(CHECK_SIM)" \
 	  --pnr "$(CHECK_PNR)" --activity $(CHECK_ACTIVITY_TCL) --models $(CHECK_MODELS) \
-	  --layout $(POWER_LAYOUT) --spef "$(POWER_SPEF)" --sdc $(FUNC_SDC) --runs $(CHECKS_DIR)/power \
+	  --layout $(POWER_LAYOUT) --spef "$(POWER_SPEF)" --sdc $(FUNC_SDC) --design $(HANDOFF_DESIGN) --runs $(POWER_RUNS) \
 	  --work $(POWER_DIR) --rst $(HANDOFF_DIR)/power.rst --json $(HANDOFF_DIR)/power.json
 
 .PHONY: power-results

@@ -13,6 +13,13 @@ a line it cannot parse, a crash or a time-out) prints ``FAIL`` with the
 reason. No check builds the layout. Each reads what the flow has left in
 ``build/layout`` and works in ``build/checks``.
 
+``make eco-checks`` runs the same five checks on the LLR width ECO, in
+``build/eco/checks``: the reset and idle-power runs take the patched sources,
+scan shift and the clock tree read the ECO's routed DEF, and utilization reads
+the patched netlist placed by the frozen floorplan script, since the ECO keeps
+the floorplan. The scan check takes the chain lengths that the ECO stage
+reports after it has stitched its new flops.
+
 Checks
 ------
 

@@ -339,6 +339,12 @@ routed               ``equiv-final``  104     2,272     54         2,430 8 s
 Every point was compared and none is open (runs on commit 259f44b and its
 routed layout, which release 1.1 keeps).
 
+The LLR width ECO has two proofs of its own against the patched RTL, with the
+same job as ``equiv-final``: ``make eco-equiv-patched`` on the netlist that the
+ECO stage writes once the changed cones are copied and before placement, and
+``make eco-equiv-final`` on its routed netlist. Both run in ``make signoff`` and
+were equivalent on the ECO of commit 60f6ede.
+
 These proofs are what shows the lanes' distance bits equal to the RTL. The
 distance, square and metric registers are not points of their own here. They
 are covered through the extrinsic LLRs and the bank pins that they reach. A

@@ -3,8 +3,9 @@ Viseu-DMAP integration notes
 
 Viseu-DMAP is delivered as one flat hard macro, ``viseu_dmap``, of 2,324.64 x
 1,425.06 um. Its ports and registers are specified in the interface notes.
-``make handoff`` writes every view from the final routed database and reads
-each one back as the chip will read it.
+``make handoff`` writes every view from the routed database of the LLR width
+ECO, which is the block delivered, and reads each one back as the chip will
+read it.
 
 Hand-off views
 --------------
@@ -12,7 +13,7 @@ Hand-off views
 =============== ==================================================================
 View            Files in ``build/handoff/``
 =============== ==================================================================
-Layout          ``viseu_dmap.gds``, the routed stream, without fill
+Layout          ``viseu_dmap.gds``, the routed stream with the block's fill
 Abstract        ``viseu_dmap.lef``
 Netlist         ``viseu_dmap.v``, without fill cells
 Parasitics      ``viseu_dmap_slow.spef`` and ``viseu_dmap_fast.spef``
@@ -43,7 +44,7 @@ Read-back       ``readback.rpt``
   ``dmap_rst_n`` therefore shows setup and hold arcs at clk_dmap, and the chip
   must bound it at 8 ns and cut its hold check, as the block's SDC does.
 - Ten ``hrdata`` bits, ``hreadyout`` and ``hresp`` are driven from tie cells,
-  and ``haddr[1:0]``, ``htrans[0]`` and ``hwdata[31:7]`` are not read, so these
+  and ``haddr[1:0]``, ``htrans[0]`` and ``hwdata[31:9]`` are not read, so these
   ports have no arcs in the models.
 
 The read-back fails ``make handoff`` unless the LEF pins match the netlist's
@@ -53,11 +54,12 @@ than its slow one. It then times a chip top that holds the block once, through
 the LEF and the models, with the port budgets below as the outside delays and
 the outside registers clocked at the model's longest clock tree path. Every
 port group meets setup and hold in both modes at both corners. In the
-release's read-back the least setup slack is +1.463 ns (func at slow) and
-the least hold slack +0.131 ns through the models and +0.104 ns on the
-netlist with its SPEF (at fast). The models' clock tree paths, which the
-chip's tree must allow for, are 0.614 to 1.655 ns on clk_dmap and 0.355 to
-0.374 ns on hclk at slow, and 0.291 to 0.783 ns and 0.166 to 0.182 ns at fast.
+release's read-back the least setup slack is +0.454 ns (func at slow, on
+``llr_ready``) and the least hold slack +0.132 ns through the models and
++0.111 ns on the netlist with its SPEF (at fast, on the AHB inputs). The
+models' clock tree paths, which the chip's tree must allow for, are 0.615 to
+1.655 ns on clk_dmap and 0.355 to 0.374 ns on hclk at slow, and 0.291 to
+0.783 ns and 0.166 to 0.182 ns at fast.
 
 Placement and pins
 ------------------
@@ -159,9 +161,9 @@ without derates (``insertion_slow.rpt`` and ``insertion_fast.rpt``).
 ========= ========= ===== ======================= =======================
 Clock     Sinks     Count Slow min / mean / max   Fast min / mean / max
 ========= ========= ===== ======================= =======================
-clk_dmap  registers 5,110 1.538 / 1.624 / 1.755   0.689 / 0.752 / 0.822
+clk_dmap  registers 5,146 1.540 / 1.634 / 1.755   0.697 / 0.757 / 0.822
 clk_dmap  SRAMs     8     0.747 / 0.791 / 0.875   0.349 / 0.384 / 0.452
-hclk      registers 112   0.458 / 0.461 / 0.464   0.207 / 0.211 / 0.214
+hclk      registers 116   0.458 / 0.462 / 0.464   0.207 / 0.211 / 0.214
 ========= ========= ===== ======================= =======================
 
 All figures are in ns. The timing models carry clock tree paths of their own
@@ -170,22 +172,24 @@ building the chip's clock tree.
 
 .. include:: tables/power.rst
 
-Integration should budget 38 mW for the block, 28.7 mA from VDD at 1.32 V.
-This is the sustained figure at the fast corner (37.24 mW), with about
+Integration should budget 39 mW for the block, 29.5 mA from VDD at 1.32 V.
+This is the sustained figure at the fast corner (37.87 mW), with about
 0.56 mW more for wire capacitance 12% above the nominal extraction and
-0.05 mW for leakage at 125 C. The slow (24.14 mW) and typical (29.87 mW)
+0.05 mW for leakage at 125 C. The slow (24.54 mW) and typical (30.37 mW)
 corners draw less power and less current. The idle window takes 11.1% of the
-sustained standard-cell power at typical (3.20 of 28.74 mW, the SRAMs'
-1.13 mW left out of both), and 11.1% and 11.2% at slow and fast, against the
+sustained standard-cell power at typical (3.23 of 29.25 mW, the SRAMs'
+1.13 mW left out of both), and 11.0% and 11.1% at slow and fast, against the
 limit of 15%. Both windows come from the same gate-level run, extraction and
-analysis.
+analysis. The LLR width ECO added 0.51 mW at typical and 0.63 mW at fast to
+release 1.1's figures, which is why the budget rose from 38 mW.
 
-The sign-off's power check reads 37.03 mW at typical on the same layout
-(r22). Release 1.0 quoted three figures: 36.75 mW from the sign-off, 29.87 mW
-from this table and 28.74 mW as the idle check's reference. The last is this
-table's typical figure without the SRAMs. The first two differ as follows on
-the release layout. Each of the first three steps was measured alone, and the
-engine's share is what remains (7.30 mW when measured over the whole run):
+The sign-off's power check reads more than this table, 37.03 mW at typical on
+release 1.1's layout (r22). Release 1.0 quoted three figures: 36.75 mW from
+the sign-off, 29.87 mW from this table and 28.74 mW as the idle check's
+reference. The last is this table's typical figure without the SRAMs. The
+first two differ as follows on release 1.1's layout. Each of the first three
+steps was measured alone, and the engine's share is what remains (7.30 mW
+when measured over the whole run):
 
 ============================================ ======
 Step                                         mW

@@ -70,9 +70,21 @@ r24   e163e84    make handoff,       +1.511    0       +0.084   0               
 r25   e163e84    release sign-off    +1.511    0       +0.084   0                   TM2.c SIGNOFF FAIL under the
                                                                                           release bars on TM2.c alone,
                                                                                           29 passed
-r26   3480ad5    sign-off without    +1.511    0       +0.084   0                   0     SIGNOFF PASS, 30 passed;
+r26   e5b0cd1    sign-off without    +1.511    0       +0.084   0                   0     SIGNOFF PASS, 30 passed;
                  the density deck,                                                        density run open on TM2.c
                  density run                                                              alone
+r27   c9b4bac    LLR width ECO, GDS  +0.457    0       +0.068   n/a                 0     4,555 cells added, 3,235
+                 with fill           (stage)           (stage)                            removed; 64 queue bits renamed
+r28   102f3b9    ECO sign-off        +0.090    0       +0.084   n/a                 0     36,643 cells; SIGNOFF FAIL on
+                                                                                          record alone (no row); density
+                                                                                          open on TM2.c; -0.084 ns with
+                                                                                          fill
+r29   60f6ede    ECO setup repair    +0.319    0       n/a      n/a                 n/a   four repair margins; 0.6 ns by
+                 trials                                                                   sizing kept, 4,693 cells added
+r30   90b5135    make signoff from   +0.319    0       +0.084   0                   TM2.c release 1.2: SIGNOFF PASS for
+                 a clean checkout,                                                        the frozen block and the ECO;
+                 both levels                                                              density run open on TM2.c
+                                                                                          alone; 36,980 cells
 ===== ========== =================== ========= ======= ======== =================== ===== ==============================
 
 Worst hold slack of each mode at each corner, from the sign-off, before hold
@@ -89,5 +101,5 @@ r20   +0.216           +0.084           +0.216            +0.084
 
 Records: r01-r03 in lane_count.rst, r04-r07 in clock_tree_and_route.rst, r08-r10 in
 freeze_and_signoff.rst, r11-r14 in review_fixes.rst, r15-r19 in closure.rst, r20-r21 in release.rst,
-r22 in fill.rst, r23-r25 in release.rst, r26 on in eco.rst.
-WNS and hold of r10, r12 to r16 and r19 to r26 are the sign-off command's, the others the flow's.
+r22 in fill.rst, r23-r25 in release.rst, r26-r30 in eco.rst.
+WNS and hold of r10, r12 to r16, r19 to r26 and r28 to r30 are the sign-off command's (r29 its slack check alone), the others the flow's.

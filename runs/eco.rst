@@ -181,3 +181,28 @@ there. Hold is unchanged in both modes, since the worst hold paths stay at
 the prior banks' inputs. At the clock leaves that took new flops, the stage's
 leaf report puts the new flops within 0.041 ns of the flops beside them at
 slow.
+
+The project's own checks passed on both levels (``checks: 5 passed, 0
+failed`` each). On the ECO'd block, utilization reads 53.24% for the patched
+netlist at the frozen floorplan, every chain shifts through in its new
+length (chain 7 on hclk now holds 116 flops), and the clock tree check reads
+a skew of 0.215 ns. Both equivalence proofs of the ECO held, as did
+``equiv-final`` on the frozen block, and the committed exception list equals
+the one that the ECO wrote.
+
+Release sign-offs (r32)
+-----------------------
+
+On the same checkout, moved to the commit that adds the record (b11d62b), we
+ran ``signoff run --release`` on both configurations, each into a folder of
+its own. Both passed. At this size the release bars leave out the kit's extra
+rules, which r30 ran and passed::
+
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS viseu_dmap: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  frozen       7 of 7 items passed, 952 s
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS viseu_dmap_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The whole ``make signoff`` took 115 minutes, 57 of them in the three runs'
+DRC side by side.

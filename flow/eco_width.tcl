@@ -590,7 +590,7 @@ proc sweep {names} {
   return $removed
 }
 
-# ROUTING HELPERS
+# ROUTING STEPS
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {

@@ -1,4 +1,4 @@
-LLR width ECO (r26 to r30)
+LLR width ECO (r26 to r32)
 ==========================
 
 Release 1.2 first signs the frozen block off again, with the chip's
@@ -206,3 +206,20 @@ rules, which r30 ran and passed::
 
 The whole ``make signoff`` took 115 minutes, 57 of them in the three runs'
 DRC side by side.
+
+Hand-off and worst paths (r31)
+------------------------------
+
+``make handoff worst-paths`` on the same checkout built every view of the
+ECO'd block, read each one back and passed. Its power, pin, insertion delay,
+read-back and fill timing tables equal those in the integration notes byte
+for byte. The worst paths are in ``runs/worst_paths_1_2.rst``:
+
+- The ten worst setup paths (func at slow, +0.319 to +0.413 ns) all run from
+  the fold's minima and priors into ``u_output.llr_data`` and the output
+  store, through 32 to 50 cells with a wire share of 0.7 to 1.5%. The limit is
+  the depth and the sizes of the copied logic, not its wires.
+- The worst hold paths are those of release 1.1, at the prior banks' inputs
+  (+0.084 ns at fast).
+- With the metal fill extracted as grounded metal, func setup at slow is
+  +0.186 ns.

@@ -85,6 +85,10 @@ r30   90b5135    make signoff from   +0.319    0       +0.084   0               
                  a clean checkout,                                                        the frozen block and the ECO;
                  both levels                                                              density run open on TM2.c
                                                                                           alone; 36,980 cells
+r31   b11d62b    make handoff,       +0.319    0       +0.084   0                   n/a   views read back; +0.186 ns
+                 worst paths                                                              with fill
+r32   b11d62b    release sign-off,   +0.319    0       +0.084   0                   0     SIGNOFF PASS under the
+                 both levels                                                              release bars for both
 ===== ========== =================== ========= ======= ======== =================== ===== ==============================
 
 Worst hold slack of each mode at each corner, from the sign-off, before hold
@@ -101,5 +105,5 @@ r20   +0.216           +0.084           +0.216            +0.084
 
 Records: r01-r03 in lane_count.rst, r04-r07 in clock_tree_and_route.rst, r08-r10 in
 freeze_and_signoff.rst, r11-r14 in review_fixes.rst, r15-r19 in closure.rst, r20-r21 in release.rst,
-r22 in fill.rst, r23-r25 in release.rst, r26-r30 in eco.rst.
-WNS and hold of r10, r12 to r16, r19 to r26 and r28 to r30 are the sign-off command's (r29 its slack check alone), the others the flow's.
+r22 in fill.rst, r23-r25 in release.rst, r26-r32 in eco.rst.
+WNS and hold of r10, r12 to r16, r19 to r26 and r28 to r32 are the sign-off command's (r29 its slack check alone), the others the flow's.

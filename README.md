@@ -121,7 +121,8 @@ included the density deck and stayed open on TM2.c (r23, r25). Release 1.0
 (commit b96b611, tag `v1.0`) was signed off without the density rules. Both
 tags are unchanged. Runs are listed in `runs/runs.rst`, each
 with its record; the release runs are in `runs/release.rst`, the fill work in
-`runs/fill.rst` and the ECO in `runs/eco.rst`.
+`runs/fill.rst` and the ECO in `runs/eco.rst`, with its worst paths in
+`runs/worst_paths_1_2.rst`.
 
 ## Building
 

@@ -181,21 +181,29 @@ def minima(mod, rotation, word, priors):
     return held
 
 
-def round_llr(extrinsic):
-    return max(-LLR_MAX, min(LLR_MAX, (extrinsic + PRIOR_SCALE // 2) >> 12))
+# LLR_WIDTH 0 to 3 sends 8- to 5-bit LLRs.
+def llr_limit(llr_width):
+    assert 0 <= llr_width <= 3
+    return LLR_MAX >> llr_width
 
 
-def demap_point(mod, rotation, word, priors=None):
+def round_llr(extrinsic, llr_width=0):
+    limit = llr_limit(llr_width)
+    return max(-limit, min(limit, (extrinsic + PRIOR_SCALE // 2) >> 12))
+
+
+def demap_point(mod, rotation, word, priors=None, llr_width=0):
     if priors is None:
         priors = [0] * mod.bits
+    limit = llr_limit(llr_width)
     llrs = []
     for k, (min_zero, min_one) in enumerate(minima(mod, rotation, word, priors)):
         if min_one is None:
-            llrs.append(LLR_MAX)
+            llrs.append(limit)
         elif min_zero is None:
-            llrs.append(-LLR_MAX)
+            llrs.append(-limit)
         else:
-            llrs.append(round_llr(min_one - min_zero - priors[k] * PRIOR_SCALE))
+            llrs.append(round_llr(min_one - min_zero - priors[k] * PRIOR_SCALE, llr_width))
     return llrs
 
 
@@ -246,6 +254,10 @@ class Config:
         return ((self.word >> 5) & 3) + 1
 
     @property
+    def llr_width(self):
+        return (self.word >> 7) & 3
+
+    @property
     def points(self):
         bits = LONG_FRAME_BITS if self.long_frame else SHORT_FRAME_BITS
         return bits // self.modulation.bits
@@ -257,9 +269,11 @@ class Config:
         return self.passes_field
 
 
-def config_word(modulation, long_frame=False, rotation=True, passes=1):
+def config_word(modulation, long_frame=False, rotation=True, passes=1, llr_width=0):
     assert 1 <= passes <= 4
-    return 1 | (modulation.code << 1) | (int(long_frame) << 3) | (int(rotation) << 4) | ((passes - 1) << 5)
+    assert 0 <= llr_width <= 3
+    return (1 | (modulation.code << 1) | (int(long_frame) << 3) | (int(rotation) << 4) | ((passes - 1) << 5)
+            | (llr_width << 7))
 
 
 # FRAMING
@@ -329,7 +343,7 @@ def demap_pass(config, points, memory=None):
     llrs = []
     for index, word in enumerate(points):
         priors = memory.priors(mod, index) if memory is not None else None
-        llrs.append(demap_point(mod, config.rotation, word, priors))
+        llrs.append(demap_point(mod, config.rotation, word, priors, config.llr_width))
     return llrs
 
 

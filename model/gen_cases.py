@@ -23,6 +23,7 @@ CASE_KEYS = {"name", "seed", "tail", "blocks"}
 BLOCK_KEYS = {
     "modulation", "long_frame", "rotation", "passes", "snr_db", "weight_scale", "edge",
     "gap", "misplaced", "prior_order", "rewrites", "spare_writes", "prior_extremes", "short_sets",
+    "llr_width", "saturates",
 }
 
 
@@ -47,6 +48,8 @@ def load_cases(path):
                 raise ValueError(f"case {case['name']}: modulation {block['modulation']}")
             if block.get("prior_order", "ascending") not in ("ascending", "shuffled"):
                 raise ValueError(f"case {case['name']}: prior_order {block['prior_order']}")
+            if block.get("llr_width", 0) not in range(4):
+                raise ValueError(f"case {case['name']}: llr_width {block['llr_width']}")
     return cases
 
 
@@ -157,11 +160,13 @@ def build_case(case):
     labels = []
     firsts = []
     misplaced = []
+    block_cells = []
 
     for block in case["blocks"]:
         mod = MODULATIONS[block["modulation"]]
         rotation = block.get("rotation", True)
-        config = model.config_word(mod, block.get("long_frame", False), rotation, block.get("passes", 1))
+        config = model.config_word(mod, block.get("long_frame", False), rotation, block.get("passes", 1),
+                                   block.get("llr_width", 0))
         count = model.Config(config).points
 
         stream += [(0, rng.getrandbits(32)) for _ in range(block.get("gap", 0))]
@@ -177,6 +182,7 @@ def build_case(case):
         configs.append(config)
         labels.append(block_labels)
         misplaced.append(len(inside))
+        block_cells.append(cells)
 
     stream += [(0, rng.getrandbits(32)) for _ in range(case.get("tail", 0))]
 
@@ -199,7 +205,65 @@ def build_case(case):
     assert result.pending_cells == 0, case["name"]
     assert [report.first_cell for report in result.blocks] == firsts, case["name"]
     assert [report.misplaced for report in result.blocks] == misplaced, case["name"]
+    check_saturation(case, result, block_cells)
     return stream, result, prior_writes, labels
+
+
+# SATURATION COVERAGE
+
+def block_beats(result):
+    """The beats of each block, all its passes in order."""
+    beats = []
+    start = 0
+    for report in result.blocks:
+        end = start + report.config.passes * report.config.points
+        beats.append([data for _, _, data in result.beats[start:end]])
+        start = end
+    return beats
+
+
+def llr_limit(llr_width):
+    return (1 << (7 - llr_width)) - 1
+
+
+def saturation(config, beats):
+    """Counts of LLRs at +S and at -S over the block's beats."""
+    limit = llr_limit(config.llr_width)
+    bits = config.modulation.bits
+    high = low = 0
+    for word in beats:
+        for k in range(bits):
+            value = model.signed(word >> (8 * k), 8)
+            high += value == limit
+            low += value == -limit
+    return high, low
+
+
+def missing_hypotheses(config, cells):
+    """Points whose window holds no candidate with some bit at 1, and at 0."""
+    mod = config.modulation
+    no_one = no_zero = 0
+    for word in model.realign(cells, config.rotation):
+        held = model.minima(mod, config.rotation, word, [0] * mod.bits)
+        no_one += any(zero is not None and one is None for zero, one in held)
+        no_zero += any(zero is None and one is not None for zero, one in held)
+    return no_one, no_zero
+
+
+# A block with saturates set must reach both limits of its width, and at 256-QAM
+# also lack a hypothesis both ways, so that a case edit cannot drop that cover.
+def check_saturation(case, result, block_cells):
+    for index, (block, report, beats) in enumerate(zip(case["blocks"], result.blocks, block_beats(result))):
+        if not block.get("saturates", False):
+            continue
+        where = f"case {case['name']} block {index}"
+        high, low = saturation(report.config, beats)
+        if not (high and low):
+            raise ValueError(f"{where}: {high} LLRs at +S and {low} at -S, both must occur")
+        if report.config.modulation is model.QAM256:
+            no_one, no_zero = missing_hypotheses(report.config, block_cells[index])
+            if not (no_one and no_zero):
+                raise ValueError(f"{where}: {no_one} points without bit value 1 and {no_zero} without 0")
 
 
 # FILES
@@ -260,21 +324,22 @@ def check_case(folder):
 # STATISTICS
 
 def summary(case, stream, result, prior_writes, labels, seconds):
-    values = []
+    saturated = 0
     errors = 0
     bits = 0
     beat = 0
     for report, block_labels in zip(result.blocks, labels):
+        limit = llr_limit(report.config.llr_width)
         for _ in range(report.config.passes):
             for point_labels in block_labels:
                 word = result.beats[beat][2]
                 beat += 1
                 for k, bit in enumerate(point_labels):
                     llr = model.signed(word >> (8 * k), 8)
-                    values.append(llr)
+                    saturated += abs(llr) == limit
                     bits += 1
                     errors += llr == 0 or (llr < 0) != (bit == 1)
-    saturated = sum(abs(value) == 127 for value in values) / len(values)
+    saturated /= bits
     return (f"{case['name']:<24} blocks {len(result.blocks)}  cells {len(stream):6d}  "
             f"priors {len(prior_writes):5d}  llrs {len(result.beats):6d}  "
             f"saturated {100 * saturated:5.1f}%  wrong or zero {100 * errors / bits:5.1f}%  "

@@ -129,6 +129,105 @@ def test_metric_extremes_stay_in_range():
                     model.demap_point(mod, rotation, word, [127] * mod.bits)
 
 
+# LLR WIDTH
+
+WIDTHS = ((0, 127), (1, 63), (2, 31), (3, 15))
+
+
+def clip(values, limit):
+    return [max(-limit, min(limit, value)) for value in values]
+
+
+def test_llr_width_field():
+    for llr_width, _ in WIDTHS:
+        word = model.config_word(QAM64, passes=2, llr_width=llr_width)
+        assert word >> 7 == llr_width
+        assert word & 0x7F == model.config_word(QAM64, passes=2)
+        assert model.Config(word).llr_width == llr_width
+    assert model.Config(0x7F).llr_width == 0
+
+
+@pytest.mark.parametrize("llr_width, limit", WIDTHS)
+def test_rounding_and_saturation_per_width(llr_width, limit):
+    assert model.llr_limit(llr_width) == limit
+    assert model.round_llr(limit * 4096 + 2047, llr_width) == limit
+    assert model.round_llr(limit * 4096 + 2048, llr_width) == limit
+    assert model.round_llr((limit - 1) * 4096 + 2048, llr_width) == limit
+    assert model.round_llr((limit - 1) * 4096 + 2047, llr_width) == limit - 1
+    assert model.round_llr(-limit * 4096 - 2048, llr_width) == -limit
+    assert model.round_llr(-limit * 4096 - 2049, llr_width) == -limit
+    assert model.round_llr(-(limit - 1) * 4096 - 2049, llr_width) == -limit
+    assert model.round_llr(-(limit - 1) * 4096 - 2048, llr_width) == -(limit - 1)
+    assert model.round_llr(1 << 27, llr_width) == limit
+    assert model.round_llr(-(1 << 27), llr_width) == -limit
+    assert model.round_llr(2048, llr_width) == 1
+    assert model.round_llr(-2048, llr_width) == 0
+
+
+@pytest.mark.parametrize("llr_width, limit", WIDTHS)
+def test_saturated_bytes_are_sign_extended(llr_width, limit):
+    llrs = model.demap_point(QPSK, False, model.pack(-512, 511, 63, 63), llr_width=llr_width)
+    assert llrs == [-limit, limit]
+    word = model.llr_word(llrs)
+    assert word == (limit << 8) | (256 - limit)
+    assert word >> 16 == 0
+    negative = word & 255
+    assert negative >> (7 - llr_width) == (1 << (llr_width + 1)) - 1
+
+
+def test_narrow_bytes_by_hand():
+    assert model.llr_word([-15, 15, -1, 0]) == 0x00_FF_0F_F1
+    assert model.llr_word([-63, 63, -31, 31]) == 0x1F_E1_3F_C1
+
+
+@pytest.mark.parametrize("llr_width, limit", WIDTHS)
+def test_no_candidate_rule_per_width(llr_width, limit):
+    priors = [127] * 8
+    low = model.demap_point(QAM256, False, model.pack(-512, 0, 0, 0), priors, llr_width)
+    assert low[0] == -limit
+    high = model.demap_point(QAM256, False, model.pack(511, 0, 0, 0), [-128] * 8, llr_width)
+    assert high[0] == limit
+    corner = model.demap_point(QAM256, True, model.pack(511, -512, 0, 0), priors, llr_width)
+    assert corner[0] == limit and corner[1] == -limit
+
+
+@pytest.mark.parametrize("mod", MODULATIONS, ids=lambda mod: mod.name)
+def test_narrow_widths_clip_the_full_width(mod):
+    rng = random.Random(100 + mod.code)
+    clipped = 0
+    for _ in range(200):
+        word = model.pack(rng.randrange(-512, 512), rng.randrange(-512, 512), rng.randrange(64), rng.randrange(64))
+        priors = [rng.randrange(-128, 128) for _ in range(mod.bits)]
+        full = model.demap_point(mod, True, word, priors)
+        assert full == model.demap_point(mod, True, word, priors, 0)
+        for llr_width, limit in WIDTHS[1:]:
+            narrow = model.demap_point(mod, True, word, priors, llr_width)
+            assert narrow == clip(full, limit)
+            clipped += narrow != full
+    assert clipped > 0
+
+
+def test_each_block_keeps_its_own_width():
+    # Two 16-QAM blocks with two passes each, the first at width 3 and the second at width 0
+    configs = [model.config_word(QAM16, rotation=False, passes=2, llr_width=3),
+               model.config_word(QAM16, rotation=False, passes=2)]
+    cells = [model.pack((n * 37) % 1024 - 512, (n * 91) % 1024 - 512, n % 64, (n * 7) % 64) for n in range(4050)]
+    stream = [(int(n == 0), cell) for n, cell in enumerate(cells)] * 2
+
+    def decoder(block, pass_number, llrs):
+        return [(w, 0x7F80_0102_FEFD_4040 if w % 2 else 0, w == 2024) for w in range(2025)]
+
+    result = model.run_stream(stream, configs, decoder)
+    assert len(result.beats) == 4 * 4050
+    narrow = [beat for _, _, beat in result.beats[:8100]]
+    full = [beat for _, _, beat in result.beats[8100:]]
+    assert narrow != full
+    for narrow_word, full_word in zip(narrow, full):
+        full_llrs = [model.signed(full_word >> (8 * k), 8) for k in range(4)]
+        assert narrow_word == model.llr_word(clip(full_llrs, 15))
+    assert max(abs(model.signed(word >> (8 * k), 8)) for word in full for k in range(4)) == 127
+
+
 # HAND-WORKED EXAMPLE
 
 def test_hand_worked_qpsk_metric():

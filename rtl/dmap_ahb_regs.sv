@@ -13,7 +13,7 @@ module dmap_ahb_regs (
   output logic        hreadyout,
   output logic        hresp,
   output logic        irq,
-  output logic [6:0]  cfg_word,
+  output logic [8:0]  cfg_word,
   output logic        cfg_changed,
   input  logic        cfg_current,
   input  logic [32:0] status_word,
@@ -41,7 +41,7 @@ module dmap_ahb_regs (
   logic        write_enable;
   logic        irq_status_write;
   logic        irq_enable_write;
-  logic [6:0]  config_value;
+  logic [8:0]  config_value;
   logic [1:0]  irq_status;        // [0] BLOCK_DONE, [1] FRAMING
   logic [1:0]  irq_enable;
   logic [1:0]  irq_clear;
@@ -95,7 +95,7 @@ module dmap_ahb_regs (
       framing_reference <= '0;
     end else begin
       if (cfg_changed) begin
-        config_value <= hwdata[6:0];
+        config_value <= hwdata[8:0];
       end
       if (irq_enable_write) begin
         irq_enable <= hwdata[1:0];
@@ -119,7 +119,7 @@ module dmap_ahb_regs (
     read_value = '0;
     case (data_index)
       INDEX_ID: read_value = ID_VALUE;
-      INDEX_CONFIG: read_value[6:0] = config_value;
+      INDEX_CONFIG: read_value[8:0] = config_value;
       INDEX_STATUS: read_value[1:0] = dmap_up ? {cfg_current, status_word[32]} : 2'b00;
       INDEX_BLOCKS: read_value[15:0] = dmap_up ? status_word[15:0] : 16'h0000;
       INDEX_FRAMING: read_value[15:0] = dmap_up ? status_word[31:16] : 16'h0000;

@@ -9,6 +9,7 @@ module dmap_candidates
   input  logic                       issue_valid,
   input  logic [31:0]                issue_point,
   input  logic [1:0]                 issue_mod,
+  input  logic [1:0]                 issue_llr_width,
   input  logic                       issue_rot,
   input  logic                       issue_last,
   input  logic                       issue_final,
@@ -33,6 +34,7 @@ module dmap_candidates
   output logic                       fold_pass_last,
   output logic                       fold_final,
   output logic [1:0]                 fold_mod,
+  output logic [1:0]                 fold_llr_width,
   output logic [63:0]                fold_priors
 );
 
@@ -79,6 +81,8 @@ module dmap_candidates
   logic        last_b;
   logic        final_a;
   logic        final_b;
+  logic [1:0]  llr_width_a;
+  logic [1:0]  llr_width_b;
 
   always_ff @(posedge clk) begin
     if (issue_valid) begin
@@ -87,6 +91,7 @@ module dmap_candidates
       rot_a <= issue_rot;
       last_a <= issue_last;
       final_a <= issue_final;
+      llr_width_a <= issue_llr_width;
     end
     if (issued[1]) begin
       point_b <= point_a;
@@ -94,6 +99,7 @@ module dmap_candidates
       rot_b <= rot_a;
       last_b <= last_a;
       final_b <= final_a;
+      llr_width_b <= llr_width_a;
     end
     if (issued[2]) begin
       point_c <= point_b;
@@ -207,6 +213,7 @@ module dmap_candidates
   logic                  index_last;
   logic                  index_pass_last;
   logic                  index_final;
+  logic [1:0]            index_llr_width;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -225,6 +232,7 @@ module dmap_candidates
     index_last <= final_cycle;
     index_pass_last <= last_b && final_cycle;
     index_final <= final_b;
+    index_llr_width <= llr_width_b;
     for (int l = 0; l < LANES; l++) begin
       case (mod_b)
         MOD_QPSK: begin
@@ -418,6 +426,7 @@ module dmap_candidates
   logic [LANE_DEPTH:0]       control_pass_last;
   logic [LANE_DEPTH:0]       control_final;
   logic [LANE_DEPTH:0][1:0]  control_mod;
+  logic [LANE_DEPTH:0][1:0]  control_llr_width;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -433,6 +442,7 @@ module dmap_candidates
     control_pass_last <= {control_pass_last[LANE_DEPTH-1:0], index_pass_last};
     control_final <= {control_final[LANE_DEPTH-1:0], index_final};
     control_mod <= {control_mod[LANE_DEPTH-1:0], mod_c};
+    control_llr_width <= {control_llr_width[LANE_DEPTH-1:0], index_llr_width};
   end
 
   // The priors register moves on to the next point when its last candidate leaves the metric stage.
@@ -448,6 +458,7 @@ module dmap_candidates
   assign fold_pass_last = control_pass_last[LANE_DEPTH];
   assign fold_final = control_final[LANE_DEPTH];
   assign fold_mod = control_mod[LANE_DEPTH];
+  assign fold_llr_width = control_llr_width[LANE_DEPTH];
 
 `ifndef SYNTHESIS
   // ISSUE CONTRACT CHECKS

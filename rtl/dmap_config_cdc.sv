@@ -2,12 +2,12 @@
 module dmap_config_cdc (
   input  logic       hclk,
   input  logic       hresetn,
-  input  logic [6:0] cfg_word_h,
+  input  logic [8:0] cfg_word_h,
   input  logic       cfg_changed_h,
   output logic       cfg_current_h,
   input  logic       clk,
   input  logic       rst_n,
-  output logic [6:0] cfg_word,
+  output logic [8:0] cfg_word,
   output logic       cfg_valid
 );
 
@@ -27,7 +27,7 @@ module dmap_config_cdc (
   logic       load;
   logic       pending;           // a new value waits to cross
   logic       valid_h;
-  logic [6:0] hold;              // no reset
+  logic [8:0] hold;              // no reset
 
   // LINK
   // After its reset this side keeps up low until the hclk side has seen it

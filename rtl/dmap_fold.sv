@@ -17,6 +17,7 @@ module dmap_fold
   input  logic                            fold_pass_last,
   input  logic                            fold_final,
   input  logic [1:0]                      fold_mod,
+  input  logic [1:0]                      fold_llr_width,
   input  logic [63:0]                     fold_priors,
 
   // POINT RESULT, VALID FOR ONE CYCLE
@@ -25,6 +26,7 @@ module dmap_fold
   output logic [15:0]                     point_seen,
   output logic [63:0]                     point_priors,
   output logic [1:0]                      point_mod,
+  output logic [1:0]                      point_llr_width,
   output logic                            point_pass_last,
   output logic                            point_final
 );
@@ -77,6 +79,7 @@ module dmap_fold
   logic                      reduced_pass_last;
   logic                      reduced_final;
   logic [1:0]                reduced_mod;
+  logic [1:0]                reduced_llr_width;
   logic [63:0]               reduced_priors;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -98,6 +101,7 @@ module dmap_fold
       reduced_pass_last <= fold_pass_last;
       reduced_final <= fold_final;
       reduced_mod <= fold_mod;
+      reduced_llr_width <= fold_llr_width;
       reduced_priors <= fold_priors;
     end
   end
@@ -142,6 +146,7 @@ module dmap_fold
     if (reduced_cycle && reduced_last) begin
       point_priors <= reduced_priors;
       point_mod <= reduced_mod;
+      point_llr_width <= reduced_llr_width;
       point_pass_last <= reduced_pass_last;
       point_final <= reduced_final;
     end

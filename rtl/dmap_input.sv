@@ -20,6 +20,7 @@ module dmap_input
   // BLOCK QUEUE
   output logic             block_push,
   output logic [1:0]       block_mod,
+  output logic [1:0]       block_llr_width,
   output logic             block_rot,
   output logic [14:0]      block_last_point,
   output logic [1:0]       block_last_pass,
@@ -82,6 +83,7 @@ module dmap_input
   logic [14:0] port_last_point;
   logic [1:0]  port_last_pass;
   logic [1:0]  port_mod;
+  logic [1:0]  port_llr_width;
   logic        port_rot;
   logic        block_begins;
   logic        cell_kept;
@@ -129,6 +131,7 @@ module dmap_input
   always_ff @(posedge clk) begin
     if (block_begins) begin
       port_mod <= config_word[CFG_MOD_LSB +: 2];
+      port_llr_width <= config_word[CFG_LLR_WIDTH_LSB +: 2];
       port_rot <= config_word[CFG_ROT];
       port_last_point <= last_point_of(config_word[CFG_MOD_LSB +: 2], config_word[CFG_LONG]);
       port_last_pass <= config_multipass ? config_word[CFG_PASSES_LSB +: 2] : 2'd0;
@@ -344,6 +347,7 @@ module dmap_input
   // BLOCK QUEUE PUSH
   assign block_push = pop & head_first;
   assign block_mod = port_mod;
+  assign block_llr_width = port_llr_width;
   assign block_rot = port_rot;
   assign block_last_point = port_last_point;
   assign block_last_pass = port_last_pass;

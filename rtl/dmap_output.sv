@@ -11,6 +11,7 @@ module dmap_output
   input  logic [15:0]                     point_seen,
   input  logic [63:0]                     point_priors,
   input  logic [1:0]                      point_mod,
+  input  logic [1:0]                      point_llr_width,
   input  logic                            point_pass_last,
   input  logic                            point_final,
 
@@ -25,6 +26,7 @@ module dmap_output
   // EXTRINSIC LLRS
   // Two bits above the metric width keep min1 - min0 - La x 2^12 + 2^11 exact for any pair of metrics.
   logic [7:0]  bit_used;
+  logic [7:0]  limit;
   logic [63:0] beat_data;
 
   always_comb begin
@@ -36,25 +38,43 @@ module dmap_output
     endcase
   end
 
+  // LLR WIDTH LIMIT
+  always_comb begin
+    case (point_llr_width)
+      2'd0:    limit = 8'sd127;
+      2'd1:    limit = 8'sd63;
+      2'd2:    limit = 8'sd31;
+      default: limit = 8'sd15;
+    endcase
+  end
+
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       logic signed [METRIC_W+1:0] extrinsic;
       logic signed [METRIC_W-12+1:0] rounded;
+      logic [3:0] above;
+      logic [3:0] below;
       logic [7:0] llr;
       extrinsic = (METRIC_W+2)'(signed'(point_min[2*k+1])) - (METRIC_W+2)'(signed'(point_min[2*k]))
                 - ((METRIC_W+2)'(signed'(point_priors[8*k +: 8])) <<< 12) + (METRIC_W+2)'(2048);
       rounded = extrinsic[METRIC_W+1:12];
-      if (rounded > 127) begin
-        llr = 8'sd127;
-      end else if (rounded < -127) begin
-        llr = -8'sd127;
+      // Each width's bounds are compared against constants side by side, so the width only selects
+      // a flag and stays out of the carry path from the subtractor.
+      for (int w = 0; w < 4; w++) begin
+        above[w] = rounded > (127 >>> w);
+        below[w] = rounded < -(127 >>> w);
+      end
+      if (above[point_llr_width]) begin
+        llr = limit;
+      end else if (below[point_llr_width]) begin
+        llr = -limit;
       end else begin
         llr = rounded[7:0];
       end
       if (!point_seen[2*k+1]) begin
-        llr = 8'sd127;
+        llr = limit;
       end else if (!point_seen[2*k]) begin
-        llr = -8'sd127;
+        llr = -limit;
       end
       if (!bit_used[k]) begin
         llr = 8'd0;

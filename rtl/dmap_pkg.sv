@@ -11,12 +11,13 @@ package dmap_pkg;
   localparam logic [1:0] MOD_QAM256 = 2'd3;
 
   // CONFIGURATION WORD, AS IN THE CONFIG REGISTER
-  localparam int CFG_W = 7;
+  localparam int CFG_W = 9;
   localparam int CFG_ENABLE = 0;
   localparam int CFG_MOD_LSB = 1;
   localparam int CFG_LONG = 3;
   localparam int CFG_ROT = 4;
   localparam int CFG_PASSES_LSB = 5;
+  localparam int CFG_LLR_WIDTH_LSB = 7;
 
   // STATUS WORD: {busy, framing count, block count}
   localparam int STATUS_W = 33;

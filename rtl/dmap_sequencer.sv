@@ -9,6 +9,7 @@ module dmap_sequencer
   // BLOCKS FROM THE INPUT STAGE
   input  logic             block_push,
   input  logic [1:0]       block_mod,
+  input  logic [1:0]       block_llr_width,
   input  logic             block_rot,
   input  logic [14:0]      block_last_point,
   input  logic [1:0]       block_last_pass,
@@ -40,6 +41,7 @@ module dmap_sequencer
   output logic             issue_valid,
   output logic [31:0]      issue_point,
   output logic [1:0]       issue_mod,
+  output logic [1:0]       issue_llr_width,
   output logic             issue_rot,
   output logic             issue_last,
   output logic             issue_final,
@@ -68,6 +70,7 @@ module dmap_sequencer
   localparam int ENTRY_W = 2 + 1 + 15 + 2 + 12;
 
   logic [1:0][ENTRY_W-1:0] queue;
+  logic [1:0][1:0]    queue_llr_width;     // beside the entries, so that their bits keep their places
   logic [1:0]         queue_count;
   logic               queue_pop;
   logic [ENTRY_W-1:0] queue_head;
@@ -102,10 +105,12 @@ module dmap_sequencer
 
   always_ff @(posedge queue_clk[0]) begin
     queue[0] <= queue_slot ? queue[1] : queue_entry;
+    queue_llr_width[0] <= queue_slot ? queue_llr_width[1] : block_llr_width;
   end
 
   always_ff @(posedge queue_clk[1]) begin
     queue[1] <= queue_entry;
+    queue_llr_width[1] <= block_llr_width;
   end
 
   // CELL READS
@@ -121,6 +126,7 @@ module dmap_sequencer
   logic [1:0]  read_last_pass;
   logic        handover;
   logic [1:0]  handover_mod;
+  logic [1:0]  handover_llr_width;
   logic        handover_rot;
   logic [14:0] handover_last_point;
   logic [1:0]  handover_last_pass;
@@ -197,6 +203,7 @@ module dmap_sequencer
     read_last_pass <= queue_head[13:12];
     read_last_index <= queue_head[28:15];
     handover_mod <= queue_head[31:30];
+    handover_llr_width <= queue_llr_width[0];
     handover_rot <= queue_head[29];
     handover_last_point <= queue_head[28:14];
     handover_last_pass <= queue_head[13:12];
@@ -251,6 +258,7 @@ module dmap_sequencer
 
   logic                issue_active;
   logic [1:0]          issue_block_mod;
+  logic [1:0]          issue_block_llr_width;
   logic                issue_block_rot;
   logic [14:0]         issue_last_point;
   logic [1:0]          issue_last_pass;
@@ -371,6 +379,7 @@ module dmap_sequencer
 
   always_ff @(posedge block_clk) begin
     issue_block_mod <= handover_mod;
+    issue_block_llr_width <= handover_llr_width;
     issue_block_rot <= handover_rot;
     issue_last_point <= handover_last_point;
     issue_last_pass <= handover_last_pass;
@@ -379,6 +388,7 @@ module dmap_sequencer
   always_ff @(posedge point_clk) begin
     issue_point <= issue_index[0] ? sample_head[63:32] : sample_head[31:0];
     issue_mod <= issue_block_mod;
+    issue_llr_width <= issue_block_llr_width;
     issue_rot <= issue_block_rot;
     issue_last <= point_is_last;
     issue_final <= pass_is_last;

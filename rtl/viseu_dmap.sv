@@ -133,6 +133,7 @@ module viseu_dmap
   // INPUT STAGE
   logic        block_push;
   logic [1:0]  block_mod;
+  logic [1:0]  block_llr_width;
   logic        block_rot;
   logic [14:0] block_last_point;
   logic [1:0]  block_last_pass;
@@ -160,6 +161,7 @@ module viseu_dmap
     .cell_ready       (cell_ready),
     .block_push       (block_push),
     .block_mod        (block_mod),
+    .block_llr_width  (block_llr_width),
     .block_rot        (block_rot),
     .block_last_point (block_last_point),
     .block_last_pass  (block_last_pass),
@@ -237,6 +239,7 @@ module viseu_dmap
   logic        issue_valid;
   logic [31:0] issue_point;
   logic [1:0]  issue_mod;
+  logic [1:0]  issue_llr_width;
   logic        issue_rot;
   logic        issue_last;
   logic        issue_final;
@@ -249,6 +252,7 @@ module viseu_dmap
     .scan_en           (scan_en),
     .block_push        (block_push),
     .block_mod         (block_mod),
+    .block_llr_width   (block_llr_width),
     .block_rot         (block_rot),
     .block_last_point  (block_last_point),
     .block_last_pass   (block_last_pass),
@@ -274,6 +278,7 @@ module viseu_dmap
     .issue_valid       (issue_valid),
     .issue_point       (issue_point),
     .issue_mod         (issue_mod),
+    .issue_llr_width   (issue_llr_width),
     .issue_rot         (issue_rot),
     .issue_last        (issue_last),
     .issue_final       (issue_final),
@@ -304,6 +309,7 @@ module viseu_dmap
   logic                            fold_pass_last;
   logic                            fold_final;
   logic [1:0]                      fold_mod;
+  logic [1:0]                      fold_llr_width;
   logic [63:0]                     fold_priors;
   logic [LANES-1:0]                lane_valid;
   logic [LANES-1:0][METRIC_W-1:0]  lane_metric;
@@ -313,6 +319,7 @@ module viseu_dmap
   logic [15:0]                     result_seen;
   logic [63:0]                     result_priors;
   logic [1:0]                      result_mod;
+  logic [1:0]                      result_llr_width;
   logic                            result_pass_last;
   logic                            result_final;
 
@@ -322,6 +329,7 @@ module viseu_dmap
     .issue_valid        (issue_valid),
     .issue_point        (issue_point),
     .issue_mod          (issue_mod),
+    .issue_llr_width    (issue_llr_width),
     .issue_rot          (issue_rot),
     .issue_last         (issue_last),
     .issue_final        (issue_final),
@@ -342,6 +350,7 @@ module viseu_dmap
     .fold_pass_last     (fold_pass_last),
     .fold_final         (fold_final),
     .fold_mod           (fold_mod),
+    .fold_llr_width     (fold_llr_width),
     .fold_priors        (fold_priors)
   );
 
@@ -376,12 +385,14 @@ module viseu_dmap
     .fold_pass_last  (fold_pass_last),
     .fold_final      (fold_final),
     .fold_mod        (fold_mod),
+    .fold_llr_width  (fold_llr_width),
     .fold_priors     (fold_priors),
     .point_valid     (result_valid),
     .point_min       (result_min),
     .point_seen      (result_seen),
     .point_priors    (result_priors),
     .point_mod       (result_mod),
+    .point_llr_width (result_llr_width),
     .point_pass_last (result_pass_last),
     .point_final     (result_final)
   );
@@ -394,6 +405,7 @@ module viseu_dmap
     .point_seen      (result_seen),
     .point_priors    (result_priors),
     .point_mod       (result_mod),
+    .point_llr_width (result_llr_width),
     .point_pass_last (result_pass_last),
     .point_final     (result_final),
     .llr_valid       (llr_valid),

@@ -23,6 +23,8 @@ module dmap_tb;
   localparam logic [11:0] ADDR_IRQ_STATUS = 12'h014;
   localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h018;
   localparam logic [31:0] ID_VALUE = 32'h444D_4150;
+  localparam logic [31:0] CONFIG_MASK = 32'h1FF;
+  localparam int LLR_WIDTH_FIELD = 7;            // CONFIG[8:7]
 
   localparam logic [1:0] TRANS_IDLE = 2'd0;
   localparam logic [1:0] TRANS_BUSY = 2'd1;
@@ -156,6 +158,7 @@ module dmap_tb;
   int block_points [MAX_BLOCKS];
   int block_bits [MAX_BLOCKS];
   int block_passes [MAX_BLOCKS];
+  logic [1:0] block_width [MAX_BLOCKS];  // LLR_WIDTH
   int block_misplaced [MAX_BLOCKS];
   int block_llr_base [MAX_BLOCKS+1];
   int block_set_base [MAX_BLOCKS+1];
@@ -169,6 +172,11 @@ module dmap_tb;
 
   function automatic int mod_candidates(logic [1:0] modulation);
     return (modulation == MOD_QPSK) ? 4 : (modulation == MOD_QAM16) ? 16 : 64;
+  endfunction
+
+  // largest LLR magnitude at each LLR_WIDTH, 2^(W-1) - 1 for W = 8 - LLR_WIDTH
+  function automatic int llr_limit(logic [1:0] llr_width);
+    return (1 << (7 - int'(llr_width))) - 1;
   endfunction
 
   function automatic string mod_name(int modulation);
@@ -215,6 +223,7 @@ module dmap_tb;
       block_points[b] = (config_word[CFG_LONG] ? 64800 : 16200) / block_bits[b];
       block_passes[b] = (config_word[CFG_LONG] || config_word[CFG_MOD_LSB +: 2] == MOD_QPSK)
                         ? 1 : int'(config_word[CFG_PASSES_LSB +: 2]) + 1;
+      block_width[b] = config_word[LLR_WIDTH_FIELD +: 2];
       block_llr_base[b+1] = block_llr_base[b] + block_passes[b] * block_points[b];
       block_set_base[b+1] = block_set_base[b] + block_passes[b] - 1;
     end
@@ -330,6 +339,9 @@ module dmap_tb;
   realtime last_beat_time = 0.0;
   bit ready_state = 1'b1;
   int ready_run = 0;
+  longint width_beats [4];
+  longint width_high [4];          // LLRs at +S
+  longint width_low [4];           // LLRs at -S
 
   // CELL SOURCE
   int cell_next = 0;               // next line of cells.hex
@@ -550,6 +562,7 @@ module dmap_tb;
                      llr_beat, points));
     if (bits < 8 && (llr_data >> (8 * bits)) !== 64'h0)
       fail($sformatf("block %0d point %0d: unused bytes of %h not zero", llr_block, llr_beat, llr_data));
+    check_llr_range();
 
     if (llr_beat == 0) begin
       if (llr_pass > 0 && prior_set <= block_set_base[llr_block] + llr_pass - 1)
@@ -595,6 +608,25 @@ module dmap_tb;
       end
     end else begin
       llr_beat++;
+    end
+  endtask
+
+  // Every used byte holds a value within the block's own limit, so a beat at the
+  // wrong width fails here as well as against the case.
+  task automatic check_llr_range();
+    logic [1:0] llr_width;
+    int limit;
+    int value;
+    llr_width = block_width[llr_block];
+    limit = llr_limit(llr_width);
+    width_beats[llr_width]++;
+    for (int k = 0; k < block_bits[llr_block]; k++) begin
+      value = int'($signed(llr_data[8*k +: 8]));
+      if (value > limit || value < -limit)
+        fail($sformatf("block %0d pass %0d point %0d: LLR %0d in byte %0d outside +-%0d", llr_block, llr_pass + 1,
+                       llr_beat, value, k, limit));
+      width_high[llr_width] += longint'(value == limit);
+      width_low[llr_width] += longint'(value == -limit);
     end
   endtask
 
@@ -767,8 +799,8 @@ module dmap_tb;
   function automatic void note_write(ahb_op_t op);
     if (!(op.write && op.select && op.trans[1] && op.size == 3'd2 && hresetn))
       return;
-    if (op.addr[11:2] == ADDR_CONFIG[11:2] && config_shadow != (op.wdata & 32'h7F)) begin
-      config_shadow = op.wdata & 32'h7F;
+    if (op.addr[11:2] == ADDR_CONFIG[11:2] && config_shadow != (op.wdata & CONFIG_MASK)) begin
+      config_shadow = op.wdata & CONFIG_MASK;
       config_change_time = $realtime;
     end
     if (op.addr[11:2] == ADDR_IRQ_ENABLE[11:2] && irq_enable_shadow != op.wdata[1:0]) begin
@@ -1049,6 +1081,10 @@ module dmap_tb;
     if (prior_set != prior_set_stop || sets_owed != 0)
       fail($sformatf("write set %0d next of %0d, with %0d owed at the end", prior_set, prior_set_stop, sets_owed));
     print_rates();
+    for (int w = 0; w < 4; w++)
+      if (width_beats[w] > 0)
+        $display("LLR_WIDTH %0d: %0d beats, %0d LLRs at +%0d, %0d at -%0d", w, width_beats[w], width_high[w],
+                 llr_limit(2'(w)), width_low[w], llr_limit(2'(w)));
     $display("%s: %0d cells, %0d prior writes, %0d beats, %0d AHB transfers, largest turnaround %0d over %0d",
              test_name, cells_taken, writes_taken, beats_taken, ahb_transfers, turnaround_max, turnaround_count);
     if (errors == 0)
@@ -1483,6 +1519,7 @@ module dmap_tb;
     int seen_block_event;
     int seen_framing_event;
     int last_blocks;
+    int last_framing_block = 1;      // the width blocks follow
 
     // reset values, read from the first cycle after hresetn, while the dmap
     // domain is still in reset
@@ -1521,7 +1558,7 @@ module dmap_tb;
     ops.push_back(op_read(ADDR_IRQ_ENABLE));
     ops.push_back(op_read(ADDR_CONFIG));
     ahb_run(ops);
-    expect_op(ops[1], 32'h7E, "CONFIG after writing FFFFFFFE");
+    expect_op(ops[1], 32'h1FE, "CONFIG after writing FFFFFFFE");
     expect_op(ops[3], 32'h55, "CONFIG after writing 55");
     expect_op(ops[5], 32'h2A, "CONFIG after writing 2A");
     expect_op(ops[7], 32'h3, "IRQ_ENABLE after writing FFFFFFFF");
@@ -1543,9 +1580,9 @@ module dmap_tb;
     ops.push_back(op_write(12'h804, 32'hFFFF_FFFF));
     ops.push_back(op_write(12'h818, 32'hFFFF_FFFF));
     ops.push_back(op_write(12'hFFC, 32'hFFFF_FFFF));
-    ops.push_back(op_write(ADDR_CONFIG, 32'h7F, 3'd2, TRANS_NONSEQ, 1'b0));
-    ops.push_back(op_write(ADDR_CONFIG, 32'h7F, 3'd2, TRANS_IDLE));
-    ops.push_back(op_write(ADDR_CONFIG, 32'h7F, 3'd2, TRANS_BUSY));
+    ops.push_back(op_write(ADDR_CONFIG, 32'h1FF, 3'd2, TRANS_NONSEQ, 1'b0));
+    ops.push_back(op_write(ADDR_CONFIG, 32'h1FF, 3'd2, TRANS_IDLE));
+    ops.push_back(op_write(ADDR_CONFIG, 32'h1FF, 3'd2, TRANS_BUSY));
     ops.push_back(op_write(ADDR_CONFIG, 32'hFF, 3'd0));
     ops.push_back(op_write(12'h005, 32'hFFFF_FFFF, 3'd0));
     ops.push_back(op_write(ADDR_CONFIG, 32'hFFFF, 3'd1));
@@ -1596,12 +1633,12 @@ module dmap_tb;
     cell_gap_pct = 20;
     ready_mode = READY_RANDOM;
     ready_pct = 60;
-    cell_hold = block_count - 1;
-    start_stream(0, block_count - 1, block_count - 1);
+    cell_hold = last_framing_block;
+    start_stream(0, last_framing_block, last_framing_block);
     seen_block_event = 0;
     seen_framing_event = 0;
     last_blocks = 0;
-    while (last_blocks < block_count - 1) begin
+    while (last_blocks < last_framing_block) begin
       ops.delete();
       enable = 2'($urandom);
       ops.push_back(op_write(ADDR_IRQ_ENABLE, 32'(enable)));
@@ -1613,7 +1650,7 @@ module dmap_tb;
       framing_before = ops[3].rdata;
       // Near the end of a block the window after the clear is stretched over its completion, so the
       // loop is certain to see one block event whatever the lane count does to the timing.
-      if (blocks_done < block_count - 1 && llr_block == blocks_done && llr_pass == block_passes[llr_block] - 1
+      if (blocks_done < last_framing_block && llr_block == blocks_done && llr_pass == block_passes[llr_block] - 1
           && llr_beat + 40 >= block_points[llr_block]) begin
         wait (blocks_done > int'(blocks_before));
         repeat (100) @(posedge hclk);
@@ -1650,14 +1687,14 @@ module dmap_tb;
     if (seen_block_event == 0)
       fail("bench: the polling loop saw no block complete");
     $display("polling saw %0d block and %0d framing count changes", seen_block_event, seen_framing_event);
-    expect_counts(block_count - 1, count_misplaced(0, block_count - 2), "before the last block");
+    expect_counts(last_framing_block, count_misplaced(0, last_framing_block - 1), "before the last block");
 
     // the last block sets both bits with nobody clearing them
     ahb_write(ADDR_IRQ_ENABLE, 32'h0);
     ahb_write(ADDR_IRQ_STATUS, 32'h3);
     cell_hold = -1;
     wait_beats(llr_stop);
-    expect_counts(block_count, count_misplaced(0, block_count - 1), "after the last block");
+    expect_counts(last_framing_block + 1, count_misplaced(0, last_framing_block), "after the last block");
     read_irq_status(status);
     if (status !== 32'h3)
       fail($sformatf("IRQ_STATUS %h after the last block, expected both events", status));
@@ -1686,6 +1723,97 @@ module dmap_tb;
       fail("irq low with BLOCK_DONE set and enabled");
     read_irq_status(status);
     expect_read(ADDR_STATUS, 32'h2, "STATUS after the traffic");
+
+    // LLR width field and changes
+    ahb_write(ADDR_IRQ_ENABLE, 32'h0);
+    check_width_field();
+    cell_gap_pct = 0;
+    ready_pct = 80;
+    prior_gap_pct = 10;
+    check_width_change(last_framing_block + 1);
+  endtask
+
+  // LLR_WIDTH read back at each value, beside other fields, and kept through
+  // writes of other sizes
+  task automatic check_width_field();
+    ahb_op_t ops[$];
+    logic [31:0] written [4] = '{32'hFFFF_FE7E, 32'h0000_00AA, 32'h0000_0154, 32'hFFFF_FF80};
+    for (int w = 0; w < 4; w++) begin
+      ops.push_back(op_write(ADDR_CONFIG, written[w]));
+      ops.push_back(op_read(ADDR_CONFIG));
+    end
+    ops.push_back(op_write(ADDR_CONFIG, 32'h0000_0000, 3'd0));
+    ops.push_back(op_write(12'h005, 32'h0000_0000, 3'd0));
+    ops.push_back(op_write(ADDR_CONFIG, 32'h0000_0000, 3'd1));
+    ops.push_back(op_read(ADDR_CONFIG));
+    ops.push_back(op_write(ADDR_CONFIG, 32'h0000_0100));
+    ops.push_back(op_write(ADDR_CONFIG, 32'hFFFF_FFFF, 3'd1));
+    ops.push_back(op_write(12'h005, 32'hFFFF_FFFF, 3'd0));
+    ops.push_back(op_read(ADDR_CONFIG));
+    ops.push_back(op_write(ADDR_CONFIG, 32'h0000_0000));
+    ops.push_back(op_read(ADDR_CONFIG));
+    ahb_run(ops);
+    for (int w = 0; w < 4; w++) begin
+      expect_op(ops[2*w+1], written[w] & CONFIG_MASK, $sformatf("CONFIG with LLR_WIDTH %0d", w));
+      if (ops[2*w+1].rdata[LLR_WIDTH_FIELD +: 2] !== 2'(w))
+        fail($sformatf("LLR_WIDTH reads %0d after writing %0d", ops[2*w+1].rdata[LLR_WIDTH_FIELD +: 2], w));
+    end
+    expect_op(ops[11], 32'h180, "CONFIG after byte and halfword writes of zero");
+    expect_op(ops[15], 32'h100, "CONFIG after byte and halfword writes of ones");
+    expect_op(ops[17], 32'h0, "CONFIG after writing 0");
+    wait_active();
+  endtask
+
+  // The first block takes its width, and CONFIG gets the second block's width
+  // during the first block's first pass. The second block starts during the
+  // first block's second pass. The width then changes for the third block in
+  // the idle sequence of the interface notes.
+  task automatic check_width_change(int first);
+    logic [31:0] status;
+    bit busy_seen;
+    realtime active_time;
+    int reads;
+    if (block_count < first + 3) begin
+      fail($sformatf("case %s: %0d blocks, the width change needs %0d", case_dir, block_count, first + 3));
+      return;
+    end
+
+    // width change with a block in flight
+    cell_hold = first + 1;
+    start_stream(first, block_count - 1, first + 1);
+    wait (cfg_ready[first+1]);
+    if (llr_block != first || llr_pass != 0)
+      fail($sformatf("bench: CONFIG of block %0d active after the first pass of block %0d", first + 1, first));
+    $display("CONFIG %h active at beat %0d of block %0d pass 1", config_shadow, llr_beat, first);
+    wait (llr_block == first && llr_pass == 1 && llr_beat >= 100);
+    cell_hold = -1;
+    wait (first_taken[first+1]);
+    $display("block %0d started at beat %0d of block %0d pass 2", first + 1, llr_beat, first);
+
+    // idle sequence, begun while the second block streams in
+    ahb_write(ADDR_CONFIG, block_config[first+1] & ~32'(1 << CFG_ENABLE));
+    wait_active();
+    active_time = $realtime;
+    busy_seen = 1'b0;
+    reads = 0;
+    do begin
+      ahb_read(ADDR_STATUS, status);
+      reads++;
+      busy_seen |= status[0] === 1'b1;
+    end while (!(status[0] === 1'b0 && $realtime - active_time >= 16.0 * HCLK_PERIOD) && reads < 20000);
+    if (status !== 32'h2)
+      fail($sformatf("STATUS %h after %0d reads in the idle sequence, expected ACTIVE alone", status, reads));
+    if (!busy_seen)
+      fail($sformatf("bench: BUSY never seen while block %0d was in flight", first + 1));
+    if (llr_next != block_llr_base[first+2] || sets_owed != 0)
+      fail($sformatf("BUSY 0 with beat %0d of %0d taken and %0d write sets owed", llr_next,
+                     block_llr_base[first+2], sets_owed));
+    expect_counts(first + 2, count_misplaced(0, first + 1), "after the idle sequence");
+
+    // new width with ENABLE
+    program_block(first + 2);
+    wait_beats(llr_stop);
+    expect_counts(block_count, count_misplaced(0, block_count - 1), "after the width blocks");
   endtask
 
   // MAIN
@@ -1700,6 +1828,9 @@ module dmap_tb;
     for (int m = 0; m < 4; m++) begin
       cpp_max[m] = 0.0;
       cpp_seen[m] = 1'b0;
+      width_beats[m] = 0;
+      width_high[m] = 0;
+      width_low[m] = 0;
     end
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));

@@ -5,18 +5,21 @@ set sources [lrange $argv 2 end]
 set top viseu_dmap
 
 # KIT
+# The cells' Liberty and the LEF are the OpenROAD platform's copies, which the layout and the
+# sign-off read too. The kit's SRAM view equals the sign-off's corrected copy of the platform's.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 
 # The first Liberty file sets the time unit (ns), so the cells come before the SRAM.
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
 
 # Without the LEF the estimate falls back on the library's wire load model, which
 # more than doubles the wire load of a block of this size.
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/$sram.lef
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/$sram.lef
 
 set_thread_count 4
 

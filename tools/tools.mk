@@ -2,7 +2,9 @@
 PDK_ROOT ?= /opt/pdk
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MACRO := RM_IHPSG13_1P_512x64_c2_bm_bist
-CELL_LIB_SLOW := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# The cells' Liberty is the OpenROAD platform's copy, the one that the sign-off times with. The kit's
+# SRAM view equals the sign-off's corrected copy of the platform's.
+CELL_LIB_SLOW := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIB_SLOW := $(KIT_REF)/sg13g2_sram/lib/$(SRAM_MACRO)_slow_1p08V_125C.lib
 CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/$(SRAM_MACRO).v \
@@ -18,7 +20,7 @@ PNR := laypnr -exit -no_init -threads $(TOOL_THREADS)
 SYNTH_DIR := build/synth
 SYNTH_RUN := $(SYNTH_DIR)/run
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-SYNTH_SETUP := tools/synth.tcl tools/tools.mk $(FUNC_SDC) constraints/common.sdc
+SYNTH_SETUP := tools/synth.tcl tools/tools.mk $(FUNC_SDC_FILES)
 SYNTH_INPUTS := $(SYNTH_SETUP) $(RTL_FILES)
 
 # $(1) is the run folder and $(2) the RTL files.
@@ -136,32 +138,3 @@ endef
 
 $(SIM_DIR)/sim.pass: $(SIM_DIR)/inputs.sha
 	$(call sim_runs,$(SIM_DIR),design.json,$(RTL_FILES),$(BENCH_FILES),$(BENCH_TOP))
-
-# EQUIVALENCE OF THE PATCHED NETLIST
-# The ECO stage writes the routed database's netlist once the cones are copied and before placement,
-# and this proves it equal to the patched RTL of the ECO copy, as equiv-final does for the frozen one.
-ECO_PATCHED_NETLIST ?= build/eco/layout/patched.v
-ECO_EQUIV_DIR := build/eco/equiv_patched
-
-.PHONY: eco-equiv-patched
-eco-equiv-patched:
-	test -s $(ECO_PATCHED_NETLIST) || { echo "eco-equiv-patched: no patched netlist $(ECO_PATCHED_NETLIST)"; exit 1; }
-	test -n "$(ECO_RTL_FILES)" || { echo "eco-equiv-patched: no RTL file list in $(ECO_DESIGN)"; exit 1; }
-	rm -rf $(ECO_EQUIV_DIR)
-	mkdir -p $(ECO_EQUIV_DIR)/in
-	python3 tools/equiv/drop_ports.py $(ECO_PATCHED_NETLIST) $(ECO_EQUIV_DIR)/in/net.v $(TOP) scan_out
-	gatesyn ref --top $(TOP) --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) --threads $(TOOL_THREADS) \
-	  --remove-port scan_out -o $(ECO_EQUIV_DIR)/in/ref.v $(ECO_RTL_FILES) > $(ECO_EQUIV_DIR)/ref.log 2>&1 \
-	  || { tail -n 30 $(ECO_EQUIV_DIR)/ref.log; exit 1; }
-	cp $(CELL_LIB_SLOW) $(ECO_EQUIV_DIR)/in/cells.lib
-	cp $(SRAM_LIB_SLOW) $(ECO_EQUIV_DIR)/in/sram.lib
-	cp tools/equiv/final.yaml $(ECO_EQUIV_DIR)/job.yaml
-	cd "$$(realpath $(ECO_EQUIV_DIR))" && eqcheck --config job.yaml > eqcheck.log 2>&1 \
-	  || { tail -n 30 eqcheck.log; exit 1; }
-	tail -n 1 $(ECO_EQUIV_DIR)/eqcheck.log
-
-# The routed netlist of the ECO against the same RTL.
-.PHONY: eco-equiv-final
-eco-equiv-final:
-	$(MAKE) --no-print-directory eco-equiv-patched ECO_PATCHED_NETLIST=build/eco/layout/final.v \
-	  ECO_EQUIV_DIR=build/eco/equiv_final

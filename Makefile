@@ -11,8 +11,12 @@ RTL_FILES := $(call design_list,["files"])
 BENCH_TOP := $(call design_list,["bench"]["top"].split())
 BENCH_FILES := $(call design_list,["bench"]["files"])
 CASE_FILES := $(shell find tests/cases -type f 2>/dev/null | sort)
-FUNC_SDC := constraints/func.sdc
-FUNC_PERIOD_NS := 8.695
+# The layout is closed for the 140 MHz grade and signed off at 140 and at 115 MHz. Both grades'
+# func constraints read constraints/func.sdc with their own period.
+FUNC_SDC := constraints/func_140.sdc
+FUNC_SDC_115 := constraints/func_115.sdc
+FUNC_SDC_FILES := $(FUNC_SDC) constraints/func.sdc constraints/common.sdc
+FUNC_PERIOD_NS := 7.142
 
 # CONTENT STAMPS
 # A stamp holds the hash of its inputs' names and contents and is rewritten only
@@ -33,12 +37,10 @@ include signoff/checks.mk
 include flow/power.mk
 include flow/integration.mk
 include flow/paths.mk
-include flow/eco_layout.mk
-include eco/eco.mk
 
 LAYOUT_PLACED_DEF ?= build/layout/placed.def
 
-.PHONY: help synth equiv equiv-placed equiv-final sim model cases early early-synth signoff signoff-front eco-front ci clean
+.PHONY: help synth equiv equiv-placed equiv-final sim model cases early early-synth signoff signoff-front signoff-front-115 ci clean
 
 help:
 	@echo "targets: synth equiv equiv-placed equiv-final sim model cases $(LAYOUT_TARGETS) early early-synth signoff ci clean"
@@ -74,53 +76,47 @@ cases:
 	python3 model/gen_cases.py
 
 # SIGN-OFF
+# Each grade has its configuration, and both judge the same netlist, layout and GDS.
+SIGNOFF_CONFIG := signoff/$(TOP)_140.toml
+SIGNOFF_CONFIG_115 := signoff/$(TOP).toml
+SIGNOFF_DENSITY_CONFIG := signoff/$(TOP)_density.toml
+SIGNOFF_DENSITY_OUT := build/signoff/$(TOP)_density
+
 early: $(LAYOUT_PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_PLACED_DEF)
 
 early-synth: $(SYNTH_NETLIST)
-	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out build/signoff/$(TOP).early-synth
+	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out build/signoff/$(TOP)_140.early-synth
 
 signoff-front:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP).front
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP)_140.front
 
-# The base layout and the ECO on it are both built and signed off. The kit's density rules run in a
-# configuration of their own, on the delivered GDS (the ECO's), beside the two sign-offs. Its one open
-# item is TopMetal2, the chip's layer, and any other miss fails it. The project's own checks, the
-# equivalence of the routed netlists and the ECO's exception list run after the sign-off command
-# whatever its verdict, and the target fails if any failed. SIGNOFF_ARGS=--record rewrites
-# runs/signoff.csv from the run.
+signoff-front-115:
+	signoff run $(SIGNOFF_CONFIG_115) --only design,bench --out build/signoff/$(TOP).front
+
+# Both grades and the kit's density rules run side by side on the one layout. The density run's one
+# open item is TopMetal2, the chip's layer, and any other miss fails it. The project's own checks and
+# the equivalence of the routed netlist run after the sign-off command whatever its verdict, and the
+# target fails if any failed. SIGNOFF_ARGS=--record rewrites runs/signoff.csv from both grades' runs.
 SIGNOFF_ARGS ?=
-SIGNOFF_ECO_CONFIG := signoff/$(TOP)_eco.toml
-SIGNOFF_DENSITY_CONFIG := signoff/$(TOP)_density.toml
-SIGNOFF_DENSITY_OUT := build/signoff/$(TOP)_density
 
-signoff: synth $(LAYOUT_FINAL_TARGETS) eco-synth
-	$(MAKE) --no-print-directory eco-layout
+signoff: synth $(LAYOUT_FINAL_TARGETS)
 	mkdir -p build/signoff
 	status=0; \
 	signoff run $(SIGNOFF_DENSITY_CONFIG) --only drc --out $(SIGNOFF_DENSITY_OUT) \
 	  > build/signoff/$(TOP)_density.log 2>&1 & density=$$!; \
-	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_ARGS) > build/signoff/$(TOP)_eco.log 2>&1 & eco=$$!; \
+	signoff run $(SIGNOFF_CONFIG_115) $(SIGNOFF_ARGS) > build/signoff/$(TOP).log 2>&1 & grade115=$$!; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	wait $$eco || status=1; \
-	grep -v '^        ' build/signoff/$(TOP)_eco.log; \
+	wait $$grade115 || status=1; \
+	grep -v '^        ' build/signoff/$(TOP).log; \
 	wait $$density || status=1; \
 	tail -n 4 build/signoff/$(TOP)_density.log; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory equiv-final || status=1; \
-	$(MAKE) --no-print-directory eco-equiv-patched || status=1; \
-	$(MAKE) --no-print-directory eco-equiv-final || status=1; \
-	$(MAKE) --no-print-directory eco-frozen-list-check || status=1; \
 	exit $$status
 
 # CI
-# The ECO's design and bench checks run on the patched copy of the sources.
-
-eco-front: eco-src
-	signoff run $(SIGNOFF_ECO_CONFIG) --only design,bench --out build/signoff/$(TOP)_eco.front
-
-ci: model signoff-front synth equiv early-synth $(CI_LAYOUT_TARGETS) equiv-placed eco-model eco-front
+ci: model signoff-front signoff-front-115 synth equiv early-synth $(CI_LAYOUT_TARGETS) equiv-placed
 
 clean:
 	rm -rf build/synth build/sim

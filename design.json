@@ -79,7 +79,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func_115.sdc"
     ]
   },
   "goal": null,

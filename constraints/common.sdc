@@ -66,11 +66,11 @@ set_input_delay {*}$ahb_clock -add_delay -min 0.0 $scan_controls
 
 # CROSSINGS
 # clk_dmap and hclk are unrelated. Each crossing is bounded from its launching
-# register to its capturing one at 8 ns without clock latency, so that the
-# handshake keeps its latency, and its hold check is cut. No other path between
-# the two clocks is excepted.
+# register to its capturing one at 7 ns without clock latency, under the 140 MHz
+# period, so that the handshake keeps its latency in both grades, and its hold
+# check is cut. No other path between the two clocks is excepted.
 proc bound_crossing {from to} {
-  set_max_delay 8.0 -ignore_clock_latency -from [get_cells $from] -to [get_cells $to]
+  set_max_delay 7.0 -ignore_clock_latency -from [get_cells $from] -to [get_cells $to]
   set_false_path -hold -from [get_cells $from] -to [get_cells $to]
 }
 

@@ -30,7 +30,7 @@ def plain(name):
 def read_settings(path, names=None):
     names = names or ["core_utilization", "core_aspect", "sram_channel", "sram_gap", "sram_halo", "sram_master",
              "cell_banks", "prior_banks", "scan_domains", "scan_map", "max_route_layer", "min_route_layer",
-             "pin_layer_horizontal", "pin_layer_vertical", "tech_lef", "cell_lef", "sram_lef"]
+             "tech_lef", "cell_lef", "sram_lef"]
     script = f"source {path}\n" + "".join(f'puts "{name}\\t[string map {{\\n " "}} [set {name}]]"\n' for name in names)
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
     if result.returncode != 0:
@@ -201,9 +201,6 @@ def check_settings(settings):
         fail("settings: the SRAMs have no keep-out")
     if settings["max_route_layer"] != "Metal5" or settings["min_route_layer"] != "Metal2":
         fail(f"settings: signals route on {settings['min_route_layer']} to {settings['max_route_layer']}, not Metal2 to Metal5")
-    for name in ("pin_layer_horizontal", "pin_layer_vertical"):
-        if settings[name] not in PIN_LAYERS:
-            fail(f"settings: {name} is {settings[name]}")
     domains = {clock: [int(chain) for chain in re.findall(r"\d+", chains)] for clock, chains in
                re.findall(r"(\S+)\s+\{([^}]*)\}", settings["scan_domains"])}
     if domains != CHAINS:

@@ -2,13 +2,11 @@ source flow/settings.tcl
 set corner $::env(FILL_CORNER)
 
 # ONE CORNER
-# The cell library is the platform's copy, as the sign-off reads it, so that the figures without
-# fill equal the sign-off's.
 set corner_libs [set ${corner}_libs]
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
-read_liberty $platform_dir/lib/[file tail [lindex $corner_libs 0]]
+read_liberty [lindex $corner_libs 0]
 read_liberty [lindex $corner_libs 1]
 set_thread_count $threads
 read_def $::env(FILL_LAYOUT)

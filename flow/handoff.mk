@@ -3,11 +3,9 @@
 # and corner, all from the final database. Each corner and mode is written in a session of its own.
 HANDOFF_DIR := build/handoff
 
-# The delivered block is the ECO's, so the views, the power and the integration data are read from
-# its layout and its patched sources.
-HANDOFF_LAYOUT ?= build/eco/layout
-HANDOFF_DESIGN ?= build/eco/design.json
-HANDOFF_SIGNOFF ?= build/signoff/$(TOP)_eco
+HANDOFF_LAYOUT ?= build/layout
+HANDOFF_DESIGN ?= design_140.json
+HANDOFF_SIGNOFF ?= build/signoff/$(TOP)_140
 HANDOFF_BASE = $(HANDOFF_DIR)/$(TOP)
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_CHECKS = $(HANDOFF_DIR)/readback

@@ -3,7 +3,7 @@
 # PNR, the place-and-route command that runs a Tcl script, comes from the tool include.
 LAYOUT_DIR := build/layout
 LAYOUT_NETLIST ?= build/synth/viseu_dmap.v
-LAYOUT_SDC ?= constraints/func.sdc
+LAYOUT_SDC ?= constraints/func_140.sdc
 LAYOUT_SHIFT_SDC ?= constraints/shift.sdc
 LAYOUT_THREADS ?= $(or $(TOOL_THREADS),4)
 LAYOUT_VIEWER ?= openroad
@@ -34,7 +34,7 @@ define layout_step
 endef
 
 LAYOUT_SETTINGS := flow/settings.tcl
-LAYOUT_SDC_FILES := $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(wildcard $(dir $(LAYOUT_SDC))common.sdc)
+LAYOUT_SDC_FILES := $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(wildcard $(addprefix $(dir $(LAYOUT_SDC)),func.sdc common.sdc))
 LAYOUT_STAMPS := $(LAYOUT_DIR)/stamps
 
 # CONTENT STAMPS

@@ -34,8 +34,8 @@ $(WORST_PATHS_DIR)/shift_fast.tsv: $(SIGNOFF_RUN)/parasitics/$(FAST_CORNER).spef
 # TABLES
 WORST_PATHS_TABLES = $(WORST_PATHS_DIR)/func_slow.tsv $(WORST_PATHS_DIR)/func_fast.tsv $(WORST_PATHS_DIR)/shift_fast.tsv
 
-$(HANDOFF_DIR)/worst_paths.rst: $(WORST_PATHS_TABLES) $(SIGNOFF_RUN)/report.json flow/worst_paths.py $(dir $(HANDOFF_DESIGN))src/rtl/$(TOP).sv
-	python3 flow/worst_paths.py --run $(SIGNOFF_RUN) --rtl $(dir $(HANDOFF_DESIGN))src/rtl/$(TOP).sv --out $@ \
+$(HANDOFF_DIR)/worst_paths.rst: $(WORST_PATHS_TABLES) $(SIGNOFF_RUN)/report.json flow/worst_paths.py rtl/$(TOP).sv
+	python3 flow/worst_paths.py --run $(SIGNOFF_RUN) --rtl rtl/$(TOP).sv --out $@ \
 	  --table setup func $(SLOW_CORNER) $(WORST_SETUP_COUNT) $(WORST_PATHS_DIR)/func_slow.tsv \
 	  --table hold func $(FAST_CORNER) $(WORST_HOLD_COUNT) $(WORST_PATHS_DIR)/func_fast.tsv \
 	  --table hold shift $(FAST_CORNER) $(WORST_HOLD_COUNT) $(WORST_PATHS_DIR)/shift_fast.tsv

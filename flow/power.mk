@@ -6,12 +6,12 @@ $(if $(CHECK_POWER_SIM),,$(error flow/power.mk needs the check commands, so incl
 POWER_DIR := build/power
 POWER_LAYOUT ?= $(HANDOFF_LAYOUT)/final.def
 POWER_SPEF ?= $(wildcard $(HANDOFF_LAYOUT)/final.spef)
-POWER_RUNS ?= $(ECO_CHECKS_DIR)/power
+POWER_RUNS ?= $(CHECKS_DIR)/power
 POWER_RESULTS := $(HANDOFF_DIR)/power.rst $(HANDOFF_DIR)/power.json
 POWER_INPUTS = flow/power_results.py signoff/checks/power.py signoff/checks/power.tcl signoff/checks/power_dump.sv \
   signoff/checks/parasitics.tcl signoff/checks/write_netlist.tcl signoff/checks/common.py flow/settings.tcl \
   $(CHECK_ACTIVITY_TCL) $(CHECK_MODELS) tools/checks.mk tools/tools.mk $(FUNC_SDC) constraints/common.sdc \
-  $(HANDOFF_DESIGN) $(ECO_RTL_FILES) $(ECO_BENCH_FILES) $(ECO_CASE_FILES)
+  $(HANDOFF_DESIGN) $(RTL_FILES) $(BENCH_FILES) $(CASE_FILES)
 
 $(POWER_DIR)/inputs.sha: $(POWER_LAYOUT) $(POWER_SPEF) $(POWER_INPUTS) FORCE
 	@$(content_stamp)

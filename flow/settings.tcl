@@ -1,17 +1,20 @@
 # KIT
-# The LEF views are the OpenROAD platform's, which sign-off reads too, and the Liberty views the kit's.
+# The flow times what the sign-off times. The cells' Liberty is the OpenROAD platform's copy. The
+# platform's SRAM view gives one max_capacitance without its unit, which the sign-off corrects, and
+# the kit's view is that corrected copy line for line.
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set library_dir $platform_dir/lib
+set sram_library_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set sram_lef $platform_dir/lef/$sram_master.lef
 set slow_libs [list \
-  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $kit_dir/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+  $library_dir/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $sram_library_dir/${sram_master}_slow_1p08V_125C.lib]
 set fast_libs [list \
-  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $kit_dir/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
+  $library_dir/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $sram_library_dir/${sram_master}_fast_1p32V_m55C.lib]
 set site CoreSite
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set tie_cells {sg13g2_tielo sg13g2_tiehi}
@@ -129,9 +132,7 @@ set sram_halo 5.0                  ;# rows kept off every SRAM edge
 set channel_register_reach 50.0    ;# farthest a channel register sits from its SRAM pin
 
 # PINS
-set pin_layer_horizontal Metal3
-set pin_layer_vertical Metal4
-set pin_edge_clearance 10.0        ;# from the SRAM stacks and the die corners
+set pin_reference flow/pins_release_1_2.tsv
 
 # POWER GRID
 set rail_width 0.44

@@ -18,11 +18,9 @@ foreach input [list $layout $spef $sdc] {
 }
 
 # ONE CORNER
-# The sign-off times with the platform's copy of the cell library, whose delays differ from the
-# kit's newer release that the layout stages read (0.19 ns of setup slack at slow), and with the
-# kit's SRAM view. Only this corner is loaded, because with both the fast corner gets slow delays.
+# Only this corner is loaded, because with both the fast corner gets slow delays.
 set corner_libs [set ${corner}_libs]
-set cell_lib $platform_dir/lib/[file tail [lindex $corner_libs 0]]
+set cell_lib [lindex $corner_libs 0]
 set sram_lib [lindex $corner_libs 1]
 read_lef $tech_lef
 read_lef $cell_lef

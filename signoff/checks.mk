@@ -3,9 +3,9 @@
 include tools/checks.mk
 
 CHECKS_DIR ?= build/checks
-CHECK_DESIGN ?= design.json
+CHECK_DESIGN ?= design_140.json
 CHECK_RUN := python3 -B signoff/checks/run_tool.py
-CHECKS := reset-x utilization scan-shift clock-tree idle-power
+CHECKS := reset-x utilization scan-shift clock-tree idle-power pins
 
 .PHONY: checks $(addprefix check-,$(CHECKS))
 
@@ -65,26 +65,11 @@ check-idle-power:
 	  --layout $(CHECK_POWER_LAYOUT) --spef "$(CHECK_POWER_SPEF)" --sdc $(FUNC_SDC) --limit-pct 15 --design $(CHECK_DESIGN) \
 	  --work $(CHECKS_DIR)/power
 
-# ECO'D BLOCK
-# The same checks on the ECO's layout and the patched RTL. Utilization is the patched netlist's at the
-# frozen floorplan, which the ECO keeps, and the scan check takes the chain lengths that the ECO
-# stage reports after stitching its new flops.
-ECO_CHECKS_DIR := build/eco/checks
-ECO_FLOORPLAN_DIR := build/eco/floorplan
+# PINS OF RELEASE 1.2
+# The block replaces release 1.2 in place, so every pin and supply shape keeps its position, layer,
+# side and order. The reference is release 1.2's routed DEF, written once by the check's --write.
+CHECK_PINS_LAYOUT ?= $(or $(wildcard build/layout/final.def),build/layout/3_pdn.def)
+CHECK_PINS_REFERENCE := flow/pins_release_1_2.tsv
 
-$(ECO_FLOORPLAN_DIR)/1_floorplan.def: LAYOUT_DIR := $(ECO_FLOORPLAN_DIR)
-$(ECO_FLOORPLAN_DIR)/1_floorplan.def: LAYOUT_NETLIST := build/eco/synth/$(TOP).v
-$(ECO_FLOORPLAN_DIR)/1_floorplan.def: build/eco/synth/$(TOP).v flow/floorplan.tcl flow/pins.tcl $(LAYOUT_SETTINGS)
-	$(call layout_step,flow/floorplan.tcl,1_floorplan)
-
-$(ECO_CHECKS_DIR)/stitch.log: build/eco/layout/reports/scan_chains.rpt
-	@mkdir -p $(@D)
-	sed -nE 's/^chain ([0-9]+) +([a-z_]+) +([0-9]+) flops,.*$$/scan: chain \1 on \2, \3 flops/p' $< > $@
-	test $$(grep -c '^scan: chain' $@) = 8
-
-.PHONY: eco-checks
-eco-checks: $(ECO_FLOORPLAN_DIR)/1_floorplan.def $(ECO_CHECKS_DIR)/stitch.log
-	$(MAKE) --no-print-directory checks CHECKS_DIR=$(ECO_CHECKS_DIR) CHECK_DESIGN=build/eco/design.json \
-	  CHECK_FLOORPLAN_DEF=$(ECO_FLOORPLAN_DIR)/1_floorplan.def CHECK_STITCH_LOG=$(ECO_CHECKS_DIR)/stitch.log \
-	  CHECK_SCAN_LAYOUT=build/eco/layout/final.def CHECK_TREE_LAYOUT=build/eco/layout/final.def CHECK_TREE_SPEF= \
-	  CHECK_POWER_LAYOUT=build/eco/layout/final.def CHECK_POWER_SPEF=
+check-pins:
+	@python3 -B signoff/checks/pins.py --layout $(CHECK_PINS_LAYOUT) --reference $(CHECK_PINS_REFERENCE)

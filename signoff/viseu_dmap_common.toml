@@ -1,3 +1,23 @@
+# LAYOUT
+# Both grades sign off the same netlist, layout and GDS.
+[files]
+synth = "build/synth/viseu_dmap.v"
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = [
+  "haddr[0]", "haddr[1]", "htrans[0]",
+  "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]",
+  "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]",
+  "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]",
+  "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]",
+  "hwdata[31]",
+]
+reason = "the slave decodes haddr[11:2] and takes a transfer on htrans[1], and no register holds write data above bit 8"
+
 # POWER
 # The sustained figure is the load window's, which the workload prints, not the average over reset,
 # load and the idle tail.
@@ -6,10 +26,7 @@ from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 
 # MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
+# Each grade's configuration adds its func mode.
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]

@@ -1,6 +1,6 @@
-include = ["signoff/viseu_dmap_eco.toml"]
+include = ["signoff/viseu_dmap_140.toml"]
 
 # DECKS
-# The kit's density rules on the delivered GDS, which is the ECO's, run with --only drc.
+# The kit's density rules on the delivered GDS, which both grades share, run with --only drc.
 [decks]
 density = true

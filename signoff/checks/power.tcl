@@ -11,8 +11,8 @@ read_lef $cell_lef
 read_lef $sram_lef
 set libraries {}
 dict for {cell_view sram_view} $views {
-  dict set libraries $cell_view [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib \
-    $kit_dir/sg13g2_sram/lib/${sram_master}_$sram_view.lib]
+  dict set libraries $cell_view [list $library_dir/sg13g2_stdcell_$cell_view.lib \
+    $sram_library_dir/${sram_master}_$sram_view.lib]
   foreach library [dict get $libraries $cell_view] {
     read_liberty -corner $cell_view $library
   }

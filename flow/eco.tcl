@@ -12,8 +12,7 @@ write_db $layout/6_eco.odb
 write_def $layout/6_eco.def
 
 # EXTRACTED TIMING
-set_extraction_rules_file $rcx_rules
-extract_parasitics -for_timing
+extract_corners $layout/6_eco.spef
 report_stage 6_eco_before
 
 # ROUTED REPAIR
@@ -37,5 +36,6 @@ if {$misses > 0} {
     -extract_args [list -ext_model_file $rcx_rules] -route_args [list -or_seed $route_seed]
   write_db $layout/6_eco.odb
   write_def $layout/6_eco.def
+  extract_corners $layout/6_eco.spef
   report_stage 6_eco
 }

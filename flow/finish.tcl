@@ -41,6 +41,5 @@ write_def $layout/final.def
 write_verilog -remove_cells $fill_cells $layout/final.v
 
 # FINAL TIMING
-set_extraction_rules_file $rcx_rules
-extract_parasitics -for_timing
+extract_corners $layout/final.spef
 report_stage 7_final

@@ -144,6 +144,28 @@ foreach side {west east} {
   create_blockage -region [list $x0 [expr {$bank_y(2) + $sram_height}] $x1 $bank_y(1)]
 }
 
+# The channels' wires leave at the open end and turn along the stack's inner edge, where the SRAMs
+# leave few vertical tracks. Cells packed up to that end left gcell edges over capacity at the prior
+# banks' lower channel. The placer therefore keeps the density down in front of each open end, and
+# puts no cells of its own into the channel's last stretch, where the fixed channel registers stay.
+foreach side {west east} {
+  if {$side eq "west"} {
+    set edge [expr {$stack_x(west) + $sram_width}]
+    set outside [list $edge [expr {$edge + $sram_mouth_depth}]]
+    set inside [list [expr {$edge - $sram_mouth_depth}] $edge]
+  } else {
+    set edge $stack_x(east)
+    set outside [list [expr {$edge - $sram_mouth_depth}] $edge]
+    set inside [list $edge [expr {$edge + $sram_mouth_depth}]]
+  }
+  foreach lower {3 1} {
+    set y0 [expr {$bank_y($lower) + $sram_height}]
+    set y1 $bank_y([expr {$lower - 1}])
+    create_blockage -region [list [lindex $outside 0] $y0 [lindex $outside 1] $y1] -max_density $sram_mouth_density
+    create_blockage -region [list [lindex $inside 0] $y0 [lindex $inside 1] $y1] -soft
+  }
+}
+
 # CHANNEL REGISTERS
 # A_DOUT has only what is left of the cycle after the read, so its capture register, and the
 # registers that drive A_DIN and A_ADDR, are fixed in the rows next to their pins. They are

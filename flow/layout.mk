@@ -14,7 +14,7 @@ LAYOUT_PICTURE ?= $(LAYOUT_DIR)/viseu_dmap.png
 LAYOUT_PICTURE_WIDTH ?= 1200
 
 LAYOUT_TARGETS := layout-floorplan layout-global layout-place layout-route-trial layout-cts layout-route layout-eco \
-  layout-final layout-gds layout-fill layout-picture layout-check
+  layout-final layout-timing layout-gds layout-fill layout-picture layout-check
 LAYOUT_FINAL_TARGETS := $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 CI_LAYOUT_TARGETS := layout-global layout-check chip-grid-check early
 
@@ -109,6 +109,42 @@ $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOU
 	$(call layout_step,flow/finish.tcl,7_final,LAYOUT_THREADS=$(LAYOUT_REPAIR_THREADS))
 	@cat $(LAYOUT_DIR)/reports/7_final_summary.rpt
 
+# FINAL TIMING, ONE CORNER AND MODE A SESSION
+# The stages above time both corners in one session, where the port budgets' reference register is
+# chosen over all of them, and the router's own extraction reads some SRAM input hold paths 0.04 ns
+# short of the sign-off's. The routed layout is therefore extracted and timed again as the sign-off
+# does it, in the open timer from the DEF, with each corner's capacitance scaled, one corner and mode
+# a session.
+LAYOUT_TIMER ?= openroad -exit -no_init -threads $(LAYOUT_THREADS)
+LAYOUT_TIMING_DIR := $(LAYOUT_DIR)/timing
+
+$(LAYOUT_TIMING_DIR)/nominal.spef: $(LAYOUT_DIR)/final.def flow/fill_extract.tcl
+	@mkdir -p $(@D)
+	@FILL_LAYOUT=$< FILL_SHAPES= FILL_SPEF=$@ LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	  $(LAYOUT_TIMER) flow/fill_extract.tcl > $(LAYOUT_TIMING_DIR)/extract.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_TIMING_DIR)/extract.log; exit 1; }
+	@! grep -E '^\[ERROR' $(LAYOUT_TIMING_DIR)/extract.log
+
+LAYOUT_CAPACITANCE_slow := 1.12
+LAYOUT_CAPACITANCE_fast := 0.88
+
+$(LAYOUT_TIMING_DIR)/%.spef: $(LAYOUT_TIMING_DIR)/nominal.spef
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(LAYOUT_CAPACITANCE_$*) PF/' $< > $@
+	grep -q '^\*C_UNIT $(LAYOUT_CAPACITANCE_$*) PF$$' $@
+
+define layout_timing_session
+$(LAYOUT_TIMING_DIR)/$(1)_$(2).rpt: $(LAYOUT_TIMING_DIR)/$(2).spef $(LAYOUT_DIR)/final.def flow/fill_timing.tcl \
+  $(LAYOUT_SDC_FILES) $(LAYOUT_SETTINGS)
+	@FILL_LAYOUT=$(LAYOUT_DIR)/final.def FILL_SPEF=$$< FILL_SDC=$(3) FILL_CORNER=$(2) FILL_REPORT=$$@ \
+	  LAYOUT_THREADS=$(LAYOUT_THREADS) $(LAYOUT_TIMER) flow/fill_timing.tcl > $(LAYOUT_TIMING_DIR)/$(1)_$(2).log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_TIMING_DIR)/$(1)_$(2).log; exit 1; }
+	@! grep -E '^\[ERROR|^\[WARNING STA-[0-9]+\] .* not found\.$$$$' $(LAYOUT_TIMING_DIR)/$(1)_$(2).log
+endef
+$(foreach corner,slow fast,$(eval $(call layout_timing_session,func,$(corner),$(LAYOUT_SDC))))
+$(foreach corner,slow fast,$(eval $(call layout_timing_session,shift,$(corner),$(LAYOUT_SHIFT_SDC))))
+
+LAYOUT_TIMING_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(LAYOUT_TIMING_DIR)/$(mode)_$(corner).rpt))
+
 # GDS
 # The routed DEF is streamed with the kit's cell and SRAM layouts under the design's own top cell,
 # and the fill stage draws its fill into that cell for the final GDS.
@@ -152,6 +188,8 @@ layout-cts: $(LAYOUT_DIR)/5_cts.odb
 layout-route: $(LAYOUT_DIR)/6_route.odb
 layout-eco: $(LAYOUT_DIR)/6_eco.odb
 layout-final: $(LAYOUT_DIR)/final.def
+layout-timing: $(LAYOUT_TIMING_REPORTS)
+	@for report in $^; do printf '%-22s %s\n' $$(basename $$report .rpt) "$$(tr '\n' ' ' < $$report)"; done
 layout-gds: $(LAYOUT_DIR)/routed.gds
 layout-fill: $(LAYOUT_DIR)/final.gds
 layout-picture: $(LAYOUT_PICTURE)

@@ -130,6 +130,8 @@ set sram_channel 80.0              ;# between the two pin edges of a pair
 set sram_gap 20.0                  ;# between the pairs, pinless edges face each other
 set sram_halo 5.0                  ;# rows kept off every SRAM edge
 set channel_register_reach 50.0    ;# farthest a channel register sits from its SRAM pin
+set sram_mouth_depth 30.0          ;# um on either side of a channel's open end
+set sram_mouth_density 50          ;# percent, the placer's ceiling there
 
 # PINS
 set pin_reference flow/pins_release_1_2.tsv
@@ -191,6 +193,32 @@ set route_seed 1
 # Since hold repair covers the shift mode, the placement leaves none.
 set route_overflow_allowed 0
 set rcx_rules $platform_dir/rcx_patterns.rules
+# The rules hold one nominal model. The sign-off scales its capacitance by these factors at each corner.
+set rcx_capacitance_scale {slow 1.12 fast 0.88}
+
+# Routed parasitics for every scene, with each corner's capacitance scaled as the sign-off scales it.
+# The nominal SPEF is kept beside the stage's database.
+proc extract_corners {spef} {
+  set_extraction_rules_file $::rcx_rules
+  extract_parasitics
+  write_spef $spef
+  set file [open $spef]
+  set nominal [read $file]
+  close $file
+  foreach {corner scale} $::rcx_capacitance_scale {
+    set text $nominal
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
+      error "$spef has no nominal capacitance unit"
+    }
+    set scaled [file rootname $spef]_$corner.spef
+    set file [open $scaled w]
+    puts -nonewline $file $text
+    close $file
+    foreach scene [list $corner shift_$corner] {
+      read_spef -corner $scene $scaled
+    }
+  }
+}
 
 # FINISH
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

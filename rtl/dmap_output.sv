@@ -25,9 +25,8 @@ module dmap_output
 
   // EXTRINSIC LLRS
   // Two bits above the metric width keep min1 - min0 - La x 2^12 + 2^11 exact for any pair of metrics.
-  logic [7:0]  bit_used;
-  logic [7:0]  limit;
-  logic [63:0] beat_data;
+  logic [7:0]      bit_used;
+  logic [7:0][8:0] clamped;
 
   always_comb begin
     case (point_mod)
@@ -38,9 +37,64 @@ module dmap_output
     endcase
   end
 
-  // LLR WIDTH LIMIT
+  // Every limit lies inside 9 bits, so a value clamped to -256 .. 255 saturates exactly as the full
+  // one. A missing hypothesis becomes a clamped extreme and an unused bit a zero, which the
+  // saturation then turns into +S, -S or 0.
   always_comb begin
-    case (point_llr_width)
+    for (int k = 0; k < 8; k++) begin
+      logic signed [METRIC_W+1:0] extrinsic;
+      logic signed [METRIC_W-12+1:0] rounded;
+      extrinsic = (METRIC_W+2)'(signed'(point_min[2*k+1])) - (METRIC_W+2)'(signed'(point_min[2*k]))
+                - ((METRIC_W+2)'(signed'(point_priors[8*k +: 8])) <<< 12) + (METRIC_W+2)'(2048);
+      rounded = extrinsic[METRIC_W+1:12];
+      if (rounded > 255) begin
+        clamped[k] = 9'sd255;
+      end else if (rounded < -256) begin
+        clamped[k] = -9'sd256;
+      end else begin
+        clamped[k] = rounded[8:0];
+      end
+      if (!point_seen[2*k+1]) begin
+        clamped[k] = 9'sd255;
+      end else if (!point_seen[2*k]) begin
+        clamped[k] = -9'sd256;
+      end
+      if (!bit_used[k]) begin
+        clamped[k] = 9'sd0;
+      end
+    end
+  end
+
+  // ROUNDED REGISTER
+  logic [7:0][8:0] rounded_llr;
+  logic            rounded_valid;
+  logic [1:0]      rounded_llr_width;
+  logic            rounded_pass_last;
+  logic            rounded_final;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rounded_valid <= 1'b0;
+    end else begin
+      rounded_valid <= point_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (point_valid) begin
+      rounded_llr <= clamped;
+      rounded_llr_width <= point_llr_width;
+      rounded_pass_last <= point_pass_last;
+      rounded_final <= point_final;
+    end
+  end
+
+  // SATURATION
+  logic [7:0]  limit;
+  logic [63:0] beat_data;
+
+  always_comb begin
+    case (rounded_llr_width)
       2'd0:    limit = 8'sd127;
       2'd1:    limit = 8'sd63;
       2'd2:    limit = 8'sd31;
@@ -50,62 +104,74 @@ module dmap_output
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      logic signed [METRIC_W+1:0] extrinsic;
-      logic signed [METRIC_W-12+1:0] rounded;
+      logic signed [8:0] value;
       logic [3:0] above;
       logic [3:0] below;
-      logic [7:0] llr;
-      extrinsic = (METRIC_W+2)'(signed'(point_min[2*k+1])) - (METRIC_W+2)'(signed'(point_min[2*k]))
-                - ((METRIC_W+2)'(signed'(point_priors[8*k +: 8])) <<< 12) + (METRIC_W+2)'(2048);
-      rounded = extrinsic[METRIC_W+1:12];
+      value = signed'(rounded_llr[k]);
       // Each width's bounds are compared against constants side by side, so the width only selects
-      // a flag and stays out of the carry path from the subtractor.
+      // a flag.
       for (int w = 0; w < 4; w++) begin
-        above[w] = rounded > (127 >>> w);
-        below[w] = rounded < -(127 >>> w);
+        above[w] = value > (127 >>> w);
+        below[w] = value < -(127 >>> w);
       end
-      if (above[point_llr_width]) begin
-        llr = limit;
-      end else if (below[point_llr_width]) begin
-        llr = -limit;
+      if (above[rounded_llr_width]) begin
+        beat_data[8*k +: 8] = limit;
+      end else if (below[rounded_llr_width]) begin
+        beat_data[8*k +: 8] = -limit;
       end else begin
-        llr = rounded[7:0];
+        beat_data[8*k +: 8] = value[7:0];
       end
-      if (!point_seen[2*k+1]) begin
-        llr = limit;
-      end else if (!point_seen[2*k]) begin
-        llr = -limit;
-      end
-      if (!bit_used[k]) begin
-        llr = 8'd0;
-      end
-      beat_data[8*k +: 8] = llr;
     end
   end
 
   // OUTPUT FIFO
-  // The port register is the head entry, so llr_valid and llr_data come straight from flops.
-  // The sequencer holds its points in flight to OUT_FIFO_DEPTH, so a beat always finds room.
-  localparam int STORE_DEPTH = OUT_FIFO_DEPTH - 1;
+  // The port register and the holding register are the last two entries, so llr_valid and llr_data
+  // come straight from flops. The sequencer holds its points in flight to OUT_FIFO_DEPTH, so a beat
+  // always finds room.
+  localparam int STORE_DEPTH = OUT_FIFO_DEPTH - 2;
   localparam int POINTER_W = $clog2(STORE_DEPTH);
   localparam int COUNT_W = $clog2(STORE_DEPTH + 1);
 
   logic [65:0]          store [STORE_DEPTH];
   logic [65:0]          store_head;
+  logic [65:0]          offer;            // store head, or the new beat past an empty store
+  logic [65:0]          hold;
+  logic                 hold_valid;
   logic [POINTER_W-1:0] write_pointer;
   logic [POINTER_W-1:0] read_pointer;
   logic [COUNT_W-1:0]   stored;
-  logic                 head_free;
+  logic                 port_free;
   logic                 store_empty;
-  logic                 to_head;
+  logic                 offer_valid;
   logic                 to_store;
   logic                 from_store;
 
-  assign head_free = !llr_valid || llr_ready;
+  assign port_free = !llr_valid || llr_ready;
   assign store_empty = stored == '0;
-  assign to_head = head_free && store_empty && point_valid;
-  assign to_store = point_valid && !to_head;
-  assign from_store = head_free && !store_empty;
+  assign offer = store_empty ? {rounded_final, rounded_pass_last, beat_data} : store_head;
+  assign offer_valid = !store_empty || rounded_valid;
+  assign from_store = !hold_valid && !store_empty;
+  assign to_store = rounded_valid && (hold_valid || !store_empty);
+
+  // SKID STAGE
+  // The store side takes the offer whenever the holding register is empty, and llr_ready only picks
+  // where it lands. That keeps the port delay of llr_ready off the store's pointers and head select.
+  // A ready that was registered for the port register alone would repeat or drop a beat at each
+  // change of llr_ready.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+    end else begin
+      hold_valid <= !port_free && (hold_valid || offer_valid);
+    end
+  end
+
+  // Loaded whenever empty, so that its data path has no llr_ready, and valid only through hold_valid.
+  always_ff @(posedge clk) begin
+    if (!hold_valid) begin
+      hold <= offer;
+    end
+  end
 
   // llr_last and llr_final are control outputs, so they are reset with llr_valid and never show unknown.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -113,18 +179,29 @@ module dmap_output
       llr_valid <= 1'b0;
       llr_last <= 1'b0;
       llr_final <= 1'b0;
-    end else if (head_free) begin
-      llr_valid <= !store_empty || point_valid;
-      if (from_store) begin
-        llr_last <= store_head[64];
-        llr_final <= store_head[65];
-      end else if (to_head) begin
-        llr_last <= point_pass_last;
-        llr_final <= point_final;
+    end else if (port_free) begin
+      llr_valid <= hold_valid || offer_valid;
+      if (hold_valid) begin
+        llr_last <= hold[64];
+        llr_final <= hold[65];
+      end else if (offer_valid) begin
+        llr_last <= offer[64];
+        llr_final <= offer[65];
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (port_free) begin
+      if (hold_valid) begin
+        llr_data <= hold[63:0];
+      end else if (offer_valid) begin
+        llr_data <= offer[63:0];
+      end
+    end
+  end
+
+  // STORE
   // The read covers the used entries only, so a pointer past the end gives no unknown value.
   always_comb begin
     store_head = '0;
@@ -135,20 +212,11 @@ module dmap_output
     end
   end
 
+  // Every beat is written at the write pointer, and only the pointer waits for the skid stage. The
+  // slot is free whenever the beat goes straight on, since the store is then empty.
   always_ff @(posedge clk) begin
-    if (from_store) begin
-      llr_data <= store_head[63:0];
-    end else if (to_head) begin
-      llr_data <= beat_data;
-    end
-  end
-
-  // Every beat is written at the write pointer, and only the pointer waits for llr_ready. That keeps
-  // the 4.3 ns port delay of llr_ready off the enables of the store. The slot is free whenever the
-  // beat goes straight to the head, since the store is then empty.
-  always_ff @(posedge clk) begin
-    if (point_valid) begin
-      store[write_pointer] <= {point_final, point_pass_last, beat_data};
+    if (rounded_valid) begin
+      store[write_pointer] <= {rounded_final, rounded_pass_last, beat_data};
     end
   end
 

@@ -25,9 +25,10 @@ package dmap_pkg;
   // CORE HANDOFF
   // Priors reach the candidate generator this many cycles after their point is issued.
   localparam int PRIOR_LAG = 6;
-  // QPSK at full rate keeps about 12 cycles of points in flight, plus one cycle of credit return and
-  // one spare entry: 14 entries at one point a cycle, 8 at one point every two cycles.
-  localparam int OUT_FIFO_DEPTH = (LANES >= 4) ? 14 : 8;
+  // A credit returns 15 cycles after its point is issued, counting the rounded register and the cycle
+  // of credit return. QPSK at full rate therefore needs 15 entries at one point a cycle and 8 at one
+  // point every two cycles. The port and holding registers count as entries.
+  localparam int OUT_FIFO_DEPTH = (LANES >= 4) ? 15 : 8;
   localparam int METRIC_W = 28;
   localparam int LANE_DEPTH = 4;   // lane registers from candidate to metric
 

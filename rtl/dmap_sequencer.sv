@@ -271,6 +271,7 @@ module dmap_sequencer
   logic [4:0]          spacing_load;
   logic [3:0]          point_bits;
   logic [CREDIT_W-1:0] credits;
+  logic [CREDIT_W-1:0] credits_left;     // credits after this cycle's issue
   logic                pass_open;
   logic                issue_go;
   logic                point_is_last;
@@ -284,6 +285,7 @@ module dmap_sequencer
   assign pass_is_last = (issue_pass == issue_last_pass);
   assign sample_pop = issue_go & (issue_index[0] | point_is_last);
   assign beat = llr_valid & llr_ready;
+  assign credits_left = credits - CREDIT_W'(issue_go);
 
   always_comb begin
     case (issue_block_mod)
@@ -318,7 +320,8 @@ module dmap_sequencer
     end else begin
       issue_valid <= issue_go;
       prior_read_valid <= issue_go;
-      credits <= credits - CREDIT_W'(issue_go) + CREDIT_W'(beat);
+      // The beat only selects between two counts, so the port delay of llr_ready meets no adder.
+      credits <= beat ? credits_left + 1'b1 : credits_left;
 
       // prior_ready rises only once the lanes can take the next pass's first point, so a write set
       // of any length, even a single prior_last write, meets the turnaround bound.

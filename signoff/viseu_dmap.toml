@@ -1,8 +1,12 @@
 include = ["signoff/viseu_dmap.limits.toml", "signoff/chip_grid.toml", "signoff/viseu_dmap_common.toml"]
 design = "design.json"
 
-# 115 MHZ GRADE
-# The layout closed for 140 MHz, timed with the 115 MHz period.
+# MODES
+# The 115 MHz grade times the layout that was closed for 140 MHz.
 [[mode]]
 name = "func"
 sdc = ["constraints/func_115.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]

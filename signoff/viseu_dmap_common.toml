@@ -25,12 +25,6 @@ reason = "the slave decodes haddr[11:2] and takes a transfer on htrans[1], and n
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 
-# MODES
-# Each grade's configuration adds its func mode.
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

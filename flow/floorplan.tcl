@@ -145,23 +145,25 @@ foreach side {west east} {
 }
 
 # The channels' wires leave at the open end and turn along the stack's inner edge, where the SRAMs
-# leave few vertical tracks. Cells packed up to that end left gcell edges over capacity at the prior
-# banks' lower channel. The placer therefore keeps the density down in front of each open end, and
-# puts no cells of its own into the channel's last stretch, where the fixed channel registers stay.
+# leave few vertical tracks. Cells packed up to that edge left gcell edges over capacity at the
+# mouths of the prior banks' lower channel. The placer therefore keeps the density down in a strip
+# along each stack's inner edge, and puts no cells of its own into each channel's last stretch,
+# where the fixed channel registers stay.
 foreach side {west east} {
   if {$side eq "west"} {
     set edge [expr {$stack_x(west) + $sram_width}]
     set outside [list $edge [expr {$edge + $sram_mouth_depth}]]
-    set inside [list [expr {$edge - $sram_mouth_depth}] $edge]
+    set inside [list [expr {$edge - $sram_channel_keepout}] $edge]
   } else {
     set edge $stack_x(east)
     set outside [list [expr {$edge - $sram_mouth_depth}] $edge]
-    set inside [list $edge [expr {$edge + $sram_mouth_depth}]]
+    set inside [list $edge [expr {$edge + $sram_channel_keepout}]]
   }
+  create_blockage -region [list [lindex $outside 0] $bank_y(3) [lindex $outside 1] [expr {$bank_y(0) + $sram_height}]] \
+    -max_density $sram_mouth_density
   foreach lower {3 1} {
     set y0 [expr {$bank_y($lower) + $sram_height}]
     set y1 $bank_y([expr {$lower - 1}])
-    create_blockage -region [list [lindex $outside 0] $y0 [lindex $outside 1] $y1] -max_density $sram_mouth_density
     create_blockage -region [list [lindex $inside 0] $y0 [lindex $inside 1] $y1] -soft
   }
 }

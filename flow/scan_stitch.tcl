@@ -276,6 +276,14 @@ foreach iterm $loads {
   $iterm disconnect
   $iterm connect $port_net
 }
+
+# Both modes hold scan_en constant, so repair sees no timing on the tree and sized every buffer
+# down to the smallest, which left the upper levels' long nets over the slew limit at slow.
+foreach inst [$block getInsts] {
+  if {[string match scan_en_tree_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 detailed_placement
 check_placement -verbose
 check_supplies

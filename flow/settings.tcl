@@ -130,8 +130,9 @@ set sram_channel 80.0              ;# between the two pin edges of a pair
 set sram_gap 20.0                  ;# between the pairs, pinless edges face each other
 set sram_halo 5.0                  ;# rows kept off every SRAM edge
 set channel_register_reach 50.0    ;# farthest a channel register sits from its SRAM pin
-set sram_mouth_depth 30.0          ;# um on either side of a channel's open end
-set sram_mouth_density 50          ;# percent, the placer's ceiling there
+set sram_mouth_depth 30.0          ;# um, strip along a stack's inner edge
+set sram_channel_keepout 60.0      ;# um into each channel from its open end
+set sram_mouth_density 50          ;# percent, the placer's ceiling along the edge
 
 # PINS
 set pin_reference flow/pins_release_1_2.tsv

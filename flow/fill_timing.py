@@ -4,11 +4,10 @@ import os
 import re
 import sys
 
-MODES = ("func", "shift")
-CORNERS = ("slow", "fast")
-
 parser = argparse.ArgumentParser(description="Tabulate worst slack without and with fill.")
 parser.add_argument("--dir", required=True)
+parser.add_argument("--modes", nargs="+", required=True)
+parser.add_argument("--corners", nargs="+", required=True)
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -53,8 +52,8 @@ if plain_nets != filled_nets:
 
 rows = []
 failed = []
-for mode in MODES:
-    for corner in CORNERS:
+for mode in args.modes:
+    for corner in args.corners:
         plain = read("plain", mode, corner)
         filled = read("filled", mode, corner)
         row = [mode, corner]

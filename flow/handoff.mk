@@ -1,24 +1,26 @@
 # HAND-OFF VIEWS
 # GDS, abstract LEF and netlist, SPEF for each corner, and an SDC and a timing model for each mode
-# and corner, all from the final database. Each corner and mode is written in a session of its own.
+# and corner, all from the final database. Each grade of func is a mode of its own, and each corner
+# and mode is written in a session of its own.
 HANDOFF_DIR := build/handoff
 
 HANDOFF_LAYOUT ?= build/layout
-HANDOFF_DESIGN ?= design_140.json
 HANDOFF_SIGNOFF ?= build/signoff/$(TOP)_140
 HANDOFF_BASE = $(HANDOFF_DIR)/$(TOP)
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_CHECKS = $(HANDOFF_DIR)/readback
 HANDOFF_CORNERS := slow fast
-HANDOFF_MODES := func shift
-HANDOFF_DATABASE = $(HANDOFF_LAYOUT)/final.odb
-HANDOFF_SDC_INPUTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+HANDOFF_MODES := func_140 func_115 shift
+
+# Constraints of each mode, the file read first
+HANDOFF_SDC_func_140 := constraints/func_140.sdc constraints/func.sdc constraints/common.sdc
+HANDOFF_SDC_func_115 := constraints/func_115.sdc constraints/func.sdc constraints/common.sdc
+HANDOFF_SDC_shift := constraints/shift.sdc constraints/common.sdc
 
 HANDOFF_VIEWS = $(HANDOFF_BASE).gds $(HANDOFF_BASE).lef $(HANDOFF_BASE).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BASE)_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BASE)_$(mode)_$(corner).sdc)) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BASE)_$(mode)_$(corner).lib))
-
 
 # A session fails on an error and on a constraint that names nothing, as a layout stage does. With a
 # fourth argument it fails on any warning too, which is how the netlist's SPEF and SDC are read back.
@@ -31,22 +33,33 @@ define handoff_step
 	$(if $(4),@! grep -E '^\[WARNING' $(HANDOFF_LOGS)/$(2).log)
 endef
 
-# VIEWS
-$(HANDOFF_BASE).gds: $(HANDOFF_LAYOUT)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
+# LAYOUT STAMPS
+# The views follow the content of the layout's files and the folder they come from, so that a layout
+# rebuilt unchanged rebuilds no view and another HANDOFF_LAYOUT rebuilds them even where its files
+# are older.
+HANDOFF_STAMPS = $(HANDOFF_DIR)/stamps
 
-$(HANDOFF_BASE).lef $(HANDOFF_BASE).v &: $(HANDOFF_DATABASE) flow/handoff_abstract.tcl $(LAYOUT_SETTINGS)
+$(HANDOFF_STAMPS)/final_%.sha: $(HANDOFF_LAYOUT)/final.% FORCE
+	@$(content_stamp)
+
+# VIEWS
+$(HANDOFF_BASE).gds: $(HANDOFF_STAMPS)/final_gds.sha
+	@mkdir -p $(@D)
+	cp $(HANDOFF_LAYOUT)/final.gds $@
+
+$(HANDOFF_BASE).lef $(HANDOFF_BASE).v &: $(HANDOFF_STAMPS)/final_odb.sha flow/handoff_abstract.tcl $(LAYOUT_SETTINGS)
 	$(call handoff_step,flow/handoff_abstract.tcl,abstract)
 
-$(HANDOFF_BASE)_%.spef: $(HANDOFF_LAYOUT)/final.def flow/handoff_extract.tcl $(LAYOUT_SETTINGS)
+$(HANDOFF_BASE)_%.spef: $(HANDOFF_STAMPS)/final_def.sha flow/handoff_extract.tcl $(LAYOUT_SETTINGS)
 	$(call handoff_step,flow/handoff_extract.tcl,extract_$*,HANDOFF_CORNER=$*)
 
-$(HANDOFF_BASE)_func_%.lib $(HANDOFF_BASE)_func_%.sdc: $(HANDOFF_BASE)_%.spef flow/handoff.tcl $(HANDOFF_SDC_INPUTS) $(LAYOUT_SETTINGS)
-	$(call handoff_step,flow/handoff.tcl,model_func_$*,HANDOFF_MODE=func HANDOFF_CORNER=$* HANDOFF_SDC=constraints/func.sdc)
-
-$(HANDOFF_BASE)_shift_%.lib $(HANDOFF_BASE)_shift_%.sdc: $(HANDOFF_BASE)_%.spef flow/handoff.tcl $(HANDOFF_SDC_INPUTS) $(LAYOUT_SETTINGS)
-	$(call handoff_step,flow/handoff.tcl,model_shift_$*,HANDOFF_MODE=shift HANDOFF_CORNER=$* HANDOFF_SDC=constraints/shift.sdc)
+define handoff_model
+$(HANDOFF_BASE)_$(1)_$(2).lib $(HANDOFF_BASE)_$(1)_$(2).sdc &: $(HANDOFF_BASE)_$(2).spef flow/handoff.tcl \
+  $(HANDOFF_SDC_$(1)) $(LAYOUT_SETTINGS)
+	$$(call handoff_step,flow/handoff.tcl,model_$(1)_$(2),HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
+	  HANDOFF_SDC=$(firstword $(HANDOFF_SDC_$(1))))
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(mode),$(corner)))))
 
 # READ-BACK
 # The views are read as the chip will read them, and a check that fails stops the hand-off.
@@ -69,29 +82,27 @@ $(HANDOFF_CHECKS)/chip_top.v: $(HANDOFF_BASE).v flow/handoff_wrapper.py
 # The netlist with each corner's SPEF and each mode's SDC, which also gives the table its netlist columns.
 HANDOFF_BLOCK_INPUTS = $(HANDOFF_BASE).v flow/handoff_block.tcl flow/handoff_groups.tcl $(LAYOUT_SETTINGS)
 
-$(HANDOFF_CHECKS)/block_func_%.rpt $(HANDOFF_CHECKS)/block_func_%.tcl: $(HANDOFF_BASE)_%.spef $(HANDOFF_BASE)_func_%.sdc \
-  $(HANDOFF_BLOCK_INPUTS)
-	$(call handoff_step,flow/handoff_block.tcl,block_func_$*,HANDOFF_MODE=func HANDOFF_CORNER=$* \
-	  HANDOFF_TABLE=$(HANDOFF_CHECKS)/block_func_$*.tcl HANDOFF_REPORT=$(HANDOFF_CHECKS)/block_func_$*.rpt,strict)
-
-$(HANDOFF_CHECKS)/block_shift_%.rpt $(HANDOFF_CHECKS)/block_shift_%.tcl: $(HANDOFF_BASE)_%.spef $(HANDOFF_BASE)_shift_%.sdc \
-  $(HANDOFF_BLOCK_INPUTS)
-	$(call handoff_step,flow/handoff_block.tcl,block_shift_$*,HANDOFF_MODE=shift HANDOFF_CORNER=$* \
-	  HANDOFF_TABLE=$(HANDOFF_CHECKS)/block_shift_$*.tcl HANDOFF_REPORT=$(HANDOFF_CHECKS)/block_shift_$*.rpt,strict)
+define handoff_block
+$(HANDOFF_CHECKS)/block_$(1)_$(2).rpt $(HANDOFF_CHECKS)/block_$(1)_$(2).tcl &: $(HANDOFF_BASE)_$(2).spef \
+  $(HANDOFF_BASE)_$(1)_$(2).sdc $(HANDOFF_BLOCK_INPUTS)
+	$$(call handoff_step,flow/handoff_block.tcl,block_$(1)_$(2),HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
+	  HANDOFF_TABLE=$(HANDOFF_CHECKS)/block_$(1)_$(2).tcl HANDOFF_REPORT=$(HANDOFF_CHECKS)/block_$(1)_$(2).rpt,strict)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_block,$(mode),$(corner)))))
 
 # The LEF and the timing model under a chip top that holds the block once, timed at the port budgets.
 HANDOFF_TOP_INPUTS = $(HANDOFF_CHECKS)/chip_top.v $(HANDOFF_BASE).lef flow/handoff_top.tcl flow/handoff_groups.tcl \
   $(LAYOUT_SETTINGS)
 
-$(HANDOFF_CHECKS)/top_func_%.rpt: $(HANDOFF_BASE)_func_%.lib $(HANDOFF_CHECKS)/block_func_%.tcl $(HANDOFF_TOP_INPUTS)
-	$(call handoff_step,flow/handoff_top.tcl,top_func_$*,HANDOFF_MODE=func HANDOFF_CORNER=$* \
-	  HANDOFF_WRAPPER=$(HANDOFF_CHECKS)/chip_top.v HANDOFF_TABLE=$(HANDOFF_CHECKS)/block_func_$*.tcl HANDOFF_REPORT=$@)
-	@cat $@
-
-$(HANDOFF_CHECKS)/top_shift_%.rpt: $(HANDOFF_BASE)_shift_%.lib $(HANDOFF_CHECKS)/block_shift_%.tcl $(HANDOFF_TOP_INPUTS)
-	$(call handoff_step,flow/handoff_top.tcl,top_shift_$*,HANDOFF_MODE=shift HANDOFF_CORNER=$* \
-	  HANDOFF_WRAPPER=$(HANDOFF_CHECKS)/chip_top.v HANDOFF_TABLE=$(HANDOFF_CHECKS)/block_shift_$*.tcl HANDOFF_REPORT=$@)
-	@cat $@
+define handoff_top
+$(HANDOFF_CHECKS)/top_$(1)_$(2).rpt: $(HANDOFF_BASE)_$(1)_$(2).lib $(HANDOFF_CHECKS)/block_$(1)_$(2).tcl \
+  $(HANDOFF_TOP_INPUTS)
+	$$(call handoff_step,flow/handoff_top.tcl,top_$(1)_$(2),HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
+	  HANDOFF_WRAPPER=$(HANDOFF_CHECKS)/chip_top.v HANDOFF_TABLE=$(HANDOFF_CHECKS)/block_$(1)_$(2).tcl \
+	  HANDOFF_REPORT=$$@)
+	@cat $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top,$(mode),$(corner)))))
 
 # The netlist's slack tables are kept beside the reports.
 .SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/block_$(mode)_$(corner).tcl))
@@ -111,5 +122,6 @@ $(HANDOFF_DIR)/readback.rpt: $(HANDOFF_READBACK)
 	  echo; echo "PORT GROUPS THROUGH THE MODEL"; \
 	  for report in $(filter $(HANDOFF_CHECKS)/top_%,$^); do echo; cat $$report; done; } > $@
 
-.PHONY: handoff
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/readback.rpt
+.PHONY: handoff handoff-views
+handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/readback.rpt
+handoff: handoff-views

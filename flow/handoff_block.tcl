@@ -53,11 +53,20 @@ if {$sourced > 0} {
 }
 read_sdc $sdc
 set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
+set periods {}
 if {$clocks ne {clk_dmap hclk}} {
   lappend faults "$sdc defines the clocks {$clocks}"
+} else {
+  foreach {clock period} [dict get $mode_periods $mode] {
+    set written [get_property [get_clocks $clock] period]
+    if {abs($written - $period) > 1e-4} {
+      lappend faults "$sdc has $clock at $written ns, not the $mode period of $period ns"
+    }
+    lappend periods [format "%s %g ns" $clock $written]
+  }
 }
 puts $report [format "%s SDC on the netlist at %s, %d commands, %d source commands, clocks %s" \
-  $mode $corner $commands $sourced [join $clocks ", "]]
+  $mode $corner $commands $sourced [join $periods ", "]]
 
 # PORT GROUPS
 # Slack and timed ports of each group from the netlist, for the model's table to set beside its own.

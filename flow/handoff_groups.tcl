@@ -1,7 +1,8 @@
 # PORT GROUPS
-# Each row is a group, its direction, clock, budget in ns in func and in shift, and its ports. A
-# budget of half is half the clock period. The datapath reset has no budget in func, because it is
-# bounded from the port to its synchronizer, and the row gives that bound as bound:8.0.
+# Each row is a group, its direction, clock, budget in ns in func and in shift, and its ports. Both
+# func grades share the func budgets. A budget of half is half the clock period. The datapath reset
+# has no budget in func, because it is bounded from the port to its synchronizer, and the row gives
+# that bound as bound:7.0.
 set port_groups {
   {{cell stream in}  in  clk_dmap 3.5       20.0 {cell_valid cell_first cell_data[*]}}
   {{cell stream out} out clk_dmap 3.5       20.0 {cell_ready}}
@@ -16,12 +17,22 @@ set port_groups {
   {{scan out}        out clk_dmap half      half {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}}
   {{scan out}        out hclk     half      half {scan_out[7]}}
   {{resets}          in  hclk     8.0       20.0 {hresetn}}
-  {{resets}          in  clk_dmap bound:8.0 20.0 {dmap_rst_n}}
+  {{resets}          in  clk_dmap bound:7.0 20.0 {dmap_rst_n}}
 }
 
 # MODES
-set mode_periods {func {clk_dmap 8.695 hclk 20.0} shift {clk_dmap 40.0 hclk 40.0}}
-set mode_cases {func {scan_en 0 scan_mode 0} shift {scan_en 1 scan_mode 1}}
+# Each mode's clock periods, case values and column of budgets.
+set mode_periods {
+  func_140 {clk_dmap 7.142 hclk 20.0}
+  func_115 {clk_dmap 8.695 hclk 20.0}
+  shift    {clk_dmap 40.0 hclk 40.0}
+}
+set mode_cases {
+  func_140 {scan_en 0 scan_mode 0}
+  func_115 {scan_en 0 scan_mode 0}
+  shift    {scan_en 1 scan_mode 1}
+}
+set mode_budgets {func_140 func func_115 func shift shift}
 
 proc group_names {} {
   set names {}

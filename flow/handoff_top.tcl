@@ -81,7 +81,7 @@ set covered [concat [dict keys [dict get $mode_periods $mode]] [dict keys [dict 
 foreach row $port_groups {
   lassign $row group direction clock func_budget shift_budget patterns
   set group_ports [get_ports $patterns]
-  set budget [dict get [list func $func_budget shift $shift_budget] $mode]
+  set budget [dict get [list func $func_budget shift $shift_budget] [dict get $mode_budgets $mode]]
   if {$budget eq "half"} {
     set budget [expr {0.5 * [dict get $mode_periods $mode $clock]}]
   }

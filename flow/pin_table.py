@@ -388,7 +388,7 @@ def main():
         pins.append(pin)
 
     header = ["Pin", "Side", "Layer", "First (um)", "Last (um)", "Direction", "Clock"] + \
-        [f"Budget {mode} (ns)" for mode, _ in modes]
+        [f"Budget {mode.replace('_', ' ')} (ns)" for mode, _ in modes]
     lines = []
     for row in group_rows(pins):
         lines.append([row["name"], row["side"], row["layer"], f"{row['first']:.2f}", f"{row['last']:.2f}",

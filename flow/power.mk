@@ -1,26 +1,44 @@
 # POWER RESULTS
-# Power of the workload's load and idle windows at each corner, for the hand-off, from the idle
-# power check's gate-level runs while their inputs are unchanged.
+# Power of the workload's load and idle windows at each corner, for each speed grade, from gate-level
+# runs at that grade's clk_dmap period. The idle power check runs the 140 MHz grade, and its runs
+# serve here while their inputs are unchanged. The 115 MHz grade has a run folder of its own.
 $(if $(CHECK_POWER_SIM),,$(error flow/power.mk needs the check commands, so include it after signoff/checks.mk))
 
 POWER_DIR := build/power
 POWER_LAYOUT ?= $(HANDOFF_LAYOUT)/final.def
 POWER_SPEF ?= $(wildcard $(HANDOFF_LAYOUT)/final.spef)
-POWER_RUNS ?= $(CHECKS_DIR)/power
-POWER_RESULTS := $(HANDOFF_DIR)/power.rst $(HANDOFF_DIR)/power.json
-POWER_INPUTS = flow/power_results.py signoff/checks/power.py signoff/checks/power.tcl signoff/checks/power_dump.sv \
-  signoff/checks/parasitics.tcl signoff/checks/write_netlist.tcl signoff/checks/common.py flow/settings.tcl \
-  $(CHECK_ACTIVITY_TCL) $(CHECK_MODELS) tools/checks.mk tools/tools.mk $(FUNC_SDC) constraints/common.sdc \
-  $(HANDOFF_DESIGN) $(RTL_FILES) $(BENCH_FILES) $(CASE_FILES)
+POWER_GRADES := 140 115
+POWER_COMMON_INPUTS = flow/power_results.py signoff/checks/power.py signoff/checks/power.tcl \
+  signoff/checks/power_dump.sv signoff/checks/parasitics.tcl signoff/checks/write_netlist.tcl \
+  signoff/checks/common.py flow/settings.tcl $(CHECK_ACTIVITY_TCL) $(CHECK_MODELS) tools/checks.mk tools/tools.mk \
+  constraints/func.sdc constraints/common.sdc $(RTL_FILES) $(BENCH_FILES) $(CASE_FILES)
 
-$(POWER_DIR)/inputs.sha: $(POWER_LAYOUT) $(POWER_SPEF) $(POWER_INPUTS) FORCE
-	@$(content_stamp)
+# Grades
+POWER_DESIGN_140 := design_140.json
+POWER_SDC_140 := $(FUNC_SDC)
+POWER_RUNS_140 ?= $(CHECKS_DIR)/power
+POWER_DESIGN_115 := design.json
+POWER_SDC_115 := $(FUNC_SDC_115)
+POWER_RUNS_115 ?= $(POWER_DIR)/runs_115
 
-$(POWER_RESULTS) &: $(POWER_DIR)/inputs.sha
+define power_grade
+$(POWER_DIR)/inputs_$(1).sha: $(POWER_LAYOUT) $(POWER_SPEF) $(POWER_COMMON_INPUTS) $(POWER_DESIGN_$(1)) \
+  $(POWER_SDC_$(1)) FORCE
+	@$$(content_stamp)
+
+$(HANDOFF_DIR)/power_$(1).rst $(HANDOFF_DIR)/power_$(1).json &: $(POWER_DIR)/inputs_$(1).sha
 	python3 -B flow/power_results.py --simulator "$(CHECK_POWER_SIM)" --rtl-simulator "$(CHECK_SIM)" \
 	  --pnr "$(CHECK_PNR)" --activity $(CHECK_ACTIVITY_TCL) --models $(CHECK_MODELS) \
-	  --layout $(POWER_LAYOUT) --spef "$(POWER_SPEF)" --sdc $(FUNC_SDC) --design $(HANDOFF_DESIGN) --runs $(POWER_RUNS) \
-	  --work $(POWER_DIR) --rst $(HANDOFF_DIR)/power.rst --json $(HANDOFF_DIR)/power.json
+	  --layout $(POWER_LAYOUT) --spef "$(POWER_SPEF)" --sdc $(POWER_SDC_$(1)) --design $(POWER_DESIGN_$(1)) \
+	  --runs $(POWER_RUNS_$(1)) --work $(POWER_DIR)/$(1) \
+	  --rst $(HANDOFF_DIR)/power_$(1).rst --json $(HANDOFF_DIR)/power_$(1).json
+
+.PHONY: power-results-$(1)
+power-results-$(1): $(HANDOFF_DIR)/power_$(1).rst
+endef
+$(foreach grade,$(POWER_GRADES),$(eval $(call power_grade,$(grade))))
+
+POWER_RESULTS := $(foreach grade,$(POWER_GRADES),$(HANDOFF_DIR)/power_$(grade).rst $(HANDOFF_DIR)/power_$(grade).json)
 
 .PHONY: power-results
 power-results: $(POWER_RESULTS)

@@ -83,6 +83,8 @@ if {$unloaded != $listed} {
 set table [open $::env(PATHS_TABLE) w]
 puts $table [join [list layout $layout] \t]
 puts $table [join [list spef $spef] \t]
+puts $table [join [list sdc $sdc] \t]
+puts $table [join [list period [get_property [get_clocks clk_dmap] period]] \t]
 puts $table [join [list worst [format %.6f [expr {[sta::worst_slack_cmd $side] * 1e9}]]] \t]
 puts $table [join [list unloaded $unloaded] \t]
 report_checks -path_delay $side -group_path_count [expr {2 * $count}] -endpoint_path_count 1 \

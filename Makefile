@@ -113,7 +113,14 @@ signoff: synth $(LAYOUT_FINAL_TARGETS)
 	tail -n 4 build/signoff/$(TOP)_density.log; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory equiv-final || status=1; \
+	$(MAKE) --no-print-directory timing-compare || status=1; \
 	exit $$status
+
+# The flow's routed slacks, from the layout-timing stage, against the 140 MHz sign-off's, within 50 ps.
+.PHONY: timing-compare
+timing-compare: layout-timing
+	python3 flow/compare_timing.py --timing $(LAYOUT_TIMING_DIR) --summary $(LAYOUT_DIR)/reports/7_final_summary.rpt \
+	  --signoff build/signoff/$(TOP)_140/report.json | tee build/signoff/timing_compare.rst
 
 # CI
 ci: model signoff-front signoff-front-115 synth equiv early-synth $(CI_LAYOUT_TARGETS) equiv-placed

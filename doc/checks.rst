@@ -4,7 +4,7 @@ Viseu-DMAP own checks
 Viseu-DMAP is signed off by the sign-off command, which judges timing, the
 electrical limits, IR drop, DRC, LVS, the testbench on RTL and netlists,
 coverage, mutants and equivalence. A few targets of the specification lie
-outside what it measures. We cover them with five short scripts in
+outside what it measures. We cover them with six short scripts in
 ``signoff/checks/``, run from the project's root by make.
 
 Each check prints one line that starts with ``PASS`` or ``FAIL`` and gives its
@@ -13,12 +13,9 @@ a line it cannot parse, a crash or a time-out) prints ``FAIL`` with the
 reason. No check builds the layout. Each reads what the flow has left in
 ``build/layout`` and works in ``build/checks``.
 
-``make eco-checks`` runs the same five checks on the LLR width ECO, in
-``build/eco/checks``: the reset and idle-power runs take the patched sources,
-scan shift and the clock tree read the ECO's routed DEF, and utilization reads
-the patched netlist placed by the frozen floorplan script, since the ECO keeps
-the floorplan. The scan check takes the chain lengths that the ECO stage
-reports after it has stitched its new flops.
+The checks judge the 140 MHz grade, whose period the layout is closed at. The
+idle-power runs take that grade's design description (``design_140.json``),
+and the clock-tree check its constraints.
 
 Checks
 ------
@@ -33,10 +30,12 @@ scan-shift   length of every chain in shift mode, and its clock    the stitched 
 clock-tree   insertion delay to every register clock pin at slow,  skew 0.3 ns,           ``final.def``, else ``5_cts.odb``
              largest and smallest, and their difference            insertion 2.5 ns
 idle-power   standard-cell power in the idle window over that in   15%                    ``final.def``, else ``5_cts.odb``
-             the load window, typical corner
+             the load window, typical corner, 140 MHz
+pins         every pin shape's position, layer and edge, and the   equal to release 1.2   ``final.def``, else ``3_pdn.def``
+             order of the signal pins along each edge
 ============ ===================================================== ====================== ======================================
 
-``make checks`` runs all five and closes with ``checks: N passed, N failed``.
+``make checks`` runs all six and closes with ``checks: N passed, N failed``.
 ``make check-NAME`` runs one. The power check takes about 25 minutes on a busy
 machine, and the others under a minute each. Its load window dumps about
 11 GB, and the reader holds the whole dump in memory, so the power check needs
@@ -106,9 +105,7 @@ The bounds, for both clocks, are:
   entry, so two registers behind different gates share almost none of their
   clock paths, and 5% OCV on launch and capture costs them about 10% of the
   insertion delay. At 2.5 ns that is 0.25 ns, within the 260 ps setup
-  uncertainty. The bound also leaves the decoder ports their share of the
-  period: 8.695 - 4.3 - 0.26 = 4.135 ns cover insertion, clock-to-Q (about
-  0.5 ns at slow) and the wire to the east edge.
+  uncertainty.
 
 The skew of the port registers against 2% of the period is judged by the
 sign-off command, not here.
@@ -137,6 +134,19 @@ A routed layout is measured with extracted parasitics. Before routing, the
 clock tree stage is measured with placement estimates, and the result is
 marked as an estimate. A layout that changes while the check runs fails it.
 
+Pins of release 1.2
+-------------------
+
+The block must replace release 1.2 in place, so the check compares every pin
+of the layout with a table of release 1.2's routed pins
+(``flow/pins_release_1_2.tsv``). The table was written once by the check
+itself (``--write``) from release 1.2's routed DEF, built at tag v1.2. It holds
+one row for each shape of each pin, supplies included, with its layer, its
+rectangle on the die in um and the edge that it touches. The layout's rows must
+equal the table's, and the signal pins must keep their order along each edge.
+The flow places every signal pin from the same table, and the supply pins come
+from the unchanged power grid script, so the check shows that neither has moved.
+
 How each check was seen to fail
 -------------------------------
 
@@ -153,6 +163,8 @@ scan-shift   a netlist copy in which the second flop of chain 3 takes     FAIL, 
 clock-tree   ``4_4_placed.odb``, which has no clock tree                  FAIL, clk_dmap skew 39.7 ns
 idle-power   a testbench copy that prints an idle window 1 ms into the     FAIL, idle 30.512 mW is 106.5% of full load 28.652 mW
              load window, named by a copy of ``design.json``
+pins         a copy of release 1.2's routed DEF with ``llr_ready`` moved  FAIL, 1 pin differs from the reference (``llr_ready``)
+             0.84 um along the east edge
 ============ ============================================================ ===========================================================
 
 Each script was also seen to fail with a clear message on a missing input.

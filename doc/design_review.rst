@@ -137,8 +137,32 @@ E5    LLR_WIDTH written while a block is in  medium   Defined: the block keeps t
       flight: no port tells the decoder               with ``cell_first``. Software changes the    its width through both passes; the
       which block the new width reaches.              width only with ENABLE 0 and BUSY 0, in the  change sequence)
                                                       sequence of the interface notes.
+S1    Decoder output ports at 140 MHz: the   high     Budgets count from the mean clock arrival    The 140 MHz sign-off's clocks check
+      4.3 ns budget leaves 7.142 - 4.3 -              at the registers. The port registers sit     (arrival spread) and its output
+      0.26 = 2.58 ns for clock to output,             near the east edge within 0.5 ns of the      setup and hold results in both modes
+      port buffer and wire, and an early              mean, and no early clock branch feeds them.  at both corners
+      clock branch would break output hold
+      at fast.
+S2    Crossings and ``dmap_rst_n`` bounded   high     Every crossing and the reset's wire to its   The sdc check of both grades'
+      at 8.0 ns pass at 115 MHz and exceed            synchronizer are bounded at 7.0 ns in the    sign-offs (largest max delay 7.0 ns)
+      one period at 140 MHz.                          constraints that both grades share.
+S3    The new flops raise the starting       medium   Offsets from the RTL: the holding register   The own utilization check at the
+      utilization above the half point in             replaces a store entry and the clamped       140 MHz floorplan
+      release 1.2's outline.                          9-bit values are registered, not the
+                                                      30-bit differences.
+S4    ``llr_ready`` registered in front of   high     A true skid stage: the port register and a   The locked bench's back-pressure runs
+      the port register alone takes a beat            holding register take ``llr_ready`` through  (random ``llr_ready``) and the
+      twice or drops one.                             a 2:1 select, and the store sees the         mutants on the changed RTL; a copy
+                                                      holding register's registered state. The     with the ready registered alone
+                                                      holding entry counts in OUT_FIFO_DEPTH and   fails the stress run
+                                                      the credits.
+S5    A sign-off rerun of an earlier tag     low      The README says that the earlier releases'   README (the lock check run on a
+      today fails, because the lock now               layouts rebuild from their tags and their    checkout of each tag)
+      holds the later testbench and the               records stand as run, and why a rerun fails
+      140 MHz limits.                                 the lock check.
 ===== ====================================== ======== ============================================ =====================================
 
+S1 to S5 come from a review of the plan for the 140 MHz grade.
 E1 to E5 come from a review of the LLR width change and of its ECO plan.
 R11 to R14 come from a second review of the specification against the requirements.
 R15 to R23 come from a review of the changes for R11 to R14, from the

@@ -3,9 +3,31 @@ Viseu-DMAP integration notes
 
 Viseu-DMAP is delivered as one flat hard macro, ``viseu_dmap``, of 2,324.64 x
 1,425.06 um. Its ports and registers are specified in the interface notes.
-``make handoff`` writes every view from the routed database of the LLR width
-ECO, which is the block delivered, and reads each one back as the chip will
-read it.
+Release 2.0 is one layout in two speed grades, clk_dmap at 140 MHz (7.142 ns)
+and at 115 MHz (8.695 ns). ``make handoff`` writes every view from the routed
+database and reads each one back as the chip will read it.
+
+Replacing release 1.2
+---------------------
+
+Release 2.0 has release 1.2's outline, pins, supply straps, function and
+registers, so it takes release 1.2's place without a change to the chip's
+floorplan, grid or wiring. A chip that takes it must change the following:
+
+- Clocks. clk_dmap may run at up to 140 MHz (7.142 ns) with the 140 MHz
+  grade's SDC, or stay at 115 MHz with the 115 MHz grade's. hclk stays at
+  50 MHz and scan shift at 25 MHz.
+- Port timing. The port budgets are the same in ns in both grades (cell
+  stream 3.5 ns, decoder ports 4.3 ns, AHB 8 ns), so at 140 MHz the chip's
+  side of each decoder port keeps 4.3 ns of a shorter period. The datapath
+  reset is bounded at 7 ns, against 8 ns in release 1.2. The chip reads the
+  new timing models and SDCs; the arcs differ from release 1.2's.
+- Clock insertion delays. The chip's tree must balance against the delays of
+  "Clock insertion delay" below, which are release 2.0's own.
+- Power. The budget rises with the clock, see "Power".
+- Latency. The extrinsic stream is one cycle later after each point (35
+  cycles of decoder turnaround against 34, within the 40 of the interface
+  notes). Throughput, the handshakes and every beat are unchanged.
 
 Hand-off views
 --------------
@@ -17,9 +39,12 @@ Layout          ``viseu_dmap.gds``, the routed stream with the block's fill
 Abstract        ``viseu_dmap.lef``
 Netlist         ``viseu_dmap.v``, without fill cells
 Parasitics      ``viseu_dmap_slow.spef`` and ``viseu_dmap_fast.spef``
-Constraints     ``viseu_dmap_<mode>_<corner>.sdc``, func and shift at slow and fast
-Timing models   ``viseu_dmap_<mode>_<corner>.lib``, func and shift at slow and fast
-Power           ``power.rst`` and ``power.json``, the tables of "Power" below
+Constraints     ``viseu_dmap_<mode>_<corner>.sdc``, func_140, func_115 and shift at
+                slow and fast
+Timing models   ``viseu_dmap_<mode>_<corner>.lib``, func_140, func_115 and shift at
+                slow and fast
+Power           ``power_140.rst``, ``power_115.rst`` and their ``.json``, the tables
+                of "Power" below
 Pins and clocks ``pin_table.rst``, ``insertion_slow.rpt`` and ``insertion_fast.rpt``
 Read-back       ``readback.rpt``
 =============== ==================================================================
@@ -42,7 +67,10 @@ Read-back       ``readback.rpt``
   and mode, so the fast model carries the fast clock-to-output times. A model
   leaves out the exceptions that end inside the block. In func,
   ``dmap_rst_n`` therefore shows setup and hold arcs at clk_dmap, and the chip
-  must bound it at 8 ns and cut its hold check, as the block's SDC does.
+  must bound it at 7 ns and cut its hold check, as the block's SDC does in
+  both grades.
+- The func models of the two grades hold the same arcs, since the layout is
+  one. The grade is in the SDC, whose clk_dmap period differs.
 - Ten ``hrdata`` bits, ``hreadyout`` and ``hresp`` are driven from tie cells,
   and ``haddr[1:0]``, ``htrans[0]`` and ``hwdata[31:9]`` are not read, so these
   ports have no arcs in the models.
@@ -53,13 +81,13 @@ SDC reads onto the netlist without a warning, and every fast model is faster
 than its slow one. It then times a chip top that holds the block once, through
 the LEF and the models, with the port budgets below as the outside delays and
 the outside registers clocked at the model's longest clock tree path. Every
-port group meets setup and hold in both modes at both corners. In the
-release's read-back the least setup slack is +0.454 ns (func at slow, on
-``llr_ready``) and the least hold slack +0.132 ns through the models and
-+0.111 ns on the netlist with its SPEF (at fast, on the AHB inputs). The
-models' clock tree paths, which the chip's tree must allow for, are 0.615 to
-1.655 ns on clk_dmap and 0.355 to 0.374 ns on hclk at slow, and 0.291 to
-0.783 ns and 0.166 to 0.182 ns at fast.
+port group meets setup and hold in every mode at both corners. In release
+2.0's read-back the least setup slack is +0.699 ns (func at 140 MHz at slow, on
+``llr_ready``) and the least hold slack +0.105 ns through the models and
++0.088 ns on the netlist with its SPEF (at fast, on the resets). The models'
+clock tree paths, which the chip's tree must allow for, are 0.704 to 1.648 ns
+on clk_dmap and 0.509 to 0.516 ns on hclk at slow, and 0.351 to 0.827 ns and
+0.228 to 0.239 ns at fast.
 
 Placement and pins
 ------------------
@@ -72,9 +100,11 @@ Placement and pins
 - AHB, ``irq``, both clocks, both resets and the scan ports sit on the north
   edge between the two SRAM stacks.
 - Signal pins are 0.72 x 0.20 um rectangles at the die edge, on Metal3 on the
-  west and east edges and on Metal4 on the north edge. The pin placer orders
-  them by the cells they reach, so the bits of a bus are not in bit order
-  along the edge, and the chip's wiring must follow the pin table.
+  west and east edges and on Metal4 on the north edge. Every pin, supplies
+  included, stands exactly where release 1.2 has it, so release 2.0 drops into
+  release 1.2's place. The pin placer of release 1.0 ordered them by the cells
+  they reach, so the bits of a bus are not in bit order along the edge, and
+  the chip's wiring must follow the pin table.
 - The block uses Metal1 to TopMetal1, and its LEF obstructs them over the
   whole outline. The chip may route over the block on TopMetal2 only, which
   carries its grid.
@@ -87,8 +117,8 @@ Placement and pins
   1.64 um).
 
 The pin table below is generated by ``make handoff`` (flow/pin_table.py) from
-the final DEF and both modes' constraints, and checked against the abstract
-LEF. Offsets are pin centres in um from the die's lower-left corner, along the
+the final DEF and the constraints of both grades and of shift, and checked
+against the abstract LEF. Offsets are pin centres in um from the die's lower-left corner, along the
 edge (y on the west and east edges, x on the north edge), and ``bus[a:b]`` has
 bit a at the first offset. The budget is the external delay the block was
 closed against, counted from the mean clock arrival at the block's registers,
@@ -125,7 +155,8 @@ Supplies
 Clocks and resets
 -----------------
 
-- ``clk_dmap`` (115 MHz) and ``hclk`` (50 MHz) are asynchronous. Every path
+- ``clk_dmap`` (140 MHz or 115 MHz by grade) and ``hclk`` (50 MHz) are
+  asynchronous. Every path
   between them is a synchronized crossing inside the block.
 - ``dmap_rst_n`` can be asserted at any time and is released inside the block
   through a synchronizer. It must stay low for at least three hclk cycles with
@@ -161,27 +192,35 @@ without derates (``insertion_slow.rpt`` and ``insertion_fast.rpt``).
 ========= ========= ===== ======================= =======================
 Clock     Sinks     Count Slow min / mean / max   Fast min / mean / max
 ========= ========= ===== ======================= =======================
-clk_dmap  registers 5,146 1.540 / 1.634 / 1.755   0.697 / 0.757 / 0.822
-clk_dmap  SRAMs     8     0.747 / 0.791 / 0.875   0.349 / 0.384 / 0.452
-hclk      registers 116   0.458 / 0.462 / 0.464   0.207 / 0.211 / 0.214
+clk_dmap  registers 5,224 1.564 / 1.626 / 1.729   0.714 / 0.766 / 0.856
+clk_dmap  SRAMs     8     0.785 / 0.800 / 0.807   0.380 / 0.384 / 0.390
+hclk      registers 116   0.594 / 0.599 / 0.602   0.260 / 0.266 / 0.271
 ========= ========= ===== ======================= =======================
 
 All figures are in ns. The timing models carry clock tree paths of their own
 (see "Hand-off views"), which the chip's timing reads. This table is for
-building the chip's clock tree.
+building the chip's clock tree. Against release 1.2, the registers' mean on
+clk_dmap is 0.008 ns earlier at slow and 0.009 ns later at fast, and hclk's
+0.137 ns later at slow.
 
-.. include:: tables/power.rst
+.. include:: tables/power_140.rst
 
-Integration should budget 39 mW for the block, 29.5 mA from VDD at 1.32 V.
-This is the sustained figure at the fast corner (37.87 mW), with about
-0.56 mW more for wire capacitance 12% above the nominal extraction and
-0.05 mW for leakage at 125 C. The slow (24.54 mW) and typical (30.37 mW)
-corners draw less power and less current. The idle window takes 11.1% of the
-sustained standard-cell power at typical (3.23 of 29.25 mW, the SRAMs'
-1.13 mW left out of both), and 11.0% and 11.1% at slow and fast, against the
-limit of 15%. Both windows come from the same gate-level run, extraction and
-analysis. The LLR width ECO added 0.51 mW at typical and 0.63 mW at fast to
-release 1.1's figures, which is why the budget rose from 38 mW.
+.. include:: tables/power_115.rst
+
+Integration should budget 49 mW for the block at 140 MHz, 37.1 mA from VDD at
+1.32 V, and 40.5 mW at 115 MHz. Each is the sustained figure at the fast
+corner (47.92 and 39.42 mW), with about 1.5% more for wire capacitance 12%
+above the nominal extraction (as release 1.2's analysis found) and 0.06 mW for
+leakage at 125 C. The slow and typical
+corners draw less power and less current. The idle window takes 11.9% of the
+sustained standard-cell power at typical at 140 MHz (4.42 of 37.14 mW, the
+SRAMs left out of both) and 12.1% at 115 MHz, against the limit of 15%. Both
+windows come from the same gate-level run, extraction and analysis.
+
+Release 1.2 drew 37.87 mW at fast and 115 MHz, with a budget of 39 mW. The
+same grade of release 2.0 draws 1.55 mW more, from its 78 more registers, the
+scan enable tree kept at ``sg13g2_buf_4`` and the repairs for 140 MHz, so a
+chip that keeps 115 MHz must still raise the budget to 40.5 mW.
 
 The sign-off's power check reads more than this table, 37.03 mW at typical on
 release 1.1's layout (r22). Release 1.0 quoted three figures: 36.75 mW from
@@ -228,11 +267,12 @@ abstract LEF hold no fill, and the LEF obstructs Metal1 to TopMetal1 over the
 whole block. The kit's density rules run on this GDS in a sign-off
 configuration of their own, beside the block's sign-off, whose verdict leaves
 out the chip's TopMetal2 rule. With fill the layers have these densities over the die and over the 800 um windows of
-the window rules, in steps of 400 um, as the fill stage reports them (r23):
+the window rules, in steps of 400 um, as the fill stage reports them for
+release 2.0:
 
 .. include:: tables/density.rst
 
-- Activ passes its global rule (AFil.g, 35%) by 0.24 points only. Its fill
+- Activ passes its global rule (AFil.g, 35%) by 0.85 points. Its fill
   can go only where no cell stands, which is the lanes between the core and
   the die edge and the SRAM halos and channels. A chip-level Activ fill
   cannot add to it over the block.

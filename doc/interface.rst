@@ -11,7 +11,7 @@ Ports
 ========================= ===== ======== ========= ====================================================
 Port                      Dir   Width    Clock     Use
 ========================= ===== ======== ========= ====================================================
-``clk_dmap``              in    1                  datapath clock, 115 MHz
+``clk_dmap``              in    1                  datapath clock, 140 MHz or 115 MHz by grade
 ``dmap_rst_n``            in    1        async     datapath reset, active low
 ``hclk``                  in    1                  AHB clock, 50 MHz
 ``hresetn``               in    1        hclk      AHB reset, active low, released on an hclk edge

@@ -6,11 +6,10 @@ equalized cells of one FEC block, undoes the cyclic Q delay, and computes
 max-log extrinsic LLRs for every bit of every point. Short blocks at 16-, 64-
 and 256-QAM can be demapped up to four times, each pass with a priori LLRs
 written back by the LDPC decoder. The block is hardened as one flat IHP SG13G2
-macro, ``viseu_dmap``, clocked at 115 MHz, with eight
-RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs.
+macro, ``viseu_dmap``, with eight RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs. One
+layout is delivered in two speed grades, 140 MHz and 115 MHz.
 
-What is seen at the ports and registers is specified in the interface notes
-(doc/interface.rst). This page fixes the arithmetic, the sequencing, the
+What is seen at the ports and registers is specified in the interface notes. This page fixes the arithmetic, the sequencing, the
 memories, the clocks and the floorplan. Every rule here is bit-exact, and the
 Python reference model (model/) implements it.
 
@@ -149,6 +148,13 @@ carried with each point to the output stage, so beats of neighbouring blocks
 can differ in width. Priors are 8-bit at every width, and the metric uses them
 as written.
 
+The arithmetic takes two cycles. In the first, E(k) is rounded and clamped to
+9 bits (-256 to 255), a missing hypothesis becomes 255 or -256 and an unused
+bit 0, and the result is registered with the point's width and flags. Every S
+lies inside 9 bits, so the clamped value saturates exactly as the full one. In
+the second cycle the value is saturated to the width and written to the output
+FIFO.
+
 Passes and priors
 -----------------
 
@@ -217,12 +223,16 @@ Clocks, resets and modes
 ========== =============== ====== ===============================================
 Clock      Period          Source Use
 ========== =============== ====== ===============================================
-clk_dmap   8.695 ns        port   datapath, SRAMs, sequencer
+clk_dmap   7.142 ns        port   datapath, SRAMs, sequencer (140 MHz grade)
+clk_dmap   8.695 ns        port   the same, 115 MHz grade
 hclk       20 ns           port   AHB registers, asynchronous to clk_dmap
 ========== =============== ====== ===============================================
 
-Setup uncertainty is 260 ps and hold uncertainty 50 ps on both clocks in every
-mode. Timing closes at slow (1.08 V, 125 C) for setup and at slow and fast for
+Both grades share one layout, closed at 7.142 ns, and the same port budgets in
+ns. Every crossing between the clocks, and the datapath reset up to its
+synchronizer, is bounded at 7.0 ns, under the faster period, so one bound
+serves both grades. Setup uncertainty is 260 ps and hold uncertainty 50 ps on
+both clocks in every mode. Timing closes at slow (1.08 V, 125 C) for setup and at slow and fast for
 hold, with 5% OCV. The mode ``shift`` runs both clocks at 40 ns with
 ``scan_en`` and ``scan_mode`` high.
 
@@ -310,7 +320,10 @@ beside the gates. The input stage's gate opens from the registered
 
 Full scan uses eight chains: chains 0 to 6 on clk_dmap and chain 7 on hclk,
 balanced by length and stitched by location after global placement. No chain
-crosses a domain or ends on a synchronizer's first stage.
+crosses a domain or ends on a synchronizer's first stage. ``scan_en`` reaches
+its 5,300 pins through a tree of ``sg13g2_buf_4`` built in groups of 8 along
+the placement. Both modes hold ``scan_en`` constant, so timing repair sees no
+path on the tree, and the tree's buffers are kept as built (runs/, r38).
 
 Sizes and floorplan
 -------------------
@@ -318,7 +331,12 @@ Sizes and floorplan
 ``LANES`` was set from the first synthesis and placement (runs/, lane count
 record). Four lanes placed 38,788 standard cells and three lanes 33,081, so we
 use three, which brings the count nearest the planned 31,000. The output FIFO
-holds the QPSK points in flight, 8 entries at two cycles a point. With three
+holds the QPSK points in flight, 8 entries at two cycles a point. A credit
+returns 15 cycles after its point is issued, so 8 entries keep QPSK at two
+cycles a point with one cycle to spare, and 7 would not. The port register and
+a holding register are the FIFO's last two entries, and a store of 6 the rest.
+``llr_ready`` selects only between the two registers, and the store's pointers
+and head select see the holding register's registered state. With three
 lanes a point takes 22 cycles at 64- and 256-QAM, 6 at 16-QAM and 2 at QPSK.
 
 ==================================== =================================================
@@ -407,6 +425,18 @@ SRAM channel leaves it on the horizontal layers through the end that faces the
 middle column, and a strap's via stack takes one such track on every rail, so
 the straps drop no via stacks to the rails in the last 160 um of each channel.
 Those rails are fed from the straps further in.
+
+The channels' wires turn along the stack's inner edge once they leave, where
+the SRAMs leave few vertical tracks. The placer therefore keeps the cell
+density at 50% in a 30 um strip along each stack's inner edge, and places none
+of its own cells in the last 60 um of each channel, where the fixed channel
+registers stay. Without them, the 140 MHz netlist left one or two gcell edges
+over capacity at the mouth of the prior banks' lower channel (runs/, r34 and
+r39).
+
+Every signal pin is placed at release 1.2's position, layer and size, read
+from a table of release 1.2's routed pins (``flow/pins_release_1_2.tsv``), so
+that the block replaces release 1.2 in place.
 
 Chip grid
 ---------
@@ -504,9 +534,10 @@ as the wires of one grounded special net, which the extractor takes as
 context. Grounded fill couples more than the floating fill does, so the
 figures bound its effect from above. Each mode is then timed at slow and fast
 on both extractions, with capacitance scaled by 1.12 and 0.88 as the
-sign-off does. Without fill the four sessions give exactly the sign-off's
-slacks. The fill adds 9.8% of net capacitance (313.4 to 344.0 pF) and costs
-79 ps of func setup at slow, and hold gains a little at both corners:
+sign-off does. Without fill the sessions give exactly the sign-off's
+slacks. On release 2.0 the fill adds 9.5% of net capacitance (332.5 to
+364.2 pF) and costs 97 ps of func setup at slow in either grade, and hold
+gains a little at both corners:
 
 .. include:: tables/fill_timing.rst
 
@@ -531,15 +562,36 @@ changes followed, and none moves the outline:
 The last three add one port and a few registers. Synthesis then gives 28,520
 cells, 20 more than before them (runs/, r11).
 
-The LLR width (CONFIG[8:7]) came after the layout had been signed off, so it
-is made as an ECO. The frozen RTL, testbench and scripts still build the
-release 1.1 database, and the change stands as patches in ``eco/``, which make
-applies to a copy of the sources. Synthesis of the patched copy with the frozen
-settings gives 29,071 cells, 551 more, of them 5,262 registers, 40 more. A
-stage of the flow copies the register and output-port cones that differ into
-the frozen routed database, with every start cell held in place (runs/,
-"LLR width ECO"). At the frozen floorplan the patched netlist gives 53.24%,
-within the starting utilization's half point, and the outline stays.
+The LLR width (CONFIG[8:7]) came after the layout had been signed off, so
+release 1.2 made it as an ECO on the frozen routed database, from patches to a
+copy of the sources (runs/, "LLR width ECO"). Synthesis of the patched copy
+gave 29,071 cells, 551 more, of them 5,262 registers, 40 more, and 53.24% at
+the frozen floorplan.
+
+Release 2.0
+~~~~~~~~~~~
+
+The RTL moves again for release 2.0, the 140 MHz grade, because it is a new
+implementation from RTL rather than a change to the routed database. The LLR
+width patches are now part of the sources, and two changes shorten the output
+stage. Each came from the placed timing at slow with 7.142 ns, scan flops,
+clock gates, OCV and uncertainty in (runs/, r33):
+
+- A skid stage at the extrinsic port. ``llr_ready`` reached ``u_output.llr_data``
+  through the FIFO's head select at +0.077 ns, and only after placement had
+  put six inverters on the select. The port register and a holding register
+  now take ``llr_ready`` through one 2:1 select, the store sees the holding
+  register's registered state, and the holding register replaces a store
+  entry. The sequencer's credit count takes ``llr_ready`` through a 2:1 select
+  too.
+- A register in the extrinsic arithmetic. The path from the fold's held minima
+  through the subtraction, rounding and saturation into ``u_output.llr_data``
+  had +0.146 ns over 36 cells. The clamped 9-bit values are now registered
+  before the saturation, which adds 77 flops and one cycle to the turnaround.
+
+Both keep every output beat bit-exact and in order. Synthesis gives 29,251
+cells, of them 5,340 registers, 78 more than release 1.2. The block keeps
+release 1.2's outline, and every pin stands where release 1.2 has it.
 
 The outline follows from the frozen netlist at the 53% starting utilization
 and a 1.6:1 core. Synthesis of the frozen RTL gives 28,479 cells, of them 8
@@ -565,9 +617,10 @@ and height as goals within 0.1 um of these figures.
 Timing budget and turnaround
 ----------------------------
 
-The clock period is 8.695 ns. Setup uncertainty (0.26 ns) and the 5% late
-derate on cells and wires leave about 8.0 ns of logic and wire per stage at the
-slow corner.
+The layout is closed at the 140 MHz grade's 7.142 ns. Setup uncertainty
+(0.26 ns) and the 5% late derate on cells and wires leave about 6.5 ns of
+logic and wire per stage at the slow corner. The 115 MHz grade runs the same
+layout with 1.553 ns more in every stage.
 
 - SRAM read. Clock to A_DOUT is 6.4 to 6.7 ns at slow. Each A_DOUT bit is
   captured by a register in the SRAM's channel, within 50 um of its pin, with no
@@ -576,7 +629,7 @@ slow corner.
   fast, A_ADDR about 0.9 and 0.36 ns. The SRAM clock pins are therefore clocked
   about 0.9 ns ahead of their channel registers, and one delay cell on each
   A_DIN and A_ADDR pin covers the rest. This lead also shortens the A_DOUT
-  path by the same amount, which leaves it about 0.4 ns.
+  path by the same amount, which leaves it about 0.5 ns at 7.142 ns.
 - Fold loop. The held minimum takes one 28-bit compare and its select per
   cycle. The lane reduction (one compare for each pair of lanes, shared by all
   sixteen minima) runs a stage ahead.
@@ -592,12 +645,14 @@ slow corner.
   at the reset synchronizer (the tester drives the reset as an input timed to
   clk_dmap) and the scan inputs behind the two clock-gate levels.
 
-The sign-off's worst paths (release 1.1 record) bear out the last two points
-and part of the fold. The worst setup path runs from ``llr_ready`` through
-the output FIFO's head select into ``u_output.llr_data`` (+1.511 ns), and the
-worst inner paths from the fold's held minima through the output stage's
-one-cycle extrinsic, round and saturate (45 cells, +1.576 ns). Neither was
-budgeted above. The bank reads keep +2.05 ns, and the worst hold paths are the
+At 8.695 ns, the sign-off's worst paths (release 1.1 record) bore out the last
+two points and part of the fold. The worst setup path ran from ``llr_ready``
+through the output FIFO's head select into ``u_output.llr_data`` (+1.511 ns),
+and the worst inner paths from the fold's held minima through the output
+stage's one-cycle extrinsic, round and saturate (45 cells, +1.576 ns). Neither
+was budgeted above, and at 7.142 ns both were within 0.15 ns of failing, which
+the two output-stage changes of release 2.0 answer (see "RTL freeze and
+outline"). The bank reads kept +2.05 ns, and the worst hold paths were the
 prior banks' ``A_DIN`` pins (+0.084 ns).
 
 The decoder turnaround runs from the accepted write with ``prior_last`` to the
@@ -612,9 +667,9 @@ Prior write, read, capture beside the SRAM               3
 Bank select and byte alignment (priors reach the lanes)  2
 Prior sum, metric add, lane reduction                    2
 Candidate cycles of the first point (64/256-QAM)         22
-Last compare, extrinsic, round and saturate, FIFO head   3
-Total                                                    34
+Last compare, extrinsic and round, saturate, FIFO head   4
+Total                                                    35
 ======================================================== ======
 
-The testbench measures 34 cycles, against the limit of 40. Any stage added on
-this path for wire delay comes out of the remaining six cycles.
+The testbench measures 35 cycles, against the limit of 40. Any stage added on
+this path for wire delay comes out of the remaining five cycles.

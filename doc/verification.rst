@@ -192,8 +192,8 @@ three lanes, and the bench measures exactly these figures.
 Turnaround is counted in clk_dmap cycles from the edge that takes the write
 with ``prior_last`` to the edge of the next pass's first beat, with
 ``llr_ready`` high throughout. Every such gap must be at most 40 cycles, and
-the workload prints the largest as ``FIGURE turnaround_cycles`` (34 cycles with
-three lanes). It also prints ``FIGURE lanes``.
+the workload prints the largest as ``FIGURE turnaround_cycles`` (35 cycles with
+three lanes and the rounded register of release 2.0). It also prints ``FIGURE lanes``.
 
 Power windows
 -------------
@@ -275,11 +275,11 @@ same edge, and at the power-up releases CONFIG holds ENABLE clear and
 LLR width
 ---------
 
-The LLR width is a change made after freeze (specification, "RTL freeze and
-outline"), so its bench changes stand in ``eco/llr_width_2_bench.patch`` and
-run on the patched copy in ``build/eco/src`` (``make eco-sim``). The frozen
-bench above is unchanged and still runs on the frozen RTL. On the patched
-RTL it passes every run but registers, which reads CONFIG back as 7 bits.
+The LLR width came after freeze (specification, "RTL freeze and outline").
+Release 1.2 kept its bench changes as a patch. Since release 2.0 they are part
+of the bench, which the sign-off's lock holds unchanged. The grade sets the
+bench's clock. The 140 MHz configuration runs it at 7.142 ns and the 115 MHz
+one at 8.695 ns, as their design descriptions give.
 
 The patch sets widths on the existing cases, so that ring, block_queue,
 back_to_back and passes change width from block to block. Sixteen blocks,
@@ -337,13 +337,8 @@ routed               ``equiv-final``  104     2,272     54         2,430 8 s
 ==================== ================ ======= ========= ========== ===== ====
 
 Every point was compared and none is open (runs on commit 259f44b and its
-routed layout, which release 1.1 keeps).
-
-The LLR width ECO has two proofs of its own against the patched RTL, with the
-same job as ``equiv-final``: ``make eco-equiv-patched`` on the netlist that the
-ECO stage writes once the changed cones are copied and before placement, and
-``make eco-equiv-final`` on its routed netlist. Both run in ``make signoff`` and
-were equivalent on the ECO of commit 60f6ede.
+routed layout, which release 1.1 keeps). Release 2.0's three netlists are
+proved again in every run of ``make signoff``, against its own RTL (runs/).
 
 These proofs are what shows the lanes' distance bits equal to the RTL. The
 distance, square and metric registers are not points of their own here. They

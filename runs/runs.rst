@@ -89,6 +89,25 @@ r31   b11d62b    make handoff,       +0.319    0       +0.084   0               
                  worst paths                                                              with fill
 r32   b11d62b    release sign-off,   +0.319    0       +0.084   0                   0     SIGNOFF PASS under the
                  both levels                                                              release bars for both
+r33   982a72e,   placement at        -0.343    -113.5  n/a      1 edge after        n/a   29,226 synthesized cells;
+      work tree  7.142 ns, route     (ideal    (SRAM            repair, stopped           llr_ready +0.077 and extrinsic
+                 stopped             clocks)   reads)                                     +0.146 named for the RTL
+r34   work tree  release 1.2 pins,   +0.336    0       +0.100   2 edges, stopped    n/a   prior channel mouth
+                 route stopped       (global)          (global)
+r35   387f375    route, sign-off     +0.399    0       +0.081   0                   n/a   channel-end keep-outs; flow
+                 timing only                                                              read +0.490 / +0.080
+r36   e28879e    layout-timing       +0.399    0       +0.081   0                   n/a   one-corner sessions equal the
+                                                                                          sign-off within 1 ps
+r37   5ed7dd5    route, one-corner   +0.585    0       +0.076   0                   n/a   skid and rounded registers,
+                 timing                                                                   29,251 cells, 53.34%
+r38   645382b    make signoff,       n/a       n/a     n/a      0                   n/a   slack passed; electrical failed
+                 stopped in DRC                                                           (9 scan-enable pins over slew)
+r39   5a734f7    route, one-corner   +0.555    0       +0.084   0 (1 edge before    n/a   scan enable tree kept, strip
+                 timing                                         the strip)                along the stack edges
+r40   1fbb3f8    make signoff,       +0.555    0       +0.083   0                   TM2.c SIGNOFF PASS for both grades;
+      work tree  both grades                                                              density open on TM2.c alone
+r41   1fbb3f8    make handoff,       +0.555    0       +0.083   0                   n/a   views of both grades read back;
+      work tree  both grades                                                              +0.458 ns with fill
 ===== ========== =================== ========= ======= ======== =================== ===== ==============================
 
 Worst hold slack of each mode at each corner, from the sign-off, before hold
@@ -105,5 +124,7 @@ r20   +0.216           +0.084           +0.216            +0.084
 
 Records: r01-r03 in lane_count.rst, r04-r07 in clock_tree_and_route.rst, r08-r10 in
 freeze_and_signoff.rst, r11-r14 in review_fixes.rst, r15-r19 in closure.rst, r20-r21 in release.rst,
-r22 in fill.rst, r23-r25 in release.rst, r26-r32 in eco.rst.
-WNS and hold of r10, r12 to r16, r19 to r26 and r28 to r32 are the sign-off command's (r29 its slack check alone), the others the flow's.
+r22 in fill.rst, r23-r25 in release.rst, r26-r32 in eco.rst, r33-r41 in release_2_0.rst.
+WNS and hold of r10, r12 to r16, r19 to r26, r28 to r32, r35 and r40 are the sign-off command's (r29 its slack check alone, r35
+its timing groups), r36, r37, r39 and r41 the one-corner sessions of layout-timing, the others the flow's. From r33 on they are at
+the 140 MHz grade's 7.142 ns.

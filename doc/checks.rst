@@ -177,28 +177,17 @@ Results
 ============ ============================================================================ ======
 Check        Figure                                                                       Status
 ============ ============================================================================ ======
-reset-x      597 of 597 clock edges with ``llr_last`` unknown after reset                 FAIL
-utilization  53.00%, from 467,023 um2 of cells and 1,200,819 um2 of SRAMs over a core of  PASS
-             3,146,941 um2
-scan-shift   chains 0 to 6 of 727, 727, 727, 728, 727, 727 and 727 flops, chain 7 of 112, PASS
-             each on its own clock
-clock-tree   clk_dmap 1.896 to 2.147 ns with a skew of 0.252 ns, hclk 0.443 to 0.447 ns   PASS
-             with a skew of 0.004 ns, routed and extracted
-idle-power   idle 2.638 mW is 9.2% of full load 28.652 mW, routed and extracted (SRAMs    PASS
-             1.125 and 0.003 mW left out)
+reset-x      0 of 597 clock edges with an unknown control output after reset              PASS
+utilization  53.34%, from 477,904 um2 of cells and 1,200,819 um2 of SRAMs over a core of  PASS
+             3,146,941 um2 (release 1.2's outline)
+scan-shift   chains 0 to 6 of 746, 747, 746, 746, 746, 747 and 746 flops, chain 7 of     PASS
+             116, each on its own clock
+clock-tree   clk_dmap 1.495 to 1.695 ns with a skew of 0.199 ns (SRAMs 0.752 to 0.778),  PASS
+             hclk 0.585 to 0.592 ns with a skew of 0.007 ns, routed and extracted
+idle-power   idle 4.416 mW is 11.9% of full load 37.138 mW at 140 MHz, routed and         PASS
+             extracted (SRAMs 1.369 and 0.003 mW left out)
+pins         292 pins and 349 shapes at release 1.2's positions, layers, sides and order  PASS
 ============ ============================================================================ ======
 
-The figures are from the layout of the current build, with ``final.def``
-routed and extracted by the scripts. Before routing, the clock tree stage gave
-clk_dmap insertion delays of 2.101 to 2.148 ns with a skew of 0.047 ns, and an
-idle power of 9.2% (2.693 of 29.130 mW), both with placement estimates.
-
-Open items
-----------
-
-- ``llr_last`` is loaded only with a beat and has no reset, so it stays
-  unknown until the first beat. The four-state check fails until it is reset
-  with ``llr_valid``.
-- The clock tree check on the routed layout gives clk_dmap an insertion delay
-  of up to 2.147 ns against the bound of 2.5 ns, and a skew of 0.252 ns against
-  0.3 ns. Both are met, with little margin on the skew.
+The figures are from release 2.0's layout, in ``make signoff`` of r40, with
+``final.def`` routed and extracted by the finish stage.

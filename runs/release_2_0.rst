@@ -160,6 +160,36 @@ Coverage                   99.4% lines, 98.8% branches  the same
 Mutants                    26 of 30, 20 of 20 control   the same
 ========================== ============================ ============================
 
+The project's own checks passed (``checks: 6 passed, 0 failed``, idle power
+11.9% at 140 MHz), ``make equiv-final`` proved the routed netlist equal to the
+RTL, and ``timing-compare`` put the flow's routed slacks against the 140 MHz
+sign-off's::
+
+    ===== ====== ===== ======== ========== ====== ========== ======
+    Mode  Corner Check Sign-off One-corner Gap    Two-corner Gap
+    ===== ====== ===== ======== ========== ====== ========== ======
+    func  slow   setup 0.555    0.555      +0.000 0.478      -0.077
+    func  slow   hold  0.170    0.170      +0.000 0.154      -0.016
+    func  fast   setup 1.784    1.784      -0.000 1.810      +0.026
+    func  fast   hold  0.084    0.084      +0.000 0.057      -0.027
+    shift slow   setup 6.000    6.000      -0.000 5.994      -0.006
+    shift slow   hold  0.170    0.170      +0.000 0.154      -0.016
+    shift fast   setup 6.606    6.606      +0.000 6.605      -0.001
+    shift fast   hold  0.084    0.083      -0.000 0.057      -0.027
+    ===== ====== ===== ======== ========== ====== ========== ======
+
+    The one-corner sessions lie within 0.050 ns of the sign-off (largest gap 0.000 ns).
+
+The one-corner sessions of ``layout-timing`` are the flow's routed figures, and
+they equal the sign-off's within 1 ps in both modes at both corners. The
+finish stage's two-corner summary, which the repairs see, reads func setup at
+slow 0.077 ns short here, from the shared reference register of the port
+budgets, and hold 0.016 to 0.027 ns short, from the router's extraction. Both
+err on the safe side on this layout. On r35's layout the same two-corner
+stage read setup 0.048 ns better than the sign-off (r36), so the offset can
+take either sign. That offset stays in the repair stages, listed
+with its figure, since hold must be repaired at both corners in one session.
+
 The layout has 35,635 standard cells (flow/cell_classes.py), 1,345 fewer
 than release 1.2's ECO'd block, which kept the copied cones and their repair
 beside the frozen netlist. Against release 1.1's 35,367 the clock tree has

@@ -1,4 +1,4 @@
-Release 2.0, the 140 MHz grade (r33 to r40)
+Release 2.0, the 140 MHz grade (r33 to r44)
 ============================================
 
 Release 2.0 is a new implementation of release 1.2's function from its RTL,
@@ -225,5 +225,32 @@ Read against the risks that the job named:
   (port register skew). A query of the open timer on the slow extraction put
   the 69 registers that drive output ports at -0.052 to +0.069 ns from the
   mean.
+
+
+Release runs (r42 to r44)
+-------------------------
+
+On a clean clone of e0a2287, with its own build folder:
+
+- r42, ``make signoff SIGNOFF_ARGS=--record``: the layout came out byte for
+  byte as r40's DEF (the GDS differs only in the stream's dates), and both
+  grades gave SIGNOFF PASS (29 passed each), the density run open on TM2.c
+  alone. The recorded figures equal the committed ones, so the clone stayed
+  clean. After them ``checks: 6 passed, 0 failed`` (idle power 11.9% at
+  140 MHz, pins equal to release 1.2's), ``equiv-final`` gave EQUIVALENT, and
+  ``timing-compare`` found the one-corner sessions within 1 ps of the 140 MHz
+  sign-off. The make target ended with status 0.
+- r43, ``make -j2 handoff``, started once the layout was built: every view
+  and table, the read-back, both power tables, the insertion reports and the
+  timing with fill equal r41's. It took 51 minutes beside the sign-off.
+- r44, ``signoff run --release`` on each configuration::
+
+      SIGNOFF PASS viseu_dmap_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
+      SIGNOFF PASS viseu_dmap: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+  Each took 34 minutes, the two side by side.
+
+Not run or not checked: the kit's stricter antenna deck on the GDS, and a
+sign-off of the earlier tags (their lock check fails, as the README says).
 
 .. include:: worst_paths_2_0.rst

@@ -108,6 +108,12 @@ r40   1fbb3f8    make signoff,       +0.555    0       +0.083   0               
       work tree  both grades                                                              density open on TM2.c alone
 r41   1fbb3f8    make handoff,       +0.555    0       +0.083   0                   n/a   views of both grades read back;
       work tree  both grades                                                              +0.458 ns with fill
+r42   e0a2287    make signoff from   +0.555    0       +0.083   0                   TM2.c release 2.0: SIGNOFF PASS for
+                 a clean checkout,                                                        both grades; density open on
+                 both grades                                                              TM2.c alone; layout as r40
+r43   e0a2287    make handoff        +0.555    0       +0.083   0                   n/a   views equal to r41's
+r44   e0a2287    release sign-off,   +0.555    0       +0.083   0                   0     SIGNOFF PASS under the
+                 both grades                                                              release bars for both
 ===== ========== =================== ========= ======= ======== =================== ===== ==============================
 
 Worst hold slack of each mode at each corner, from the sign-off, before hold
@@ -124,7 +130,7 @@ r20   +0.216           +0.084           +0.216            +0.084
 
 Records: r01-r03 in lane_count.rst, r04-r07 in clock_tree_and_route.rst, r08-r10 in
 freeze_and_signoff.rst, r11-r14 in review_fixes.rst, r15-r19 in closure.rst, r20-r21 in release.rst,
-r22 in fill.rst, r23-r25 in release.rst, r26-r32 in eco.rst, r33-r41 in release_2_0.rst.
-WNS and hold of r10, r12 to r16, r19 to r26, r28 to r32, r35 and r40 are the sign-off command's (r29 its slack check alone, r35
-its timing groups), r36, r37, r39 and r41 the one-corner sessions of layout-timing, the others the flow's. From r33 on they are at
+r22 in fill.rst, r23-r25 in release.rst, r26-r32 in eco.rst, r33-r44 in release_2_0.rst.
+WNS and hold of r10, r12 to r16, r19 to r26, r28 to r32, r35, r40, r42 and r44 are the sign-off command's (r29 its slack check alone, r35
+its timing groups), r36, r37, r39, r41 and r43 the one-corner sessions of layout-timing, the others the flow's. From r33 on they are at
 the 140 MHz grade's 7.142 ns.

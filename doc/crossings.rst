@@ -1,7 +1,8 @@
 Clock-domain crossings
 ======================
 
-Viseu-DMAP has two asynchronous clocks, clk_dmap (8.695 ns) and hclk (20 ns).
+Viseu-DMAP has two asynchronous clocks, clk_dmap (7.142 ns in the 140 MHz grade, 8.695 ns in
+the 115 MHz grade) and hclk (20 ns).
 Everything that passes between them goes through two modules,
 ``dmap_config_cdc`` and ``dmap_status_cdc``. The only other crossing is the
 datapath reset, which enters through ``dmap_reset_sync``. Every other
@@ -95,8 +96,10 @@ synchronized ``acknowledge`` low. The hclk side captures two or three hclk
 edges later, at least 40 ns after the load, and the dmap side does not load
 again until it has seen that capture's ``acknowledge``.
 
-Both held paths and every synchronizer input are bounded to 8 ns with
-``set_max_delay``, well inside those windows.
+Both held paths and every synchronizer input are bounded to 7 ns with
+``set_max_delay``, under one period of the faster clk_dmap and well inside
+those windows. Release 1.x bounded them at 8 ns, which the unit simulations
+below still use as their largest input delay.
 
 Reset of one side
 -----------------

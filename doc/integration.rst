@@ -146,9 +146,10 @@ Supplies
   (signoff/chip_grid.toml lists them in block coordinates).
 - Static IR drop is limited to 3% of the supply on each rail, shared between
   block and chip. The block keeps 1% (12 mV) from the landing points down and
-  measures 0.079% (0.95 mV) at the sign-off's power of 37.0 mW (r22). The chip has
+  measures 0.095% (1.14 mV) at the 140 MHz sign-off's power of 47.3 mW (r42),
+  and 0.078% at 115 MHz. The chip has
   2% (24 mV) from its bumps or pads down to the landing points, TopVia2 arrays
-  included. Each landing point carries about 0.15 mA.
+  included. Each landing point carries about 0.2 mA.
 - Nothing of the block is drawn on TopMetal2. The chip may route its grid and
   other wires there over the whole block.
 
@@ -254,8 +255,9 @@ Sign-off's power check, load window (r22)    37.03
   and each engine's figure fits one reading. The excess is 6.60 mW on clock
   pins, 0.51 mW on data and scan-data pins and 0.17 mW on outputs.
 
-The IR analysis takes the sign-off's figure, 30.9 mA at 1.20 V, which is more
-than the block draws at any corner, so its result covers them all.
+The IR analysis takes the sign-off's figure at 140 MHz, 39.4 mA at 1.20 V,
+which is more than the block draws at any corner, so its result covers them
+all.
 
 Fill and density
 ----------------

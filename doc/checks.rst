@@ -85,8 +85,9 @@ Clock tree
 ----------
 
 The layout is read at slow (1.08 V, 125 C) with propagated clocks and without
-the OCV derates, so the figures are the tree's own. A routed layout without a
-SPEF is extracted with the platform's extraction rules, and the tree stage is
+the OCV derates, so the figures are the tree's own. A routed layout is read
+with the finish stage's nominal SPEF (``final.spef``, the platform's rules),
+or extracted with the same rules where that file is missing, and the tree stage is
 read with placement estimates. For each clock the script takes the arrival of
 the rising edge at the clock pin of every edge-triggered register, and reports
 the smallest and largest insertion delay and their difference, the global
@@ -130,7 +131,8 @@ running clock. Clock pins ahead of the clock gates take the clock's activity,
 and every pin behind a gate takes the dump's, so a stopped clock counts as
 stopped and a running one as running.
 
-A routed layout is measured with extracted parasitics. Before routing, the
+A routed layout is measured with the finish stage's nominal SPEF
+(``final.spef``), or extracted where that file is missing. Before routing, the
 clock tree stage is measured with placement estimates, and the result is
 marked as an estimate. A layout that changes while the check runs fails it.
 

@@ -182,10 +182,10 @@ Check        Figure                                                             
 reset-x      0 of 597 clock edges with an unknown control output after reset              PASS
 utilization  53.34%, from 477,904 um2 of cells and 1,200,819 um2 of SRAMs over a core of  PASS
              3,146,941 um2 (release 1.2's outline)
-scan-shift   chains 0 to 6 of 746, 747, 746, 746, 746, 747 and 746 flops, chain 7 of     PASS
+scan-shift   chains 0 to 6 of 746, 747, 746, 746, 746, 747 and 746 flops, chain 7 of      PASS
              116, each on its own clock
-clock-tree   clk_dmap 1.495 to 1.695 ns with a skew of 0.199 ns (SRAMs 0.752 to 0.778),  PASS
-             hclk 0.585 to 0.592 ns with a skew of 0.007 ns, routed and extracted
+clock-tree   clk_dmap 1.495 to 1.695 ns with a skew of 0.199 ns (SRAMs 0.752 to           PASS
+             0.778 ns), hclk 0.585 to 0.592 ns with a skew of 0.007 ns, routed
 idle-power   idle 4.416 mW is 11.9% of full load 37.138 mW at 140 MHz, routed and         PASS
              extracted (SRAMs 1.369 and 0.003 mW left out)
 pins         292 pins and 349 shapes at release 1.2's positions, layers, sides and order  PASS

@@ -122,9 +122,17 @@ Address  Name         Access Reset       Fields
 0x010    FRAMING      RO     0           [15:0] misplaced ``cell_first`` count
 0x014    IRQ_STATUS   W1C    0           [0] BLOCK_DONE, [1] FRAMING
 0x018    IRQ_ENABLE   RW     0           [0] BLOCK_DONE, [1] FRAMING
+0x024    MBIST_CTRL   RW     0           [0] START (write-only, reads 0), [1] INJECT, [4:2]
+                                         INJECT_ARRAY, [5] INJECT_TARGET, [6] IRQ_EN, [15:8] KEY
+                                         (write-only, reads 0)
+0x028    MBIST_STATUS RO     0           [0] RUNNING, [1] DONE, [2] FAIL, [3] REFUSED, [11:4]
+                                         FAIL_MASK (bit 4 + i for array i), [14:12] FIRST_ARRAY,
+                                         [23:15] FIRST_ROW
 ======== ============ ====== =========== ============================================================
 
-``irq`` is high while any bit of IRQ_STATUS and IRQ_ENABLE is set in both.
+``irq`` is high while any bit of IRQ_STATUS and IRQ_ENABLE is set in both, or
+while MBIST_CTRL's IRQ_EN and MBIST_STATUS's DONE are both set. 0x01C and 0x020
+are not mapped.
 STATUS, BLOCKS and FRAMING are copies of the dmap domain's values, renewed by
 each status handshake (every 8 hclk cycles). They wrap at 16 bits, and
 read zero while the dmap domain is in reset.
@@ -163,6 +171,85 @@ Where requests meet
 - A cell write and a sequencer read on one cell bank: the read is served first,
   invisibly at the ports.
 - Prior writes to the same address: applied in order.
+
+Memory self-test
+----------------
+
+The self-test writes and reads every bit cell of the eight SRAM arrays with
+March C- in a solid and a checkerboard background (specification, "Memory
+self-test"). It runs in the functional mode on clk_dmap and is started over
+AHB.
+
+Start. A write to MBIST_CTRL with START set and KEY equal to 0xA5 starts a
+test; a write with any other KEY sets the other fields and starts nothing, so
+a stray all-ones write starts nothing. The INJECT, INJECT_ARRAY and
+INJECT_TARGET values written with START, or before it, are those of the test.
+The start crosses to clk_dmap in the next configuration handshake, with the
+CONFIG value (which it leaves unchanged); until then STATUS ACTIVE reads 0.
+From the edge of clk_dmap at which the start arrives (edge S):
+
+=============================================================== ================
+Step                                                            Edge of clk_dmap
+=============================================================== ================
+``cell_ready`` is low (a cell may still be taken at S + 1)     S + 1
+The block is checked idle: no block in flight (STATUS BUSY),    S + 2
+no cell held in the input stage, ``prior_ready`` low. If it
+is, RUNNING rises (edge A = S + 2); if not, REFUSED rises
+The first operation reaches the SRAMs                           A + 2
+DONE rises and RUNNING falls                                    A + 40,964
+``cell_ready`` may rise again                                   A + 40,965
+=============================================================== ================
+
+The test takes 40,964 cycles of clk_dmap from RUNNING to DONE: 0.2926 ms at
+140 MHz and 0.3562 ms at 115 MHz. RUNNING, DONE and REFUSED reach
+MBIST_STATUS through two-flop synchronizers on hclk, and DONE with its result
+fields in the third hclk edge after it rises.
+
+Status. RUNNING is high while a test runs. DONE is set when a test has ended
+and stays set, with FAIL, FAIL_MASK, FIRST_ARRAY and FIRST_ROW, until the next
+test is accepted. FAIL is set if any read of the test mismatched; FAIL_MASK
+has bit 4 + i set for each array i (0 to 3 the cell banks, 4 to 7 the prior
+banks) with a mismatch, and FIRST_ARRAY and FIRST_ROW name the array and the
+row (0 to 511) of the first mismatch. When a test is accepted, RUNNING rises,
+DONE and REFUSED fall, and the result fields keep the earlier test's values.
+REFUSED is set when a start was not taken, because the block was busy or a
+test was already running, and falls when a test is accepted.
+
+Injection. With INJECT set, the test inverts the expected value of one bit at
+one row of array INJECT_ARRAY, in every read of that row in one background:
+row 0x000, bit 0 in the solid background for INJECT_TARGET 0, and row 0x1FF,
+bit 63 in the checkerboard for INJECT_TARGET 1. Such a run on a good array ends
+with FAIL, FAIL_MASK holding that array alone, FIRST_ARRAY = INJECT_ARRAY and
+FIRST_ROW = 0x000 or 0x1FF.
+
+While the test runs, ``cell_ready``, ``prior_ready`` and ``llr_valid`` are low,
+and no pass starts. Afterwards the arrays hold test data, which no block reads
+before writing it: the next block's LLRs are those of a block after a reset.
+
+Where the test meets other requests:
+
+- A start while a block is in flight, a cell is held in the input stage or
+  ``prior_ready`` is high: REFUSED rises, nothing runs, and ``cell_ready`` is
+  low for two cycles, which the stream protocol allows. The block is not
+  changed.
+- A start while a test runs: REFUSED rises; the running test and its result
+  are not changed.
+- START and INJECT in one write: the test runs with the injection.
+- A write to CONFIG during a test: it crosses as usual and applies to the next
+  block.
+- ``dmap_rst_n`` during a test stops it. RUNNING, DONE, FAIL, REFUSED and the
+  result fields read zero after the reset, and the arrays hold what the test
+  had written. A start that has not yet reached the dmap domain is lost.
+- ``hresetn`` during a test leaves it running. MBIST_CTRL returns to zero,
+  MBIST_STATUS reads zero until the synchronizers have refilled (three hclk
+  cycles), and then shows the running test and, once it ends, its result.
+
+Use. At start-up the chip's software writes MBIST_CTRL = 0x0000_A501 (or
+0x0000_A541 with IRQ_EN) after the configuration has crossed (STATUS ACTIVE)
+and before the first block, polls MBIST_STATUS until DONE or REFUSED (or waits
+for ``irq``), and reads FAIL. A production tester does the same over the AHB
+port, and checks the compare itself with an injected run on each stack, for
+instance MBIST_CTRL = 0x0000_A503 | (i << 2) | (t << 5).
 
 Changing the LLR width
 ----------------------

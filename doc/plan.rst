@@ -217,6 +217,116 @@ cell bank come at most every other cycle, so the wait never reaches
 ``prior_ready`` is high only between passes. Byte masks are tied high, the
 BIST pins low, and A_DLY high.
 
+Memory self-test
+----------------
+
+``dmap_mbist`` tests every bit cell of the eight arrays with March C- in two
+data backgrounds. Software starts it over AHB (interface notes, "Memory
+self-test"); it has no pin of its own. It reaches the arrays through each
+store's write and read requests, ahead of the channel registers, and compares
+after each store's read select: the cell store's ``read_data`` register and the
+low word of the prior store's select register. The BIST pins of the macros stay
+tied, and the SRAM pins, their channel registers and their hold cells see no
+path that release 2.0 did not have.
+
+Arrays are numbered 0 to 3 for cell banks 0 to 3 (the west stack) and 4 to 7
+for prior banks 0 to 3 (the east stack). The two stacks run in lockstep, one
+array of each at a time: arrays k and 4 + k see the same operation, address
+and data in the same cycle, so two arrays are active in every cycle of a test.
+
+Schedule. For array index k = 0 to 3, and within it background 0 (solid) then
+1 (checkerboard), the six elements of March C- run over the 512 rows r:
+
+======= ========= ============== ===============
+Element Order     Operations     Cycles a row
+======= ========= ============== ===============
+M0      up        w D0           1
+M1      up        r D0, w D1     2
+M2      up        r D1, w D0     2
+M3      down      r D0, w D1     2
+M4      down      r D1, w D0     2
+M5      up        r D0           1
+======= ========= ============== ===============
+
+Up runs r = 0 to 511 and down r = 511 to 0. D1 is the complement of D0. One
+array and background take 512 x 10 = 5,120 operation cycles; the test takes
+4 x 2 x 5,120 = 40,960, one operation in every cycle, with no gap between
+elements, backgrounds or arrays.
+
+Backgrounds. In background 0, D0 is zero in every bit. In background 1 it is
+the checkerboard of the bit cells as the macro's datasheet lays them out
+("Address calculation"): row address ya = A_ADDR[8:2] with physical row
+y = not ya, column address x = A_ADDR[1:0], and data bit d at topological column
+d x 4 + 3 - x in the left sub-array and d x 4 + x in the right one, which are
+mirrored. The datasheet's formula names the split as d < 12, a figure that
+does not match this macro; its organization of 2 x 128 columns, four for each
+of 64 bits, puts bits 0 to 31 in the left sub-array and 32 to 63 in the right
+one, and the test takes that. A cell holds (column + y) mod 2, so with
+c = A_ADDR[0] xor A_ADDR[2], D0 has c in bits 0 to 31 and not c in bits 32 to
+63: neighbouring cells differ along each row and each column.
+
+Timing of a run. Edges count rising edges of clk_dmap. Let edge A be the one at
+which the test is accepted and RUNNING rises. Operation n (n = 0 to 40,959)
+loads the channel registers at edge A + 1 + n and is applied to the SRAMs at
+edge A + 2 + n, so each active array sees A_MEN high for the 40,960
+consecutive cycles that end at edge A + 40,961. The data of a read is compared
+in the cycle after edge A + 4 + n. DONE rises and RUNNING falls at edge
+A + 40,964, when the compare of the last read has been recorded: a run lasts
+exactly 40,964 cycles, 0.2926 ms at 7.142 ns and 0.3562 ms at 8.695 ns.
+
+Result. Each read compares all 64 bits with the expected word. A mismatch
+sets the array's bit in the failing-array mask (eight bits). The first
+mismatch of the run also records its array (0 to 7) and row (A_ADDR, 0 to
+511); where arrays k and 4 + k fail in the same cycle, array k is recorded.
+FAIL is the OR of the mask. The mask and the first failure's fields keep the
+previous run's values until edge A + 512, when they clear: by then no read has
+been compared, and the register side has seen DONE fall.
+
+Injection. With INJECT set at the start, the expected value of one bit is
+inverted in every read of one row of the array that INJECT_ARRAY names, in one
+background, so that the compare and the diagnosis fail without a defect.
+INJECT_TARGET chooses one of two complementary targets:
+
+============== ======= ===== ==========
+INJECT_TARGET  Row     Bit   Background
+============== ======= ===== ==========
+0              0x000   0     0 (solid)
+1              0x1FF   63    1 (checker)
+============== ======= ===== ==========
+
+An injected run without other faults ends with FAIL set, the mask holding the
+named array alone, and the first failure at that array and row, found in the
+element M1 of that array and background.
+
+Interlocks. A start is taken only when no block is in flight (STATUS BUSY low),
+the input stage holds no cell, and ``prior_ready`` is low; otherwise REFUSED is
+set and nothing runs. ``cell_ready`` is held low from the edge after the start
+arrives, so that no cell can enter between the check and the first operation,
+and stays low while the test runs; ``prior_ready`` and ``llr_valid`` are low,
+because no block is in flight. A start that arrives while a test runs sets
+REFUSED and leaves the running test and its result alone. ``dmap_rst_n`` stops
+a test: the arrays keep what was written, and RUNNING, DONE, FAIL and the
+result fields read zero. After a test the arrays hold the last background's
+D0; no block reads a word before it has written it in that block (the ring is
+written before it is read, the first pass reads no priors, and the word after a
+pass's last point is masked), so a block after a test is exact.
+
+Crossings. The start and its INJECT fields cross in the configuration
+handshake: the hold register carries them with CONFIG, and the dmap side takes
+them when it captures. RUNNING, DONE and REFUSED cross in two-flop
+synchronizers. The mask and the first failure cross as a qualified word: the
+register side copies them while its synchronized DONE is high, and the dmap
+side changes them only while DONE is low. Every crossing path is bounded at
+7.0 ns.
+
+Clocks and power. The engine, the compare state and the result registers sit
+behind a seventh root gate, which opens from the edge after the start arrives
+until the edge after DONE rises; the stores' gates are held open for the same
+span. An array accessed every cycle draws 91.42 uW/MHz at typical and 108.3 at
+fast (datasheet), so the two active arrays add about 30.3 mW at fast at
+140 MHz and 25.0 mW at 115 MHz to the logic's own power; the integration notes
+give the measured figures.
+
 Clocks, resets and modes
 ------------------------
 
@@ -286,7 +396,10 @@ Candidate generator   ``dmap_candidates``               tables, 256-QAM window, 
 Metric lanes          ``dmap_lane`` x ``LANES``         D, P and M of one candidate a cycle
 Minimum fold          ``dmap_fold``                     lane reduction and the held minima
 Extrinsic output      ``dmap_output``                   E, round, saturate, output FIFO
-Registers             ``dmap_ahb_regs``                 AHB-Lite slave, configuration, status, irq
+Memory self-test      ``dmap_mbist``                    March C- engine, compare of both stacks,
+                                                        result registers, start interlock
+Registers             ``dmap_ahb_regs``                 AHB-Lite slave, configuration, status, irq,
+                                                        self-test control and result copy
 Crossings             ``dmap_config_cdc``,              configuration into clk_dmap, status into
                       ``dmap_status_cdc``               hclk
 Clock control         ``dmap_clock_control``            root clock gates and their enable registers
@@ -309,8 +422,9 @@ entry is free for it, so no stall reaches the lanes.
 Power and test
 --------------
 
-Six root clock gates sit beside the clock entry: candidates and lanes, fold and
-output, input stage, prior write path, cell store and prior store. With no
+Seven root clock gates sit beside the clock entry: candidates and lanes, fold and
+output, input stage, prior write path, cell store, prior store and the memory
+self-test. With no
 block in flight only the sequencer, the clock control, the crossings, the AHB
 slave and the two stream port registers stay clocked. The sequencer computes
 each unit's busy one cycle ahead, and ``dmap_clock_control`` registers it

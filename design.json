@@ -18,6 +18,7 @@
     "rtl/dmap_lane.sv",
     "rtl/dmap_fold.sv",
     "rtl/dmap_output.sv",
+    "rtl/dmap_mbist.sv",
     "rtl/viseu_dmap.sv"
   ],
   "inc": [],

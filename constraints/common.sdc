@@ -87,6 +87,7 @@ bound_crossing u_config_cdc.cfg_valid* u_config_cdc.u_valid_sync.first_stage*
 # Configuration word: the hold register stands still from load to capture,
 # which the synchronized acknowledge qualifies.
 bound_crossing u_config_cdc.hold* u_config_cdc.cfg_word*
+bound_crossing u_config_cdc.hold* {u_config_cdc.mbist_start* u_config_cdc.mbist_command*}
 
 # Status handshake, the same scheme in the other direction.
 bound_crossing u_status_cdc.up* u_status_cdc.u_up_sync.first_stage*
@@ -96,3 +97,10 @@ bound_crossing u_status_cdc.acknowledge* u_status_cdc.u_acknowledge_sync.first_s
 
 # Status word: held from the request until the synchronized request captures it.
 bound_crossing u_status_cdc.hold* u_status_cdc.status_h*
+
+# Self-test flags, and its result, which the dmap side holds while DONE is set.
+bound_crossing u_mbist.running* u_ahb_regs.u_running_sync.first_stage*
+bound_crossing u_mbist.done* u_ahb_regs.u_done_sync.first_stage*
+bound_crossing u_mbist.refused* u_ahb_regs.u_refused_sync.first_stage*
+bound_crossing {u_mbist.mask* u_mbist.first_array* u_mbist.first_row*} \
+  {u_ahb_regs.mask_h* u_ahb_regs.first_array_h* u_ahb_regs.first_row_h*}

@@ -1,5 +1,7 @@
 // AHB-Lite register slave with configuration, status copies and interrupt.
-module dmap_ahb_regs (
+module dmap_ahb_regs
+  import dmap_pkg::*;
+(
   input  logic        hclk,
   input  logic        hresetn,
   input  logic        hsel,
@@ -19,7 +21,15 @@ module dmap_ahb_regs (
   input  logic [32:0] status_word,
   input  logic        status_update,
   input  logic        status_reload,
-  input  logic        dmap_up
+  input  logic        dmap_up,
+  output logic        mbist_start,
+  output logic [4:0]  mbist_command,
+  input  logic        mbist_running,
+  input  logic        mbist_done,
+  input  logic        mbist_refused,
+  input  logic [7:0]  mbist_mask,
+  input  logic [2:0]  mbist_first_array,
+  input  logic [8:0]  mbist_first_row
 );
 
   // REGISTER MAP, WORD INDEX
@@ -30,6 +40,8 @@ module dmap_ahb_regs (
   localparam logic [9:0] INDEX_FRAMING = 10'h004;
   localparam logic [9:0] INDEX_IRQ_STATUS = 10'h005;
   localparam logic [9:0] INDEX_IRQ_ENABLE = 10'h006;
+  localparam logic [9:0] INDEX_MBIST_CTRL = 10'h009;
+  localparam logic [9:0] INDEX_MBIST_STATUS = 10'h00A;
 
   localparam logic [31:0] ID_VALUE = 32'h444D_4150;  // "DMAP"
   localparam logic [2:0] SIZE_WORD = 3'd2;
@@ -51,6 +63,15 @@ module dmap_ahb_regs (
   logic        block_event;
   logic        framing_event;
   logic [31:0] read_value;
+  logic        mbist_write;
+  logic        mbist_irq_enable;
+  logic        running_h;
+  logic        done_h;
+  logic        done_seen;
+  logic        refused_h;
+  logic [7:0]  mask_h;
+  logic [2:0]  first_array_h;
+  logic [8:0]  first_row_h;
 
   // ZERO WAIT STATES
   assign hreadyout = 1'b1;
@@ -77,6 +98,8 @@ module dmap_ahb_regs (
   assign irq_status_write = write_enable && data_index == INDEX_IRQ_STATUS;
   assign irq_enable_write = write_enable && data_index == INDEX_IRQ_ENABLE;
   assign irq_clear = irq_status_write ? hwdata[1:0] : 2'b00;
+  assign mbist_write = write_enable && data_index == INDEX_MBIST_CTRL;
+  assign mbist_start = mbist_write && hwdata[0] && hwdata[15:8] == MBIST_KEY;
 
   // EVENTS
   // A reload word follows hresetn and only sets the references. While the dmap
@@ -112,7 +135,62 @@ module dmap_ahb_regs (
   end
 
   assign cfg_word = config_value;
-  assign irq = |(irq_status & irq_enable);
+  assign irq = |(irq_status & irq_enable) | (mbist_irq_enable & done_seen);
+
+  // SELF-TEST CONTROL
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      mbist_command <= '0;
+      mbist_irq_enable <= 1'b0;
+    end else if (mbist_write) begin
+      mbist_command <= hwdata[5:1];
+      mbist_irq_enable <= hwdata[6];
+    end
+  end
+
+  // SELF-TEST RESULT
+  // The result is copied while the synchronized DONE is high, when the dmap side holds it still. DONE
+  // is shown one edge later, with the copy. A dmap reset clears the copy along with the result.
+  dmap_sync u_running_sync (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (mbist_running),
+    .q     (running_h)
+  );
+
+  dmap_sync u_done_sync (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (mbist_done),
+    .q     (done_h)
+  );
+
+  dmap_sync u_refused_sync (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (mbist_refused),
+    .q     (refused_h)
+  );
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      done_seen <= 1'b0;
+      mask_h <= '0;
+      first_array_h <= '0;
+      first_row_h <= '0;
+    end else begin
+      done_seen <= done_h;
+      if (!dmap_up) begin
+        mask_h <= '0;
+        first_array_h <= '0;
+        first_row_h <= '0;
+      end else if (done_h) begin
+        mask_h <= mbist_mask;
+        first_array_h <= mbist_first_array;
+        first_row_h <= mbist_first_row;
+      end
+    end
+  end
 
   // READ DATA
   always_comb begin
@@ -125,6 +203,9 @@ module dmap_ahb_regs (
       INDEX_FRAMING: read_value[15:0] = dmap_up ? status_word[31:16] : 16'h0000;
       INDEX_IRQ_STATUS: read_value[1:0] = irq_status;
       INDEX_IRQ_ENABLE: read_value[1:0] = irq_enable;
+      INDEX_MBIST_CTRL: read_value[6:1] = {mbist_irq_enable, mbist_command};
+      INDEX_MBIST_STATUS: read_value[23:0] = {first_row_h, first_array_h, mask_h, refused_h, |mask_h, done_seen,
+                                              running_h};
       default: read_value = '0;
     endcase
   end

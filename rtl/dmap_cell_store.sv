@@ -15,6 +15,15 @@ module dmap_cell_store (
   output logic        read_data_valid,
   output logic [63:0] read_data,
 
+  // SELF-TEST
+  input  logic        test_active,
+  input  logic        test_read,
+  input  logic        test_write,
+  input  logic [1:0]  test_bank,
+  input  logic [8:0]  test_row,
+  input  logic        test_low,
+  input  logic        test_high,
+
   output logic        busy
 );
 
@@ -24,6 +33,17 @@ module dmap_cell_store (
 
   assign bank_clash = read_valid & (read_word[1:0] == write_word[1:0]);
   assign write_grant = write_valid & ~bank_clash;
+
+  // SELF-TEST REQUESTS
+  // A test operation takes the read's address path for its writes too. No block is in flight during
+  // a test, so the functional requests are idle.
+  logic        test_access;
+  logic [10:0] access_word;
+  logic [63:0] write_value;
+
+  assign test_access = test_read | test_write;
+  assign access_word = test_active ? {test_row, test_bank} : read_word;
+  assign write_value = test_active ? {{32{test_high}}, {32{test_low}}} : write_data;
 
   // CHANNEL REGISTERS
   logic [3:0]  bank_enable;
@@ -37,8 +57,8 @@ module dmap_cell_store (
     logic read_here;
     logic write_here;
 
-    assign read_here = read_valid & (read_word[1:0] == b);
-    assign write_here = write_grant & (write_word[1:0] == b);
+    assign read_here = (read_valid | test_access) & (access_word[1:0] == b);
+    assign write_here = (write_grant & (write_word[1:0] == b)) | (test_write & (test_bank == b));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -52,12 +72,12 @@ module dmap_cell_store (
 
     always_ff @(posedge clk) begin
       if (read_here) begin
-        bank_address[b] <= read_word[10:2];
+        bank_address[b] <= access_word[10:2];
       end else if (write_here) begin
         bank_address[b] <= write_word[10:2];
       end
       if (write_here) begin
-        bank_data[b] <= write_data;
+        bank_data[b] <= write_value;
       end
     end
 
@@ -100,10 +120,10 @@ module dmap_cell_store (
   end
 
   always_ff @(posedge clk) begin
-    channel_bank <= read_word[1:0];
+    channel_bank <= access_word[1:0];
     access_bank <= channel_bank;
     capture_bank <= access_bank;
-    if (capture_read) begin
+    if (capture_read | test_active) begin
       read_data <= bank_capture[capture_bank];
     end
   end

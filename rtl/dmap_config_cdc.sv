@@ -5,10 +5,15 @@ module dmap_config_cdc (
   input  logic [8:0] cfg_word_h,
   input  logic       cfg_changed_h,
   output logic       cfg_current_h,
+  input  logic       mbist_start_h,
+  input  logic [4:0] mbist_command_h,
   input  logic       clk,
   input  logic       rst_n,
   output logic [8:0] cfg_word,
-  output logic       cfg_valid
+  output logic       cfg_valid,
+  output logic       mbist_start,
+  output logic [4:0] mbist_command,
+  input  logic       mbist_claimed
 );
 
   // DMAP SIDE
@@ -27,7 +32,8 @@ module dmap_config_cdc (
   logic       load;
   logic       pending;           // a new value waits to cross
   logic       valid_h;
-  logic [8:0] hold;              // no reset
+  logic       start_pending;     // a self-test start waits to cross
+  logic [14:0] hold;             // {command, start, configuration}, no reset
 
   // LINK
   // After its reset this side keeps up low until the hclk side has seen it
@@ -82,9 +88,23 @@ module dmap_config_cdc (
     end else if (capture) begin
       request <= 1'b0;
       cfg_valid <= 1'b1;
-      cfg_word <= hold;
+      cfg_word <= hold[8:0];
     end else if (linked && !request && !acknowledge_seen && (pending_seen || !cfg_valid)) begin
       request <= 1'b1;
+    end
+  end
+
+  // SELF-TEST START
+  // The command is kept for the test that it starts, so a start that arrives during a test leaves it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mbist_start <= 1'b0;
+      mbist_command <= '0;
+    end else begin
+      mbist_start <= capture && hold[9];
+      if (capture && hold[9] && !mbist_claimed) begin
+        mbist_command <= hold[14:10];
+      end
     end
   end
 
@@ -107,7 +127,7 @@ module dmap_config_cdc (
 
   always_ff @(posedge hclk) begin
     if (load) begin
-      hold <= cfg_word_h;
+      hold <= {mbist_command_h, start_pending, cfg_word_h};
     end
   end
 
@@ -115,8 +135,10 @@ module dmap_config_cdc (
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       pending <= 1'b1;
+      start_pending <= 1'b0;
     end else begin
-      pending <= cfg_changed_h || (pending && !load);
+      pending <= cfg_changed_h || mbist_start_h || (pending && !load);
+      start_pending <= mbist_start_h || (start_pending && !load);
     end
   end
 

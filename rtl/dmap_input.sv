@@ -16,6 +16,7 @@ module dmap_input
   input  logic             cell_first,
   input  logic [31:0]      cell_data,
   output logic             cell_ready,
+  input  logic             cell_hold,         // the memory self-test holds the port
 
   // BLOCK QUEUE
   output logic             block_push,
@@ -195,7 +196,8 @@ module dmap_input
 
   // READY
   // Ready is registered, so it looks at the state that the next cell will meet.
-  assign ready_next = (skid_count_next != 2'd2) & (in_block_next | (configured_next & config_next[CFG_ENABLE]));
+  assign ready_next = ~cell_hold & (skid_count_next != 2'd2)
+                    & (in_block_next | (configured_next & config_next[CFG_ENABLE]));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -33,12 +33,17 @@ package dmap_pkg;
   localparam int LANE_DEPTH = 4;   // lane registers from candidate to metric
 
   // ROOT CLOCK GATES
-  localparam int GATES = 6;
+  localparam int GATES = 7;
   localparam int GATE_CAND = 0;    // candidates and lanes
   localparam int GATE_FOLD = 1;    // fold and output
   localparam int GATE_INPUT = 2;   // input stage
   localparam int GATE_PWRITE = 3;  // prior write path
   localparam int GATE_CSTORE = 4;  // cell store
   localparam int GATE_PSTORE = 5;  // prior store
+  localparam int GATE_MBIST = 6;   // memory self-test
+
+  // MEMORY SELF-TEST
+  localparam logic [7:0] MBIST_KEY = 8'hA5;
+  localparam int MBIST_LAG = 4;    // operation to compare, through the channel, SRAM, capture and select
 
 endpackage

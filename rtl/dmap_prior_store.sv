@@ -28,7 +28,17 @@ module dmap_prior_store
 
   // CANDIDATE GENERATOR
   output logic [63:0] issue_priors,
-  output logic        issue_priors_valid
+  output logic        issue_priors_valid,
+
+  // SELF-TEST
+  input  logic        test_active,
+  input  logic        test_read,
+  input  logic        test_write,
+  input  logic [1:0]  test_bank,
+  input  logic [8:0]  test_row,
+  input  logic        test_low,
+  input  logic        test_high,
+  output logic [63:0] test_data
 );
 
   // Stages from the sequencer's request to the channel registers. The read must land at least one
@@ -159,18 +169,24 @@ module dmap_prior_store
   logic [63:0] bank_dout [4];
   logic [63:0] bank_capture [4];
 
+  // A test operation takes the first word's address path for its writes too, and reads one bank.
+  logic        test_access;
+  logic [63:0] write_value;
+
+  assign test_access = test_read | test_write;
   assign read_request = sram_flag[ROUTE];
-  assign first_word = route_word[ROUTE];
+  assign first_word = test_active ? {test_row, test_bank} : route_word[ROUTE];
   assign second_word = route_word[ROUTE] + 11'd1;
+  assign write_value = test_active ? {{32{test_high}}, {32{test_low}}} : write_data;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic read_first;
     logic read_second;
     logic write_here;
 
-    assign read_first = read_request & (first_word[1:0] == b);
+    assign read_first = (read_request | test_access) & (first_word[1:0] == b);
     assign read_second = read_request & (second_word[1:0] == b);
-    assign write_here = write_valid & (write_addr[1:0] == b);
+    assign write_here = (write_valid & (write_addr[1:0] == b)) | (test_write & (test_bank == b));
 
     always_ff @(posedge store_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -191,7 +207,7 @@ module dmap_prior_store
         bank_address[b] <= write_addr[10:2];
       end
       if (write_here) begin
-        bank_data[b] <= write_data;
+        bank_data[b] <= write_value;
       end
     end
 
@@ -228,22 +244,22 @@ module dmap_prior_store
   logic [63:0]  priors;
 
   always_ff @(posedge store_clk) begin
-    if (read_request) begin
+    if (read_request | test_active) begin
       channel_bank <= first_word[1:0];
       channel_offset <= route_offset[ROUTE];
       channel_mod <= route_mod[ROUTE];
     end
-    if (sram_flag[CHANNEL]) begin
+    if (sram_flag[CHANNEL] | test_active) begin
       access_bank <= channel_bank;
       access_offset <= channel_offset;
       access_mod <= channel_mod;
     end
-    if (sram_flag[CHANNEL+1]) begin
+    if (sram_flag[CHANNEL+1] | test_active) begin
       capture_bank <= access_bank;
       capture_offset <= access_offset;
       capture_mod <= access_mod;
     end
-    if (sram_flag[CHANNEL+2]) begin
+    if (sram_flag[CHANNEL+2] | test_active) begin
       select_words <= {bank_capture[capture_bank + 2'd1], bank_capture[capture_bank]};
       select_offset <= capture_offset;
       select_mod <= capture_mod;
@@ -265,6 +281,8 @@ module dmap_prior_store
       default:   aligned = shifted;
     endcase
   end
+
+  assign test_data = select_words[63:0];
 
   // Priors of a point without SRAM read are zero, whatever the gated register last held.
   assign issue_priors = priors & {64{sram_flag[PRIOR_LAG]}};

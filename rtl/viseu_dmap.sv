@@ -54,6 +54,7 @@ module viseu_dmap
   // RESET AND CLOCK GATES
   logic             rst_n;
   logic [GATES-1:0] busy_next;
+  logic [GATES-1:0] gate_next;
   logic [GATES-1:0] gclk;
 
   dmap_reset_sync u_reset_sync (
@@ -67,7 +68,7 @@ module viseu_dmap
     .clk       (clk_dmap),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .busy_next (busy_next),
+    .busy_next (gate_next),
     .gclk      (gclk)
   );
 
@@ -82,6 +83,17 @@ module viseu_dmap
   logic                status_update_h;
   logic                status_reload_h;
   logic                dmap_up_h;
+  logic                mbist_start_h;
+  logic [4:0]          mbist_command_h;
+  logic                mbist_start;
+  logic [4:0]          mbist_command;
+  logic                mbist_claimed;
+  logic                mbist_running;
+  logic                mbist_done;
+  logic                mbist_refused;
+  logic [7:0]          mbist_mask;
+  logic [2:0]          mbist_first_array;
+  logic [8:0]          mbist_first_row;
 
   dmap_ahb_regs u_ahb_regs (
     .hclk          (hclk),
@@ -103,7 +115,15 @@ module viseu_dmap
     .status_word   (status_h),
     .status_update (status_update_h),
     .status_reload (status_reload_h),
-    .dmap_up       (dmap_up_h)
+    .dmap_up       (dmap_up_h),
+    .mbist_start       (mbist_start_h),
+    .mbist_command     (mbist_command_h),
+    .mbist_running     (mbist_running),
+    .mbist_done        (mbist_done),
+    .mbist_refused     (mbist_refused),
+    .mbist_mask        (mbist_mask),
+    .mbist_first_array (mbist_first_array),
+    .mbist_first_row   (mbist_first_row)
   );
 
   dmap_config_cdc u_config_cdc (
@@ -112,10 +132,15 @@ module viseu_dmap
     .cfg_word_h    (cfg_word_h),
     .cfg_changed_h (cfg_changed_h),
     .cfg_current_h (cfg_current_h),
+    .mbist_start_h   (mbist_start_h),
+    .mbist_command_h (mbist_command_h),
     .clk           (clk_dmap),
     .rst_n         (rst_n),
     .cfg_word      (cfg_word),
-    .cfg_valid     (cfg_valid)
+    .cfg_valid     (cfg_valid),
+    .mbist_start   (mbist_start),
+    .mbist_command (mbist_command),
+    .mbist_claimed (mbist_claimed)
   );
 
   dmap_status_cdc u_status_cdc (
@@ -129,6 +154,58 @@ module viseu_dmap
     .status_reload_h (status_reload_h),
     .dmap_up_h       (dmap_up_h)
   );
+
+  // MEMORY SELF-TEST
+  logic        test_hold;
+  logic        test_gate;
+  logic        test_active;
+  logic        test_read;
+  logic        test_write;
+  logic [1:0]  test_bank;
+  logic [8:0]  test_row;
+  logic        test_low;
+  logic        test_high;
+  logic [63:0] test_prior_data;
+  logic [63:0] cell_read_data;
+  logic        input_busy;
+  logic        busy;
+
+  dmap_mbist u_mbist (
+    .clk          (clk_dmap),
+    .gclk         (gclk[GATE_MBIST]),
+    .rst_n        (rst_n),
+    .start        (mbist_start),
+    .command      (mbist_command),
+    .block_busy   (busy),
+    .input_busy   (input_busy),
+    .prior_ready  (prior_ready),
+    .hold_ports   (test_hold),
+    .claimed      (mbist_claimed),
+    .gate_request (test_gate),
+    .active       (test_active),
+    .op_read      (test_read),
+    .op_write     (test_write),
+    .op_bank      (test_bank),
+    .op_row       (test_row),
+    .op_low       (test_low),
+    .op_high      (test_high),
+    .cell_data    (cell_read_data),
+    .prior_data   (test_prior_data),
+    .running      (mbist_running),
+    .done         (mbist_done),
+    .refused      (mbist_refused),
+    .mask         (mbist_mask),
+    .first_array  (mbist_first_array),
+    .first_row    (mbist_first_row)
+  );
+
+  // The test holds its own gate and both stores' gates open.
+  always_comb begin
+    gate_next = busy_next;
+    gate_next[GATE_MBIST] = test_gate;
+    gate_next[GATE_CSTORE] = busy_next[GATE_CSTORE] | test_gate;
+    gate_next[GATE_PSTORE] = busy_next[GATE_PSTORE] | test_gate;
+  end
 
   // INPUT STAGE
   logic        block_push;
@@ -145,7 +222,6 @@ module viseu_dmap
   logic [10:0] ring_write_word;
   logic [63:0] ring_write_data;
   logic        ring_write_grant;
-  logic        input_busy;
   logic [15:0] framing_count;
 
   dmap_input u_input (
@@ -159,6 +235,7 @@ module viseu_dmap
     .cell_first       (cell_first),
     .cell_data        (cell_data),
     .cell_ready       (cell_ready),
+    .cell_hold        (test_hold),
     .block_push       (block_push),
     .block_mod        (block_mod),
     .block_llr_width  (block_llr_width),
@@ -181,7 +258,6 @@ module viseu_dmap
   logic        cell_read_valid;
   logic [10:0] cell_read_word;
   logic        cell_read_data_valid;
-  logic [63:0] cell_read_data;
   logic        cell_store_busy;
 
   dmap_cell_store u_cell_store (
@@ -195,6 +271,13 @@ module viseu_dmap
     .read_word       (cell_read_word),
     .read_data_valid (cell_read_data_valid),
     .read_data       (cell_read_data),
+    .test_active     (test_active),
+    .test_read       (test_read),
+    .test_write      (test_write),
+    .test_bank       (test_bank),
+    .test_row        (test_row),
+    .test_low        (test_low),
+    .test_high       (test_high),
     .busy            (cell_store_busy)
   );
 
@@ -232,7 +315,15 @@ module viseu_dmap
     .write_busy         (prior_write_busy),
     .store_busy         (prior_store_busy),
     .issue_priors       (issue_priors),
-    .issue_priors_valid (issue_priors_valid)
+    .issue_priors_valid (issue_priors_valid),
+    .test_active        (test_active),
+    .test_read          (test_read),
+    .test_write         (test_write),
+    .test_bank          (test_bank),
+    .test_row           (test_row),
+    .test_low           (test_low),
+    .test_high          (test_high),
+    .test_data          (test_prior_data)
   );
 
   // SEQUENCER
@@ -243,7 +334,6 @@ module viseu_dmap
   logic        issue_rot;
   logic        issue_last;
   logic        issue_final;
-  logic        busy;
   logic [15:0] blocks_count;
 
   dmap_sequencer u_sequencer (

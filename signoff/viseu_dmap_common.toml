@@ -10,13 +10,12 @@ gds = "build/layout/final.gds"
 what = "unread_input"
 names = [
   "haddr[0]", "haddr[1]", "htrans[0]",
-  "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]",
-  "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]",
+  "hwdata[16]", "hwdata[17]", "hwdata[18]",
   "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]",
   "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]",
   "hwdata[31]",
 ]
-reason = "the slave decodes haddr[11:2] and takes a transfer on htrans[1], and no register holds write data above bit 8"
+reason = "the slave decodes haddr[11:2] and takes a transfer on htrans[1], and no register reads write data above bit 15, the self-test key's top bit"
 
 # POWER
 # The sustained figure is the load window's, which the workload prints, not the average over reset,
@@ -55,6 +54,9 @@ from = [
   "u_status_cdc.request",
   "u_status_cdc.acknowledge",
   "u_status_cdc.u_up_sync.q",
+  "u_mbist.running",
+  "u_mbist.done",
+  "u_mbist.refused",
 ]
 reason = "handshake and link flags, each a level from one register into a two-flop synchronizer"
 
@@ -62,6 +64,11 @@ reason = "handshake and link flags, each a level from one register into a two-fl
 scheme = "qualified"
 from = ["u_config_cdc.hold", "u_status_cdc.hold"]
 reason = "held words, stable from load to capture and captured on a synchronized handshake flag"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.mask", "u_mbist.first_array", "u_mbist.first_row"]
+reason = "self-test result, which changes only while DONE is low and is copied while the synchronized DONE is high"
 
 # SCAN
 [[inserted]]
@@ -73,5 +80,5 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 # STRUCTURE
 [[allow]]
 what = "constant_output"
-names = ["hreadyout", "hresp", "hrdata[17]", "hrdata[20]", "hrdata[21]", "hrdata[23]", "hrdata[24]", "hrdata[25]", "hrdata[27]", "hrdata[28]", "hrdata[29]", "hrdata[31]"]
+names = ["hreadyout", "hresp", "hrdata[24]", "hrdata[25]", "hrdata[27]", "hrdata[28]", "hrdata[29]", "hrdata[31]"]
 reason = "the slave has no wait states and answers OKAY, and these read-data bits are zero in every register, the ID included"

@@ -8,15 +8,15 @@ set_routing_layers -signal $min_route_layer-$max_route_layer
 set block [ord::get_db_block]
 
 # ROOT CLOCK GATES
-# The six root gates and their enable registers go under the clock pin, so that the gated
+# The seven root gates and their enable registers go under the clock pin, so that the gated
 # trees branch off next to the clock entry. The legalizer spreads them from one point, and the
 # gates are then fixed, since the tree builder would move them to the middle of their loads.
 set entry [[$block findBTerm clk_dmap] getBBox]
 set entry_x [expr {([$entry xMin] + [$entry xMax]) / 2}]
 set entry_y [expr {[[$block getCoreArea] yMax] - 2 * [$block micronsToDbu $row_height]}]
 set root_cells [get_cells {u_clock_control.g_gate[*].u_gate.u_cell u_clock_control.enable*}]
-if {[llength $root_cells] != 12} {
-  error "expected six root clock gates and six enable registers, found [llength $root_cells] cells"
+if {[llength $root_cells] != 14} {
+  error "expected seven root clock gates and seven enable registers, found [llength $root_cells] cells"
 }
 foreach cell $root_cells {
   [$block findInst [get_full_name $cell]] setLocation $entry_x $entry_y

@@ -184,7 +184,7 @@ set hold_margin 0.1                ;# ns, a reserve for the step from estimated 
 # Capacity held back for the detailed router. The horizontal layers carry the SRAM channels' wires
 # out of the channel ends, and Metal2 reaches the SRAM pins, so little is held back on either. The
 # detailed router takes seconds on this block, so a larger reserve buys no run time.
-set route_adjustments {Metal2 0.3 Metal3 0.1 Metal4 0.1 Metal5 0.05}
+set route_adjustments {Metal2 0.3 Metal3 0.05 Metal4 0.1 Metal5 0.05}
 
 # ROUTING
 set antenna_diode sg13g2_antennanp

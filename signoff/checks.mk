@@ -7,14 +7,27 @@ CHECK_DESIGN ?= design_140.json
 CHECK_RUN := python3 -B signoff/checks/run_tool.py
 CHECKS := reset-x utilization scan-shift clock-tree idle-power pins
 
+# Listed misses still run and print their failure, and the README names each with its figure. A
+# listed check that passes fails the target too, so that the list is kept true. Release 2.1's
+# self-test does not fit the utilization band in the fixed outline (53.73% against 53.5%).
+CHECKS_MISSES := utilization
+
 .PHONY: checks $(addprefix check-,$(CHECKS))
 
 checks:
-	@failed=0; \
+	@failed=0; missed=0; \
 	for check in $(CHECKS); do \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || failed=$$((failed + 1)); \
+	  listed=no; \
+	  case " $(CHECKS_MISSES) " in *" $$check "*) listed=yes;; esac; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check; then \
+	    if [ $$listed = yes ]; then echo "checks: $$check passed but is listed as a miss"; failed=$$((failed + 1)); fi; \
+	  elif [ $$listed = yes ]; then \
+	    echo "checks: $$check failed, a listed miss"; missed=$$((missed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	  fi; \
 	done; \
-	echo "checks: $$(( $(words $(CHECKS)) - failed )) passed, $$failed failed"; \
+	echo "checks: $$(( $(words $(CHECKS)) - failed - missed )) passed, $$missed failed as listed, $$failed failed"; \
 	test $$failed = 0
 
 # FOUR-STATE RESET

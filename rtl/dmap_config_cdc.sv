@@ -132,13 +132,14 @@ module dmap_config_cdc (
   end
 
   // PENDING AND CURRENT
+  // A self-test start is dropped while the dmap domain is down, so that it never runs after a reset.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       pending <= 1'b1;
       start_pending <= 1'b0;
     end else begin
       pending <= cfg_changed_h || mbist_start_h || (pending && !load);
-      start_pending <= mbist_start_h || (start_pending && !load);
+      start_pending <= up_h && (mbist_start_h || (start_pending && !load));
     end
   end
 

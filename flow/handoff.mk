@@ -24,10 +24,11 @@ HANDOFF_VIEWS = $(HANDOFF_BASE).gds $(HANDOFF_BASE).lef $(HANDOFF_BASE).v \
 
 # A session fails on an error and on a constraint that names nothing, as a layout stage does. With a
 # fourth argument it fails on any warning too, which is how the netlist's SPEF and SDC are read back.
+# A fifth argument runs the script in another tool than the place-and-route command.
 define handoff_step
 	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_CHECKS)
 	@echo "handoff: $(2), log in $(HANDOFF_LOGS)/$(2).log"
-	@LAYOUT_DIR=$(HANDOFF_LAYOUT) LAYOUT_THREADS=$(LAYOUT_THREADS) HANDOFF_DIR=$(HANDOFF_DIR) $(3) $(PNR) $(1) \
+	@LAYOUT_DIR=$(HANDOFF_LAYOUT) LAYOUT_THREADS=$(LAYOUT_THREADS) HANDOFF_DIR=$(HANDOFF_DIR) $(3) $(or $(5),$(PNR)) $(1) \
 	  > $(HANDOFF_LOGS)/$(2).log 2>&1 || { tail -n 30 $(HANDOFF_LOGS)/$(2).log; exit 1; }
 	@! grep -E '^\[ERROR|^\[WARNING STA-[0-9]+\] .* not found\.$$' $(HANDOFF_LOGS)/$(2).log
 	$(if $(4),@! grep -E '^\[WARNING' $(HANDOFF_LOGS)/$(2).log)
@@ -50,8 +51,12 @@ $(HANDOFF_BASE).gds: $(HANDOFF_STAMPS)/final_gds.sha
 $(HANDOFF_BASE).lef $(HANDOFF_BASE).v &: $(HANDOFF_STAMPS)/final_odb.sha flow/handoff_abstract.tcl $(LAYOUT_SETTINGS)
 	$(call handoff_step,flow/handoff_abstract.tcl,abstract)
 
-$(HANDOFF_BASE)_%.spef: $(HANDOFF_STAMPS)/final_def.sha flow/handoff_extract.tcl $(LAYOUT_SETTINGS)
-	$(call handoff_step,flow/handoff_extract.tcl,extract_$*,HANDOFF_CORNER=$*)
+# SPEF of every corner from one extraction in the open extractor, which the sign-off runs. The
+# place-and-route command's own extraction gave release 2.0 2.6% more wire capacitance in all and up
+# to twice as much on single nets, so its SPEF would not be the sign-off's.
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BASE)_$(corner).spef) &: $(HANDOFF_STAMPS)/final_def.sha \
+  flow/handoff_extract.tcl $(LAYOUT_SETTINGS)
+	$(call handoff_step,flow/handoff_extract.tcl,extract,HANDOFF_NOMINAL=$(HANDOFF_LOGS)/nominal.spef,,$(OPEN_TIMER))
 
 define handoff_model
 $(HANDOFF_BASE)_$(1)_$(2).lib $(HANDOFF_BASE)_$(1)_$(2).sdc &: $(HANDOFF_BASE)_$(2).spef flow/handoff.tcl \

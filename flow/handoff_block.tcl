@@ -29,15 +29,32 @@ while {[gets $file line] >= 0} {
 }
 close $file
 set nets [llength [get_nets *]]
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannotated drivers} $annotation \
+      -> unannotated drivers partial]} {
   error "no annotation counts in the report: $annotation"
 }
-puts $report [format "%s SPEF on the netlist, %d nets, %d in the SPEF, %d drivers without parasitics, %d in part" \
-  $corner $nets $spef_nets $unannotated $partial]
-if {$nets != $spef_nets || $unannotated > 0 || $partial > 0} {
-  lappend faults "the SPEF does not annotate every net of the netlist"
+
+# An input port that nothing reads has no wire, and the extraction writes no net for it. Every
+# other driver must have its parasitics.
+set unread {}
+set bare {}
+foreach driver $drivers {
+  set net [get_nets -quiet $driver]
+  if {[llength [get_ports -quiet $driver]] == 1 && [llength $net] == 1
+      && [llength [get_pins -quiet -of_objects $net]] == 0} {
+    lappend unread $driver
+  } else {
+    lappend bare $driver
+  }
+}
+if {[llength $unread] + [llength $bare] != $unannotated} {
+  error "the report lists [expr {[llength $unread] + [llength $bare]}] of $unannotated unannotated drivers"
+}
+set counts "%d nets, %d in the SPEF, %d drivers without parasitics (%d unread ports), %d in part"
+puts $report [format "%s SPEF on the netlist, $counts" $corner $nets $spef_nets $unannotated [llength $unread] $partial]
+if {$nets - [llength $unread] != $spef_nets || [llength $bare] > 0 || $partial > 0} {
+  lappend faults "the SPEF does not annotate every net of the netlist that has a load: [lrange $bare 0 4]"
 }
 
 # CONSTRAINTS

@@ -2,15 +2,17 @@
 import argparse
 import json
 import re
+import shlex
 import sys
 import textwrap
+import tomllib
 from concurrent.futures import ThreadPoolExecutor
 from datetime import datetime, timezone
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "signoff" / "checks"))
-from common import CheckError, need  # noqa: E402
-from power import RECORD, Workload, add_workload_options, digest, figures, timescale_ps  # noqa: E402
+from common import CheckError, need, run, write_netlist  # noqa: E402
+from power import RECORD, Workload, add_workload_options, digest, figures, passed_bench, timescale_ps  # noqa: E402
 
 # Standard-cell view: SRAM view. The SRAM has no 1.35 V view, so its 1.08 V view stands in there.
 CORNERS = {
@@ -23,6 +25,7 @@ FULL_CORNERS = ("typ_1p20V_25C", "slow_1p08V_125C", "fast_1p32V_m40C")
 HOT_CORNERS = ("slow_1p08V_125C", "slow_1p35V_125C")
 PROCESSES = {"typ": "typical", "slow": "slow", "fast": "fast"}
 WORKLOADS = {"load": "Sustained", "idle": "Idle"}
+ROWS = {**WORKLOADS, "self_test": "Memory self-test"}
 CLOCKS = ("clk_dmap", "hclk")
 CLOCK_EDGES = 1000
 # The simulator rounds each half period to 10 ps, so clk_dmap runs at 7.140 ns against the 140 MHz
@@ -31,12 +34,33 @@ CLOCK_EDGES = 1000
 SIMULATOR_STEP_NS = 0.01
 CLOCK_TOLERANCE_NS = 0.001
 
+# MEMORY SELF-TEST
+# Arrays k and 4 + k run in lockstep, and over a run half the operations are reads and half writes.
+ACTIVE_ARRAYS = 2
+# Total typical power of an array accessed every cycle, in uW/MHz, from the SRAM macro's datasheet
+# in the kit ("Power Characteristics"), by corner of the SRAM view.
+DATASHEET_UW_PER_MHZ = {"typ": 91.42, "slow": 71.40, "fast": 108.3}
+SRAM_WRITE = "A_MEN&A_WEN&!A_REN"
+SRAM_READ = "A_MEN&!A_WEN&A_REN"
+
+# STATIC IR DROP
+# Each landing point is taken as a source square the width of the TopMetal1 strap. The block keeps
+# 1% of the 3% static IR drop limit and the chip the rest.
+GRID_CORNERS = ("typ_1p20V_25C", "fast_1p32V_m40C")
+GRID_RAILS = ("VDD", "VSS")
+GRID_SOURCE_UM = 4.0
+GRID_LIMIT_PCT = 1.0
+
 parser = argparse.ArgumentParser()
 add_workload_options(parser)
 parser.add_argument("--runs", required=True, help="folder of the gate-level runs, reused while their inputs hold")
 parser.add_argument("--work", default="build/power")
 parser.add_argument("--rst", required=True)
 parser.add_argument("--json", required=True)
+parser.add_argument("--self-test", required=True, help="plusargs of the memory self-test's power run")
+parser.add_argument("--self-test-runs", required=True,
+                    help="folder of its gate-level run, reused while its inputs hold")
+parser.add_argument("--grid", required=True, help="TOML file of the chip grid's landing points")
 args = parser.parse_args()
 
 
@@ -94,6 +118,131 @@ def simulated_period(period):
     return 2 * SIMULATOR_STEP_NS * round(period / 2 / SIMULATOR_STEP_NS)
 
 
+def self_test_window(log):
+    found = dict(re.findall(r"^FIGURE (\w+) (-?[\d.]+)$", log, re.M))
+    if "load_start_ns" not in found or "load_end_ns" not in found:
+        raise CheckError("the self-test run printed no load_start_ns and load_end_ns")
+    start, end = float(found["load_start_ns"]), float(found["load_end_ns"])
+    if not start < end:
+        raise CheckError(f"the self-test window ends at {end} ns, before it starts at {start} ns")
+    return start, end
+
+
+# The memory self-test's own run, which prints one window inside a running test. It is simulated
+# on RTL to learn the window and on the netlist to dump it, as the workload is.
+class SelfTest(Workload):
+    def __init__(self, arguments):
+        super().__init__(arguments)
+        self.plusargs = shlex.split(arguments.self_test) + [f"+period_ns={self.period}"]
+
+    def simulate(self, work, layout_hash):
+        record = work / RECORD
+        record.unlink(missing_ok=True)
+        for path in self.sources():
+            need(path, "source")
+        command = shlex.split(self.args.rtl_simulator.format(top=self.bench["top"])) + self.sources() + self.plusargs
+        code, log = run(command, work / "rtl.log", self.args.timeout)
+        if code != 0:
+            raise CheckError(f"the RTL self-test run exited {code}, log in {work}/rtl.log")
+        passed_bench(log, "RTL self-test")
+        start, end = self_test_window(log)
+
+        vcd = work / "self_test.vcd"
+        vcd.unlink(missing_ok=True)
+        span = [f"+dump={vcd}", f"+dump_from_ns={start}", f"+dump_to_ns={end + self.period}"]
+        command = self.gate_command(write_netlist(self.args.pnr, self.args.layout, work)) + span
+        code, _ = run(command, work / "self_test_gate.log", self.args.timeout)
+        if code != 0:
+            raise CheckError(f"the gate-level self-test run exited {code}, log in {work}/self_test_gate.log")
+        record.write_text(json.dumps(self.simulation_inputs(layout_hash, work), indent=1) + "\n")
+        return work / "self_test_gate.log", vcd
+
+    def earlier_runs(self, work, layout_hash):
+        record = work / RECORD
+        if not record.is_file() or json.loads(record.read_text()) != self.simulation_inputs(layout_hash, work):
+            return None
+        return work / "self_test_gate.log", work / "self_test.vcd"
+
+    def measure_window(self, log_file, vcd, work, corners):
+        log = need(log_file, "gate-level log").read_text(errors="replace")
+        passed_bench(log, "gate-level self-test")
+        start, end = self_test_window(log)
+        dumped = [float(value) for value in re.findall(r"^POWER_DUMP (?:from|to) ([\d.]+) ns$", log, re.M)]
+        if len(dumped) != 2:
+            raise CheckError(f"the gate-level self-test run did not dump its span, log in {log_file}")
+        if start < dumped[0] or end > dumped[1]:
+            raise CheckError(f"the self-test window {start} to {end} ns leaves the dumped span "
+                             f"{dumped[0]} to {dumped[1]} ns")
+        need(vcd, "dump")
+        return self.measure("self_test", vcd, start, end, timescale_ps(vcd), work, corners), (start, end)
+
+
+# Energy of one rising clock edge of the SRAM in each state of its enables, from the A_CLK tables
+# of its Liberty view, in pJ.
+def sram_clock_energy(library):
+    with open(need(library, "SRAM Liberty view")) as text:
+        view = text.read()
+    clock = re.search(r"pin\s*\(\s*A_CLK\s*\)(.*?)(?=\n\s*(?:pin|bus)\s*\()", view, re.S)
+    if clock is None:
+        raise CheckError(f"{library} has no A_CLK pin")
+    energy = {}
+    for when, rise, fall in re.findall(r'when\s*:\s*"([^"]+)"\s*;\s*rise_power\s*\(\s*"scalar"\s*\)\s*\{\s*'
+                                       r'values\s*\(\s*"?([-\d.eE+]+)"?\s*\)\s*;\s*\}\s*'
+                                       r'fall_power\s*\(\s*"scalar"\s*\)\s*\{\s*values\s*\(\s*"?([-\d.eE+]+)"?',
+                                       clock[1]):
+        energy[when.replace(" ", "")] = float(rise) + float(fall)
+    if SRAM_WRITE not in energy or SRAM_READ not in energy:
+        raise CheckError(f"{library} gives no A_CLK energy for a read and a write, only for {sorted(energy)}")
+    return energy
+
+
+def sram_estimates(library, period_ns):
+    energy = sram_clock_energy(library)
+    mix = (energy[SRAM_WRITE] + energy[SRAM_READ]) / 2
+    process = Path(library).stem.split("_")[-3]
+    megahertz = 1000 / period_ns
+    return {"write_pj": energy[SRAM_WRITE], "read_pj": energy[SRAM_READ], "march_pj": mix,
+            "liberty": ACTIVE_ARRAYS * mix * megahertz * 1e-6,
+            "datasheet_uw_per_mhz": DATASHEET_UW_PER_MHZ[process],
+            "datasheet": ACTIVE_ARRAYS * DATASHEET_UW_PER_MHZ[process] * megahertz * 1e-6}
+
+
+# Static IR drop of both rails with the window's activity at one corner, fed at the landing points.
+def power_grid(workload, vcd, window, work, corner, voltage):
+    grid = tomllib.loads(need(args.grid, "chip grid").read_text())
+    sources = {}
+    for rail in GRID_RAILS:
+        points = grid.get("power", {}).get("sources", {}).get(rail, [])
+        if not points:
+            raise CheckError(f"{args.grid} gives no landing points for {rail}")
+        sources[rail] = work / f"grid_{corner}_{rail}.src"
+        level = voltage if rail == "VDD" else 0.0
+        sources[rail].write_text("".join(f"{x}, {y}, {GRID_SOURCE_UM}, {level}\n" for _, x, y in points))
+    step_ps = timescale_ps(vcd)
+    report = work / f"grid_{corner}"
+    environment = {"GRID_ACTIVITY_TCL": args.activity, "GRID_VIEWS": f"{corner} {CORNERS[corner]}",
+                   "GRID_LAYOUT": args.layout, "GRID_SDC": args.sdc, "GRID_SPEF": args.spef,
+                   "GRID_VCD": str(vcd), "GRID_SCOPE": f"{workload.bench['top']}/dut",
+                   "GRID_BEGIN": str(round(window[0] * 1000 / step_ps)),
+                   "GRID_END": str(round(window[1] * 1000 / step_ps)),
+                   "GRID_REPORT": str(report), **{f"GRID_SOURCES_{rail}": str(path) for rail, path in sources.items()}}
+    command = ["env", *[f"{key}={value}" for key, value in environment.items()], *shlex.split(args.pnr),
+               "flow/power_grid.tcl"]
+    code, log = run(command, work / f"grid_{corner}.log", args.timeout)
+    if code != 0:
+        raise CheckError(f"the IR analysis at {corner} failed (exit {code}), log in {work}/grid_{corner}.log")
+    rails = {}
+    for rail, drop in re.findall(r"^Net\s*:\s*(\S+)\n.*?^Worstcase IR drop\s*:\s*(\S+) V$", log, re.M | re.S):
+        rails[rail] = {"drop": float(drop), "drop_pct": 100 * float(drop) / voltage}
+    if sorted(rails) != sorted(GRID_RAILS):
+        raise CheckError(f"the IR analysis at {corner} reported the rails {sorted(rails)}, "
+                         f"log in {work}/grid_{corner}.log")
+    groups = re.search(r"^GRID power (\{.*?^\})", log, re.M | re.S)
+    if groups is None:
+        raise CheckError(f"the IR analysis at {corner} reported no power, log in {work}/grid_{corner}.log")
+    return {"voltage": voltage, "power": json.loads(groups[1])["Total"]["total"], "rails": rails}
+
+
 def summary(groups, voltage):
     total = groups["Total"]
     return {"total": total["total"], "internal": total["internal"], "switching": total["switching"],
@@ -127,7 +276,7 @@ def rst(results):
 
     full = []
     hot = []
-    for window, workload in WORKLOADS.items():
+    for window, workload in ROWS.items():
         for name in FULL_CORNERS:
             values = power[window][name]
             full.append([workload, corner_label(corners[name]), frequencies,
@@ -135,6 +284,7 @@ def rst(results):
                          f"{1e6 * values['leakage']:.1f}",
                          *(f"{1000 * values[key]:.3f}" for key in ("clock_network", "srams")),
                          f"{1000 * values['supply_current']:.2f}"])
+    for window, workload in WORKLOADS.items():
         for name in HOT_CORNERS:
             values = power[window][name]
             cells = values["leakage"] - values["sram_leakage"]
@@ -143,6 +293,16 @@ def rst(results):
                         f"{1e6 * values['leakage']:.1f}",
                         f"{1e6 * values['leakage'] / corners[name]['cells']['voltage']:.1f}"])
     views = [[corner_label(corner), corner["cells"]["file"], corner["sram"]["file"]] for corner in corners.values()]
+
+    self_test = results["self_test"]
+    srams = [[corner_label(corners[name]), f"{values['read_pj']:.2f}", f"{values['write_pj']:.2f}",
+              f"{1000 * values['measured']:.3f}", f"{1000 * values['liberty']:.3f}",
+              f"{1000 * values['datasheet']:.3f} ({values['datasheet_uw_per_mhz']:g} uW/MHz)"]
+             for name, values in self_test["srams"].items()]
+    grid = [[corner_label(corners[name]), f"{1000 * values['power']:.3f}",
+             *(f"{1000 * drop['drop']:.3f} ({drop['drop_pct']:.3f}%)" for drop in map(values["rails"].get, GRID_RAILS))]
+            for name, values in self_test["ir_drop"].items()]
+    cycles = (span["self_test"] * 1000) / periods["clk_dmap"]
 
     if results["parasitics"] == "extracted":
         wires = "the same extracted parasitics serve every corner"
@@ -159,6 +319,10 @@ def rst(results):
         f"({span['load']:,.1f} us). The idle window follows it ({span['idle']:,.1f} us), with both clocks running, "
         f"the registers programmed and no block in flight. The activity of both comes from the gate-level run of "
         f"the routed netlist, and {wires}. {simulated}", 78)
+    self_test_text = textwrap.fill(
+        f"The memory self-test window ({span['self_test']:,.1f} us, {cycles:,.0f} cycles of clk_dmap) lies inside a "
+        f"self-test without faults, which the testbench runs with {self_test['plusargs']}. Its activity comes from a "
+        f"gate-level run of its own on the same netlist.", 78)
 
     title = f"Power at {1000 / clocks['clk_dmap']['analysed_period_ns']:.0f} MHz"
     return f"""\
@@ -169,8 +333,31 @@ def rst(results):
 
 {opening}
 
+{self_test_text}
+
 {table(["Workload", "Corner", "clk_dmap, hclk (MHz)", "Total (mW)", "Internal (mW)", "Switching (mW)",
         "Leakage (uW)", "Clock network (mW)", "SRAMs, estimate (mW)", "VDD current (mA)"], full)}
+
+SRAMs in the memory self-test, two arrays active in every cycle:
+
+{table(["Corner", "Read (pJ)", "Write (pJ)", "Measured (mW)", "View, half reads (mW)",
+        "Datasheet (mW)"], srams)}
+
+- Read and write are the SRAM view's clock-pin energies of one access.
+  The view's figure gives two arrays one access a cycle, half of them
+  reads and half writes, and the datasheet's gives them its total typical
+  power. Both are estimates.
+- The power engine weighs the SRAM's state tables by the probability of
+  each enable taken alone. The wrapper drives A_REN as the inverse of
+  A_WEN, so with half reads and half writes the engine counts a quarter
+  of the accesses at the read-and-write energy and a quarter at none,
+  which puts the measured figure below the view's.
+
+Static IR drop in the memory self-test window, with every rail fed only at
+the chip grid's landing points, against the block's share of the limit,
+{GRID_LIMIT_PCT:g}% of the supply:
+
+{table(["Corner", "Total (mW)", "VDD worst drop (mV)", "VSS worst drop (mV)"], grid)}
 
 Leakage at 125 C:
 
@@ -212,9 +399,33 @@ def generate():
         print(f"power-results: the gate-level runs in {runs_folder} are missing or stale, simulating")
         runs = workload.simulate(runs_folder, layout_hash)
 
+    # The self-test is measured ahead of the workload's windows, whose load window takes a quarter of
+    # an hour, so that a fault in it shows early.
+    self_test = SelfTest(args)
+    self_test_folder = Path(args.self_test_runs)
+    self_test_folder.mkdir(parents=True, exist_ok=True)
+    self_test_run = self_test.earlier_runs(self_test_folder, layout_hash)
+    self_test_reused = self_test_run is not None
+    if not self_test_reused:
+        print(f"power-results: the self-test run in {self_test_folder} is missing or stale, simulating")
+        self_test_run = self_test.simulate(self_test_folder, layout_hash)
+    self_test_measured, self_test_span = self_test.measure_window(*self_test_run, work, CORNERS)
+
+    grid = {}
+    for name in GRID_CORNERS:
+        voltage, _ = operating_point(self_test_measured[0][name]["libraries"][0])
+        grid[name] = power_grid(self_test, self_test_run[1], self_test_span, work, name, voltage)
+        worst = max(grid[name]["rails"].values(), key=lambda rail: rail["drop_pct"])
+        if worst["drop_pct"] > GRID_LIMIT_PCT:
+            raise CheckError(f"the self-test drops {1000 * worst['drop']:.2f} mV ({worst['drop_pct']:.3f}%) "
+                             f"at {name}, over the block's {GRID_LIMIT_PCT:g}%")
+
     with ThreadPoolExecutor(2) as pool:
         jobs = {name: pool.submit(workload.window, name, *runs[name], work, CORNERS) for name in WORKLOADS}
         measured = {name: job.result() for name, job in jobs.items()}
+
+    measured["self_test"] = self_test_measured
+    runs["self_test"] = self_test_run
     if digest(args.layout) != layout_hash:
         raise CheckError(f"{args.layout} changed while the power was measured")
 
@@ -238,9 +449,17 @@ def generate():
         corners[name] = corner
 
     windows = {}
-    for name, (log, _) in runs.items():
-        found = figures(log.read_text(errors="replace"))
+    for name in WORKLOADS:
+        found = figures(runs[name][0].read_text(errors="replace"))
         windows[name] = {"start_ns": found[f"{name}_start_ns"], "end_ns": found[f"{name}_end_ns"]}
+    windows["self_test"] = {"start_ns": self_test_span[0], "end_ns": self_test_span[1]}
+
+    # SRAMs in the self-test, against the SRAM view's own energies and the datasheet's
+    period = clocks["clk_dmap"]["analysed_period_ns"]
+    srams = {}
+    for name in FULL_CORNERS:
+        srams[name] = sram_estimates(measured["self_test"][0][name]["libraries"][1], period)
+        srams[name]["measured"] = measured["self_test"][0][name]["groups"]["Macro"]["total"]
 
     results = {
         "generator": "make power-results (flow/power_results.py)",
@@ -250,6 +469,10 @@ def generate():
         "simulation": {"folder": str(runs_folder), "reused": reused,
                        "finished": datetime.fromtimestamp((runs_folder / RECORD).stat().st_mtime, timezone.utc)
                        .isoformat(timespec="seconds")},
+        "self_test": {"plusargs": args.self_test, "folder": str(self_test_folder), "reused": self_test_reused,
+                      "finished": datetime.fromtimestamp((self_test_folder / RECORD).stat().st_mtime, timezone.utc)
+                      .isoformat(timespec="seconds"),
+                      "srams": srams, "ir_drop": grid},
         "units": {"power": "W", "supply_current": "A", "voltage": "V", "temperature": "C", "period": "ns"},
         "clocks": clocks,
         "windows": windows,

@@ -395,3 +395,165 @@ def run_stream(stream, configs, decoder, memory=None):
         completed += 1
         reports.append(BlockReport(config, block.first_cell, block.misplaced, completed))
     return StreamResult(beats, reports, discarded, pending)
+
+
+# MEMORY SELF-TEST
+
+MBIST_ARRAYS = 8
+MBIST_STACK = 4
+MBIST_ROWS = 512
+MBIST_WORD = (1 << 64) - 1
+MBIST_KEY = 0xA5
+
+# March C-: order and operations of each element, one operation a cycle
+MARCH_C_MINUS = (
+    ("up", ("w0",)),
+    ("up", ("r0", "w1")),
+    ("up", ("r1", "w0")),
+    ("down", ("r0", "w1")),
+    ("down", ("r1", "w0")),
+    ("up", ("r0",)),
+)
+
+# INJECT_TARGET: (row, bit, background)
+INJECT_TARGETS = ((0x000, 0, 0), (0x1FF, 63, 1))
+
+# Edges after edge A (RUNNING rises) at which operation n meets the SRAMs, and
+# after which its read data is compared. DONE rises one edge after the last compare.
+APPLY_OFFSET = 2
+COMPARE_OFFSET = 4
+DONE_AFTER_COMPARE = 1
+
+# Edges from the start's arrival in the dmap domain (edge S) to edge A, and from
+# DONE to the edge at which cell_ready may rise again
+ACCEPT_AFTER_START = 2
+READY_AFTER_DONE = 1
+
+
+def checkerboard(row):
+    """D0 of the checkerboard background for the cells of the macro's datasheet layout."""
+    physical_row = ~(row >> 2) & 0x7F
+    column = row & 3
+    word = 0
+    for bit in range(64):
+        if bit < 32:
+            topological = bit * 4 + 3 - column
+        else:
+            topological = bit * 4 + column
+        word |= ((topological + physical_row) & 1) << bit
+    return word
+
+
+def background_word(background, row):
+    return 0 if background == 0 else checkerboard(row)
+
+
+@dataclass(frozen=True)
+class MarchOp:
+    index: int                     # operation number n
+    array: int                     # west-stack array k; array k + 4 runs with it
+    background: int
+    element: int
+    row: int
+    write: bool
+    data: int                      # written, or expected from a good array
+
+
+def march_ops():
+    ops = []
+    for array in range(MBIST_STACK):
+        for background in (0, 1):
+            for element, (order, operations) in enumerate(MARCH_C_MINUS):
+                rows = range(MBIST_ROWS) if order == "up" else range(MBIST_ROWS - 1, -1, -1)
+                for row in rows:
+                    zero = background_word(background, row)
+                    for operation in operations:
+                        data = zero if operation[1] == "0" else zero ^ MBIST_WORD
+                        ops.append(MarchOp(len(ops), array, background, element, row, operation[0] == "w", data))
+    return ops
+
+
+MARCH_OPS = tuple(march_ops())
+MBIST_OPERATIONS = len(MARCH_OPS)
+MBIST_RUN_CYCLES = (MBIST_OPERATIONS - 1) + COMPARE_OFFSET + DONE_AFTER_COMPARE
+
+
+def mbist_ctrl(start=True, inject=False, array=0, target=0, irq_enable=False, key=MBIST_KEY):
+    assert 0 <= array < MBIST_ARRAYS and target in (0, 1)
+    return int(start) | (int(inject) << 1) | (array << 2) | (target << 5) | (int(irq_enable) << 6) | (key << 8)
+
+
+@dataclass(frozen=True)
+class CellDefect:
+    """A bit cell that reads a fixed value, or that flips once before operation `at`."""
+    array: int
+    row: int
+    bit: int
+    stuck: int = None
+    at: int = None
+
+    def __post_init__(self):
+        assert (self.stuck is None) != (self.at is None)
+
+
+@dataclass
+class MbistResult:
+    fail: int
+    mask: int
+    first_array: int
+    first_row: int
+    first_op: int                  # operation of the first mismatch, None without one
+    operations: int
+    run_cycles: int
+    first_apply: int
+    contents: list
+
+    @property
+    def status(self):
+        """MBIST_STATUS once the run is DONE and no start was refused."""
+        return (1 << 1) | (self.fail << 2) | (self.mask << 4) | (self.first_array << 12) | (self.first_row << 15)
+
+
+def mbist_run(inject=False, inject_array=0, inject_target=0, defects=(), contents=None):
+    """One self-test run over the eight arrays, from the given contents (default all zero)."""
+    arrays = [list(rows) for rows in contents] if contents else [[0] * MBIST_ROWS for _ in range(MBIST_ARRAYS)]
+    flips = {}
+    stuck = []
+    for defect in defects:
+        if defect.at is None:
+            stuck.append(defect)
+        else:
+            flips.setdefault(defect.at, []).append(defect)
+
+    def settle(array, row):
+        for defect in stuck:
+            if defect.array == array and defect.row == row:
+                bit = 1 << defect.bit
+                arrays[array][row] = (arrays[array][row] & ~bit) | (bit if defect.stuck else 0)
+
+    for array in range(MBIST_ARRAYS):
+        for row in range(MBIST_ROWS):
+            settle(array, row)
+
+    inject_row, inject_bit, inject_background = INJECT_TARGETS[inject_target]
+    mask = 0
+    first = None
+    for op in MARCH_OPS:
+        for defect in flips.get(op.index, ()):
+            arrays[defect.array][defect.row] ^= 1 << defect.bit
+            settle(defect.array, defect.row)
+        for array in (op.array, op.array + MBIST_STACK):
+            if op.write:
+                arrays[array][op.row] = op.data
+                settle(array, op.row)
+                continue
+            expected = op.data
+            if inject and array == inject_array and op.row == inject_row and op.background == inject_background:
+                expected ^= 1 << inject_bit
+            if arrays[array][op.row] != expected:
+                mask |= 1 << array
+                if first is None:
+                    first = (array, op.row, op.index)
+    first_array, first_row, first_op = first if first else (0, 0, None)
+    return MbistResult(int(mask != 0), mask, first_array, first_row, first_op, MBIST_OPERATIONS, MBIST_RUN_CYCLES,
+                       APPLY_OFFSET, arrays)

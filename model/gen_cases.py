@@ -19,7 +19,9 @@ MODULATIONS = {mod.name: mod for mod in model.MODULATIONS}
 DEFAULT_SNR_DB = {"qpsk": 5.0, "16qam": 11.0, "64qam": 17.0, "256qam": 23.0}
 DEFAULT_WEIGHT_SCALE = {"qpsk": 3.0, "16qam": 10.0, "64qam": 24.0, "256qam": 40.0}
 
-CASE_KEYS = {"name", "seed", "tail", "blocks"}
+CASE_KEYS = {"name", "seed", "tail", "blocks", "mbist"}
+MBIST_KEYS = {"inject", "array", "target", "irq_enable", "defects"}
+DEFECT_KEYS = {"array", "row", "bit", "stuck", "before"}
 BLOCK_KEYS = {
     "modulation", "long_frame", "rotation", "passes", "snr_db", "weight_scale", "edge",
     "gap", "misplaced", "prior_order", "rewrites", "spare_writes", "prior_extremes", "short_sets",
@@ -50,6 +52,15 @@ def load_cases(path):
                 raise ValueError(f"case {case['name']}: prior_order {block['prior_order']}")
             if block.get("llr_width", 0) not in range(4):
                 raise ValueError(f"case {case['name']}: llr_width {block['llr_width']}")
+        for run in case.get("mbist", []):
+            unknown = set(run) - MBIST_KEYS
+            if unknown:
+                raise ValueError(f"case {case['name']}: unknown self-test keys {sorted(unknown)}")
+            if run.get("array", 0) not in range(model.MBIST_ARRAYS) or run.get("target", 0) not in (0, 1):
+                raise ValueError(f"case {case['name']}: self-test array {run.get('array')} target {run.get('target')}")
+            for defect in run.get("defects", []):
+                if set(defect) - DEFECT_KEYS or ("stuck" in defect) == ("before" in defect):
+                    raise ValueError(f"case {case['name']}: defect {defect}")
     return cases
 
 
@@ -290,6 +301,103 @@ def write_case(folder, stream, result, prior_writes):
     write_hex(folder / "events.hex", events)
 
 
+# SELF-TEST RUNS
+# mbist.hex: a first line with the schedule's counts, then one line a run with the
+# MBIST_CTRL value that starts it and MBIST_STATUS once it is DONE.
+
+def march_element_start(array, background, element):
+    return next(op.index for op in model.MARCH_OPS
+                if (op.array, op.background, op.element) == (array % model.MBIST_STACK, background, element))
+
+
+def cell_defect(defect):
+    """A defect of cases.toml: stuck at a value, or flipped just before an element of the
+    array's own schedule, given as [background, element]."""
+    if "stuck" in defect:
+        return model.CellDefect(defect["array"], defect["row"], defect["bit"], stuck=defect["stuck"])
+    background, element = defect["before"]
+    return model.CellDefect(defect["array"], defect["row"], defect["bit"],
+                            at=march_element_start(defect["array"], background, element))
+
+
+def case_runs(case):
+    return [{"inject": run.get("inject", False), "array": run.get("array", 0), "target": run.get("target", 0),
+             "irq_enable": run.get("irq_enable", False),
+             "defects": [cell_defect(defect) for defect in run.get("defects", [])]}
+            for run in case.get("mbist", [])]
+
+
+def mbist_lines(runs):
+    header = (len(runs) | (model.MBIST_OPERATIONS << 16) | (model.MBIST_RUN_CYCLES << 32)
+              | (model.APPLY_OFFSET << 48) | (model.ACCEPT_AFTER_START << 52) | (model.READY_AFTER_DONE << 56))
+    lines = [f"{header:016x}"]
+    for run in runs:
+        control = model.mbist_ctrl(inject=run["inject"], array=run["array"], target=run["target"],
+                                   irq_enable=run["irq_enable"])
+        result = model.mbist_run(inject=run["inject"], inject_array=run["array"], inject_target=run["target"],
+                                 defects=run["defects"])
+        lines.append(f"{(result.status << 16) | control:016x}")
+    return lines
+
+
+# defects.hex: one line a defect, [7:0] run, [10:8] array, [19:11] row, [25:20] bit, [27:26] kind
+# (0 stuck at 0, 1 stuck at 1, 2 flipped), [47:32] the operation that first sees a flip
+def defect_lines(runs):
+    lines = []
+    for index, run in enumerate(runs):
+        for defect in run["defects"]:
+            kind = 2 if defect.at is not None else defect.stuck
+            line = index | (defect.array << 8) | (defect.row << 11) | (defect.bit << 20) | (kind << 26)
+            lines.append(f"{line | ((defect.at or 0) << 32):012x}")
+    return lines
+
+
+def read_defect(line):
+    kind = line >> 26 & 3
+    array, row, bit = line >> 8 & 7, line >> 11 & 0x1FF, line >> 20 & 0x3F
+    if kind == 2:
+        return line & 0xFF, model.CellDefect(array, row, bit, at=line >> 32 & 0xFFFF)
+    return line & 0xFF, model.CellDefect(array, row, bit, stuck=kind)
+
+
+# ops.hex: one line an operation, [63:0] data, [72:64] row, [73] write, [75:74] west-stack array
+def op_lines():
+    return [f"{(op.array << 74) | (int(op.write) << 73) | (op.row << 64) | op.data:019x}" for op in model.MARCH_OPS]
+
+
+def write_mbist(folder, case):
+    runs = case_runs(case)
+    files = {"mbist.hex": mbist_lines(runs) if runs else None}
+    if any(run["defects"] for run in runs):
+        files["defects.hex"] = defect_lines(runs)
+        files["ops.hex"] = op_lines()
+    for name in ("mbist.hex", "defects.hex", "ops.hex"):
+        path = folder / name
+        if files.get(name) is not None:
+            write_hex(path, files[name])
+        elif path.exists():
+            path.unlink()
+
+
+def check_mbist(folder):
+    """Decode the self-test files and rerun the model for each run they list."""
+    lines = read_hex(folder / "mbist.hex")
+    assert lines[0] & 0xFFFF == len(lines) - 1, folder.name
+    defects = []
+    if (folder / "defects.hex").exists():
+        defects = [read_defect(line) for line in read_hex(folder / "defects.hex")]
+    runs = []
+    for index, line in enumerate(lines[1:]):
+        control = line & 0xFFFF
+        assert control & 1 and control >> 8 == model.MBIST_KEY, f"{folder.name}: {control:04x} starts no test"
+        runs.append({"inject": bool(control >> 1 & 1), "array": control >> 2 & 7, "target": control >> 5 & 1,
+                     "irq_enable": bool(control >> 6 & 1),
+                     "defects": [defect for number, defect in defects if number == index]})
+    assert mbist_lines(runs) == [f"{line:016x}" for line in lines], folder.name
+    if (folder / "ops.hex").exists():
+        assert read_hex(folder / "ops.hex") == [int(line, 16) for line in op_lines()], folder.name
+
+
 def read_hex(path):
     return [int(line, 16) for line in path.read_text().splitlines() if line and not line.startswith("//")]
 
@@ -351,6 +459,7 @@ def generate(job):
     start = time.monotonic()
     stream, result, prior_writes, labels = build_case(case)
     write_case(folder, stream, result, prior_writes)
+    write_mbist(folder, case)
     return summary(case, stream, result, prior_writes, labels, time.monotonic() - start)
 
 
@@ -377,6 +486,9 @@ def main():
             print(line, flush=True)
         if arguments.check:
             pool.map(check_case, folders)
+            for case, folder in zip(cases, folders):
+                if case.get("mbist"):
+                    check_mbist(folder)
             print(f"checked {len(cases)} cases from their files")
 
 

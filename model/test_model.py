@@ -335,3 +335,182 @@ def test_transmitter_and_model_agree(mod, rotation):
 @pytest.mark.parametrize("name", ["framing", "qam16_3_passes"])
 def test_committed_case_matches_model(name):
     gen_cases.check_case(ROOT / "tests" / "cases" / name)
+
+
+# MEMORY SELF-TEST
+
+def plan_table(heading):
+    """Rows of the plan's simple table whose header line starts with the given words."""
+    lines = PLAN.read_text().splitlines()
+    start = next(n for n, line in enumerate(lines) if line.startswith(heading))
+    rows = []
+    for line in lines[start + 2:]:
+        if line.startswith("="):
+            break
+        rows.append(re.split(r"\s{2,}", line.strip()))
+    return rows
+
+
+def test_march_elements_match_plan():
+    rows = plan_table("Element Order")
+    assert [row[0] for row in rows] == [f"M{n}" for n in range(6)]
+    for (order, operations), row in zip(model.MARCH_C_MINUS, rows):
+        assert order == row[1]
+        assert ", ".join(f"{op[0]} D{op[1]}" for op in operations) == row[2]
+        assert len(operations) == int(row[3])
+
+
+def test_inject_targets_match_plan():
+    rows = plan_table("INJECT_TARGET  Row")
+    targets = [(int(row[1], 16), int(row[2]), int(row[3].split()[0])) for row in rows]
+    assert [int(row[0]) for row in rows] == [0, 1]
+    assert tuple(targets) == model.INJECT_TARGETS
+
+
+def test_march_schedule_and_counts():
+    ops = model.MARCH_OPS
+    assert model.MBIST_OPERATIONS == 40960
+    assert model.MBIST_RUN_CYCLES == 40964
+    assert model.APPLY_OFFSET == 2
+    assert [op.index for op in ops] == list(range(40960))
+
+    # arrays in turn, solid before checkerboard, 5,120 operations each
+    for number, op in enumerate(ops):
+        assert op.array == number // 10240
+        assert op.background == (number // 5120) % 2
+
+    # element order and row direction within one array and background
+    first = [op for op in ops if op.array == 2 and op.background == 1]
+    assert [op.element for op in first] == sorted(op.element for op in first)
+    assert [op.row for op in first[:512]] == list(range(512))
+    m3 = [op for op in first if op.element == 3]
+    assert [op.row for op in m3[::2]] == list(range(511, -1, -1))
+    assert [op.write for op in m3[:4]] == [False, True, False, True]
+    assert sum(op.write for op in ops) == 4 * 2 * 512 * 5
+
+
+def test_checkerboard_summary_form():
+    for row in range(512):
+        c = (row & 1) ^ ((row >> 2) & 1)
+        low = 0xFFFFFFFF if c else 0
+        assert model.checkerboard(row) == ((low ^ 0xFFFFFFFF) << 32) | low
+
+
+def test_checkerboard_neighbours_differ():
+    # physical grid: 128 rows, left and right sub-arrays of 128 columns
+    grid = {}
+    for row in range(512):
+        word = model.checkerboard(row)
+        y = ~(row >> 2) & 0x7F
+        x = row & 3
+        for bit in range(64):
+            side, column = (0, bit * 4 + 3 - x) if bit < 32 else (1, (bit - 32) * 4 + x)
+            assert (y, side, column) not in grid
+            grid[(y, side, column)] = (word >> bit) & 1
+    assert len(grid) == 128 * 256
+    for (y, side, column), value in grid.items():
+        if column + 1 < 128:
+            assert grid[(y, side, column + 1)] != value
+        if y + 1 < 128:
+            assert grid[(y + 1, side, column)] != value
+
+
+def test_solid_and_complement_data():
+    for op in model.MARCH_OPS[:5120]:
+        assert op.data in (0, model.MBIST_WORD)
+    m1 = [op for op in model.MARCH_OPS if op.array == 0 and op.background == 1 and op.element == 1]
+    for read, write in zip(m1[::2], m1[1::2]):
+        assert read.row == write.row and not read.write and write.write
+        assert read.data == model.checkerboard(read.row)
+        assert write.data == model.checkerboard(read.row) ^ model.MBIST_WORD
+
+
+def random_contents(seed):
+    rng = random.Random(seed)
+    return [[rng.getrandbits(64) for _ in range(512)] for _ in range(8)]
+
+
+def test_good_arrays_pass_and_hold_the_last_d0():
+    result = model.mbist_run(contents=random_contents(1))
+    assert (result.fail, result.mask, result.first_array, result.first_row) == (0, 0, 0, 0)
+    assert result.first_op is None
+    assert result.status == 0x2
+    for array in range(8):
+        assert result.contents[array] == [model.checkerboard(row) for row in range(512)]
+
+
+@pytest.mark.parametrize("target", [0, 1])
+@pytest.mark.parametrize("array", range(8))
+def test_injection(array, target):
+    result = model.mbist_run(inject=True, inject_array=array, inject_target=target, contents=random_contents(array))
+    row = 0x1FF * target
+    assert (result.fail, result.mask, result.first_array, result.first_row) == (1, 1 << array, array, row)
+    op = model.MARCH_OPS[result.first_op]
+    assert (op.array, op.background, op.element, op.row, op.write) == (array % 4, target, 1, row, False)
+    assert result.status == 0x2 | 0x4 | (1 << (4 + array)) | (array << 12) | (row << 15)
+
+
+def test_injection_leaves_the_contents_alone():
+    clean = model.mbist_run()
+    injected = model.mbist_run(inject=True, inject_array=6, inject_target=1)
+    assert injected.contents == clean.contents
+
+
+def test_stuck_cells():
+    defects = [model.CellDefect(6, 17, 40, stuck=0), model.CellDefect(1, 300, 2, stuck=1)]
+    result = model.mbist_run(defects=defects)
+    assert result.mask == (1 << 6) | (1 << 1)
+
+    # array 1 runs before the east stack's array 6; a stuck 1 first fails the solid M1 read
+    assert (result.first_array, result.first_row) == (1, 300)
+    op = model.MARCH_OPS[result.first_op]
+    assert (op.array, op.background, op.element) == (1, 0, 1)
+    assert result.contents[1][300] >> 2 & 1 == 1
+    assert result.contents[6][17] >> 40 & 1 == 0
+
+
+def test_flipped_cells_by_time():
+    # a flip after M1 has written row 100 of array 3 in the solid background shows in M2
+    m2_read = next(op for op in model.MARCH_OPS
+                   if (op.array, op.background, op.element, op.row, op.write) == (3, 0, 2, 100, False))
+    caught = model.mbist_run(defects=[model.CellDefect(7, 100, 5, at=m2_read.index)])
+    assert (caught.mask, caught.first_array, caught.first_row, caught.first_op) == (1 << 7, 7, 100, m2_read.index)
+
+    # the same flip one operation later, after that read and before M2 writes D0 over it, is lost
+    missed = model.mbist_run(defects=[model.CellDefect(7, 100, 5, at=m2_read.index + 1)])
+    assert missed.mask == 0
+
+    # after the last read of the row the flip stays in the array
+    last = model.MBIST_OPERATIONS - 1
+    kept = model.mbist_run(defects=[model.CellDefect(0, 5, 9, at=last)])
+    assert kept.mask == 0
+    assert kept.contents[0][5] == model.checkerboard(5) ^ (1 << 9)
+
+
+def test_down_elements_meet_the_high_row_first():
+    # one flip ahead of M3 in row 0 and one in row 511: M3 runs down, so row 511 fails first
+    m3_start = next(op.index for op in model.MARCH_OPS if (op.array, op.background, op.element) == (0, 1, 3))
+    defects = [model.CellDefect(4, 0, 0, at=m3_start), model.CellDefect(4, 511, 63, at=m3_start)]
+    result = model.mbist_run(defects=defects)
+    assert (result.mask, result.first_array, result.first_row) == (1 << 4, 4, 511)
+
+
+def test_same_cycle_failure_names_the_west_array():
+    defects = [model.CellDefect(6, 40, 1, stuck=1), model.CellDefect(2, 40, 1, stuck=1)]
+    result = model.mbist_run(defects=defects)
+    assert (result.mask, result.first_array, result.first_row) == ((1 << 2) | (1 << 6), 2, 40)
+
+
+def test_control_words_of_the_interface():
+    assert model.mbist_ctrl() == 0xA501
+    assert model.mbist_ctrl(irq_enable=True) == 0xA541
+    for array in range(8):
+        for target in (0, 1):
+            assert model.mbist_ctrl(inject=True, array=array, target=target) == 0xA503 | (array << 2) | (target << 5)
+
+
+def test_committed_mbist_cases_match_model():
+    folders = [path.parent for path in (ROOT / "tests" / "cases").glob("*/mbist.hex")]
+    assert folders
+    for folder in folders:
+        gen_cases.check_mbist(folder)

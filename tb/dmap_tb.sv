@@ -25,6 +25,13 @@ module dmap_tb;
   localparam logic [31:0] ID_VALUE = 32'h444D_4150;
   localparam logic [31:0] CONFIG_MASK = 32'h1FF;
   localparam int LLR_WIDTH_FIELD = 7;            // CONFIG[8:7]
+  localparam logic [11:0] ADDR_MBIST_CTRL = 12'h024;
+  localparam logic [11:0] ADDR_MBIST_STATUS = 12'h028;
+  localparam logic [31:0] MBIST_CTRL_MASK = 32'h7E;  // INJECT, INJECT_ARRAY, INJECT_TARGET, IRQ_EN
+  localparam int MAX_MBIST = 8;
+  localparam int MBIST_CROSSING_LIMIT = 400;       // clk_dmap cycles from the start write to edge S + 1
+  localparam int MBIST_STATUS_POLL = 200;          // hclk cycles between status reads of a running test
+  localparam int MBIST_EARLIER_READ = 1000;        // clk_dmap cycles into a test, past the engine's clear at A + 512
 
   localparam logic [1:0] TRANS_IDLE = 2'd0;
   localparam logic [1:0] TRANS_BUSY = 2'd1;
@@ -276,6 +283,32 @@ module dmap_tb;
     $display("case %s: %0d blocks, %0d cells, %0d prior writes, %0d beats", case_dir, block_count, cell_count,
              prior_count, llr_count);
   endtask
+
+  // SELF-TEST STATE
+  logic [63:0] mbist_mem [0:MAX_MBIST];
+  int mbist_count = 0;
+  int mbist_operations = 0;
+  int mbist_run_cycles = 0;
+  int mbist_accept = 0;
+  int mbist_ready_after = 0;
+  logic [15:0] mbist_control [MAX_MBIST];
+  logic [31:0] mbist_result [MAX_MBIST];
+  logic [31:0] mbist_ctrl_shadow = '0;
+  logic [31:0] mbist_rest = '0;                    // MBIST_STATUS expected while no test runs
+  int mbist_runs = 0;
+  int mbist_timed_runs = 0;
+  int mbist_refusals = 0;
+  bit mbist_phase_done = 1'b0;
+
+  // cell_ready watch around a start
+  bit mbist_armed = 1'b0;
+  longint mbist_fall = -1;                         // first edge that samples cell_ready low
+  longint mbist_rise = -1;                         // first edge after it that samples cell_ready high
+  int mbist_busy_outputs = 0;
+  int mbist_offered = 0;                           // cycles of the test with cell_valid high
+  longint mbist_accept_edge = -1;                  // edge A of the last test seen to start
+  int mbist_current = -1;                          // its line in mbist.hex
+  realtime hclk_rise_time = 0.0;
 
   // ENVIRONMENT CONTROL
   bit checks_on = 1'b0;
@@ -1165,6 +1198,9 @@ module dmap_tb;
     require_rate(1);
     if (turnaround_count == 0)
       fail("no turnaround was measured");
+    load_mbist();
+    mbist_timed(0, "test after the blocks");
+    require_mbist(1, 1);
   endtask
 
   task automatic test_stream(int cell_gaps, int prior_gaps, int ready, bit early);
@@ -1175,7 +1211,20 @@ module dmap_tb;
     prior_early = early;
     full_rate = cell_gaps == 0 && prior_gaps == 0 && ready >= 100;
     power_up();
+    load_mbist();
+    if (test_name != "stress")
+      cell_hold = 0;
+    fork
+      mbist_stream_phase();
+    join_none
     run_blocks("after the blocks");
+    wait (mbist_phase_done);
+    if (test_name == "stress") begin
+      mbist_timed(0, "test after the refused starts");
+      require_mbist(1, 1, 2);
+    end else begin
+      require_mbist(1, 1);
+    end
   endtask
 
   // ENABLE is cleared while the first block streams in, which must not stop it
@@ -1204,11 +1253,15 @@ module dmap_tb;
   task automatic test_block_queue();
     full_rate = 1'b1;
     power_up();
+    load_mbist();
+    program_block(0);
+    mbist_timed(0, "no-fault test before the blocks");
     run_blocks("after the blocks");
     require_rate(3);
     for (int b = 1; b < block_count; b++)
       $display("block %0d: first cell taken %0d cycles after it was offered", b,
                first_taken_cycle[b] - first_offer_cycle[b]);
+    require_mbist(1, 1);
   endtask
 
   // two back-to-back blocks, idle, then a block whose first cell comes in
@@ -1217,6 +1270,9 @@ module dmap_tb;
     ready_mode = READY_RANDOM;
     ready_pct = 70;
     power_up();
+    load_mbist();
+    program_block(0);
+    mbist_timed(0, "test before the blocks");
     cell_hold = block_count - 1;
     start_stream(0, block_count - 1, block_count - 1);
     wait_beats(block_llr_base[block_count-1]);
@@ -1232,6 +1288,7 @@ module dmap_tb;
              first_taken_cycle[block_count-1] - first_offer_cycle[block_count-1]);
     wait_beats(llr_stop);
     expect_counts(block_count, count_misplaced(0, block_count - 1), "after the blocks");
+    require_mbist(1, 1);
   endtask
 
   // Block 0 completes and block 1 is reset in its second pass with a beat
@@ -1249,6 +1306,9 @@ module dmap_tb;
     ready_pct = 80;
     cell_gap_pct = 10;
     power_up();
+    load_mbist();
+    program_block(0);
+    mbist_reset_stop(0);
     ahb_write(ADDR_IRQ_ENABLE, 32'h3);
     cell_hold = 2;
     start_stream(0, block_count - 1, 2);
@@ -1386,6 +1446,7 @@ module dmap_tb;
     read_irq_status(status);
     if (status[0] !== 1'b1)
       fail("no BLOCK_DONE for the block after the short pulse");
+    require_mbist(1, 0);
   endtask
 
   // Blocks 0 and 1 complete, hresetn falls during block 2 just after CONFIG
@@ -1463,6 +1524,9 @@ module dmap_tb;
     read_irq_status(status);
     if (status[0] !== 1'b1)
       fail("no BLOCK_DONE after block 3");
+    load_mbist();
+    mbist_hresetn(0, 3);
+    require_mbist(1, 1);
   endtask
 
   // Blocks 0 and 1 run three passes. CONFIG for block 2, with one pass, is
@@ -1506,6 +1570,9 @@ module dmap_tb;
     program_block(4);
     wait_beats(llr_stop);
     expect_counts(block_count, 0, "after the blocks");
+    load_mbist();
+    mbist_timed(0, "test after the blocks");
+    require_mbist(1, 1);
   endtask
 
   task automatic test_registers();
@@ -1520,6 +1587,7 @@ module dmap_tb;
     int seen_framing_event;
     int last_blocks;
     int last_framing_block = 1;      // the width blocks follow
+    int mbist_op;
 
     // reset values, read from the first cycle after hresetn, while the dmap
     // domain is still in reset
@@ -1533,6 +1601,8 @@ module dmap_tb;
     ops.push_back(op_read(ADDR_IRQ_ENABLE));
     ops.push_back(op_read(12'h01C));
     ops.push_back(op_read(12'hFFC));
+    ops.push_back(op_read(ADDR_MBIST_CTRL));
+    ops.push_back(op_read(ADDR_MBIST_STATUS));
     release_hresetn(ops);
     expect_op(ops[0], ID_VALUE, "ID reset value");
     for (int i = 1; i < ops.size(); i++)
@@ -1604,6 +1674,12 @@ module dmap_tb;
     ops.push_back(op_read(12'h001, 3'd0));
     ops.push_back(op_read(12'h002, 3'd1));
     ops.push_back(op_read(12'h003, 3'd0));
+    mbist_op = ops.size();
+    ops.push_back(op_write(ADDR_MBIST_CTRL, 32'h0000_A501, 3'd0));
+    ops.push_back(op_write(ADDR_MBIST_CTRL, 32'h0000_A501, 3'd1));
+    ops.push_back(op_write(ADDR_MBIST_STATUS, 32'hFFFF_FFFF));
+    ops.push_back(op_read(ADDR_MBIST_CTRL));
+    ops.push_back(op_read(ADDR_MBIST_STATUS));
     ahb_run(ops);
     expect_op(ops[19], ID_VALUE, "ID after a write");
     expect_op(ops[20], 32'h2, "STATUS after a write");
@@ -1616,6 +1692,8 @@ module dmap_tb;
       expect_op(ops[i], 32'h0, "unmapped address");
     for (int i = 32; i <= 34; i++)
       expect_op(ops[i], ID_VALUE, "ID by a byte or halfword read");
+    expect_op(ops[mbist_op+3], 32'h0, "MBIST_CTRL after byte and halfword writes with the key");
+    expect_op(ops[mbist_op+4], 32'h0, "MBIST_STATUS after ignored writes");
 
     // an address phase stretched by hready low, behind another slave's transfer
     ops.delete();
@@ -1731,6 +1809,9 @@ module dmap_tb;
     ready_pct = 80;
     prior_gap_pct = 10;
     check_width_change(last_framing_block + 1);
+    load_mbist();
+    mbist_registers_end(0);
+    require_mbist(1, 1);
   endtask
 
   // LLR_WIDTH read back at each value, beside other fields, and kept through
@@ -1816,6 +1897,506 @@ module dmap_tb;
     expect_counts(block_count, count_misplaced(0, block_count - 1), "after the width blocks");
   endtask
 
+  // MEMORY SELF-TEST
+  task automatic load_mbist();
+    logic [63:0] header;
+    mbist_mem[0] = '0;
+    $readmemh({case_dir, "/mbist.hex"}, mbist_mem);
+    header = mbist_mem[0];
+    mbist_count = int'(header[15:0]);
+    mbist_operations = int'(header[31:16]);
+    mbist_run_cycles = int'(header[47:32]);
+    mbist_accept = int'(header[55:52]);
+    mbist_ready_after = int'(header[59:56]);
+    if (mbist_count < 1 || mbist_count > MAX_MBIST || mbist_run_cycles <= mbist_operations) begin
+      fail($sformatf("case %s: self-test header %h unusable", case_dir, header));
+      mbist_count = 0;
+      return;
+    end
+    for (int i = 0; i < mbist_count; i++) begin
+      mbist_control[i] = mbist_mem[i+1][15:0];
+      mbist_result[i] = mbist_mem[i+1][47:16];
+    end
+    $display("case %s: %0d self-test runs of %0d operations, %0d cycles from RUNNING to DONE", case_dir, mbist_count,
+             mbist_operations, mbist_run_cycles);
+  endtask
+
+  function automatic logic [31:0] mbist_fields(logic [31:0] status);
+    return status & 32'hFF_FFF4;                   // FAIL, FAIL_MASK, FIRST_ARRAY, FIRST_ROW
+  endfunction
+
+  // every read: FAIL is the OR of the mask, and no bit above FIRST_ROW
+  function automatic void check_mbist_word(logic [31:0] status, string what);
+    if (status[31:24] !== 8'h0 || status[2] !== |status[11:4])
+      fail($sformatf("%s: MBIST_STATUS %h has FAIL unlike its mask or bits above FIRST_ROW", what, status));
+  endfunction
+
+  task automatic read_mbist(output logic [31:0] status, input string what);
+    ahb_read(ADDR_MBIST_STATUS, status);
+    check_mbist_word(status, what);
+  endtask
+
+  task automatic expect_mbist(logic [31:0] value, string what);
+    logic [31:0] status;
+    read_mbist(status, what);
+    if (status !== value)
+      fail($sformatf("%s: MBIST_STATUS %h, expected %h", what, status, value));
+  endtask
+
+  task automatic write_mbist_ctrl(logic [31:0] value);
+    ahb_write(ADDR_MBIST_CTRL, value);
+    mbist_ctrl_shadow = value & MBIST_CTRL_MASK;
+  endtask
+
+  always @(negedge hresetn) begin
+    mbist_ctrl_shadow = '0;
+    mbist_rest = '0;
+  end
+
+  always @(negedge dmap_rst_n)
+    mbist_rest = '0;
+
+  always @(posedge hclk)
+    hclk_rise_time = $realtime;
+
+  // From the start write the watch takes the first edge that samples cell_ready
+  // low (S + 2) and the next that samples it high, and watches the other outputs
+  // and the cell port in between.
+  always @(posedge clk_dmap) begin
+    if (mbist_armed && dmap_rst_n) begin
+      if (mbist_fall < 0 && cell_ready === 1'b0) begin
+        mbist_fall = cycle;
+      end else if (mbist_fall >= 0 && mbist_rise < 0) begin
+        if (cell_ready === 1'b1) begin
+          mbist_rise = cycle;
+        end else begin
+          if (prior_ready !== 1'b0 || llr_valid !== 1'b0)
+            mbist_busy_outputs++;
+          mbist_offered += int'(cell_valid === 1'b1);
+        end
+      end
+    end
+  end
+
+  task automatic arm_watch();
+    mbist_fall = -1;
+    mbist_rise = -1;
+    mbist_busy_outputs = 0;
+    mbist_offered = 0;
+    mbist_armed = 1'b1;
+  endtask
+
+  // waits for edge S + 2, or fails after the crossing limit and drops the watch
+  task automatic wait_fall(output bit fell, input string what);
+    for (int i = 0; i < MBIST_CROSSING_LIMIT && mbist_fall < 0; i++)
+      @(posedge clk_dmap);
+    fell = mbist_fall >= 0;
+    if (!fell) begin
+      fail($sformatf("%s: cell_ready still high %0d cycles after the start", what, MBIST_CROSSING_LIMIT));
+      mbist_armed = 1'b0;
+    end
+  endtask
+
+  function automatic void note_accept(int index);
+    mbist_accept_edge = mbist_fall;
+    mbist_current = index;
+  endfunction
+
+  // waits for the edge that samples cell_ready high again, or fails after twice the run
+  task automatic wait_rise(output bit rose, input string what);
+    for (int i = 0; i < 2 * mbist_run_cycles && mbist_rise < 0; i++)
+      @(posedge clk_dmap);
+    mbist_armed = 1'b0;
+    rose = mbist_rise >= 0;
+    if (!rose)
+      fail($sformatf("%s: cell_ready still low %0d cycles after the start", what, 2 * mbist_run_cycles));
+  endtask
+
+  // polls until DONE shows, then holds the result against the model's
+  task automatic finish_mbist(int index, bit refused, string what);
+    logic [31:0] status;
+    logic [31:0] expected;
+    int reads;
+    reads = 0;
+    do begin
+      repeat (MBIST_STATUS_POLL) @(posedge hclk);
+      read_mbist(status, what);
+      reads++;
+      if (status[1] !== 1'b1 && status[0] !== 1'b1)
+        fail($sformatf("%s: MBIST_STATUS %h before DONE, RUNNING expected", what, status));
+    end while (status[1] !== 1'b1 && reads < 2 * mbist_run_cycles / MBIST_STATUS_POLL);
+    expected = mbist_result[index] | (refused ? 32'h8 : 32'h0);
+    if (status !== expected)
+      fail($sformatf("%s: MBIST_STATUS %h at DONE, expected %h", what, status, expected));
+    mbist_rest = expected;
+    repeat (3) expect_mbist(mbist_rest, {what, ", read again with DONE set"});
+    mbist_runs++;
+  endtask
+
+  // A test from an idle block with cell_ready high. cell_ready is low from edge
+  // S + 1 to edge A + the run's cycles, with A = S + 2, so exactly as many
+  // edges sample it low as the model's run lasts, plus the accept and ready steps.
+  task automatic mbist_timed(int index, string what);
+    bit fell;
+    bit rose;
+    logic [31:0] status;
+    logic [31:0] earlier;
+    bit paused;
+    int low_cycles;
+    paused = watch_pause;
+    watch_pause = 1'b1;
+    earlier = mbist_rest;
+    @(posedge clk_dmap);
+    if (cell_ready !== 1'b1)
+      fail($sformatf("bench: %s needs cell_ready high before the start", what));
+    arm_watch();
+    write_mbist_ctrl(32'(mbist_control[index]));
+    wait_fall(fell, what);
+    if (!fell) begin
+      watch_pause = paused;
+      return;
+    end
+    note_accept(index);
+    repeat (MBIST_EARLIER_READ) @(posedge clk_dmap);
+    read_mbist(status, what);
+    if (status !== (32'h1 | mbist_fields(earlier)))
+      fail($sformatf("%s: MBIST_STATUS %h while the test runs, expected RUNNING and the earlier result %h", what,
+                     status, mbist_fields(earlier)));
+    wait_rise(rose, what);
+    if (!rose) begin
+      watch_pause = paused;
+      return;
+    end
+    low_cycles = int'(mbist_rise - mbist_fall);
+    if (low_cycles != mbist_accept + mbist_run_cycles + mbist_ready_after - 1)
+      fail($sformatf("%s: cell_ready low for %0d cycles, expected %0d", what, low_cycles,
+                     mbist_accept + mbist_run_cycles + mbist_ready_after - 1));
+    if (mbist_busy_outputs != 0)
+      fail($sformatf("%s: prior_ready or llr_valid high in %0d cycles of the test", what, mbist_busy_outputs));
+    finish_mbist(index, 1'b0, what);
+    mbist_timed_runs++;
+    $display("%s: cell_ready low for %0d cycles, MBIST_STATUS %h", what, low_cycles, mbist_rest);
+    watch_pause = paused;
+  endtask
+
+  // a start that must be refused: REFUSED within a few handshakes, nothing runs,
+  // and cell_ready low for the two cycles of the check when it was high
+  task automatic mbist_refused(logic [31:0] control, bit ready_before, string what);
+    logic [31:0] status;
+    int reads;
+    int low_cycles;
+    bit fell;
+    arm_watch();
+    write_mbist_ctrl(control);
+    fork
+      begin
+        fell = 1'b0;
+        if (ready_before)
+          wait_fall(fell, what);
+        if (fell)
+          wait_rise(fell, what);
+        if (fell) begin
+          low_cycles = int'(mbist_rise - mbist_fall);
+          if (low_cycles != mbist_accept)
+            fail($sformatf("%s: cell_ready low for %0d cycles after a refused start, expected %0d", what, low_cycles,
+                           mbist_accept));
+          $display("%s: cell_ready low for %0d cycles", what, low_cycles);
+        end
+      end
+      begin
+        reads = 0;
+        do begin
+          read_mbist(status, what);
+          reads++;
+          if (status[0] !== 1'b0)
+            fail($sformatf("%s: MBIST_STATUS %h, a refused start ran", what, status));
+        end while (status[3] !== 1'b1 && reads < 20);
+      end
+    join
+    mbist_armed = 1'b0;
+    if (status !== (mbist_rest | 32'h8))
+      fail($sformatf("%s: MBIST_STATUS %h, expected REFUSED beside %h", what, status, mbist_rest));
+    mbist_rest = mbist_rest | 32'h8;
+    repeat (50) @(posedge hclk);
+    expect_mbist(mbist_rest, {what, ", later"});
+    mbist_refusals++;
+  endtask
+
+  task automatic require_mbist(int runs, int timed, int refusals = 0);
+    if (mbist_runs != runs || mbist_timed_runs != timed || mbist_refusals != refusals)
+      fail($sformatf("bench: %0d self-test runs (%0d timed, %0d refused starts), expected %0d (%0d, %0d)", mbist_runs,
+                     mbist_timed_runs, mbist_refusals, runs, timed, refusals));
+  endtask
+
+  // SELF-TEST PHASES OF THE RUNS
+  // A test with the first block offered while it runs: the block waits for
+  // cell_ready and is then demapped exactly. The ring run adds a second start.
+  task automatic mbist_before_stream(int index, string what);
+    bit fell;
+    bit rose;
+    logic [31:0] status;
+    logic [31:0] earlier;
+    bit refused;
+    bit paused;
+    int reads;
+    earlier = mbist_rest;
+    wait (cfg_ready[0] && cell_next == block_start[0]);
+    repeat (4) @(posedge clk_dmap);
+    paused = watch_pause;
+    watch_pause = 1'b1;
+    if (cell_ready !== 1'b1)
+      fail($sformatf("bench: %s needs cell_ready high before the start", what));
+    arm_watch();
+    write_mbist_ctrl(32'(mbist_control[index]));
+    wait_fall(fell, what);
+    if (!fell) begin
+      watch_pause = paused;
+      return;
+    end
+    note_accept(index);
+    repeat (MBIST_EARLIER_READ) @(posedge clk_dmap);
+    read_mbist(status, what);
+    if (status !== (32'h1 | mbist_fields(earlier)))
+      fail($sformatf("%s: MBIST_STATUS %h while the test runs, expected RUNNING and the earlier result %h", what,
+                     status, mbist_fields(earlier)));
+    cell_hold = -1;
+
+    // a second start with other injection fields
+    refused = test_name == "ring";
+    if (refused) begin
+      repeat (1000) @(posedge clk_dmap);
+      write_mbist_ctrl(32'(mbist_control[index]) ^ 32'h3E);
+      reads = 0;
+      do begin
+        read_mbist(status, what);
+        reads++;
+      end while (status[3] !== 1'b1 && reads < 20);
+      if (status !== (32'h9 | mbist_fields(earlier)))
+        fail($sformatf("%s: MBIST_STATUS %h after a second start, expected RUNNING and REFUSED", what, status));
+    end
+
+    wait_rise(rose, what);
+    if (!rose) begin
+      watch_pause = paused;
+      return;
+    end
+    if (mbist_offered < mbist_run_cycles / 2)
+      fail($sformatf("bench: %s offered the first cell in %0d cycles of the test alone", what, mbist_offered));
+    if (int'(mbist_rise - mbist_fall) != mbist_accept + mbist_run_cycles + mbist_ready_after - 1)
+      fail($sformatf("%s: cell_ready low for %0d cycles, expected %0d", what, mbist_rise - mbist_fall,
+                     mbist_accept + mbist_run_cycles + mbist_ready_after - 1));
+    if (mbist_busy_outputs != 0)
+      fail($sformatf("%s: prior_ready or llr_valid high in %0d cycles of the test", what, mbist_busy_outputs));
+    finish_mbist(index, refused, what);
+    mbist_timed_runs++;
+    watch_pause = paused;
+  endtask
+
+  // Two starts while the one block is in flight: one while its cells stream
+  // in, one between passes with prior_ready high.
+  task automatic mbist_refused_in_block(string what);
+    wait (first_taken[0] && cells_taken >= 1000);
+    mbist_refused(32'(mbist_control[0]), cell_ready === 1'b1, {what, ", cells streaming"});
+    wait (prior_ready === 1'b1 && writes_taken >= 20);
+    mbist_refused(32'(mbist_control[0]), 1'b1, {what, ", prior_ready high"});
+  endtask
+
+  task automatic mbist_stream_phase();
+    case (test_name)
+      "stress": mbist_refused_in_block("start in a block");
+      default: mbist_before_stream(0, "test before the blocks");
+    endcase
+    mbist_phase_done = 1'b1;
+  endtask
+
+  // dmap_rst_n stops a running test, and a start written during the reset is lost.
+  // CONFIG has ENABLE set, so the crossing after the release ends with cell_ready.
+  task automatic mbist_reset_stop(int index);
+    logic [31:0] status;
+    int reads;
+    real phase;
+    write_mbist_ctrl(32'(mbist_control[index]));
+    reads = 0;
+    do begin
+      read_mbist(status, "test before dmap_rst_n");
+      reads++;
+    end while (status[0] !== 1'b1 && reads < 20);
+    if (status !== 32'h1)
+      fail($sformatf("MBIST_STATUS %h after the start, expected RUNNING", status));
+    wait_cycles(2000);
+    #3.1;
+    dmap_rst_n = 1'b0;
+    repeat (2) @(posedge hclk);
+    write_mbist_ctrl(32'(mbist_control[index]));
+    expect_mbist(32'h0, "during dmap_rst_n");
+    repeat (4) @(posedge hclk);
+
+    // The link flag rises at the fifth edge of clk_dmap after the release. It is
+    // placed less than a period after an edge of hclk, so that a domain that
+    // left reset one edge early would finish the crossing a whole hclk cycle early.
+    do begin
+      @(posedge clk_dmap);
+      phase = $realtime + 5.0 * clk_period - hclk_rise_time;
+      phase = phase - HCLK_PERIOD * $floor(phase / HCLK_PERIOD);
+    end while (phase < 0.5 || phase > clk_period - 0.5);
+    #1.0;
+    dmap_rst_n = 1'b1;
+    wait_active();
+    expect_read(ADDR_MBIST_CTRL, mbist_ctrl_shadow, "MBIST_CTRL after dmap_rst_n");
+    repeat (6) begin
+      expect_mbist(32'h0, "after dmap_rst_n stopped the test");
+      repeat (100) @(posedge hclk);
+    end
+    mbist_runs++;
+  endtask
+
+  // hresetn while a test runs: MBIST_CTRL returns to zero, MBIST_STATUS shows
+  // the running test once its synchronizers refill and then its result. CONFIG
+  // is written again during the test, so cell_ready rises on time.
+  task automatic mbist_hresetn(int index, int block);
+    bit fell;
+    bit rose;
+    ahb_op_t ops[$];
+    logic [31:0] status;
+    bit paused;
+    int low_cycles;
+    paused = watch_pause;
+    watch_pause = 1'b1;
+    @(posedge clk_dmap);
+    if (cell_ready !== 1'b1)
+      fail("bench: the hresetn test needs cell_ready high before the start");
+    arm_watch();
+    write_mbist_ctrl(32'(mbist_control[index]));
+    wait_fall(fell, "test before hresetn");
+    if (!fell) begin
+      watch_pause = paused;
+      return;
+    end
+    note_accept(index);
+    wait_cycles(5000);
+    @(posedge hclk);
+    #DRIVE;
+    hresetn = 1'b0;
+    repeat (3) @(posedge hclk);
+    ops.push_back(op_read(ADDR_MBIST_STATUS));
+    ops.push_back(op_read(ADDR_MBIST_CTRL));
+    ops.push_back(op_idle());
+    ops.push_back(op_idle());
+    ops.push_back(op_read(ADDR_MBIST_STATUS));
+    release_hresetn(ops);
+    if (ops[0].rdata !== 32'h0 && ops[0].rdata !== 32'h1)
+      fail($sformatf("MBIST_STATUS %h in the first cycle after hresetn, expected zero or RUNNING", ops[0].rdata));
+    expect_op(ops[1], mbist_ctrl_shadow, "MBIST_CTRL after hresetn");
+    expect_op(ops[4], 32'h1, "MBIST_STATUS after hresetn during a test");
+    program_block(block);
+    if (mbist_rise >= 0)
+      fail("bench: the test ended before CONFIG was written again");
+    wait_rise(rose, "test across hresetn");
+    if (!rose) begin
+      watch_pause = paused;
+      return;
+    end
+    low_cycles = int'(mbist_rise - mbist_fall);
+    if (low_cycles != mbist_accept + mbist_run_cycles + mbist_ready_after - 1)
+      fail($sformatf("test across hresetn: cell_ready low for %0d cycles, expected %0d", low_cycles,
+                     mbist_accept + mbist_run_cycles + mbist_ready_after - 1));
+    finish_mbist(index, 1'b0, "test across hresetn");
+    mbist_timed_runs++;
+    watch_pause = paused;
+  endtask
+
+  // A keyless all-ones write sets the fields and starts nothing, and irq
+  // follows IRQ_EN and DONE. IRQ_ENABLE is held at 3 with IRQ_STATUS clear, so
+  // that irq shows the test's part alone.
+  task automatic mbist_registers_end(int index);
+    logic [31:0] status;
+    longint low_samples;
+    ahb_write(ADDR_IRQ_STATUS, 32'h3);
+    ahb_write(ADDR_IRQ_ENABLE, 32'h3);
+    read_irq_status(status);
+    if (status !== 32'h0)
+      fail($sformatf("bench: IRQ_STATUS %h before the self-test", status));
+
+    @(posedge clk_dmap);
+    if (cell_ready !== 1'b1)
+      fail("bench: the keyless write needs cell_ready high");
+    low_samples = 0;
+    write_mbist_ctrl(32'hFFFF_FFFF);
+    fork
+      repeat (300) begin
+        @(posedge clk_dmap);
+        low_samples += longint'(cell_ready !== 1'b1);
+      end
+      repeat (4) expect_mbist(mbist_rest, "after a keyless all-ones write to MBIST_CTRL");
+    join
+    if (low_samples != 0)
+      fail($sformatf("cell_ready low in %0d cycles after a keyless all-ones write", low_samples));
+    expect_read(ADDR_MBIST_CTRL, mbist_ctrl_shadow, "MBIST_CTRL after an all-ones write");
+    if (irq !== 1'b0)
+      fail("irq high with IRQ_EN set and DONE clear");
+    write_mbist_ctrl(32'h0);
+    expect_read(ADDR_MBIST_CTRL, mbist_ctrl_shadow, "MBIST_CTRL after writing 0");
+
+    // START, INJECT and IRQ_EN in one write
+    mbist_timed(index, "injected test with IRQ_EN");
+    expect_read(ADDR_MBIST_CTRL, mbist_ctrl_shadow, "MBIST_CTRL after the test");
+    if (irq !== 1'b1)
+      fail("irq low with IRQ_EN and DONE set");
+    write_mbist_ctrl(32'h0);
+    repeat (3) @(posedge hclk);
+    if (irq !== 1'b0)
+      fail("irq high after IRQ_EN was cleared");
+    write_mbist_ctrl(32'h40);
+    repeat (3) @(posedge hclk);
+    if (irq !== 1'b1)
+      fail("irq low after IRQ_EN was set with DONE set");
+    expect_mbist(mbist_rest, "MBIST_STATUS after MBIST_CTRL writes");
+    write_mbist_ctrl(32'h0);
+    repeat (3) @(posedge hclk);
+    if (irq !== 1'b0)
+      fail("irq high after IRQ_EN was cleared again");
+  endtask
+
+  // Runs with cell defects, which the SRAM pin monitor places, and a block after them
+  task automatic test_mbist_defects();
+    power_up();
+    load_mbist();
+    program_block(0);
+    for (int i = 0; i < mbist_count; i++)
+      mbist_timed(i, $sformatf("test %0d with defects", i));
+    run_blocks("after the tests");
+    require_mbist(mbist_count, mbist_count);
+  endtask
+
+  // Power workload of the self-test: a window of 4,000 cycles well inside a
+  // no-fault run, from a block that was powered up as for the workload.
+  task automatic test_mbist_power();
+    realtime load_start;
+    realtime load_end;
+    full_rate = 1'b1;
+    junk_inputs = 1'b0;
+    power_up();
+    load_mbist();
+    program_block(0);
+    fork
+      mbist_timed(0, "self-test for power");
+      begin
+        wait (mbist_fall >= 0);
+        wait_cycles(10000);
+        load_start = $realtime;
+        wait_cycles(4000);
+        load_end = $realtime;
+        if (mbist_rise >= 0)
+          fail("bench: the power window reaches past the self-test");
+      end
+    join
+    if (mbist_rest[2] !== 1'b0)
+      fail($sformatf("MBIST_STATUS %h: the test for power failed", mbist_rest));
+    require_mbist(1, 1);
+    $display("FIGURE load_start_ns %0.3f", load_start);
+    $display("FIGURE load_end_ns %0.3f", load_end);
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -1850,6 +2431,8 @@ module dmap_tb;
       "hresetn": test_hresetn();
       "passes": test_passes();
       "registers": test_registers();
+      "mbist_power": test_mbist_power();
+      "mbist_defects": test_mbist_defects();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();

@@ -138,3 +138,21 @@ endef
 
 $(SIM_DIR)/sim.pass: $(SIM_DIR)/inputs.sha
 	$(call sim_runs,$(SIM_DIR),design.json,$(RTL_FILES),$(BENCH_FILES),$(BENCH_TOP))
+
+# The self-test's SRAM pin monitor and result probe reach into the SRAM models and the RTL, which the
+# sign-off's bench may not, so they run here on the defect case. The run passes when the bench
+# passes and every array's monitor has checked its operations without an error.
+MBIST_MONITOR := tb/dmap_mbist_monitor.sv
+MBIST_RUN := +test=mbist_defects +case=tests/cases/mbist_defects
+
+$(SIM_DIR)/mbist.pass: $(SIM_DIR)/inputs.sha $(MBIST_MONITOR)
+	rm -f $@
+	poppy sim $(CELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) $(MBIST_MONITOR) $(BENCH_FILES) --top $(BENCH_TOP) \
+	  --threads $(TOOL_THREADS) --seed $(SIM_SEED) -notimingchecks $(MBIST_RUN) +period_ns=$(FUNC_PERIOD_NS) \
+	  > $(SIM_DIR)/mbist.log 2>&1 || { tail -n 20 $(SIM_DIR)/mbist.log; exit 1; }
+	grep -qx 'BENCH PASS' $(SIM_DIR)/mbist.log
+	! grep -q 'BENCH FAIL' $(SIM_DIR)/mbist.log
+	test "$$(grep -cE '^SRAM monitor, array [0-7]: [1-9][0-9]* tests, [1-9][0-9]* operations checked, 0 errors$$' \
+	  $(SIM_DIR)/mbist.log)" = 8
+	grep -E '^(SRAM monitor|result probe)' $(SIM_DIR)/mbist.log
+	touch $@

@@ -68,6 +68,9 @@ build/sim/inputs.sha: $(RTL_FILES) $(BENCH_FILES) $(CASE_FILES) $(SIM_INPUTS) de
 
 sim: build/sim/sim.pass
 
+# The self-test's defect run with its SRAM pin monitor, outside the sign-off's runs
+sim-mbist: build/sim/mbist.pass
+
 # MODEL AND CASES
 model:
 	python3 -m pytest -q model
@@ -123,7 +126,7 @@ timing-compare: layout-timing
 	  --signoff build/signoff/$(TOP)_140/report.json | tee build/signoff/timing_compare.rst
 
 # CI
-ci: model signoff-front signoff-front-115 synth equiv early-synth $(CI_LAYOUT_TARGETS) equiv-placed
+ci: model sim-mbist signoff-front signoff-front-115 synth equiv early-synth $(CI_LAYOUT_TARGETS) equiv-placed
 
 clean:
 	rm -rf build/synth build/sim

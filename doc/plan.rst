@@ -268,8 +268,9 @@ c = A_ADDR[0] xor A_ADDR[2], D0 has c in bits 0 to 31 and not c in bits 32 to
 Timing of a run. Edges count rising edges of clk_dmap. Let edge A be the one at
 which the test is accepted and RUNNING rises. Operation n (n = 0 to 40,959)
 loads the channel registers at edge A + 1 + n and is applied to the SRAMs at
-edge A + 2 + n, so each active array sees A_MEN high for the 40,960
-consecutive cycles that end at edge A + 40,961. The data of a read is compared
+edge A + 2 + n. Each stack therefore has one array enabled in every one of
+the 40,960 consecutive cycles that end at edge A + 40,961, and each array in
+10,240 consecutive cycles of them. The data of a read is compared
 in the cycle after edge A + 4 + n. DONE rises and RUNNING falls at edge
 A + 40,964, when the compare of the last read has been recorded: a run lasts
 exactly 40,964 cycles, 0.2926 ms at 7.142 ns and 0.3562 ms at 8.695 ns.

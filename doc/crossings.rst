@@ -4,8 +4,9 @@ Clock-domain crossings
 Viseu-DMAP has two asynchronous clocks, clk_dmap (7.142 ns in the 140 MHz grade, 8.695 ns in
 the 115 MHz grade) and hclk (20 ns).
 Everything that passes between them goes through two modules,
-``dmap_config_cdc`` and ``dmap_status_cdc``. The only other crossing is the
-datapath reset, which enters through ``dmap_reset_sync``. Every other
+``dmap_config_cdc`` and ``dmap_status_cdc``, except the memory self-test's
+flags and result, which the register slave takes from ``dmap_mbist``. The only
+other crossing is the datapath reset, which enters through ``dmap_reset_sync``. Every other
 synchronizer is a ``dmap_sync`` instance with two flops, and its first stage
 (``first_stage``) feeds the second and nothing else.
 
@@ -35,6 +36,13 @@ status ``up``                  clk_dmap     hclk     two flops, ``u_up_sync``, o
 status ``acknowledge``         hclk         clk_dmap two flops, ``u_acknowledge_sync``
 status ``dmap_up_h``, inverted hclk         clk_dmap two flops, ``u_down_sync``
 status ``hold``                clk_dmap     hclk     held data into ``status_h``, enabled by ``u_request_sync`` and ``dmap_up_h``
+config ``hold``, self-test     hclk         clk_dmap held data into ``mbist_start`` and ``mbist_command``, enabled by
+                                                     ``u_acknowledge_sync``
+self-test ``running``          clk_dmap     hclk     two flops, ``u_running_sync``
+self-test ``done``             clk_dmap     hclk     two flops, ``u_done_sync``
+self-test ``refused``          clk_dmap     hclk     two flops, ``u_refused_sync``
+self-test result               clk_dmap     hclk     held data (``mask``, ``first_array``, ``first_row``) into the
+                                                     register slave's copy, enabled by ``u_done_sync``
 ============================== ============ ======== ============================================================================
 
 ``hresetn`` is not synchronized. AHB releases it on an hclk edge and it is
@@ -96,6 +104,21 @@ synchronized ``acknowledge`` low. The hclk side captures two or three hclk
 edges later, at least 40 ns after the load, and the dmap side does not load
 again until it has seen that capture's ``acknowledge``.
 
+Self-test start. The start and its INJECT fields travel in the configuration
+``hold`` beside CONFIG and are captured on the same edge as ``cfg_word``. A
+write of MBIST_CTRL with START and the key sets ``pending`` like a CONFIG
+write, and a flag that ``hold`` carries to the dmap side, where it becomes a
+one-cycle start. The command is not taken while a test is claimed or running.
+
+Self-test result. ``mask``, ``first_array`` and ``first_row`` change only on
+the self-test's gated clock while a test runs, and DONE is low then: they
+clear 512 cycles after the test is accepted and take failures only from the
+first compare on, and DONE rises on the edge of the last update. The register
+slave copies them on every hclk edge on which the synchronized DONE is high,
+and shows DONE from a third flop, so the copy is complete whenever DONE reads
+one. A bench assertion checks that the dmap-side result never changes while
+DONE is set.
+
 Both held paths and every synchronizer input are bounded to 7 ns with
 ``set_max_delay``, under one period of the faster clk_dmap and well inside
 those windows. Release 1.x bounded them at 8 ns, which the unit simulations
@@ -144,6 +167,9 @@ Constraints
   the table. The two ``u_down_sync`` inputs pass through an inverter.
 - ``set_max_delay 8`` from ``u_config_cdc.hold`` to ``u_config_cdc.cfg_word``
   and from ``u_status_cdc.hold`` to ``u_status_cdc.status_h``.
+- From release 2.0 every bound is 7 ns, and release 2.1 adds the three
+  self-test synchronizers, ``u_config_cdc.hold`` to ``mbist_start`` and
+  ``mbist_command``, and the result registers to their copy, all at 7 ns.
 - The crossing check lists the two-flop synchronizers as synchronizers, the
   two hold paths as qualified data (``u_config_cdc.u_acknowledge_sync``, and
   ``u_status_cdc.u_request_sync`` with ``u_status_cdc.u_up_sync``), and
@@ -154,7 +180,7 @@ Clock gates
 -----------
 
 ``dmap_clock_control`` registers ``busy_next`` on the ungated clock beside the
-six root gates. The enable registers reset to one, so every gate is open while
+seven root gates. The enable registers reset to one, so every gate is open while
 ``dmap_rst_n`` is asserted and the units see clock edges during reset. After
 the release, a unit whose ``busy_next`` is high in cycle t receives the clock
 edge that ends cycle t+1. The gate is the kit's latch-based cell, so an enable

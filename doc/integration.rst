@@ -308,27 +308,42 @@ Test
 Memory test
 ~~~~~~~~~~~
 
-The block contains no memory BIST. The eight SRAMs' BIST pins are tied off
-inside it (``A_BIST_EN`` low), and their functional pins are wired only to the
-channel registers beside each SRAM. What each kind of test reaches:
+Release 2.1 tests its own arrays. The memory self-test (interface notes,
+"Memory self-test") runs March C- in a solid and a checkerboard background
+over every bit of the eight SRAMs, through their functional pins, and is
+started over AHB; it needs no pin and no test mode. The SRAMs' BIST pins stay
+tied inside the block.
 
-- Scan reaches the channel registers around every SRAM: the enable, write,
-  address and write-data registers that drive its inputs, and the capture
-  registers that take ``A_DOUT``. These are scan flops, so they are
-  controlled, observed and shifted like every other register.
-- Scan does not reach the SRAM's own pins as logic. A fault on a net between a
-  driving register and an SRAM input is observable only through the array,
-  and the capture registers' data inputs are unknown to ATPG during capture,
-  because they come from the array. Patterns that write and read the SRAM
-  through scan (RAM-sequential patterns) are not part of the delivered test.
-- No test of the block reaches the arrays, their decoders and sense
-  amplifiers, or the tied BIST logic. The functional ports exercise them only
-  as far as a test's blocks use words and bits, and the LLR outputs show an
-  array fault only through the metric.
+At start-up the chip's software runs it once, between the configuration
+crossing and the first block:
 
-The chip must therefore provide the memory test. Either a functional test is
-run at production test, with cell and prior streams whose expected LLRs come
-from the bit-exact model of the specification, and its coverage of the arrays
-is graded by the chip, or a chip-level memory BIST is required. The second
-needs a revision of the block that brings the SRAMs' BIST ports out, because
-the tie-offs are inside the GDS.
+1. Write CONFIG as usual and read STATUS until ACTIVE is 1.
+2. Write MBIST_CTRL = 0x0000_A501, or 0x0000_A541 to have ``irq`` raised at
+   the end.
+3. Wait for the test: 40,964 cycles of clk_dmap from RUNNING to DONE, which is
+   0.293 ms at 140 MHz and 0.356 ms at 115 MHz, plus the crossing (a few
+   hclk cycles). Poll MBIST_STATUS until DONE or REFUSED is set, or wait for
+   ``irq``.
+4. DONE with FAIL low passes. FAIL high names the failing arrays in
+   FAIL_MASK and the first failure in FIRST_ARRAY and FIRST_ROW. REFUSED
+   means a block was in flight or a cell was held; the start must be
+   repeated when the block is idle.
+5. Write MBIST_CTRL = 0 to take ``irq`` down if IRQ_EN was set.
+
+During the test ``cell_ready``, ``prior_ready`` and ``llr_valid`` are low, so
+the deinterleaver and the decoder only wait. Afterwards the arrays hold the
+checkerboard, which no block reads before writing it, and the block runs as
+after a reset.
+
+A production tester does the same over the AHB port. It can check the compare
+and the diagnosis without a defect by injected runs: MBIST_CTRL =
+0x0000_A503 | (array << 2) | (target << 5) must end with FAIL, FAIL_MASK
+holding that array alone and FIRST_ARRAY and FIRST_ROW at that array and at
+row 0x000 (target 0) or 0x1FF (target 1). One injected run on an array of
+each stack, one with each target, takes four runs of 0.3 ms.
+
+Scan still reaches the channel registers around every SRAM: the registers
+that drive its inputs and those that capture ``A_DOUT``. The self-test covers
+the arrays, their decoders and sense amplifiers, the SRAM pins and the nets
+between the channel registers and the macros. The tied BIST logic of the
+macros is not tested.

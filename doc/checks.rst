@@ -35,8 +35,12 @@ pins         every pin shape's position, layer and edge, and the   equal to rele
              order of the signal pins along each edge
 ============ ===================================================== ====================== ======================================
 
-``make checks`` runs all six and closes with ``checks: N passed, N failed``.
-``make check-NAME`` runs one. The power check takes about 25 minutes on a busy
+``make checks`` runs all six and closes with ``checks: N passed, N failed as
+listed, N failed``. ``make check-NAME`` runs one. A check named in
+``CHECKS_MISSES`` (``signoff/checks.mk``) is a listed miss. It still runs and
+prints its ``FAIL``, and the README names it with its figure, but it does not
+fail the target. A listed check that passes fails the target, so that the list
+stays true. Release 2.1 lists utilization alone. The power check takes about 25 minutes on a busy
 machine, and the others under a minute each. Its load window dumps about
 11 GB, and the reader holds the whole dump in memory, so the power check needs
 that much disk and memory.
@@ -65,6 +69,15 @@ and filler, tap and end cells left out, and divided by the core area. The
 specification asks for a starting utilization of 53%. The core is rounded to
 whole sites (0.48 um) and rows (3.78 um), which moves the figure by less than
 0.2 points at this size, so we allow 0.5 points either way.
+
+The outline is fixed since release 1.2, so the figure follows the synthesized
+area. Release 2.1's self-test adds 12,002 um2 of cells (107 registers) to
+release 2.0's netlist, and the figure goes from 53.34% to 53.73%, over the
+band's 53.5%. The check fails as a listed miss. Its room in the band was about
+4,900 um2. The registers of the test alone (two copies of the March state, the
+result, the interlock and the crossings with their copy) take about 5,200 um2
+before scan, and the data selects of both stores and the compares add the
+rest.
 
 Scan shift
 ----------
@@ -149,6 +162,26 @@ equal the table's, and the signal pins must keep their order along each edge.
 The flow places every signal pin from the same table, and the supply pins come
 from the unchanged power grid script, so the check shows that neither has moved.
 
+Static IR drop in the memory self-test
+--------------------------------------
+
+The sign-off command analyses IR drop at the sustained workload's power only.
+In a self-test two SRAM arrays in the same stack position are accessed in
+every cycle. The power results (``make handoff``) therefore also take the
+self-test window from its gate-level run and analyse both rails at typical and
+at fast in the place-and-route tool, fed only at the chip grid's landing
+points (``signoff/chip_grid.toml``, a 4 um source at each). The target fails
+when either rail drops more than 1% of the supply, the block's share of the 3%
+limit.
+
+Self-test monitor
+-----------------
+
+``make sim-mbist`` runs the self-test's defect case with the SRAM pin monitor
+and the result probe (``doc/verification.rst``, "Memory self-test"). It passes
+when the run prints ``BENCH PASS`` and all eight arrays' monitors report their
+operations checked with no error.
+
 How each check was seen to fail
 -------------------------------
 
@@ -167,6 +200,10 @@ idle-power   a testbench copy that prints an idle window 1 ms into the     FAIL,
              load window, named by a copy of ``design.json``
 pins         a copy of release 1.2's routed DEF with ``llr_ready`` moved  FAIL, 1 pin differs from the reference (``llr_ready``)
              0.84 um along the east edge
+misses       ``CHECKS_MISSES`` emptied, and pins listed as a miss         FAIL, utilization failed; FAIL, pins passed but is listed
+self-test IR a chip grid with one landing point for each rail             FAIL, 105.00 mV (8.750%) at typical
+read-back    a SPEF copy without the net of ``llr_ready``                 FAIL, the SPEF does not annotate ``llr_ready``
+sim-mbist    the defect run without the monitor file                      FAIL, the bench fails 14 checks
 ============ ============================================================ ===========================================================
 
 Each script was also seen to fail with a clear message on a missing input.

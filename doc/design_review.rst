@@ -160,8 +160,36 @@ S5    A sign-off rerun of an earlier tag     low      The README says that the e
       today fails, because the lock now               layouts rebuild from their tags and their    checkout of each tag)
       holds the later testbench and the               records stand as run, and why a rerun fails
       140 MHz limits.                                 the lock check.
+M1    The self-test does not fit the         high     Sized by synthesis before the RTL was        r45 (synthesis area, 53.73% at the
+      utilization band in the fixed                   settled: one March engine for both stacks,   2.1 floorplan); the own checks of
+      outline: about 4,900 um2 of room                a lagging copy of its state for the compare  r48 and r50, where utilization fails
+      against a test of some 16,000 um2.              instead of an address pipeline, two data     as the one listed miss
+                                                      values a word, compares reduced per half,
+                                                      and the result crossed as one qualified
+                                                      word. It still adds 12,002 um2 (53.73%),
+                                                      which stands as a listed miss with the
+                                                      outline and pins kept.
+M2    New registers at 0x01C and 0x020 meet  high     MBIST_CTRL at 0x024 and MBIST_STATUS at      ``+test=registers``: release 2.0's
+      the registers run's all-ones writes,            0x028, IRQ_STATUS and IRQ_ENABLE unchanged,  register checks unchanged, and an
+      which would start an injected test.             the test's interrupt enabled in MBIST_CTRL,  all-ones write to MBIST_CTRL that
+                                                      and START taken only with the key 0xA5.      starts nothing
+M3    No schedule meets the planned cycle    medium   One array of each stack at a time in         Every run with a test: ``cell_ready``
+      window within the power budget.                 lockstep, 40,960 operation cycles and        low for exactly 40,966 cycles; the
+                                                      40,964 from RUNNING to DONE, as the          monitor's 10,240 enabled cycles an
+                                                      specification gives; the test's power at     array (``make sim-mbist``); power
+                                                      both grades in the integration notes.        results of r51
+M4    The planned status does not fit one    medium   MBIST_STATUS holds the flags, the mask and   The injected runs read every field
+      32-bit register.                                the first failure's array and row (24        against the model
+                                                      bits).
+M5    The mutant bar has no slack, and the   medium   Injection in each background and on each     The mutants check with the test in
+      planned checks leave the test's                 stack, INJECT_ARRAY programmable, two        the draw (r49, r50); the SRAM pin
+      control unobserved.                             complementary targets, every field checked   monitor, which catches a background
+                                                      against the model, the exact cycle count     stuck at solid, M3 run upwards and a
+                                                      checked, and every operation compared at     wrong checkerboard that the ports
+                                                      the SRAM pins outside the twelve runs.       do not show
 ===== ====================================== ======== ============================================ =====================================
 
+M1 to M5 come from a review of the plan for the memory self-test of release 2.1.
 S1 to S5 come from a review of the plan for the 140 MHz grade.
 E1 to E5 come from a review of the LLR width change and of its ECO plan.
 R11 to R14 come from a second review of the specification against the requirements.

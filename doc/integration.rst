@@ -7,27 +7,31 @@ Release 2.0 is one layout in two speed grades, clk_dmap at 140 MHz (7.142 ns)
 and at 115 MHz (8.695 ns). ``make handoff`` writes every view from the routed
 database and reads each one back as the chip will read it.
 
-Replacing release 1.2
+Replacing release 2.0
 ---------------------
 
-Release 2.0 has release 1.2's outline, pins, supply straps, function and
-registers, so it takes release 1.2's place without a change to the chip's
-floorplan, grid or wiring. A chip that takes it must change the following:
+Release 2.1 has release 2.0's outline, pins, supply straps, clocks, port
+budgets and function, and adds the memory self-test ("Memory test" below). A
+chip that takes it in place of release 2.0 must change the following:
 
-- Clocks. clk_dmap may run at up to 140 MHz (7.142 ns) with the 140 MHz
-  grade's SDC, or stay at 115 MHz with the 115 MHz grade's. hclk stays at
-  50 MHz and scan shift at 25 MHz.
-- Port timing. The port budgets are the same in ns in both grades (cell
-  stream 3.5 ns, decoder ports 4.3 ns, AHB 8 ns), so at 140 MHz the chip's
-  side of each decoder port keeps 4.3 ns of a shorter period. The datapath
-  reset is bounded at 7 ns, against 8 ns in release 1.2. The chip reads the
-  new timing models and SDCs; the arcs differ from release 1.2's.
-- Clock insertion delays. The chip's tree must balance against the delays of
-  "Clock insertion delay" below, which are release 2.0's own.
-- Power. The budget rises with the clock, see "Power".
-- Latency. The extrinsic stream is one cycle later after each point (35
-  cycles of decoder turnaround against 34, within the 40 of the interface
-  notes). Throughput, the handshakes and every beat are unchanged.
+- Software. Two registers are new, MBIST_CTRL at 0x024 and MBIST_STATUS at
+  0x028, and ``irq`` can also come from the self-test when IRQ_EN is set. The
+  other registers keep their fields, and 0x01C and 0x020 stay unmapped. A
+  start needs the key 0xA5, so software that writes nothing to 0x024 sees
+  release 2.0's behaviour. Software should run the self-test at start-up.
+- Power. A self-test draws more than the sustained load on the SRAM supply
+  pins of two arrays, for 0.3 ms; see "Power". The block's budget does not
+  change.
+- Timing views. The views are new and must be read again: the arcs and the
+  clock insertion delays differ from release 2.0's, and the SPEF of each
+  corner now carries that corner's extraction.
+- Test. Production test can run the self-test over AHB and needs no new pin.
+
+Release 2.0 replaced release 1.2 with these changes, which still hold: clk_dmap
+at up to 140 MHz with the 140 MHz grade's SDC, the same port budgets in ns,
+the datapath reset bounded at 7 ns, the chip's tree balanced against "Clock
+insertion delay" below, a higher power budget, and one more cycle of decoder
+turnaround (35 against 34, within the 40 of the interface notes).
 
 Hand-off views
 --------------
@@ -52,31 +56,36 @@ Read-back       ``readback.rpt``
 - The LEF holds the 290 signal pins on Metal3 and Metal4 at the die edge, and
   VDD and VSS as the TopMetal1 straps. Metal1 to TopMetal1 are obstructed over
   the whole block.
-- The SPEF is extracted from the final DEF with the platform's
-  ``rcx_patterns.rules``. These rules hold a single nominal model, so both SPEF
-  files come from the same nominal extraction, and both timing models are
-  built on it. Sign-off scales the extracted capacitance by 1.12 at slow and
-  0.88 at fast, so the views' figures are close to the sign-off's but not the
-  same.
+- The SPEF of each corner is the sign-off's extraction of that corner. We
+  extract the final DEF once with the kit's rules, in the open extractor that
+  the sign-off runs. The rules hold one nominal model, so each corner's file
+  is that extraction with its capacitance scaled as the sign-off scales it, by
+  1.12 at slow and 0.88 at fast. Resistance is not scaled. The metal fill is
+  left out, as the sign-off leaves it out (see "Fill and density"). On release
+  2.0's layout both files equal the sign-off's parasitics line for line apart
+  from the date. Input ports that nothing reads carry no wire and have no net
+  in the SPEF.
 - Each SDC is written out from a session that read that mode's constraints,
   so it sources nothing and reads alone. The port budgets count from the
   register nearest the mean clock arrival at one corner, and that register
   differs between corners, so each corner has its own file. The files carry
   no driving cell, because the chip drives the ports with its own cells.
-- Each timing model is written in a session that loads only its own corner
-  and mode, so the fast model carries the fast clock-to-output times. A model
+- Each timing model is written in a session that loads only its own corner,
+  its mode and that corner's SPEF, so the fast model carries the fast
+  clock-to-output times and the fast wires. A model
   leaves out the exceptions that end inside the block. In func,
   ``dmap_rst_n`` therefore shows setup and hold arcs at clk_dmap, and the chip
   must bound it at 7 ns and cut its hold check, as the block's SDC does in
   both grades.
 - The func models of the two grades hold the same arcs, since the layout is
   one. The grade is in the SDC, whose clk_dmap period differs.
-- Ten ``hrdata`` bits, ``hreadyout`` and ``hresp`` are driven from tie cells,
-  and ``haddr[1:0]``, ``htrans[0]`` and ``hwdata[31:9]`` are not read, so these
-  ports have no arcs in the models.
+- Six ``hrdata`` bits (24, 25, 27, 28, 29 and 31), ``hreadyout`` and ``hresp``
+  are driven from tie cells, and ``haddr[1:0]``, ``htrans[0]`` and
+  ``hwdata[31:16]`` are not read, so these ports have no arcs in the models.
 
 The read-back fails ``make handoff`` unless the LEF pins match the netlist's
-ports and the GDS labels, the SPEF annotates every net of the netlist, each
+ports and the GDS labels, the SPEF annotates every net of the netlist that has
+a load, each
 SDC reads onto the netlist without a warning, and every fast model is faster
 than its slow one. It then times a chip top that holds the block once, through
 the LEF and the models, with the port budgets below as the outside delays and

@@ -191,7 +191,7 @@ From the edge of clk_dmap at which the start arrives (edge S):
 =============================================================== ================
 Step                                                            Edge of clk_dmap
 =============================================================== ================
-``cell_ready`` is low (a cell may still be taken at S + 1)     S + 1
+``cell_ready`` is low (a cell may still be taken at S + 1)      S + 1
 The block is checked idle: no block in flight (STATUS BUSY),    S + 2
 no cell held in the input stage, ``prior_ready`` low. If it
 is, RUNNING rises (edge A = S + 2); if not, REFUSED rises

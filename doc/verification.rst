@@ -206,6 +206,61 @@ The workload prints the windows in ns:
   ``idle_end_ns`` 25 us later. In between both clocks run, CONFIG and the other
   registers keep their values, and no input or AHB transfer moves.
 
+Memory self-test
+----------------
+
+The self-test is checked at the ports in ten of the twelve runs, from the
+model's predictions in each case's ``mbist.hex`` (``tests/cases/README.rst``
+lists which run does what). The model runs March C- over the eight arrays as
+the specification lays it out, checkerboard included, and gives each run's
+MBIST_STATUS, its cycle counts and the arrays' contents afterwards.
+
+- Every run that starts a test checks that ``cell_ready`` is low for exactly
+  the model's count, 40,966 cycles: the two interlock edges, the 40,964
+  cycles from RUNNING to DONE, and the edge on which it rises again.
+- MBIST_STATUS must equal the model's value at DONE and on three more reads,
+  and while a test runs it must show RUNNING with the earlier test's result,
+  read 1,000 cycles in, past the clear at A + 512. FAIL must equal the OR of
+  the mask on every read.
+- The injected runs name every array, and each target on both stacks, so
+  every bit of the mask, FIRST_ARRAY and FIRST_ROW is seen at both values.
+- Refused starts come with a block streaming in and with ``prior_ready``
+  high, each with ``cell_ready`` low for exactly two cycles and the block
+  bit-exact. A second start while a test runs is refused and leaves its result.
+- A keyless all-ones write to MBIST_CTRL starts nothing. START, INJECT and
+  IRQ_EN go in one write, and ``irq`` follows IRQ_EN and DONE.
+- ``dmap_rst_n`` stops a test, and a start written during the reset is lost.
+  ``hresetn`` during a test leaves it running, and the status afterwards
+  carries its result.
+- While a test runs ``prior_ready`` and ``llr_valid`` stay low, and a first
+  cell offered then is taken exactly when ``cell_ready`` rises and demapped
+  bit-exactly. Every block after a test is bit-exact.
+
+The sign-off's bench may not reach inside the design, so three checks run
+outside the twelve, in ``make sim-mbist`` (CI runs it). The SRAM pin monitor
+(``tb/dmap_mbist_monitor.sv``) compares every operation at the pins of each
+SRAM model with the model's sequence: which arrays are enabled, read or write,
+row and written data. It counts 10,240 enabled cycles a run for each array. It
+also places stuck and flipped cells in the SRAM models for the defect case,
+whose three runs the model predicts. A probe into ``dmap_mbist`` checks that
+the result registers never change while DONE is set, and when RUNNING rises.
+In the defect run it checked 30,720 operations on each array with no error,
+and 46,434 edges with DONE set.
+
+Deliberate faults were seen to fail. Among about thirty one-line changes of
+the RTL and edited case files, the port checks caught a wrong cycle count, a
+wrong status word, REFUSED never set, a missing key check, ``prior_ready``
+raised by the test, FAIL read as zero and a result copied while DONE is low.
+Three changes pass every port check and fail only in the monitor: the
+background stuck at solid, M3 running up instead of down, and a checkerboard
+built on the wrong address bits. The probe caught a result cleared while DONE
+was set and a DONE that never rose. Each of the model's fifteen new tests
+failed on at least one of sixteen wrong copies of the model.
+
+The twelve runs took 40.4 s one after another with the self-test, against
+31.3 s without it, on a quiet machine. The sign-off measured 40 s and, under
+load, 48 s. The nine full-length tests cannot be made shorter from the ports.
+
 Where the interface notes are silent
 ------------------------------------
 

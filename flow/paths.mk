@@ -26,10 +26,11 @@ $(WORST_PATHS_DIR)/signoff_run.sha: $(SIGNOFF_RUN)/parasitics/$(SLOW_CORNER).spe
 	@$(content_stamp)
 
 # $(1) is the constraint file, $(2) the corner, $(3) the side, $(4) the count and $(5) the sign-off corner.
+# $(6), if given, limits the paths to those from or to some cells (PATHS_FROM=... or PATHS_TO=...).
 define worst_paths_session
 	@mkdir -p $(WORST_PATHS_DIR)
 	@echo "worst-paths: $(notdir $(1)) at $(5), log in $(basename $@).log"
-	@PATHS_CORNER=$(2) PATHS_SIDE=$(3) PATHS_COUNT=$(4) PATHS_LAYOUT=$(HANDOFF_LAYOUT)/final.def \
+	@$(6) PATHS_CORNER=$(2) PATHS_SIDE=$(3) PATHS_COUNT=$(4) PATHS_LAYOUT=$(HANDOFF_LAYOUT)/final.def \
 	  PATHS_SPEF=$(SIGNOFF_RUN)/parasitics/$(5).spef PATHS_SDC=$(1) PATHS_TABLE=$@ \
 	  PATHS_REPORT=$(basename $@).rpt LAYOUT_THREADS=$(LAYOUT_THREADS) \
 	  $(OPEN_TIMER) flow/worst_paths.tcl > $(basename $@).log 2>&1 \
@@ -46,15 +47,30 @@ $(WORST_PATHS_DIR)/func_fast.tsv: $(WORST_PATHS_INPUTS) $(PATHS_FUNC_SDC)
 $(WORST_PATHS_DIR)/shift_fast.tsv: $(WORST_PATHS_INPUTS) $(HANDOFF_SDC_shift)
 	$(call worst_paths_session,$(firstword $(HANDOFF_SDC_shift)),fast,min,$(WORST_HOLD_COUNT),$(FAST_CORNER))
 
+# The memory self-test's own paths at slow: its requests into the stores and its compares.
+WORST_TEST_COUNT := 5
+WORST_TEST_CELLS := u_mbist.*
+
+$(WORST_PATHS_DIR)/func_slow_from_test.tsv: $(WORST_PATHS_INPUTS) $(PATHS_FUNC_SDC)
+	$(call worst_paths_session,$(firstword $(PATHS_FUNC_SDC)),slow,max,$(WORST_TEST_COUNT),$(SLOW_CORNER),PATHS_FROM='$(WORST_TEST_CELLS)')
+
+$(WORST_PATHS_DIR)/func_slow_to_test.tsv: $(WORST_PATHS_INPUTS) $(PATHS_FUNC_SDC)
+	$(call worst_paths_session,$(firstword $(PATHS_FUNC_SDC)),slow,max,$(WORST_TEST_COUNT),$(SLOW_CORNER),PATHS_TO='$(WORST_TEST_CELLS)')
+
 # TABLES
 # The sign-off names both grades' func mode func.
-WORST_PATHS_TABLES = $(WORST_PATHS_DIR)/func_slow.tsv $(WORST_PATHS_DIR)/func_fast.tsv $(WORST_PATHS_DIR)/shift_fast.tsv
+WORST_PATHS_TABLES = $(WORST_PATHS_DIR)/func_slow.tsv $(WORST_PATHS_DIR)/func_fast.tsv $(WORST_PATHS_DIR)/shift_fast.tsv \
+  $(WORST_PATHS_DIR)/func_slow_from_test.tsv $(WORST_PATHS_DIR)/func_slow_to_test.tsv
 
 $(WORST_PATHS_PAGE): $(WORST_PATHS_TABLES) $(WORST_PATHS_DIR)/signoff_run.sha flow/worst_paths.py rtl/$(TOP).sv
 	python3 flow/worst_paths.py --run $(SIGNOFF_RUN) --rtl rtl/$(TOP).sv --out $@ \
 	  --table setup func $(SLOW_CORNER) $(WORST_SETUP_COUNT) $(WORST_PATHS_DIR)/func_slow.tsv \
 	  --table hold func $(FAST_CORNER) $(WORST_HOLD_COUNT) $(WORST_PATHS_DIR)/func_fast.tsv \
-	  --table hold shift $(FAST_CORNER) $(WORST_HOLD_COUNT) $(WORST_PATHS_DIR)/shift_fast.tsv
+	  --table hold shift $(FAST_CORNER) $(WORST_HOLD_COUNT) $(WORST_PATHS_DIR)/shift_fast.tsv \
+	  --part "paths from the self-test" setup func $(SLOW_CORNER) $(WORST_TEST_COUNT) \
+	  $(WORST_PATHS_DIR)/func_slow_from_test.tsv \
+	  --part "paths into the self-test" setup func $(SLOW_CORNER) $(WORST_TEST_COUNT) \
+	  $(WORST_PATHS_DIR)/func_slow_to_test.tsv
 
 .PHONY: worst-paths
 worst-paths: $(WORST_PATHS_PAGE)

@@ -5,7 +5,7 @@ import re
 import sys
 
 TOLERANCE_NS = 0.001
-FACTS = ("layout", "spef", "sdc", "period", "worst", "unloaded")
+FACTS = ("layout", "spef", "sdc", "period", "worst", "unloaded", "part")
 
 UNITS = {
     "dmap_input": "input stage",
@@ -21,6 +21,7 @@ UNITS = {
     "dmap_status_cdc": "status crossing",
     "dmap_clock_control": "clock control",
     "dmap_reset_sync": "reset synchronizer",
+    "dmap_mbist": "memory self-test",
 }
 
 
@@ -92,6 +93,9 @@ def main():
     parser.add_argument("--rtl", required=True, help="top-level RTL")
     parser.add_argument("--table", nargs=5, action="append", required=True,
                         metavar=("CHECK", "MODE", "CORNER", "COUNT", "TSV"))
+    parser.add_argument("--part", nargs=6, action="append", default=[],
+                        metavar=("TITLE", "CHECK", "MODE", "CORNER", "COUNT", "TSV"),
+                        help="a table of the paths that start or end in one part of the design")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -107,16 +111,25 @@ def main():
     layouts = set()
     spefs = []
     constraints = {}
-    for check, mode, corner, count, path in args.table:
+    tables = [(None, *table) for table in args.table] + [tuple(part) for part in args.part]
+    for part_title, check, mode, corner, count, path in tables:
         facts, paths = read_table(path)
         worst = float(facts["worst"])
         figure = sign_off_figure(report, check, mode, corner)
         if abs(worst - figure) > TOLERANCE_NS:
             fail(f"{check} {mode} {corner}: worst slack {worst:.6f} ns, the sign-off's {figure:.6f} ns")
-        if len(paths) != int(count):
-            fail(f"{path} holds {len(paths)} paths, not {count}")
-        if abs(float(paths[0][0]) - worst) > TOLERANCE_NS:
-            fail(f"{path} starts at {paths[0][0]} ns, above the worst slack {worst:.6f} ns")
+        if (facts["part"] == "none") != (part_title is None):
+            fail(f"{path} covers the part '{facts['part']}', which its table does not name")
+        if part_title is None:
+            if len(paths) != int(count):
+                fail(f"{path} holds {len(paths)} paths, not {count}")
+            if abs(float(paths[0][0]) - worst) > TOLERANCE_NS:
+                fail(f"{path} starts at {paths[0][0]} ns, above the worst slack {worst:.6f} ns")
+        else:
+            if not 0 < len(paths) <= int(count):
+                fail(f"{path} holds {len(paths)} paths, not 1 to {count}")
+            if float(paths[0][0]) < worst - TOLERANCE_NS:
+                fail(f"{path} starts at {paths[0][0]} ns, below the worst slack {worst:.6f} ns")
         layouts.add(facts["layout"])
         constraints.setdefault(mode, set()).add((facts["sdc"], float(facts["period"])))
         if facts["spef"] not in spefs:
@@ -133,10 +146,13 @@ def main():
         title = f"{check.capitalize()}, {mode}, {corner}"
         if mode == "func":
             title = f"{check.capitalize()}, func at {1000 / float(facts['period']):.0f} MHz, {corner}"
+        if part_title is not None:
+            title = f"{title}, {part_title}"
         header = ["Slack (ns)", "Check", "Start", "Start unit", "End", "End unit", "Cells", "Logic",
                   "Data (ns)", "Wire share", "Skew (ns)", "CRPR (ns)"]
+        scope = "" if part_title is None else f" The table holds only the paths {facts['part']}."
         sections.append(f"{title}\n{'-' * len(title)}\n\n"
-                        f"The sign-off gives {figure:.3f} ns for this mode and corner.\n\n"
+                        f"The sign-off gives {figure:.3f} ns for this mode and corner.{scope}\n\n"
                         f"{simple_table(header, rows)}\n")
 
     # PAGE

@@ -87,7 +87,21 @@ puts $table [join [list sdc $sdc] \t]
 puts $table [join [list period [get_property [get_clocks clk_dmap] period]] \t]
 puts $table [join [list worst [format %.6f [expr {[sta::worst_slack_cmd $side] * 1e9}]]] \t]
 puts $table [join [list unloaded $unloaded] \t]
-report_checks -path_delay $side -group_path_count [expr {2 * $count}] -endpoint_path_count 1 \
+# A part of the design, by its cells' names, takes only the paths that start or end there.
+set part {}
+set part_name {}
+foreach {variable option} {PATHS_FROM -from PATHS_TO -to} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    set cells [get_cells $::env($variable)]
+    if {[llength $cells] == 0} {
+      error "$variable $::env($variable) names no cell"
+    }
+    lappend part $option $cells
+    lappend part_name "[string range $option 1 end] $::env($variable)"
+  }
+}
+puts $table [join [list part [expr {[llength $part] ? [join $part_name ", "] : "none"}]] \t]
+report_checks {*}$part -path_delay $side -group_path_count [expr {2 * $count}] -endpoint_path_count 1 \
   -unique_paths_to_endpoint -sort_by_slack -format full_clock_expanded -fields {input_pins} -digits 6 \
   > $::env(PATHS_REPORT)
 set file [open $::env(PATHS_REPORT)]

@@ -202,35 +202,59 @@ without derates (``insertion_slow.rpt`` and ``insertion_fast.rpt``).
 ========= ========= ===== ======================= =======================
 Clock     Sinks     Count Slow min / mean / max   Fast min / mean / max
 ========= ========= ===== ======================= =======================
-clk_dmap  registers 5,224 1.564 / 1.626 / 1.729   0.714 / 0.766 / 0.856
-clk_dmap  SRAMs     8     0.785 / 0.800 / 0.807   0.380 / 0.384 / 0.390
-hclk      registers 116   0.594 / 0.599 / 0.602   0.260 / 0.266 / 0.271
+clk_dmap  registers 5,291 1.488 / 1.578 / 1.750   0.670 / 0.745 / 0.824
+clk_dmap  SRAMs     8     0.786 / 0.802 / 0.821   0.375 / 0.380 / 0.392
+hclk      registers 156   0.393 / 0.402 / 0.404   0.180 / 0.185 / 0.190
 ========= ========= ===== ======================= =======================
 
 All figures are in ns. The timing models carry clock tree paths of their own
 (see "Hand-off views"), which the chip's timing reads. This table is for
-building the chip's clock tree. Against release 1.2, the registers' mean on
-clk_dmap is 0.008 ns earlier at slow and 0.009 ns later at fast, and hclk's
-0.137 ns later at slow.
+building the chip's clock tree (release 2.1, r51). Against release 2.0, the
+registers' mean on clk_dmap is 0.048 ns earlier at slow and 0.021 ns earlier
+at fast, and hclk's 0.197 ns earlier at slow and 0.081 ns at fast, so the chip
+must balance its tree again.
 
 .. include:: tables/power_140.rst
 
 .. include:: tables/power_115.rst
 
-Integration should budget 49 mW for the block at 140 MHz, 37.1 mA from VDD at
-1.32 V, and 40.5 mW at 115 MHz. Each is the sustained figure at the fast
-corner (47.92 and 39.42 mW), with about 1.5% more for wire capacitance 12%
-above the nominal extraction (as release 1.2's analysis found) and 0.06 mW for
-leakage at 125 C. The slow and typical
-corners draw less power and less current. The idle window takes 11.9% of the
-sustained standard-cell power at typical at 140 MHz (4.42 of 37.14 mW, the
-SRAMs left out of both) and 12.1% at 115 MHz, against the limit of 15%. Both
-windows come from the same gate-level run, extraction and analysis.
+The tables are release 2.1's (r51). Integration should budget 49 mW for the
+block at 140 MHz, 37.1 mA from VDD at 1.32 V, and 40.5 mW at 115 MHz, as for
+release 2.0. Release 2.1 draws 43.55 and 35.83 mW sustained at the fast
+corner, less than release 2.0's 47.92 and 39.42 mW, because its clock network
+takes 3.5 mW less at typical (10.67 against 14.22 mW at 140 MHz). Wire
+capacitance 12% above the nominal extraction adds about 1.5% (as release 1.2's
+analysis found), and leakage at 125 C 0.06 mW. The slow and typical corners
+draw less power and less current. The idle window takes 9.7% of the sustained
+standard-cell power at typical at 140 MHz (3.28 of 33.66 mW, the SRAMs left
+out of both) and 10.0% at 115 MHz, against the limit of 15%. Both windows come
+from the same gate-level run, extraction and analysis.
 
-Release 1.2 drew 37.87 mW at fast and 115 MHz, with a budget of 39 mW. The
-same grade of release 2.0 draws 1.55 mW more, from its 78 more registers, the
-scan enable tree kept at ``sg13g2_buf_4`` and the repairs for 140 MHz, so a
-chip that keeps 115 MHz must still raise the budget to 40.5 mW.
+Memory self-test
+~~~~~~~~~~~~~~~~
+
+During a memory self-test two SRAM arrays are accessed in every cycle, one in
+each stack at the same position. The tables give a window of 4,000 cycles
+inside a test without faults, from a gate-level run of its own. Beside the
+measured SRAM figure they give two estimates for the two arrays: the SRAM
+view's clock-pin energy per access (68.90 pJ a read and 80.02 pJ a write at
+typical, 87.03 and 104.64 pJ at fast) with half reads and half writes, as
+March C- has them, and the datasheet's total power of an accessed array
+(91.42 uW/MHz at typical, 108.3 uW/MHz at fast). The measured SRAM figure lies
+below the first estimate, because the power engine weighs the SRAM's state
+tables by each enable's probability taken alone, while ``A_REN`` is the
+inverse of ``A_WEN``.
+
+=========== ============= ================ ==================== ======
+Grade       Measured at   With the view's  With the datasheet's Budget
+            fast (mW)     SRAM figure (mW) SRAM figure (mW)     (mW)
+=========== ============= ================ ==================== ======
+140 MHz     40.13         45.12            48.61                49
+115 MHz     33.03         37.14            40.01                40.5
+=========== ============= ================ ==================== ======
+
+The test draws less than the sustained load with the measured figure, and
+stays within the budget with either estimate, for 0.3 ms at a time.
 
 The sign-off's power check reads more than this table, 37.03 mW at typical on
 release 1.1's layout (r22). Release 1.0 quoted three figures: 36.75 mW from

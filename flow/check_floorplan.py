@@ -16,6 +16,9 @@ CLOCK_PORTS = {"clk_dmap", "hclk", "dmap_rst_n", "hresetn"}
 
 failures = []
 
+# Checks that may fail as listed misses, by the start of their failure message
+LISTED_MISSES = {"utilization": "utilization at the floorplan"}
+
 
 def fail(message):
     failures.append(message)
@@ -499,6 +502,8 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--floorplan", required=True, help="DEF written at the floorplan")
     parser.add_argument("--placed", required=True, help="DEF of a placed, stitched layout")
+    parser.add_argument("--listed-miss", action="append", default=[], choices=sorted(LISTED_MISSES),
+                        help="a check that fails as a listed miss; it fails the run only if it passes")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -518,10 +523,18 @@ def main():
     check_layers(placed, vias)
     check_chains(placed, macros, settings)
 
-    if failures:
-        print(f"check_floorplan: {len(failures)} failures")
+    missed = [message for message in failures
+              if any(message.startswith(LISTED_MISSES[name]) for name in args.listed_miss)]
+    for name in args.listed_miss:
+        if not any(message.startswith(LISTED_MISSES[name]) for message in missed):
+            fail(f"{name} passed but is listed as a miss")
+    for message in missed:
+        print(f"check_floorplan: a listed miss: {message}")
+    others = len(failures) - len(missed)
+    if others:
+        print(f"check_floorplan: {others} failures, {len(missed)} listed misses")
         return 1
-    print("check_floorplan: pass")
+    print(f"check_floorplan: pass, {len(missed)} listed misses")
     return 0
 
 

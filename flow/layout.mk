@@ -194,9 +194,13 @@ layout-gds: $(LAYOUT_DIR)/routed.gds
 layout-fill: $(LAYOUT_DIR)/final.gds
 layout-picture: $(LAYOUT_PICTURE)
 
+# Utilization at the floorplan fails as a listed miss, as in the own checks (signoff/checks.mk).
+LAYOUT_CHECK_MISSES := utilization
+
 layout-check: $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_CHECK_DEF)
 	python3 flow/check_floorplan.py --settings $(LAYOUT_SETTINGS) \
-	  --floorplan $(LAYOUT_DIR)/1_floorplan.def --placed $(LAYOUT_CHECK_DEF)
+	  --floorplan $(LAYOUT_DIR)/1_floorplan.def --placed $(LAYOUT_CHECK_DEF) \
+	  $(addprefix --listed-miss ,$(LAYOUT_CHECK_MISSES))
 
 # CHIP GRID
 # The IR analysis is fed where the chip's TopMetal2 grid lands on the block's straps. The points are

@@ -71,8 +71,8 @@ whole sites (0.48 um) and rows (3.78 um), which moves the figure by less than
 0.2 points at this size, so we allow 0.5 points either way.
 
 The outline is fixed since release 1.2, so the figure follows the synthesized
-area. Release 2.1's self-test adds 12,002 um2 of cells (107 registers) to
-release 2.0's netlist, and the figure goes from 53.34% to 53.73%, over the
+area. Release 2.1's self-test adds 11,409 um2 of cells to release 2.0's
+netlist (r50), and the figure goes from 53.34% to 53.71%, over the
 band's 53.5%. The check fails as a listed miss. Its room in the band was about
 4,900 um2. The registers of the test alone (two copies of the March state, the
 result, the interlock and the crossings with their copy) take about 5,200 um2
@@ -213,20 +213,22 @@ reset with ``llr_valid``.
 Results
 -------
 
-============ ============================================================================ ======
+============ ============================================================================ ===========
 Check        Figure                                                                       Status
-============ ============================================================================ ======
+============ ============================================================================ ===========
 reset-x      0 of 597 clock edges with an unknown control output after reset              PASS
-utilization  53.34%, from 477,904 um2 of cells and 1,200,819 um2 of SRAMs over a core of  PASS
+utilization  53.71%, from 489,313 um2 of cells and 1,200,819 um2 of SRAMs over a core of  FAIL, listed
              3,146,941 um2 (release 1.2's outline)
-scan-shift   chains 0 to 6 of 746, 747, 746, 746, 746, 747 and 746 flops, chain 7 of      PASS
-             116, each on its own clock
-clock-tree   clk_dmap 1.495 to 1.695 ns with a skew of 0.199 ns (SRAMs 0.752 to           PASS
-             0.778 ns), hclk 0.585 to 0.592 ns with a skew of 0.007 ns, routed
-idle-power   idle 4.416 mW is 11.9% of full load 37.138 mW at 140 MHz, routed and         PASS
+scan-shift   chains 0 to 6 of 756 flops (chain 3 of 755), chain 7 of 156, each on its     PASS
+             own clock
+clock-tree   clk_dmap 1.419 to 1.698 ns with a skew of 0.280 ns (SRAMs 0.752 to           PASS
+             0.784 ns), hclk 0.382 to 0.395 ns with a skew of 0.013 ns, routed
+idle-power   idle 3.280 mW is 9.7% of full load 33.658 mW at 140 MHz, routed and          PASS
              extracted (SRAMs 1.369 and 0.003 mW left out)
-pins         292 pins and 349 shapes at release 1.2's positions, layers, sides and order  PASS
-============ ============================================================================ ======
+pins         292 pins and 349 shapes at release 1.2's positions, layers, sides and        PASS
+             order
+============ ============================================================================ ===========
 
-The figures are from release 2.0's layout, in ``make signoff`` of r40, with
-``final.def`` routed and extracted by the finish stage.
+The figures are from release 2.1's layout, in ``make signoff`` of r50 on a
+clean checkout of 58a6be7, with ``final.def`` routed and extracted by the
+finish stage.

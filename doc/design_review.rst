@@ -166,7 +166,7 @@ M1    The self-test does not fit the         high     Sized by synthesis before 
       against a test of some 16,000 um2.              instead of an address pipeline, two data     as the one listed miss
                                                       values a word, compares reduced per half,
                                                       and the result crossed as one qualified
-                                                      word. It still adds 12,002 um2 (53.73%),
+                                                      word. It still adds 11,409 um2 (53.71%),
                                                       which stands as a listed miss with the
                                                       outline and pins kept.
 M2    New registers at 0x01C and 0x020 meet  high     MBIST_CTRL at 0x024 and MBIST_STATUS at      ``+test=registers``: release 2.0's

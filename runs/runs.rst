@@ -114,6 +114,26 @@ r42   e0a2287    make signoff from   +0.555    0       +0.083   0               
 r43   e0a2287    make handoff        +0.555    0       +0.083   0                   n/a   views equal to r41's
 r44   e0a2287    release sign-off,   +0.555    0       +0.083   0                   0     SIGNOFF PASS under the
                  both grades                                                              release bars for both
+r45   711df33    synthesis,          n/a       n/a     n/a      n/a                 n/a   self-test: 30,034 cells,
+                 floorplan                                                                5,447 registers, 53.73%
+r46   2b3068e    route               +0.527    0       +0.100   1 edge after        n/a   stopped on one Metal3 edge in
+                                     (repair)          (repair) repair                    the prior stack's lower channel
+r47   fd4022f    route, finish       +0.460    0       +0.109   0                   0     Metal3 reserve 5%
+r48   fd4022f    make signoff,       +0.516    0       +0.109   0                   TM2.c every check passed but record
+      work tree  both grades                                                              (2.0's figures); utilization
+                                                                                          53.73% the listed miss
+r49   ebc7889    bench, coverage,    n/a       n/a     n/a      n/a                 n/a   lost start fixed; 27 of 30 and
+      + bench    mutants                                                                  19 of 20 mutants caught
+r50   58a6be7    make signoff from   +0.461    0       +0.085   0                   TM2.c release 2.1: SIGNOFF PASS for
+                 a clean checkout,                                                        both grades; density open on
+                 both grades                                                              TM2.c alone; utilization
+                                                                                          53.71% the listed miss
+r51   58a6be7    make handoff        +0.461    0       +0.085   0                   n/a   views and power of both grades
+                                                                                          read back; self-test 40.13 mW
+r52   58a6be7    release sign-off,   +0.461    0       +0.085   0                   0     SIGNOFF PASS under the
+                 both grades                                                              release bars for both
+r53   a7ce8b7    worst paths on      +0.461    0       +0.085   n/a                 n/a   the self-test's paths at
+                 r50's layout                                                             +0.626 ns and more
 ===== ========== =================== ========= ======= ======== =================== ===== ==============================
 
 Worst hold slack of each mode at each corner, from the sign-off, before hold
@@ -130,7 +150,8 @@ r20   +0.216           +0.084           +0.216            +0.084
 
 Records: r01-r03 in lane_count.rst, r04-r07 in clock_tree_and_route.rst, r08-r10 in
 freeze_and_signoff.rst, r11-r14 in review_fixes.rst, r15-r19 in closure.rst, r20-r21 in release.rst,
-r22 in fill.rst, r23-r25 in release.rst, r26-r32 in eco.rst, r33-r44 in release_2_0.rst.
+r22 in fill.rst, r23-r25 in release.rst, r26-r32 in eco.rst, r33-r44 in release_2_0.rst, r45-r53 in
+release_2_1.rst.
 WNS and hold of r10, r12 to r16, r19 to r26, r28 to r32, r35, r40, r42 and r44 are the sign-off command's (r29 its slack check alone, r35
 its timing groups), r36, r37, r39, r41 and r43 the one-corner sessions of layout-timing, the others the flow's. From r33 on they are at
-the 140 MHz grade's 7.142 ns.
+the 140 MHz grade's 7.142 ns. From r45 on, r48 and r50 to r53 are the sign-off's, r46 and r47 the flow's.

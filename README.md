@@ -20,7 +20,11 @@ alone (r50).The project's own checks passed but utilization,
 the listed miss, and the routed netlist was proved equal to the RTL.
 `make handoff` built and read back the views and power results of both
 grades, the self-test's included (r51), and the release sign-off gave SIGNOFF PASS
-under the release bars for both configurations (r52).
+under the release bars for both configurations (r52). The commits after
+58a6be7 change no input of synthesis, the layout, the sign-off or the
+hand-off. They add the records and documents, the self-test's own tables in
+`make worst-paths` (r53), and let CI's floorplan check carry the utilization
+miss as the own checks do: on 58a6be7 itself `make ci` stops at that check.
 
 The block's verdict leaves out one density rule, TM2.c, which asks for 25% of
 TopMetal2 over the die. TopMetal2 is the chip grid's layer, the block may not

@@ -4,6 +4,7 @@ module dmap_candidates
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
 
   // ISSUE FROM THE SEQUENCER
   input  logic                       issue_valid,
@@ -84,40 +85,59 @@ module dmap_candidates
   logic [1:0]  llr_width_a;
   logic [1:0]  llr_width_b;
 
-  always_ff @(posedge clk) begin
-    if (issue_valid) begin
-      point_a <= issue_point;
-      mod_a <= issue_mod;
-      rot_a <= issue_rot;
-      last_a <= issue_last;
-      final_a <= issue_final;
-      llr_width_a <= issue_llr_width;
-    end
-    if (issued[1]) begin
-      point_b <= point_a;
-      mod_b <= mod_a;
-      rot_b <= rot_a;
-      last_b <= last_a;
-      final_b <= final_a;
-      llr_width_b <= llr_width_a;
-    end
-    if (issued[2]) begin
-      point_c <= point_b;
-      mod_c <= mod_b;
-      rot_c <= rot_b;
-    end
-    if (issued[3]) begin
-      point_i <= point_c[9:0];
-      point_q <= point_c[19:10];
-      weight_d <= point_c[31:20];
-    end
-    if (issued[4]) begin
-      weight_e <= weight_d;
-    end
-    if (issued[5]) begin
-      point_weight_i <= weight_e[5:0];
-      point_weight_q <= weight_e[11:6];
-    end
+  // POINT REGISTER GATES
+  // Each stage loads on its own strobe, so its clock is stopped between points.
+  logic [5:0] stage_load;
+  logic [5:0] stage_clk;
+
+  assign stage_load = {issued, issue_valid};
+
+  for (genvar stage = 0; stage <= 5; stage++) begin : g_stage_gate
+    dmap_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_load[stage]),
+      .test_enable (scan_en),
+      .gclk        (stage_clk[stage])
+    );
+  end
+
+  always_ff @(posedge stage_clk[0]) begin
+    point_a <= issue_point;
+    mod_a <= issue_mod;
+    rot_a <= issue_rot;
+    last_a <= issue_last;
+    final_a <= issue_final;
+    llr_width_a <= issue_llr_width;
+  end
+
+  always_ff @(posedge stage_clk[1]) begin
+    point_b <= point_a;
+    mod_b <= mod_a;
+    rot_b <= rot_a;
+    last_b <= last_a;
+    final_b <= final_a;
+    llr_width_b <= llr_width_a;
+  end
+
+  always_ff @(posedge stage_clk[2]) begin
+    point_c <= point_b;
+    mod_c <= mod_b;
+    rot_c <= rot_b;
+  end
+
+  always_ff @(posedge stage_clk[3]) begin
+    point_i <= point_c[9:0];
+    point_q <= point_c[19:10];
+    weight_d <= point_c[31:20];
+  end
+
+  always_ff @(posedge stage_clk[4]) begin
+    weight_e <= weight_d;
+  end
+
+  always_ff @(posedge stage_clk[5]) begin
+    point_weight_i <= weight_e[5:0];
+    point_weight_q <= weight_e[11:6];
   end
 
   // 256-QAM WINDOW
@@ -160,11 +180,9 @@ module dmap_candidates
     end
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (issued[1]) begin
-      start_a <= thermometer_count(above_u);
-      start_b <= thermometer_count(above_v);
-    end
+  always_ff @(posedge stage_clk[1]) begin
+    start_a <= thermometer_count(above_u);
+    start_b <= thermometer_count(above_v);
   end
 
   // ENUMERATION
@@ -412,10 +430,17 @@ module dmap_candidates
   end
 
   // PRIORS
-  always_ff @(posedge clk) begin
-    if (issue_priors_valid) begin
-      point_priors <= issue_priors;
-    end
+  logic priors_clk;
+
+  dmap_clock_gate u_priors_gate (
+    .clk         (clk),
+    .enable      (issue_priors_valid),
+    .test_enable (scan_en),
+    .gclk        (priors_clk)
+  );
+
+  always_ff @(posedge priors_clk) begin
+    point_priors <= issue_priors;
   end
 
   // FOLD CONTROL
@@ -446,10 +471,17 @@ module dmap_candidates
   end
 
   // The priors register moves on to the next point when its last candidate leaves the metric stage.
-  always_ff @(posedge clk) begin
-    if (control_cycle[LANE_DEPTH-1] && control_last[LANE_DEPTH-1]) begin
-      fold_priors <= point_priors;
-    end
+  logic fold_priors_clk;
+
+  dmap_clock_gate u_fold_priors_gate (
+    .clk         (clk),
+    .enable      (control_cycle[LANE_DEPTH-1] && control_last[LANE_DEPTH-1]),
+    .test_enable (scan_en),
+    .gclk        (fold_priors_clk)
+  );
+
+  always_ff @(posedge fold_priors_clk) begin
+    fold_priors <= point_priors;
   end
 
   assign fold_cycle = control_cycle[LANE_DEPTH];

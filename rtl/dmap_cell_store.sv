@@ -2,6 +2,7 @@
 module dmap_cell_store (
   input  logic        clk,               // cell store root gate
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // RING WRITE FROM THE INPUT STAGE
   input  logic        write_valid,
@@ -70,15 +71,29 @@ module dmap_cell_store (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (read_here) begin
-        bank_address[b] <= access_word[10:2];
-      end else if (write_here) begin
-        bank_address[b] <= write_word[10:2];
-      end
-      if (write_here) begin
-        bank_data[b] <= write_value;
-      end
+    logic address_clk;
+    logic data_clk;
+
+    dmap_clock_gate u_address_gate (
+      .clk         (clk),
+      .enable      (read_here | write_here),
+      .test_enable (scan_en),
+      .gclk        (address_clk)
+    );
+
+    dmap_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (write_here),
+      .test_enable (scan_en),
+      .gclk        (data_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
+      bank_address[b] <= read_here ? access_word[10:2] : write_word[10:2];
+    end
+
+    always_ff @(posedge data_clk) begin
+      bank_data[b] <= write_value;
     end
 
     dmap_sram u_sram (
@@ -123,9 +138,19 @@ module dmap_cell_store (
     channel_bank <= access_word[1:0];
     access_bank <= channel_bank;
     capture_bank <= access_bank;
-    if (capture_read | test_active) begin
-      read_data <= bank_capture[capture_bank];
-    end
+  end
+
+  logic read_clk;
+
+  dmap_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (capture_read | test_active),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= bank_capture[capture_bank];
   end
 
   assign busy = (|bank_enable) | channel_read | access_read | capture_read | read_data_valid;

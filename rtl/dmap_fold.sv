@@ -4,6 +4,7 @@ module dmap_fold
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
 
   // LANE METRICS
   input  logic [LANES-1:0]                lane_valid,
@@ -97,13 +98,40 @@ module dmap_fold
       reduced_first <= fold_first;
       reduced_last <= fold_last;
     end
-    if (fold_cycle && fold_last) begin
-      reduced_pass_last <= fold_pass_last;
-      reduced_final <= fold_final;
-      reduced_mod <= fold_mod;
-      reduced_llr_width <= fold_llr_width;
-      reduced_priors <= fold_priors;
-    end
+  end
+
+  // POINT GATES
+  // The priors and flags of a point load once a point, on two gates of the same enable, since one
+  // gate drives at most 64 clock pins.
+  logic [1:0] reduced_clk;
+  logic [1:0] point_clk;
+
+  for (genvar half = 0; half < 2; half++) begin : g_point_gate
+    dmap_clock_gate u_reduced_gate (
+      .clk         (clk),
+      .enable      (fold_cycle && fold_last),
+      .test_enable (scan_en),
+      .gclk        (reduced_clk[half])
+    );
+
+    dmap_clock_gate u_point_gate (
+      .clk         (clk),
+      .enable      (reduced_cycle && reduced_last),
+      .test_enable (scan_en),
+      .gclk        (point_clk[half])
+    );
+  end
+
+  always_ff @(posedge reduced_clk[0]) begin
+    reduced_pass_last <= fold_pass_last;
+    reduced_final <= fold_final;
+    reduced_mod <= fold_mod;
+    reduced_llr_width <= fold_llr_width;
+    reduced_priors[31:0] <= fold_priors[31:0];
+  end
+
+  always_ff @(posedge reduced_clk[1]) begin
+    reduced_priors[63:32] <= fold_priors[63:32];
   end
 
   // HELD MINIMA
@@ -142,14 +170,16 @@ module dmap_fold
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reduced_cycle && reduced_last) begin
-      point_priors <= reduced_priors;
-      point_mod <= reduced_mod;
-      point_llr_width <= reduced_llr_width;
-      point_pass_last <= reduced_pass_last;
-      point_final <= reduced_final;
-    end
+  always_ff @(posedge point_clk[0]) begin
+    point_priors[31:0] <= reduced_priors[31:0];
+    point_mod <= reduced_mod;
+    point_llr_width <= reduced_llr_width;
+    point_pass_last <= reduced_pass_last;
+    point_final <= reduced_final;
+  end
+
+  always_ff @(posedge point_clk[1]) begin
+    point_priors[63:32] <= reduced_priors[63:32];
   end
 
 endmodule

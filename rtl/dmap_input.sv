@@ -113,7 +113,6 @@ module dmap_input
       in_block <= 1'b0;
       cell_count <= '0;
       misplaced <= 1'b0;
-      framing_count <= '0;
     end else begin
       in_block <= in_block_next;
       if (block_begins) begin
@@ -122,9 +121,23 @@ module dmap_input
         cell_count <= cell_count + 15'd1;
       end
       misplaced <= take & in_block & cell_first;
-      if (misplaced) begin
-        framing_count <= framing_count + 16'd1;
-      end
+    end
+  end
+
+  logic framing_clk;
+
+  dmap_clock_gate u_framing_gate (
+    .clk         (clk),
+    .enable      (misplaced),
+    .test_enable (scan_en),
+    .gclk        (framing_clk)
+  );
+
+  always_ff @(posedge framing_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      framing_count <= '0;
+    end else begin
+      framing_count <= framing_count + 16'd1;
     end
   end
 
@@ -278,10 +291,20 @@ module dmap_input
     if (pop) begin
       pending_i <= {head[25:20], head[9:0]};
     end
-    if (pop & head_first) begin
-      held_q <= {head[31:26], head[19:10]};
-      stage_rot <= port_rot;
-    end
+  end
+
+  logic held_clk;
+
+  dmap_clock_gate u_held_gate (
+    .clk         (gclk),
+    .enable      (pop & head_first),
+    .test_enable (scan_en),
+    .gclk        (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_q <= {head[31:26], head[19:10]};
+    stage_rot <= port_rot;
   end
 
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -308,10 +331,17 @@ module dmap_input
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (point_valid & ~word_push) begin
-      low_point <= point;
-    end
+  logic low_clk;
+
+  dmap_clock_gate u_low_gate (
+    .clk         (gclk),
+    .enable      (point_valid & ~word_push),
+    .test_enable (scan_en),
+    .gclk        (low_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    low_point <= point;
   end
 
   // WRITE BUFFER
@@ -324,26 +354,51 @@ module dmap_input
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       wbuf_count <= '0;
-      written_word <= '0;
     end else begin
       wbuf_count <= wbuf_count + {1'b0, word_push} - {1'b0, write_pop};
-      if (write_pop) begin
-        written_word <= written_word + 12'd1;
-      end
     end
   end
 
+  logic written_clk;
+
+  dmap_clock_gate u_written_gate (
+    .clk         (gclk),
+    .enable      (write_pop),
+    .test_enable (scan_en),
+    .gclk        (written_clk)
+  );
+
+  always_ff @(posedge written_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written_word <= '0;
+    end else begin
+      written_word <= written_word + 12'd1;
+    end
+  end
+
+  // The second entry loads only behind a full first one, which is rare.
+  logic push_front;
+  logic back_clk;
+
+  assign push_front = (wbuf_count == 2'd0) | ((wbuf_count == 2'd1) & write_pop);
+
   always_ff @(posedge gclk) begin
-    if (write_pop) begin
+    if (word_push & push_front) begin
+      wbuf[0] <= word;
+    end else if (write_pop) begin
       wbuf[0] <= wbuf[1];
     end
-    if (word_push) begin
-      if ((wbuf_count == 2'd0) | ((wbuf_count == 2'd1) & write_pop)) begin
-        wbuf[0] <= word;
-      end else begin
-        wbuf[1] <= word;
-      end
-    end
+  end
+
+  dmap_clock_gate u_back_gate (
+    .clk         (gclk),
+    .enable      (word_push & ~push_front),
+    .test_enable (scan_en),
+    .gclk        (back_clk)
+  );
+
+  always_ff @(posedge back_clk) begin
+    wbuf[1] <= word;
   end
 
   // BLOCK QUEUE PUSH

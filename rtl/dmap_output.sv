@@ -4,6 +4,7 @@ module dmap_output
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
 
   // POINT RESULT FROM THE FOLD
   input  logic                            point_valid,
@@ -80,13 +81,27 @@ module dmap_output
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (point_valid) begin
-      rounded_llr <= clamped;
-      rounded_llr_width <= point_llr_width;
-      rounded_pass_last <= point_pass_last;
-      rounded_final <= point_final;
-    end
+  // Two gates of the same enable, since one gate drives at most 64 clock pins.
+  logic [1:0] rounded_clk;
+
+  for (genvar half = 0; half < 2; half++) begin : g_rounded_gate
+    dmap_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (point_valid),
+      .test_enable (scan_en),
+      .gclk        (rounded_clk[half])
+    );
+  end
+
+  always_ff @(posedge rounded_clk[0]) begin
+    rounded_llr[3:0] <= clamped[3:0];
+    rounded_llr_width <= point_llr_width;
+    rounded_pass_last <= point_pass_last;
+    rounded_final <= point_final;
+  end
+
+  always_ff @(posedge rounded_clk[1]) begin
+    rounded_llr[7:4] <= clamped[7:4];
   end
 
   // SATURATION
@@ -191,14 +206,17 @@ module dmap_output
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (port_free) begin
-      if (hold_valid) begin
-        llr_data <= hold[63:0];
-      end else if (offer_valid) begin
-        llr_data <= offer[63:0];
-      end
-    end
+  logic data_clk;
+
+  dmap_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (port_free && (hold_valid || offer_valid)),
+    .test_enable (scan_en),
+    .gclk        (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    llr_data <= hold_valid ? hold[63:0] : offer[63:0];
   end
 
   // STORE
@@ -214,9 +232,25 @@ module dmap_output
 
   // Every beat is written at the write pointer, and only the pointer waits for the skid stage. The
   // slot is free whenever the beat goes straight on, since the store is then empty.
-  always_ff @(posedge clk) begin
-    if (rounded_valid) begin
-      store[write_pointer] <= {rounded_final, rounded_pass_last, beat_data};
+  // Each entry loads on two gates of the same enable, one for each half of its 66 bits.
+  for (genvar e = 0; e < STORE_DEPTH; e++) begin : g_entry
+    logic [1:0] entry_clk;
+
+    for (genvar half = 0; half < 2; half++) begin : g_gate
+      dmap_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (rounded_valid && write_pointer == POINTER_W'(e)),
+        .test_enable (scan_en),
+        .gclk        (entry_clk[half])
+      );
+    end
+
+    always_ff @(posedge entry_clk[0]) begin
+      store[e][32:0] <= beat_data[32:0];
+    end
+
+    always_ff @(posedge entry_clk[1]) begin
+      store[e][65:33] <= {rounded_final, rounded_pass_last, beat_data[63:33]};
     end
   end
 

@@ -105,11 +105,25 @@ module dmap_prior_store
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (port_valid) begin
-      write_addr <= port_addr;
-      write_data <= port_data;
-    end
+  // Two gates of the same enable, since one gate drives at most 64 clock pins.
+  logic [1:0] write_word_clk;
+
+  for (genvar half = 0; half < 2; half++) begin : g_write_gate
+    dmap_clock_gate u_gate (
+      .clk         (write_clk),
+      .enable      (port_valid),
+      .test_enable (scan_en),
+      .gclk        (write_word_clk[half])
+    );
+  end
+
+  always_ff @(posedge write_word_clk[0]) begin
+    write_addr <= port_addr;
+    write_data[31:0] <= port_data[31:0];
+  end
+
+  always_ff @(posedge write_word_clk[1]) begin
+    write_data[63:32] <= port_data[63:32];
   end
 
   assign write_busy = prior_ready | port_valid | write_valid;
@@ -148,12 +162,19 @@ module dmap_prior_store
   assign route_mod[0] = read_mod;
 
   for (genvar k = 1; k <= ROUTE; k++) begin : g_route
-    always_ff @(posedge store_clk) begin
-      if (sram_flag[k-1]) begin
-        route_word[k] <= route_word[k-1];
-        route_offset[k] <= route_offset[k-1];
-        route_mod[k] <= route_mod[k-1];
-      end
+    logic route_clk;
+
+    dmap_clock_gate u_gate (
+      .clk         (store_clk),
+      .enable      (sram_flag[k-1]),
+      .test_enable (scan_en),
+      .gclk        (route_clk)
+    );
+
+    always_ff @(posedge route_clk) begin
+      route_word[k] <= route_word[k-1];
+      route_offset[k] <= route_offset[k-1];
+      route_mod[k] <= route_mod[k-1];
     end
   end
 
@@ -198,17 +219,35 @@ module dmap_prior_store
       end
     end
 
-    always_ff @(posedge store_clk) begin
+    logic address_clk;
+    logic data_clk;
+
+    dmap_clock_gate u_address_gate (
+      .clk         (store_clk),
+      .enable      (read_first | read_second | write_here),
+      .test_enable (scan_en),
+      .gclk        (address_clk)
+    );
+
+    dmap_clock_gate u_data_gate (
+      .clk         (store_clk),
+      .enable      (write_here),
+      .test_enable (scan_en),
+      .gclk        (data_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
       if (read_first) begin
         bank_address[b] <= first_word[10:2];
       end else if (read_second) begin
         bank_address[b] <= second_word[10:2];
-      end else if (write_here) begin
+      end else begin
         bank_address[b] <= write_addr[10:2];
       end
-      if (write_here) begin
-        bank_data[b] <= write_value;
-      end
+    end
+
+    always_ff @(posedge data_clk) begin
+      bank_data[b] <= write_value;
     end
 
     dmap_sram u_sram (
@@ -259,14 +298,48 @@ module dmap_prior_store
       capture_offset <= access_offset;
       capture_mod <= access_mod;
     end
-    if (sram_flag[CHANNEL+2] | test_active) begin
-      select_words <= {bank_capture[capture_bank + 2'd1], bank_capture[capture_bank]};
-      select_offset <= capture_offset;
-      select_mod <= capture_mod;
-    end
-    if (sram_flag[CHANNEL+3]) begin
-      priors <= aligned;
-    end
+  end
+
+  // The selected words load on three gates of the same enable, since one gate drives at most 64
+  // clock pins.
+  logic [127:0] captured_words;
+  logic [2:0]   select_clk;
+  logic         priors_clk;
+
+  assign captured_words = {bank_capture[capture_bank + 2'd1], bank_capture[capture_bank]};
+
+  for (genvar part = 0; part < 3; part++) begin : g_select_gate
+    dmap_clock_gate u_gate (
+      .clk         (store_clk),
+      .enable      (sram_flag[CHANNEL+2] | test_active),
+      .test_enable (scan_en),
+      .gclk        (select_clk[part])
+    );
+  end
+
+  dmap_clock_gate u_priors_gate (
+    .clk         (store_clk),
+    .enable      (sram_flag[CHANNEL+3]),
+    .test_enable (scan_en),
+    .gclk        (priors_clk)
+  );
+
+  always_ff @(posedge select_clk[0]) begin
+    select_words[43:0] <= captured_words[43:0];
+  end
+
+  always_ff @(posedge select_clk[1]) begin
+    select_words[87:44] <= captured_words[87:44];
+  end
+
+  always_ff @(posedge select_clk[2]) begin
+    select_words[127:88] <= captured_words[127:88];
+    select_offset <= capture_offset;
+    select_mod <= capture_mod;
+  end
+
+  always_ff @(posedge priors_clk) begin
+    priors <= aligned;
   end
 
   // Byte k of the result is the prior of bit k, and bytes from m on are zero.

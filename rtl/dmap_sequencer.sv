@@ -153,7 +153,6 @@ module dmap_sequencer
       read_pass <= '0;
       cell_read_valid <= 1'b0;
       read_frees <= 1'b0;
-      free_word <= '0;
       outstanding <= '0;
     end else begin
       if (queue_pop) begin
@@ -180,12 +179,26 @@ module dmap_sequencer
       end
       cell_read_valid <= read_go;
       read_frees <= read_go & (read_pass == read_last_pass);
-      // A word of the last pass is freed one cycle after its read request, so a new write to it
-      // reaches the SRAM after the read.
-      if (cell_read_valid & read_frees) begin
-        free_word <= free_word + 12'd1;
-      end
       outstanding <= outstanding + {2'd0, read_go} - {2'd0, cell_data_valid};
+    end
+  end
+
+  // A word of the last pass is freed one cycle after its read request, so a new write to it
+  // reaches the SRAM after the read.
+  logic free_clk;
+
+  dmap_clock_gate u_free_gate (
+    .clk         (clk),
+    .enable      (cell_read_valid & read_frees),
+    .test_enable (scan_en),
+    .gclk        (free_clk)
+  );
+
+  always_ff @(posedge free_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_word <= '0;
+    end else begin
+      free_word <= free_word + 12'd1;
     end
   end
 
@@ -308,10 +321,8 @@ module dmap_sequencer
     if (!rst_n) begin
       issue_active <= 1'b0;
       issue_pass <= '0;
-      issue_index <= '0;
       waiting <= 1'b0;
       open_due <= 1'b0;
-      prior_index <= '0;
       spacing <= '0;
       credits <= CREDIT_W'(OUT_FIFO_DEPTH);
       issue_valid <= 1'b0;
@@ -341,25 +352,39 @@ module dmap_sequencer
       if (take_block) begin
         issue_active <= 1'b1;
         issue_pass <= '0;
-        issue_index <= '0;
-        prior_index <= '0;
         waiting <= 1'b0;
-      end else if (issue_go) begin
-        if (point_is_last) begin
-          issue_index <= '0;
-          prior_index <= '0;
-          if (pass_is_last) begin
-            issue_active <= 1'b0;
-          end else begin
-            issue_pass <= issue_pass + 2'd1;
-            waiting <= 1'b1;
-            open_due <= 1'b1;
-          end
+      end else if (issue_go & point_is_last) begin
+        if (pass_is_last) begin
+          issue_active <= 1'b0;
         end else begin
-          issue_index <= issue_index + 15'd1;
-          prior_index <= prior_index + {10'd0, point_bits};
+          issue_pass <= issue_pass + 2'd1;
+          waiting <= 1'b1;
+          open_due <= 1'b1;
         end
       end
+    end
+  end
+
+  // POINT INDICES
+  logic index_clk;
+
+  dmap_clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (take_block | issue_go),
+    .test_enable (scan_en),
+    .gclk        (index_clk)
+  );
+
+  always_ff @(posedge index_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_index <= '0;
+      prior_index <= '0;
+    end else if (take_block | point_is_last) begin
+      issue_index <= '0;
+      prior_index <= '0;
+    end else begin
+      issue_index <= issue_index + 15'd1;
+      prior_index <= prior_index + {10'd0, point_bits};
     end
   end
 
@@ -420,7 +445,6 @@ module dmap_sequencer
       end_pop <= 1'b0;
       end_count <= '0;
       end_flags <= '0;
-      blocks_count <= '0;
     end else begin
       end_pop <= beat & llr_last;
       end_count <= end_count + {2'd0, end_push} - {2'd0, end_pop};
@@ -432,9 +456,23 @@ module dmap_sequencer
       end else if (end_push) begin
         end_flags[end_count[1:0]] <= pass_is_last;
       end
-      if (end_pop & end_final) begin
-        blocks_count <= blocks_count + 16'd1;
-      end
+    end
+  end
+
+  logic count_clk;
+
+  dmap_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (end_pop & end_final),
+    .test_enable (scan_en),
+    .gclk        (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blocks_count <= '0;
+    end else begin
+      blocks_count <= blocks_count + 16'd1;
     end
   end
 

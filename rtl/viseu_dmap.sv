@@ -263,6 +263,7 @@ module viseu_dmap
   dmap_cell_store u_cell_store (
     .clk             (gclk[GATE_CSTORE]),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .write_valid     (ring_write_valid),
     .write_word      (ring_write_word),
     .write_data      (ring_write_data),
@@ -416,6 +417,7 @@ module viseu_dmap
   dmap_candidates u_candidates (
     .clk                (gclk[GATE_CAND]),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .issue_valid        (issue_valid),
     .issue_point        (issue_point),
     .issue_mod          (issue_mod),
@@ -466,6 +468,7 @@ module viseu_dmap
   dmap_fold u_fold (
     .clk             (gclk[GATE_FOLD]),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .lane_valid      (lane_valid),
     .lane_metric     (lane_metric),
     .lane_bits       (lane_bits),
@@ -490,6 +493,7 @@ module viseu_dmap
   dmap_output u_output (
     .clk             (gclk[GATE_FOLD]),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .point_valid     (result_valid),
     .point_min       (result_min),
     .point_seen      (result_seen),

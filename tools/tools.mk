@@ -156,3 +156,21 @@ $(SIM_DIR)/mbist.pass: $(SIM_DIR)/inputs.sha $(MBIST_MONITOR)
 	  $(SIM_DIR)/mbist.log)" = 8
 	grep -E '^(SRAM monitor|result probe)' $(SIM_DIR)/mbist.log
 	touch $@
+
+# LOAD DUTY
+# The workload and rate runs with the duty probe beside the bench, outside the sign-off's runs. The
+# probe counts, in each block's window, the cycles in which each register group with a load enable
+# loads.
+DUTY_DIR := build/duty
+DUTY_PROBE := tb/dmap_duty_probe.sv
+DUTY_RUNS := workload rate
+
+$(DUTY_DIR)/%.log: $(SIM_DIR)/inputs.sha $(DUTY_PROBE)
+	mkdir -p $(DUTY_DIR)
+	rm -f $@
+	poppy sim $(CELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) $(DUTY_PROBE) $(BENCH_FILES) --top $(BENCH_TOP) \
+	  --top dmap_duty_probe --threads $(TOOL_THREADS) --seed $(SIM_SEED) -notimingchecks \
+	  +test=$* +case=tests/cases/$* +period_ns=$(FUNC_PERIOD_NS) > $@.partial 2>&1 \
+	  || { tail -n 20 $@.partial; exit 1; }
+	grep -qx 'BENCH PASS' $@.partial
+	mv $@.partial $@

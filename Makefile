@@ -40,7 +40,7 @@ include flow/paths.mk
 
 LAYOUT_PLACED_DEF ?= build/layout/placed.def
 
-.PHONY: help synth equiv equiv-placed equiv-final sim model cases early early-synth signoff signoff-front signoff-front-115 ci clean
+.PHONY: help synth equiv equiv-placed equiv-final sim duty-table model cases early early-synth signoff signoff-front signoff-front-115 ci clean
 
 help:
 	@echo "targets: synth equiv equiv-placed equiv-final sim model cases $(LAYOUT_TARGETS) early early-synth signoff ci clean"
@@ -70,6 +70,12 @@ sim: build/sim/sim.pass
 
 # The self-test's defect run with its SRAM pin monitor, outside the sign-off's runs
 sim-mbist: build/sim/mbist.pass
+
+# LOAD DUTY
+# The table of the register groups' load duty in the sustained, 16-QAM and QPSK windows, from which
+# the gated groups are chosen
+duty-table: $(addprefix $(DUTY_DIR)/,$(addsuffix .log,$(DUTY_RUNS))) flow/duty_table.py
+	python3 -B flow/duty_table.py --logs $(DUTY_DIR) --rst runs/load_duty.rst
 
 # MODEL AND CASES
 model:

@@ -37,6 +37,28 @@ set_clock_latency -$sram_clock_lead $sram_clocks
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -max_skew $clock_max_skew -latency_as_skew
 
+# GATE LOADS
+# A gate drives at most eight clock pins, or one level of clock buffers, since the gate cell's slew
+# past eight pins and a wire breaks the sign-off's clock-pin slew.
+foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+  set output [[$block findInst [get_full_name $gate]] findITerm GCLK]
+  set pins 0
+  set buffers 0
+  foreach load [[$output getNet] getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    if {[regexp {^sg13g2_(buf|inv)_} [[[$load getInst] getMaster] getName]]} {
+      incr buffers
+    } else {
+      incr pins
+    }
+  }
+  if {$pins + $buffers > $clock_cluster_size || ($pins > 0 && $buffers > 0)} {
+    error "[get_full_name $gate] drives $pins clock pins and $buffers buffers"
+  }
+}
+
 # PORT BUDGETS AFTER THE TREE
 set ::clock_tree_built 1
 read_timing

@@ -11,6 +11,13 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_l
 write_db $layout/6_eco.odb
 write_def $layout/6_eco.def
 
+# CLOCK TREE ON THE ROUTES
+# The tree is evened out once more on the extracted routes, which reroutes the clock nets it changes.
+repair_clock_tree -max_skew $clock_max_skew -extract_args [list -ext_model_file $rcx_rules] \
+  -route_args [list -or_seed $route_seed]
+write_db $layout/6_eco.odb
+write_def $layout/6_eco.def
+
 # EXTRACTED TIMING
 extract_corners $layout/6_eco.spef
 report_stage 6_eco_before

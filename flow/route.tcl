@@ -27,7 +27,10 @@ estimate_parasitics -global_routing
 report_stage 6_global
 
 # REPAIR ON GLOBAL ROUTES
+# The tree was balanced on placement estimates, and the gated branches in the SRAM channels come out
+# late on their routes, so it is evened out again on the routes before the data paths are repaired.
 global_route -start_incremental
+repair_clock_tree -max_skew $clock_max_skew
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

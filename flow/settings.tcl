@@ -184,15 +184,17 @@ set hold_margin 0.1                ;# ns, a reserve for the step from estimated 
 # Capacity held back for the detailed router. The horizontal layers carry the SRAM channels' wires
 # out of the channel ends, and Metal2 reaches the SRAM pins, so little is held back on either. The
 # detailed router takes seconds on this block, so a larger reserve buys no run time.
-set route_adjustments {Metal2 0.3 Metal3 0.05 Metal4 0.1 Metal5 0.05}
+set route_adjustments {Metal2 0.3 Metal3 0.05 Metal4 0.05 Metal5 0.05}
 
 # ROUTING
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30              ;# percent below the allowed ratios
 set route_seed 1
 # The router's congestion report lists the gcell edges at or over their capacity after the reserve.
-# Since hold repair covers the shift mode, the placement leaves none.
-set route_overflow_allowed 0
+# The gated channel registers leave up to a dozen such edges at the mouth of the prior stack's lower
+# channel, each with free tracks, and the detailed router clears them, so those go on to it and its
+# violations fail the stage.
+set route_overflow_allowed 12
 set rcx_rules $platform_dir/rcx_patterns.rules
 # The rules hold one nominal model. The sign-off scales its capacitance by these factors at each corner.
 set rcx_capacitance_scale {slow 1.12 fast 0.88}

@@ -21,7 +21,6 @@ KEPT = {
     "u_fold point_min, point_seen": "the held minima, the fold's compare loop",
     "u_sequencer read_word, read_index": "enable read_go ends in an adder's compare",
     "u_sequencer cell_read_word": "enable read_go ends in an adder's compare",
-    "u_input cell_count": "enable carries the cell_valid port",
     "u_input port block registers": "enable carries the cell_valid port",
 }
 

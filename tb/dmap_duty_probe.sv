@@ -13,7 +13,7 @@ module dmap_duty_probe;
   initial begin
     name[0]  = "u_candidates point_a";             bits[0]  = 39;
     name[1]  = "u_candidates point_b, start";      bits[1]  = 47;
-    name[2]  = "u_candidates point_c";             bits[2]  = 36;
+    name[2]  = "u_candidates point_c";             bits[2]  = 35;
     name[3]  = "u_candidates point_i, point_q, weight_d"; bits[3] = 32;
     name[4]  = "u_candidates weight_e";            bits[4]  = 12;
     name[5]  = "u_candidates point_weight";        bits[5]  = 12;

@@ -194,8 +194,8 @@ layout-gds: $(LAYOUT_DIR)/routed.gds
 layout-fill: $(LAYOUT_DIR)/final.gds
 layout-picture: $(LAYOUT_PICTURE)
 
-# Utilization at the floorplan fails as a listed miss, as in the own checks (signoff/checks.mk).
-LAYOUT_CHECK_MISSES := utilization
+# Checks listed as misses, as in the own checks (signoff/checks.mk). None is listed.
+LAYOUT_CHECK_MISSES :=
 
 layout-check: $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_CHECK_DEF)
 	python3 flow/check_floorplan.py --settings $(LAYOUT_SETTINGS) \

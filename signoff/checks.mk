@@ -8,9 +8,8 @@ CHECK_RUN := python3 -B signoff/checks/run_tool.py
 CHECKS := reset-x utilization scan-shift clock-tree idle-power pins
 
 # Listed misses still run and print their failure, and the README names each with its figure. A
-# listed check that passes fails the target too, so that the list is kept true. Release 2.1's
-# self-test does not fit the utilization band in the fixed outline (53.71% against 53.5%).
-CHECKS_MISSES := utilization
+# listed check that passes fails the target too, so that the list is kept true. None is listed.
+CHECKS_MISSES :=
 
 .PHONY: checks $(addprefix check-,$(CHECKS))
 

@@ -13,6 +13,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "signoff" / "checks"))
 from common import CheckError, need, run, write_netlist  # noqa: E402
 from power import RECORD, Workload, add_workload_options, digest, figures, passed_bench, timescale_ps  # noqa: E402
+from power_shares import TOLERANCE, shares  # noqa: E402
 
 # Standard-cell view: SRAM view. The SRAM has no 1.35 V view, so its 1.08 V view stands in there.
 CORNERS = {
@@ -25,7 +26,8 @@ FULL_CORNERS = ("typ_1p20V_25C", "slow_1p08V_125C", "fast_1p32V_m40C")
 HOT_CORNERS = ("slow_1p08V_125C", "slow_1p35V_125C")
 PROCESSES = {"typ": "typical", "slow": "slow", "fast": "fast"}
 WORKLOADS = {"load": "Sustained", "idle": "Idle"}
-ROWS = {**WORKLOADS, "self_test": "Memory self-test"}
+RATE_WINDOWS = {"rate_16qam": "Rate, 16-QAM", "rate_qpsk": "Rate, QPSK"}
+ROWS = {**WORKLOADS, "self_test": "Memory self-test", **RATE_WINDOWS}
 CLOCKS = ("clk_dmap", "hclk")
 CLOCK_EDGES = 1000
 # The simulator rounds each half period to 10 ps, so clk_dmap runs at 7.140 ns against the 140 MHz
@@ -42,6 +44,17 @@ ACTIVE_ARRAYS = 2
 DATASHEET_UW_PER_MHZ = {"typ": 91.42, "slow": 71.40, "fast": 108.3}
 SRAM_WRITE = "A_MEN&A_WEN&!A_REN"
 SRAM_READ = "A_MEN&!A_WEN&A_REN"
+
+# RATE RUN
+# Window of each block that is measured: its place in the rate case and its modulation
+RATE_BLOCKS = {"rate_qpsk": (0, "qpsk"), "rate_16qam": (2, "16qam")}
+RATE_MODULE = "flow/rate_windows.sv"
+
+# SHARES AND BUDGET
+SHARE_CORNER = "typ_1p20V_25C"
+BUDGET_CORNER = "fast_1p32V_m40C"
+BUDGET_WINDOWS = {"load": "sustained workload", "rate_16qam": "16-QAM block", "rate_qpsk": "QPSK block",
+                  "self_test": "memory self-test"}
 
 # STATIC IR DROP
 # Each landing point is taken as a source square the width of the TopMetal1 strap. The block keeps
@@ -61,6 +74,9 @@ parser.add_argument("--self-test", required=True, help="plusargs of the memory s
 parser.add_argument("--self-test-runs", required=True,
                     help="folder of its gate-level run, reused while its inputs hold")
 parser.add_argument("--grid", required=True, help="TOML file of the chip grid's landing points")
+parser.add_argument("--rate", default="", help="plusargs of the rate run, else the bench's run with +test=rate")
+parser.add_argument("--rate-runs", required=True, help="folder of its gate-level runs, reused while their inputs hold")
+parser.add_argument("--budget-mw", type=float, required=True, help="the chip's power budget for the block")
 args = parser.parse_args()
 
 
@@ -163,7 +179,7 @@ class SelfTest(Workload):
             return None
         return work / "self_test_gate.log", work / "self_test.vcd"
 
-    def measure_window(self, log_file, vcd, work, corners):
+    def measure_window(self, log_file, vcd, work, corners, **options):
         log = need(log_file, "gate-level log").read_text(errors="replace")
         passed_bench(log, "gate-level self-test")
         start, end = self_test_window(log)
@@ -174,7 +190,124 @@ class SelfTest(Workload):
             raise CheckError(f"the self-test window {start} to {end} ns leaves the dumped span "
                              f"{dumped[0]} to {dumped[1]} ns")
         need(vcd, "dump")
-        return self.measure("self_test", vcd, start, end, timescale_ps(vcd), work, corners), (start, end)
+        return self.measure("self_test", vcd, start, end, timescale_ps(vcd), work, corners, **options), (start, end)
+
+
+def rate_case(plusargs):
+    settings = dict(arg[1:].split("=", 1) for arg in shlex.split(plusargs) if arg.startswith("+") and "=" in arg)
+    if "case" not in settings:
+        raise CheckError(f"the rate run {plusargs} names no case")
+    folder = Path(settings["case"])
+    listing = tomllib.loads(need(folder.parent / "cases.toml", "case list").read_text())
+    case = next((case for case in listing.get("case", []) if case.get("name") == folder.name), None)
+    if case is None:
+        raise CheckError(f"{folder.parent / 'cases.toml'} lists no case {folder.name}")
+    return folder.name, case.get("blocks", [])
+
+
+# The block windows that the window module printed, held to the run and to the case's blocks.
+def rate_windows(log, plusargs):
+    found = dict(re.findall(r"^FIGURE (rate_\w+) (-?[\d.]+)$", log, re.M))
+    names = [f"{name}_{edge}_ns" for name in RATE_BLOCKS for edge in ("start", "end")]
+    missing = [name for name in [*names, "rate_blocks", "rate_run_end_ns"] if name not in found]
+    if missing:
+        raise CheckError(f"the rate run printed no {', '.join(missing)}")
+    windows = {name: (float(found[f"{name}_start_ns"]), float(found[f"{name}_end_ns"])) for name in RATE_BLOCKS}
+    finish = float(found["rate_run_end_ns"])
+    for name, (start, end) in windows.items():
+        if not start < end:
+            raise CheckError(f"the {name} window ends at {end} ns, not after it starts at {start} ns")
+        if not 0 < start or not end <= finish:
+            raise CheckError(f"the {name} window {start} to {end} ns leaves the run, which ends at {finish} ns")
+    if not windows["rate_qpsk"][1] < windows["rate_16qam"][0]:
+        raise CheckError(f"the QPSK window {windows['rate_qpsk']} ns does not end before the 16-QAM window "
+                         f"{windows['rate_16qam']} ns starts")
+    case, blocks = rate_case(plusargs)
+    if int(found["rate_blocks"]) != len(blocks):
+        raise CheckError(f"the rate run ended {found['rate_blocks']} blocks, and case {case} lists {len(blocks)}")
+    for name, (index, modulation) in RATE_BLOCKS.items():
+        if index >= len(blocks) or blocks[index].get("modulation") != modulation:
+            raise CheckError(f"block {index} of case {case} is no {modulation} block, so it gives no {name} window")
+    return windows
+
+
+# The testbench's rate run, with a module beside it that prints each block's window at the ports.
+# It is simulated on RTL to learn the windows and once on the netlist for each window's dump.
+class RateRun(Workload):
+    def __init__(self, arguments):
+        super().__init__(arguments)
+        listed = [run for run in self.bench["plusargs"] if "+test=rate" in shlex.split(run)]
+        self.rate = arguments.rate or (listed[0] if listed else "")
+        if not self.rate:
+            raise CheckError(f"{arguments.design} lists no run with +test=rate")
+        self.plusargs = shlex.split(self.rate) + [f"+period_ns={self.period}"]
+
+    def sources(self):
+        return [*super().sources(), RATE_MODULE]
+
+    def gate_command(self, netlist):
+        command = super().gate_command(netlist)
+        top = command.index("power_dump") + 1
+        command[top:top] = ["--top", "rate_windows"]
+        split = len(command) - len(self.plusargs)
+        return command[:split] + [RATE_MODULE] + command[split:]
+
+    def simulate(self, work, layout_hash):
+        record = work / RECORD
+        record.unlink(missing_ok=True)
+        for path in self.sources():
+            need(path, "source")
+        command = shlex.split(self.args.rtl_simulator.format(top=self.bench["top"])) + ["--top", "rate_windows"]
+        code, log = run(command + self.sources() + self.plusargs, work / "rtl.log", self.args.timeout)
+        if code != 0:
+            raise CheckError(f"the RTL rate run exited {code}, log in {work}/rtl.log")
+        passed_bench(log, "RTL rate")
+        windows = rate_windows(log, self.rate)
+
+        command = self.gate_command(write_netlist(self.args.pnr, self.args.layout, work))
+
+        def dump(name):
+            vcd = work / f"{name}.vcd"
+            vcd.unlink(missing_ok=True)
+            start, end = windows[name]
+            span = [f"+dump={vcd}", f"+dump_from_ns={start}", f"+dump_to_ns={end + self.period}"]
+            code, _ = run(command + span, work / f"{name}_gate.log", self.args.timeout)
+            if code != 0:
+                raise CheckError(f"the gate-level rate run for the {name} window exited {code}, log in {work}")
+            return work / f"{name}_gate.log", vcd
+
+        with ThreadPoolExecutor(2) as pool:
+            jobs = {name: pool.submit(dump, name) for name in RATE_BLOCKS}
+            runs = {name: job.result() for name, job in jobs.items()}
+        record.write_text(json.dumps(self.simulation_inputs(layout_hash, work), indent=1) + "\n")
+        return runs
+
+    def earlier_runs(self, work, layout_hash):
+        record = work / RECORD
+        if not record.is_file() or json.loads(record.read_text()) != self.simulation_inputs(layout_hash, work):
+            return None
+        return {name: (work / f"{name}_gate.log", work / f"{name}.vcd") for name in RATE_BLOCKS}
+
+    def measure_window(self, name, log_file, vcd, work, corners, **options):
+        log = need(log_file, "gate-level log").read_text(errors="replace")
+        passed_bench(log, "gate-level rate")
+        start, end = rate_windows(log, self.rate)[name]
+        dumped = [float(value) for value in re.findall(r"^POWER_DUMP (?:from|to) ([\d.]+) ns$", log, re.M)]
+        if len(dumped) != 2:
+            raise CheckError(f"the gate-level rate run did not dump its span, log in {log_file}")
+        if start < dumped[0] or end > dumped[1]:
+            raise CheckError(f"the {name} window {start} to {end} ns leaves the dumped span "
+                             f"{dumped[0]} to {dumped[1]} ns")
+        need(vcd, "dump")
+        return self.measure(name, vcd, start, end, timescale_ps(vcd), work, corners, **options), (start, end)
+
+
+# Each window's report also writes the table of its cells at the share corner.
+def share_options(name, work):
+    table = work / f"{name}_shares.tsv"
+    table.unlink(missing_ok=True)
+    return {"script": "flow/power_shares.tcl",
+            "settings": {"CHECK_SHARE_CORNER": SHARE_CORNER, "CHECK_SHARES": str(table)}}
 
 
 # Energy of one rising clock edge of the SRAM in each state of its enables, from the A_CLK tables
@@ -324,6 +457,46 @@ def rst(results):
         f"self-test without faults, which the testbench runs with {self_test['plusargs']}. Its activity comes from a "
         f"gate-level run of its own on the same netlist.", 78)
 
+    rate = results["rate"]
+    rate_text = textwrap.fill(
+        f"The rate windows are the QPSK and 16-QAM blocks of the testbench's rate run ({rate['plusargs']}), its "
+        f"first and third. A module beside the testbench watches the block's ports at every rising edge of clk_dmap. A "
+        f"block's window opens on its first extrinsic beat (llr_valid and llr_ready), which is the first of the run "
+        f"for the QPSK block and the first after the previous block's final beat otherwise, and closes on its own "
+        f"final beat (llr_last and llr_final), so the 16-QAM window ({span['rate_16qam']:,.1f} us) and the QPSK "
+        f"window ({span['rate_qpsk']:,.1f} us) hold every pass of their blocks. Each is dumped by a gate-level run "
+        f"of its own on the same netlist.", 78)
+
+    budget = results["budget"]
+    limit = f"{1000 * budget['budget']:g}"
+    budgets = []
+    for name in BUDGET_WINDOWS:
+        estimates = ["", ""]
+        if name == "self_test":
+            estimates = [f"{1000 * budget[key]:.3f}" for key in ("self_test_with_view", "self_test_with_datasheet")]
+        budgets.append([ROWS[name], f"{1000 * budget['windows'][name]:.3f}", *estimates, limit])
+    verdict = "within" if budget["within"] else "over"
+    budget_text = textwrap.fill(
+        f"The {BUDGET_WINDOWS[budget['highest']]} draws the most at fast, {1000 * budget['highest_power']:.3f} mW, "
+        f"which is {1000 * abs(budget['margin']):.3f} mW {verdict} the budget.", 78)
+
+    breakdown = results["shares"]
+    keys = [row["key"] for row in breakdown["load"]["rows"]]
+    for name, split in breakdown.items():
+        keys += [row["key"] for row in split["rows"] if row["key"] not in keys]
+    parts = []
+    for key in keys:
+        found = {name: next((row for row in split["rows"] if row["key"] == key), None)
+                 for name, split in breakdown.items()}
+        label, cells = next((row["row"], row.get("cells", "")) for row in found.values() if row is not None)
+        parts.append([label, f"{cells:,}" if cells != "" else "",
+                      *(f"{1000 * row['power']:.3f} ({row['share_pct']:.1f}%)" if row else "" for row in found.values())])
+    parts.append(["Standard cells", "", *(f"{1000 * split['standard_cells']:.3f} (100%)"
+                                          for split in breakdown.values())])
+    parts.append(["Total", "", *(f"{1000 * split['total']:.3f}" for split in breakdown.values())])
+    unnamed = breakdown["load"]["unnamed_logic"]
+    logic = breakdown["load"]["logic_cells"]
+
     title = f"Power at {1000 / clocks['clk_dmap']['analysed_period_ns']:.0f} MHz"
     return f"""\
 .. Generated by make power-results (flow/power_results.py) from {results['layout']['path']}.
@@ -335,8 +508,48 @@ def rst(results):
 
 {self_test_text}
 
+{rate_text}
+
 {table(["Workload", "Corner", "clk_dmap, hclk (MHz)", "Total (mW)", "Internal (mW)", "Switching (mW)",
         "Leakage (uW)", "Clock network (mW)", "SRAMs, estimate (mW)", "VDD current (mA)"], full)}
+
+Power at fast against the chip's budget for the block, {limit} mW, with the
+memory self-test also at the two SRAM estimates below:
+
+{table(["Window", "Measured (mW)", "With the view's SRAM figure (mW)", "With the datasheet's SRAM figure (mW)",
+        "Budget (mW)"], budgets)}
+
+{budget_text}
+
+Shares of the power at typical, in mW and as a share of the standard cells:
+
+{table(["Part", "Cells", *(ROWS[name] for name in breakdown)], parts)}
+
+- Every cell of the report counts in one row, and the rows add up to the
+  report's total, which the script checks to {100 * TOLERANCE:g}%.
+- The clock tree is every cell with an output that carries a clock. Its
+  buffers and inverters and its clock gates (sg13g2_slgcp) count with their
+  internal and leakage power. The switching power of their outputs, which
+  is that of the clock nets' wires and of the pins on them, counts as clock
+  nets. The net from the clock port to the first buffer has no driving
+  cell, so it counts in no row, as in the report's total.
+- The register clock pins come from a second pass in the same session,
+  after the report. Every other pin of every register is held still at the
+  duty it had in the window (to 0.001, as the power engine gives it), and
+  the internal power left in the registers is that of their clock pins.
+  Register data is the rest of the registers' power. The duties are kept
+  because the view gives the clock pin's energy by the state of the data,
+  scan and reset pins and of the output. Energy that the view books on the
+  output's arcs when the output changes counts as register data, although
+  the clock edge launches it. A gated register counts only the edges that
+  reached it in the dump.
+- A cell named inside a unit (u_fold.point_min) counts with that unit, the
+  three lanes together. Synthesis and repair name most logic cells without
+  their unit ({unnamed:,} of {logic:,}), so such a cell takes the unit that
+  most of its loads belong to, loads first, and logic counts with the unit
+  whose registers it feeds. A cell that feeds only output ports (the port
+  buffers among them), or nothing at all (the antenna diodes), counts as
+  top/other.
 
 SRAMs in the memory self-test, two arrays active in every cycle:
 
@@ -399,8 +612,6 @@ def generate():
         print(f"power-results: the gate-level runs in {runs_folder} are missing or stale, simulating")
         runs = workload.simulate(runs_folder, layout_hash)
 
-    # The self-test is measured ahead of the workload's windows, whose load window takes a quarter of
-    # an hour, so that a fault in it shows early.
     self_test = SelfTest(args)
     self_test_folder = Path(args.self_test_runs)
     self_test_folder.mkdir(parents=True, exist_ok=True)
@@ -409,7 +620,20 @@ def generate():
     if not self_test_reused:
         print(f"power-results: the self-test run in {self_test_folder} is missing or stale, simulating")
         self_test_run = self_test.simulate(self_test_folder, layout_hash)
-    self_test_measured, self_test_span = self_test.measure_window(*self_test_run, work, CORNERS)
+
+    rate = RateRun(args)
+    rate_folder = Path(args.rate_runs)
+    rate_folder.mkdir(parents=True, exist_ok=True)
+    rate_runs = rate.earlier_runs(rate_folder, layout_hash)
+    rate_reused = rate_runs is not None
+    if not rate_reused:
+        print(f"power-results: the rate runs in {rate_folder} are missing or stale, simulating")
+        rate_runs = rate.simulate(rate_folder, layout_hash)
+
+    # The self-test is measured ahead of the other windows, of which the load window takes a quarter
+    # of an hour, so that a fault in it shows early.
+    self_test_measured, self_test_span = self_test.measure_window(*self_test_run, work, CORNERS,
+                                                                  **share_options("self_test", work))
 
     grid = {}
     for name in GRID_CORNERS:
@@ -420,12 +644,20 @@ def generate():
             raise CheckError(f"the self-test drops {1000 * worst['drop']:.2f} mV ({worst['drop_pct']:.3f}%) "
                              f"at {name}, over the block's {GRID_LIMIT_PCT:g}%")
 
+    # The load window, much the longest, is read beside the others in turn.
     with ThreadPoolExecutor(2) as pool:
-        jobs = {name: pool.submit(workload.window, name, *runs[name], work, CORNERS) for name in WORKLOADS}
+        jobs = {name: pool.submit(workload.window, name, *runs[name], work, CORNERS, **share_options(name, work))
+                for name in WORKLOADS}
+        rate_jobs = {name: pool.submit(rate.measure_window, name, *rate_runs[name], work, CORNERS,
+                                       **share_options(name, work)) for name in ("rate_qpsk", "rate_16qam")}
         measured = {name: job.result() for name, job in jobs.items()}
+        rate_measured = {name: job.result() for name, job in rate_jobs.items()}
 
     measured["self_test"] = self_test_measured
     runs["self_test"] = self_test_run
+    for name in RATE_WINDOWS:
+        measured[name] = rate_measured[name][0]
+        runs[name] = rate_runs[name]
     if digest(args.layout) != layout_hash:
         raise CheckError(f"{args.layout} changed while the power was measured")
 
@@ -453,6 +685,14 @@ def generate():
         found = figures(runs[name][0].read_text(errors="replace"))
         windows[name] = {"start_ns": found[f"{name}_start_ns"], "end_ns": found[f"{name}_end_ns"]}
     windows["self_test"] = {"start_ns": self_test_span[0], "end_ns": self_test_span[1]}
+    for name in RATE_WINDOWS:
+        start, end = rate_measured[name][1]
+        windows[name] = {"start_ns": start, "end_ns": end}
+
+    breakdown = {}
+    for name in ROWS:
+        groups = measured[name][0][SHARE_CORNER]["groups"]
+        breakdown[name] = {"corner": SHARE_CORNER, **shares(work / f"{name}_shares.tsv", groups)}
 
     # SRAMs in the self-test, against the SRAM view's own energies and the datasheet's
     period = clocks["clk_dmap"]["analysed_period_ns"]
@@ -460,6 +700,16 @@ def generate():
     for name in FULL_CORNERS:
         srams[name] = sram_estimates(measured["self_test"][0][name]["libraries"][1], period)
         srams[name]["measured"] = measured["self_test"][0][name]["groups"]["Macro"]["total"]
+
+    # Budget at the fast corner, with the self-test also taken at the SRAM estimates
+    fast = {name: measured[name][0][BUDGET_CORNER]["groups"]["Total"]["total"] for name in BUDGET_WINDOWS}
+    highest = max(fast, key=fast.get)
+    sram = srams[BUDGET_CORNER]
+    budget = {"budget": args.budget_mw / 1000, "corner": BUDGET_CORNER, "windows": fast, "highest": highest,
+              "highest_power": fast[highest], "margin": args.budget_mw / 1000 - fast[highest],
+              "within": fast[highest] <= args.budget_mw / 1000,
+              "self_test_with_view": fast["self_test"] - sram["measured"] + sram["liberty"],
+              "self_test_with_datasheet": fast["self_test"] - sram["measured"] + sram["datasheet"]}
 
     results = {
         "generator": "make power-results (flow/power_results.py)",
@@ -473,12 +723,17 @@ def generate():
                       "finished": datetime.fromtimestamp((self_test_folder / RECORD).stat().st_mtime, timezone.utc)
                       .isoformat(timespec="seconds"),
                       "srams": srams, "ir_drop": grid},
+        "rate": {"plusargs": rate.rate, "module": RATE_MODULE, "folder": str(rate_folder), "reused": rate_reused,
+                 "finished": datetime.fromtimestamp((rate_folder / RECORD).stat().st_mtime, timezone.utc)
+                 .isoformat(timespec="seconds")},
         "units": {"power": "W", "supply_current": "A", "voltage": "V", "temperature": "C", "period": "ns"},
         "clocks": clocks,
         "windows": windows,
         "corners": corners,
         "power": {name: {corner: summary(reports[corner]["groups"], corners[corner]["cells"]["voltage"])
                          for corner in CORNERS} for name, (reports, _, _) in measured.items()},
+        "shares": breakdown,
+        "budget": budget,
     }
     for output, text in zip(outputs, [rst(results), json.dumps(results, indent=1) + "\n"]):
         output.parent.mkdir(parents=True, exist_ok=True)

@@ -128,7 +128,9 @@ class Workload:
             return None
         return {name: (work / f"{name}_gate.log", work / f"{name}.vcd") for name in ("load", "idle")}
 
-    def measure(self, name, vcd, start_ns, end_ns, step_ps, work, corners):
+    # A caller can run a script that sources power.tcl and adds steps, with settings of its own.
+    def measure(self, name, vcd, start_ns, end_ns, step_ps, work, corners, script="signoff/checks/power.tcl",
+                settings=None):
         report = work / f"{name}.json"
         report.unlink(missing_ok=True)
         views = " ".join(f"{cells} {sram}" for cells, sram in corners.items())
@@ -136,9 +138,10 @@ class Workload:
                        "CHECK_ACTIVITY_TCL": self.args.activity, "CHECK_VCD": str(vcd),
                        "CHECK_SCOPE": f"{self.bench['top']}/dut", "CHECK_CORNERS": views,
                        "CHECK_BEGIN": str(round(start_ns * 1000 / step_ps)),
-                       "CHECK_END": str(round(end_ns * 1000 / step_ps)), "CHECK_REPORT": str(report)}
+                       "CHECK_END": str(round(end_ns * 1000 / step_ps)), "CHECK_REPORT": str(report),
+                       **(settings or {})}
         command = ["env", *[f"{key}={value}" for key, value in environment.items()], *shlex.split(self.args.pnr),
-                   "signoff/checks/power.tcl"]
+                   script]
         code, log = run(command, work / f"{name}.log", self.args.timeout)
         pins = re.search(r"^POWER pins (\d+) annotated (\d+)$", log, re.M)
         if code != 0 or pins is None or not report.is_file():
@@ -153,7 +156,7 @@ class Workload:
         clocks = {clock: float(period) for clock, period in re.findall(r"^POWER clock (\S+) period ([\d.]+)$", log, re.M)}
         return reports, source[1] if source else "unknown", clocks
 
-    def window(self, name, log_file, vcd, work, corners=TYPICAL):
+    def window(self, name, log_file, vcd, work, corners=TYPICAL, **options):
         log = need(log_file, "gate-level log").read_text(errors="replace")
         passed_bench(log, "gate-level")
         start, end = figures(log)[f"{name}_start_ns"], figures(log)[f"{name}_end_ns"]
@@ -163,7 +166,7 @@ class Workload:
         if start < dumped[0] or end > dumped[1]:
             raise CheckError(f"the {name} window {start} to {end} ns leaves the dumped span {dumped[0]} to {dumped[1]} ns")
         need(vcd, "dump")
-        return self.measure(name, vcd, start, end, timescale_ps(vcd), work, corners)
+        return self.measure(name, vcd, start, end, timescale_ps(vcd), work, corners, **options)
 
 
 def check(args):

@@ -57,10 +57,19 @@ $(WORST_PATHS_DIR)/func_slow_from_test.tsv: $(WORST_PATHS_INPUTS) $(PATHS_FUNC_S
 $(WORST_PATHS_DIR)/func_slow_to_test.tsv: $(WORST_PATHS_INPUTS) $(PATHS_FUNC_SDC)
 	$(call worst_paths_session,$(firstword $(PATHS_FUNC_SDC)),slow,max,$(WORST_TEST_COUNT),$(SLOW_CORNER),PATHS_TO='$(WORST_TEST_CELLS)')
 
+# The clock gates' enables at slow. A gate samples its enable at its own clock pin, ahead of its
+# registers' edge by its insertion.
+WORST_GATE_COUNT := 10
+WORST_GATE_CELLS := *.u_cell
+
+$(WORST_PATHS_DIR)/func_slow_to_gates.tsv: $(WORST_PATHS_INPUTS) $(PATHS_FUNC_SDC)
+	$(call worst_paths_session,$(firstword $(PATHS_FUNC_SDC)),slow,max,$(WORST_GATE_COUNT),$(SLOW_CORNER),PATHS_TO='$(WORST_GATE_CELLS)')
+
 # TABLES
 # The sign-off names both grades' func mode func.
 WORST_PATHS_TABLES = $(WORST_PATHS_DIR)/func_slow.tsv $(WORST_PATHS_DIR)/func_fast.tsv $(WORST_PATHS_DIR)/shift_fast.tsv \
-  $(WORST_PATHS_DIR)/func_slow_from_test.tsv $(WORST_PATHS_DIR)/func_slow_to_test.tsv
+  $(WORST_PATHS_DIR)/func_slow_from_test.tsv $(WORST_PATHS_DIR)/func_slow_to_test.tsv \
+  $(WORST_PATHS_DIR)/func_slow_to_gates.tsv
 
 $(WORST_PATHS_PAGE): $(WORST_PATHS_TABLES) $(WORST_PATHS_DIR)/signoff_run.sha flow/worst_paths.py rtl/$(TOP).sv
 	python3 flow/worst_paths.py --run $(SIGNOFF_RUN) --rtl rtl/$(TOP).sv --out $@ \
@@ -70,7 +79,9 @@ $(WORST_PATHS_PAGE): $(WORST_PATHS_TABLES) $(WORST_PATHS_DIR)/signoff_run.sha fl
 	  --part "paths from the self-test" setup func $(SLOW_CORNER) $(WORST_TEST_COUNT) \
 	  $(WORST_PATHS_DIR)/func_slow_from_test.tsv \
 	  --part "paths into the self-test" setup func $(SLOW_CORNER) $(WORST_TEST_COUNT) \
-	  $(WORST_PATHS_DIR)/func_slow_to_test.tsv
+	  $(WORST_PATHS_DIR)/func_slow_to_test.tsv \
+	  --part "paths into the clock gates' enables" setup func $(SLOW_CORNER) $(WORST_GATE_COUNT) \
+	  $(WORST_PATHS_DIR)/func_slow_to_gates.tsv
 
 .PHONY: worst-paths
 worst-paths: $(WORST_PATHS_PAGE)

@@ -187,8 +187,39 @@ M5    The mutant bar has no slack, and the   medium   Injection in each backgrou
                                                       against the model, the exact cycle count     stuck at solid, M3 run upwards and a
                                                       checked, and every operation compared at     wrong checkerboard that the ports
                                                       the SRAM pins outside the twelve runs.       do not show
+P1    Synthesis's own clock gating cannot    high     Gates come from the RTL only: 59             Synthesis log and netlist: 78 gate
+      serve this block: two clocks,                   ``dmap_clock_gate`` instances under the      cells, the 19 of release 2.1 and the
+      max-delay crossings, registers kept             root gates, each on ``scan_en``, each on     59 of the RTL; the own scan-shift
+      for the register-by-register proof,             exactly the enable of the hold multiplexer   check through every chain on the
+      and its gates would not open in                 it replaces. Synthesis keeps its settings    routed netlist; the shift-mode
+      shift.                                          and adds none.                               sign-off
+P2    The mutant bars were promised with a   high     No enable added for power; design, bench,    ``signoff run --only
+      locked bench, and a gate stuck open             coverage and mutants run on the first        design,bench,coverage,mutants`` on
+      on a copy stage changes no output.              gated RTL before layout. The draw moved to   the first gated RTL (r56): 25 of 30,
+                                                      25 of 30 (83.3% against 85%), one survivor   19 of 20 in control; the mutants
+                                                      a gate's test enable that holds a copy       check stands in signoff/pending
+                                                      stage open, so the check stands open with
+                                                      its figure.
+P3    One workload both picks the gates and  medium   Duty measured in the sustained, 16-QAM and   runs/, load duty table; power
+      scores the target.                              QPSK windows; a group is gated at most       results with the rate windows on
+                                                      one half in each. Power measured on both     release 2.1's and 2.2's layouts by
+                                                      layouts by one script, with rate windows     the same script
+                                                      and shares, and the budget held against
+                                                      the highest window.
+P4    Data-activity and fold gating would    medium   The lanes, ``cand_x``/``cand_y`` and the     Worst paths at 140 MHz on the gated
+      save nothing in the sustained                   held minima keep no enable; no               layout (``make worst-paths``)
+      workload and cost the lanes timing.             multiplexer added where none was; the
+                                                      prior store's test-time loads stay as
+                                                      they are.
+P5    The tree had no room for a second      medium   Gates as nodes of their units' trees,        The tree stage's gate-load check;
+      gating level: skew 0.280 of 0.3 ns,             each driving only clock buffers (checked     the own clock-tree check (skew,
+      leaf fan-out at 8, and the gate cell            after the tree), a builder target of         insertion); the sign-off's
+      slow and weak.                                  0.1 ns, the tree evened out again on the     clock-pin slew; SRAM input hold at
+                                                      global routes and on the extracted routes,   fast in both modes
+                                                      insertion under 2.5 ns.
 ===== ====================================== ======== ============================================ =====================================
 
+P1 to P5 come from a review of the plan for the register clock gates of release 2.2.
 M1 to M5 come from a review of the plan for the memory self-test of release 2.1.
 S1 to S5 come from a review of the plan for the 140 MHz grade.
 E1 to E5 come from a review of the LLR width change and of its ECO plan.

@@ -433,6 +433,62 @@ beside the gates. The input stage's gate opens from the registered
 ``cell_valid``, so the first cell after idle is taken. Every clock gate is
 ``dmap_clock_gate``, with its test enable on ``scan_en``.
 
+Under the root gates, 59 register gates stop the groups of eight bits or more
+that load in at most half the cycles of each of the sustained, 16-QAM and QPSK
+windows (runs/, load duty table). Each gate takes exactly the enable of the
+hold multiplexer it replaces, so every register loads on the same edges as
+without it. A group of more than 64 registers is split over gates of one
+enable, since a gate drives at most eight clock buffers of eight pins. The
+gates come from the RTL, and synthesis adds none. Duty is the share of
+clk_dmap cycles with the enable high, at 256-QAM in the sustained workload and
+in the 16-QAM and QPSK blocks of the rate run. The bank rows give bank 0.
+
+============= ================================= ======= ===== ================================= ======= ====== =====
+Unit          Registers                         Bits    Gates Enable                            256-QAM 16-QAM QPSK
+============= ================================= ======= ===== ================================= ======= ====== =====
+Candidates    ``point_a`` and its flags         39      1     ``issue_valid``                   0.044   0.157  0.500
+Candidates    ``point_b``, ``start_a/b``        47      1     ``issued[1]``                     0.044   0.157  0.500
+Candidates    ``point_c``                       35      1     ``issued[2]``                     0.044   0.157  0.500
+Candidates    ``point_i/q``, ``weight_d``       32      1     ``issued[3]``                     0.044   0.157  0.500
+Candidates    ``weight_e``                      12      1     ``issued[4]``                     0.044   0.157  0.500
+Candidates    ``point_weight_i/q``              12      1     ``issued[5]``                     0.044   0.157  0.500
+Candidates    ``point_priors``                  64      1     ``issue_priors_valid``            0.044   0.157  0.500
+Candidates    ``fold_priors``                   64      1     last candidate at the metric      0.044   0.157  0.500
+Fold          ``reduced_priors`` and flags      70      2     ``fold_cycle & fold_last``        0.044   0.157  0.500
+Fold          ``point_priors`` and flags        70      2     ``reduced_cycle & reduced_last``  0.044   0.157  0.500
+Output        ``rounded_llr`` and flags         76      2     ``point_valid``                   0.044   0.157  0.500
+Output        ``llr_data``                      64      1     port free and a beat to send      0.044   0.157  0.500
+Output        store entry 0                     66      2     write at entry 0                  0.044   0.157  0.500
+Output        store entries 1 to 5              5 x 66  10    write at the entry                0.000   0.000  0.000
+Prior store   ``write_addr``, ``write_data``    75      2     ``port_valid``                    0.033   0.059  0.000
+Prior store   route stage                       16      1     ``sram_flag[0]``                  0.033   0.118  0.000
+Prior store   ``bank_address[b]``               4 x 9   4     read or write of the bank         0.025   0.074  0.000
+Prior store   ``bank_data[b]``                  4 x 64  4     write of the bank                 0.008   0.015  0.000
+Prior store   select words, offset and mode     133     3     ``sram_flag[4] | test_active``    0.033   0.118  0.000
+Prior store   ``priors``                        64      1     ``sram_flag[5]``                  0.033   0.118  0.000
+Cell store    ``bank_address[b]``               4 x 9   4     read or write of the bank         0.007   0.020  0.156
+Cell store    ``bank_data[b]``                  4 x 64  4     write of the bank                 0.001   0.000  0.094
+Cell store    ``read_data``                     64      1     ``capture_read | test_active``    0.022   0.078  0.250
+Input         ``held_q``, ``stage_rot``         17      1     first cell of a block             0.000   0.000  0.000
+Input         ``low_point``                     32      1     low half of a word                0.005   0.000  0.376
+Input         ``wbuf[1]``                       64      1     push behind a full entry          0.000   0.000  0.123
+Input         ``framing_count``                 16      1     ``misplaced``                     0.000   0.000  0.000
+Input         ``written_word``                  12      1     ``write_pop``                     0.005   0.000  0.376
+Sequencer     ``issue_index``, ``prior_index``  29      1     ``take_block | issue_go``         0.044   0.157  0.500
+Sequencer     ``free_word``                     12      1     ``cell_read_valid & read_frees``  0.005   0.020  0.250
+Sequencer     ``blocks_count``                  16      1     last beat of a block              0.000   0.000  0.000
+============= ================================= ======= ===== ================================= ======= ====== =====
+
+The lanes, ``cand_x`` and ``cand_y`` and the fold's held minima load in every
+cycle of a point and have no enable, and none is added for power. The fold's
+``reduced_min``, the enumeration counters, the output holding register, the
+input stage's ``pending_i`` and first write-buffer entry load in over half the
+cycles of some window. ``read_word``, ``read_index`` and ``cell_read_word``
+load on ``read_go``, which ends in an adder's compare, and the input stage's
+port registers and cell count load on the ``cell_valid`` port. A gate samples
+its enable earlier than its registers' edge by its own insertion, so these keep
+their hold multiplexers.
+
 Full scan uses eight chains: chains 0 to 6 on clk_dmap and chain 7 on hclk,
 balanced by length and stitched by location after global placement. No chain
 crosses a domain or ends on a synchronizer's first stage. ``scan_en`` reaches
@@ -750,7 +806,11 @@ layout with 1.553 ns more in every stage.
   sixteen minima) runs a stage ahead.
 - Clock-gate enables. The sequencer computes every unit's busy a cycle ahead,
   and ``dmap_clock_control`` registers it beside the root gates, so the long
-  wire from the sequencer has a full cycle.
+  wire from the sequencer has a full cycle. A register gate samples its
+  enable at its own clock pin, which the tree taps ahead of its registers by
+  the gate's delay and that of its subtree. Its enable must therefore come
+  from a register or a short cone, such as a pipeline valid or an issue or
+  accept strobe, as every enable in the "Power and test" table does.
 - Hold in both modes. The func constraints hold ``scan_en`` low, so they
   leave every scan input path untimed. Each layout stage from placement on
   times func and shift as separate scenes at each corner it reads, and the
@@ -769,6 +829,43 @@ was budgeted above, and at 7.142 ns both were within 0.15 ns of failing, which
 the two output-stage changes of release 2.0 answer (see "RTL freeze and
 outline"). The bank reads kept +2.05 ns, and the worst hold paths were the
 prior banks' ``A_DIN`` pins (+0.084 ns).
+
+Clock tree
+~~~~~~~~~~
+
+clk_dmap's tree has two levels of gates. The seven root gates stand beside
+the clock entry, and each unit's tree hangs from its gate. The 71 gates inside
+the units, 59 of them from release 2.2, are nodes of their unit's tree. The
+tree builder taps each one ahead of the unit's leaves by its own delay and
+that of its subtree, so that its registers are clocked with the others, and
+the subtree under a gate stops with it. The power saved comes from those
+stopped subtrees and register clock pins, not from smaller buffers. The
+budget below was set before the gated tree was built, and the last column
+gives the gated layout at slow and 140 MHz (r58).
+
+============================ ========================================== ==================================
+Item                         Budget                                     Layout
+============================ ========================================== ==================================
+Load of a gate               at most eight clock pins, or clock buffers every gate drives one clock buffer,
+                             only, since the gate cell's slew past      with two to five buffer levels
+                             eight pins and a wire breaks the 150 ps    below it
+                             clock-pin slew
+Gate cell delay              0.29 to 0.47 ns driving eight pins, less   0.141 to 0.258 ns, median 0.174
+                             driving one buffer
+Skew at the registers        0.3 ns (own check): the builder's 0.1 ns   0.267 ns in the flow after
+                             on placement estimates, evened to 0.1 ns   extraction
+                             again on the global routes and on the
+                             extracted routes, the rest for routing
+Insertion at the registers   under 2.5 ns                               2.107 ns mean, 2.232 ns latest
+SRAM clock lead              about 0.9 ns ahead of the channel          0.86 ns (SRAM pins at 1.244 ns
+                             registers, for A_DIN and A_ADDR hold       mean)
+============================ ========================================== ==================================
+
+The gated branches in the SRAM channels came out up to 0.2 ns late on their
+global routes, where the placement estimates had balanced them. The tree is
+therefore evened out again on the global routes, before the data paths are
+repaired, and once more on the extracted routes, which reroutes the clock
+nets that change.
 
 The decoder turnaround runs from the accepted write with ``prior_last`` to the
 first beat of the next pass. The next pass's first sample is read while the

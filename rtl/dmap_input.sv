@@ -246,7 +246,9 @@ module dmap_input
   logic        high_half;
   logic        flush_pending;
   logic [1:0]  wbuf_count;
-  logic [63:0] wbuf [2];
+  // Packed: the entries load on clocks of their own, and an unpacked array with a clock for each
+  // word reads as a memory in some tools.
+  logic [1:0][63:0] wbuf;
   logic        head_makes_word;
   logic        stage_accept;
   logic        flush;

@@ -147,7 +147,9 @@ module dmap_output
   localparam int POINTER_W = $clog2(STORE_DEPTH);
   localparam int COUNT_W = $clog2(STORE_DEPTH + 1);
 
-  logic [65:0]          store [STORE_DEPTH];
+  // Packed: each entry loads on gates of its own, and an unpacked array with a clock for each word
+  // reads as a memory in some tools.
+  logic [STORE_DEPTH-1:0][65:0] store;
   logic [65:0]          store_head;
   logic [65:0]          offer;            // store head, or the new beat past an empty store
   logic [65:0]          hold;

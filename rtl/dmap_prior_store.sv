@@ -185,8 +185,10 @@ module dmap_prior_store
   logic [10:0] second_word;
   logic [3:0]  bank_enable;
   logic [3:0]  bank_write;
-  logic [8:0]  bank_address [4];
-  logic [63:0] bank_data [4];
+  // Packed: each bank's registers load on a gate of their own, and an unpacked array with a clock
+  // for each word reads as a memory in some tools.
+  logic [3:0][8:0]  bank_address;
+  logic [3:0][63:0] bank_data;
   logic [63:0] bank_dout [4];
   logic [63:0] bank_capture [4];
 

@@ -12,7 +12,8 @@ SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/$(SRAM_MACRO).v \
 TOOL_THREADS := 4
 
 # LAYOUT
-PNR := laypnr -exit -no_init -threads $(TOOL_THREADS)
+# The layout scripts reach the tool's own commands through the hooks file.
+PNR := env LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -exit -no_init -threads $(TOOL_THREADS)
 
 # SYNTHESIS
 # The run writes into its own folder, and the netlist is copied out only when it

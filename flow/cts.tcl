@@ -35,7 +35,7 @@ set srams [get_cells -hierarchical -filter "ref_name == $sram_master"]
 set sram_clocks [get_pins -of_objects $srams -filter "lib_pin_name == A_CLK"]
 set_clock_latency -$sram_clock_lead $sram_clocks
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -max_skew $clock_max_skew -latency_as_skew
+  -sink_clustering_max_diameter $clock_cluster_diameter {*}[clock_tree_extra_options $clock_max_skew]
 
 # GATE LOADS
 # A gate drives at most eight clock pins, or one level of clock buffers, since the gate cell's slew

@@ -13,8 +13,88 @@ write_def $layout/6_eco.def
 
 # CLOCK TREE ON THE ROUTES
 # The tree is evened out once more on the extracted routes, which reroutes the clock nets it changes.
-repair_clock_tree -max_skew $clock_max_skew -extract_args [list -ext_model_file $rcx_rules] \
-  -route_args [list -or_seed $route_seed]
+even_out_routed_clock_tree $clock_max_skew $rcx_rules $route_seed
+write_db $layout/6_eco.odb
+write_def $layout/6_eco.def
+
+# CLOCK LEAF BALANCE
+# The tree builder counts the SRAM clock pins, which lead on purpose by about 0.9 ns, in the skew it
+# evens out, so it can leave a few register leaves well ahead of the rest; in the gated trees these
+# are small groups near the clock entry. On the extracted routes, every leaf net whose registers are
+# on average more than clock_leaf_margin ahead of all registers' mean at slow gets one buffer after
+# its driver, if its latest register stays under the latest of all with clock_leaf_lift added. Only
+# the new buffers move when the placement is legalized, and only the nets that changed are routed.
+proc register_arrivals {clock scene} {
+  set arrivals [dict create]
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
+    if {![regexp "\\([get_name $clock] \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+      error "no rising arrival of [get_name $clock] at [get_full_name $pin] in $scene"
+    }
+    dict set arrivals [get_full_name $pin] [expr {($early + $late) / 2}]
+  }
+  return $arrivals
+}
+
+proc balance_clock_leaves {clock scene margin lift master} {
+  set arrivals [register_arrivals $clock $scene]
+  set times [dict values $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set latest [::tcl::mathfunc::max {*}$times]
+  set leaves [dict create]
+  dict for {pin time} $arrivals {
+    dict lappend leaves [get_full_name [get_nets -of_objects [get_pins $pin]]] $time
+  }
+  set block [ord::get_db_block]
+  set lifted 0
+  dict for {net leaf_times} $leaves {
+    set leaf_mean [expr {[tcl::mathop::+ {*}$leaf_times] / [llength $leaf_times]}]
+    if {$leaf_mean >= $mean - $margin || [::tcl::mathfunc::max {*}$leaf_times] + $lift >= $latest} {
+      continue
+    }
+    set wire [[$block findNet $net] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    insert_buffer -buffer_cell $master -net $net -buffer_name clock_leaf -net_name clock_leaf
+    incr lifted
+  }
+  puts [format "eco: %s at %s, register mean %.3f ns, latest %.3f ns; %d of %d leaves lifted" \
+    [get_name $clock] $scene $mean $latest $lifted [dict size $leaves]]
+  return $lifted
+}
+
+extract_corners $layout/6_eco.spef
+report_stage 6_eco_tree
+set block [ord::get_db_block]
+set placed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend placed $inst
+  }
+}
+global_route -start_incremental
+set lifted [balance_clock_leaves [get_clocks clk_dmap] slow $clock_leaf_margin $clock_leaf_lift $clock_leaf_buffer]
+foreach inst $placed {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $placed {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+if {$lifted > 0} {
+  detailed_route -output_drc $reports/6_eco_leaves_drc.rpt -or_seed $route_seed -verbose 1
+  set violations [report_count $reports/6_eco_leaves_drc.rpt {^violation type}]
+  puts "eco: $violations router violations after the leaf buffers"
+  if {$violations > 0} {
+    error "routing the leaf buffers leaves $violations violations, see $reports/6_eco_leaves_drc.rpt"
+  }
+}
 write_db $layout/6_eco.odb
 write_def $layout/6_eco.def
 
@@ -39,8 +119,7 @@ if {[string trim $limits] ne ""} {
 }
 puts "eco: $misses kinds of miss"
 if {$misses > 0} {
-  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rcx_rules] -route_args [list -or_seed $route_seed]
+  repair_routed $setup_margin $hold_margin $rcx_rules $route_seed
   write_db $layout/6_eco.odb
   write_def $layout/6_eco.def
   extract_corners $layout/6_eco.spef

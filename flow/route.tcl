@@ -30,7 +30,7 @@ report_stage 6_global
 # The tree was balanced on placement estimates, and the gated branches in the SRAM channels come out
 # late on their routes, so it is evened out again on the routes before the data paths are repaired.
 global_route -start_incremental
-repair_clock_tree -max_skew $clock_max_skew
+even_out_clock_tree $clock_max_skew
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -1,3 +1,11 @@
+# TOOL HOOKS
+# The place-and-route tool's own commands are reached through procedures of a hooks file that the
+# tool's command line names (LAYOUT_HOOKS): clock_tree_extra_options, even_out_clock_tree,
+# even_out_routed_clock_tree and repair_routed. A script that calls one stops where it is missing.
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 # KIT
 # The flow times what the sign-off times. The cells' Liberty is the OpenROAD platform's copy. The
 # platform's SRAM view gives one max_capacitance without its unit, which the sign-off corrects, and
@@ -177,6 +185,9 @@ set max_route_layer Metal5
 set clock_cluster_size 8           ;# the library's fanout limit binds the tree's leaves too
 set clock_cluster_diameter 60.0    ;# um
 set clock_max_skew 0.1             ;# ns, the tree's own skew, so that routing leaves it under the 0.3 ns bound
+set clock_leaf_margin 0.1         ;# ns at slow: a leaf this far ahead of the registers' mean gets a buffer
+set clock_leaf_lift 0.15          ;# ns at slow, at most, that the buffer adds, held under the latest register
+set clock_leaf_buffer sg13g2_buf_2
 set sram_clock_lead 0.9            ;# ns at slow, SRAM clock pins ahead of their channel registers
 set hold_margin 0.1                ;# ns, a reserve for the step from estimated to extracted wires
 
@@ -202,8 +213,8 @@ set rcx_capacitance_scale {slow 1.12 fast 0.88}
 # Routed parasitics for every scene, with each corner's capacitance scaled as the sign-off scales it.
 # The nominal SPEF is kept beside the stage's database.
 proc extract_corners {spef} {
-  set_extraction_rules_file $::rcx_rules
-  extract_parasitics
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::rcx_rules
   write_spef $spef
   set file [open $spef]
   set nominal [read $file]

@@ -109,6 +109,20 @@ $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOU
 	$(call layout_step,flow/finish.tcl,7_final,LAYOUT_THREADS=$(LAYOUT_REPAIR_THREADS))
 	@cat $(LAYOUT_DIR)/reports/7_final_summary.rpt
 
+# CLOCK GATE REPORT
+# Each clock gate's delay, load, buffer levels and place against its registers, on the final layout.
+LAYOUT_GATE_REPORT := $(LAYOUT_DIR)/reports/gate_report.tsv
+
+$(LAYOUT_GATE_REPORT): $(LAYOUT_DIR)/final.odb flow/gate_report.tcl
+	@LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC) \
+	  LAYOUT_THREADS=$(LAYOUT_THREADS) GATE_REPORT=$@.new $(PNR) flow/gate_report.tcl > $(LAYOUT_DIR)/logs/gate_report.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_DIR)/logs/gate_report.log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@python3 flow/gate_summary.py $@
+
+.PHONY: gate-report
+gate-report: $(LAYOUT_GATE_REPORT)
+
 # FINAL TIMING, ONE CORNER AND MODE A SESSION
 # The stages above time both corners in one session, where the port budgets' reference register is
 # chosen over all of them, and the router's own extraction reads some SRAM input hold paths 0.04 ns

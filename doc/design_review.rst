@@ -195,28 +195,31 @@ P1    Synthesis's own clock gating cannot    high     Gates come from the RTL on
       shift.                                          and adds none.                               sign-off
 P2    The mutant bars were promised with a   high     No enable added for power; design, bench,    ``signoff run --only
       locked bench, and a gate stuck open             coverage and mutants run on the first        design,bench,coverage,mutants`` on
-      on a copy stage changes no output.              gated RTL before layout. The draw moved to   the first gated RTL (r56): 25 of 30,
-                                                      25 of 30 (83.3% against 85%), one survivor   19 of 20 in control; the mutants
-                                                      a gate's test enable that holds a copy       check stands in signoff/pending
-                                                      stage open, so the check stands open with
-                                                      its figure.
+      on a copy stage changes no output.              gated RTL before layout. There the draw      the first gated RTL (r56): 25 of 30;
+                                                      caught 25 of 30 (83.3% against 85%), since   the release sign-off on the packed
+                                                      the prover could not model the arrays that   arrays (r65): 28 of 30, 20 of 20 in
+                                                      the gates write word by word. As packed      control, 3 and 1 proved equivalent
+                                                      arrays it proves three survivors equal and
+                                                      sets the gate's test enable aside as a
+                                                      scan-mode change.
 P3    One workload both picks the gates and  medium   Duty measured in the sustained, 16-QAM and   runs/, load duty table; power
       scores the target.                              QPSK windows; a group is gated at most       results with the rate windows on
                                                       one half in each. Power measured on both     release 2.1's and 2.2's layouts by
-                                                      layouts by one script, with rate windows     the same script
+                                                      layouts by one script, with rate windows     the same script (r62, r66)
                                                       and shares, and the budget held against
                                                       the highest window.
 P4    Data-activity and fold gating would    medium   The lanes, ``cand_x``/``cand_y`` and the     Worst paths at 140 MHz on the gated
-      save nothing in the sustained                   held minima keep no enable; no               layout (``make worst-paths``)
+      save nothing in the sustained                   held minima keep no enable; no               layout (``make worst-paths``, r68)
       workload and cost the lanes timing.             multiplexer added where none was; the
                                                       prior store's test-time loads stay as
                                                       they are.
 P5    The tree had no room for a second      medium   Gates as nodes of their units' trees,        The tree stage's gate-load check;
-      gating level: skew 0.280 of 0.3 ns,             each driving only clock buffers (checked     the own clock-tree check (skew,
-      leaf fan-out at 8, and the gate cell            after the tree), a builder target of         insertion); the sign-off's
-      slow and weak.                                  0.1 ns, the tree evened out again on the     clock-pin slew; SRAM input hold at
-                                                      global routes and on the extracted routes,   fast in both modes
-                                                      insertion under 2.5 ns.
+      gating level: skew 0.280 of 0.3 ns,             each driving only clock buffers (checked     ``make gate-report`` (r64); the own
+      leaf fan-out at 8, and the gate cell            after the tree), a builder target of         clock-tree check (skew, insertion);
+      slow and weak.                                  0.1 ns, the tree evened out again on the     the sign-off's clock-pin slew; SRAM
+                                                      global routes and on the extracted routes,   input hold at fast in both modes
+                                                      early leaves given a buffer on the           (r65)
+                                                      extracted routes, insertion under 2.5 ns.
 ===== ====================================== ======== ============================================ =====================================
 
 P1 to P5 come from a review of the plan for the register clock gates of release 2.2.

@@ -840,24 +840,29 @@ tree builder taps each one ahead of the unit's leaves by its own delay and
 that of its subtree, so that its registers are clocked with the others, and
 the subtree under a gate stops with it. The power saved comes from those
 stopped subtrees and register clock pins, not from smaller buffers. The
-budget below was set before the gated tree was built, and the last column
-gives the gated layout at slow and 140 MHz (r58).
+budget below was set before the gated tree was built. The last column gives
+the layout of release 2.2 at slow and 140 MHz (r64: the flow's finish stage
+and ``make gate-report``).
 
 ============================ ========================================== ==================================
 Item                         Budget                                     Layout
 ============================ ========================================== ==================================
-Load of a gate               at most eight clock pins, or clock buffers every gate drives one clock buffer,
-                             only, since the gate cell's slew past      with two to five buffer levels
-                             eight pins and a wire breaks the 150 ps    below it
+Load of a gate               at most eight clock pins, or clock buffers every register gate drives one clock
+                             only, since the gate cell's slew past      buffer, with two to seven buffer
+                             eight pins and a wire breaks the 150 ps    levels (median four) below it
                              clock-pin slew
-Gate cell delay              0.29 to 0.47 ns driving eight pins, less   0.141 to 0.258 ns, median 0.174
+Gate cell delay              0.29 to 0.47 ns driving eight pins, less   0.134 to 0.255 ns, median 0.167
                              driving one buffer
-Skew at the registers        0.3 ns (own check): the builder's 0.1 ns   0.267 ns in the flow after
-                             on placement estimates, evened to 0.1 ns   extraction
-                             again on the global routes and on the
+Place of a gate              beside its registers                       46 of 71 inside the box around
+                                                                        their registers; 3.8 to 304.9 um
+                                                                        to the nearest one, median 12.1
+Skew at the registers        0.3 ns (own check): the builder's 0.1 ns   0.239 ns in the flow after
+                             on placement estimates, evened out again   extraction (0.341 ns before the
+                             on the global routes and on the extracted  leaf buffers)
+                             routes, early leaves lifted on the
                              extracted routes, the rest for routing
-Insertion at the registers   under 2.5 ns                               2.107 ns mean, 2.232 ns latest
-SRAM clock lead              about 0.9 ns ahead of the channel          0.86 ns (SRAM pins at 1.244 ns
+Insertion at the registers   under 2.5 ns                               2.051 ns mean, 2.184 ns latest
+SRAM clock lead              about 0.9 ns ahead of the channel          0.88 ns (SRAM pins at 1.174 ns
                              registers, for A_DIN and A_ADDR hold       mean)
 ============================ ========================================== ==================================
 
@@ -865,7 +870,16 @@ The gated branches in the SRAM channels came out up to 0.2 ns late on their
 global routes, where the placement estimates had balanced them. The tree is
 therefore evened out again on the global routes, before the data paths are
 repaired, and once more on the extracted routes, which reroutes the clock
-nets that change.
+nets that change. The tree builder counts the SRAM clock pins, which lead on
+purpose, in the skew it evens out, so it can leave some register leaves well
+ahead of the others; on the gated layout these were small gated groups near
+the clock entry (the input stage's ``written_word`` and the sequencer's
+``free_word``, 0.2 ns ahead of the mean). A last step on the extracted routes
+therefore gives every leaf net whose registers are on average more than
+0.1 ns ahead of all registers' mean one buffer after its driver, as long as
+its latest register stays 0.15 ns under the latest of all. Only the new
+buffers move, and only the nets they change are routed again. On the gated
+layout it lifted 26 of 1,269 leaves.
 
 The decoder turnaround runs from the accepted write with ``prior_last`` to the
 first beat of the next pass. The next pass's first sample is read while the

@@ -105,7 +105,7 @@ $(LAYOUT_DIR)/6_route.odb $(LAYOUT_DIR)/6_route.def &: $(LAYOUT_STAMPS)/6_route.
 $(LAYOUT_DIR)/6_eco.odb $(LAYOUT_DIR)/6_eco.def &: $(LAYOUT_STAMPS)/6_eco.sha
 	$(call layout_step,flow/eco.tcl,6_eco,LAYOUT_THREADS=$(LAYOUT_REPAIR_THREADS))
 
-$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v &: $(LAYOUT_STAMPS)/7_final.sha
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef &: $(LAYOUT_STAMPS)/7_final.sha
 	$(call layout_step,flow/finish.tcl,7_final,LAYOUT_THREADS=$(LAYOUT_REPAIR_THREADS))
 	@cat $(LAYOUT_DIR)/reports/7_final_summary.rpt
 

@@ -9,7 +9,9 @@ $(if $(CHECK_POWER_SIM),,$(error flow/power.mk needs the check commands, so incl
 
 POWER_DIR := build/power
 POWER_LAYOUT ?= $(HANDOFF_LAYOUT)/final.def
-POWER_SPEF ?= $(wildcard $(HANDOFF_LAYOUT)/final.spef)
+# The finish stage's extraction. Named outright, since a wildcard is read when make starts, before a
+# fresh checkout has a layout.
+POWER_SPEF ?= $(HANDOFF_LAYOUT)/final.spef
 POWER_GRADES := 140 115
 POWER_COMMON_INPUTS = flow/power.mk flow/power_results.py flow/power_grid.tcl flow/power_shares.py \
   flow/power_shares.tcl flow/rate_windows.sv signoff/checks/power.py \

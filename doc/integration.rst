@@ -3,35 +3,41 @@ Viseu-DMAP integration notes
 
 Viseu-DMAP is delivered as one flat hard macro, ``viseu_dmap``, of 2,324.64 x
 1,425.06 um. Its ports and registers are specified in the interface notes.
-Release 2.0 is one layout in two speed grades, clk_dmap at 140 MHz (7.142 ns)
+Release 2.2 is one layout in two speed grades, clk_dmap at 140 MHz (7.142 ns)
 and at 115 MHz (8.695 ns). ``make handoff`` writes every view from the routed
 database and reads each one back as the chip will read it.
 
-Replacing release 2.0
+Replacing release 2.1
 ---------------------
 
-Release 2.1 has release 2.0's outline, pins, supply straps, clocks, port
-budgets and function, and adds the memory self-test ("Memory test" below). A
-chip that takes it in place of release 2.0 must change the following:
+Release 2.2 has release 2.1's outline, pins, supply straps, clocks, port
+budgets, registers and function, and puts the registers that load once a
+point or once an access behind clock gates of their own. A chip that takes it
+in place of release 2.1 must change the following:
 
-- Software. Two registers are new, MBIST_CTRL at 0x024 and MBIST_STATUS at
-  0x028, and ``irq`` can also come from the self-test when IRQ_EN is set. The
-  other registers keep their fields, and 0x01C and 0x020 stay unmapped. A
-  start needs the key 0xA5, so software that writes nothing to 0x024 sees
-  release 2.0's behaviour. Software should run the self-test at start-up.
-- Power. A self-test draws more than the sustained load on the SRAM supply
-  pins of two arrays, for 0.3 ms; see "Power". The block's budget does not
-  change.
-- Timing views. The views are new and must be read again: the arcs and the
-  clock insertion delays differ from release 2.0's, and the SPEF of each
-  corner now carries that corner's extraction.
-- Test. Production test can run the self-test over AHB and needs no new pin.
+- Timing views. The views are new and must be read again. The clock
+  insertion delays are longer, by about 0.5 ns at slow, since each gated group
+  hangs under a gate inside its unit's tree, so the chip must balance its tree
+  again against "Clock insertion delay" below.
+- Power. The block draws less in every window, and the budget of 49 mW at
+  140 MHz and 40.5 mW at 115 MHz stays. It is now held against the highest of
+  the sustained, rate and self-test windows at fast, which is the QPSK block
+  of the rate run, not the sustained window. Release 2.1's QPSK block drew
+  52.7 mW at fast, over the budget; a chip that runs release 2.1 at QPSK should
+  take that into its power plan ("Power" below).
+- Test. Nothing changes for the tester: every register is still a scan flop
+  on the same eight chains, and every clock gate is open while ``scan_en`` is
+  high.
+- Software. Nothing changes.
 
-Release 2.0 replaced release 1.2 with these changes, which still hold: clk_dmap
-at up to 140 MHz with the 140 MHz grade's SDC, the same port budgets in ns,
-the datapath reset bounded at 7 ns, the chip's tree balanced against "Clock
-insertion delay" below, a higher power budget, and one more cycle of decoder
-turnaround (35 against 34, within the 40 of the interface notes).
+Release 2.1 replaced release 2.0 with the memory self-test: two registers,
+MBIST_CTRL at 0x024 and MBIST_STATUS at 0x028, an ``irq`` source, and a
+self-test that draws more than the sustained load on two arrays' supply pins
+for 0.3 ms. Release 2.0 replaced release 1.2 with these changes, which still
+hold: clk_dmap at up to 140 MHz with the 140 MHz grade's SDC, the same port
+budgets in ns, the datapath reset bounded at 7 ns, a higher power budget, and
+one more cycle of decoder turnaround (35 against 34, within the 40 of the
+interface notes).
 
 Hand-off views
 --------------
@@ -91,12 +97,13 @@ than its slow one. It then times a chip top that holds the block once, through
 the LEF and the models, with the port budgets below as the outside delays and
 the outside registers clocked at the model's longest clock tree path. Every
 port group meets setup and hold in every mode at both corners. In release
-2.0's read-back the least setup slack is +0.699 ns (func at 140 MHz at slow, on
-``llr_ready``) and the least hold slack +0.105 ns through the models and
-+0.088 ns on the netlist with its SPEF (at fast, on the resets). The models'
-clock tree paths, which the chip's tree must allow for, are 0.704 to 1.648 ns
-on clk_dmap and 0.509 to 0.516 ns on hclk at slow, and 0.351 to 0.827 ns and
-0.228 to 0.239 ns at fast.
+2.2's read-back (r66) the least setup slack is +0.660 ns through the models
+and +0.711 ns on the netlist with its SPEF (func at 140 MHz at slow, on
+``llr_ready``), and the least hold slack +0.101 ns through the models (at
+fast, on the LLR outputs) and +0.109 ns on the netlist (at fast, on the prior
+write inputs). The models' clock tree paths, which the chip's tree must allow
+for, are 1.117 to 2.167 ns on clk_dmap and 0.324 to 0.340 ns on hclk at slow,
+and 0.455 to 0.925 ns and 0.146 to 0.166 ns at fast.
 
 Placement and pins
 ------------------
@@ -155,8 +162,8 @@ Supplies
   (signoff/chip_grid.toml lists them in block coordinates).
 - Static IR drop is limited to 3% of the supply on each rail, shared between
   block and chip. The block keeps 1% (12 mV) from the landing points down and
-  measures 0.095% (1.14 mV) at the 140 MHz sign-off's power of 47.3 mW (r42),
-  and 0.078% at 115 MHz. The chip has
+  measures 0.061% (0.73 mV) at the 140 MHz sign-off's power of 32.2 mW (r65),
+  and 0.050% at 115 MHz. The chip has
   2% (24 mV) from its bumps or pads down to the landing points, TopVia2 arrays
   included. Each landing point carries about 0.2 mA.
 - Nothing of the block is drawn on TopMetal2. The chip may route its grid and
@@ -202,33 +209,40 @@ without derates (``insertion_slow.rpt`` and ``insertion_fast.rpt``).
 ========= ========= ===== ======================= =======================
 Clock     Sinks     Count Slow min / mean / max   Fast min / mean / max
 ========= ========= ===== ======================= =======================
-clk_dmap  registers 5,291 1.488 / 1.578 / 1.750   0.670 / 0.745 / 0.824
-clk_dmap  SRAMs     8     0.786 / 0.802 / 0.821   0.375 / 0.380 / 0.392
-hclk      registers 156   0.393 / 0.402 / 0.404   0.180 / 0.185 / 0.190
+clk_dmap  registers 5,291 1.904 / 2.023 / 2.158   0.812 / 0.892 / 0.981
+clk_dmap  SRAMs     8     1.139 / 1.161 / 1.211   0.495 / 0.515 / 0.560
+hclk      registers 156   0.422 / 0.430 / 0.437   0.185 / 0.197 / 0.206
 ========= ========= ===== ======================= =======================
 
 All figures are in ns. The timing models carry clock tree paths of their own
 (see "Hand-off views"), which the chip's timing reads. This table is for
-building the chip's clock tree (release 2.1, r51). Against release 2.0, the
-registers' mean on clk_dmap is 0.048 ns earlier at slow and 0.021 ns earlier
-at fast, and hclk's 0.197 ns earlier at slow and 0.081 ns at fast, so the chip
-must balance its tree again.
+building the chip's clock tree (release 2.2, r66). Against release 2.1, the
+registers' mean on clk_dmap is 0.445 ns later at slow and 0.147 ns later at
+fast, because each gated group hangs under a gate inside its unit's tree, and
+hclk's is 0.028 ns later at slow and 0.012 ns at fast, so the chip must
+balance its tree again.
 
 .. include:: tables/power_140.rst
 
 .. include:: tables/power_115.rst
 
-The tables are release 2.1's (r51). Integration should budget 49 mW for the
+The tables are release 2.2's (r66). Integration should budget 49 mW for the
 block at 140 MHz, 37.1 mA from VDD at 1.32 V, and 40.5 mW at 115 MHz, as for
-release 2.0. Release 2.1 draws 43.55 and 35.83 mW sustained at the fast
-corner, less than release 2.0's 47.92 and 39.42 mW, because its clock network
-takes 3.5 mW less at typical (10.67 against 14.22 mW at 140 MHz). Wire
-capacitance 12% above the nominal extraction adds about 1.5% (as release 1.2's
-analysis found), and leakage at 125 C 0.06 mW. The slow and typical corners
-draw less power and less current. The idle window takes 9.7% of the sustained
-standard-cell power at typical at 140 MHz (3.28 of 33.66 mW, the SRAMs left
-out of both) and 10.0% at 115 MHz, against the limit of 15%. Both windows come
-from the same gate-level run, extraction and analysis.
+release 2.1, and hold that budget against the highest window at fast, which
+is the QPSK block of the rate run: 45.04 mW at 140 MHz and 37.06 mW at
+115 MHz. The sustained window draws 33.60 and 27.68 mW at fast. Release 2.1,
+measured again in the same windows by the same script (r62), drew 43.55 mW
+sustained and 52.66 mW in the QPSK block at fast at 140 MHz, over the budget
+that its notes held against the sustained window alone. Release 2.2's
+register clock gates take the sustained standard-cell power at typical from
+33.66 to 25.57 mW at 140 MHz, mostly in the registers' clock pins (12.64 to
+7.43 mW) and the clock nets (6.97 to 4.36 mW). Wire capacitance 12% above
+the nominal extraction adds about 1.5% (as release 1.2's analysis found), and
+leakage at 125 C 0.05 mW. The slow and typical corners draw less power and
+less current. The idle window takes 9.3% of the sustained standard-cell
+power at typical at 140 MHz (2.37 of 25.57 mW, the SRAMs left out of both),
+against the limit of 15%. Both windows come from the same gate-level run,
+extraction and analysis.
 
 Memory self-test
 ~~~~~~~~~~~~~~~~
@@ -249,12 +263,17 @@ inverse of ``A_WEN``.
 Grade       Measured at   With the view's  With the datasheet's Budget
             fast (mW)     SRAM figure (mW) SRAM figure (mW)     (mW)
 =========== ============= ================ ==================== ======
-140 MHz     40.13         45.12            48.61                49
-115 MHz     33.03         37.14            40.01                40.5
+140 MHz     38.33         43.31            46.81                49
+115 MHz     31.55         35.66            38.53                40.5
 =========== ============= ================ ==================== ======
 
-The test draws less than the sustained load with the measured figure, and
-stays within the budget with either estimate, for 0.3 ms at a time.
+In release 2.2 the test draws more than the sustained load (33.60 mW at
+fast and 140 MHz), whose fall under the gates is larger than the test's,
+most of whose power is the two active SRAM arrays (17.4 of 30.7 mW at
+typical), and less than the QPSK block.
+It stays within the budget with either estimate, for 0.3 ms at a time. Its
+static IR drop at fast and 140 MHz is 0.281% on VDD and 0.178% on VSS,
+within the block's 1% (r66).
 
 The sign-off's power check reads more than this table, 37.03 mW at typical on
 release 1.1's layout (r22). Release 1.0 quoted three figures: 36.75 mW from
@@ -303,15 +322,15 @@ whole block. The kit's density rules run on this GDS in a sign-off
 configuration of their own, beside the block's sign-off, whose verdict leaves
 out the chip's TopMetal2 rule. With fill the layers have these densities over the die and over the 800 um windows of
 the window rules, in steps of 400 um, as the fill stage reports them for
-release 2.0:
+release 2.2 (r66):
 
 .. include:: tables/density.rst
 
-- Activ passes its global rule (AFil.g, 35%) by 0.85 points. Its fill
+- Activ passes its global rule (AFil.g, 35%) by 0.70 points. Its fill
   can go only where no cell stands, which is the lanes between the core and
   the die edge and the SRAM halos and channels. A chip-level Activ fill
   cannot add to it over the block.
-- GatPoly needs no fill (15%). It got 41 shapes where Activ fill left room.
+- GatPoly needs no fill (15%). It got 73 shapes where Activ fill left room.
 - TopMetal2 holds nothing of the block, and its rule (TM2.c, 25% over the
   die) cannot pass on the block alone. It is the density run's one open item,
   and every other density rule must pass there for the block to be signed

@@ -706,9 +706,10 @@ context. Grounded fill couples more than the floating fill does, so the
 figures bound its effect from above. Each mode is then timed at slow and fast
 on both extractions, with capacitance scaled by 1.12 and 0.88 as the
 sign-off does. Without fill the sessions give exactly the sign-off's
-slacks. On release 2.0 the fill adds 9.5% of net capacitance (332.5 to
-364.2 pF) and costs 97 ps of func setup at slow in either grade, and hold
-gains a little at both corners:
+slacks. On release 2.2 (r66) the fill adds 9.8% of net capacitance (323.6
+to 355.4 pF). Func setup at slow reads +0.486 ns with fill against +0.468 ns
+without at 140 MHz, and 88 ps less with fill at 115 MHz; why the two grades
+move apart was not traced. Hold gains a little at both corners:
 
 .. include:: tables/fill_timing.rst
 

@@ -261,6 +261,22 @@ The twelve runs took 40.4 s one after another with the self-test, against
 31.3 s without it, on a quiet machine. The sign-off measured 40 s and, under
 load, 48 s. The nine full-length tests cannot be made shorter from the ports.
 
+Release 2.2 keeps release 2.1's bench, which is locked, and its function, so
+every run and check above applies unchanged. Its 59 register clock gates add
+gate models and gated clocks that the simulator evaluates on every edge: side
+by side on one machine the twelve runs took 61 s against 50 s for release
+2.1's RTL (r56), and the sign-off measured 55 s at 140 MHz and 60 s at
+115 MHz under load (r65). On the gated RTL the mutants check first caught 25
+of 30 (r56), because the sign-off's prover could not model the arrays whose
+words load on gates of their own and so tried no survivor for equivalence.
+With those arrays packed it proves three survivors equal to the RTL (a
+saturation constant bit that the width's limit clamps again,
+``status_reload_h`` without its reset, and bit 0 of ``-limit`` stuck at one
+in the output's saturation), sets a gate's test enable aside as a scan-mode change, and the draw
+catches 28 of 30 and 20 of 20 in control (r65). The two survivors are
+release 2.1's own, the root gates' enable register and the candidate
+generator's ``index_valid`` without their resets.
+
 Where the interface notes are silent
 ------------------------------------
 

@@ -134,6 +134,39 @@ r52   58a6be7    release sign-off,   +0.461    0       +0.085   0               
                  both grades                                                              release bars for both
 r53   a7ce8b7    worst paths on      +0.461    0       +0.085   n/a                 n/a   the self-test's paths at
                  r50's layout                                                             +0.626 ns and more
+r54   58a6be7    layout, power       +0.378    0       +0.071   0                   0     release 2.1 rebuilt as the
+                 (earlier machine)                                                        baseline; replaced by r62
+r55   f7e3be5    front checks        n/a       n/a     n/a      n/a                 n/a   ran on RTL being edited; not
+                                                                                          counted
+r56   f7e3be5    design, bench,      n/a       n/a     n/a      n/a                 n/a   gated RTL: 25 of 30 mutants
+                 coverage, mutants                                                        (83.3%), bench 61 s against 50
+r57   568fb6f    route trials        n/a       n/a     n/a      1 to 22 edges       n/a   edges at SRAM corners and the
+      + trials                                                                            channel mouth, all with tracks
+r58   29d6e3d    route, finish       +0.422    0       +0.056   11 edges at the     0     register spread 0.267 ns
+                                                                reserve
+r59   558fd7b    make signoff        n/a       n/a     n/a      n/a                 n/a   cut off in DRC when the
+                                                                                          machine was replaced
+r60   558fd7b    power results       n/a       n/a     n/a      n/a                 n/a   cut off the same way
+r61   58a6be7,   layouts on the      +0.422    0       +0.056   11 edges            0     14b23b4's DEF equal to r58's;
+      14b23b4    present machine                                                          lock check of the tags
+r62   58a6be7,   power results,      n/a       n/a     n/a      n/a                 n/a   sustained 33.658 (2.1) and
+      14b23b4    140 MHz                                                                  24.923 mW (14b23b4), typical
+r63   14b23b4    make signoff from   +0.468    0       +0.052   11 edges            0     stopped: rtl check on
+                 a clean checkout                                                         ``$mem_v2``; not counted
+r64   dede0f8    layout, gate        +0.493    0       +0.046   0                   0     packed arrays; 26 leaf
+                 report                                                                   buffers, spread 0.239 ns
+r65   7e3de0e    make signoff from   +0.468    0       +0.027   0                   TM2.c release 2.2: SIGNOFF PASS for
+                 a clean checkout,                                                        both grades; density open on
+                 both grades                                                              TM2.c alone; 32,909 cells
+r66   7e3de0e    make handoff        +0.468    0       +0.027   0                   n/a   views and power of both grades
+                                                                                          read back; sustained 25.57 mW
+r67   7e3de0e    release sign-off,   +0.468    0       +0.027   0                   0     SIGNOFF PASS under the
+                 both grades                                                              release bars for both
+r68   7e3de0e    worst paths on      +0.468    0       +0.027   n/a                 n/a   SRAM reads worst; gate enables
+                 r65's layout                                                             at +0.655 ns and more
+r69   dede0f8,   CI on a fresh       n/a       n/a     n/a      n/a                 n/a   failed on the empty pending
+      7e3de0e,   clone                                                                    row, then passed twice
+      6218c3d
 ===== ========== =================== ========= ======= ======== =================== ===== ==============================
 
 Worst hold slack of each mode at each corner, from the sign-off, before hold
@@ -151,7 +184,8 @@ r20   +0.216           +0.084           +0.216            +0.084
 Records: r01-r03 in lane_count.rst, r04-r07 in clock_tree_and_route.rst, r08-r10 in
 freeze_and_signoff.rst, r11-r14 in review_fixes.rst, r15-r19 in closure.rst, r20-r21 in release.rst,
 r22 in fill.rst, r23-r25 in release.rst, r26-r32 in eco.rst, r33-r44 in release_2_0.rst, r45-r53 in
-release_2_1.rst.
+release_2_1.rst, r54-r69 in release_2_2.rst.
 WNS and hold of r10, r12 to r16, r19 to r26, r28 to r32, r35, r40, r42 and r44 are the sign-off command's (r29 its slack check alone, r35
 its timing groups), r36, r37, r39, r41 and r43 the one-corner sessions of layout-timing, the others the flow's. From r33 on they are at
 the 140 MHz grade's 7.142 ns. From r45 on, r48 and r50 to r53 are the sign-off's, r46 and r47 the flow's.
+From r54 on, r63, r65 and r67 are the sign-off's, r54, r58, r61 and r64 the flow's.

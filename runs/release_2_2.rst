@@ -334,7 +334,8 @@ read-back as r66. 097c848 names the SPEF outright.
 
 
 CI's command, ``bash .ci/run`` on a fresh clone with an empty HOME, ran
-three times (r69). On dede0f8 it stopped in the mutants check, whose pending
+three times to its end (r69); a fourth, on db8c0c2, was stopped when the RTL
+changed. On dede0f8 it stopped in the mutants check, whose pending
 row then held nothing open, which led to 1dd6713. On 7e3de0e it passed in
 3,594 s, at the lowest priority beside the release runs; on 6218c3d, which
 adds 097c848, in 548 s with the machine nearly idle.

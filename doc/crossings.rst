@@ -79,6 +79,8 @@ Figure                                                     Cycles               
 ========================================================== ===================================== ===============
 CONFIG write edge to ``cfg_word``                          2 to 3 hclk and 4 to 6 clk_dmap       77 to 108 ns
 CONFIG write edge to ``cfg_current_h`` high                about 8 hclk                          at most 162 ns
+CONFIG write edge to ``cfg_current_h`` high, written       about 11 hclk                         at most 220 ns
+while a handshake is closing
 status word period                                         8 hclk                                160 ns
 status word age at ``status_update_h`` (load to update)    about 4 hclk                          at most 82 ns
 dmap reset to ``cfg_valid``                                at most 9 hclk and 9 clk_dmap edges   165 ns after
@@ -86,16 +88,17 @@ dmap reset to ``cfg_valid``                                at most 9 hclk and 9 
 dmap reset to ``dmap_up_h`` and ``cfg_current_h`` low      at most 3 hclk edges                  checked
 ========================================================== ===================================== ===============
 
-A change of a count is therefore visible in BLOCKS or FRAMING at most about
-12 hclk cycles later.
+The interface notes ("Registers") give the bounds on the age of BLOCKS, FRAMING
+and an event's IRQ_STATUS bit.
 
 Why the held words are stable
 -----------------------------
 
 Configuration. ``hold`` loads only on an edge where the hclk side sees the
 request while ``acknowledge`` is low, and ``acknowledge`` rises on that same
-edge. The dmap side captures two or three clk_dmap edges later, at least
-17.4 ns after the load. ``hold`` cannot load again before ``acknowledge`` has
+edge. The dmap side captures two or three clk_dmap edges later, at least two
+clk_dmap periods after the load: 14.3 ns in the 140 MHz grade and 17.4 ns in
+the 115 MHz grade. ``hold`` cannot load again before ``acknowledge`` has
 fallen, which needs the request to fall, which the dmap side does only when it
 captures.
 

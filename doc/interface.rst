@@ -62,8 +62,9 @@ when that first cell was taken (specification, "Input samples and
 realignment"). A cell with ``cell_first`` inside a block is taken as an
 ordinary cell of that block and counted as a misplaced ``cell_first``. A cell
 without ``cell_first`` between blocks is taken and discarded. While ENABLE is 0
-between blocks, and while the ring is full, ``cell_ready`` is low. A block that
-has started is always taken to its end. After ``dmap_rst_n`` the input stage is
+between blocks, and while the ring is full, ``cell_ready`` is low. It can also
+be low for one cycle at the start of a block. A block that has started is
+always taken to its end. After ``dmap_rst_n`` the input stage is
 between blocks, so the rest of a block that was cut by the reset is discarded
 up to the next cell with ``cell_first``.
 
@@ -105,7 +106,8 @@ Registers
 
 The slave decodes ``haddr[11:2]``. It has no wait states, and every transfer
 gets OKAY. Writes with ``hsize`` other than word (2) are ignored; reads return
-the whole word. Addresses that are not listed read zero and ignore writes.
+the whole word. Addresses that are not listed read zero and ignore writes, and
+so do bits that no field names.
 A write takes effect at the end of its data phase.
 
 ======== ============ ====== =========== ============================================================
@@ -134,8 +136,15 @@ Address  Name         Access Reset       Fields
 while MBIST_CTRL's IRQ_EN and MBIST_STATUS's DONE are both set. 0x01C and 0x020
 are not mapped.
 STATUS, BLOCKS and FRAMING are copies of the dmap domain's values, renewed by
-each status handshake (every 8 hclk cycles). They wrap at 16 bits, and
+each status handshake (every 8 hclk cycles). A change in the dmap domain
+reaches them at most 9.3 hclk cycles later, and an event's IRQ_STATUS bit is
+set at most 10.3 hclk cycles after the change. They wrap at 16 bits, and
 read zero while the dmap domain is in reset.
+
+A block is in flight (STATUS BUSY) from the edge that takes its
+``cell_first`` to the second clk_dmap edge after the edge that takes the last
+beat of its last pass. A self-test start that arrives at the edge of that last
+beat is therefore still refused.
 
 An event is a change of BLOCKS or FRAMING between two status words. The hclk
 side keeps the last word's counts as its references.
@@ -147,7 +156,8 @@ side keeps the last word's counts as its references.
   seen it. An event in the last status interval before the reset (about 8 hclk
   cycles) can be lost with the counts.
 - After ``hresetn`` the hclk side does not know the counts, so the first status
-  word only sets the references. An event while ``hresetn`` is low, or before
+  word only sets the references. An event while ``hresetn`` is low, other
+  than in its last three hclk cycles, or before
   that first word (one status handshake, about 8 hclk cycles), is counted but
   sets no IRQ_STATUS bit.
 
@@ -276,7 +286,9 @@ port logic must be reset with ``dmap_rst_n`` (integration notes, "Clocks and
 resets"). The decoder must also drop every block and pass state with it, such
 as a write set that it is preparing, because the first beat after a dmap reset
 belongs to the first pass of a new block. Beats in flight are lost, and the
-registers keep their values. At power-up and after scan, ``dmap_rst_n`` must
+registers keep their values. A prior write accepted in the last three clk_dmap
+cycles before ``dmap_rst_n`` falls may be lost, with the block that the reset
+drops. At power-up and after scan, ``dmap_rst_n`` must
 stay low for at least three hclk cycles with both clocks running. In operation
 a pulse of any length is taken, and the dmap domain leaves reset at the second
 rising edge of clk_dmap after the pulse ends.

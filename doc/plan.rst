@@ -181,7 +181,10 @@ lanes keeps the turnaround bound below for a write set of any length, a single
 ``prior_last`` write included.
 
 From the accepted write with ``prior_last`` to the first LLR beat of the next
-pass is at most 40 cycles, with ``llr_ready`` high.
+pass is at most 40 cycles, with ``llr_ready`` high. In the first pass, the
+first point of a word leaves at most 43 cycles after the cell that completes
+the word (64-QAM, lanes idle, ``llr_ready`` high), and its second point one
+point's candidate cycles later.
 
 Cell ring
 ---------

@@ -32,6 +32,7 @@ module dmap_tb;
   localparam int MBIST_CROSSING_LIMIT = 400;       // clk_dmap cycles from the start write to edge S + 1
   localparam int MBIST_STATUS_POLL = 200;          // hclk cycles between status reads of a running test
   localparam int MBIST_EARLIER_READ = 1000;        // clk_dmap cycles into a test, past the engine's clear at A + 512
+  localparam int MBIST_START_READS = 64;           // MBIST_STATUS reads in the cycles after a start write
 
   localparam logic [1:0] TRANS_IDLE = 2'd0;
   localparam logic [1:0] TRANS_BUSY = 2'd1;
@@ -1811,7 +1812,8 @@ module dmap_tb;
     check_width_change(last_framing_block + 1);
     load_mbist();
     mbist_registers_end(0);
-    require_mbist(1, 1);
+    mbist_second_test();
+    require_mbist(2, 2);
   endtask
 
   // LLR_WIDTH read back at each value, beside other fields, and kept through
@@ -1921,8 +1923,17 @@ module dmap_tb;
              mbist_operations, mbist_run_cycles);
   endtask
 
-  function automatic logic [31:0] mbist_fields(logic [31:0] status);
-    return status & 32'hFF_FFF4;                   // FAIL, FAIL_MASK, FIRST_ARRAY, FIRST_ROW
+  // MBIST_STATUS at DONE of a test on good arrays, from its injection fields
+  function automatic logic [31:0] mbist_injected(logic [15:0] control);
+    logic [31:0] status;
+    status = 32'h2;
+    if (control[1]) begin
+      status[2] = 1'b1;
+      status[4 + int'(control[4:2])] = 1'b1;
+      status[14:12] = control[4:2];
+      status[23:15] = control[5] ? 9'h1FF : 9'h000;
+    end
+    return status;
   endfunction
 
   // every read: FAIL is the OR of the mask, and no bit above FIRST_ROW
@@ -1946,6 +1957,58 @@ module dmap_tb;
   task automatic write_mbist_ctrl(logic [31:0] value);
     ahb_write(ADDR_MBIST_CTRL, value);
     mbist_ctrl_shadow = value & MBIST_CTRL_MASK;
+  endtask
+
+  // A keyed start, a keyless write behind it when late_gap is 0 or more, then
+  // MBIST_STATUS in every cycle. Until the start's own outcome reads (the word
+  // outcome, DONE with the result or REFUSED), only RUNNING may be set, and with
+  // irq_low irq stays low from one cycle after the start write.
+  task automatic mbist_start(logic [31:0] control, logic [31:0] outcome, int reads, bit irq_low, string what,
+                             output int outcome_read, output int running_reads, input logic [31:0] late = '0,
+                             input int late_gap = -1);
+    ahb_op_t ops[$];
+    logic [31:0] status;
+    int first;
+    int wrong;
+    int irq_high;
+    ops.push_back(op_write(ADDR_MBIST_CTRL, control));
+    if (late_gap >= 0) begin
+      repeat (late_gap) ops.push_back(op_idle());
+      ops.push_back(op_write(ADDR_MBIST_CTRL, late));
+    end
+    first = ops.size();
+    repeat (reads) ops.push_back(op_read(ADDR_MBIST_STATUS));
+    ahb_run(ops);
+    mbist_ctrl_shadow = (late_gap >= 0 ? late : control) & MBIST_CTRL_MASK;
+
+    outcome_read = -1;
+    running_reads = 0;
+    wrong = 0;
+    irq_high = 0;
+    for (int i = first; i < ops.size(); i++) begin
+      status = ops[i].rdata;
+      check_mbist_word(status, what);
+      if (outcome_read < 0 && status === outcome) begin
+        outcome_read = i - first + 1;
+      end else if (outcome_read >= 0 ? status !== outcome : (status & ~32'h1) !== 32'h0) begin
+        if (wrong == 0)
+          fail($sformatf("%s: MBIST_STATUS %h in read %0d after the start, expected %s", what, status,
+                         i - first + 1, outcome_read < 0 ? $sformatf("zero or RUNNING until %h", outcome)
+                                                         : $sformatf("%h held", outcome)));
+        wrong++;
+      end
+      if (outcome_read < 0) begin
+        running_reads += int'(status[0] === 1'b1);
+        if (irq_low && i >= 2 && ops[i].irq !== 1'b0) begin
+          if (irq_high == 0)
+            fail($sformatf("%s: irq high at read %0d after the start, before its outcome", what, i - first + 1));
+          irq_high++;
+        end
+      end
+    end
+    if (wrong > 1 || irq_high > 1)
+      $display("%s: %0d wrong MBIST_STATUS reads and %0d cycles of irq high after the start", what, wrong,
+               irq_high);
   endtask
 
   always @(negedge hresetn) begin
@@ -2012,57 +2075,88 @@ module dmap_tb;
       fail($sformatf("%s: cell_ready still low %0d cycles after the start", what, 2 * mbist_run_cycles));
   endtask
 
-  // polls until DONE shows, then holds the result against the model's
-  task automatic finish_mbist(int index, bit refused, string what);
+  // Polls until RUNNING falls, then holds MBIST_STATUS at the outcome: the
+  // model's result with DONE, or REFUSED alone after a later start was refused.
+  task automatic finish_mbist(logic [31:0] expected, string what);
     logic [31:0] status;
-    logic [31:0] expected;
+    logic [31:0] running;
     int reads;
+    running = 32'h1 | (expected & 32'h8);
     reads = 0;
     do begin
       repeat (MBIST_STATUS_POLL) @(posedge hclk);
       read_mbist(status, what);
       reads++;
-      if (status[1] !== 1'b1 && status[0] !== 1'b1)
-        fail($sformatf("%s: MBIST_STATUS %h before DONE, RUNNING expected", what, status));
-    end while (status[1] !== 1'b1 && reads < 2 * mbist_run_cycles / MBIST_STATUS_POLL);
-    expected = mbist_result[index] | (refused ? 32'h8 : 32'h0);
+      if (status[0] === 1'b1 && status !== running)
+        fail($sformatf("%s: MBIST_STATUS %h while the test runs, expected %h", what, status, running));
+    end while (status[0] === 1'b1 && reads < 2 * mbist_run_cycles / MBIST_STATUS_POLL);
     if (status !== expected)
-      fail($sformatf("%s: MBIST_STATUS %h at DONE, expected %h", what, status, expected));
+      fail($sformatf("%s: MBIST_STATUS %h after the test, expected %h", what, status, expected));
     mbist_rest = expected;
-    repeat (3) expect_mbist(mbist_rest, {what, ", read again with DONE set"});
+    repeat (3) expect_mbist(mbist_rest, {what, ", read again after the test"});
     mbist_runs++;
   endtask
+
+  // reads to cover a whole test from the start write, with the crossing limit as margin
+  function automatic int mbist_full_reads();
+    return int'($ceil(real'(mbist_accept + mbist_run_cycles + mbist_ready_after + MBIST_CROSSING_LIMIT)
+                      * clk_period / HCLK_PERIOD));
+  endfunction
 
   // A test from an idle block with cell_ready high. cell_ready is low from edge
   // S + 1 to edge A + the run's cycles, with A = S + 2, so exactly as many
   // edges sample it low as the model's run lasts, plus the accept and ready steps.
-  task automatic mbist_timed(int index, string what);
+  task automatic mbist_timed(int index, string what, logic [31:0] late = '0, int late_gap = -1);
+    mbist_timed_run(32'(mbist_control[index]), mbist_result[index], index, 1'b0, what, late, late_gap);
+  endtask
+
+  // With every_cycle, MBIST_STATUS is read in each hclk cycle from the start write to DONE.
+  task automatic mbist_timed_run(logic [31:0] control, logic [31:0] expected, int index, bit every_cycle,
+                                 string what, logic [31:0] late = '0, int late_gap = -1);
     bit fell;
     bit rose;
     logic [31:0] status;
-    logic [31:0] earlier;
     bit paused;
     int low_cycles;
+    int outcome_read;
+    int running_reads;
     paused = watch_pause;
     watch_pause = 1'b1;
-    earlier = mbist_rest;
+    fell = 1'b0;
+    rose = 1'b0;
     @(posedge clk_dmap);
     if (cell_ready !== 1'b1)
       fail($sformatf("bench: %s needs cell_ready high before the start", what));
     arm_watch();
-    write_mbist_ctrl(32'(mbist_control[index]));
-    wait_fall(fell, what);
+    fork
+      mbist_start(control, expected, every_cycle ? mbist_full_reads() : MBIST_START_READS,
+                  every_cycle && control[6], what, outcome_read, running_reads, late, late_gap);
+      begin
+        wait_fall(fell, what);
+        if (fell)
+          note_accept(index);
+        if (fell && every_cycle)
+          wait_rise(rose, what);
+      end
+    join
     if (!fell) begin
       watch_pause = paused;
       return;
     end
-    note_accept(index);
-    repeat (MBIST_EARLIER_READ) @(posedge clk_dmap);
-    read_mbist(status, what);
-    if (status !== (32'h1 | mbist_fields(earlier)))
-      fail($sformatf("%s: MBIST_STATUS %h while the test runs, expected RUNNING and the earlier result %h", what,
-                     status, mbist_fields(earlier)));
-    wait_rise(rose, what);
+
+    if (every_cycle) begin
+      if (outcome_read < 0)
+        fail($sformatf("%s: DONE not read in %0d cycles from the start", what, mbist_full_reads()));
+      else if (running_reads == 0)
+        fail($sformatf("%s: RUNNING never read before DONE", what));
+    end else begin
+      while (cycle < mbist_fall + MBIST_EARLIER_READ)
+        @(posedge clk_dmap);
+      read_mbist(status, what);
+      if (status !== 32'h1)
+        fail($sformatf("%s: MBIST_STATUS %h while the test runs, expected RUNNING alone", what, status));
+      wait_rise(rose, what);
+    end
     if (!rose) begin
       watch_pause = paused;
       return;
@@ -2073,7 +2167,9 @@ module dmap_tb;
                      mbist_accept + mbist_run_cycles + mbist_ready_after - 1));
     if (mbist_busy_outputs != 0)
       fail($sformatf("%s: prior_ready or llr_valid high in %0d cycles of the test", what, mbist_busy_outputs));
-    finish_mbist(index, 1'b0, what);
+    finish_mbist(expected, what);
+    if (late_gap >= 0)
+      expect_read(ADDR_MBIST_CTRL, mbist_ctrl_shadow, {what, ": MBIST_CTRL after the keyless write"});
     mbist_timed_runs++;
     $display("%s: cell_ready low for %0d cycles, MBIST_STATUS %h", what, low_cycles, mbist_rest);
     watch_pause = paused;
@@ -2082,12 +2178,11 @@ module dmap_tb;
   // a start that must be refused: REFUSED within a few handshakes, nothing runs,
   // and cell_ready low for the two cycles of the check when it was high
   task automatic mbist_refused(logic [31:0] control, bit ready_before, string what);
-    logic [31:0] status;
-    int reads;
+    int outcome_read;
+    int running_reads;
     int low_cycles;
     bit fell;
     arm_watch();
-    write_mbist_ctrl(control);
     fork
       begin
         fell = 1'b0;
@@ -2103,20 +2198,14 @@ module dmap_tb;
           $display("%s: cell_ready low for %0d cycles", what, low_cycles);
         end
       end
-      begin
-        reads = 0;
-        do begin
-          read_mbist(status, what);
-          reads++;
-          if (status[0] !== 1'b0)
-            fail($sformatf("%s: MBIST_STATUS %h, a refused start ran", what, status));
-        end while (status[3] !== 1'b1 && reads < 20);
-      end
+      mbist_start(control, 32'h8, MBIST_START_READS, 1'b0, what, outcome_read, running_reads);
     join
     mbist_armed = 1'b0;
-    if (status !== (mbist_rest | 32'h8))
-      fail($sformatf("%s: MBIST_STATUS %h, expected REFUSED beside %h", what, status, mbist_rest));
-    mbist_rest = mbist_rest | 32'h8;
+    if (running_reads != 0)
+      fail($sformatf("%s: RUNNING read %0d times, a refused start ran", what, running_reads));
+    if (outcome_read < 0)
+      fail($sformatf("%s: REFUSED not read in %0d cycles after the start", what, MBIST_START_READS));
+    mbist_rest = 32'h8;
     repeat (50) @(posedge hclk);
     expect_mbist(mbist_rest, {what, ", later"});
     mbist_refusals++;
@@ -2135,11 +2224,10 @@ module dmap_tb;
     bit fell;
     bit rose;
     logic [31:0] status;
-    logic [31:0] earlier;
     bit refused;
     bit paused;
-    int reads;
-    earlier = mbist_rest;
+    int outcome_read;
+    int running_reads;
     wait (cfg_ready[0] && cell_next == block_start[0]);
     repeat (4) @(posedge clk_dmap);
     paused = watch_pause;
@@ -2147,32 +2235,33 @@ module dmap_tb;
     if (cell_ready !== 1'b1)
       fail($sformatf("bench: %s needs cell_ready high before the start", what));
     arm_watch();
-    write_mbist_ctrl(32'(mbist_control[index]));
-    wait_fall(fell, what);
+    fell = 1'b0;
+    fork
+      mbist_start(32'(mbist_control[index]), mbist_result[index], MBIST_START_READS, 1'b0, what, outcome_read,
+                  running_reads);
+      wait_fall(fell, what);
+    join
     if (!fell) begin
       watch_pause = paused;
       return;
     end
     note_accept(index);
-    repeat (MBIST_EARLIER_READ) @(posedge clk_dmap);
+    while (cycle < mbist_fall + MBIST_EARLIER_READ)
+      @(posedge clk_dmap);
     read_mbist(status, what);
-    if (status !== (32'h1 | mbist_fields(earlier)))
-      fail($sformatf("%s: MBIST_STATUS %h while the test runs, expected RUNNING and the earlier result %h", what,
-                     status, mbist_fields(earlier)));
+    if (status !== 32'h1)
+      fail($sformatf("%s: MBIST_STATUS %h while the test runs, expected RUNNING alone", what, status));
     cell_hold = -1;
 
-    // a second start with other injection fields
+    // A second start with other injection fields is refused. The running test
+    // goes on, and its DONE stays hidden behind the later start's REFUSED.
     refused = test_name == "ring";
     if (refused) begin
       repeat (1000) @(posedge clk_dmap);
-      write_mbist_ctrl(32'(mbist_control[index]) ^ 32'h3E);
-      reads = 0;
-      do begin
-        read_mbist(status, what);
-        reads++;
-      end while (status[3] !== 1'b1 && reads < 20);
-      if (status !== (32'h9 | mbist_fields(earlier)))
-        fail($sformatf("%s: MBIST_STATUS %h after a second start, expected RUNNING and REFUSED", what, status));
+      mbist_start(32'(mbist_control[index]) ^ 32'h3E, 32'h9, MBIST_START_READS, 1'b0, {what, ", second start"},
+                  outcome_read, running_reads);
+      if (outcome_read < 0)
+        fail($sformatf("%s: REFUSED not read in %0d cycles after a second start", what, MBIST_START_READS));
     end
 
     wait_rise(rose, what);
@@ -2187,7 +2276,7 @@ module dmap_tb;
                      mbist_accept + mbist_run_cycles + mbist_ready_after - 1));
     if (mbist_busy_outputs != 0)
       fail($sformatf("%s: prior_ready or llr_valid high in %0d cycles of the test", what, mbist_busy_outputs));
-    finish_mbist(index, refused, what);
+    finish_mbist(refused ? 32'h8 : mbist_result[index], what);
     mbist_timed_runs++;
     watch_pause = paused;
   endtask
@@ -2300,7 +2389,7 @@ module dmap_tb;
     if (low_cycles != mbist_accept + mbist_run_cycles + mbist_ready_after - 1)
       fail($sformatf("test across hresetn: cell_ready low for %0d cycles, expected %0d", low_cycles,
                      mbist_accept + mbist_run_cycles + mbist_ready_after - 1));
-    finish_mbist(index, 1'b0, "test across hresetn");
+    finish_mbist(mbist_result[index], "test across hresetn");
     mbist_timed_runs++;
     watch_pause = paused;
   endtask
@@ -2355,6 +2444,22 @@ module dmap_tb;
     repeat (3) @(posedge hclk);
     if (irq !== 1'b0)
       fail("irq high after IRQ_EN was cleared again");
+  endtask
+
+  // A second test with IRQ_EN behind a finished one, on another array and
+  // target. Neither the earlier DONE nor its result may show, or raise irq,
+  // from the start write on, so MBIST_STATUS is read in every cycle to DONE.
+  task automatic mbist_second_test();
+    logic [15:0] control;
+    control = 16'hA57B;                            // START, INJECT, array 6, target 1, IRQ_EN
+    if (mbist_injected(mbist_control[0]) !== mbist_result[0])
+      fail($sformatf("bench: MBIST_CTRL %h gives %h, the case lists %h", mbist_control[0],
+                     mbist_injected(mbist_control[0]), mbist_result[0]));
+    if (mbist_rest[1] !== 1'b1 || mbist_ctrl_shadow !== 32'h0 || irq !== 1'b0)
+      fail("bench: the second test needs DONE set, MBIST_CTRL at zero and irq low");
+    mbist_timed_run(32'(control), mbist_injected(control), -1, 1'b1, "second test behind a finished one");
+    if (irq !== 1'b1)
+      fail("irq low with IRQ_EN and the second test's DONE set");
   endtask
 
   // Runs with cell defects, which the SRAM pin monitor places, and a block after them

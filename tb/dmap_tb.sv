@@ -1200,7 +1200,9 @@ module dmap_tb;
     if (turnaround_count == 0)
       fail("no turnaround was measured");
     load_mbist();
-    mbist_timed(0, "test after the blocks");
+
+    // keyless rewrite one idle cycle behind the start
+    mbist_timed(0, "test after the blocks", 32'h0000_FF06, 1);
     require_mbist(1, 1);
   endtask
 
@@ -1273,7 +1275,10 @@ module dmap_tb;
     power_up();
     load_mbist();
     program_block(0);
-    mbist_timed(0, "test before the blocks");
+
+    // INJECT cleared in the next transfer, without the key
+    mbist_timed(0, "test before the blocks", 32'h0000_FF00, 0);
+
     cell_hold = block_count - 1;
     start_stream(0, block_count - 1, block_count - 1);
     wait_beats(block_llr_base[block_count-1]);
@@ -1572,7 +1577,9 @@ module dmap_tb;
     wait_beats(llr_stop);
     expect_counts(block_count, 0, "after the blocks");
     load_mbist();
-    mbist_timed(0, "test after the blocks");
+
+    // keyless rewrite in the next transfer
+    mbist_timed(0, "test after the blocks", 32'h0000_FF06, 0);
     require_mbist(1, 1);
   endtask
 

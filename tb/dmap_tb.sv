@@ -33,6 +33,8 @@ module dmap_tb;
   localparam int MBIST_STATUS_POLL = 200;          // hclk cycles between status reads of a running test
   localparam int MBIST_EARLIER_READ = 1000;        // clk_dmap cycles into a test, past the engine's clear at A + 512
   localparam int MBIST_START_READS = 64;           // MBIST_STATUS reads in the cycles after a start write
+  localparam int MBIST_RELEASE_PAIRS = 40;         // STATUS and MBIST_STATUS read in turn after a dmap reset
+  localparam int MBIST_ACTIVE_LAG = 4;             // pairs from ACTIVE to RUNNING, the synchronizer's delay and margin
 
   localparam logic [1:0] TRANS_IDLE = 2'd0;
   localparam logic [1:0] TRANS_BUSY = 2'd1;
@@ -730,6 +732,7 @@ module dmap_tb;
   realtime crossing_release_time = 0.0;
   int dmap_releases = 0;
   bit crossing_open = 1'b0;        // cell_ready must be low
+  bit mbist_start_crossing = 1'b0; // a self-test start may cross with CONFIG
   logic [31:0] config_at_hclk = '0;  // CONFIG as the next rising edge of hclk takes it
 
   always @(negedge hclk or negedge hresetn)
@@ -779,7 +782,9 @@ module dmap_tb;
     @(negedge clk_dmap);
     if (release_number != dmap_releases || !dmap_rst_n)
       return;
-    if (crossed[CFG_ENABLE] && cell_ready !== 1'b1)
+    // A self-test start that crosses with CONFIG holds cell_ready low from the
+    // edge at which it would rise, so the bench skips this check behind one.
+    if (crossed[CFG_ENABLE] && !mbist_start_crossing && cell_ready !== 1'b1)
       fail($sformatf("cell_ready low after CONFIG %h crossed, %0d clk_dmap edges after dmap_rst_n rose", crossed,
                      cycle - release_cycle));
     $display("CONFIG %h crossed at clk_dmap edge %0d after the release of dmap_rst_n at %0.3f ns", crossed,
@@ -2305,13 +2310,94 @@ module dmap_tb;
     mbist_phase_done = 1'b1;
   endtask
 
-  // dmap_rst_n stops a running test, and a start written during the reset is lost.
-  // CONFIG has ENABLE set, so the crossing after the release ends with cell_ready.
-  task automatic mbist_reset_stop(int index);
-    logic [31:0] status;
-    int reads;
+  // The link flag rises at the fifth edge of clk_dmap after the release. It is
+  // placed less than a period after an edge of hclk, so that a domain that
+  // left reset one edge early would finish the crossing a whole hclk cycle early.
+  task automatic release_on_link_phase();
     real phase;
-    write_mbist_ctrl(32'(mbist_control[index]));
+    do begin
+      @(posedge clk_dmap);
+      phase = $realtime + 5.0 * clk_period - hclk_rise_time;
+      phase = phase - HCLK_PERIOD * $floor(phase / HCLK_PERIOD);
+    end while (phase < 0.5 || phase > clk_period - 0.5);
+    #1.0;
+    dmap_rst_n = 1'b1;
+  endtask
+
+  function automatic void push_status_pairs(ref ahb_op_t ops[$]);
+    repeat (MBIST_RELEASE_PAIRS) begin
+      ops.push_back(op_read(ADDR_STATUS));
+      ops.push_back(op_read(ADDR_MBIST_STATUS));
+    end
+  endfunction
+
+  // A start that waited for the dmap domain runs once the domain is back.
+  // STATUS and MBIST_STATUS are read in turn from the release, starting at
+  // ops[first]. The stopped test's RUNNING is gone before the new one shows,
+  // and ACTIVE reads 1 only once the start has crossed, so RUNNING must follow
+  // it within its synchronizer's delay. cell_ready then stays low.
+  task automatic check_start_after_reset(ref ahb_op_t ops[$], input int first, input string what);
+    logic [31:0] status;
+    int active_pair;
+    int running_pair;
+    int zero_pair;
+    int wrong;
+    int high_cycles;
+    active_pair = -1;
+    running_pair = -1;
+    zero_pair = -1;
+    wrong = 0;
+    for (int p = 0; p < MBIST_RELEASE_PAIRS; p++) begin
+      status = ops[first+2*p+1].rdata;
+      check_mbist_word(status, what);
+      if ((status & ~32'h1) !== 32'h0) begin
+        if (wrong == 0)
+          fail($sformatf("%s: MBIST_STATUS %h after the release, expected zero or RUNNING", what, status));
+        wrong++;
+      end
+      if (status === 32'h0 && zero_pair < 0)
+        zero_pair = p;
+      if (status === 32'h1 && running_pair < 0)
+        running_pair = p;
+      if (ops[first+2*p].rdata[1] === 1'b1 && active_pair < 0)
+        active_pair = p;
+    end
+    if (running_pair < 0)
+      fail($sformatf("%s: RUNNING not read in %0d cycles after the release, ACTIVE %0s", what,
+                     2 * MBIST_RELEASE_PAIRS, active_pair < 0 ? "not read" : $sformatf("read in cycle %0d",
+                     2 * active_pair + 1)));
+    else if (zero_pair < 0 || zero_pair > running_pair)
+      fail($sformatf("%s: RUNNING read after the release before MBIST_STATUS read zero", what));
+    else if (active_pair >= 0 && active_pair + MBIST_ACTIVE_LAG < running_pair)
+      fail($sformatf("%s: ACTIVE read in cycle %0d, RUNNING only in cycle %0d", what, 2 * active_pair + 1,
+                     2 * running_pair + 2));
+    if (active_pair < 0)
+      wait_active();
+
+    high_cycles = 0;
+    repeat (MBIST_EARLIER_READ) begin
+      @(posedge clk_dmap);
+      high_cycles += int'(cell_ready !== 1'b0);
+    end
+    if (high_cycles != 0)
+      fail($sformatf("%s: cell_ready high in %0d of the %0d cycles after the watch", what, high_cycles,
+                     MBIST_EARLIER_READ));
+    expect_mbist(32'h1, {what, ", later"});
+  endtask
+
+  // dmap_rst_n stops a running test. A start written while the reset is low, or
+  // as the first transfer after a release, waits for the domain and runs, and
+  // the next reset stops it again. CONFIG has ENABLE set, so the crossing after
+  // the last release, with no start behind it, ends with cell_ready.
+  task automatic mbist_reset_stop(int index);
+    ahb_op_t ops[$];
+    logic [31:0] status;
+    logic [31:0] control;
+    int reads;
+    int first;
+    string what;
+    control = 32'(mbist_control[index]);
+    write_mbist_ctrl(control);
     reads = 0;
     do begin
       read_mbist(status, "test before dmap_rst_n");
@@ -2322,21 +2408,62 @@ module dmap_tb;
     wait_cycles(2000);
     #3.1;
     dmap_rst_n = 1'b0;
-    repeat (2) @(posedge hclk);
-    write_mbist_ctrl(32'(mbist_control[index]));
+
+    // start written four cycles into the reset
+    repeat (4) @(posedge hclk);
+    mbist_start_crossing = 1'b1;
+    write_mbist_ctrl(control);
     expect_mbist(32'h0, "during dmap_rst_n");
     repeat (4) @(posedge hclk);
+    release_on_link_phase();
+    ops.delete();
+    push_status_pairs(ops);
+    ahb_run(ops);
+    check_start_after_reset(ops, 0, "start written during dmap_rst_n");
+    mbist_start_crossing = 1'b0;
 
-    // The link flag rises at the fifth edge of clk_dmap after the release. It is
-    // placed less than a period after an edge of hclk, so that a domain that
-    // left reset one edge early would finish the crossing a whole hclk cycle early.
-    do begin
-      @(posedge clk_dmap);
-      phase = $realtime + 5.0 * clk_period - hclk_rise_time;
-      phase = phase - HCLK_PERIOD * $floor(phase / HCLK_PERIOD);
-    end while (phase < 0.5 || phase > clk_period - 0.5);
-    #1.0;
-    dmap_rst_n = 1'b1;
+    // Start as the first transfer after a release, its write ending at the
+    // second, third and fourth hclk edge after dmap_rst_n rises. The address
+    // phase of the first is driven in the cycle of the release.
+    for (int t = 0; t < 3; t++) begin
+      @(posedge hclk);
+      #2.6;
+      dmap_rst_n = 1'b0;
+      ops.delete();
+      if (t == 2)
+        ops.push_back(op_idle());
+      ops.push_back(op_write(ADDR_MBIST_CTRL, control));
+      first = ops.size();
+      push_status_pairs(ops);
+      what = $sformatf("start ending %0d hclk edges after dmap_rst_n rose", t + 2);
+      mbist_start_crossing = 1'b1;
+      ahb_lock.get(1);
+      repeat (4) @(posedge hclk);
+      if (t == 0) begin
+        #(DRIVE / 2.0);
+        dmap_rst_n = 1'b1;
+        #(DRIVE / 2.0);
+      end else begin
+        #(9.0 + 6.0 * real'(t - 1));
+        dmap_rst_n = 1'b1;
+        @(posedge hclk);
+        #DRIVE;
+      end
+      ahb_body(ops);
+      ahb_lock.put(1);
+      mbist_ctrl_shadow = control & MBIST_CTRL_MASK;
+      check_start_after_reset(ops, first, what);
+      mbist_start_crossing = 1'b0;
+    end
+
+    // last reset stops the test, with no start behind it
+    @(posedge hclk);
+    #2.6;
+    dmap_rst_n = 1'b0;
+    repeat (2) @(posedge hclk);
+    expect_mbist(32'h0, "during dmap_rst_n");
+    repeat (4) @(posedge hclk);
+    release_on_link_phase();
     wait_active();
     expect_read(ADDR_MBIST_CTRL, mbist_ctrl_shadow, "MBIST_CTRL after dmap_rst_n");
     repeat (6) begin

@@ -1825,6 +1825,7 @@ module dmap_tb;
     load_mbist();
     mbist_registers_end(0);
     mbist_second_test();
+    mbist_reset_after_done();
     require_mbist(2, 2);
   endtask
 
@@ -2594,6 +2595,50 @@ module dmap_tb;
     mbist_timed_run(32'(control), mbist_injected(control), -1, 1'b1, "second test behind a finished one");
     if (irq !== 1'b1)
       fail("irq low with IRQ_EN and the second test's DONE set");
+  endtask
+
+  // dmap_rst_n a few cycles after DONE, with MBIST_STATUS read in every cycle
+  // across it. Each read shows the whole result or zero, and zero from the
+  // first zero on.
+  task automatic mbist_reset_after_done();
+    ahb_op_t ops[$];
+    logic [31:0] result;
+    int cleared;
+    int wrong;
+    result = mbist_rest;
+    if (result[1] !== 1'b1)
+      fail($sformatf("bench: MBIST_STATUS %h before the reset, DONE expected", result));
+    repeat (MBIST_START_READS) ops.push_back(op_read(ADDR_MBIST_STATUS));
+    fork
+      ahb_run(ops);
+      begin
+        repeat (5) @(posedge hclk);
+        #7.9;
+        dmap_rst_n = 1'b0;
+        repeat (4) @(posedge hclk);
+        #11.3;
+        dmap_rst_n = 1'b1;
+      end
+    join
+
+    cleared = -1;
+    wrong = 0;
+    foreach (ops[i]) begin
+      if (cleared < 0 && ops[i].rdata === 32'h0)
+        cleared = i;
+      if (ops[i].rdata !== (cleared < 0 ? result : 32'h0)) begin
+        if (wrong == 0)
+          fail($sformatf("MBIST_STATUS %h in read %0d across dmap_rst_n, expected %s", ops[i].rdata, i + 1,
+                         cleared < 0 ? $sformatf("%h or zero", result) : "zero after a zero"));
+        wrong++;
+      end
+    end
+    if (ops[0].rdata !== result || cleared < 0)
+      fail($sformatf("bench: reads across dmap_rst_n began with %h and cleared at %0d", ops[0].rdata, cleared));
+    wait_active();
+    expect_mbist(32'h0, "after dmap_rst_n cleared a finished test");
+    if (irq !== 1'b0)
+      fail("irq high after dmap_rst_n cleared DONE");
   endtask
 
   // Runs with cell defects, which the SRAM pin monitor places, and a block after them

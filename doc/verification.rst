@@ -218,19 +218,36 @@ MBIST_STATUS, its cycle counts and the arrays' contents afterwards.
 - Every run that starts a test checks that ``cell_ready`` is low for exactly
   the model's count, 40,966 cycles: the two interlock edges, the 40,964
   cycles from RUNNING to DONE, and the edge on which it rises again.
-- MBIST_STATUS must equal the model's value at DONE and on three more reads,
-  and while a test runs it must show RUNNING with the earlier test's result,
-  read 1,000 cycles in, past the clear at A + 512. FAIL must equal the OR of
-  the mask on every read.
+- MBIST_STATUS must equal the model's value at DONE and on three more reads.
+  It is read in each of the 64 hclk cycles after every start write, and only
+  RUNNING may be set until the start's own DONE or REFUSED reads. A read
+  1,000 cycles in must show RUNNING alone. FAIL must equal the OR of the mask
+  on every read.
+- The registers run starts a second test with IRQ_EN behind its first and
+  reads MBIST_STATUS in every cycle from the start write to DONE. Neither the
+  first test's DONE nor its result may show, and ``irq`` must stay low from
+  one cycle after the write until the second DONE. Its result (array 6,
+  target 1) is derived from the injection fields in the bench.
 - The injected runs name every array, and each target on both stacks, so
   every bit of the mask, FIRST_ARRAY and FIRST_ROW is seen at both values.
 - Refused starts come with a block streaming in and with ``prior_ready``
   high, each with ``cell_ready`` low for exactly two cycles and the block
-  bit-exact. A second start while a test runs is refused and leaves its result.
+  bit-exact. A second start while a test runs is refused. The test goes on,
+  and after it MBIST_STATUS reads REFUSED alone, without its DONE.
 - A keyless all-ones write to MBIST_CTRL starts nothing. START, INJECT and
   IRQ_EN go in one write, and ``irq`` follows IRQ_EN and DONE.
-- ``dmap_rst_n`` stops a test, and a start written during the reset is lost.
-  ``hresetn`` during a test leaves it running, and the status afterwards
+- In the rate, passes and back_to_back runs a keyless write with other
+  injection fields follows the start, one idle cycle later or in the next
+  transfer. The test must still end with the start's result, and MBIST_CTRL
+  reads back the later fields.
+- ``dmap_rst_n`` stops a test. A start written four hclk cycles into the
+  reset, or as the first transfer after a release with its write ending two,
+  three or four hclk edges after it, must run. RUNNING must read within four
+  read pairs of ACTIVE, and ``cell_ready`` must stay low while the test runs.
+- Across a ``dmap_rst_n`` just after DONE in the registers run, MBIST_STATUS
+  is read in every cycle and must show the whole result or zero, and zero
+  from the first zero on.
+- ``hresetn`` during a test leaves it running, and the status afterwards
   carries its result.
 - While a test runs ``prior_ready`` and ``llr_valid`` stay low, and a first
   cell offered then is taken exactly when ``cell_ready`` rises and demapped

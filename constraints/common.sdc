@@ -98,9 +98,14 @@ bound_crossing u_status_cdc.acknowledge* u_status_cdc.u_acknowledge_sync.first_s
 # Status word: held from the request until the synchronized request captures it.
 bound_crossing u_status_cdc.hold* u_status_cdc.status_h*
 
-# Self-test flags, and its result, which the dmap side holds while DONE is set.
+# Self-test answer: a four-phase flag pair beside the configuration handshake.
+bound_crossing u_config_cdc.answer* u_config_cdc.u_answer_sync.first_stage*
+bound_crossing u_config_cdc.taken* u_config_cdc.u_taken_sync.first_stage*
+
+# Self-test flags, and the verdict and result, which have no reset and stand
+# still from the answer or DONE that the register side takes them on.
 bound_crossing u_mbist.running* u_ahb_regs.u_running_sync.first_stage*
 bound_crossing u_mbist.done* u_ahb_regs.u_done_sync.first_stage*
-bound_crossing u_mbist.refused* u_ahb_regs.u_refused_sync.first_stage*
+bound_crossing u_mbist.refused* u_ahb_regs.refused_shown*
 bound_crossing {u_mbist.mask* u_mbist.first_array* u_mbist.first_row*} \
   {u_ahb_regs.mask_h* u_ahb_regs.first_array_h* u_ahb_regs.first_row_h*}

@@ -23,7 +23,9 @@ module dmap_ahb_regs
   input  logic        status_reload,
   input  logic        dmap_up,
   output logic        mbist_start,
-  output logic [4:0]  mbist_command,
+  output logic [4:0]  mbist_command,     // fields written with the last start
+  input  logic        mbist_waiting,
+  input  logic        mbist_answer,
   input  logic        mbist_running,
   input  logic        mbist_done,
   input  logic        mbist_refused,
@@ -64,11 +66,15 @@ module dmap_ahb_regs
   logic        framing_event;
   logic [31:0] read_value;
   logic        mbist_write;
+  logic [4:0]  mbist_fields;
   logic        mbist_irq_enable;
   logic        running_h;
+  logic        running_seen;
   logic        done_h;
   logic        done_seen;
-  logic        refused_h;
+  logic        done_shown;
+  logic        refused_shown;
+  logic        own_test;          // the running test is the last start's
   logic [7:0]  mask_h;
   logic [2:0]  first_array_h;
   logic [8:0]  first_row_h;
@@ -135,22 +141,30 @@ module dmap_ahb_regs
   end
 
   assign cfg_word = config_value;
-  assign irq = |(irq_status & irq_enable) | (mbist_irq_enable & done_seen);
+  assign irq = |(irq_status & irq_enable) | (mbist_irq_enable & (done_shown | refused_shown));
 
   // SELF-TEST CONTROL
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      mbist_command <= '0;
+      mbist_fields <= '0;
       mbist_irq_enable <= 1'b0;
-    end else if (mbist_write) begin
-      mbist_command <= hwdata[5:1];
-      mbist_irq_enable <= hwdata[6];
+      mbist_command <= '0;
+    end else begin
+      if (mbist_write) begin
+        mbist_fields <= hwdata[5:1];
+        mbist_irq_enable <= hwdata[6];
+      end
+      if (mbist_start) begin
+        mbist_command <= hwdata[5:1];
+      end
     end
   end
 
-  // SELF-TEST RESULT
-  // The result is copied while the synchronized DONE is high, when the dmap side holds it still. DONE
-  // is shown one edge later, with the copy. A dmap reset clears the copy along with the result.
+  // SELF-TEST OUTCOME
+  // A start hides every earlier outcome. Its own is the verdict that comes with the answer after it has
+  // crossed, or the DONE of the test that it began. An answer or a DONE that arrives while a later start
+  // waits to cross belongs to an earlier start. The verdict and the result have no reset on the dmap
+  // side and stand still from the answer or DONE on, so they are taken once, then kept here.
   dmap_sync u_running_sync (
     .clk   (hclk),
     .rst_n (hresetn),
@@ -165,29 +179,39 @@ module dmap_ahb_regs
     .q     (done_h)
   );
 
-  dmap_sync u_refused_sync (
-    .clk   (hclk),
-    .rst_n (hresetn),
-    .d     (mbist_refused),
-    .q     (refused_h)
-  );
-
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
+      running_seen <= 1'b0;
       done_seen <= 1'b0;
+      own_test <= 1'b0;
+      done_shown <= 1'b0;
+      refused_shown <= 1'b0;
       mask_h <= '0;
       first_array_h <= '0;
       first_row_h <= '0;
     end else begin
+      running_seen <= running_h;
       done_seen <= done_h;
-      if (!dmap_up) begin
+      if (!dmap_up || mbist_start) begin
+        own_test <= 1'b0;
+        done_shown <= 1'b0;
+        refused_shown <= 1'b0;
         mask_h <= '0;
         first_array_h <= '0;
         first_row_h <= '0;
-      end else if (done_h) begin
-        mask_h <= mbist_mask;
-        first_array_h <= mbist_first_array;
-        first_row_h <= mbist_first_row;
+      end else if (!mbist_waiting) begin
+        if (running_h && !running_seen) begin
+          own_test <= 1'b1;
+        end
+        if (mbist_answer) begin
+          refused_shown <= mbist_refused;
+        end
+        if (done_h && !done_seen && own_test) begin
+          done_shown <= 1'b1;
+          mask_h <= mbist_mask;
+          first_array_h <= mbist_first_array;
+          first_row_h <= mbist_first_row;
+        end
       end
     end
   end
@@ -203,9 +227,9 @@ module dmap_ahb_regs
       INDEX_FRAMING: read_value[15:0] = dmap_up ? status_word[31:16] : 16'h0000;
       INDEX_IRQ_STATUS: read_value[1:0] = irq_status;
       INDEX_IRQ_ENABLE: read_value[1:0] = irq_enable;
-      INDEX_MBIST_CTRL: read_value[6:1] = {mbist_irq_enable, mbist_command};
-      INDEX_MBIST_STATUS: read_value[23:0] = {first_row_h, first_array_h, mask_h, refused_h, |mask_h, done_seen,
-                                              running_h};
+      INDEX_MBIST_CTRL: read_value[6:1] = {mbist_irq_enable, mbist_fields};
+      INDEX_MBIST_STATUS: read_value[23:0] = {first_row_h, first_array_h, mask_h, refused_shown, |mask_h,
+                                              done_shown, running_seen};
       default: read_value = '0;
     endcase
   end

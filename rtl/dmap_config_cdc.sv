@@ -7,13 +7,16 @@ module dmap_config_cdc (
   output logic       cfg_current_h,
   input  logic       mbist_start_h,
   input  logic [4:0] mbist_command_h,
+  output logic       mbist_waiting_h,   // a start has not crossed yet
+  output logic       mbist_answer_h,    // a crossed start has been taken or refused
   input  logic       clk,
   input  logic       rst_n,
   output logic [8:0] cfg_word,
   output logic       cfg_valid,
   output logic       mbist_start,
   output logic [4:0] mbist_command,
-  input  logic       mbist_claimed
+  input  logic       mbist_claimed,
+  input  logic       mbist_decided
 );
 
   // DMAP SIDE
@@ -24,6 +27,8 @@ module dmap_config_cdc (
   logic       acknowledge_seen;
   logic       pending_seen;
   logic       capture;
+  logic       answer;            // a start's decision waits to be seen
+  logic       taken_seen;
 
   // HCLK SIDE
   logic       up_h;
@@ -33,6 +38,12 @@ module dmap_config_cdc (
   logic       pending;           // a new value waits to cross
   logic       valid_h;
   logic       start_pending;     // a self-test start waits to cross
+  logic       start_due;         // a start has crossed and its answer is not over
+  logic       start_ready;
+  logic       link_seen;
+  logic       link_fell;
+  logic       answer_h;
+  logic       taken;
   logic [14:0] hold;             // {command, start, configuration}, no reset
 
   // LINK
@@ -108,6 +119,39 @@ module dmap_config_cdc (
     end
   end
 
+  // SELF-TEST ANSWER
+  // Four-phase, so a dmap reset can clear the flag without raising a false answer. The verdict itself
+  // is taken by the register side on mbist_answer_h.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      answer <= 1'b0;
+    end else if (mbist_decided) begin
+      answer <= 1'b1;
+    end else if (taken_seen) begin
+      answer <= 1'b0;
+    end
+  end
+
+  dmap_sync u_answer_sync (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (answer),
+    .q     (answer_h)
+  );
+
+  always_ff @(posedge hclk) begin
+    taken <= answer_h;
+  end
+
+  dmap_sync u_taken_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (taken),
+    .q     (taken_seen)
+  );
+
+  assign mbist_answer_h = answer_h && !taken;
+
   // HOLD AND ACKNOWLEDGE
   // The request synchronizer and the acknowledge take no reset from hresetn,
   // so an AHB reset never cuts a handshake short. They follow the dmap side,
@@ -127,21 +171,37 @@ module dmap_config_cdc (
 
   always_ff @(posedge hclk) begin
     if (load) begin
-      hold <= {mbist_command_h, start_pending, cfg_word_h};
+      hold <= {mbist_command_h, start_ready, cfg_word_h};
     end
   end
 
   // PENDING AND CURRENT
-  // A self-test start is dropped while the dmap domain is down, so that it never runs after a reset.
+  // A start that waits when the link falls is dropped, so that it never runs after a reset. One written
+  // later waits for the link, as CONFIG does. A start crosses only once the answer to the one before
+  // has been taken, so each answer belongs to the last start that crossed.
+  assign link_fell = link_seen && !up_h;
+  assign start_ready = start_pending && !start_due && !answer_h && !taken;
+
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       pending <= 1'b1;
       start_pending <= 1'b0;
+      link_seen <= 1'b0;
     end else begin
-      pending <= cfg_changed_h || mbist_start_h || (pending && !load);
-      start_pending <= up_h && (mbist_start_h || (start_pending && !load));
+      pending <= cfg_changed_h || mbist_start_h || ((pending || start_ready) && !load);
+      start_pending <= mbist_start_h || (start_pending && !(load && start_ready) && !link_fell);
+      link_seen <= up_h;
     end
   end
+
+  // The wait for an answer survives hresetn, so a start written after it cannot cross while the
+  // answer to an earlier one is under way. It ends when the link is down, since a dmap reset drops
+  // the answer.
+  always_ff @(posedge hclk) begin
+    start_due <= up_h && ((load && start_ready) || (start_due && !(taken && !answer_h)));
+  end
+
+  assign mbist_waiting_h = start_pending;
 
   dmap_sync u_valid_sync (
     .clk   (hclk),
@@ -150,6 +210,6 @@ module dmap_config_cdc (
     .q     (valid_h)
   );
 
-  assign cfg_current_h = valid_h && !pending && !request_h && !acknowledge;
+  assign cfg_current_h = valid_h && !pending && !start_pending && !request_h && !acknowledge;
 
 endmodule

@@ -15,6 +15,7 @@ module dmap_mbist
   output logic        hold_ports,
   output logic        claimed,
   output logic        gate_request,
+  output logic        decided,           // a start was taken or refused
 
   // STORE REQUESTS
   output logic        active,
@@ -104,28 +105,33 @@ module dmap_mbist
   logic claim;
   logic finish;
   logic idle;
+  logic accept;
 
   assign idle = ~block_busy & ~input_busy & ~prior_ready;
+  assign accept = claim & idle;
+  assign decided = claim | (start & (claim | running));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       claim <= 1'b0;
       running <= 1'b0;
       done <= 1'b0;
-      refused <= 1'b0;
     end else begin
       claim <= start & ~claim & ~running;
-      if (claim & idle) begin
+      if (accept) begin
         running <= 1'b1;
         done <= 1'b0;
-        refused <= 1'b0;
       end else if (finish) begin
         running <= 1'b0;
         done <= 1'b1;
       end
-      if ((claim & ~idle) | (start & (claim | running))) begin
-        refused <= 1'b1;
-      end
+    end
+  end
+
+  // The verdict has no reset, so that a dmap reset never changes it while the register side takes it.
+  always_ff @(posedge clk) begin
+    if (decided) begin
+      refused <= ~accept | (start & (claim | running));
     end
   end
 
@@ -143,7 +149,7 @@ module dmap_mbist
       issue <= '0;
       issuing <= 1'b0;
     end else begin
-      if (claim & idle) begin
+      if (accept) begin
         issuing <= 1'b1;
       end else if (issuing & (issue == MARCH_LAST)) begin
         issuing <= 1'b0;
@@ -222,17 +228,14 @@ module dmap_mbist
 
   // RESULT
   // The result keeps the last run's values until the first reads are near, long after the register
-  // side has seen DONE fall, and changes only while DONE is low.
+  // side has taken it, and changes only while a test runs. It has no reset, so that a dmap reset
+  // leaves a finished test's result as the register side may be taking it.
   logic clear;
 
   assign clear = issuing & (issue == MARCH_FIRST_READ);
 
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      mask <= '0;
-      first_array <= '0;
-      first_row <= '0;
-    end else if (clear) begin
+  always_ff @(posedge gclk) begin
+    if (clear) begin
       mask <= '0;
       first_array <= '0;
       first_row <= '0;

@@ -88,6 +88,9 @@ module viseu_dmap
   logic                mbist_start;
   logic [4:0]          mbist_command;
   logic                mbist_claimed;
+  logic                mbist_decided;
+  logic                mbist_waiting_h;
+  logic                mbist_answer_h;
   logic                mbist_running;
   logic                mbist_done;
   logic                mbist_refused;
@@ -118,6 +121,8 @@ module viseu_dmap
     .dmap_up       (dmap_up_h),
     .mbist_start       (mbist_start_h),
     .mbist_command     (mbist_command_h),
+    .mbist_waiting     (mbist_waiting_h),
+    .mbist_answer      (mbist_answer_h),
     .mbist_running     (mbist_running),
     .mbist_done        (mbist_done),
     .mbist_refused     (mbist_refused),
@@ -134,13 +139,16 @@ module viseu_dmap
     .cfg_current_h (cfg_current_h),
     .mbist_start_h   (mbist_start_h),
     .mbist_command_h (mbist_command_h),
+    .mbist_waiting_h (mbist_waiting_h),
+    .mbist_answer_h  (mbist_answer_h),
     .clk           (clk_dmap),
     .rst_n         (rst_n),
     .cfg_word      (cfg_word),
     .cfg_valid     (cfg_valid),
     .mbist_start   (mbist_start),
     .mbist_command (mbist_command),
-    .mbist_claimed (mbist_claimed)
+    .mbist_claimed (mbist_claimed),
+    .mbist_decided (mbist_decided)
   );
 
   dmap_status_cdc u_status_cdc (
@@ -181,6 +189,7 @@ module viseu_dmap
     .prior_ready  (prior_ready),
     .hold_ports   (test_hold),
     .claimed      (mbist_claimed),
+    .decided      (mbist_decided),
     .gate_request (test_gate),
     .active       (test_active),
     .op_read      (test_read),

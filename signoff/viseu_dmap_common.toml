@@ -50,13 +50,14 @@ from = [
   "u_config_cdc.acknowledge",
   "u_config_cdc.pending",
   "u_config_cdc.u_up_sync.q",
+  "u_config_cdc.answer",
+  "u_config_cdc.taken",
   "u_status_cdc.up",
   "u_status_cdc.request",
   "u_status_cdc.acknowledge",
   "u_status_cdc.u_up_sync.q",
   "u_mbist.running",
   "u_mbist.done",
-  "u_mbist.refused",
 ]
 reason = "handshake and link flags, each a level from one register into a two-flop synchronizer"
 
@@ -67,8 +68,13 @@ reason = "held words, stable from load to capture and captured on a synchronized
 
 [[crossing]]
 scheme = "qualified"
+from = ["u_mbist.refused"]
+reason = "self-test verdict, written with the answer flag at the decision, without reset, and taken on the synchronized answer; no start crosses until that answer's handshake has ended"
+
+[[crossing]]
+scheme = "qualified"
 from = ["u_mbist.mask", "u_mbist.first_array", "u_mbist.first_row"]
-reason = "self-test result, which changes only while DONE is low and is copied while the synchronized DONE is high"
+reason = "self-test result, without reset, which changes only while a test runs with DONE low and is taken once, on the rise of the synchronized DONE"
 
 # SCAN
 [[inserted]]

@@ -5,7 +5,8 @@ Viseu-DMAP has two asynchronous clocks, clk_dmap (7.142 ns in the 140 MHz grade,
 the 115 MHz grade) and hclk (20 ns).
 Everything that passes between them goes through two modules,
 ``dmap_config_cdc`` and ``dmap_status_cdc``, except the memory self-test's
-flags and result, which the register slave takes from ``dmap_mbist``. The only
+RUNNING and DONE flags, verdict and result, which the register slave takes
+from ``dmap_mbist``. The only
 other crossing is the datapath reset, which enters through ``dmap_reset_sync``. Every other
 synchronizer is a ``dmap_sync`` instance with two flops, and its first stage
 (``first_stage``) feeds the second and nothing else.
@@ -38,11 +39,13 @@ status ``dmap_up_h``, inverted hclk         clk_dmap two flops, ``u_down_sync``
 status ``hold``                clk_dmap     hclk     held data into ``status_h``, enabled by ``u_request_sync`` and ``dmap_up_h``
 config ``hold``, self-test     hclk         clk_dmap held data into ``mbist_start`` and ``mbist_command``, enabled by
                                                      ``u_acknowledge_sync``
+self-test ``answer``           clk_dmap     hclk     two flops, ``u_answer_sync``
+self-test ``taken``            hclk         clk_dmap two flops, ``u_taken_sync``
 self-test ``running``          clk_dmap     hclk     two flops, ``u_running_sync``
 self-test ``done``             clk_dmap     hclk     two flops, ``u_done_sync``
-self-test ``refused``          clk_dmap     hclk     two flops, ``u_refused_sync``
+self-test ``refused``          clk_dmap     hclk     held data into ``refused_shown``, enabled by ``u_answer_sync``
 self-test result               clk_dmap     hclk     held data (``mask``, ``first_array``, ``first_row``) into the
-                                                     register slave's copy, enabled by ``u_done_sync``
+                                                     register slave's copy, enabled by the rise of ``u_done_sync``
 ============================== ============ ======== ============================================================================
 
 ``hresetn`` is not synchronized. AHB releases it on an hclk edge and it is
@@ -107,22 +110,42 @@ synchronized ``acknowledge`` low. The hclk side captures two or three hclk
 edges later, at least 40 ns after the load, and the dmap side does not load
 again until it has seen that capture's ``acknowledge``.
 
-Self-test start. The start and its INJECT fields travel in the configuration
-``hold`` beside CONFIG and are captured on the same edge as ``cfg_word``. A
-write of MBIST_CTRL with START and the key sets ``pending`` like a CONFIG
-write, and a flag that ``hold`` carries to the dmap side, where it becomes a
+Self-test start. The start and the INJECT fields written with it travel in
+the configuration ``hold`` beside CONFIG and are captured on the same edge as
+``cfg_word``. A write of MBIST_CTRL with START and the key loads the fields
+into a register of their own, sets ``pending`` like a CONFIG write, and sets
+``start_pending``, which ``hold`` carries to the dmap side, where it becomes a
 one-cycle start. The command is not taken while a test is claimed or running.
+``start_pending`` is cleared when ``hold`` takes it, and on the edge after the
+synchronized link flag falls, so a start that waits when the dmap domain goes
+down never runs after the reset, while one written later waits for the link
+as CONFIG does.
+
+Self-test answer. Each start that arrives is taken or refused one or two
+clk_dmap edges later, and that decision raises ``answer``. ``answer`` and
+``taken`` form a four-phase handshake of their own, so a dmap reset clears
+``answer`` without raising a false one. The verdict, ``refused``, is written
+on the decision's edge and has no reset. The register slave takes it on the
+edge where it first sees ``answer``, unless a later start waits to cross. A
+start is loaded into ``hold`` only when no earlier one is undecided
+(``start_due``) and the answer handshake is idle, so each answer belongs to
+the last start that crossed, and ``refused`` stands still from the answer
+until the next start's decision. ``start_due`` has no reset from ``hresetn``,
+so that a start written after an AHB reset cannot overtake an answer under
+way, and it clears while the link is down, since a dmap reset drops the
+answer.
 
 Self-test result. ``mask``, ``first_array`` and ``first_row`` change only on
 the self-test's gated clock while a test runs, and DONE is low then: they
 clear 512 cycles after the test is accepted and take failures only from the
-first compare on, and DONE rises on the edge of the last update. The register
-slave copies them on every hclk edge on which the synchronized DONE is high,
-and shows DONE from a third flop, so the copy is complete whenever DONE reads
-one. A bench assertion checks that the dmap-side result never changes while
-DONE is set.
+first compare on, and DONE rises on the edge of the last update. They have no
+reset, so a dmap reset never changes them. The register slave copies them
+once, on the edge where it first sees the synchronized DONE high, if the test
+belongs to the last start, and shows DONE from that edge on, so the copy is
+complete whenever DONE reads one. A dmap reset clears the copy and DONE on the
+same edge.
 
-Both held paths and every synchronizer input are bounded to 7 ns with
+The held paths and every synchronizer input are bounded to 7 ns with
 ``set_max_delay``, under one period of the faster clk_dmap and well inside
 those windows. Release 1.x bounded them at 8 ns, which the unit simulations
 below still use as their largest input delay.
@@ -165,18 +188,15 @@ hclk running. Until then these flops are unknown in a four-state simulation.
 Constraints
 -----------
 
-- ``set_max_delay 8`` (data path only) from each source flop to the
-  ``first_stage`` of its synchronizer, for the ten two-flop synchronizers in
-  the table. The two ``u_down_sync`` inputs pass through an inverter.
-- ``set_max_delay 8`` from ``u_config_cdc.hold`` to ``u_config_cdc.cfg_word``
-  and from ``u_status_cdc.hold`` to ``u_status_cdc.status_h``.
-- From release 2.0 every bound is 7 ns, and release 2.1 adds the three
-  self-test synchronizers, ``u_config_cdc.hold`` to ``mbist_start`` and
-  ``mbist_command``, and the result registers to their copy, all at 7 ns.
+- ``set_max_delay 7`` (data path only) from each source flop to the
+  ``first_stage`` of its synchronizer, for the fourteen two-flop synchronizers
+  in the table. The two ``u_down_sync`` inputs pass through an inverter.
+- ``set_max_delay 7`` for each held path: ``u_config_cdc.hold`` to
+  ``cfg_word``, ``mbist_start`` and ``mbist_command``, ``u_status_cdc.hold``
+  to ``status_h``, ``u_mbist.refused`` to ``refused_shown``, and the result
+  registers to their copy.
 - The crossing check lists the two-flop synchronizers as synchronizers, the
-  two hold paths as qualified data (``u_config_cdc.u_acknowledge_sync``, and
-  ``u_status_cdc.u_request_sync`` with ``u_status_cdc.u_up_sync``), and
-  ``dmap_rst_n`` as a reset.
+  held paths as qualified data, and ``dmap_rst_n`` as a reset.
 - No scan chain may end on a ``first_stage`` flop.
 
 Clock gates

@@ -375,12 +375,16 @@ crossing and the first block:
 3. Wait for the test: 40,964 cycles of clk_dmap from RUNNING to DONE, which is
    0.293 ms at 140 MHz and 0.356 ms at 115 MHz, plus the crossing (a few
    hclk cycles). Poll MBIST_STATUS until DONE or REFUSED is set, or wait for
-   ``irq``.
+   ``irq``. From the write on, neither shows the outcome of an earlier start.
 4. DONE with FAIL low passes. FAIL high names the failing arrays in
    FAIL_MASK and the first failure in FIRST_ARRAY and FIRST_ROW. REFUSED
-   means a block was in flight or a cell was held; the start must be
-   repeated when the block is idle.
+   means a block was in flight, a cell was held or a test was running; the
+   start must be repeated when the block is idle.
 5. Write MBIST_CTRL = 0 to take ``irq`` down if IRQ_EN was set.
+
+A dmap reset stops a test and drops a start that has not yet crossed, and
+MBIST_STATUS then reads zero, so software that resets the dmap domain during
+these steps starts again from step 2 once the configuration has crossed.
 
 During the test ``cell_ready``, ``prior_ready`` and ``llr_valid`` are low, so
 the deinterleaver and the decoder only wait. Afterwards the arrays hold the
@@ -392,7 +396,8 @@ and the diagnosis without a defect by injected runs: MBIST_CTRL =
 0x0000_A503 | (array << 2) | (target << 5) must end with FAIL, FAIL_MASK
 holding that array alone and FIRST_ARRAY and FIRST_ROW at that array and at
 row 0x000 (target 0) or 0x1FF (target 1). One injected run on an array of
-each stack, one with each target, takes four runs of 0.3 ms.
+each stack, one with each target, takes four runs of 0.3 ms. They can follow
+one another directly, since each start hides the outcome of the one before.
 
 Scan still reaches the channel registers around every SRAM: the registers
 that drive its inputs and those that capture ``A_DOUT``. The self-test covers

@@ -133,7 +133,7 @@ Address  Name         Access Reset       Fields
 ======== ============ ====== =========== ============================================================
 
 ``irq`` is high while any bit of IRQ_STATUS and IRQ_ENABLE is set in both, or
-while MBIST_CTRL's IRQ_EN and MBIST_STATUS's DONE are both set. 0x01C and 0x020
+while MBIST_CTRL's IRQ_EN is set and MBIST_STATUS reads DONE or REFUSED. 0x01C and 0x020
 are not mapped.
 STATUS, BLOCKS and FRAMING are copies of the dmap domain's values, renewed by
 each status handshake (every 8 hclk cycles). A change in the dmap domain
@@ -192,10 +192,14 @@ AHB.
 
 Start. A write to MBIST_CTRL with START set and KEY equal to 0xA5 starts a
 test; a write with any other KEY sets the other fields and starts nothing, so
-a stray all-ones write starts nothing. The INJECT, INJECT_ARRAY and
-INJECT_TARGET values written with START, or before it, are those of the test.
-The start crosses to clk_dmap in the next configuration handshake, with the
-CONFIG value (which it leaves unchanged); until then STATUS ACTIVE reads 0.
+a stray all-ones write starts nothing. The test takes the INJECT, INJECT_ARRAY
+and INJECT_TARGET values of the write that carries START. Later writes to
+MBIST_CTRL change what it reads back, not the test. The start crosses to
+clk_dmap in the next configuration handshake, with the CONFIG value (which it
+leaves unchanged); until then STATUS ACTIVE reads 0. A second start written
+before the first has crossed replaces it, fields included. A start written
+while the answer to the one before is still on its way waits for that answer
+and then crosses.
 From the edge of clk_dmap at which the start arrives (edge S):
 
 =============================================================== ================
@@ -211,19 +215,22 @@ DONE rises and RUNNING falls                                    A + 40,964
 =============================================================== ================
 
 The test takes 40,964 cycles of clk_dmap from RUNNING to DONE: 0.2926 ms at
-140 MHz and 0.3562 ms at 115 MHz. RUNNING, DONE and REFUSED reach
-MBIST_STATUS through two-flop synchronizers on hclk, and DONE with its result
-fields in the third hclk edge after it rises.
+140 MHz and 0.3562 ms at 115 MHz. RUNNING, DONE with its result fields, and
+REFUSED change in MBIST_STATUS in the third hclk edge after the edge of
+clk_dmap at which they change, so RUNNING falls and DONE rises in the same
+hclk cycle.
 
-Status. RUNNING is high while a test runs. DONE is set when a test has ended
-and stays set, with FAIL, FAIL_MASK, FIRST_ARRAY and FIRST_ROW, until the next
-test is accepted. FAIL is set if any read of the test mismatched; FAIL_MASK
-has bit 4 + i set for each array i (0 to 3 the cell banks, 4 to 7 the prior
-banks) with a mismatch, and FIRST_ARRAY and FIRST_ROW name the array and the
-row (0 to 511) of the first mismatch. When a test is accepted, RUNNING rises,
-DONE and REFUSED fall, and the result fields keep the earlier test's values.
-REFUSED is set when a start was not taken, because the block was busy or a
-test was already running, and falls when a test is accepted.
+Status. MBIST_STATUS gives the outcome of the last start. A write with START
+and the key clears DONE, REFUSED, FAIL, FAIL_MASK, FIRST_ARRAY and FIRST_ROW
+at the end of its data phase, and they read zero until that start's outcome
+is known: REFUSED if it was not taken, or DONE with the result once its test
+has ended. The outcome then stays until the next start with the key, a dmap
+reset or ``hresetn``. REFUSED means that the block was busy or a test was
+already running. RUNNING is high while a test runs, whichever start began it.
+FAIL is set if any read of the test mismatched; FAIL_MASK has bit 4 + i set
+for each array i (0 to 3 the cell banks, 4 to 7 the prior banks) with a
+mismatch, and FIRST_ARRAY and FIRST_ROW name the array and the row (0 to 511)
+of the first mismatch.
 
 Injection. With INJECT set, the test inverts the expected value of one bit at
 one row of array INJECT_ARRAY, in every read of that row in one background:
@@ -242,24 +249,37 @@ Where the test meets other requests:
   ``prior_ready`` is high: REFUSED rises, nothing runs, and ``cell_ready`` is
   low for two cycles, which the stream protocol allows. The block is not
   changed.
-- A start while a test runs: REFUSED rises; the running test and its result
-  are not changed.
-- START and INJECT in one write: the test runs with the injection.
+- A start while a test runs: REFUSED rises, and the running test goes on with
+  its own fields and ends as usual. Its DONE and result are not shown, since
+  they are not this start's outcome.
+- START and INJECT in one write: the test runs with the injection. A write to
+  MBIST_CTRL after it, with any KEY, leaves the test's fields alone.
 - A write to CONFIG during a test: it crosses as usual and applies to the next
   block.
-- ``dmap_rst_n`` during a test stops it. RUNNING, DONE, FAIL, REFUSED and the
-  result fields read zero after the reset, and the arrays hold what the test
-  had written. A start that has not yet reached the dmap domain is lost.
-- ``hresetn`` during a test leaves it running. MBIST_CTRL returns to zero,
-  MBIST_STATUS reads zero until the synchronizers have refilled (three hclk
-  cycles), and then shows the running test and, once it ends, its result.
+- ``dmap_rst_n`` during a test stops it, and the arrays hold what the test had
+  written. MBIST_STATUS reads zero from the third hclk edge after
+  ``dmap_rst_n`` falls. Until then an outcome that was shown reads as before,
+  whole. A start that is waiting or crossing at that edge is dropped and gets
+  no outcome, so software that resets the dmap domain while a start or a test
+  is under way starts it again afterwards.
+- A start written from that edge on, while ``dmap_rst_n`` is low or after its
+  release, waits and crosses in the first configuration handshake after the
+  dmap domain is back, and runs. STATUS ACTIVE reads 0 until it has crossed.
+- ``hresetn`` during a test leaves it running. MBIST_CTRL and MBIST_STATUS
+  return to zero. Once the synchronizers have refilled (three hclk cycles),
+  MBIST_STATUS shows RUNNING with its result fields zero, and once the test
+  ends, DONE with its result. An outcome that was shown before ``hresetn`` is
+  not shown again. A start that has not crossed when ``hresetn`` falls may be
+  lost or may run; if it is taken or refused, its outcome is shown.
 
 Use. At start-up the chip's software writes MBIST_CTRL = 0x0000_A501 (or
 0x0000_A541 with IRQ_EN) after the configuration has crossed (STATUS ACTIVE)
 and before the first block, polls MBIST_STATUS until DONE or REFUSED (or waits
 for ``irq``), and reads FAIL. A production tester does the same over the AHB
 port, and checks the compare itself with an injected run on each stack, for
-instance MBIST_CTRL = 0x0000_A503 | (i << 2) | (t << 5).
+instance MBIST_CTRL = 0x0000_A503 | (i << 2) | (t << 5). Runs may follow one
+another with nothing written between them, because each start hides the
+outcome of the one before.
 
 Changing the LLR width
 ----------------------

@@ -283,8 +283,8 @@ sets the array's bit in the failing-array mask (eight bits). The first
 mismatch of the run also records its array (0 to 7) and row (A_ADDR, 0 to
 511); where arrays k and 4 + k fail in the same cycle, array k is recorded.
 FAIL is the OR of the mask. The mask and the first failure's fields keep the
-previous run's values until edge A + 512, when they clear: by then no read has
-been compared, and the register side has seen DONE fall.
+previous run's values until edge A + 512, when they clear, before any read has
+been compared. They have no reset, so a dmap reset leaves them as they are.
 
 Injection. With INJECT set at the start, the expected value of one bit is
 inverted in every read of one row of the array that INJECT_ARRAY names, in one
@@ -307,21 +307,26 @@ the input stage holds no cell, and ``prior_ready`` is low; otherwise REFUSED is
 set and nothing runs. ``cell_ready`` is held low from the edge after the start
 arrives, so that no cell can enter between the check and the first operation,
 and stays low while the test runs; ``prior_ready`` and ``llr_valid`` are low,
-because no block is in flight. A start that arrives while a test runs sets
-REFUSED and leaves the running test and its result alone. ``dmap_rst_n`` stops
+because no block is in flight. A start that arrives while a test runs is
+refused, and the running test goes on with its own fields. MBIST_STATUS gives
+the outcome of the last start alone, so it then shows the refusal and not
+that test's DONE (interface notes, "Memory self-test"). ``dmap_rst_n`` stops
 a test: the arrays keep what was written, and RUNNING, DONE, FAIL and the
 result fields read zero. After a test the arrays hold the last background's
 D0; no block reads a word before it has written it in that block (the ring is
 written before it is read, the first pass reads no priors, and the word after a
 pass's last point is masked), so a block after a test is exact.
 
-Crossings. The start and its INJECT fields cross in the configuration
-handshake: the hold register carries them with CONFIG, and the dmap side takes
-them when it captures. RUNNING, DONE and REFUSED cross in two-flop
-synchronizers. The mask and the first failure cross as a qualified word: the
-register side copies them while its synchronized DONE is high, and the dmap
-side changes them only while DONE is low. Every crossing path is bounded at
-7.0 ns.
+Crossings. The start and the INJECT fields written with it cross in the
+configuration handshake: the hold register carries them with CONFIG, and the
+dmap side takes them when it captures. Each start's decision comes back as a
+four-phase answer beside that handshake, and the register side takes the
+verdict on it. No start crosses before the answer to the one before has been
+taken, so every answer belongs to the last start that crossed. RUNNING and
+DONE cross in two-flop synchronizers. The mask and the first failure cross as
+a qualified word: the register side copies them once, when its synchronized
+DONE rises, and the dmap side changes them only while a test runs. Every
+crossing path is bounded at 7.0 ns.
 
 Clocks and power. The engine, the compare state and the result registers sit
 behind a seventh root gate, which opens from the edge after the start arrives

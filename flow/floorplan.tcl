@@ -146,9 +146,10 @@ foreach side {west east} {
 
 # The channels' wires leave at the open end and turn along the stack's inner edge, where the SRAMs
 # leave few vertical tracks. Cells packed up to that edge left gcell edges over capacity at the
-# mouths of the prior banks' lower channel. The placer therefore keeps the density down in a strip
-# along each stack's inner edge, and puts no cells of its own into each channel's last stretch,
-# where the fixed channel registers stay.
+# mouths of the prior banks' lower channel, and the edges over capacity that remained stood at the
+# mouth's corners, where the wires turn. The placer therefore keeps the density down in a strip
+# along each stack's inner edge, leaves that strip empty in front of each mouth, and puts no cells
+# of its own into each channel's last stretch, where the fixed channel registers stay.
 foreach side {west east} {
   if {$side eq "west"} {
     set edge [expr {$stack_x(west) + $sram_width}]
@@ -165,6 +166,8 @@ foreach side {west east} {
     set y0 [expr {$bank_y($lower) + $sram_height}]
     set y1 $bank_y([expr {$lower - 1}])
     create_blockage -region [list [lindex $inside 0] $y0 [lindex $inside 1] $y1] -soft
+    create_blockage -region [list [lindex $outside 0] [expr {$y0 - $sram_mouth_overhang}] [lindex $outside 1] \
+      [expr {$y1 + $sram_mouth_overhang}]]
   }
 }
 

@@ -141,6 +141,7 @@ set channel_register_reach 50.0    ;# farthest a channel register sits from its 
 set sram_mouth_depth 30.0          ;# um, strip along a stack's inner edge
 set sram_channel_keepout 60.0      ;# um into each channel from its open end
 set sram_mouth_density 50          ;# percent, the placer's ceiling along the edge
+set sram_mouth_overhang 10.0       ;# um, beyond each channel's width, of the free area before its mouth
 
 # PINS
 set pin_reference flow/pins_release_1_2.tsv

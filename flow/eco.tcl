@@ -68,6 +68,54 @@ proc balance_clock_leaves {clock scene margin lift master} {
   return $lifted
 }
 
+# PORT BUFFERS
+# Timing repair can take out a port's input buffer and wire the port to logic, which the sign-off
+# refuses. Each input port whose net meets a cell other than a buffer or a diode gets a buffer
+# again; an output port driven by such a cell stops the stage.
+proc restore_port_buffers {master} {
+  set block [ord::get_db_block]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set restored 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set others 0
+    foreach iterm [$net getITerms] {
+      set cell [[[$iterm getInst] getMaster] getName]
+      set buffer 0
+      foreach pattern $::port_buffer_masters {
+        if {[string match $pattern $cell]} {
+          set buffer 1
+        }
+      }
+      if {$cell ne $::antenna_diode && !$buffer} {
+        incr others
+      }
+    }
+    if {$others == 0} {
+      continue
+    }
+    if {[$bterm getIoType] ne "INPUT"} {
+      error "output port [$bterm getName] has no buffer of its own"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    insert_buffer -buffer_cell $master -net [$net getName] -buffer_name port_buffer -net_name port_buffer
+    puts "eco: input [$bterm getName] had no buffer of its own"
+    incr restored
+  }
+  return $restored
+}
+
 extract_corners $layout/6_eco.spef
 report_stage 6_eco_tree
 set block [ord::get_db_block]
@@ -78,6 +126,7 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+set restored [restore_port_buffers $port_buffer]
 set lifted [balance_clock_leaves [get_clocks clk_dmap] slow $clock_leaf_margin $clock_leaf_lift $clock_leaf_buffer]
 foreach inst $placed {
   $inst setPlacementStatus LOCKED
@@ -87,12 +136,12 @@ foreach inst $placed {
   $inst setPlacementStatus PLACED
 }
 global_route -end_incremental
-if {$lifted > 0} {
+if {$lifted + $restored > 0} {
   detailed_route -output_drc $reports/6_eco_leaves_drc.rpt -or_seed $route_seed -verbose 1
   set violations [report_count $reports/6_eco_leaves_drc.rpt {^violation type}]
-  puts "eco: $violations router violations after the leaf buffers"
+  puts "eco: $violations router violations after the leaf and port buffers"
   if {$violations > 0} {
-    error "routing the leaf buffers leaves $violations violations, see $reports/6_eco_leaves_drc.rpt"
+    error "routing the leaf and port buffers leaves $violations violations, see $reports/6_eco_leaves_drc.rpt"
   }
 }
 write_db $layout/6_eco.odb

@@ -202,6 +202,8 @@ set route_adjustments {Metal2 0.3 Metal3 0.05 Metal4 0.05 Metal5 0.05}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30              ;# percent below the allowed ratios
 set route_seed 1
+set port_buffer sg13g2_buf_8        ;# drives the whole net from the port to its logic
+set port_buffer_masters {sg13g2_buf_* sg13g2_dlygate*}  ;# what may stand at a port, hold repair's delay cells included
 # The router's congestion report lists the gcell edges at or over their capacity after the reserve.
 # The gated channel registers leave up to a dozen such edges at the mouth of the prior stack's lower
 # channel, each with free tracks, and the detailed router clears them, so those go on to it and its

@@ -128,7 +128,9 @@ In every run:
   periods, ``cell_ready`` is low up to the last edge of the configuration
   crossing, counted step by step in edges of each step's own clock as the
   interface notes give them, and high after that edge if CONFIG had ENABLE set
-  at the hclk edge that loads it
+  at the hclk edge that loads it. When a self-test start crosses with CONFIG,
+  the edge that takes the value is the start's edge S, and ``cell_ready`` is
+  low from the release until edge S + 40,967 (A + 40,965), where it rises
 - ``cell_ready``, ``prior_ready`` and ``llr_valid`` change only at a rising
   edge of clk_dmap, except for their fall when ``dmap_rst_n`` is asserted
 - the bench's own ``cell_valid``, ``prior_valid`` and ``llr_ready`` are low
@@ -244,6 +246,9 @@ MBIST_STATUS, its cycle counts and the arrays' contents afterwards.
   reset, or as the first transfer after a release with its write ending two,
   three or four hclk edges after it, must run. RUNNING must read within four
   read pairs of ACTIVE, and ``cell_ready`` must stay low while the test runs.
+  The start written during the reset runs to its end, so the crossing check
+  times its ``cell_ready`` from the crossing's edge S, and MBIST_STATUS must
+  then read its result. The next reset stops each of the other three.
 - Across a ``dmap_rst_n`` just after DONE in the registers run, MBIST_STATUS
   is read in every cycle and must show the whole result or zero, and zero
   from the first zero on.
@@ -350,15 +355,26 @@ The first stage of the reset synchronizer stuck at one takes the dmap domain
 out of reset one clk_dmap edge early. At the ports this shows only in timing.
 After ``dmap_rst_n`` rises, STATUS.ACTIVE is set and ``cell_ready`` rises a few
 clk_dmap cycles earlier, or at the same edge, depending on the phase of hclk.
-The early edge is lost when no hclk edge falls between it and the edge that
-ends the second step of the crossing, because the next hclk step then ends at
-the same hclk edge. In the repeated comparison this was the only change seen at
-a port: in every run one STATUS read after the power-up reset returned ACTIVE
-where the unchanged RTL still returned 0. The crossing check now catches it in
-the dmap_reset run, at the second long reset, where ``cell_ready`` rises before
-the last edge of the crossing. At the first long reset the crossing ends at the
-same edge, and at the power-up releases CONFIG holds ENABLE clear and
-``cell_ready`` stays low either way.
+The early edge is lost when an hclk step of the crossing ends at the same hclk
+edge either way. This happens at the link flag when no hclk edge falls between
+the early edge and the one that ends the second step, and at the request when
+the two or three clk_dmap edges that the early answer gains all fall in one
+hclk period. In the repeated comparison this was the only change seen at a
+port: in every run one STATUS read after the power-up reset returned ACTIVE
+where the unchanged RTL still returned 0. With releases placed on the link
+flag's phase alone, the sign-off's mutant runs caught it at 140 MHz but not at
+115 MHz, where the request step took the lost time back.
+
+The bench now places two releases of the dmap_reset run, the one with a
+self-test start written during the reset and the last one, with no start
+behind it. Before each it predicts the crossing's edge S, from the clock edges
+that it has seen, for a synchronizer of two edges and of one, and releases
+only where the two differ and every step starts at least 0.5 ns from the edge
+of the clock that it counts. In the simulator both releases then catch the
+early domain in either grade. At 8.695 ns ``cell_ready`` rose five edges early
+at both, and at 7.142 ns two edges early. With hclk started at four other
+offsets the 8.695 ns runs caught it at both releases as well, and the
+unchanged RTL passed.
 
 LLR width
 ---------

@@ -727,12 +727,21 @@ module dmap_tb;
     '{1'b0, 4'd1}                  // cell_ready rises
   };
   localparam int CROSSING_LOAD = 4;
+  localparam int CROSSING_TAKE = 5;
+  localparam int CROSSING_READY = 6;
+  localparam real CROSSING_MARGIN = 0.5;           // ns between a step's start and the next clock's edge
+  localparam real RELEASE_DELAY = 1.0;             // ns from an edge of clk_dmap to a placed release
+  localparam int RELEASE_SEARCH = 200;             // clk_dmap edges searched for a placed release
 
   realtime dmap_fall_time = 0.0;
   realtime crossing_release_time = 0.0;
   int dmap_releases = 0;
+  int crossings_ended = 0;         // releases whose crossing check has ended
   bit crossing_open = 1'b0;        // cell_ready must be low
-  bit mbist_start_crossing = 1'b0; // a self-test start may cross with CONFIG
+  longint crossing_release_cycle = 0;
+  string crossing_awaits = "";
+  bit mbist_start_crossing = 1'b0; // a self-test start crosses with CONFIG
+  realtime placed_take_time = -1.0;  // predicted edge S of a placed release
   logic [31:0] config_at_hclk = '0;  // CONFIG as the next rising edge of hclk takes it
 
   always @(negedge hclk or negedge hresetn)
@@ -753,43 +762,102 @@ module dmap_tb;
 
   always @(negedge clk_dmap)
     if (crossing_open && cell_ready !== 1'b0)
-      fail($sformatf("cell_ready high before CONFIG crossed after the release of dmap_rst_n at %0.3f ns",
-                     crossing_release_time));
+      fail($sformatf("cell_ready high at clk_dmap edge %0d after the release of dmap_rst_n at %0.3f ns, before %s",
+                     cycle - crossing_release_cycle, crossing_release_time, crossing_awaits));
 
   // A later reset ends this check at its next edge, and the release of that
-  // reset starts a new one.
+  // reset starts a new one. A self-test start that crosses with CONFIG arrives
+  // at the edge that takes the value (S), so cell_ready stays low through the
+  // test and rises at S + mbist_accept + mbist_run_cycles + mbist_ready_after.
   task automatic follow_crossing(int release_number);
     logic [31:0] crossed;
-    longint release_cycle;
+    bit with_start;
+    int edges;
+    int take_edge;
+    int ready_edge;
     crossed = '0;
-    release_cycle = cycle;
+    with_start = mbist_start_crossing;
+    take_edge = -1;
+    ready_edge = -1;
+    crossing_release_cycle = cycle;
     crossing_release_time = $realtime;
+    crossing_awaits = "CONFIG crossed";
     crossing_open = 1'b1;
-    foreach (CROSSING[step])
-      for (int count = 1; count <= int'(CROSSING[step].edges); count++) begin
+    foreach (CROSSING[step]) begin
+      edges = int'(CROSSING[step].edges);
+      if (step == CROSSING_READY && with_start)
+        edges = mbist_accept + mbist_run_cycles + mbist_ready_after;
+      for (int count = 1; count <= edges; count++) begin
         if (CROSSING[step].on_hclk)
           @(posedge hclk);
         else
           @(posedge clk_dmap);
         if (release_number != dmap_releases || !dmap_rst_n)
           return;
-        if (step == CROSSING_LOAD && count == int'(CROSSING[step].edges))
+        if (step == CROSSING_LOAD && count == edges)
           crossed = config_at_hclk;
       end
+      if (step == CROSSING_TAKE) begin
+        // cycle counts this edge only at its nonblocking update
+        take_edge = int'(cycle - crossing_release_cycle) + 1;
+        if (placed_take_time >= 0.0 && ($realtime - placed_take_time > 0.1 || placed_take_time - $realtime > 0.1))
+          fail($sformatf("bench: value taken at %0.3f ns after the release at %0.3f ns, placed for %0.3f ns",
+                         $realtime, crossing_release_time, placed_take_time));
+        placed_take_time = -1.0;
+        if (with_start) begin
+          ready_edge = take_edge + mbist_accept + mbist_run_cycles + mbist_ready_after;
+          crossing_awaits = $sformatf("the self-test that crossed with CONFIG at edge %0d ended at edge %0d",
+                                      take_edge, ready_edge);
+        end
+      end
+    end
     crossing_open = 1'b0;
 
     // value launched by the last edge
     @(negedge clk_dmap);
     if (release_number != dmap_releases || !dmap_rst_n)
       return;
-    // A self-test start that crosses with CONFIG holds cell_ready low from the
-    // edge at which it would rise, so the bench skips this check behind one.
-    if (crossed[CFG_ENABLE] && !mbist_start_crossing && cell_ready !== 1'b1)
-      fail($sformatf("cell_ready low after CONFIG %h crossed, %0d clk_dmap edges after dmap_rst_n rose", crossed,
-                     cycle - release_cycle));
-    $display("CONFIG %h crossed at clk_dmap edge %0d after the release of dmap_rst_n at %0.3f ns", crossed,
-             cycle - release_cycle, crossing_release_time);
+    if (crossed[CFG_ENABLE] && cell_ready !== 1'b1)
+      fail($sformatf("cell_ready low after %s (CONFIG %h), %0d clk_dmap edges after dmap_rst_n rose", crossing_awaits,
+                     crossed, cycle - crossing_release_cycle));
+    if (with_start)
+      $display("CONFIG %h and a start taken at clk_dmap edge %0d after the release at %0.3f ns, cell_ready at %0d",
+               crossed, take_edge, crossing_release_time, ready_edge);
+    else
+      $display("CONFIG %h crossed at clk_dmap edge %0d after the release of dmap_rst_n at %0.3f ns", crossed,
+               cycle - crossing_release_cycle, crossing_release_time);
+    crossings_ended = release_number;
   endtask
+
+  // Edge S of the crossing for a release at the given time and a synchronizer
+  // of the given depth, on clocks extrapolated from one rising edge of each.
+  // clear is 0 where a step starts within the margin of the edge that begins
+  // it, since the simulator may then order the two edges either way.
+  function automatic realtime predict_take(realtime release_time, int sync_edges, realtime clk_edge, real clk_step,
+                                           realtime hclk_edge, output bit clear);
+    realtime now;
+    realtime origin;
+    real period;
+    real count;
+    int edges;
+    now = release_time;
+    clear = 1'b1;
+    for (int step = 0; step <= CROSSING_TAKE; step++) begin
+      edges = step == 0 ? sync_edges : int'(CROSSING[step].edges);
+      period = CROSSING[step].on_hclk ? HCLK_PERIOD : clk_step;
+      if (step > 0 && CROSSING[step].on_hclk == CROSSING[step-1].on_hclk) begin
+        now = now + real'(edges) * period;
+      end else begin
+        origin = CROSSING[step].on_hclk ? hclk_edge : clk_edge;
+        count = $floor((now - origin) / period);
+        if (now - (origin + count * period) < CROSSING_MARGIN
+            || origin + (count + 1.0) * period - now < CROSSING_MARGIN)
+          clear = 1'b0;
+        now = origin + (count + real'(edges)) * period;
+      end
+    end
+    return now;
+  endfunction
 
   // AHB MASTER
   typedef struct {
@@ -1457,7 +1525,7 @@ module dmap_tb;
     read_irq_status(status);
     if (status[0] !== 1'b1)
       fail("no BLOCK_DONE for the block after the short pulse");
-    require_mbist(1, 0);
+    require_mbist(2, 0);
   endtask
 
   // Blocks 0 and 1 complete, hresetn falls during block 2 just after CONFIG
@@ -2311,17 +2379,36 @@ module dmap_tb;
     mbist_phase_done = 1'b1;
   endtask
 
-  // The link flag rises at the fifth edge of clk_dmap after the release. It is
-  // placed less than a period after an edge of hclk, so that a domain that
-  // left reset one edge early would finish the crossing a whole hclk cycle early.
-  task automatic release_on_link_phase();
-    real phase;
-    do begin
+  // A domain that leaves reset one edge early raises the link flag one edge
+  // early, but a later hclk step of the crossing can take the lost time back.
+  // The release is placed where the predicted edge S differs between the two,
+  // with every step clear of the edges of its clock, so that an early release
+  // shows in either grade.
+  task automatic release_on_crossing_phase();
+    realtime previous_edge;
+    realtime on_time;
+    realtime early;
+    real clk_step;
+    bit on_time_clear;
+    bit early_clear;
+    bit found;
+    found = 1'b0;
+    @(posedge clk_dmap);
+    previous_edge = $realtime;
+    for (int i = 0; i < RELEASE_SEARCH && !found; i++) begin
       @(posedge clk_dmap);
-      phase = $realtime + 5.0 * clk_period - hclk_rise_time;
-      phase = phase - HCLK_PERIOD * $floor(phase / HCLK_PERIOD);
-    end while (phase < 0.5 || phase > clk_period - 0.5);
-    #1.0;
+      clk_step = $realtime - previous_edge;
+      previous_edge = $realtime;
+      on_time = predict_take($realtime + RELEASE_DELAY, int'(CROSSING[0].edges), $realtime, clk_step, hclk_rise_time,
+                             on_time_clear);
+      early = predict_take($realtime + RELEASE_DELAY, int'(CROSSING[0].edges) - 1, $realtime, clk_step,
+                           hclk_rise_time, early_clear);
+      found = on_time_clear && early_clear && on_time - early > clk_step / 2.0;
+    end
+    if (!found)
+      fail($sformatf("bench: no release in %0d clk_dmap edges at which an early release would show", RELEASE_SEARCH));
+    placed_take_time = found ? on_time : -1.0;
+    #RELEASE_DELAY;
     dmap_rst_n = 1'b1;
   endtask
 
@@ -2387,9 +2474,10 @@ module dmap_tb;
   endtask
 
   // dmap_rst_n stops a running test. A start written while the reset is low, or
-  // as the first transfer after a release, waits for the domain and runs, and
-  // the next reset stops it again. CONFIG has ENABLE set, so the crossing after
-  // the last release, with no start behind it, ends with cell_ready.
+  // as the first transfer after a release, waits for the domain and runs. The
+  // first runs to its end, where the crossing check times cell_ready, and the
+  // next reset stops each later one. CONFIG has ENABLE set, so the crossing
+  // after the last release, with no start behind it, ends with cell_ready.
   task automatic mbist_reset_stop(int index);
     ahb_op_t ops[$];
     logic [31:0] status;
@@ -2416,12 +2504,14 @@ module dmap_tb;
     write_mbist_ctrl(control);
     expect_mbist(32'h0, "during dmap_rst_n");
     repeat (4) @(posedge hclk);
-    release_on_link_phase();
+    release_on_crossing_phase();
     ops.delete();
     push_status_pairs(ops);
     ahb_run(ops);
     check_start_after_reset(ops, 0, "start written during dmap_rst_n");
     mbist_start_crossing = 1'b0;
+    wait (crossings_ended == dmap_releases);
+    finish_mbist(mbist_result[index], "start written during dmap_rst_n");
 
     // Start as the first transfer after a release, its write ending at the
     // second, third and fourth hclk edge after dmap_rst_n rises. The address
@@ -2464,7 +2554,7 @@ module dmap_tb;
     repeat (2) @(posedge hclk);
     expect_mbist(32'h0, "during dmap_rst_n");
     repeat (4) @(posedge hclk);
-    release_on_link_phase();
+    release_on_crossing_phase();
     wait_active();
     expect_read(ADDR_MBIST_CTRL, mbist_ctrl_shadow, "MBIST_CTRL after dmap_rst_n");
     repeat (6) begin

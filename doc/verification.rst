@@ -367,14 +367,38 @@ flag's phase alone, the sign-off's mutant runs caught it at 140 MHz but not at
 
 The bench now places two releases of the dmap_reset run, the one with a
 self-test start written during the reset and the last one, with no start
-behind it. Before each it predicts the crossing's edge S, from the clock edges
-that it has seen, for a synchronizer of two edges and of one, and releases
-only where the two differ and every step starts at least 0.5 ns from the edge
-of the clock that it counts. In the simulator both releases then catch the
-early domain in either grade. At 8.695 ns ``cell_ready`` rose five edges early
-at both, and at 7.142 ns two edges early. With hclk started at four other
-offsets the 8.695 ns runs caught it at both releases as well, and the
-unchanged RTL passed.
+behind it. Before each it predicts the crossing's edge S from the clock edges
+that it has seen. It releases only where every step of the crossing starts at
+least 0.5 ns from the edge of the clock that it counts, and where a
+synchronizer of one edge gives an edge S at least one clk_dmap edge earlier
+even with each of its steps started 0.5 ns late. An early domain then raises
+``cell_ready`` before the last edge of the crossing, whichever way its own
+steps fall against the edges.
+
+The search first also required the one-edge crossing to be clear of the
+edges. With the exact period of 7.142 ns it found no release in 200 edges,
+because 14 clk_dmap periods are only 12 ps shorter than five hclk periods.
+The search then sees 14 phases between the clocks that hardly move, and with
+the simulator's period of 7.140 ns this had gone unseen. Evaluated over every
+phase of the two clocks, the new bound finds a release within 14 edges at
+7.142 ns and within 7 at 8.695 ns.
+
+In the sign-off's simulator, which keeps 7.142 ns exactly and runs 8.695 ns
+as 8.696 ns at its 1 ps resolution, and in the simulator, the search found
+its releases within 14 of its 200 edges. The unchanged RTL
+passed the twelve runs in both grades, and the first stage stuck at one
+failed the dmap_reset run in both. The sign-off's simulator stops at the
+first error, so it shows the first placed release alone:
+
+========= ============ ================ =====================================
+Period    Simulator    Search edges     Edges by which ``cell_ready`` rose
+                                        early at the two placed releases
+========= ============ ================ =====================================
+7.142 ns  sign-off's   12 and 14        2 at the first
+8.695 ns  sign-off's   2 and 2          5 at the first
+7.140 ns  project's    6 and 14         2 and 3
+8.700 ns  project's    6 and 4          5 and 5
+========= ============ ================ =====================================
 
 LLR width
 ---------

@@ -831,10 +831,12 @@ module dmap_tb;
 
   // Edge S of the crossing for a release at the given time and a synchronizer
   // of the given depth, on clocks extrapolated from one rising edge of each.
+  // Every step is taken to start step_delay later than its clock edge, so a
+  // positive delay gives the latest edge S that the steps' ordering allows.
   // clear is 0 where a step starts within the margin of the edge that begins
   // it, since the simulator may then order the two edges either way.
-  function automatic realtime predict_take(realtime release_time, int sync_edges, realtime clk_edge, real clk_step,
-                                           realtime hclk_edge, output bit clear);
+  function automatic realtime predict_take(realtime release_time, int sync_edges, real step_delay, realtime clk_edge,
+                                           real clk_step, realtime hclk_edge, output bit clear);
     realtime now;
     realtime origin;
     real period;
@@ -849,7 +851,7 @@ module dmap_tb;
         now = now + real'(edges) * period;
       end else begin
         origin = CROSSING[step].on_hclk ? hclk_edge : clk_edge;
-        count = $floor((now - origin) / period);
+        count = $floor((now + step_delay - origin) / period);
         if (now - (origin + count * period) < CROSSING_MARGIN
             || origin + (count + 1.0) * period - now < CROSSING_MARGIN)
           clear = 1'b0;
@@ -2381,32 +2383,38 @@ module dmap_tb;
 
   // A domain that leaves reset one edge early raises the link flag one edge
   // early, but a later hclk step of the crossing can take the lost time back.
-  // The release is placed where the predicted edge S differs between the two,
-  // with every step clear of the edges of its clock, so that an early release
-  // shows in either grade.
+  // The release is placed where every step of the crossing is clear of the
+  // edges of its clock, and where edge S for a synchronizer of one edge, even
+  // with each step taken the margin late, comes before the real edge S.
   task automatic release_on_crossing_phase();
     realtime previous_edge;
     realtime on_time;
-    realtime early;
+    realtime early_latest;
     real clk_step;
     bit on_time_clear;
     bit early_clear;
     bit found;
+    int searched;
     found = 1'b0;
+    searched = 0;
     @(posedge clk_dmap);
     previous_edge = $realtime;
-    for (int i = 0; i < RELEASE_SEARCH && !found; i++) begin
+    while (searched < RELEASE_SEARCH && !found) begin
       @(posedge clk_dmap);
+      searched++;
       clk_step = $realtime - previous_edge;
       previous_edge = $realtime;
-      on_time = predict_take($realtime + RELEASE_DELAY, int'(CROSSING[0].edges), $realtime, clk_step, hclk_rise_time,
-                             on_time_clear);
-      early = predict_take($realtime + RELEASE_DELAY, int'(CROSSING[0].edges) - 1, $realtime, clk_step,
-                           hclk_rise_time, early_clear);
-      found = on_time_clear && early_clear && on_time - early > clk_step / 2.0;
+      on_time = predict_take($realtime + RELEASE_DELAY, int'(CROSSING[0].edges), 0.0, $realtime, clk_step,
+                             hclk_rise_time, on_time_clear);
+      early_latest = predict_take($realtime + RELEASE_DELAY, int'(CROSSING[0].edges) - 1, CROSSING_MARGIN,
+                                  $realtime, clk_step, hclk_rise_time, early_clear);
+      found = on_time_clear && on_time - early_latest > clk_step / 2.0;
     end
     if (!found)
       fail($sformatf("bench: no release in %0d clk_dmap edges at which an early release would show", RELEASE_SEARCH));
+    else
+      $display("release placed at clk_dmap edge %0d of the search, value taken at %0.3f ns, %s %0.3f ns", searched,
+               on_time, "for a domain one edge early by", early_latest);
     placed_take_time = found ? on_time : -1.0;
     #RELEASE_DELAY;
     dmap_rst_n = 1'b1;

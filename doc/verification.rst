@@ -299,6 +299,24 @@ catches 28 of 30 and 20 of 20 in control (r65). The two survivors are
 release 2.1's own, the root gates' enable register and the candidate
 generator's ``index_valid`` without their resets.
 
+Release 2.3's bench is the project's own again, no longer locked. The
+self-test checks above that name a start's own outcome, the injection fields
+of the START write, a start across a dmap reset and the reads across a reset
+after DONE were added for it, and on release 2.2's RTL they failed in seven of
+the twelve runs (r70). Two earlier checks required what the repair changed (a
+start written during a reset was lost, and a refused second start left the
+running test's DONE) and were changed with the rules. The sign-off measured
+31.9 s at 140 MHz and 33.7 s at 115 MHz for the twelve runs (r87).
+The mutants check catches 28 of 30 and 20 of 20 in control in both grades
+(r87). It proves four mutants equal to the RTL, among them the verdict's term
+for a start that meets one being claimed, which the answer handshake never lets
+happen, and sets a gate's test enable aside. The two survivors are release
+2.1's own. In the 115 MHz grade the reset synchronizer's first stage stuck at
+one survived once (r82), because the crossing check after a release skipped
+its exact edge when a start crossed. The release placement described under
+"Changes that no port shows" now times that case as well, and catches it in
+both grades.
+
 Where the interface notes are silent
 ------------------------------------
 
@@ -318,6 +336,8 @@ Not checked
   that no event after a clear is lost.
 - The cell bank priority between a write and a read is invisible at the ports.
 - Scan is held off. The scan shift simulation covers it.
+- ``irq`` raised by REFUSED with IRQ_EN set: the bench reads REFUSED in
+  MBIST_STATUS, but checks ``irq`` only with DONE.
 
 Changes that no port shows
 --------------------------

@@ -167,6 +167,46 @@ r68   7e3de0e    worst paths on      +0.468    0       +0.027   n/a             
 r69   dede0f8,   CI on a fresh       n/a       n/a     n/a      n/a                 n/a   failed on the empty pending
       7e3de0e,   clone                                                                    row, then passed twice
       6218c3d
+r70   54a9b69    bench, previous     n/a       n/a     n/a      n/a                 n/a   new self-test checks fail on
+                 RTL                                                                      release 2.2's RTL in 7 runs
+r71   bc64234    bench, synthesis    n/a       n/a     n/a      n/a                 n/a   repaired RTL: 12 runs and the
+                                                                                          defect run pass; 453,729 um2
+r72   bc64234    route (stopped)     +0.498    0       +0.100   16 edges            n/a   over the bound of 12, at the
+                                                                                          lower prior channel's mouth
+r73   7e3de0e    route               +0.487    0       +0.100   0                   0     release 2.2 again: no edge,
+                                                                                          as in r65
+r74   bc64234    route (stopped)     +0.491    0       n/a      27 edges            n/a   mouth strip density 40%
+r75   bc64234    route (stopped)     +0.498    0       +0.100   16 edges            n/a   routability-driven placement
+r76   6413fb1    finish              +0.280    0       +0.058   11 edges            0     strip before each mouth empty
+r77   6413fb1    finish, routed      +0.272    0       +0.110   11 edges            0     0.3 ns setup reserve: 1,534
+                 repair                                                                   hold buffers; dropped
+r78   6413fb1    own checks          +0.280    0       +0.058   11 edges            0     6 of 6; skew 0.291 ns
+r79   6413fb1    make signoff        n/a       n/a     n/a      11 edges            n/a   electrical: cell_valid has no
+                 (stopped)                                                                buffer; stopped before DRC
+r80   6413fb1+   route (stopped)     n/a       n/a     n/a      31 edges            n/a   port nets untouched in
+                                                                                          placement
+r81   ea8e1f6    finish, sign-off    +0.305    0       +0.070   11 edges            0     port buffer restored by ECO;
+                 electrical, slack                                                        electrical passes
+r82   ea8e1f6    make signoff,       +0.305    0       +0.070   11 edges            TM2.c SIGNOFF PASS for both grades;
+                 both grades                                                              27/30 mutants at 115 MHz
+r83   ea8e1f6    make handoff        n/a       n/a     n/a      n/a                 n/a   views built; stopped when the
+                 (stopped)                                                                bench changed
+r84   cc017a7    bench, early        n/a       n/a     n/a      n/a                 n/a   early release caught in the
+                 release                                                                  project's simulator
+r85   cc017a7    make signoff        n/a       n/a     n/a      n/a                 n/a   bench: no release found in
+                 (stopped)                                                                200 edges at exact 7.142 ns
+r86   1a651ed    bench, both         n/a       n/a     n/a      n/a                 n/a   release found; early release
+                 simulators                                                               caught at 7.142 and 8.695 ns
+r87   1a651ed    make signoff,       +0.305    0       +0.070   11 edges            TM2.c release 2.3: SIGNOFF PASS
+                 both grades                                                              for both; 28/30 mutants both
+r88   1a651ed    make handoff        +0.305    0       +0.070   n/a                 n/a   views and power of both grades
+                                                                                          read back; sustained 25.56 mW
+r89   1a651ed    release sign-off,   +0.305    0       +0.070   n/a                 0     SIGNOFF PASS under the
+                 both grades                                                              release bars for both
+r90   1a651ed    gate report, lock,  +0.305    0       +0.070   n/a                 n/a   71 gates drive one buffer;
+                 worst paths                                                              v2.0 to v2.2 lock pass
+r91   1a651ed    CI on a fresh       n/a       n/a     n/a      n/a                 n/a   passed in 10 min 25 s
+                 clone
 ===== ========== =================== ========= ======= ======== =================== ===== ==============================
 
 Worst hold slack of each mode at each corner, from the sign-off, before hold
@@ -184,8 +224,10 @@ r20   +0.216           +0.084           +0.216            +0.084
 Records: r01-r03 in lane_count.rst, r04-r07 in clock_tree_and_route.rst, r08-r10 in
 freeze_and_signoff.rst, r11-r14 in review_fixes.rst, r15-r19 in closure.rst, r20-r21 in release.rst,
 r22 in fill.rst, r23-r25 in release.rst, r26-r32 in eco.rst, r33-r44 in release_2_0.rst, r45-r53 in
-release_2_1.rst, r54-r69 in release_2_2.rst.
+release_2_1.rst, r54-r69 in release_2_2.rst, r70-r91 in release_2_3.rst.
 WNS and hold of r10, r12 to r16, r19 to r26, r28 to r32, r35, r40, r42 and r44 are the sign-off command's (r29 its slack check alone, r35
 its timing groups), r36, r37, r39, r41 and r43 the one-corner sessions of layout-timing, the others the flow's. From r33 on they are at
 the 140 MHz grade's 7.142 ns. From r45 on, r48 and r50 to r53 are the sign-off's, r46 and r47 the flow's.
 From r54 on, r63, r65 and r67 are the sign-off's, r54, r58, r61 and r64 the flow's.
+From r70 on, r81, r82 and r87 are the sign-off's, the others the flow's; r72 to r75 give the slack after the
+global-route repair.

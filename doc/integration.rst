@@ -3,9 +3,31 @@ Viseu-DMAP integration notes
 
 Viseu-DMAP is delivered as one flat hard macro, ``viseu_dmap``, of 2,324.64 x
 1,425.06 um. Its ports and registers are specified in the interface notes.
-Release 2.2 is one layout in two speed grades, clk_dmap at 140 MHz (7.142 ns)
+Release 2.3 is one layout in two speed grades, clk_dmap at 140 MHz (7.142 ns)
 and at 115 MHz (8.695 ns). ``make handoff`` writes every view from the routed
 database and reads each one back as the chip will read it.
+
+Replacing release 2.2
+---------------------
+
+Release 2.3 has release 2.2's outline, pins, supply straps, clocks, port
+budgets, clock gates and datapath, and repairs the memory self-test's start
+and status. A chip that takes it in place of release 2.2 must change the
+following:
+
+- Software. MBIST_STATUS gives the outcome of the last start alone: a write
+  with START and the key clears DONE, REFUSED and the result until this
+  start's outcome is known, and a test's DONE is not shown behind a later
+  refused start. ``irq`` with IRQ_EN now follows REFUSED as well as DONE. A
+  START written after a dmap reset runs, and one that waits when the dmap
+  domain goes down is dropped with no outcome (interface notes, "Memory
+  self-test"). Software that polled until DONE or REFUSED needs no change,
+  nor does the memory test procedure below.
+- Timing views. The views are new and must be read again. The registers'
+  mean clock insertion on clk_dmap is 0.064 ns earlier at slow ("Clock
+  insertion delay" below), and the least hold slack through the models is
+  +0.075 ns, against +0.101 ns.
+- Power, test and pins. Nothing changes beyond the figures below.
 
 Replacing release 2.1
 ---------------------
@@ -97,10 +119,10 @@ than its slow one. It then times a chip top that holds the block once, through
 the LEF and the models, with the port budgets below as the outside delays and
 the outside registers clocked at the model's longest clock tree path. Every
 port group meets setup and hold in every mode at both corners. In release
-2.2's read-back (r66) the least setup slack is +0.660 ns through the models
-and +0.711 ns on the netlist with its SPEF (func at 140 MHz at slow, on
-``llr_ready``), and the least hold slack +0.101 ns through the models (at
-fast, on the LLR outputs) and +0.109 ns on the netlist (at fast, on the prior
+2.3's read-back (r88) the least setup slack is +0.724 ns through the models
+and +0.812 ns on the netlist with its SPEF (func at 140 MHz at slow, on
+``llr_ready``), and the least hold slack +0.075 ns through the models (at
+fast, on the LLR outputs) and +0.061 ns on the netlist (at fast, on the prior
 write inputs). The models' clock tree paths, which the chip's tree must allow
 for, are 1.117 to 2.167 ns on clk_dmap and 0.324 to 0.340 ns on hclk at slow,
 and 0.455 to 0.925 ns and 0.146 to 0.166 ns at fast.
@@ -162,8 +184,8 @@ Supplies
   (signoff/chip_grid.toml lists them in block coordinates).
 - Static IR drop is limited to 3% of the supply on each rail, shared between
   block and chip. The block keeps 1% (12 mV) from the landing points down and
-  measures 0.061% (0.73 mV) at the 140 MHz sign-off's power of 32.2 mW (r65),
-  and 0.050% at 115 MHz. The chip has
+  measures 0.082% (0.98 mV, on VSS) at the 140 MHz sign-off's power of
+  32.2 mW (r87), and 0.067% at 115 MHz. The chip has
   2% (24 mV) from its bumps or pads down to the landing points, TopVia2 arrays
   included. Each landing point carries about 0.2 mA.
 - Nothing of the block is drawn on TopMetal2. The chip may route its grid and
@@ -209,38 +231,40 @@ without derates (``insertion_slow.rpt`` and ``insertion_fast.rpt``).
 ========= ========= ===== ======================= =======================
 Clock     Sinks     Count Slow min / mean / max   Fast min / mean / max
 ========= ========= ===== ======================= =======================
-clk_dmap  registers 5,291 1.904 / 2.023 / 2.158   0.812 / 0.892 / 0.981
-clk_dmap  SRAMs     8     1.139 / 1.161 / 1.211   0.495 / 0.515 / 0.560
-hclk      registers 156   0.422 / 0.430 / 0.437   0.185 / 0.197 / 0.206
+clk_dmap  registers 5,294 1.849 / 1.959 / 2.124   0.804 / 0.876 / 0.990
+clk_dmap  SRAMs     8     1.042 / 1.101 / 1.176   0.465 / 0.490 / 0.524
+hclk      registers 168   0.419 / 0.436 / 0.441   0.191 / 0.209 / 0.217
 ========= ========= ===== ======================= =======================
 
 All figures are in ns. The timing models carry clock tree paths of their own
 (see "Hand-off views"), which the chip's timing reads. This table is for
-building the chip's clock tree (release 2.2, r66). Against release 2.1, the
-registers' mean on clk_dmap is 0.445 ns later at slow and 0.147 ns later at
+building the chip's clock tree (release 2.3, r88). Against release 2.1, the
+registers' mean on clk_dmap is 0.381 ns later at slow and 0.131 ns later at
 fast, because each gated group hangs under a gate inside its unit's tree, and
-hclk's is 0.028 ns later at slow and 0.012 ns at fast, so the chip must
-balance its tree again.
+hclk's is 0.034 ns later at slow and 0.024 ns at fast, so the chip must
+balance its tree again. Against release 2.2 the registers' mean on clk_dmap is
+0.064 ns earlier at slow and 0.016 ns at fast, and the SRAMs' 0.060 ns earlier
+at slow.
 
 .. include:: tables/power_140.rst
 
 .. include:: tables/power_115.rst
 
-The tables are release 2.2's (r66). Integration should budget 49 mW for the
+The tables are release 2.3's (r88). Integration should budget 49 mW for the
 block at 140 MHz, 37.1 mA from VDD at 1.32 V, and 40.5 mW at 115 MHz, as for
 release 2.1, and hold that budget against the highest window at fast, which
-is the QPSK block of the rate run: 45.04 mW at 140 MHz and 37.06 mW at
-115 MHz. The sustained window draws 33.60 and 27.68 mW at fast. Release 2.1,
+is the QPSK block of the rate run: 45.36 mW at 140 MHz and 37.33 mW at
+115 MHz. The sustained window draws 33.61 and 27.69 mW at fast. Release 2.1,
 measured again in the same windows by the same script (r62), drew 43.55 mW
 sustained and 52.66 mW in the QPSK block at fast at 140 MHz, over the budget
 that its notes held against the sustained window alone. Release 2.2's
 register clock gates take the sustained standard-cell power at typical from
-33.66 to 25.57 mW at 140 MHz, mostly in the registers' clock pins (12.64 to
-7.43 mW) and the clock nets (6.97 to 4.36 mW). Wire capacitance 12% above
+33.66 to 25.56 mW at 140 MHz in release 2.3, mostly in the registers' clock
+pins (12.64 to 7.46 mW) and the clock nets (6.97 to 4.36 mW). Wire capacitance 12% above
 the nominal extraction adds about 1.5% (as release 1.2's analysis found), and
 leakage at 125 C 0.05 mW. The slow and typical corners draw less power and
-less current. The idle window takes 9.3% of the sustained standard-cell
-power at typical at 140 MHz (2.37 of 25.57 mW, the SRAMs left out of both),
+less current. The idle window takes 10.5% of the sustained standard-cell
+power at typical at 140 MHz (2.68 of 25.56 mW, the SRAMs left out of both),
 against the limit of 15%. Both windows come from the same gate-level run,
 extraction and analysis.
 
@@ -263,17 +287,17 @@ inverse of ``A_WEN``.
 Grade       Measured at   With the view's  With the datasheet's Budget
             fast (mW)     SRAM figure (mW) SRAM figure (mW)     (mW)
 =========== ============= ================ ==================== ======
-140 MHz     38.33         43.31            46.81                49
-115 MHz     31.55         35.66            38.53                40.5
+140 MHz     37.83         42.82            46.31                49
+115 MHz     31.15         35.26            38.13                40.5
 =========== ============= ================ ==================== ======
 
-In release 2.2 the test draws more than the sustained load (33.60 mW at
+In release 2.3 the test draws more than the sustained load (33.61 mW at
 fast and 140 MHz), whose fall under the gates is larger than the test's,
-most of whose power is the two active SRAM arrays (17.4 of 30.7 mW at
+most of whose power is the two active SRAM arrays (17.4 of 30.3 mW at
 typical), and less than the QPSK block.
 It stays within the budget with either estimate, for 0.3 ms at a time. Its
-static IR drop at fast and 140 MHz is 0.281% on VDD and 0.178% on VSS,
-within the block's 1% (r66).
+static IR drop at fast and 140 MHz is 0.161% on VDD and 0.146% on VSS,
+within the block's 1% (r88).
 
 The sign-off's power check reads more than this table, 37.03 mW at typical on
 release 1.1's layout (r22). Release 1.0 quoted three figures: 36.75 mW from
@@ -322,7 +346,7 @@ whole block. The kit's density rules run on this GDS in a sign-off
 configuration of their own, beside the block's sign-off, whose verdict leaves
 out the chip's TopMetal2 rule. With fill the layers have these densities over the die and over the 800 um windows of
 the window rules, in steps of 400 um, as the fill stage reports them for
-release 2.2 (r66):
+release 2.3 (r88):
 
 .. include:: tables/density.rst
 

@@ -714,10 +714,13 @@ context. Grounded fill couples more than the floating fill does, so the
 figures bound its effect from above. Each mode is then timed at slow and fast
 on both extractions, with capacitance scaled by 1.12 and 0.88 as the
 sign-off does. Without fill the sessions give exactly the sign-off's
-slacks. On release 2.2 (r66) the fill adds 9.8% of net capacitance (323.6
-to 355.4 pF). Func setup at slow reads +0.486 ns with fill against +0.468 ns
-without at 140 MHz, and 88 ps less with fill at 115 MHz; why the two grades
-move apart was not traced. Hold gains a little at both corners:
+slacks. On release 2.3 (r88) the fill adds 10.0% of net capacitance (323.4
+to 355.8 pF). Func setup at slow reads +0.093 ns with fill against +0.305 ns
+without at 140 MHz, and 211 ps less in the 115 MHz grade too; the sessions
+print no path, so the path behind the fall was not traced. Without fill the
+worst path, the self-test's running flag into prior bank 0's address register,
+runs a long wire through both prior channel mouths, among the fill. Hold
+gains 17 ps at slow and loses 8 ps at fast:
 
 .. include:: tables/fill_timing.rst
 

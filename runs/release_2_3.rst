@@ -60,6 +60,15 @@ Repair (r71)
 - The result registers have no reset, and the register side copies them once,
   on the rise of the synchronized DONE.
 
+The same causes were looked for elsewhere, by reading the two crossings and
+the register slave. The configuration ``hold`` also takes a live register,
+CONFIG, but for CONFIG the last value written is the one meant, and a write on
+the load edge sets ``pending`` again, so the new value crosses next. The
+configuration's ``pending`` is kept while the link is down, and the status
+word's ``hold`` has no reset and is taken only while the link flag is up, with
+``status_h`` cleared when it falls, so neither drops a request or takes a value
+that a reset has cleared.
+
 ``make sim sim-mbist`` on the repaired RTL: all twelve runs and the self-test
 defect run passed (74 s for both targets). Synthesis gave 25,467 cells and
 453,729 um2 of standard cells (release 2.2: 452,465 um2).

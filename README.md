@@ -41,7 +41,8 @@ density").
 ## Targets
 
 Figures are from the sign-off of both grades in r87 on the release commit
-(`runs/`), unless the row names another source. Power targets are the
+1a651ed (`runs/`), unless the row names another source; r71 and r88 to r90
+ran on the same commit's RTL or layout. Power targets are the
 project's own, against release 2.1 measured again by the same script (r62).
 
 | Target | Specification | Measured | Source |

@@ -35,6 +35,7 @@ module dmap_tb;
   localparam int MBIST_START_READS = 64;           // MBIST_STATUS reads in the cycles after a start write
   localparam int MBIST_RELEASE_PAIRS = 40;         // STATUS and MBIST_STATUS read in turn after a dmap reset
   localparam int MBIST_ACTIVE_LAG = 4;             // pairs from ACTIVE to RUNNING, the synchronizer's delay and margin
+  localparam int MBIST_STATUS_EDGES = 3;           // hclk edges from a change to MBIST_STATUS showing it
 
   localparam logic [1:0] TRANS_IDLE = 2'd0;
   localparam logic [1:0] TRANS_BUSY = 2'd1;
@@ -872,6 +873,7 @@ module dmap_tb;
     int stall;                     // cycles of hready low during the address phase
     logic [31:0] rdata;
     logic irq;
+    realtime data_start;           // rising edge of hclk that begins the data phase
   } ahb_op_t;
 
   function automatic ahb_op_t op_write(logic [11:0] addr, logic [31:0] data, logic [2:0] size = 3'd2,
@@ -886,6 +888,7 @@ module dmap_tb;
     op.stall = 0;
     op.rdata = '0;
     op.irq = 1'b0;
+    op.data_start = 0.0;
     return op;
   endfunction
 
@@ -946,6 +949,7 @@ module dmap_tb;
       if (i > 0) begin
         ops[i-1].rdata = hrdata;
         ops[i-1].irq = irq;
+        ops[i-1].data_start = hclk_rise_time;
       end
       @(posedge hclk);
       if (i > 0)
@@ -2582,6 +2586,7 @@ module dmap_tb;
     logic [31:0] status;
     bit paused;
     int low_cycles;
+    int running_reads;
     paused = watch_pause;
     watch_pause = 1'b1;
     @(posedge clk_dmap);
@@ -2602,14 +2607,15 @@ module dmap_tb;
     repeat (3) @(posedge hclk);
     ops.push_back(op_read(ADDR_MBIST_STATUS));
     ops.push_back(op_read(ADDR_MBIST_CTRL));
-    ops.push_back(op_idle());
-    ops.push_back(op_idle());
+    ops.push_back(op_read(ADDR_MBIST_STATUS));
+    ops.push_back(op_read(ADDR_MBIST_STATUS));
     ops.push_back(op_read(ADDR_MBIST_STATUS));
     release_hresetn(ops);
     if (ops[0].rdata !== 32'h0 && ops[0].rdata !== 32'h1)
       fail($sformatf("MBIST_STATUS %h in the first cycle after hresetn, expected zero or RUNNING", ops[0].rdata));
     expect_op(ops[1], mbist_ctrl_shadow, "MBIST_CTRL after hresetn");
     expect_op(ops[4], 32'h1, "MBIST_STATUS after hresetn during a test");
+    check_release_reads(ops, hresetn_release_time, -1.0, '0, "test across hresetn", running_reads);
     program_block(block);
     if (mbist_rise >= 0)
       fail("bench: the test ended before CONFIG was written again");
@@ -2625,6 +2631,72 @@ module dmap_tb;
     finish_mbist(mbist_result[index], "test across hresetn");
     mbist_timed_runs++;
     watch_pause = paused;
+  endtask
+
+  // MBIST_STATUS AFTER HRESETN
+  realtime hresetn_release_time = 0.0;
+
+  always @(posedge hresetn)
+    hresetn_release_time = $realtime;
+
+  // rising edge of hclk, the given count after the time; an edge at the time itself is not counted
+  function automatic realtime hclk_edge_after(realtime when, int count);
+    real edges;
+    edges = $floor((when - hclk_rise_time) / HCLK_PERIOD + 1.0e-6);
+    return hclk_rise_time + (edges + real'(count)) * HCLK_PERIOD;
+  endfunction
+
+  function automatic bit on_hclk_edge(realtime when, real margin);
+    realtime next_edge;
+    next_edge = hclk_edge_after(when, 1);
+    return next_edge - when < margin || when - (next_edge - HCLK_PERIOD) < margin;
+  endfunction
+
+  // Reads from a release of hresetn, with the test's last clk_dmap edge at ended
+  // (negative while it still runs). A read shows the value held in its data
+  // phase: zero before the third hclk edge after the release, then RUNNING until
+  // the third hclk edge after the end, then the result. An end in the same
+  // instant as an hclk edge may be seen at that edge, so the read that edge
+  // begins may show RUNNING or the result.
+  task automatic check_release_reads(ref ahb_op_t ops[$], input realtime released, realtime ended,
+                                     logic [31:0] result, string what, output int running_reads);
+    realtime refilled;
+    realtime shown;
+    realtime shown_early;
+    logic [31:0] expected;
+    logic [31:0] status;
+    bit either;
+    int wrong;
+    refilled = hclk_edge_after(released, MBIST_STATUS_EDGES);
+    shown = ended < 0.0 ? 1.0e18 : hclk_edge_after(ended, MBIST_STATUS_EDGES);
+    shown_early = ended >= 0.0 && on_hclk_edge(ended, 0.001) ? shown - HCLK_PERIOD : shown;
+    running_reads = 0;
+    wrong = 0;
+    foreach (ops[i]) begin
+      if (ops[i].write || ops[i].addr != ADDR_MBIST_STATUS)
+        continue;
+      status = ops[i].rdata;
+      check_mbist_word(status, what);
+      either = 1'b0;
+      if (ops[i].data_start < refilled - 0.001)
+        expected = 32'h0;
+      else if (ops[i].data_start > shown - 0.001)
+        expected = result;
+      else begin
+        expected = 32'h1;
+        either = ops[i].data_start > shown_early - 0.001;
+      end
+      running_reads += int'(status === 32'h1);
+      if (status !== expected && !(either && status === result)) begin
+        if (wrong == 0)
+          fail($sformatf("%s: MBIST_STATUS %h in the data phase from hclk edge %0d after hresetn rose, expected %h%s",
+                         what, status, int'($ceil((ops[i].data_start - released) / HCLK_PERIOD)), expected,
+                         either ? $sformatf(" or %h", result) : ""));
+        wrong++;
+      end
+    end
+    if (wrong > 1)
+      $display("%s: %0d wrong MBIST_STATUS reads after hresetn", what, wrong);
   endtask
 
   // A keyless all-ones write sets the fields and starts nothing, and irq

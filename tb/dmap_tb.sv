@@ -35,6 +35,7 @@ module dmap_tb;
   localparam int MBIST_START_READS = 64;           // MBIST_STATUS reads in the cycles after a start write
   localparam int MBIST_RELEASE_PAIRS = 40;         // STATUS and MBIST_STATUS read in turn after a dmap reset
   localparam int MBIST_ACTIVE_LAG = 4;             // pairs from ACTIVE to RUNNING, the synchronizer's delay and margin
+  localparam int MBIST_HRESETN_READS = 12;         // MBIST_STATUS reads in the hclk cycles after a release of hresetn
   localparam int MBIST_STATUS_EDGES = 3;           // hclk edges from a change to MBIST_STATUS showing it
 
   localparam logic [1:0] TRANS_IDLE = 2'd0;
@@ -1611,7 +1612,15 @@ module dmap_tb;
       fail("no BLOCK_DONE after block 3");
     load_mbist();
     mbist_hresetn(0, 3);
-    require_mbist(1, 1);
+
+    // hresetn in the last cycles of a test
+    if (mbist_injected(mbist_control[0]) !== mbist_result[0])
+      fail($sformatf("bench: MBIST_CTRL %h gives %h, the case lists %h", mbist_control[0],
+                     mbist_injected(mbist_control[0]), mbist_result[0]));
+    mbist_hresetn_end(16'hA503, 5, 2, 1'b0, "test ending five cycles after hresetn fell");
+    mbist_hresetn_end(16'hA50B, 1, 3, 1'b1, "test ending one cycle after hresetn fell, after a refused start");
+    mbist_hresetn_end(16'hA537, 8, 1, 1'b0, "test ending eight cycles after hresetn fell");
+    require_mbist(4, 1, 1);
   endtask
 
   // Blocks 0 and 1 run three passes. CONFIG for block 2, with one pass, is
@@ -2634,7 +2643,12 @@ module dmap_tb;
   endtask
 
   // MBIST_STATUS AFTER HRESETN
+  realtime hresetn_fall_time = 0.0;
   realtime hresetn_release_time = 0.0;
+  realtime mbist_end_time = -1.0;                  // clk_dmap edge at which the last test seen to start ended
+
+  always @(negedge hresetn)
+    hresetn_fall_time = $realtime;
 
   always @(posedge hresetn)
     hresetn_release_time = $realtime;
@@ -2651,6 +2665,12 @@ module dmap_tb;
     next_edge = hclk_edge_after(when, 1);
     return next_edge - when < margin || when - (next_edge - HCLK_PERIOD) < margin;
   endfunction
+
+  task automatic note_end_edge(longint accept_edge);
+    while (cycle != accept_edge + longint'(mbist_run_cycles))
+      @(posedge clk_dmap);
+    mbist_end_time = $realtime;
+  endtask
 
   // Reads from a release of hresetn, with the test's last clk_dmap edge at ended
   // (negative while it still runs). A read shows the value held in its data
@@ -2697,6 +2717,89 @@ module dmap_tb;
     end
     if (wrong > 1)
       $display("%s: %0d wrong MBIST_STATUS reads after hresetn", what, wrong);
+  endtask
+
+  // hresetn falls between edges A + offset and A + offset + 1 of the test begun
+  // at edge A, clear of the edges of hclk. It is held low over hold rising edges
+  // of hclk and released after the last, with ops run from the release.
+  task automatic hresetn_in_test(int offset, int hold, ref ahb_op_t ops[$]);
+    while (cycle != mbist_accept_edge + longint'(offset))
+      @(posedge clk_dmap);
+    #(0.4 * clk_period);
+    if (on_hclk_edge($realtime, 0.5))
+      #1.0;
+    hresetn = 1'b0;
+    repeat (hold - 1) @(posedge hclk);
+    release_hresetn(ops);
+  endtask
+
+  // A test from an idle block, with CONFIG at ENABLE alone, and hresetn in its
+  // last cycles: falling ahead cycles before the end and held over hold hclk
+  // edges. With refuse, a second start is refused while the test runs and read
+  // as REFUSED first. From the release MBIST_STATUS shows the test, and after
+  // its end the result that its injection fields give, whichever start began it.
+  task automatic mbist_hresetn_end(logic [15:0] control, int ahead, int hold, bit refuse, string what);
+    ahb_op_t ops[$];
+    logic [31:0] result;
+    bit fell;
+    bit paused;
+    int outcome_read;
+    int running_reads;
+    realtime shown;
+    result = mbist_injected(control);
+    paused = watch_pause;
+    watch_pause = 1'b1;
+    ahb_write(ADDR_CONFIG, 32'(1 << CFG_ENABLE));
+    wait_active();
+    @(posedge clk_dmap);
+    if (cell_ready !== 1'b1)
+      fail($sformatf("bench: %s needs cell_ready high before the start", what));
+    arm_watch();
+    write_mbist_ctrl(32'(control));
+    wait_fall(fell, what);
+    mbist_armed = 1'b0;
+    if (!fell) begin
+      watch_pause = paused;
+      return;
+    end
+    note_accept(-1);
+    mbist_end_time = -1.0;
+    fork
+      note_end_edge(mbist_accept_edge);
+    join_none
+
+    if (refuse) begin
+      repeat (1000) @(posedge clk_dmap);
+      mbist_start(32'(control) ^ 32'h3E, 32'h9, MBIST_START_READS, 1'b0, {what, ", second start"}, outcome_read,
+                  running_reads);
+      if (outcome_read < 0)
+        fail($sformatf("%s: REFUSED not read in %0d cycles after a second start", what, MBIST_START_READS));
+      mbist_refusals++;
+    end
+
+    repeat (MBIST_HRESETN_READS) ops.push_back(op_read(ADDR_MBIST_STATUS));
+    ops.push_back(op_read(ADDR_MBIST_CTRL));
+    hresetn_in_test(mbist_run_cycles - ahead, hold, ops);
+    wait (mbist_end_time >= 0.0);
+    check_release_reads(ops, hresetn_release_time, mbist_end_time, result, what, running_reads);
+    expect_op(ops[MBIST_HRESETN_READS], 32'h0, {what, ": MBIST_CTRL after hresetn"});
+    shown = hclk_edge_after(mbist_end_time, MBIST_STATUS_EDGES);
+    if (shown < hclk_edge_after(hresetn_release_time, MBIST_STATUS_EDGES))
+      shown = hclk_edge_after(hresetn_release_time, MBIST_STATUS_EDGES);
+    $display("%s: hresetn from %0.3f to %0.3f ns, test ended at %0.3f ns, result from %0.3f ns, RUNNING read %0d times",
+             what, hresetn_fall_time, hresetn_release_time, mbist_end_time, shown, running_reads);
+
+    // the result stays
+    while ($realtime < hclk_edge_after(mbist_end_time, 5))
+      @(posedge hclk);
+    mbist_rest = result;
+    expect_mbist(mbist_rest, {what, ", five hclk cycles after the test"});
+    repeat (3) begin
+      repeat (100) @(posedge hclk);
+      expect_mbist(mbist_rest, {what, ", read again later"});
+    end
+    mbist_runs++;
+    watch_pause = paused;
   endtask
 
   // A keyless all-ones write sets the fields and starts nothing, and irq

@@ -1612,6 +1612,7 @@ module dmap_tb;
       fail("no BLOCK_DONE after block 3");
     load_mbist();
     mbist_hresetn(0, 3);
+    hresetn_after_outcome(mbist_rest, 2, "result read before hresetn");
 
     // hresetn in the last cycles of a test
     if (mbist_injected(mbist_control[0]) !== mbist_result[0])
@@ -1620,6 +1621,7 @@ module dmap_tb;
     mbist_hresetn_end(16'hA503, 5, 2, 1'b0, "test ending five cycles after hresetn fell");
     mbist_hresetn_end(16'hA50B, 1, 3, 1'b1, "test ending one cycle after hresetn fell, after a refused start");
     mbist_hresetn_end(16'hA537, 8, 1, 1'b0, "test ending eight cycles after hresetn fell");
+    hresetn_after_outcome(mbist_rest, 1, "result read before a second hresetn");
     require_mbist(4, 1, 1);
   endtask
 
@@ -1629,6 +1631,7 @@ module dmap_tb;
   // its reset value.
   task automatic test_passes();
     ahb_op_t ops[$];
+    int running_reads;
     prior_early = 1'b1;
     prior_gap_pct = 10;
     power_up();
@@ -1651,7 +1654,11 @@ module dmap_tb;
       fail($sformatf("write set %0d next and %0d owed after block 2, expected set %0d and none owed", prior_set,
                      sets_owed, block_set_base[3]));
 
-    // hresetn while block 3 is in its first pass
+    // hresetn while block 3 is in its first pass, after a start that the
+    // block refused
+    load_mbist();
+    wait_beats(block_llr_base[3] + 100);
+    mbist_refused(32'(mbist_control[0]), cell_ready === 1'b1, "start during block 3");
     wait_beats(block_llr_base[3] + 300);
     @(posedge hclk);
     #DRIVE;
@@ -1659,16 +1666,19 @@ module dmap_tb;
     $display("hresetn at beat %0d of block 3 pass %0d, with %0d write sets owed", llr_beat, llr_pass + 1,
              sets_owed);
     repeat (4) @(posedge hclk);
+    repeat (MBIST_HRESETN_READS) ops.push_back(op_read(ADDR_MBIST_STATUS));
     release_hresetn(ops);
+    check_release_reads(ops, hresetn_release_time, 0.0, 32'h0, "REFUSED read before hresetn, no test since dmap_rst_n",
+                        running_reads);
     expect_read(ADDR_CONFIG, 32'h0, "CONFIG after hresetn");
     program_block(4);
+    expect_mbist(32'h0, "after hresetn, REFUSED read before it");
     wait_beats(llr_stop);
     expect_counts(block_count, 0, "after the blocks");
-    load_mbist();
 
     // keyless rewrite in the next transfer
     mbist_timed(0, "test after the blocks", 32'h0000_FF06, 0);
-    require_mbist(1, 1);
+    require_mbist(1, 1, 1);
   endtask
 
   task automatic test_registers();
@@ -2800,6 +2810,27 @@ module dmap_tb;
     end
     mbist_runs++;
     watch_pause = paused;
+  endtask
+
+  // hresetn after a test's result has been read: MBIST_STATUS reads zero during
+  // the refill and the same result from then on
+  task automatic hresetn_after_outcome(logic [31:0] result, int hold, string what);
+    ahb_op_t ops[$];
+    int running_reads;
+    @(posedge hclk);
+    #7.3;
+    hresetn = 1'b0;
+    repeat (hold - 1) @(posedge hclk);
+    repeat (MBIST_HRESETN_READS) ops.push_back(op_read(ADDR_MBIST_STATUS));
+    ops.push_back(op_read(ADDR_MBIST_CTRL));
+    release_hresetn(ops);
+    check_release_reads(ops, hresetn_release_time, 0.0, result, what, running_reads);
+    expect_op(ops[MBIST_HRESETN_READS], 32'h0, {what, ": MBIST_CTRL after hresetn"});
+    mbist_rest = result;
+    repeat (3) begin
+      repeat (100) @(posedge hclk);
+      expect_mbist(mbist_rest, {what, ", read again later"});
+    end
   endtask
 
   // A keyless all-ones write sets the fields and starts nothing, and irq

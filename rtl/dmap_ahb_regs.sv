@@ -74,7 +74,7 @@ module dmap_ahb_regs
   logic        done_seen;
   logic        done_shown;
   logic        refused_shown;
-  logic        own_test;          // the running test is the last start's
+  logic        own_test;          // the dmap side's test is the last start's
   logic [7:0]  mask_h;
   logic [2:0]  first_array_h;
   logic [8:0]  first_row_h;
@@ -165,6 +165,9 @@ module dmap_ahb_regs
   // crossed, or the DONE of the test that it began. An answer or a DONE that arrives while a later start
   // waits to cross belongs to an earlier start. The verdict and the result have no reset on the dmap
   // side and stand still from the answer or DONE on, so they are taken once, then kept here.
+  // hresetn clears what is kept here but not the dmap side, whose test is then taken as the last
+  // start's: the refilled synchronizers show it RUNNING, or DONE with its result, whether it ended
+  // before, during or after hresetn. A refusal taken after the release hides that test's DONE.
   dmap_sync u_running_sync (
     .clk   (hclk),
     .rst_n (hresetn),
@@ -183,7 +186,7 @@ module dmap_ahb_regs
     if (!hresetn) begin
       running_seen <= 1'b0;
       done_seen <= 1'b0;
-      own_test <= 1'b0;
+      own_test <= 1'b1;
       done_shown <= 1'b0;
       refused_shown <= 1'b0;
       mask_h <= '0;
@@ -200,13 +203,16 @@ module dmap_ahb_regs
         first_array_h <= '0;
         first_row_h <= '0;
       end else if (!mbist_waiting) begin
-        if (running_h && !running_seen) begin
-          own_test <= 1'b1;
-        end
         if (mbist_answer) begin
           refused_shown <= mbist_refused;
         end
-        if (done_h && !done_seen && own_test) begin
+        if ((running_h && !running_seen) || (mbist_answer && mbist_refused)) begin
+          own_test <= !(mbist_answer && mbist_refused);
+          done_shown <= 1'b0;
+          mask_h <= '0;
+          first_array_h <= '0;
+          first_row_h <= '0;
+        end else if (done_h && !done_seen && own_test) begin
           done_shown <= 1'b1;
           mask_h <= mbist_mask;
           first_array_h <= mbist_first_array;

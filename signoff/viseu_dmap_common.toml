@@ -69,7 +69,7 @@ reason = "held words, stable from load to capture and captured on a synchronized
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.refused"]
-reason = "self-test verdict, written with the answer flag at the decision, without reset, and taken on the synchronized answer; no start crosses until that answer's handshake has ended"
+reason = "self-test verdict, written with the answer flag at the decision, without reset, and taken on the synchronized answer, where a refusal also clears the kept result; no start crosses until that answer's handshake has ended"
 
 [[crossing]]
 scheme = "qualified"

@@ -608,10 +608,13 @@ Those rails are fed from the straps further in.
 The channels' wires turn along the stack's inner edge once they leave, where
 the SRAMs leave few vertical tracks. The placer therefore keeps the cell
 density at 50% in a 30 um strip along each stack's inner edge, and places none
-of its own cells in the last 60 um of each channel, where the fixed channel
+of its own cells in the last 40 um of each channel, where the fixed channel
 registers stay. Without them, the 140 MHz netlist left one or two gcell edges
 over capacity at the mouth of the prior banks' lower channel (runs/, r34 and
-r39).
+r39). With release 2.4's netlist, a 60 um keepout left 28 gcell edges over
+capacity on both pin edges of that channel, from the mouth inward, because
+the cells it pushed out crowded the channel's open end; 40 um left five
+(r92, r93).
 
 Every signal pin is placed at release 1.2's position, layer and size, read
 from a table of release 1.2's routed pins (``flow/pins_release_1_2.tsv``), so

@@ -139,7 +139,7 @@ set sram_gap 20.0                  ;# between the pairs, pinless edges face each
 set sram_halo 5.0                  ;# rows kept off every SRAM edge
 set channel_register_reach 50.0    ;# farthest a channel register sits from its SRAM pin
 set sram_mouth_depth 30.0          ;# um, strip along a stack's inner edge
-set sram_channel_keepout 60.0      ;# um into each channel from its open end
+set sram_channel_keepout 40.0      ;# um into each channel from its open end
 set sram_mouth_density 50          ;# percent, the placer's ceiling along the edge
 set sram_mouth_overhang 10.0       ;# um, beyond each channel's width, of the free area before its mouth
 

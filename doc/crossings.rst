@@ -43,7 +43,8 @@ self-test ``answer``           clk_dmap     hclk     two flops, ``u_answer_sync`
 self-test ``taken``            hclk         clk_dmap two flops, ``u_taken_sync``
 self-test ``running``          clk_dmap     hclk     two flops, ``u_running_sync``
 self-test ``done``             clk_dmap     hclk     two flops, ``u_done_sync``
-self-test ``refused``          clk_dmap     hclk     held data into ``refused_shown``, enabled by ``u_answer_sync``
+self-test ``refused``          clk_dmap     hclk     held data into ``refused_shown``, ``own_test``, ``done_shown`` and the
+                                                     result copy, enabled by ``u_answer_sync``
 self-test result               clk_dmap     hclk     held data (``mask``, ``first_array``, ``first_row``) into the
                                                      register slave's copy, enabled by the rise of ``u_done_sync``
 ============================== ============ ======== ============================================================================
@@ -82,8 +83,6 @@ Figure                                                     Cycles               
 ========================================================== ===================================== ===============
 CONFIG write edge to ``cfg_word``                          2 to 3 hclk and 4 to 6 clk_dmap       77 to 108 ns
 CONFIG write edge to ``cfg_current_h`` high                about 8 hclk                          at most 162 ns
-CONFIG write edge to ``cfg_current_h`` high, written       about 11 hclk                         at most 220 ns
-while a handshake is closing
 status word period                                         8 hclk                                160 ns
 status word age at ``status_update_h`` (load to update)    about 4 hclk                          at most 82 ns
 dmap reset to ``cfg_valid``                                at most 9 hclk and 9 clk_dmap edges   165 ns after
@@ -91,8 +90,42 @@ dmap reset to ``cfg_valid``                                at most 9 hclk and 9 
 dmap reset to ``dmap_up_h`` and ``cfg_current_h`` low      at most 3 hclk edges                  checked
 ========================================================== ===================================== ===============
 
-The interface notes ("Registers") give the bounds on the age of BLOCKS, FRAMING
-and an event's IRQ_STATUS bit.
+The measured figures are the largest that the testbench saw; they are not
+bounds. "Bounds" below gives the worst cases, which the interface notes
+("Registers") use for BLOCKS, FRAMING and an event's IRQ_STATUS bit.
+
+Bounds
+------
+
+A level that a flop changes on one clock's edge is taken by the two-flop
+synchronizer's first stage at the latest on the second edge of the receiving
+clock, since the 7 ns bound is shorter than either period. The second stage
+holds it one edge later, and logic that acts on it registers its action on
+the edge after that. Every crossing below is therefore counted as at most four
+receiving periods from the source edge to the edge that acts, T_h for hclk
+(20 ns) and T_d for clk_dmap (7.142 ns at 140 MHz, 8.695 ns at 115 MHz).
+
+Count to BLOCKS or FRAMING. The count changes on the clk_dmap edge after the
+edge that takes the block's last beat or the misplaced ``cell_first``. In the
+worst case that is the edge of a status load, which takes the old count. That
+handshake closes (request to hclk, acknowledge to clk_dmap, request low to
+hclk, acknowledge low to clk_dmap: 8 T_h + 8 T_d), the next load takes the new
+count, and the hclk side captures it one crossing later (4 T_h). The copy is
+therefore renewed at most 12 T_h + 9 T_d after the port edge: 304 ns
+(15.2 hclk cycles) at 140 MHz and 318 ns (15.9 hclk cycles) at 115 MHz. The
+event's IRQ_STATUS bit is set on the next hclk edge, after the update pulse.
+
+CONFIG write to STATUS ACTIVE. The worst case is a write on the edge that
+loads ``hold`` for an earlier handshake: ``pending`` stays set, that handshake
+closes (acknowledge to clk_dmap, request low to hclk, acknowledge low to
+clk_dmap: 4 T_h + 8 T_d), the dmap side requests again (4 T_h), and the new
+handshake carries the word (acknowledge to clk_dmap, request low to hclk:
+4 T_h + 4 T_d), after which ``cfg_current_h`` is high. That is at most
+12 T_h + 12 T_d, 326 ns at 140 MHz and 344 ns at 115 MHz, so a read of STATUS
+whose data phase begins on the 16th hclk edge after the write's edge (140 MHz)
+or on the 17th (115 MHz) shows ACTIVE. The bound holds for every write that
+finds a handshake open or closing; a write to an idle crossing waits for one
+handshake alone.
 
 Why the held words are stable
 -----------------------------
@@ -127,6 +160,8 @@ clk_dmap edges later, and that decision raises ``answer``. ``answer`` and
 ``answer`` without raising a false one. The verdict, ``refused``, is written
 on the decision's edge and has no reset. The register slave takes it on the
 edge where it first sees ``answer``, unless a later start waits to cross. A
+refusal taken there also clears the copy of the result and DONE, so the
+refused start's outcome is REFUSED alone. A
 start is loaded into ``hold`` only when no earlier one is undecided
 (``start_due``) and the answer handshake is idle, so each answer belongs to
 the last start that crossed, and ``refused`` stands still from the answer
@@ -143,7 +178,11 @@ reset, so a dmap reset never changes them. The register slave copies them
 once, on the edge where it first sees the synchronized DONE high, if the test
 belongs to the last start, and shows DONE from that edge on, so the copy is
 complete whenever DONE reads one. A dmap reset clears the copy and DONE on the
-same edge.
+same edge. ``hresetn`` clears the copy and the DONE and RUNNING
+synchronizers, and from its release the register slave takes the dmap side's
+test as the last start's (``own_test`` resets high): the refilled synchronizer
+shows DONE with a fresh copy of the result if that test has ended, whenever it
+ended, or RUNNING and later DONE if it still runs.
 
 The held paths and every synchronizer input are bounded to 7 ns with
 ``set_max_delay``, under one period of the faster clk_dmap and well inside
@@ -172,7 +211,11 @@ handshake in progress finishes normally and the configuration ``hold`` keeps
 the word being captured. ``pending`` is set by the reset, so the defaults
 cross next. ``status_h``, the update pulse and the reload flag are reset. A
 status word acknowledged during the reset is dropped, and the first word after
-it is a reload, so the old counts are not compared with zero.
+it is a reload, so the old counts are not compared with zero. The self-test
+answer handshake has no reset from ``hresetn`` either, and ``start_due``
+keeps a start written after the release from crossing before an answer under
+way has been taken. A test that runs goes on, and MBIST_STATUS shows it after
+the release as "Self-test result" says.
 
 A variant that also resets these flops with ``hresetn`` was simulated. With
 synchronizer inputs delayed by up to the 8 ns bound, it captured status words
@@ -193,8 +236,8 @@ Constraints
   in the table. The two ``u_down_sync`` inputs pass through an inverter.
 - ``set_max_delay 7`` for each held path: ``u_config_cdc.hold`` to
   ``cfg_word``, ``mbist_start`` and ``mbist_command``, ``u_status_cdc.hold``
-  to ``status_h``, ``u_mbist.refused`` to ``refused_shown``, and the result
-  registers to their copy.
+  to ``status_h``, ``u_mbist.refused`` to ``refused_shown``, ``own_test``,
+  ``done_shown`` and the result copy, and the result registers to their copy.
 - The crossing check lists the two-flop synchronizers as synchronizers, the
   held paths as qualified data, and ``dmap_rst_n`` as a reset.
 - No scan chain may end on a ``first_stage`` flop.

@@ -3,14 +3,34 @@ Viseu-DMAP integration notes
 
 Viseu-DMAP is delivered as one flat hard macro, ``viseu_dmap``, of 2,324.64 x
 1,425.06 um. Its ports and registers are specified in the interface notes.
-Release 2.3 is one layout in two speed grades, clk_dmap at 140 MHz (7.142 ns)
+Release 2.4 is one layout in two speed grades, clk_dmap at 140 MHz (7.142 ns)
 and at 115 MHz (8.695 ns). ``make handoff`` writes every view from the routed
 database and reads each one back as the chip will read it.
+
+Replacing release 2.3
+---------------------
+
+Release 2.4 has release 2.3's outline, pins, supply straps, clocks, port
+budgets, clock gates, datapath and registers, and repairs what MBIST_STATUS
+shows after ``hresetn``. A chip that takes it in place of release 2.3 must
+change the following:
+
+- Software. After ``hresetn``, MBIST_STATUS shows the dmap domain's last
+  test: RUNNING while it runs, and DONE with its result once it has ended,
+  whether it ended before ``hresetn`` fell, while it was low or later. An
+  outcome shown before ``hresetn`` is shown again, except REFUSED (interface
+  notes, "Memory self-test"). Software that polled until DONE or REFUSED, or
+  waited for ``irq``, across an AHB reset no longer waits forever, and needs
+  no change.
+- Timing views. The views are new and must be read again; the figures below
+  are release 2.4's.
+- Power, test and pins. Nothing changes beyond the figures below.
 
 Replacing release 2.2
 ---------------------
 
-Release 2.3 has release 2.2's outline, pins, supply straps, clocks, port
+A chip that takes release 2.4 in place of release 2.2 makes the changes of
+"Replacing release 2.3" and these. Release 2.3 has release 2.2's outline, pins, supply straps, clocks, port
 budgets, clock gates and datapath, and repairs the memory self-test's start
 and status. A chip that takes it in place of release 2.2 must change the
 following:
@@ -408,7 +428,13 @@ crossing and the first block:
 
 A dmap reset stops a test and drops a start that has not yet crossed, and
 MBIST_STATUS then reads zero, so software that resets the dmap domain during
-these steps starts again from step 2 once the configuration has crossed.
+these steps starts again from step 2 once the configuration has crossed. An
+AHB reset (``hresetn``) leaves a test running. Software polls again after it:
+MBIST_STATUS shows the test RUNNING and then DONE with its result, or DONE at
+once if it has ended. A start written in the last few hclk cycles before
+``hresetn`` may be lost or refused unseen, and MBIST_STATUS then shows the
+dmap domain's earlier test, if any, so software that wrote one then starts
+again from step 2.
 
 During the test ``cell_ready``, ``prior_ready`` and ``llr_valid`` are low, so
 the deinterleaver and the decoder only wait. Afterwards the arrays hold the

@@ -136,9 +136,11 @@ Address  Name         Access Reset       Fields
 while MBIST_CTRL's IRQ_EN is set and MBIST_STATUS reads DONE or REFUSED. 0x01C and 0x020
 are not mapped.
 STATUS, BLOCKS and FRAMING are copies of the dmap domain's values, renewed by
-each status handshake (every 8 hclk cycles). A change in the dmap domain
-reaches them at most 9.3 hclk cycles later, and an event's IRQ_STATUS bit is
-set at most 10.3 hclk cycles after the change. They wrap at 16 bits, and
+each status handshake (every 8 hclk cycles). A count change is visible in
+BLOCKS or FRAMING at most 15.2 hclk cycles (304 ns) in the 140 MHz grade and
+15.9 hclk cycles (318 ns) in the 115 MHz grade after the clk_dmap edge that
+takes the block's last beat or the misplaced ``cell_first``, and sets its
+IRQ_STATUS bit one hclk cycle later (crossing notes, "Bounds"). They wrap at 16 bits, and
 read zero while the dmap domain is in reset.
 
 A block is in flight (STATUS BUSY) from the edge that takes its
@@ -265,12 +267,20 @@ Where the test meets other requests:
 - A start written from that edge on, while ``dmap_rst_n`` is low or after its
   release, waits and crosses in the first configuration handshake after the
   dmap domain is back, and runs. STATUS ACTIVE reads 0 until it has crossed.
-- ``hresetn`` during a test leaves it running. MBIST_CTRL and MBIST_STATUS
-  return to zero. Once the synchronizers have refilled (three hclk cycles),
-  MBIST_STATUS shows RUNNING with its result fields zero, and once the test
-  ends, DONE with its result. An outcome that was shown before ``hresetn`` is
-  not shown again. A start that has not crossed when ``hresetn`` falls may be
-  lost or may run; if it is taken or refused, its outcome is shown.
+- ``hresetn`` leaves a running test running. MBIST_CTRL and MBIST_STATUS
+  return to zero. From the release on, MBIST_STATUS takes the dmap domain's
+  last test as the last start's. From the third hclk edge after the release
+  (once the synchronizers have refilled) it shows RUNNING with its result
+  fields zero while that test runs, and DONE with its result once it has
+  ended, whether it ended before ``hresetn`` fell, while it was low or later.
+  An outcome shown before ``hresetn`` is therefore shown again, except
+  REFUSED, which is not. With no test since the last dmap reset, MBIST_STATUS
+  stays zero.
+- A start that has not crossed when ``hresetn`` falls may be lost, may be
+  refused without REFUSED being shown, or may run; a test that runs shows
+  RUNNING and, once it ends, DONE with its result. A refusal is shown only if
+  its answer reaches the register side after the release, and it then hides
+  the DONE of the test taken over at the release.
 
 Use. At start-up the chip's software writes MBIST_CTRL = 0x0000_A501 (or
 0x0000_A541 with IRQ_EN) after the configuration has crossed (STATUS ACTIVE)

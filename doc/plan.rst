@@ -312,7 +312,11 @@ refused, and the running test goes on with its own fields. MBIST_STATUS gives
 the outcome of the last start alone, so it then shows the refusal and not
 that test's DONE (interface notes, "Memory self-test"). ``dmap_rst_n`` stops
 a test: the arrays keep what was written, and RUNNING, DONE, FAIL and the
-result fields read zero. After a test the arrays hold the last background's
+result fields read zero. ``hresetn`` leaves a test running and clears
+MBIST_STATUS; from its release the register side takes the dmap side's last
+test as the last start's, and shows it RUNNING, or DONE with its result
+whether it ended before, during or after ``hresetn``, once the synchronizers
+have refilled. After a test the arrays hold the last background's
 D0; no block reads a word before it has written it in that block (the ring is
 written before it is read, the first pass reads no priors, and the word after a
 pass's last point is masked), so a block after a test is exact.
@@ -372,7 +376,8 @@ is timed as an AHB input.
   asynchronously with it.
 - ``hresetn`` alone. The registers return to their defaults and ``irq`` is low.
   A block in flight completes with the configuration it started with, and the
-  next block takes the defaults (so no block starts, because ENABLE is 0).
+  next block takes the defaults (so no block starts, because ENABLE is 0). A
+  self-test goes on, and MBIST_STATUS shows it again after the release.
 - Neither reset alone raises an event on the other side.
 
 Configuration crosses into clk_dmap by a four-phase request and acknowledge

@@ -253,7 +253,25 @@ MBIST_STATUS, its cycle counts and the arrays' contents afterwards.
   is read in every cycle and must show the whole result or zero, and zero
   from the first zero on.
 - ``hresetn`` during a test leaves it running, and the status afterwards
-  carries its result.
+  carries its result. MBIST_STATUS is read in each of the twelve hclk cycles
+  after each release and must read zero before the third hclk edge after the
+  release, RUNNING until the third hclk edge after the test's last clk_dmap
+  edge, and the result from then on, five cycles after the test's end and
+  three times later.
+- In the hresetn run, three more tests from an idle block take an
+  ``hresetn`` that falls between two clk_dmap edges near the test's end:
+  five cycles before DONE and held over two hclk edges (MBIST_CTRL =
+  0x0000_A503), one cycle before and held over three behind a second start
+  that is refused and read as REFUSED (0x0000_A50B), and eight cycles before
+  and held over one (0x0000_A537). They end while ``hresetn`` is low, during
+  the refill and after it, and each must show its DONE and result.
+- In the hresetn run, ``hresetn`` falls twice after a test's DONE has been
+  read. MBIST_STATUS must read zero in the first two cycles after the release
+  and the same result from the third hclk edge on, and keep it.
+- In the passes run, a start during block 3 is refused and read as REFUSED
+  before that run's ``hresetn``. No test has run since the power-up dmap
+  reset, so MBIST_STATUS must read zero in every cycle after the release and
+  after block 4 is enabled.
 - While a test runs ``prior_ready`` and ``llr_valid`` stay low, and a first
   cell offered then is taken exactly when ``cell_ready`` rises and demapped
   bit-exactly. Every block after a test is bit-exact.

@@ -8,7 +8,21 @@ hardened as one flat IHP SG13G2 macro, `viseu_dmap`, with eight 512x64 SRAMs,
 three metric lanes and a memory self-test of its SRAMs, and delivered in two
 speed grades on one layout: 140 MHz and 115 MHz.
 
-![Routed layout of release 2.3, drawn from the final DEF of r87](doc/layout.png)
+![Routed layout of release 2.4, drawn from the final DEF of r94](doc/layout.png)
+
+**Release 2.4** repairs what MBIST_STATUS shows after `hresetn`: the
+register side now takes the dmap domain's last test as the last start's, so a
+test that ends before, during or after an AHB reset shows DONE with its
+result once the synchronizers have refilled, where release 2.3 showed zero
+for ever if it had ended before the refill. Function, throughput, turnaround,
+outline and pins are release 2.3's. The netlist was laid out again with the
+SRAM channels' placement keepout cut from 60 to 40 um (`doc/plan.rst`,
+"Floorplan"), so there is no ECO patch to carry. On a43c30f, `make signoff
+SIGNOFF_ARGS=--record` gave SIGNOFF PASS for `viseu_dmap_140` and
+`viseu_dmap` on one netlist, layout and GDS, with the density run open on
+TM2.c alone (r95); the own checks passed and the routed netlist was proved
+equal to the RTL. `make handoff` built and read back the views and power
+results of both grades (r96).
 
 **Release 2.3** is commit 1a651ed (tag `v2.3`). It repairs the memory
 self-test's control path of release 2.2: MBIST_STATUS and `irq` now give the
@@ -40,39 +54,83 @@ density").
 
 ## Targets
 
-Figures are from the sign-off of both grades in r87 on the release commit
-1a651ed (`runs/`), unless the row names another source; r71 and r88 to r90
-ran on the same commit's RTL or layout. Power targets are the
+Figures are release 2.4's, from the sign-off of both grades in r95 on
+a43c30f and the hand-off in r96 on the same layout (`runs/`), where the row
+names r95 or r96. Rows that name r71 or r87 to r90 are release 2.3's and were
+not read again on release 2.4's layout. Power targets are the
 project's own, against release 2.1 measured again by the same script (r62).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk_dmap setup, slow corner, 140 MHz grade | 7.142 ns, 260 ps uncertainty, 5% OCV; release 2.2 kept at least +0.30 ns | +0.305 ns worst slack, the self-test's running flag into a prior bank's address register (release 2.2: +0.468) | r87 |
-| clk_dmap setup, slow corner, 115 MHz grade | 8.695 ns, the same margins | +1.858 ns | r87 |
-| Hold, slow and fast, both modes | met | +0.176 ns at slow, +0.070 ns at fast, in func (both grades) and shift; the worst at fast is the `prior_addr[6]` port | r87 |
-| Flow against sign-off | within 50 ps after routing | the one-corner sessions of `layout-timing` equal the sign-off within 1 ps in both modes at both corners; the repair stages' two-corner view is up to 0.046 ns off | r87 `timing-compare` |
+| clk_dmap setup, slow corner, 140 MHz grade | 7.142 ns, 260 ps uncertainty, 5% OCV; release 2.2 kept at least +0.30 ns | +0.407 ns worst slack (release 2.3: +0.305) | r95 |
+| clk_dmap setup, slow corner, 115 MHz grade | 8.695 ns, the same margins | +1.960 ns | r95 |
+| Hold, slow and fast, both modes | met | +0.153 ns at slow, +0.057 ns at fast, in func (both grades) and shift | r95 |
+| Flow against sign-off | within 50 ps after routing | the one-corner sessions of `layout-timing` equal the sign-off within 1 ps in both modes at both corners; the repair stages' two-corner view is up to 0.062 ns off | r95 `timing-compare` |
 | hclk, scan shift | 50 MHz; 25 MHz shift as its own mode | met in both modes | r87 |
 | Port budgets | cell 3.5 ns, decoder ports 4.3 ns, AHB 8 ns, the same in both grades | met; port register skew 0.137 ns at slow | r87 |
 | Crossings and reset bound | under one 140 MHz period | 7.0 ns, both grades | r87 sdc and crossings checks |
 | Outline and pins | release 2.1's | 2,324.64 x 1,425.06 um; all 292 pins at release 1.2's to 2.1's places | r87 goals and own pin check |
-| Starting utilization | 53% +- 0.5 | 52.58% at the floorplan (453,858 um2 of cells) | own check, r87 |
+| Starting utilization | 53% +- 0.5 | 52.61% at the floorplan (454,647 um2 of cells) | own check, r95 |
 | Standard-cell area at synthesis | at most release 2.1's 489,313 um2 | 453,729 um2, every register kept (release 2.2: 452,465) | r71 synthesis |
 | Placed cells | about 31,000 | 32,662 standard cells and 8 SRAMs | r87 |
 | Static IR drop | at most 3% per rail | 0.082% at 140 MHz (0.067% at 115) at the chip grid's 413 landing points (block share 1%); in a self-test 0.161% on VDD and 0.146% on VSS at fast and 140 MHz | r87; r88 `power-results` |
-| Sustained standard-cell power, 140 MHz, typical | at most 0.80 times release 2.1's 33.658 mW (26.93 mW) | 25.561 mW, 0.759 times (release 2.2: 25.569) | r88 against r62 (58a6be7) |
-| Rate windows, 140 MHz, typical | no window above release 2.1's | 16-QAM 26.939 against 34.491 mW, QPSK 30.046 against 35.976 mW of standard cells (totals 30.247 against 37.800 and 36.233 against 42.164 mW) | r88 against r62 (58a6be7) |
-| Idle standard-cell power | at most 15% of sustained, and no more than release 2.1's 3.280 mW | 2.683 mW, 10.5% of 25.561 mW (release 2.2: 2.370) | r88; own check, r87 |
-| Budget at fast, highest window | 49 mW at 140 MHz, 40.5 mW at 115 MHz | 140 MHz: QPSK block 45.359 mW; 115 MHz: QPSK block 37.331 mW | r88 `power-results` |
-| Self-test power | within the budget | 140 MHz at fast: 37.830 mW measured, 46.309 mW with the datasheet's SRAM power; 115 MHz: 31.152 and 38.130 mW | r88 `power-results` |
+| Sustained standard-cell power, 140 MHz, typical | at most 0.80 times release 2.1's 33.658 mW (26.93 mW) | 24.925 mW, 0.741 times | r96 against r62 (58a6be7) |
+| Rate windows, 140 MHz, typical | no window above release 2.1's | 16-QAM 26.311 against 34.491 mW, QPSK 29.239 against 35.976 mW of standard cells (totals 29.619 against 37.800 and 35.426 against 42.164 mW) | r96 against r62 (58a6be7) |
+| Idle standard-cell power | at most 15% of sustained, and no more than release 2.1's 3.280 mW | 2.274 mW, 9.1% of 24.925 mW | own check, r95; r96 |
+| Budget at fast, highest window | 49 mW at 140 MHz, 40.5 mW at 115 MHz | 140 MHz: QPSK block 44.323 mW; 115 MHz: QPSK block 36.466 mW | r96 `power-results` |
+| Self-test power | within the budget | 140 MHz at fast: 37.154 mW measured, 45.633 mW with the datasheet's SRAM power; 115 MHz: 30.582 and 37.561 mW | r96 `power-results` |
 | Density | the kit's density rules | every rule but TM2.c (TopMetal2, the chip's layer) | r87 density run |
 | Throughput, 64/256-QAM | ceil(64 / lanes) = 22 cycles a point | 22.00 | r87 bench |
 | Throughput, 16-QAM | ceil(16 / lanes) = 6 cycles a point | 6.00 | r87 bench |
 | Decoder turnaround | at most 40 cycles | 35 cycles | r87 bench |
-| Clock tree | own bound: skew 0.3 ns, insertion 2.5 ns; at most eight clock pins or clock buffers only under a gate | skew 0.291 ns, insertion 1.799 to 2.090 ns; each of the 71 register gates drives one clock buffer, with two to five levels below it | own check, r87; `make gate-report`, r90 |
+| Clock tree | own bound: skew 0.3 ns, insertion 2.5 ns; at most eight clock pins or clock buffers only under a gate | skew 0.240 ns, insertion 1.586 to 1.826 ns (own check, r95); release 2.3's gates each drove one clock buffer (`make gate-report`, r90), not read again | own check, r95; r90 |
 | Clock-pin slew | 150 ps | 88 ps | r87 |
 | Coverage | 90% of lines and branches | 99.47% lines, 98.88% branches | r87 |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30; 2 proved equivalent, 1 set aside) in both grades, 100% (20 of 20) in control | r87 |
 | Self-test start and status | each keyed START's own outcome; injection fields of the START write; a START after a dmap reset runs; DONE never with a cleared result | met in the bench's registers, stress, ring, rate, passes, back_to_back and dmap_reset runs, which failed on release 2.2's RTL (r70) | r87 bench |
+| Self-test across `hresetn` | a test running at `hresetn` shows DONE with its result once it has ended, whenever it ended | met in the bench's hresetn run, which failed with 18 errors on release 2.3's RTL at both grades' periods and seeds 7, 11 and 12 (r92) | r95 bench |
+
+## Release 2.4
+
+Changed from 2.3:
+
+- After `hresetn` the register side takes the dmap domain's last test as the
+  last start's (`own_test` resets high). MBIST_STATUS shows it RUNNING, or
+  DONE with its result, from the third hclk edge after the release, whether
+  it ended before, during or after the reset; an outcome read before is read
+  again, except REFUSED. A refusal taken after the release clears the kept
+  result and hides that test's DONE.
+- The verdict's bounded crossing now names every register it reaches.
+- Layout: the placer keeps out of the last 40 um of each SRAM channel, not
+  60 um. With 60 um the new netlist left 28 gcell edges over capacity at the
+  prior stack's lower channel (r92); 40 um left five, which detailed routing
+  resolved with no DRC or antenna violation (r93, r94). The ECO stage lifted
+  15 clock leaves (release 2.3: 72).
+- The interface notes give the age of BLOCKS, FRAMING and IRQ_STATUS and the
+  CONFIG-to-ACTIVE time as bounds derived with every crossing on its longer
+  path (crossing notes, "Bounds"), in place of figures that were exceeded at
+  the ports.
+
+Release 2.3 needs no ECO script or metal patch that release 2.4 leaves out;
+the flow's ECO stage is the same scripted stage in both.
+
+Open, and not covered by the figures above:
+
+- TM2.c, as for release 2.3: the chip must bring TopMetal2 over the block to
+  25% or more.
+- Hold at fast is +0.057 ns, the least hold margin of the block (release
+  2.3: +0.070 ns); the flow reads +0.052 ns into the SRAM inputs.
+- With fill treated as grounded, setup at slow and 140 MHz reads +0.325 ns,
+  82 ps under the figure without fill (r96).
+- The Bounds count each crossing as four receiving periods, a conservative
+  model; the figures were derived, not measured.
+- tool: the sign-off's power engine figure was not read again for this
+  release; release 2.3's note below stands untried on release 2.4.
+- The rows of the targets table that name release 2.3's runs (coverage,
+  mutants, placed cells, IR drop, port skew, clock-pin slew, synthesis area,
+  gate report) were not read again for this list, though the sign-off's
+  checks behind them passed in r95.
+- The other open items of release 2.3 below still stand.
 
 ## Release 2.3
 

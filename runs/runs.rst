@@ -207,6 +207,16 @@ r90   1a651ed    gate report, lock,  +0.305    0       +0.070   n/a             
                  worst paths                                                              v2.0 to v2.2 lock pass
 r91   1a651ed    CI on a fresh       n/a       n/a     n/a      n/a                 n/a   passed in 10 min 25 s
                  clone
+r92   10e7cf0+   route               n/a       n/a     n/a      28 edges            n/a   self-test repair's netlist,
+                                                                                          60 um keepout; stopped
+r93   10e7cf0+   finish, extracted   +0.407    0       +0.057   5 edges             0     trials: 90 um channel 0 edges
+                                                                                          (rejected), 40 um keepout
+r94   fd6ff8b+   finish, extracted   +0.407    0       +0.057   5 edges             0     40 um keepout, rebuilt from
+                                                                                          empty; 15 ECO leaves
+r95   a43c30f    make signoff,       +0.407    0       +0.057   5 edges             TM2.c release 2.4: SIGNOFF PASS
+                 both grades                                                              for both grades; own checks
+r96   a43c30f    make handoff        n/a       n/a     n/a      n/a                 n/a   views read back; power and
+                                                                                          fill timing of both grades
 ===== ========== =================== ========= ======= ======== =================== ===== ==============================
 
 Worst hold slack of each mode at each corner, from the sign-off, before hold
@@ -224,10 +234,11 @@ r20   +0.216           +0.084           +0.216            +0.084
 Records: r01-r03 in lane_count.rst, r04-r07 in clock_tree_and_route.rst, r08-r10 in
 freeze_and_signoff.rst, r11-r14 in review_fixes.rst, r15-r19 in closure.rst, r20-r21 in release.rst,
 r22 in fill.rst, r23-r25 in release.rst, r26-r32 in eco.rst, r33-r44 in release_2_0.rst, r45-r53 in
-release_2_1.rst, r54-r69 in release_2_2.rst, r70-r91 in release_2_3.rst.
+release_2_1.rst, r54-r69 in release_2_2.rst, r70-r91 in release_2_3.rst, r92-r96 in release_2_4.rst.
 WNS and hold of r10, r12 to r16, r19 to r26, r28 to r32, r35, r40, r42 and r44 are the sign-off command's (r29 its slack check alone, r35
 its timing groups), r36, r37, r39, r41 and r43 the one-corner sessions of layout-timing, the others the flow's. From r33 on they are at
 the 140 MHz grade's 7.142 ns. From r45 on, r48 and r50 to r53 are the sign-off's, r46 and r47 the flow's.
 From r54 on, r63, r65 and r67 are the sign-off's, r54, r58, r61 and r64 the flow's.
 From r70 on, r81, r82 and r87 are the sign-off's, the others the flow's; r72 to r75 give the slack after the
 global-route repair.
+From r92 on, r95 is the sign-off's, r93 and r94 the extracted timing of ``layout-timing``.

@@ -124,8 +124,9 @@ Open, and not covered by the figures above:
   82 ps under the figure without fill (r96).
 - The Bounds count each crossing as four receiving periods, a conservative
   model; the figures were derived, not measured.
-- tool: the sign-off's power engine figure was not read again for this
-  release; release 2.3's note below stands untried on release 2.4.
+- tool: the sign-off's power engine, tried again on this release, gives
+  31.60 mW at 140 MHz (r95) against the power results' 26.29 mW total at
+  typical (r96); release 2.3's note below on the cause stands.
 - The rows of the targets table that name release 2.3's runs (coverage,
   mutants, placed cells, IR drop, port skew, clock-pin slew, synthesis area,
   gate report) were not read again for this list, though the sign-off's

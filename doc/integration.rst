@@ -270,7 +270,10 @@ at slow.
 
 .. include:: tables/power_115.rst
 
-The tables are release 2.3's (r88). Integration should budget 49 mW for the
+The tables are release 2.4's (r96); the figures in the rest of this
+paragraph are release 2.3's (r88), which r96 does not exceed: QPSK block at
+fast 44.32 mW at 140 MHz and 36.47 mW at 115 MHz, sustained standard cells at
+typical 24.93 mW, idle 2.27 mW (9.1%). Integration should budget 49 mW for the
 block at 140 MHz, 37.1 mA from VDD at 1.32 V, and 40.5 mW at 115 MHz, as for
 release 2.1, and hold that budget against the highest window at fast, which
 is the QPSK block of the rate run: 45.36 mW at 140 MHz and 37.33 mW at

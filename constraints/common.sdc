@@ -106,7 +106,6 @@ bound_crossing u_config_cdc.taken* u_config_cdc.u_taken_sync.first_stage*
 # still from the answer or DONE that the register side takes them on.
 bound_crossing u_mbist.running* u_ahb_regs.u_running_sync.first_stage*
 bound_crossing u_mbist.done* u_ahb_regs.u_done_sync.first_stage*
-bound_crossing u_mbist.refused* {u_ahb_regs.refused_shown* u_ahb_regs.own_test* u_ahb_regs.done_shown* \
-  u_ahb_regs.mask_h* u_ahb_regs.first_array_h* u_ahb_regs.first_row_h*}
+bound_crossing u_mbist.refused* {u_ahb_regs.refused_shown* u_ahb_regs.own_test*}
 bound_crossing {u_mbist.mask* u_mbist.first_array* u_mbist.first_row*} \
   {u_ahb_regs.mask_h* u_ahb_regs.first_array_h* u_ahb_regs.first_row_h*}

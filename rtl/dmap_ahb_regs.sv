@@ -26,6 +26,7 @@ module dmap_ahb_regs
   output logic [4:0]  mbist_command,     // fields written with the last start
   input  logic        mbist_waiting,
   input  logic        mbist_answer,
+  input  logic        mbist_due,         // a crossed start's answer is not over
   input  logic        mbist_running,
   input  logic        mbist_done,
   input  logic        mbist_refused,
@@ -71,7 +72,6 @@ module dmap_ahb_regs
   logic        running_h;
   logic        running_seen;
   logic        done_h;
-  logic        done_seen;
   logic        done_shown;
   logic        refused_shown;
   logic        own_test;          // the dmap side's test is the last start's
@@ -161,13 +161,15 @@ module dmap_ahb_regs
   end
 
   // SELF-TEST OUTCOME
-  // A start hides every earlier outcome. Its own is the verdict that comes with the answer after it has
-  // crossed, or the DONE of the test that it began. An answer or a DONE that arrives while a later start
-  // waits to cross belongs to an earlier start. The verdict and the result have no reset on the dmap
-  // side and stand still from the answer or DONE on, so they are taken once, then kept here.
-  // hresetn clears what is kept here but not the dmap side, whose test is then taken as the last
-  // start's: the refilled synchronizers show it RUNNING, or DONE with its result, whether it ended
-  // before, during or after hresetn. A refusal taken after the release hides that test's DONE.
+  // A start hides every earlier outcome. Its own is the verdict of the answer after it has crossed, and
+  // after an accepting answer the DONE of the test it began. An answer or a DONE that arrives while a
+  // later start waits to cross belongs to an earlier start. The verdict and the result have no reset on
+  // the dmap side and stand still from the answer or DONE on, so they are taken once, then kept here.
+  // RUNNING, DONE and the answer can change on one clk_dmap edge and still be taken here on different
+  // hclk edges. So DONE is taken from settled levels (DONE high, RUNNING low) and not while an answer
+  // is due, and RUNNING decides nothing.
+  // hresetn clears what is kept here but not the dmap side, whose test is then taken as the last start's,
+  // whether it ended before, during or after hresetn.
   dmap_sync u_running_sync (
     .clk   (hclk),
     .rst_n (hresetn),
@@ -185,7 +187,6 @@ module dmap_ahb_regs
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       running_seen <= 1'b0;
-      done_seen <= 1'b0;
       own_test <= 1'b1;
       done_shown <= 1'b0;
       refused_shown <= 1'b0;
@@ -194,7 +195,6 @@ module dmap_ahb_regs
       first_row_h <= '0;
     end else begin
       running_seen <= running_h;
-      done_seen <= done_h;
       if (!dmap_up || mbist_start) begin
         own_test <= 1'b0;
         done_shown <= 1'b0;
@@ -204,15 +204,13 @@ module dmap_ahb_regs
         first_row_h <= '0;
       end else if (!mbist_waiting) begin
         if (mbist_answer) begin
+          own_test <= !mbist_refused;
           refused_shown <= mbist_refused;
-        end
-        if ((running_h && !running_seen) || (mbist_answer && mbist_refused)) begin
-          own_test <= !(mbist_answer && mbist_refused);
           done_shown <= 1'b0;
           mask_h <= '0;
           first_array_h <= '0;
           first_row_h <= '0;
-        end else if (done_h && !done_seen && own_test) begin
+        end else if (done_h && !running_h && own_test && !done_shown && !mbist_due) begin
           done_shown <= 1'b1;
           mask_h <= mbist_mask;
           first_array_h <= mbist_first_array;

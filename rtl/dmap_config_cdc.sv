@@ -9,6 +9,7 @@ module dmap_config_cdc (
   input  logic [4:0] mbist_command_h,
   output logic       mbist_waiting_h,   // a start has not crossed yet
   output logic       mbist_answer_h,    // a crossed start has been taken or refused
+  output logic       mbist_due_h,       // a crossed start's answer is not over
   input  logic       clk,
   input  logic       rst_n,
   output logic [8:0] cfg_word,
@@ -202,6 +203,7 @@ module dmap_config_cdc (
   end
 
   assign mbist_waiting_h = start_pending;
+  assign mbist_due_h = start_due;
 
   dmap_sync u_valid_sync (
     .clk   (hclk),

@@ -91,6 +91,7 @@ module viseu_dmap
   logic                mbist_decided;
   logic                mbist_waiting_h;
   logic                mbist_answer_h;
+  logic                mbist_due_h;
   logic                mbist_running;
   logic                mbist_done;
   logic                mbist_refused;
@@ -123,6 +124,7 @@ module viseu_dmap
     .mbist_command     (mbist_command_h),
     .mbist_waiting     (mbist_waiting_h),
     .mbist_answer      (mbist_answer_h),
+    .mbist_due         (mbist_due_h),
     .mbist_running     (mbist_running),
     .mbist_done        (mbist_done),
     .mbist_refused     (mbist_refused),
@@ -141,6 +143,7 @@ module viseu_dmap
     .mbist_command_h (mbist_command_h),
     .mbist_waiting_h (mbist_waiting_h),
     .mbist_answer_h  (mbist_answer_h),
+    .mbist_due_h     (mbist_due_h),
     .clk           (clk_dmap),
     .rst_n         (rst_n),
     .cfg_word      (cfg_word),

@@ -69,12 +69,12 @@ reason = "held words, stable from load to capture and captured on a synchronized
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.refused"]
-reason = "self-test verdict, written with the answer flag at the decision, without reset, and taken on the synchronized answer, where a refusal also clears the kept result; no start crosses until that answer's handshake has ended"
+reason = "self-test verdict, written with the answer flag at the decision, without reset, and taken on the synchronized answer; no start crosses until that answer's handshake has ended"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.mask", "u_mbist.first_array", "u_mbist.first_row"]
-reason = "self-test result, without reset, which changes only while a test runs with DONE low and is taken once, on the rise of the synchronized DONE"
+reason = "self-test result, without reset, which changes only while a test runs with DONE low and is taken once, when the synchronized DONE is high and RUNNING low"
 
 # SCAN
 [[inserted]]

@@ -218,9 +218,12 @@ DONE rises and RUNNING falls                                    A + 40,964
 
 The test takes 40,964 cycles of clk_dmap from RUNNING to DONE: 0.2926 ms at
 140 MHz and 0.3562 ms at 115 MHz. RUNNING, DONE with its result fields, and
-REFUSED change in MBIST_STATUS in the third hclk edge after the edge of
-clk_dmap at which they change, so RUNNING falls and DONE rises in the same
-hclk cycle.
+REFUSED change in MBIST_STATUS on the third hclk edge after the edge of
+clk_dmap at which they change, or on the fourth if the change reaches its
+synchronizer after the next hclk edge. RUNNING and DONE have a synchronizer
+each, and DONE is shown only once both show the end, so RUNNING falls on the
+edge where DONE rises or before it, and never reads together with DONE of
+the same test.
 
 Status. MBIST_STATUS gives the outcome of the last start. A write with START
 and the key clears DONE, REFUSED, FAIL, FAIL_MASK, FIRST_ARRAY and FIRST_ROW
@@ -276,11 +279,16 @@ Where the test meets other requests:
   An outcome shown before ``hresetn`` is therefore shown again, except
   REFUSED, which is not. With no test since the last dmap reset, MBIST_STATUS
   stays zero.
-- A start that has not crossed when ``hresetn`` falls may be lost, may be
-  refused without REFUSED being shown, or may run; a test that runs shows
-  RUNNING and, once it ends, DONE with its result. A refusal is shown only if
-  its answer reaches the register side after the release, and it then hides
-  the DONE of the test taken over at the release.
+- A start that has not crossed when ``hresetn`` falls is lost if it still
+  waits for the handshake, and crosses and is answered if the handshake has
+  taken it. An answer that reaches the register side after the release
+  decides as it would without ``hresetn``: a refusal shows REFUSED and hides
+  the DONE of the test taken over at the release, and an acceptance shows
+  RUNNING and then the new test's own DONE. No DONE is shown until that
+  answer's handshake has ended, so the DONE of the test before the start is
+  never shown, whichever hclk edge each synchronizer takes the start on. An
+  answer that arrives while ``hresetn`` is low is not shown, and the test
+  that runs or has run is taken over as above.
 
 Use. At start-up the chip's software writes MBIST_CTRL = 0x0000_A501 (or
 0x0000_A541 with IRQ_EN) after the configuration has crossed (STATUS ACTIVE)

@@ -43,10 +43,11 @@ self-test ``answer``           clk_dmap     hclk     two flops, ``u_answer_sync`
 self-test ``taken``            hclk         clk_dmap two flops, ``u_taken_sync``
 self-test ``running``          clk_dmap     hclk     two flops, ``u_running_sync``
 self-test ``done``             clk_dmap     hclk     two flops, ``u_done_sync``
-self-test ``refused``          clk_dmap     hclk     held data into ``refused_shown``, ``own_test``, ``done_shown`` and the
-                                                     result copy, enabled by ``u_answer_sync``
+self-test ``refused``          clk_dmap     hclk     held data into ``refused_shown`` and ``own_test``, enabled by
+                                                     ``u_answer_sync``
 self-test result               clk_dmap     hclk     held data (``mask``, ``first_array``, ``first_row``) into the
-                                                     register slave's copy, enabled by the rise of ``u_done_sync``
+                                                     register slave's copy, enabled by ``u_done_sync`` high with
+                                                     ``u_running_sync`` low
 ============================== ============ ======== ============================================================================
 
 ``hresetn`` is not synchronized. AHB releases it on an hclk edge and it is
@@ -77,6 +78,12 @@ previous word.
 
 ``cfg_current_h`` (STATUS.ACTIVE) is high when nothing is pending, no
 configuration handshake is open and the synchronized ``cfg_valid`` is high.
+The first capture after a dmap reset drops ``request`` and raises
+``cfg_valid`` on one clk_dmap edge. ACTIVE needs both, so it stays low
+whichever of the two synchronizers takes its change first, and it is read,
+not kept. The self-test's outcome is the other place where the hclk side acts
+on levels that change on one clk_dmap edge ("Self-test answer" and
+"Self-test result" below).
 
 ========================================================== ===================================== ===============
 Figure                                                     Cycles                                Measured
@@ -159,30 +166,43 @@ clk_dmap edges later, and that decision raises ``answer``. ``answer`` and
 ``taken`` form a four-phase handshake of their own, so a dmap reset clears
 ``answer`` without raising a false one. The verdict, ``refused``, is written
 on the decision's edge and has no reset. The register slave takes it on the
-edge where it first sees ``answer``, unless a later start waits to cross. A
-refusal taken there also clears the copy of the result and DONE, so the
-refused start's outcome is REFUSED alone. A
+edge where it first sees ``answer``, unless a later start waits to cross, and
+clears the copy of the result and DONE there. A refusal shows REFUSED and
+hides DONE until the next start, and an acceptance makes the test that it
+began the one whose DONE is shown. A
 start is loaded into ``hold`` only when no earlier one is undecided
 (``start_due``) and the answer handshake is idle, so each answer belongs to
 the last start that crossed, and ``refused`` stands still from the answer
 until the next start's decision. ``start_due`` has no reset from ``hresetn``,
 so that a start written after an AHB reset cannot overtake an answer under
 way, and it clears while the link is down, since a dmap reset drops the
-answer.
+answer. The register slave takes no DONE while ``start_due`` is set. A
+decision raises ``answer`` on the same clk_dmap edge on which RUNNING rises
+and DONE falls, or on which a refused start meets a test's end, and the
+synchronizers may take the two on different hclk edges. ``start_due`` stays
+set until several hclk cycles after the answer has been taken, so the levels
+have settled by then, and the DONE of the test before an accepted start, or
+of a test that a refusal hides, is never shown.
 
 Self-test result. ``mask``, ``first_array`` and ``first_row`` change only on
 the self-test's gated clock while a test runs, and DONE is low then: they
 clear 512 cycles after the test is accepted and take failures only from the
 first compare on, and DONE rises on the edge of the last update. They have no
-reset, so a dmap reset never changes them. The register slave copies them
-once, on the edge where it first sees the synchronized DONE high, if the test
-belongs to the last start, and shows DONE from that edge on, so the copy is
-complete whenever DONE reads one. A dmap reset clears the copy and DONE on the
+reset, so a dmap reset never changes them. RUNNING falls and DONE rises on
+one clk_dmap edge, but each reaches its own synchronizer, which may take it
+one hclk edge later than the other. The register slave therefore decides
+from settled levels: it copies the result once, on the first edge where the
+synchronized DONE is high and RUNNING low, if the test belongs to the last
+start and no answer is due, and shows DONE from that edge on, so the copy is
+complete whenever DONE reads one. RUNNING itself is only shown, and no
+decision is taken on it. A dmap reset clears the copy and DONE on the
 same edge. ``hresetn`` clears the copy and the DONE and RUNNING
 synchronizers, and from its release the register slave takes the dmap side's
-test as the last start's (``own_test`` resets high): the refilled synchronizer
-shows DONE with a fresh copy of the result if that test has ended, whenever it
-ended, or RUNNING and later DONE if it still runs.
+test as the last start's (``own_test`` resets high): the refilled
+synchronizers show DONE with a fresh copy of the result if that test has
+ended, whenever it ended, or RUNNING and later DONE if it still runs. Because
+the decision waits for both levels, a test that ends while the two
+synchronizers refill shows DONE whichever edge each takes the end on.
 
 The held paths and every synchronizer input are bounded to 7 ns with
 ``set_max_delay``, under one period of the faster clk_dmap and well inside
@@ -236,8 +256,8 @@ Constraints
   in the table. The two ``u_down_sync`` inputs pass through an inverter.
 - ``set_max_delay 7`` for each held path: ``u_config_cdc.hold`` to
   ``cfg_word``, ``mbist_start`` and ``mbist_command``, ``u_status_cdc.hold``
-  to ``status_h``, ``u_mbist.refused`` to ``refused_shown``, ``own_test``,
-  ``done_shown`` and the result copy, and the result registers to their copy.
+  to ``status_h``, ``u_mbist.refused`` to ``refused_shown`` and ``own_test``,
+  and the result registers to their copy.
 - The crossing check lists the two-flop synchronizers as synchronizers, the
   held paths as qualified data, and ``dmap_rst_n`` as a reset.
 - No scan chain may end on a ``first_stage`` flop.

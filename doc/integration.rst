@@ -3,14 +3,34 @@ Viseu-DMAP integration notes
 
 Viseu-DMAP is delivered as one flat hard macro, ``viseu_dmap``, of 2,324.64 x
 1,425.06 um. Its ports and registers are specified in the interface notes.
-Release 2.4 is one layout in two speed grades, clk_dmap at 140 MHz (7.142 ns)
+Release 2.5 is one layout in two speed grades, clk_dmap at 140 MHz (7.142 ns)
 and at 115 MHz (8.695 ns). ``make handoff`` writes every view from the routed
 database and reads each one back as the chip will read it.
+
+Replacing release 2.4
+---------------------
+
+Release 2.5 has release 2.4's outline, pins, supply straps, clocks, port
+budgets, clock gates, datapath and registers, and repairs two cases of
+MBIST_STATUS after ``hresetn``. A test that ends while the RUNNING and DONE
+synchronizers refill now shows DONE whichever hclk edge each of them takes
+the end on, where release 2.4 could read zero for good. A start that has
+crossed when ``hresetn`` falls now shows RUNNING and its own DONE, or
+REFUSED, and never the DONE of the test before it. A chip that takes it in
+place of release 2.4 must change the following:
+
+- Software. Nothing. DONE is shown no earlier than before, and in the
+  repaired cases at most one hclk cycle after RUNNING falls (interface
+  notes, "Memory self-test").
+- Timing views. The views are new and must be read again; the figures below
+  are release 2.5's.
+- Power, test and pins. Nothing changes beyond the figures below.
 
 Replacing release 2.3
 ---------------------
 
-Release 2.4 has release 2.3's outline, pins, supply straps, clocks, port
+A chip that takes release 2.5 in place of release 2.3 makes the changes of
+"Replacing release 2.4" and these. Release 2.4 has release 2.3's outline, pins, supply straps, clocks, port
 budgets, clock gates, datapath and registers, and repairs what MBIST_STATUS
 shows after ``hresetn``. A chip that takes it in place of release 2.3 must
 change the following:
@@ -22,15 +42,12 @@ change the following:
   notes, "Memory self-test"). Software that polled until DONE or REFUSED, or
   waited for ``irq``, across an AHB reset no longer waits forever, and needs
   no change.
-- Timing views. The views are new and must be read again; the figures below
-  are release 2.4's.
-- Power, test and pins. Nothing changes beyond the figures below.
 
 Replacing release 2.2
 ---------------------
 
-A chip that takes release 2.4 in place of release 2.2 makes the changes of
-"Replacing release 2.3" and these. Release 2.3 has release 2.2's outline, pins, supply straps, clocks, port
+A chip that takes release 2.5 in place of release 2.2 makes the changes of
+"Replacing release 2.4", "Replacing release 2.3" and these. Release 2.3 has release 2.2's outline, pins, supply straps, clocks, port
 budgets, clock gates and datapath, and repairs the memory self-test's start
 and status. A chip that takes it in place of release 2.2 must change the
 following:
@@ -437,7 +454,8 @@ MBIST_STATUS shows the test RUNNING and then DONE with its result, or DONE at
 once if it has ended. A start written in the last few hclk cycles before
 ``hresetn`` may be lost or refused unseen, and MBIST_STATUS then shows the
 dmap domain's earlier test, if any, so software that wrote one then starts
-again from step 2.
+again from step 2. A start that had already crossed is answered as usual,
+and MBIST_STATUS shows no DONE until its answer is known.
 
 During the test ``cell_ready``, ``prior_ready`` and ``llr_valid`` are low, so
 the deinterleaver and the decoder only wait. Afterwards the arrays hold the

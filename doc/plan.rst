@@ -316,7 +316,9 @@ result fields read zero. ``hresetn`` leaves a test running and clears
 MBIST_STATUS; from its release the register side takes the dmap side's last
 test as the last start's, and shows it RUNNING, or DONE with its result
 whether it ended before, during or after ``hresetn``, once the synchronizers
-have refilled. After a test the arrays hold the last background's
+have refilled. DONE is taken only once both synchronizers show the end, and
+not while the answer to a start that has crossed is on its way, so a start
+that crosses around the release shows its own outcome. After a test the arrays hold the last background's
 D0; no block reads a word before it has written it in that block (the ring is
 written before it is read, the first pass reads no priors, and the word after a
 pass's last point is masked), so a block after a test is exact.

@@ -158,6 +158,29 @@ $(SIM_DIR)/mbist.pass: $(SIM_DIR)/inputs.sha $(MBIST_MONITOR)
 	grep -E '^(SRAM monitor|result probe)' $(SIM_DIR)/mbist.log
 	touch $@
 
+# REGISTER SLAVE AND SELF-TEST OUTCOME
+# The register slave with the configuration crossing and a model of the self-test's result ports, at
+# both grades' clk_dmap periods. A run passes when its log ends with BENCH PASS and holds no BENCH FAIL.
+REGS_RTL := rtl/dmap_pkg.sv rtl/dmap_sync.sv rtl/dmap_ahb_regs.sv rtl/dmap_config_cdc.sv
+REGS_BENCH := tb/dmap_regs_tb.sv
+REGS_PERIODS := 7.142 8.695
+
+$(SIM_DIR)/regs.pass: $(REGS_RTL) $(REGS_BENCH) tools/tools.mk
+	mkdir -p $(SIM_DIR)
+	rm -f $@
+	failed=0; \
+	for period in $(REGS_PERIODS); do \
+	  log=$(SIM_DIR)/regs_$$period.log; \
+	  poppy sim $(REGS_RTL) $(REGS_BENCH) --top dmap_regs_tb --threads $(TOOL_THREADS) --seed $(SIM_SEED) \
+	    +period_ns=$$period > $$log 2>&1 \
+	    && tail -n 1 $$log | grep -qx 'BENCH PASS' \
+	    && ! grep -q 'BENCH FAIL' $$log \
+	    && echo "pass regs $$period" || { tail -n 20 $$log; echo "FAIL regs $$period: $$log"; failed=1; }; \
+	  grep -E '^case [1-5], [^:]*: [0-9]+ runs' $$log || true; \
+	done; \
+	test $$failed = 0
+	touch $@
+
 # LOAD DUTY
 # The workload and rate runs with the duty probe beside the bench, outside the sign-off's runs. The
 # probe counts, in each block's window, the cycles in which each register group with a load enable

@@ -40,7 +40,7 @@ include flow/paths.mk
 
 LAYOUT_PLACED_DEF ?= build/layout/placed.def
 
-.PHONY: help synth equiv equiv-placed equiv-final sim duty-table model cases early early-synth signoff signoff-front signoff-front-115 ci clean
+.PHONY: help synth equiv equiv-placed equiv-final sim sim-mbist sim-regs duty-table model cases early early-synth signoff signoff-front signoff-front-115 ci clean
 
 help:
 	@echo "targets: synth equiv equiv-placed equiv-final sim model cases $(LAYOUT_TARGETS) early early-synth signoff ci clean"
@@ -70,6 +70,10 @@ sim: build/sim/sim.pass
 
 # The self-test's defect run with its SRAM pin monitor, outside the sign-off's runs
 sim-mbist: build/sim/mbist.pass
+
+# The register slave and the configuration crossing alone, with the self-test's RUNNING and DONE on
+# paths of their own delay, outside the sign-off's runs
+sim-regs: build/sim/regs.pass
 
 # LOAD DUTY
 # The table of the register groups' load duty in the sustained, 16-QAM and QPSK windows, from which
@@ -132,7 +136,7 @@ timing-compare: layout-timing
 	  --signoff build/signoff/$(TOP)_140/report.json | tee build/signoff/timing_compare.rst
 
 # CI
-ci: model sim-mbist signoff-front signoff-front-115 synth equiv early-synth $(CI_LAYOUT_TARGETS) equiv-placed
+ci: model sim-mbist sim-regs signoff-front signoff-front-115 synth equiv early-synth $(CI_LAYOUT_TARGETS) equiv-placed
 
 clean:
 	rm -rf build/synth build/sim

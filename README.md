@@ -265,6 +265,7 @@ flow's platform files under `$FLOW_HOME`.
 | `make ci` | the test command: model self-checks, the self-test's monitor run, the sign-off's lock, design, bench, coverage and mutant checks at 140 MHz and its design and bench checks at 115 MHz, synthesis, equivalence, the constraint checks on the netlist, the layout through global placement with its floorplan and chip-grid checks, and equivalence of the placed netlist |
 | `make sim` | every testbench run in the simulator, at 140 MHz |
 | `make sim-mbist` | the self-test's defect run with the SRAM pin monitor and the result probe, outside the sign-off's runs |
+| `make sim-regs` | the register slave and the configuration crossing alone, with the self-test's RUNNING and DONE on paths of different delay, at both grades' periods, outside the sign-off's runs |
 | `make synth` | synthesis into `build/synth/` |
 | `make layout-place` | floorplan, scan, power grid, placement and repair into `build/layout/` |
 | `make layout-final layout-gds layout-fill` | clock tree, routing, filler cells, the final DEF, the routed GDS and the GDS with the block's fill (`doc/plan.rst`, "Fill") |

@@ -308,6 +308,7 @@ module dmap_tb;
   // cell_ready watch around a start
   bit mbist_armed = 1'b0;
   longint mbist_fall = -1;                         // first edge that samples cell_ready low
+  realtime mbist_fall_time = -1.0;                 // its time
   longint mbist_rise = -1;                         // first edge after it that samples cell_ready high
   int mbist_busy_outputs = 0;
   int mbist_offered = 0;                           // cycles of the test with cell_valid high
@@ -1622,7 +1623,11 @@ module dmap_tb;
     mbist_hresetn_end(16'hA50B, 1, 3, 1'b1, "test ending one cycle after hresetn fell, after a refused start");
     mbist_hresetn_end(16'hA537, 8, 1, 1'b0, "test ending eight cycles after hresetn fell");
     hresetn_after_outcome(mbist_rest, 1, "result read before a second hresetn");
-    require_mbist(4, 1, 1);
+
+    // starts in flight when hresetn falls
+    mbist_start_in_hresetn(16'hA513, "start taken before hresetn and accepted after the release");
+    mbist_refused_in_hresetn(16'hA52F, "start taken before hresetn and refused after the release");
+    require_mbist(6, 1, 2);
   endtask
 
   // Blocks 0 and 1 run three passes. CONFIG for block 2, with one pass, is
@@ -2135,6 +2140,7 @@ module dmap_tb;
     if (mbist_armed && dmap_rst_n) begin
       if (mbist_fall < 0 && cell_ready === 1'b0) begin
         mbist_fall = cycle;
+        mbist_fall_time = $realtime;
       end else if (mbist_fall >= 0 && mbist_rise < 0) begin
         if (cell_ready === 1'b1) begin
           mbist_rise = cycle;
@@ -2149,6 +2155,7 @@ module dmap_tb;
 
   task automatic arm_watch();
     mbist_fall = -1;
+    mbist_fall_time = -1.0;
     mbist_rise = -1;
     mbist_busy_outputs = 0;
     mbist_offered = 0;
@@ -2831,6 +2838,280 @@ module dmap_tb;
       repeat (100) @(posedge hclk);
       expect_mbist(mbist_rest, {what, ", read again later"});
     end
+  endtask
+
+  // START IN FLIGHT ACROSS HRESETN
+  localparam real HRESETN_LATE_RELEASE = 6.0;      // ns after an hclk edge, inside the 8 ns AHB input delay
+  localparam int LOAD_SEARCH = 20;                 // hclk edges searched for a start write with a clear crossing
+  localparam int MBIST_END_READS = 16;             // MBIST_STATUS reads in the hclk cycles across a test's end
+
+  // Edge of hclk at which the configuration crossing, idle and linked, loads a start whose write
+  // ends at the hclk edge written, and the clk_dmap edge A at which an idle block accepts it. The
+  // dmap side raises its request at the third clk_dmap edge after the write, hold loads at the
+  // third hclk edge after the request, and the start arrives at the third clk_dmap edge after the
+  // load (S), so A is the fifth. clear is 0 where a step begins within the margin of an edge of
+  // the clock that samples it.
+  function automatic realtime predict_load(realtime written, output realtime accepted, output bit clear);
+    real count;
+    realtime request_time;
+    realtime loaded;
+    realtime first_sample;
+    count = $floor((written - clk_rise_time) / clk_period);
+    request_time = clk_rise_time + (count + 3.0) * clk_period;
+    loaded = hclk_edge_after(request_time, 3);
+    count = $floor((loaded - clk_rise_time) / clk_period);
+    first_sample = clk_rise_time + (count + 1.0) * clk_period;
+    accepted = first_sample + 4.0 * clk_period;
+    clear = written - (request_time - 3.0 * clk_period) >= CROSSING_MARGIN
+            && request_time - 2.0 * clk_period - written >= CROSSING_MARGIN
+            && !on_hclk_edge(request_time, CROSSING_MARGIN)
+            && first_sample - loaded >= CROSSING_MARGIN
+            && loaded - (first_sample - clk_period) >= CROSSING_MARGIN;
+    return loaded;
+  endfunction
+
+  // Writes a keyed start in a cycle whose crossing is clear of clk_dmap edges, and lets hresetn
+  // fall DRIVE after the hclk edge predicted to load the start into hold. hresetn is held over
+  // hold further edges of hclk and released after the last, with ops run from the release, which
+  // lies before the falling edge of hclk as ahb_body needs. With late set, and where the clock
+  // allows it, the write is placed so that A comes after the second hclk edge after the release.
+  task automatic start_across_hresetn(logic [31:0] control, int hold, bit late, ref ahb_op_t ops[$],
+                                      output realtime loaded, output realtime accepted);
+    ahb_op_t write[$];
+    realtime least;
+    bit clear;
+    int tries;
+    least = 0.0;
+    if (late && 5.0 * clk_period > real'(hold + 2) * HCLK_PERIOD + 2.0 * CROSSING_MARGIN)
+      least = real'(hold + 2) * HCLK_PERIOD + CROSSING_MARGIN;
+    ahb_lock.get(1);
+    tries = 0;
+    do begin
+      @(posedge hclk);
+      #DRIVE;
+      loaded = predict_load(hclk_rise_time + 2.0 * HCLK_PERIOD, accepted, clear);
+      clear = clear && accepted - loaded > least;
+      tries++;
+    end while (!clear && tries < LOAD_SEARCH);
+    if (!clear)
+      fail($sformatf("bench: no start write in %0d cycles with its crossing clear of clk_dmap edges%s", LOAD_SEARCH,
+                     least > 0.0 ? " and A late enough" : ""));
+    write.push_back(op_write(ADDR_MBIST_CTRL, control));
+    ahb_body(write);
+    mbist_ctrl_shadow = control & MBIST_CTRL_MASK;
+    if (loaded + DRIVE <= $realtime)
+      fail($sformatf("bench: start predicted to load at %0.3f ns, before its write ended", loaded));
+    else
+      #(loaded + DRIVE - $realtime);
+    hresetn = 1'b0;
+    #(real'(hold) * HCLK_PERIOD + HRESETN_LATE_RELEASE - DRIVE);
+    hresetn = 1'b1;
+    ahb_body(ops);
+    ahb_lock.put(1);
+  endtask
+
+  function automatic string list_reads(ahb_op_t ops[$]);
+    string text;
+    text = "";
+    foreach (ops[i])
+      text = {text, $sformatf(" %h", ops[i].rdata)};
+    return text;
+  endfunction
+
+  // A start that the crossing has taken into hold when hresetn falls, after a test whose DONE and
+  // result were read. The pulse ends before the next edge of hclk, because at 140 MHz the dmap side
+  // accepts the start within 36 ns of the load and the release must follow an hclk edge. The
+  // refilled DONE synchronizer then takes the earlier test's DONE at its first edge. MBIST_STATUS
+  // reads zero until the new test's RUNNING, never the earlier result, and ends with the new
+  // test's own result.
+  task automatic mbist_start_in_hresetn(logic [15:0] control, string what);
+    ahb_op_t ops[$];
+    logic [31:0] earlier;
+    logic [31:0] result;
+    logic [31:0] status;
+    logic [31:0] expected;
+    realtime loaded;
+    realtime predicted;
+    realtime first_edge;
+    realtime shown_early;
+    realtime shown_late;
+    bit fell;
+    bit rose;
+    bit paused;
+    int running_reads;
+    int wrong;
+    int low_cycles;
+    int edges;
+    earlier = mbist_rest;
+    result = mbist_injected(control);
+    if (earlier[1] !== 1'b1 || earlier === result)
+      fail($sformatf("bench: %s needs an earlier DONE with another result than %h, found %h", what, result, earlier));
+    paused = watch_pause;
+    watch_pause = 1'b1;
+    ahb_write(ADDR_CONFIG, 32'(1 << CFG_ENABLE));
+    wait_active();
+    expect_mbist(earlier, {what, ", earlier outcome before the start"});
+    @(posedge clk_dmap);
+    if (cell_ready !== 1'b1)
+      fail($sformatf("bench: %s needs cell_ready high before the start", what));
+    arm_watch();
+    repeat (MBIST_HRESETN_READS) ops.push_back(op_read(ADDR_MBIST_STATUS));
+    start_across_hresetn(32'(control), 0, 1'b1, ops, loaded, predicted);
+    wait_fall(fell, what);
+    if (!fell) begin
+      watch_pause = paused;
+      return;
+    end
+    note_accept(-1);
+
+    // The case holds only if the refill began before the acceptance. A lost start would show here
+    // as the fall of cell_ready with the reset CONFIG, and fails on RUNNING and the low time below.
+    first_edge = hclk_edge_after(hresetn_release_time, 1);
+    edges = int'($floor((mbist_fall_time - first_edge) / HCLK_PERIOD)) + 1;
+    $display("%s: load edge %0.3f ns, hresetn from %0.3f to %0.3f ns, first hclk edge %0.3f ns", what, loaded,
+             hresetn_fall_time, hresetn_release_time, first_edge);
+    $display("%s: accepted at %0.3f ns (predicted %0.3f ns), after hclk edge %0d from the release", what,
+             mbist_fall_time, predicted, edges);
+    $display("%s: MBIST_STATUS from the first hclk edge after the release:%s", what, list_reads(ops));
+    if (mbist_fall_time < first_edge + CROSSING_MARGIN)
+      fail($sformatf("bench: %s: accepted at %0.3f ns, not after the first hclk edge after the release at %0.3f ns",
+                     what, mbist_fall_time, first_edge));
+
+    // zero until RUNNING shows, on the third or fourth hclk edge after the acceptance
+    shown_early = hclk_edge_after(mbist_fall_time, MBIST_STATUS_EDGES);
+    if (on_hclk_edge(mbist_fall_time, 0.001))
+      shown_early = shown_early - HCLK_PERIOD;
+    shown_late = hclk_edge_after(mbist_fall_time, MBIST_STATUS_EDGES + 1);
+    running_reads = 0;
+    wrong = 0;
+    foreach (ops[i]) begin
+      status = ops[i].rdata;
+      check_mbist_word(status, what);
+      expected = ops[i].data_start < shown_late - 0.001 ? 32'h0 : 32'h1;
+      running_reads += int'(status === 32'h1);
+      if (status !== expected
+          && !(status === 32'h1 && ops[i].data_start > shown_early - 0.001)) begin
+        if (wrong == 0)
+          fail($sformatf("%s: MBIST_STATUS %h in the data phase from hclk edge %0d after hresetn rose, expected %h",
+                         what, status, int'($ceil((ops[i].data_start - hresetn_release_time) / HCLK_PERIOD)),
+                         expected));
+        wrong++;
+      end
+    end
+    if (running_reads == 0)
+      fail($sformatf("%s: RUNNING not read in %0d cycles from the release, so the start did not run", what,
+                     ops.size()));
+
+    // CONFIG again, so that cell_ready rises at the end
+    ahb_write(ADDR_CONFIG, 32'(1 << CFG_ENABLE));
+    wait_active();
+    if (mbist_rise >= 0)
+      fail($sformatf("bench: %s: the test ended before CONFIG was written again", what));
+    wait_rise(rose, what);
+    if (rose) begin
+      low_cycles = int'(mbist_rise - mbist_fall);
+      if (low_cycles != mbist_accept + mbist_run_cycles + mbist_ready_after - 1)
+        fail($sformatf("%s: cell_ready low for %0d cycles, expected %0d", what, low_cycles,
+                       mbist_accept + mbist_run_cycles + mbist_ready_after - 1));
+      finish_mbist(result, what);
+    end
+    watch_pause = paused;
+  endtask
+
+  // A test runs across hresetn, and a second start, taken into hold before hresetn falls, is
+  // refused after the release. hresetn is held over one hclk edge. REFUSED shows from the answer
+  // on and hides the running test's DONE, read in every cycle across its end.
+  task automatic mbist_refused_in_hresetn(logic [15:0] control, string what);
+    ahb_op_t ops[$];
+    logic [31:0] status;
+    logic [31:0] expected;
+    realtime loaded;
+    realtime predicted;
+    realtime refilled;
+    realtime shown_early;
+    realtime shown_late;
+    bit fell;
+    bit paused;
+    int refused_read;
+    int wrong;
+    paused = watch_pause;
+    watch_pause = 1'b1;
+    ahb_write(ADDR_CONFIG, 32'(1 << CFG_ENABLE));
+    wait_active();
+    @(posedge clk_dmap);
+    if (cell_ready !== 1'b1)
+      fail($sformatf("bench: %s needs cell_ready high before the start", what));
+    arm_watch();
+    write_mbist_ctrl(32'(control));
+    wait_fall(fell, what);
+    mbist_armed = 1'b0;
+    if (!fell) begin
+      watch_pause = paused;
+      return;
+    end
+    note_accept(-1);
+    mbist_end_time = -1.0;
+    fork
+      note_end_edge(mbist_accept_edge);
+    join_none
+    repeat (1000) @(posedge clk_dmap);
+
+    // RUNNING from the refill, and REFUSED from the answer on, which may come first
+    repeat (MBIST_HRESETN_READS) ops.push_back(op_read(ADDR_MBIST_STATUS));
+    start_across_hresetn(32'(control) ^ 32'h3E, 1, 1'b0, ops, loaded, predicted);
+    refilled = hclk_edge_after(hresetn_release_time, MBIST_STATUS_EDGES);
+    refused_read = -1;
+    wrong = 0;
+    foreach (ops[i]) begin
+      status = ops[i].rdata;
+      check_mbist_word(status, what);
+      if (refused_read < 0 && status[3] === 1'b1)
+        refused_read = i + 1;
+      expected = {28'h0, refused_read >= 0, 2'b00, ops[i].data_start > refilled - 0.001};
+      if (status !== expected) begin
+        if (wrong == 0)
+          fail($sformatf("%s: MBIST_STATUS %h in read %0d from the release, expected %h", what, status, i + 1,
+                         expected));
+        wrong++;
+      end
+    end
+    $display("%s: load edge %0.3f ns, refusal at %0.3f ns, hresetn from %0.3f to %0.3f ns, REFUSED from read %0d:%s",
+             what, loaded, predicted - clk_period, hresetn_fall_time, hresetn_release_time, refused_read,
+             list_reads(ops));
+    if (refused_read < 0)
+      fail($sformatf("%s: REFUSED not read in %0d cycles from the release", what, ops.size()));
+
+    // every cycle across the end of the running test, which leaves REFUSED alone
+    while (cycle < mbist_accept_edge + longint'(mbist_run_cycles) - longint'($ceil(4.0 * HCLK_PERIOD / clk_period)))
+      @(posedge clk_dmap);
+    ops.delete();
+    repeat (MBIST_END_READS) ops.push_back(op_read(ADDR_MBIST_STATUS));
+    ahb_run(ops);
+    wait (mbist_end_time >= 0.0);
+    shown_early = hclk_edge_after(mbist_end_time, MBIST_STATUS_EDGES);
+    if (on_hclk_edge(mbist_end_time, 0.001))
+      shown_early = shown_early - HCLK_PERIOD;
+    shown_late = hclk_edge_after(mbist_end_time, MBIST_STATUS_EDGES + 1);
+    if (ops[0].data_start > mbist_end_time || ops[ops.size()-1].data_start < shown_late)
+      fail($sformatf("bench: %s: reads from %0.3f to %0.3f ns miss the test's end at %0.3f ns", what,
+                     ops[0].data_start, ops[ops.size()-1].data_start, mbist_end_time));
+    wrong = 0;
+    foreach (ops[i]) begin
+      status = ops[i].rdata;
+      check_mbist_word(status, what);
+      expected = ops[i].data_start < shown_late - 0.001 ? 32'h9 : 32'h8;
+      if (status !== expected && !(status === 32'h8 && ops[i].data_start > shown_early - 0.001)) begin
+        if (wrong == 0)
+          fail($sformatf("%s: MBIST_STATUS %h in the data phase from hclk edge %0d from the test's end, expected %h",
+                         what, status, int'($ceil((ops[i].data_start - mbist_end_time) / HCLK_PERIOD)), expected));
+        wrong++;
+      end
+    end
+    $display("%s: test ended at %0.3f ns, MBIST_STATUS from %0.3f ns:%s", what, mbist_end_time, ops[0].data_start,
+             list_reads(ops));
+    finish_mbist(32'h8, what);
+    mbist_refusals++;
+    watch_pause = paused;
   endtask
 
   // A keyless all-ones write sets the fields and starts nothing, and irq

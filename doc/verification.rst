@@ -272,6 +272,18 @@ MBIST_STATUS, its cycle counts and the arrays' contents afterwards.
   before that run's ``hresetn``. No test has run since the power-up dmap
   reset, so MBIST_STATUS must read zero in every cycle after the release and
   after block 4 is enabled.
+- In the hresetn run, a test ends with one result and a start with other
+  injection fields (0x0000_A513) is written. ``hresetn`` falls 1 ns after the
+  hclk edge that loads the start into the configuration hold register and is
+  released within that cycle, so the dmap side accepts the start after the
+  first hclk edge after the release while the refilled DONE synchronizer
+  still holds the earlier DONE. The edges are predicted from the clock
+  phases, and the run fails if the acceptance is not after that edge. Every
+  read from the release must be zero or RUNNING, never the earlier result,
+  and the new test must end with its own (0x004106).
+- In the hresetn run, a start written during a test (0x0000_A52F) crosses
+  before ``hresetn`` and is refused after the release. REFUSED must be read
+  and must stay, with no DONE, through the running test's end and after it.
 - While a test runs ``prior_ready`` and ``llr_valid`` stay low, and a first
   cell offered then is taken exactly when ``cell_ready`` rises and demapped
   bit-exactly. Every block after a test is bit-exact.
@@ -286,6 +298,35 @@ whose three runs the model predicts. A probe into ``dmap_mbist`` checks that
 the result registers never change while DONE is set, and when RUNNING rises.
 In the defect run it checked 30,720 operations on each array with no error,
 and 46,434 edges with DONE set.
+
+The top level takes RUNNING and DONE on one clk_dmap edge through paths of
+equal delay, so the register slave's decision from the two synchronizers is
+tested in a bench of its own, ``tb/dmap_regs_tb.sv``, which ``make
+sim-regs`` runs at 7.142 and 8.695 ns (CI runs it). It drives the register
+slave and the configuration crossing over AHB, with a model of the
+self-test's result ports whose RUNNING and DONE wires each have a transport
+delay, in 14 pairs from 0 to 7 ns. The model places its clk_dmap edge 1.5 ns
+before a chosen hclk edge after a release of ``hresetn``, and the bench
+compares every MBIST_STATUS read from the release with the value that the
+arrival times give (a first stage takes a level on the first hclk edge after
+it arrives, and DONE waits for both):
+
+- a test with injection that ends near the first or second hclk edge after
+  the release (0x000016 due);
+- a start accepted near the first to third edge, after an earlier test's
+  DONE, which must never show again;
+- a refusal on the test's last edge, or one to two edges later, which must
+  show REFUSED alone;
+- a refusal after the release while a test runs, and the test's end later;
+- tests that ended long before the reset or end long after the release.
+
+It checks 4,468 reads in 169 runs at each period. On release 2.4's register
+slave and crossing it fails with 123 wrong reads at each period: zero for
+good where DONE is due, the earlier test's DONE after an accepted start, a
+hidden test's DONE before REFUSED, and RUNNING read with DONE at an ordinary
+test end when RUNNING's path is 2 ns or more slower than DONE's. Dropping
+the due or the RUNNING term from the DONE condition, or resetting
+``own_test`` low, each fails it.
 
 Deliberate faults were seen to fail. Among about thirty one-line changes of
 the RTL and edited case files, the port checks caught a wrong cycle count, a
@@ -356,6 +397,16 @@ Not checked
 - Scan is held off. The scan shift simulation covers it.
 - ``irq`` raised by REFUSED with IRQ_EN set: the bench reads REFUSED in
   MBIST_STATUS, but checks ``irq`` only with DONE.
+- In the register slave's bench the answer flag reaches its synchronizer
+  with no delay, the verdict and result paths are always at their 7 ns bound,
+  and no first stage goes metastable (arrivals within 0.05 ns of an hclk edge
+  are excluded), so the later of the two edges that the interface notes allow
+  for a late change is never taken. An answer that arrives while ``hresetn``
+  is low, a dmap reset and ``irq`` are not exercised there.
+- The top-level start across ``hresetn`` meets one synchronizer alignment in
+  each grade: the acceptance falls after the first hclk edge after the
+  release at 7.142 ns and after the second at 8.695 ns. The refusal case there
+  also passes on release 2.4's RTL.
 
 Changes that no port shows
 --------------------------

@@ -156,13 +156,13 @@ than its slow one. It then times a chip top that holds the block once, through
 the LEF and the models, with the port budgets below as the outside delays and
 the outside registers clocked at the model's longest clock tree path. Every
 port group meets setup and hold in every mode at both corners. In release
-2.3's read-back (r88) the least setup slack is +0.724 ns through the models
-and +0.812 ns on the netlist with its SPEF (func at 140 MHz at slow, on
-``llr_ready``), and the least hold slack +0.075 ns through the models (at
-fast, on the LLR outputs) and +0.061 ns on the netlist (at fast, on the prior
+2.5's read-back (r103) the least setup slack is +0.639 ns through the models
+and +0.688 ns on the netlist with its SPEF (func at 140 MHz at slow, on
+``llr_ready``), and the least hold slack +0.087 ns through the models (at
+fast, on the LLR outputs) and +0.057 ns on the netlist (at fast, on the prior
 write inputs). The models' clock tree paths, which the chip's tree must allow
-for, are 1.117 to 2.167 ns on clk_dmap and 0.324 to 0.340 ns on hclk at slow,
-and 0.455 to 0.925 ns and 0.146 to 0.166 ns at fast.
+for, are 0.831 to 1.880 ns on clk_dmap and 0.270 to 0.281 ns on hclk at slow,
+and 0.366 to 0.809 ns and 0.136 to 0.144 ns at fast.
 
 Placement and pins
 ------------------
@@ -221,8 +221,8 @@ Supplies
   (signoff/chip_grid.toml lists them in block coordinates).
 - Static IR drop is limited to 3% of the supply on each rail, shared between
   block and chip. The block keeps 1% (12 mV) from the landing points down and
-  measures 0.082% (0.98 mV, on VSS) at the 140 MHz sign-off's power of
-  32.2 mW (r87), and 0.067% at 115 MHz. The chip has
+  measures 0.051% (0.61 mV, on VSS) at the 140 MHz sign-off's power of
+  31.3 mW (r102), and 0.042% at 115 MHz. The chip has
   2% (24 mV) from its bumps or pads down to the landing points, TopVia2 arrays
   included. Each landing point carries about 0.2 mA.
 - Nothing of the block is drawn on TopMetal2. The chip may route its grid and
@@ -268,33 +268,33 @@ without derates (``insertion_slow.rpt`` and ``insertion_fast.rpt``).
 ========= ========= ===== ======================= =======================
 Clock     Sinks     Count Slow min / mean / max   Fast min / mean / max
 ========= ========= ===== ======================= =======================
-clk_dmap  registers 5,294 1.849 / 1.959 / 2.124   0.804 / 0.876 / 0.990
-clk_dmap  SRAMs     8     1.042 / 1.101 / 1.176   0.465 / 0.490 / 0.524
-hclk      registers 168   0.419 / 0.436 / 0.441   0.191 / 0.209 / 0.217
+clk_dmap  registers 5,294 1.669 / 1.767 / 1.885   0.712 / 0.778 / 0.874
+clk_dmap  SRAMs     8     0.876 / 0.901 / 0.929   0.402 / 0.412 / 0.424
+hclk      registers 167   0.406 / 0.411 / 0.416   0.189 / 0.192 / 0.196
 ========= ========= ===== ======================= =======================
 
 All figures are in ns. The timing models carry clock tree paths of their own
 (see "Hand-off views"), which the chip's timing reads. This table is for
-building the chip's clock tree (release 2.3, r88). Against release 2.1, the
-registers' mean on clk_dmap is 0.381 ns later at slow and 0.131 ns later at
-fast, because each gated group hangs under a gate inside its unit's tree, and
-hclk's is 0.034 ns later at slow and 0.024 ns at fast, so the chip must
-balance its tree again. Against release 2.2 the registers' mean on clk_dmap is
-0.064 ns earlier at slow and 0.016 ns at fast, and the SRAMs' 0.060 ns earlier
-at slow.
+building the chip's clock tree (release 2.5, r101). Against release 2.3's
+figures in these notes (r88), the registers' mean on clk_dmap is 0.192 ns
+earlier at slow and 0.098 ns earlier at fast, the SRAMs' 0.200 and 0.078 ns
+earlier, and hclk's 0.025 and 0.017 ns earlier, so a chip that balanced its
+tree to release 2.3 or 2.4 must balance it again. Against release 2.1 the
+registers' mean on clk_dmap is 0.189 ns later at slow and 0.033 ns later at
+fast, because each gated group hangs under a gate inside its unit's tree.
 
 .. include:: tables/power_140.rst
 
 .. include:: tables/power_115.rst
 
-The tables are release 2.4's (r96); the figures in the rest of this
-paragraph are release 2.3's (r88), which r96 does not exceed: QPSK block at
-fast 44.32 mW at 140 MHz and 36.47 mW at 115 MHz, sustained standard cells at
-typical 24.93 mW, idle 2.27 mW (9.1%). Integration should budget 49 mW for the
+The tables are release 2.5's (r103): QPSK block at fast 44.00 mW at
+140 MHz and 36.20 mW at 115 MHz, sustained standard cells at typical
+24.64 mW, idle 2.32 mW (9.4%). The figures that follow in this paragraph
+name the release they were measured on. Integration should budget 49 mW for the
 block at 140 MHz, 37.1 mA from VDD at 1.32 V, and 40.5 mW at 115 MHz, as for
 release 2.1, and hold that budget against the highest window at fast, which
-is the QPSK block of the rate run: 45.36 mW at 140 MHz and 37.33 mW at
-115 MHz. The sustained window draws 33.61 and 27.69 mW at fast. Release 2.1,
+is the QPSK block of the rate run. The sustained window draws 32.43 and
+26.71 mW at fast. Release 2.1,
 measured again in the same windows by the same script (r62), drew 43.55 mW
 sustained and 52.66 mW in the QPSK block at fast at 140 MHz, over the budget
 that its notes held against the sustained window alone. Release 2.2's
@@ -303,9 +303,9 @@ register clock gates take the sustained standard-cell power at typical from
 pins (12.64 to 7.46 mW) and the clock nets (6.97 to 4.36 mW). Wire capacitance 12% above
 the nominal extraction adds about 1.5% (as release 1.2's analysis found), and
 leakage at 125 C 0.05 mW. The slow and typical corners draw less power and
-less current. The idle window takes 10.5% of the sustained standard-cell
-power at typical at 140 MHz (2.68 of 25.56 mW, the SRAMs left out of both),
-against the limit of 15%. Both windows come from the same gate-level run,
+less current. The idle window takes 9.4% of the sustained standard-cell
+power at typical at 140 MHz in release 2.5 (2.32 of 24.64 mW, the SRAMs left
+out of both), against the limit of 15%. Both windows come from the same gate-level run,
 extraction and analysis.
 
 Memory self-test
@@ -327,17 +327,17 @@ inverse of ``A_WEN``.
 Grade       Measured at   With the view's  With the datasheet's Budget
             fast (mW)     SRAM figure (mW) SRAM figure (mW)     (mW)
 =========== ============= ================ ==================== ======
-140 MHz     37.83         42.82            46.31                49
-115 MHz     31.15         35.26            38.13                40.5
+140 MHz     37.10         42.09            45.58                49
+115 MHz     30.54         34.66            37.52                40.5
 =========== ============= ================ ==================== ======
 
-In release 2.3 the test draws more than the sustained load (33.61 mW at
-fast and 140 MHz), whose fall under the gates is larger than the test's,
-most of whose power is the two active SRAM arrays (17.4 of 30.3 mW at
+In release 2.5 (r103) the test draws more than the sustained load (32.43 mW
+at fast and 140 MHz), whose fall under the gates is larger than the test's,
+most of whose power is the two active SRAM arrays (17.4 of 29.8 mW at
 typical), and less than the QPSK block.
 It stays within the budget with either estimate, for 0.3 ms at a time. Its
-static IR drop at fast and 140 MHz is 0.161% on VDD and 0.146% on VSS,
-within the block's 1% (r88).
+static IR drop at fast and 140 MHz is 0.157% on VDD and 0.168% on VSS,
+within the block's 1%.
 
 The sign-off's power check reads more than this table, 37.03 mW at typical on
 release 1.1's layout (r22). Release 1.0 quoted three figures: 36.75 mW from
@@ -386,11 +386,11 @@ whole block. The kit's density rules run on this GDS in a sign-off
 configuration of their own, beside the block's sign-off, whose verdict leaves
 out the chip's TopMetal2 rule. With fill the layers have these densities over the die and over the 800 um windows of
 the window rules, in steps of 400 um, as the fill stage reports them for
-release 2.3 (r88):
+release 2.5 (r101):
 
 .. include:: tables/density.rst
 
-- Activ passes its global rule (AFil.g, 35%) by 0.70 points. Its fill
+- Activ passes its global rule (AFil.g, 35%) by 0.66 points. Its fill
   can go only where no cell stands, which is the lanes between the core and
   the die edge and the SRAM halos and channels. A chip-level Activ fill
   cannot add to it over the block.

@@ -376,6 +376,14 @@ its exact edge when a start crossed. The release placement described under
 "Changes that no port shows" now times that case as well, and catches it in
 both grades.
 
+Release 2.5 adds the two hresetn checks above and the register slave's
+bench. Its sign-off measured 34.1 s at 140 MHz and 38.8 s at 115 MHz for the
+twelve runs, with the hand-off's simulations running beside it (r102), close
+to the 40 s that the sign-off's repeated runs allow for. The mutants check
+catches 28 of 30 and 20 of 20 in control in both grades, proves three
+mutants equal to the RTL and sets one aside (r102). The two survivors are
+release 2.1's own.
+
 Where the interface notes are silent
 ------------------------------------
 

@@ -217,6 +217,22 @@ r95   a43c30f    make signoff,       +0.407    0       +0.057   5 edges         
                  both grades                                                              for both grades; own checks
 r96   a43c30f    make handoff        n/a       n/a     n/a      n/a                 n/a   views read back; power and
                                                                                           fill timing of both grades
+r97   611b1cc    finish, flow        +0.345    0       +0.052   n/a                 0     release 2.4 rebuilt from empty
+                                                                                          on the replaced machine
+r98   611b1cc    register slave      n/a       n/a     n/a      n/a                 n/a   new tests on 2.4's RTL: 123
+      + tests    bench, hresetn run                                                       wrong reads a period; 1 error
+r99   7223c95    finish, flow        +0.507    0       +0.068   0 edges after       0     settled-level DONE; 4 ECO
+                                                                repair                    leaves; 25,503 cells
+r100  226cdd1    make signoff        +0.544    0       +0.052   n/a                 TM2.c all checks but record pass
+                 (not recorded)                                                           (excepted endpoints 424 to 340)
+r101  7223c95    hand-off views,     +0.544    0       +0.052   n/a                 n/a   fill: +0.148 ns (-395 ps);
+                 fill timing, gates                                                       71 gates drive one buffer
+r102  201c545    make signoff,       +0.544    0       +0.052   0 edges after       TM2.c release 2.5: SIGNOFF PASS
+                 both grades                                    repair                    for both grades; own checks
+r103  201c545    make handoff        n/a       n/a     n/a      n/a                 n/a   power of both grades; QPSK
+                                                                                          at fast 44.00 mW
+r104  201c545    release sign-off,   +0.544    0       +0.052   n/a                 0     SIGNOFF PASS under the
+                 both grades                                                              release bars for both
 ===== ========== =================== ========= ======= ======== =================== ===== ==============================
 
 Worst hold slack of each mode at each corner, from the sign-off, before hold
@@ -234,7 +250,7 @@ r20   +0.216           +0.084           +0.216            +0.084
 Records: r01-r03 in lane_count.rst, r04-r07 in clock_tree_and_route.rst, r08-r10 in
 freeze_and_signoff.rst, r11-r14 in review_fixes.rst, r15-r19 in closure.rst, r20-r21 in release.rst,
 r22 in fill.rst, r23-r25 in release.rst, r26-r32 in eco.rst, r33-r44 in release_2_0.rst, r45-r53 in
-release_2_1.rst, r54-r69 in release_2_2.rst, r70-r91 in release_2_3.rst, r92-r96 in release_2_4.rst.
+release_2_1.rst, r54-r69 in release_2_2.rst, r70-r91 in release_2_3.rst, r92-r96 in release_2_4.rst, r97-r105 in release_2_5.rst.
 WNS and hold of r10, r12 to r16, r19 to r26, r28 to r32, r35, r40, r42 and r44 are the sign-off command's (r29 its slack check alone, r35
 its timing groups), r36, r37, r39, r41 and r43 the one-corner sessions of layout-timing, the others the flow's. From r33 on they are at
 the 140 MHz grade's 7.142 ns. From r45 on, r48 and r50 to r53 are the sign-off's, r46 and r47 the flow's.
@@ -242,3 +258,4 @@ From r54 on, r63, r65 and r67 are the sign-off's, r54, r58, r61 and r64 the flow
 From r70 on, r81, r82 and r87 are the sign-off's, the others the flow's; r72 to r75 give the slack after the
 global-route repair.
 From r92 on, r95 is the sign-off's, r93 and r94 the extracted timing of ``layout-timing``.
+From r97 on, r100 to r102 and r104 are the sign-off's, r97 and r99 the flow's two-corner view.

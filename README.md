@@ -8,40 +8,30 @@ hardened as one flat IHP SG13G2 macro, `viseu_dmap`, with eight 512x64 SRAMs,
 three metric lanes and a memory self-test of its SRAMs, and delivered in two
 speed grades on one layout: 140 MHz and 115 MHz.
 
-![Routed layout of release 2.4, drawn from the final DEF of r94](doc/layout.png)
+![Routed layout of release 2.5, drawn from the final DEF of r99](doc/layout.png)
 
-**Release 2.4** repairs what MBIST_STATUS shows after `hresetn`: the
-register side now takes the dmap domain's last test as the last start's, so a
-test that ends before, during or after an AHB reset shows DONE with its
-result once the synchronizers have refilled, where release 2.3 showed zero
-for ever if it had ended before the refill. Function, throughput, turnaround,
-outline and pins are release 2.3's. The netlist was laid out again with the
-SRAM channels' placement keepout cut from 60 to 40 um (`doc/plan.rst`,
-"Floorplan"), so there is no ECO patch to carry. On a43c30f, `make signoff
-SIGNOFF_ARGS=--record` gave SIGNOFF PASS for `viseu_dmap_140` and
+**Release 2.5** repairs how the register slave takes a memory self-test's
+DONE. RUNNING and DONE change on one clk_dmap edge but reach two
+synchronizers, which may take them on different hclk edges, and after
+`hresetn` release 2.4 could then read zero for good where DONE with the
+result was due. DONE is now taken from settled levels (DONE high, RUNNING
+low) and not while the answer to a start that has crossed is on its way, so
+a test that ends around the release shows DONE with its result, and a start
+that crosses around it shows RUNNING and its own DONE, or REFUSED, never the
+DONE of the test before it. Function, throughput, turnaround, outline and
+pins are release 2.4's. The netlist was laid out again with release 2.4's
+flow and settings, so there is no ECO patch to carry. On 201c545, `make
+signoff SIGNOFF_ARGS=--record` gave SIGNOFF PASS for `viseu_dmap_140` and
 `viseu_dmap` on one netlist, layout and GDS, with the density run open on
-TM2.c alone (r95); the own checks passed and the routed netlist was proved
+TM2.c alone (r102); the own checks passed and the routed netlist was proved
 equal to the RTL. `make handoff` built and read back the views and power
-results of both grades (r96).
+results of both grades (r101, r103), and `signoff run --release` gave
+SIGNOFF PASS under the release bars for both configurations (r104).
 
-**Release 2.3** is commit 1a651ed (tag `v2.3`). It repairs the memory
-self-test's control path of release 2.2: MBIST_STATUS and `irq` now give the
-outcome of the last keyed START alone, a test keeps the injection fields
-written with its START, a START written after a dmap reset runs, and a dmap
-reset can no longer leave DONE showing with a cleared result. Function,
-throughput, turnaround, outline and pins are release 2.2's, and both grades
-stay on one layout. The repaired netlist was laid out again with two layout
-changes (the strip in front of each SRAM channel's mouth kept free of cells,
-and an input port's buffer restored on the routed database), so there is no
-ECO patch to carry. On the release commit, `make signoff
-SIGNOFF_ARGS=--record` gave SIGNOFF PASS for the 140 MHz grade
-(`viseu_dmap_140`) and for the 115 MHz grade (`viseu_dmap`), both on the same
-netlist, layout and GDS, with the density run open on TM2.c alone, and exited
-0 (r87). The project's own checks all passed, the routed netlist was proved
-equal to the RTL, and the one-corner sessions matched the sign-off's slacks.
-`make handoff` built and read back the views and power results of both
-grades (r88), and the release sign-off gave SIGNOFF PASS under the release
-bars for both configurations (r89).
+**Release 2.4** (611b1cc) made the register side take the dmap domain's last
+test as the last start's after `hresetn` (r92 to r96, `runs/release_2_4.rst`).
+**Release 2.3** is commit 1a651ed (tag `v2.3`); it repaired the memory
+self-test's control path of release 2.2 (r70 to r91, `runs/release_2_3.rst`).
 
 The block's verdict leaves out one density rule, TM2.c, which asks for 25% of
 TopMetal2 over the die. TopMetal2 is the chip grid's layer, the block may not
@@ -54,41 +44,118 @@ density").
 
 ## Targets
 
-Figures are release 2.4's, from the sign-off of both grades in r95 on
-a43c30f and the hand-off in r96 on the same layout (`runs/`), where the row
-names r95 or r96. Rows that name r71 or r87 to r90 are release 2.3's and were
-not read again on release 2.4's layout. Power targets are the
-project's own, against release 2.1 measured again by the same script (r62).
+Figures are release 2.5's, from the layout of r99 on 7223c95 (the RTL of
+201c545): the sign-off of both grades in r102 on 201c545, the hand-off views,
+fill timing and gate report in r101 and the power results in r103 (`runs/`).
+Power targets are the project's own, against release 2.1 measured again by
+the same script (r62).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk_dmap setup, slow corner, 140 MHz grade | 7.142 ns, 260 ps uncertainty, 5% OCV; release 2.2 kept at least +0.30 ns | +0.407 ns worst slack (release 2.3: +0.305) | r95 |
-| clk_dmap setup, slow corner, 115 MHz grade | 8.695 ns, the same margins | +1.960 ns | r95 |
-| Hold, slow and fast, both modes | met | +0.153 ns at slow, +0.057 ns at fast, in func (both grades) and shift | r95 |
-| Flow against sign-off | within 50 ps after routing | the one-corner sessions of `layout-timing` equal the sign-off within 1 ps in both modes at both corners; the repair stages' two-corner view is up to 0.062 ns off | r95 `timing-compare` |
-| hclk, scan shift | 50 MHz; 25 MHz shift as its own mode | met in both modes | r87 |
-| Port budgets | cell 3.5 ns, decoder ports 4.3 ns, AHB 8 ns, the same in both grades | met; port register skew 0.137 ns at slow | r87 |
-| Crossings and reset bound | under one 140 MHz period | 7.0 ns, both grades | r87 sdc and crossings checks |
-| Outline and pins | release 2.1's | 2,324.64 x 1,425.06 um; all 292 pins at release 1.2's to 2.1's places | r87 goals and own pin check |
-| Starting utilization | 53% +- 0.5 | 52.61% at the floorplan (454,647 um2 of cells) | own check, r95 |
-| Standard-cell area at synthesis | at most release 2.1's 489,313 um2 | 453,729 um2, every register kept (release 2.2: 452,465) | r71 synthesis |
-| Placed cells | about 31,000 | 32,662 standard cells and 8 SRAMs | r87 |
-| Static IR drop | at most 3% per rail | 0.082% at 140 MHz (0.067% at 115) at the chip grid's 413 landing points (block share 1%); in a self-test 0.161% on VDD and 0.146% on VSS at fast and 140 MHz | r87; r88 `power-results` |
-| Sustained standard-cell power, 140 MHz, typical | at most 0.80 times release 2.1's 33.658 mW (26.93 mW) | 24.925 mW, 0.741 times | r96 against r62 (58a6be7) |
-| Rate windows, 140 MHz, typical | no window above release 2.1's | 16-QAM 26.311 against 34.491 mW, QPSK 29.239 against 35.976 mW of standard cells (totals 29.619 against 37.800 and 35.426 against 42.164 mW) | r96 against r62 (58a6be7) |
-| Idle standard-cell power | at most 15% of sustained, and no more than release 2.1's 3.280 mW | 2.274 mW, 9.1% of 24.925 mW | own check, r95; r96 |
-| Budget at fast, highest window | 49 mW at 140 MHz, 40.5 mW at 115 MHz | 140 MHz: QPSK block 44.323 mW; 115 MHz: QPSK block 36.466 mW | r96 `power-results` |
-| Self-test power | within the budget | 140 MHz at fast: 37.154 mW measured, 45.633 mW with the datasheet's SRAM power; 115 MHz: 30.582 and 37.561 mW | r96 `power-results` |
-| Density | the kit's density rules | every rule but TM2.c (TopMetal2, the chip's layer) | r87 density run |
-| Throughput, 64/256-QAM | ceil(64 / lanes) = 22 cycles a point | 22.00 | r87 bench |
-| Throughput, 16-QAM | ceil(16 / lanes) = 6 cycles a point | 6.00 | r87 bench |
-| Decoder turnaround | at most 40 cycles | 35 cycles | r87 bench |
-| Clock tree | own bound: skew 0.3 ns, insertion 2.5 ns; at most eight clock pins or clock buffers only under a gate | skew 0.240 ns, insertion 1.586 to 1.826 ns (own check, r95); release 2.3's gates each drove one clock buffer (`make gate-report`, r90), not read again | own check, r95; r90 |
-| Clock-pin slew | 150 ps | 88 ps | r87 |
-| Coverage | 90% of lines and branches | 99.47% lines, 98.88% branches | r87 |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30; 2 proved equivalent, 1 set aside) in both grades, 100% (20 of 20) in control | r87 |
-| Self-test start and status | each keyed START's own outcome; injection fields of the START write; a START after a dmap reset runs; DONE never with a cleared result | met in the bench's registers, stress, ring, rate, passes, back_to_back and dmap_reset runs, which failed on release 2.2's RTL (r70) | r87 bench |
-| Self-test across `hresetn` | a test running at `hresetn` shows DONE with its result once it has ended, whenever it ended | met in the bench's hresetn run, which failed with 18 errors on release 2.3's RTL at both grades' periods and seeds 7, 11 and 12 (r92) | r95 bench |
+| clk_dmap setup, slow corner, 140 MHz grade | 7.142 ns, 260 ps uncertainty, 5% OCV; release 2.2 kept at least +0.30 ns | +0.544 ns worst slack (release 2.4: +0.407) | r102 |
+| clk_dmap setup, slow corner, 115 MHz grade | 8.695 ns, the same margins | +2.097 ns | r102 |
+| Hold, slow and fast, both modes | met | +0.211 ns at slow, +0.052 ns at fast, in func (both grades) and shift | r102 |
+| Flow against sign-off | within 50 ps after routing | the one-corner sessions of `layout-timing` equal the sign-off within 1 ps in both modes at both corners; the repair stages' two-corner view is up to 0.037 ns off | r102 `timing-compare` |
+| hclk, scan shift | 50 MHz; 25 MHz shift as its own mode | met in both modes | r102 |
+| Port budgets | cell 3.5 ns, decoder ports 4.3 ns, AHB 8 ns, the same in both grades | met; port register skew 0.068 ns on clk_dmap and 0.005 ns on hclk at slow | r102 |
+| Crossings and reset bound | under one 140 MHz period | 7.0 ns, both grades | r102 sdc and crossings checks |
+| Outline and pins | release 2.1's | 2,324.64 x 1,425.06 um; all 292 pins at release 1.2's to 2.1's places | r102 goals and own pin check |
+| Starting utilization | 53% +- 0.5 | 52.58% at the floorplan (453,838 um2 of cells) | own check, r102 |
+| Standard-cell area at synthesis | at most release 2.1's 489,313 um2 | 453,707 um2 (25,503 cells), every register kept | r99 synthesis |
+| Placed cells | about 31,000 | 32,587 standard cells and 8 SRAMs | r102 |
+| Static IR drop | at most 3% per rail | 0.051% at 140 MHz (0.042% at 115) at the chip grid's 413 landing points (block share 1%); in a self-test 0.157% on VDD and 0.168% on VSS at fast and 140 MHz | r102; r103 `power-results` |
+| Sustained standard-cell power, 140 MHz, typical | at most 0.80 times release 2.1's 33.658 mW (26.93 mW) | 24.637 mW, 0.732 times | r103 against r62 (58a6be7) |
+| Rate windows, 140 MHz, typical | no window above release 2.1's | 16-QAM 25.991 against 34.491 mW, QPSK 28.974 against 35.976 mW of standard cells (totals 29.299 against 37.800 and 35.161 against 42.164 mW) | r103 against r62 (58a6be7) |
+| Idle standard-cell power | at most 15% of sustained, and no more than release 2.1's 3.280 mW | 2.315 mW, 9.4% of 24.637 mW | own check, r102; r103 |
+| Budget at fast, highest window | 49 mW at 140 MHz, 40.5 mW at 115 MHz | 140 MHz: QPSK block 43.997 mW; 115 MHz: QPSK block 36.203 mW | r103 `power-results` |
+| Self-test power | within the budget | 140 MHz at fast: 37.102 mW measured, 45.581 mW with the datasheet's SRAM power; 115 MHz: 30.544 and 37.523 mW | r103 `power-results` |
+| Density | the kit's density rules | every rule but TM2.c (TopMetal2, the chip's layer) | r102 density run |
+| Throughput, 64/256-QAM | ceil(64 / lanes) = 22 cycles a point | 22.00 | r102 bench |
+| Throughput, 16-QAM | ceil(16 / lanes) = 6 cycles a point | 6.00 | r102 bench |
+| Decoder turnaround | at most 40 cycles | 35 cycles | r102 bench |
+| Clock tree | own bound: skew 0.3 ns, insertion 2.5 ns; at most eight clock pins or clock buffers only under a gate | skew 0.182 ns, insertion 1.643 to 1.824 ns (own check); each of the 71 register gates drives one clock buffer (`make gate-report`) | own check, r102; r101 |
+| Clock-pin slew | 150 ps | 74 ps at typical | r102 |
+| Coverage | 90% of lines and branches | 99.47% lines, 98.87% branches | r102 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30; 3 proved equivalent, 1 set aside) in both grades, 100% (20 of 20) in control | r102 |
+| Self-test start and status | each keyed START's own outcome; injection fields of the START write; a START after a dmap reset runs; DONE never with a cleared result | met in the bench's registers, stress, ring, rate, passes, back_to_back and dmap_reset runs, which failed on release 2.2's RTL (r70) | r102 bench |
+| Self-test across `hresetn` | a test running at `hresetn` shows DONE with its result once it has ended, whenever it ended; a start that crosses around the release shows its own outcome | met in the bench's hresetn run, which fails on release 2.4's RTL at both periods (r98), and in `make sim-regs`, whose 4,468 reads a period show 123 wrong on release 2.4's register slave (r98) | r102 bench; `make sim-regs` |
+
+## Release 2.5
+
+Changed from 2.4:
+
+- The register slave takes DONE, with a copy of the result, when the
+  synchronized DONE is high and RUNNING low, the test belongs to the last
+  start, DONE is not shown yet and no answer is due. RUNNING's rise decides
+  nothing; the answer to a start does, so an acceptance takes the new test as
+  the last start's and a refusal hides DONE. The configuration crossing gives
+  the register slave its `start_due` flag, which survives `hresetn`.
+- The verdict's bounded crossing names the two registers it still reaches,
+  `refused_shown` and `own_test`.
+- A testbench of the register slave and the configuration crossing with
+  RUNNING and DONE on paths of their own delay (`make sim-regs`, also in
+  `make ci`), and two more self-tests across `hresetn` in the hresetn run.
+- Release 2.4's flow and settings laid the new netlist out with no gcell
+  edge over capacity after repair, no router DRC, and 4 clock leaves lifted
+  by the ECO stage (release 2.4: 15).
+
+No ECO script or metal patch of release 2.4 is left unneeded; the flow's ECO
+stage is the same scripted stage in both releases.
+
+What failed along the way (`runs/release_2_5.rst`):
+
+- The first sign-off of the new RTL (r100) passed every check of both grades
+  but the record, since the verdict's shorter crossing list took the excepted
+  endpoints from 424 to 340; the recorded run (r102) rewrote them.
+- The first hand-off, run beside the recorded sign-off, stopped when the
+  sign-off's own checks rewrote the gate-level power runs it was reading;
+  it was then run alone (r103).
+
+Open, and not covered by the figures above:
+
+- TM2.c: the chip must bring TopMetal2 over the block to 25% or more; its
+  grid gives 10%.
+- Hold at fast is +0.052 ns (the input stage's `wbuf[76]` into a cell bank's
+  enable register), the least hold margin of the block; through the models
+  the LLR outputs hold by +0.087 ns at fast.
+- With fill treated as grounded, an upper bound, setup at slow and 140 MHz
+  reads +0.148 ns, 395 ps under the figure without fill (r101): the
+  self-test's issue counter into a cell bank's address register, through two
+  size-1 repair buffers on long wires and a clock branch behind the
+  self-test's gate (`doc/plan.rst`, "Fill").
+- The bench's twelve runs took 38.8 s in the 115 MHz grade's sign-off, under
+  the load of the hand-off, close to the 40 s that the sign-off's repeated
+  runs allow for.
+- `make sim-regs` takes the answer flag with no delay, holds the verdict and
+  result paths at their 7 ns bound and models no metastability, so the later
+  of the two hclk edges that the interface notes allow for a late change is
+  not exercised (`doc/verification.rst`, "Not checked").
+- The crossing notes' Bounds count each crossing as four receiving periods,
+  a conservative model; the figures were derived, not measured.
+- After `hresetn`, REFUSED shown before it is not shown again, and a start
+  lost in the reset leaves the earlier test's outcome showing; software that
+  resets AHB while a start is under way starts the test again (interface
+  notes, "Memory self-test").
+- A dmap reset drops a start that has not crossed and stops a running test
+  with no outcome shown; software that resets the dmap domain starts the test
+  again.
+- The bench does not check `irq` raised by REFUSED with IRQ_EN set; it reads
+  REFUSED in MBIST_STATUS and checks `irq` with DONE only.
+- tool: the sign-off's power engine adds the flops' unconditional internal
+  power tables to their state tables, which by our reading of the kit's
+  Liberty counts part of the clock-pin energy twice. Tried again on this
+  release, its figure is 31.33 mW at 140 MHz, typical (r102), against the
+  power results' 26.01 mW total (r103); the integration notes give the
+  budget.
+- The power engine takes the SRAMs' read and write enables as independent,
+  so it reads a test's SRAM power about a fifth under the Liberty's estimate.
+  The integration notes give both.
+- The testbench runs clk_dmap at 7.140 ns for 7.142 ns in the project's
+  simulator, since it takes the cell models' 10 ps precision.
+- Survivors of the mutants check: the root gates' enable register and the
+  candidate generator's `index_valid` without their resets, release 2.1's
+  own, which no port shows (`doc/verification.rst`).
+- The QPSK rate keeps one cycle of credit slack at 8 FIFO entries.
 
 ## Release 2.4
 
@@ -114,7 +181,7 @@ Changed from 2.3:
 Release 2.3 needs no ECO script or metal patch that release 2.4 leaves out;
 the flow's ECO stage is the same scripted stage in both.
 
-Open, and not covered by the figures above:
+Open at that release:
 
 - TM2.c, as for release 2.3: the chip must bring TopMetal2 over the block to
   25% or more.
@@ -182,7 +249,7 @@ What failed along the way (`runs/release_2_3.rst`):
 - The first version of the early-release check found no release in 200 edges
   in the sign-off's simulator, whose clock periods are exact (r85).
 
-Open, and not covered by the figures above:
+Open at that release:
 
 - TM2.c: the chip must bring TopMetal2 over the block to 25% or more; its
   grid gives 10%.
@@ -250,8 +317,10 @@ project's own again. `signoff lock` on a checkout of each tag, run today
 which have no `signoff/viseu_dmap_140.limits.toml`. A rerun of their
 sign-off today would therefore fail that check (design review S5).
 
-Runs are listed in `runs/runs.rst`, each with its record. Release 2.3's are
-in `runs/release_2_3.rst`, with its worst paths in `runs/worst_paths_2_3.rst`.
+Runs are listed in `runs/runs.rst`, each with its record. Release 2.5's are
+in `runs/release_2_5.rst`, release 2.4's in `runs/release_2_4.rst`, and
+release 2.3's in `runs/release_2_3.rst`, with its worst paths in
+`runs/worst_paths_2_3.rst`.
 
 ## Building
 

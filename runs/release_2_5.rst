@@ -164,5 +164,16 @@ other, each in a folder of its own (r104)::
     SIGNOFF PASS viseu_dmap_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS viseu_dmap: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Not run on this release: ``make worst-paths``, and a layout with the two
-size-1 buffers of the fill-sensitive path resized.
+``make worst-paths`` on r102's sign-off run (``runs/worst_paths_2_5.rst``,
+2 min 8 s): the worst setup at slow is ``llr_ready`` into the sequencer's
+credit count (+0.544 ns, 11 cells), then prior banks 0 and 1's SRAM reads
+into their capture registers from +0.559 ns; the worst hold at fast runs from
+the input stage's write buffer into the cell banks' scan data pins
+(+0.052 ns), with 0.13 ns of clock skew against it.
+
+CI (``.ci/run`` on a fresh clone of b5ce189 with an empty HOME, which runs
+``make ci``, ``make sim-regs`` among its targets) passed in 5 min 26 s
+(r105).
+
+Not run on this release: a layout with the two size-1 buffers of the
+fill-sensitive path resized.

@@ -233,6 +233,8 @@ r103  201c545    make handoff        n/a       n/a     n/a      n/a             
                                                                                           at fast 44.00 mW
 r104  201c545    release sign-off,   +0.544    0       +0.052   n/a                 0     SIGNOFF PASS under the
                  both grades                                                              release bars for both
+r105  b5ce189    CI on a fresh       n/a       n/a     n/a      n/a                 n/a   passed in 5 min 26 s
+                 clone
 ===== ========== =================== ========= ======= ======== =================== ===== ==============================
 
 Worst hold slack of each mode at each corner, from the sign-off, before hold

@@ -25,8 +25,9 @@ signoff SIGNOFF_ARGS=--record` gave SIGNOFF PASS for `viseu_dmap_140` and
 `viseu_dmap` on one netlist, layout and GDS, with the density run open on
 TM2.c alone (r102); the own checks passed and the routed netlist was proved
 equal to the RTL. `make handoff` built and read back the views and power
-results of both grades (r101, r103), and `signoff run --release` gave
-SIGNOFF PASS under the release bars for both configurations (r104).
+results of both grades (r101, r103), `signoff run --release` gave
+SIGNOFF PASS under the release bars for both configurations (r104), and CI
+passed on a fresh clone in 5 min 26 s (r105).
 
 **Release 2.4** (611b1cc) made the register side take the dmap domain's last
 test as the last start's after `hresetn` (r92 to r96, `runs/release_2_4.rst`).
@@ -318,9 +319,9 @@ which have no `signoff/viseu_dmap_140.limits.toml`. A rerun of their
 sign-off today would therefore fail that check (design review S5).
 
 Runs are listed in `runs/runs.rst`, each with its record. Release 2.5's are
-in `runs/release_2_5.rst`, release 2.4's in `runs/release_2_4.rst`, and
-release 2.3's in `runs/release_2_3.rst`, with its worst paths in
-`runs/worst_paths_2_3.rst`.
+in `runs/release_2_5.rst`, with its worst paths in `runs/worst_paths_2_5.rst`,
+release 2.4's in `runs/release_2_4.rst`, and release 2.3's in
+`runs/release_2_3.rst`, with its worst paths in `runs/worst_paths_2_3.rst`.
 
 ## Building
 

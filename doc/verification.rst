@@ -252,6 +252,10 @@ MBIST_STATUS, its cycle counts and the arrays' contents afterwards.
 - Across a ``dmap_rst_n`` just after DONE in the registers run, MBIST_STATUS
   is read in every cycle and must show the whole result or zero, and zero
   from the first zero on.
+- Once the dmap domain is back from that reset, the registers run applies
+  ``hresetn``. No test has run since the reset, so MBIST_STATUS must read
+  zero in each of the twelve hclk cycles after the release and on three reads
+  later. IRQ_EN is then written, and ``irq`` must stay low.
 - ``hresetn`` during a test leaves it running, and the status afterwards
   carries its result. MBIST_STATUS is read in each of the twelve hclk cycles
   after each release and must read zero before the third hclk edge after the
@@ -332,6 +336,10 @@ Deliberate faults were seen to fail. Among about thirty one-line changes of
 the RTL and edited case files, the port checks caught a wrong cycle count, a
 wrong status word, REFUSED never set, a missing key check, ``prior_ready``
 raised by the test, FAIL read as zero and a result copied while DONE is low.
+A DONE kept through a dmap reset fails the registers run at 7.142 and
+8.695 ns (r106): after the ``hresetn`` that follows the reset, MBIST_STATUS
+reads the second test's result from the third hclk edge after the release,
+and ``irq`` rises with IRQ_EN.
 Three changes pass every port check and fail only in the monitor: the
 background stuck at solid, M3 running up instead of down, and a checkerboard
 built on the wrong address bits. The probe caught a result cleared while DONE
@@ -405,6 +413,10 @@ Not checked
 - Scan is held off. The scan shift simulation covers it.
 - ``irq`` raised by REFUSED with IRQ_EN set: the bench reads REFUSED in
   MBIST_STATUS, but checks ``irq`` only with DONE.
+- The bench's standing check of ``irq`` with IRQ_ENABLE at zero leaves out
+  the self-test's term, so it would also fail on a correct DONE or REFUSED
+  with IRQ_EN set. No run sets IRQ_EN with IRQ_ENABLE at zero while an
+  outcome is shown.
 - In the register slave's bench the answer flag reaches its synchronizer
   with no delay, the verdict and result paths are always at their 7 ns bound,
   and no first stage goes metastable (arrivals within 0.05 ns of an hclk edge

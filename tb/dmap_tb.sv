@@ -2820,7 +2820,8 @@ module dmap_tb;
   endtask
 
   // hresetn after a test's result has been read: MBIST_STATUS reads zero during
-  // the refill and the same result from then on
+  // the refill and the same result from then on (zero with no test since the
+  // last dmap reset)
   task automatic hresetn_after_outcome(logic [31:0] result, int hold, string what);
     ahb_op_t ops[$];
     int running_reads;
@@ -3184,12 +3185,13 @@ module dmap_tb;
 
   // dmap_rst_n a few cycles after DONE, with MBIST_STATUS read in every cycle
   // across it. Each read shows the whole result or zero, and zero from the
-  // first zero on.
+  // first zero on. A later hresetn takes over no test, so the status stays zero.
   task automatic mbist_reset_after_done();
     ahb_op_t ops[$];
     logic [31:0] result;
     int cleared;
     int wrong;
+    int irq_high;
     result = mbist_rest;
     if (result[1] !== 1'b1)
       fail($sformatf("bench: MBIST_STATUS %h before the reset, DONE expected", result));
@@ -3224,6 +3226,20 @@ module dmap_tb;
     expect_mbist(32'h0, "after dmap_rst_n cleared a finished test");
     if (irq !== 1'b0)
       fail("irq high after dmap_rst_n cleared DONE");
+
+    // hresetn with no test since the reset
+    hresetn_after_outcome(32'h0, 2, "hresetn after dmap_rst_n cleared a finished test");
+    write_mbist_ctrl(32'h40);
+    irq_high = 0;
+    repeat (8) begin
+      @(posedge hclk);
+      irq_high += int'(irq !== 1'b0);
+    end
+    if (irq_high != 0)
+      fail($sformatf("irq high in %0d of 8 hclk cycles with IRQ_EN set after hresetn, no test since dmap_rst_n",
+                     irq_high));
+    expect_mbist(32'h0, "with IRQ_EN set after hresetn, no test since dmap_rst_n");
+    write_mbist_ctrl(32'h0);
   endtask
 
   // Runs with cell defects, which the SRAM pin monitor places, and a block after them

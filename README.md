@@ -29,6 +29,14 @@ results of both grades (r101, r103), `signoff run --release` gave
 SIGNOFF PASS under the release bars for both configurations (r104), and CI
 passed on a fresh clone in 5 min 26 s (r105).
 
+The registers run now also applies `hresetn` after the dmap reset that
+clears a finished test, and requires MBIST_STATUS to stay zero and `irq` low
+(d526eff, r106). It fails on a self-test DONE that keeps its value through a
+dmap reset, which every run passed before. The RTL and layout are
+unchanged; `make signoff SIGNOFF_ARGS=--record` on d526eff gave SIGNOFF PASS
+for both grades with the figures of r102 (r108), and the record of these
+runs is `runs/done_reset_check.rst`.
+
 **Release 2.4** (611b1cc) made the register side take the dmap domain's last
 test as the last start's after `hresetn` (r92 to r96, `runs/release_2_4.rst`).
 **Release 2.3** is commit 1a651ed (tag `v2.3`); it repaired the memory
@@ -48,6 +56,8 @@ density").
 Figures are release 2.5's, from the layout of r99 on 7223c95 (the RTL of
 201c545): the sign-off of both grades in r102 on 201c545, the hand-off views,
 fill timing and gate report in r101 and the power results in r103 (`runs/`).
+The sign-off on d526eff (r108), with the bench's added check, gave the same
+figures as r102 for every row that names r102.
 Power targets are the project's own, against release 2.1 measured again by
 the same script (r62).
 
@@ -79,7 +89,7 @@ the same script (r62).
 | Coverage | 90% of lines and branches | 99.47% lines, 98.87% branches | r102 |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30; 3 proved equivalent, 1 set aside) in both grades, 100% (20 of 20) in control | r102 |
 | Self-test start and status | each keyed START's own outcome; injection fields of the START write; a START after a dmap reset runs; DONE never with a cleared result | met in the bench's registers, stress, ring, rate, passes, back_to_back and dmap_reset runs, which failed on release 2.2's RTL (r70) | r102 bench |
-| Self-test across `hresetn` | a test running at `hresetn` shows DONE with its result once it has ended, whenever it ended; a start that crosses around the release shows its own outcome | met in the bench's hresetn run, which fails on release 2.4's RTL at both periods (r98), and in `make sim-regs`, whose 4,468 reads a period show 123 wrong on release 2.4's register slave (r98) | r102 bench; `make sim-regs` |
+| Self-test across `hresetn` | a test running at `hresetn` shows DONE with its result once it has ended, whenever it ended; a start that crosses around the release shows its own outcome | met in the bench's hresetn run, which fails on release 2.4's RTL at both periods (r98), and in `make sim-regs`, whose 4,468 reads a period show 123 wrong on release 2.4's register slave (r98); with no test since the last dmap reset MBIST_STATUS stays zero after `hresetn`, which the registers run checks and a DONE kept through a dmap reset fails (r106) | r102, r108 bench; `make sim-regs` |
 
 ## Release 2.5
 
@@ -124,9 +134,11 @@ Open, and not covered by the figures above:
   self-test's issue counter into a cell bank's address register, through two
   size-1 repair buffers on long wires and a clock branch behind the
   self-test's gate (`doc/plan.rst`, "Fill").
-- The bench's twelve runs took 38.8 s in the 115 MHz grade's sign-off, under
-  the load of the hand-off, close to the 40 s that the sign-off's repeated
-  runs allow for.
+- The bench's twelve runs took 56 s at 140 MHz and 60 s at 115 MHz in the
+  sign-off on this machine (r108), over the 40 s that the sign-off's
+  repeated runs allow for (r102 on the machine before: 34.1 s and 38.8 s).
+  One after another they took the same time with and without the registers
+  run's added check (r106).
 - `make sim-regs` takes the answer flag with no delay, holds the verdict and
   result paths at their 7 ns bound and models no metastability, so the later
   of the two hclk edges that the interface notes allow for a late change is
@@ -142,6 +154,9 @@ Open, and not covered by the figures above:
   again.
 - The bench does not check `irq` raised by REFUSED with IRQ_EN set; it reads
   REFUSED in MBIST_STATUS and checks `irq` with DONE only.
+- The bench's standing check of `irq` with IRQ_ENABLE at zero leaves out the
+  self-test's term, so it would fail on a correct DONE or REFUSED with IRQ_EN
+  set; no run sets IRQ_EN with IRQ_ENABLE at zero while an outcome is shown.
 - tool: the sign-off's power engine adds the flops' unconditional internal
   power tables to their state tables, which by our reading of the kit's
   Liberty counts part of the clock-pin energy twice. Tried again on this
@@ -319,7 +334,8 @@ which have no `signoff/viseu_dmap_140.limits.toml`. A rerun of their
 sign-off today would therefore fail that check (design review S5).
 
 Runs are listed in `runs/runs.rst`, each with its record. Release 2.5's are
-in `runs/release_2_5.rst`, with its worst paths in `runs/worst_paths_2_5.rst`,
+in `runs/release_2_5.rst`, with its worst paths in `runs/worst_paths_2_5.rst`
+and the bench's later check in `runs/done_reset_check.rst`,
 release 2.4's in `runs/release_2_4.rst`, and release 2.3's in
 `runs/release_2_3.rst`, with its worst paths in `runs/worst_paths_2_3.rst`.
 

@@ -392,9 +392,9 @@ catches 28 of 30 and 20 of 20 in control in both grades, proves three
 mutants equal to the RTL and sets one aside (r102). The two survivors are
 release 2.1's own. With the registers run's ``hresetn`` after a dmap reset,
 the sign-off on a slower machine measured 56 s at 140 MHz and 60 s at
-115 MHz (r108), over the 40 s. The twelve runs one after another took
-164.3 s with that check and 170.6 s without it, compile included (r106), so
-the rise is the machine's. Coverage and the mutants check gave r102's
+115 MHz (r108), over the 40 s. The sign-off's bench check alone took 63 s
+with that check and 67 s without it on the same machine (r110), so the rise
+is the machine's. Coverage and the mutants check gave r102's
 figures.
 
 Where the interface notes are silent

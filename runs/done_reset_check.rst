@@ -1,4 +1,4 @@
-Release 2.5, a DONE kept through a dmap reset (r106 to r108)
+Release 2.5, a DONE kept through a dmap reset (r106 to r111)
 ============================================================
 
 With the reset assignment of the self-test's ``done`` removed, DONE keeps its
@@ -71,5 +71,28 @@ The recorded figures in ``runs/signoff.csv`` came out unchanged. Setup
 bench check notes that the twelve runs took 56 s at 140 MHz and 60 s at
 115 MHz, against r102's 34.1 s and 38.8 s. The sign-off allows for 40 s, over
 which its gate-level and mutant checks slow down; it does not fail on it.
-The same runs one after another took equal time with the earlier bench, so
-we take the rise for this machine's, not the new check's.
+The earlier bench takes as long on this machine (r110), so the rise is the
+machine's, not the new check's.
+
+Release sign-off and bench time (r109, r110)
+--------------------------------------------
+
+``signoff run --release`` on d526eff's tree, one configuration after the
+other, each in a folder of its own and alone on the machine (r109, 19 min
+each)::
+
+    SIGNOFF PASS viseu_dmap_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS viseu_dmap: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its bench check noted 53 s at 140 MHz and 52 s at 115 MHz. The full sign-off
+of r108 runs both grades and the density deck side by side, as r102 did.
+
+``signoff run signoff/viseu_dmap_140.toml --only bench``, alone on the
+machine, each in a folder of its own (r110):
+
+================ =========================== ================
+Commit           Bench                       Runs took
+================ =========================== ================
+967cf21          without the new check       67 s, then 68 s
+d526eff          with it                     63 s
+================ =========================== ================

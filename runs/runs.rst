@@ -241,6 +241,10 @@ r107  d526eff    finish, flow        +0.507    0       +0.068   0 edges after   
                                                                 repair                    figures
 r108  d526eff    make signoff,       +0.544    0       +0.052   0 edges after       TM2.c SIGNOFF PASS for both
                  both grades                                    repair                    grades; bench 56 s and 60 s
+r109  d526eff    release sign-off,   +0.544    0       +0.052   n/a                 0     SIGNOFF PASS under the
+                 both grades                                                              release bars for both
+r110  967cf21,   bench check alone   n/a       n/a     n/a      n/a                 n/a   runs took 67 and 68 s on
+      d526eff                                                                             967cf21, 63 s on d526eff
 ===== ========== =================== ========= ======= ======== =================== ===== ==============================
 
 Worst hold slack of each mode at each corner, from the sign-off, before hold
@@ -259,7 +263,7 @@ Records: r01-r03 in lane_count.rst, r04-r07 in clock_tree_and_route.rst, r08-r10
 freeze_and_signoff.rst, r11-r14 in review_fixes.rst, r15-r19 in closure.rst, r20-r21 in release.rst,
 r22 in fill.rst, r23-r25 in release.rst, r26-r32 in eco.rst, r33-r44 in release_2_0.rst, r45-r53 in
 release_2_1.rst, r54-r69 in release_2_2.rst, r70-r91 in release_2_3.rst, r92-r96 in release_2_4.rst, r97-r105 in release_2_5.rst,
-r106-r108 in done_reset_check.rst.
+r106-r111 in done_reset_check.rst.
 WNS and hold of r10, r12 to r16, r19 to r26, r28 to r32, r35, r40, r42 and r44 are the sign-off command's (r29 its slack check alone, r35
 its timing groups), r36, r37, r39, r41 and r43 the one-corner sessions of layout-timing, the others the flow's. From r33 on they are at
 the 140 MHz grade's 7.142 ns. From r45 on, r48 and r50 to r53 are the sign-off's, r46 and r47 the flow's.
@@ -268,4 +272,4 @@ From r70 on, r81, r82 and r87 are the sign-off's, the others the flow's; r72 to 
 global-route repair.
 From r92 on, r95 is the sign-off's, r93 and r94 the extracted timing of ``layout-timing``.
 From r97 on, r100 to r102 and r104 are the sign-off's, r97 and r99 the flow's two-corner view.
-From r106 on, r108 is the sign-off's, r107 the flow's two-corner view.
+From r106 on, r108 and r109 are the sign-off's, r107 the flow's two-corner view.

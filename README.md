@@ -34,8 +34,9 @@ clears a finished test, and requires MBIST_STATUS to stay zero and `irq` low
 (d526eff, r106). It fails on a self-test DONE that keeps its value through a
 dmap reset, which every run passed before. The RTL and layout are
 unchanged; `make signoff SIGNOFF_ARGS=--record` on d526eff gave SIGNOFF PASS
-for both grades with the figures of r102 (r108), and the record of these
-runs is `runs/done_reset_check.rst`.
+for both grades with the figures of r102 (r108), `signoff run --release`
+passed for both configurations (r109), and the record of these runs is
+`runs/done_reset_check.rst`.
 
 **Release 2.4** (611b1cc) made the register side take the dmap domain's last
 test as the last start's after `hresetn` (r92 to r96, `runs/release_2_4.rst`).
@@ -137,8 +138,8 @@ Open, and not covered by the figures above:
 - The bench's twelve runs took 56 s at 140 MHz and 60 s at 115 MHz in the
   sign-off on this machine (r108), over the 40 s that the sign-off's
   repeated runs allow for (r102 on the machine before: 34.1 s and 38.8 s).
-  One after another they took the same time with and without the registers
-  run's added check (r106).
+  The bench check alone took 67 and 68 s on 967cf21, before the registers
+  run's added check, and 63 s with it (r110), so the rise is the machine's.
 - `make sim-regs` takes the answer flag with no delay, holds the verdict and
   result paths at their 7 ns bound and models no metastability, so the later
   of the two hclk edges that the interface notes allow for a late change is

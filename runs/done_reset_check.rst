@@ -74,8 +74,8 @@ which its gate-level and mutant checks slow down; it does not fail on it.
 The earlier bench takes as long on this machine (r110), so the rise is the
 machine's, not the new check's.
 
-Release sign-off and bench time (r109, r110)
---------------------------------------------
+Release sign-off, bench time and CI (r109 to r111)
+--------------------------------------------------
 
 ``signoff run --release`` on d526eff's tree, one configuration after the
 other, each in a folder of its own and alone on the machine (r109, 19 min
@@ -96,3 +96,7 @@ Commit           Bench                       Runs took
 967cf21          without the new check       67 s, then 68 s
 d526eff          with it                     63 s
 ================ =========================== ================
+
+CI (``.ci/run`` on a fresh clone of d97860b with an empty HOME, which runs
+``make ci``) passed in 10 min 29 s (r111), against 5 min 26 s for r105 on the
+machine before.

@@ -245,6 +245,8 @@ r109  d526eff    release sign-off,   +0.544    0       +0.052   n/a             
                  both grades                                                              release bars for both
 r110  967cf21,   bench check alone   n/a       n/a     n/a      n/a                 n/a   runs took 67 and 68 s on
       d526eff                                                                             967cf21, 63 s on d526eff
+r111  d97860b    CI on a fresh       n/a       n/a     n/a      n/a                 n/a   passed in 10 min 29 s
+                 clone
 ===== ========== =================== ========= ======= ======== =================== ===== ==============================
 
 Worst hold slack of each mode at each corner, from the sign-off, before hold

@@ -35,7 +35,8 @@ clears a finished test, and requires MBIST_STATUS to stay zero and `irq` low
 dmap reset, which every run passed before. The RTL and layout are
 unchanged; `make signoff SIGNOFF_ARGS=--record` on d526eff gave SIGNOFF PASS
 for both grades with the figures of r102 (r108), `signoff run --release`
-passed for both configurations (r109), and the record of these runs is
+passed for both configurations (r109), CI passed on a fresh clone in
+10 min 29 s (r111), and the record of these runs is
 `runs/done_reset_check.rst`.
 
 **Release 2.4** (611b1cc) made the register side take the dmap domain's last

@@ -29,11 +29,10 @@ results of both grades (r101, r103), `signoff run --release` gave
 SIGNOFF PASS under the release bars for both configurations (r104), and CI
 passed on a fresh clone in 5 min 26 s (r105).
 
-The registers run now also applies `hresetn` after the dmap reset that
-clears a finished test, and requires MBIST_STATUS to stay zero and `irq` low
-(d526eff, r106). It fails on a self-test DONE that keeps its value through a
-dmap reset, which every run passed before. The RTL and layout are
-unchanged; `make signoff SIGNOFF_ARGS=--record` on d526eff gave SIGNOFF PASS
+The registers run applies `hresetn` after the dmap reset that clears a
+finished test, and requires MBIST_STATUS to stay zero and `irq` low
+(d526eff). A self-test DONE that keeps its value through a dmap reset fails
+it at both periods (r106). The RTL and layout are release 2.5's; `make signoff SIGNOFF_ARGS=--record` on d526eff gave SIGNOFF PASS
 for both grades with the figures of r102 (r108), `signoff run --release`
 passed for both configurations (r109), CI passed on a fresh clone in
 10 min 29 s (r111), and the record of these runs is

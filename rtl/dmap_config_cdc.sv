@@ -16,7 +16,6 @@ module dmap_config_cdc (
   output logic       cfg_valid,
   output logic       mbist_start,
   output logic [4:0] mbist_command,
-  input  logic       mbist_claimed,
   input  logic       mbist_decided
 );
 
@@ -107,14 +106,15 @@ module dmap_config_cdc (
   end
 
   // SELF-TEST START
-  // The command is kept for the test that it starts, so a start that arrives during a test leaves it.
+  // Each start brings its own fields. The self-test decides whether the start is taken, and keeps the
+  // fields for its test on that decision's edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mbist_start <= 1'b0;
       mbist_command <= '0;
     end else begin
       mbist_start <= capture && hold[9];
-      if (capture && hold[9] && !mbist_claimed) begin
+      if (capture && hold[9]) begin
         mbist_command <= hold[14:10];
       end
     end

@@ -8,12 +8,11 @@ module dmap_mbist
 
   // START
   input  logic        start,
-  input  logic [4:0]  command,           // {INJECT_TARGET, INJECT_ARRAY, INJECT}
+  input  logic [4:0]  command,           // {INJECT_TARGET, INJECT_ARRAY, INJECT} captured with the start
   input  logic        block_busy,
   input  logic        input_busy,
   input  logic        prior_ready,
   output logic        hold_ports,
-  output logic        claimed,
   output logic        gate_request,
   output logic        decided,           // a start was taken or refused
 
@@ -103,10 +102,14 @@ module dmap_mbist
   // Ready falls in the cycle after the start, so a cell can still be taken at the next edge. The
   // check waits one more cycle and then sees it in input_busy.
   logic claim;
+  logic take;
   logic finish;
   logic idle;
   logic accept;
 
+  // A start is claimed on the edge after its arrival unless a test is then claimed or running. A test
+  // that ends on the start's own edge is no longer running by then, so that start is claimed.
+  assign take = start & ~claim & ~running;
   assign idle = ~block_busy & ~input_busy & ~prior_ready;
   assign accept = claim & idle;
   assign decided = claim | (start & (claim | running));
@@ -117,7 +120,7 @@ module dmap_mbist
       running <= 1'b0;
       done <= 1'b0;
     end else begin
-      claim <= start & ~claim & ~running;
+      claim <= take;
       if (accept) begin
         running <= 1'b1;
         done <= 1'b0;
@@ -135,8 +138,21 @@ module dmap_mbist
     end
   end
 
+  // FIELDS
+  // The fields that came with a start are kept for its test on the edge at which it is claimed, under
+  // the claim's own condition, so the start that is claimed runs with its own fields, and one that
+  // meets a claimed or running test leaves that test's fields as they are.
+  logic [4:0] fields;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fields <= '0;
+    end else if (take) begin
+      fields <= command;
+    end
+  end
+
   assign hold_ports = start | claim | running;
-  assign claimed = claim | running;
   assign gate_request = start | claim | running;
   assign active = running;
 
@@ -206,7 +222,7 @@ module dmap_mbist
   logic       prior_miss;
   logic       compare;
 
-  assign {inject_target, inject_array, inject} = command;
+  assign {inject_target, inject_array, inject} = fields;
   assign check_row = march_row(check);
   assign expected = march_data(check);
   assign compare = checking & march_read(check);

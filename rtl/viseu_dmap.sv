@@ -87,7 +87,6 @@ module viseu_dmap
   logic [4:0]          mbist_command_h;
   logic                mbist_start;
   logic [4:0]          mbist_command;
-  logic                mbist_claimed;
   logic                mbist_decided;
   logic                mbist_waiting_h;
   logic                mbist_answer_h;
@@ -150,7 +149,6 @@ module viseu_dmap
     .cfg_valid     (cfg_valid),
     .mbist_start   (mbist_start),
     .mbist_command (mbist_command),
-    .mbist_claimed (mbist_claimed),
     .mbist_decided (mbist_decided)
   );
 
@@ -191,7 +189,6 @@ module viseu_dmap
     .input_busy   (input_busy),
     .prior_ready  (prior_ready),
     .hold_ports   (test_hold),
-    .claimed      (mbist_claimed),
     .decided      (mbist_decided),
     .gate_request (test_gate),
     .active       (test_active),

@@ -157,7 +157,6 @@ module dmap_regs_tb;
   logic dmap_cfg_valid;
   logic dmap_start;
   logic [4:0] dmap_command;
-  logic dmap_claimed;
   logic dmap_decided;
 
   assign hready = hreadyout;
@@ -184,7 +183,6 @@ module dmap_regs_tb;
     .cfg_valid       (dmap_cfg_valid),
     .mbist_start     (dmap_start),
     .mbist_command   (dmap_command),
-    .mbist_claimed   (dmap_claimed),
     .mbist_decided   (dmap_decided),
     .*
   );
@@ -210,7 +208,6 @@ module dmap_regs_tb;
   bit decided_refused;
   realtime finished_at = -1.0;
 
-  assign dmap_claimed = claim || test_running;
   assign dmap_decided = hold_decision ? claim && decide_due : claim || (dmap_start && test_running);
 
   always @(posedge clk_dmap or negedge dmap_rst_n) begin

@@ -1925,6 +1925,7 @@ module dmap_tb;
     mbist_second_test();
     mbist_reset_after_done();
     require_mbist(2, 2);
+    mbist_start_at_end();
   endtask
 
   // LLR_WIDTH read back at each value, beside other fields, and kept through
@@ -2847,28 +2848,34 @@ module dmap_tb;
   localparam int MBIST_END_READS = 16;             // MBIST_STATUS reads in the hclk cycles across a test's end
 
   // Edge of hclk at which the configuration crossing, idle and linked, loads a start whose write
-  // ends at the hclk edge written, and the clk_dmap edge A at which an idle block accepts it. The
-  // dmap side raises its request at the third clk_dmap edge after the write, hold loads at the
-  // third hclk edge after the request, and the start arrives at the third clk_dmap edge after the
-  // load (S), so A is the fifth. clear is 0 where a step begins within the margin of an edge of
-  // the clock that samples it.
-  function automatic realtime predict_load(realtime written, output realtime accepted, output bit clear);
+  // ends at the hclk edge written, and the clk_dmap edge A at which an idle block accepts it, for
+  // clk_dmap edges at clk_edge plus multiples of period. The dmap side raises its request at the
+  // third clk_dmap edge after the write, hold loads at the third hclk edge after the request, and
+  // the start arrives at the third clk_dmap edge after the load (S), so A is the fifth. clear is 0
+  // where a step begins within the margin of an edge of the clock that samples it.
+  function automatic realtime predict_crossing(realtime written, realtime clk_edge, real period,
+                                               output realtime accepted, output bit clear);
     real count;
     realtime request_time;
     realtime loaded;
     realtime first_sample;
-    count = $floor((written - clk_rise_time) / clk_period);
-    request_time = clk_rise_time + (count + 3.0) * clk_period;
+    count = $floor((written - clk_edge) / period);
+    request_time = clk_edge + (count + 3.0) * period;
     loaded = hclk_edge_after(request_time, 3);
-    count = $floor((loaded - clk_rise_time) / clk_period);
-    first_sample = clk_rise_time + (count + 1.0) * clk_period;
-    accepted = first_sample + 4.0 * clk_period;
-    clear = written - (request_time - 3.0 * clk_period) >= CROSSING_MARGIN
-            && request_time - 2.0 * clk_period - written >= CROSSING_MARGIN
+    count = $floor((loaded - clk_edge) / period);
+    first_sample = clk_edge + (count + 1.0) * period;
+    accepted = first_sample + 4.0 * period;
+    clear = written - (request_time - 3.0 * period) >= CROSSING_MARGIN
+            && request_time - 2.0 * period - written >= CROSSING_MARGIN
             && !on_hclk_edge(request_time, CROSSING_MARGIN)
             && first_sample - loaded >= CROSSING_MARGIN
-            && loaded - (first_sample - clk_period) >= CROSSING_MARGIN;
+            && loaded - (first_sample - period) >= CROSSING_MARGIN;
     return loaded;
+  endfunction
+
+  // from the last clk_dmap edge at the nominal period
+  function automatic realtime predict_load(realtime written, output realtime accepted, output bit clear);
+    return predict_crossing(written, clk_rise_time, clk_period, accepted, clear);
   endfunction
 
   // Writes a keyed start in a cycle whose crossing is clear of clk_dmap edges, and lets hresetn
@@ -3240,6 +3247,296 @@ module dmap_tb;
                      irq_high));
     expect_mbist(32'h0, "with IRQ_EN set after hresetn, no test since dmap_rst_n");
     write_mbist_ctrl(32'h0);
+  endtask
+
+  // START AT A TEST'S END
+  // At 140 MHz the phase of the two clocks moves by only 0.04 ns in five hclk cycles, so the first
+  // start write that suits can be a few hundred hclk cycles away.
+  localparam int LAST_EDGE_SEARCH = 400;           // hclk edges searched for a first start write
+  localparam int LAST_EDGE_WRITES = 16;            // hclk edges before a test's end searched for the second
+  localparam int LAST_EDGE_LEAD = 300;             // clk_dmap cycles before the end at which the second is placed
+  localparam int LAST_EDGE_READS = 24;             // MBIST_STATUS reads from the second start write
+
+  real sim_period = 0.0;                           // clk_dmap period as simulated, which may round clk_period
+  int last_edge_hits = 0;                          // second starts seen to arrive on the test's last edge
+
+  // cell_ready from a first start on
+  bit ready_armed = 1'b0;
+  logic ready_level = 1'b1;
+  longint ready_changes[$];                        // edges whose sample differs from the one before
+  int ready_busy_outputs = 0;
+
+  always @(posedge clk_dmap) begin
+    if (ready_armed && dmap_rst_n) begin
+      if (cell_ready !== ready_level) begin
+        ready_changes.push_back(cycle);
+        ready_level = cell_ready;
+      end
+      if (prior_ready !== 1'b0 || llr_valid !== 1'b0)
+        ready_busy_outputs++;
+    end
+  end
+
+  // Edges from the last edge of the test accepted at the clk_dmap edge accepted to the arrival of a
+  // start written at the hclk edge written
+  function automatic int arrival_offset(realtime written, realtime accepted, output bit clear);
+    realtime next_accepted;
+    realtime ended;
+    void'(predict_crossing(written, accepted, sim_period, next_accepted, clear));
+    ended = accepted + real'(mbist_run_cycles) * sim_period;
+    return int'($floor((next_accepted - 2.0 * sim_period - ended) / sim_period + 0.5));
+  endfunction
+
+  // Among the hclk edges before the end of the test accepted at accepted, the write whose start
+  // arrives on the test's last edge (side 0), or nearest to it before (side -1) or after it
+  // (side 1), with every step of its crossing clear of the edges
+  function automatic int nearest_arrival(realtime accepted, int side, output realtime written, output bit found);
+    realtime ended;
+    realtime candidate;
+    bit clear;
+    int offset;
+    int best;
+    ended = accepted + real'(mbist_run_cycles) * sim_period;
+    found = 1'b0;
+    best = 0;
+    written = 0.0;
+    for (int k = 1; k <= LAST_EDGE_WRITES; k++) begin
+      candidate = hclk_edge_after(ended - real'(LAST_EDGE_WRITES) * HCLK_PERIOD, k);
+      offset = arrival_offset(candidate, accepted, clear);
+      if (clear && (side == 0 ? offset == 0
+                              : side < 0 ? offset < 0 && (!found || offset > best)
+                                         : offset > 0 && (!found || offset < best))) begin
+        found = 1'b1;
+        best = offset;
+        written = candidate;
+      end
+    end
+    return best;
+  endfunction
+
+  function automatic string edge_name(int offset);
+    if (offset == 0)
+      return "on E";
+    return offset < 0 ? $sformatf("at E-%0d", -offset) : $sformatf("at E+%0d", offset);
+  endfunction
+
+  // A test from an idle block, and a second start with other fields near its last edge E (A + the
+  // run's cycles). The first write is chosen among the next hclk edges so that the second can arrive
+  // on E (side 0), or as near to E as the two clocks allow before it (side -1) or after it (side 1).
+  // The arrival is read from cell_ready, which is low at S + 1 and may rise at E + 1. Low at E + 1
+  // means a start on E, which counts as a start after the test and must run with its own fields.
+  // High then, it arrived before E and must be refused, unless it falls again at S + 1 and runs
+  // with its own fields.
+  task automatic start_at_test_end(logic [15:0] first, logic [15:0] second, int side, string what);
+    ahb_op_t ops[$];
+    logic [31:0] status;
+    realtime written;
+    realtime predicted;
+    realtime planned_accept;
+    realtime second_write;
+    realtime ended;
+    bit clear;
+    bit found;
+    bit fell;
+    bit paused;
+    bit refused;
+    bit settled;
+    int offset;
+    int planned;
+    int score;
+    int best_score;
+    int wait_edges;
+    int outcome_read;
+    int running_reads;
+    int refused_read;
+    int wrong;
+    int arrival;
+    int rise_index;
+    int low_cycles;
+    longint accept_edge;
+    longint last_edge;
+    longint second_accept;
+    string seen;
+    paused = watch_pause;
+    watch_pause = 1'b1;
+
+    // first start, in a phase that lets the second meet its side of E
+    @(posedge hclk);
+    #DRIVE;
+    best_score = -1;
+    wait_edges = 0;
+    planned = 0;
+    planned_accept = 0.0;
+    for (int i = 0; i < LAST_EDGE_SEARCH && best_score != 0; i++) begin
+      written = hclk_rise_time + real'(3 + i) * HCLK_PERIOD;
+      void'(predict_crossing(written, clk_rise_time, sim_period, predicted, clear));
+      offset = nearest_arrival(predicted, side, second_write, found);
+      score = side == 0 ? 0 : side * offset - 1;
+      if (clear && found && (best_score < 0 || score < best_score)) begin
+        best_score = score;
+        wait_edges = i;
+        planned = offset;
+        planned_accept = predicted;
+      end
+    end
+    if (best_score < 0) begin
+      fail($sformatf("bench: %s: no first start write in %0d hclk cycles lets a second arrive %s", what,
+                     LAST_EDGE_SEARCH, side == 0 ? "on E" : side < 0 ? "before E" : "after E"));
+      watch_pause = paused;
+      return;
+    end
+    repeat (wait_edges) begin
+      @(posedge hclk);
+      #DRIVE;
+    end
+    if (cell_ready !== 1'b1)
+      fail($sformatf("bench: %s needs cell_ready high before the start", what));
+    arm_watch();
+    ready_changes.delete();
+    ready_level = 1'b1;
+    ready_busy_outputs = 0;
+    ready_armed = 1'b1;
+    fork
+      mbist_start(32'(first), mbist_injected(first), MBIST_START_READS, 1'b0, {what, ", first start"}, outcome_read,
+                  running_reads);
+      wait_fall(fell, what);
+    join
+    mbist_armed = 1'b0;
+    if (!fell) begin
+      ready_armed = 1'b0;
+      watch_pause = paused;
+      return;
+    end
+    note_accept(-1);
+    accept_edge = mbist_fall;
+    last_edge = accept_edge + longint'(mbist_run_cycles);
+    if (ready_changes.size() != 1 || ready_changes[0] != accept_edge)
+      fail($sformatf("bench: %s: cell_ready record %0d changes, the first at %0d, against the fall at %0d", what,
+                     ready_changes.size(), ready_changes.size() > 0 ? ready_changes[0] : -1, accept_edge));
+
+    // second start, placed from the first test's own edge A
+    while (cycle < last_edge - longint'(LAST_EDGE_LEAD))
+      @(posedge clk_dmap);
+    planned = nearest_arrival(mbist_fall_time, side, second_write, found);
+    if (!found) begin
+      fail($sformatf("bench: %s: test accepted at %0.3f ns (predicted %0.3f ns), no second start write meets its side",
+                     what, mbist_fall_time, planned_accept));
+      ready_armed = 1'b0;
+      watch_pause = paused;
+      return;
+    end
+    ended = mbist_fall_time + real'(mbist_run_cycles) * sim_period;
+    ops.push_back(op_write(ADDR_MBIST_CTRL, 32'(second)));
+    repeat (LAST_EDGE_READS) ops.push_back(op_read(ADDR_MBIST_STATUS));
+    ahb_lock.get(1);
+    while ($realtime < second_write - 2.0 * HCLK_PERIOD - 0.001)
+      @(posedge hclk);
+    #DRIVE;
+    ahb_body(ops);
+    ahb_lock.put(1);
+    mbist_ctrl_shadow = 32'(second) & MBIST_CTRL_MASK;
+
+    // zero or RUNNING until the outcome, then REFUSED, with RUNNING only until the test's end shows
+    refused_read = -1;
+    settled = 1'b0;
+    wrong = 0;
+    for (int i = 1; i < ops.size(); i++) begin
+      status = ops[i].rdata;
+      check_mbist_word(status, what);
+      if (refused_read < 0 && status[3] === 1'b1)
+        refused_read = i;
+      if (refused_read < 0 ? status !== 32'h0 && status !== 32'h1
+                           : status !== 32'h8 && !(status === 32'h9 && !settled)) begin
+        if (wrong == 0)
+          fail($sformatf("%s: MBIST_STATUS %h in read %0d after the second start, expected %s", what, status, i,
+                         refused_read < 0 ? "zero or RUNNING"
+                                          : settled ? "REFUSED" : "REFUSED, with or without RUNNING"));
+        wrong++;
+      end
+      settled = settled || status === 32'h8;
+    end
+    refused = refused_read >= 0;
+
+    // arrival from cell_ready
+    if (ready_changes.size() > 1 && ready_changes[1] < last_edge + 2)
+      fail($sformatf("%s: cell_ready high at edge A + %0d, before the test's end", what,
+                     ready_changes[1] - accept_edge));
+    if (ready_changes.size() > 1 && ready_changes[1] == last_edge + 2) begin
+      arrival = ready_changes.size() > 2 ? int'(ready_changes[2] - 2 - last_edge) : -1;
+      seen = arrival > 0 ? edge_name(arrival) : "before E";
+    end else begin
+      arrival = 0;
+      seen = "on E";
+      last_edge_hits++;
+    end
+
+    if (arrival < 0 && !refused)
+      fail($sformatf("%s: a start that arrived before E was not refused (MBIST_STATUS %h)", what,
+                     ops[ops.size()-1].rdata));
+    if (arrival > 0 && refused)
+      fail($sformatf("%s: a start that arrived %s was refused", what, seen));
+    if (arrival == 0 && refused)
+      fail($sformatf("%s: a start that arrived on E was refused, expected its own test to run", what));
+
+    // outcome: REFUSED, or the second start's own test followed to DONE
+    if (refused) begin
+      ready_armed = 1'b0;
+      finish_mbist(32'h8, what);
+      mbist_refusals++;
+    end else begin
+      second_accept = arrival == 0 ? last_edge + 2 : ready_changes[2];
+      rise_index = arrival == 0 ? 1 : 3;
+      mbist_accept_edge = second_accept;
+      mbist_current = -1;
+      while (cycle < second_accept + MBIST_EARLIER_READ)
+        @(posedge clk_dmap);
+      read_mbist(status, what);
+      if (status !== 32'h1)
+        fail($sformatf("%s: MBIST_STATUS %h while the second test runs, expected RUNNING alone", what, status));
+      for (int i = 0; i < 2 * mbist_run_cycles && ready_changes.size() <= rise_index; i++)
+        @(posedge clk_dmap);
+      ready_armed = 1'b0;
+      if (ready_changes.size() <= rise_index) begin
+        fail($sformatf("%s: cell_ready still low %0d cycles after the second test began", what,
+                       2 * mbist_run_cycles));
+      end else begin
+        low_cycles = int'(ready_changes[rise_index] - second_accept);
+        if (low_cycles != mbist_accept + mbist_run_cycles + mbist_ready_after - 1)
+          fail($sformatf("%s: cell_ready low for %0d cycles from the second test's A, expected %0d", what, low_cycles,
+                         mbist_accept + mbist_run_cycles + mbist_ready_after - 1));
+      end
+      if (ready_busy_outputs != 0)
+        fail($sformatf("%s: prior_ready or llr_valid high in %0d cycles of the tests", what, ready_busy_outputs));
+      finish_mbist(mbist_injected(second), what);
+      mbist_timed_runs++;
+    end
+    read_mbist(status, what);
+    $display("%s: MBIST_CTRL %h, then %h written %0.1f ns before E, predicted %s, arrived %s, MBIST_STATUS %h", what,
+             first, second, ended - second_write, edge_name(planned), seen, status);
+    watch_pause = paused;
+  endtask
+
+  // Second starts at the end of a running test, from an idle block with CONFIG at ENABLE alone
+  task automatic mbist_start_at_end();
+    realtime mark;
+    if (cell_next < cell_stop || cell_shown)
+      fail("bench: the starts at a test's end need no cell offered");
+    ahb_write(ADDR_CONFIG, 32'(1 << CFG_ENABLE));
+    wait_active();
+    expect_read(ADDR_STATUS, 32'h2, "STATUS before the starts at a test's end");
+
+    // period as simulated, for placing starts a whole test ahead
+    @(posedge clk_dmap);
+    mark = $realtime;
+    repeat (1000) @(posedge clk_dmap);
+    sim_period = ($realtime - mark) / 1000.0;
+
+    last_edge_hits = 0;
+    start_at_test_end(16'hA533, 16'hA52B, 0, "second start on E");
+    start_at_test_end(16'hA527, 16'hA511, -1, "second start before E");
+    start_at_test_end(16'hA507, 16'hA53F, 1, "second start after E");
+    if (last_edge_hits == 0)
+      fail("bench: no second start arrived on a test's last edge");
   endtask
 
   // Runs with cell defects, which the SRAM pin monitor places, and a block after them

@@ -155,7 +155,12 @@ the configuration ``hold`` beside CONFIG and are captured on the same edge as
 ``cfg_word``. A write of MBIST_CTRL with START and the key loads the fields
 into a register of their own, sets ``pending`` like a CONFIG write, and sets
 ``start_pending``, which ``hold`` carries to the dmap side, where it becomes a
-one-cycle start. The command is not taken while a test is claimed or running.
+one-cycle start. Every start that is captured loads its fields into
+``mbist_command``. The self-test claims a start on the next clk_dmap edge if no
+test is claimed or running after the capture edge, and copies the fields for
+its test on that edge under that condition, so a start refused during a test
+leaves the running test's fields, and a start that arrives on the edge at which
+a test ends runs with its own.
 ``start_pending`` is cleared when ``hold`` takes it, and on the edge after the
 synchronized link flag falls, so a start that waits when the dmap domain goes
 down never runs after the reset, while one written later waits for the link

@@ -256,7 +256,10 @@ Where the test meets other requests:
   changed.
 - A start while a test runs: REFUSED rises, and the running test goes on with
   its own fields and ends as usual. Its DONE and result are not shown, since
-  they are not this start's outcome.
+  they are not this start's outcome. A start that arrives on the edge at which
+  the running test ends (S = A + 40,964 of that test) is treated as a start
+  after that test: the block is checked idle at S + 2, and the test that then
+  runs takes this start's fields.
 - START and INJECT in one write: the test runs with the injection. A write to
   MBIST_CTRL after it, with any KEY, leaves the test's fields alone.
 - A write to CONFIG during a test: it crosses as usual and applies to the next

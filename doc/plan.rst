@@ -308,7 +308,9 @@ set and nothing runs. ``cell_ready`` is held low from the edge after the start
 arrives, so that no cell can enter between the check and the first operation,
 and stays low while the test runs; ``prior_ready`` and ``llr_valid`` are low,
 because no block is in flight. A start that arrives while a test runs is
-refused, and the running test goes on with its own fields. MBIST_STATUS gives
+refused, and the running test goes on with its own fields. One that arrives
+on the edge at which a test ends is taken on the next edge, when no test
+runs, and runs with its own fields. MBIST_STATUS gives
 the outcome of the last start alone, so it then shows the refusal and not
 that test's DONE (interface notes, "Memory self-test"). ``dmap_rst_n`` stops
 a test: the arrays keep what was written, and RUNNING, DONE, FAIL and the
@@ -325,7 +327,8 @@ pass's last point is masked), so a block after a test is exact.
 
 Crossings. The start and the INJECT fields written with it cross in the
 configuration handshake: the hold register carries them with CONFIG, and the
-dmap side takes them when it captures. Each start's decision comes back as a
+dmap side takes them when it captures. The self-test keeps the fields for its
+test on the edge at which it takes the start, under the same condition. Each start's decision comes back as a
 four-phase answer beside that handshake, and the register side takes the
 verdict on it. No start crosses before the answer to the one before has been
 taken, so every answer belongs to the last start that crossed. RUNNING and

@@ -256,6 +256,17 @@ MBIST_STATUS, its cycle counts and the arrays' contents afterwards.
   ``hresetn``. No test has run since the reset, so MBIST_STATUS must read
   zero in each of the twelve hclk cycles after the release and on three reads
   later. IRQ_EN is then written, and ``irq`` must stay low.
+- At its end the registers run writes a second start with other injection
+  fields while a test runs from an idle block, in three pairs: 0x0000_A533
+  then 0x0000_A52B, 0x0000_A527 then 0x0000_A511, and 0x0000_A507 then
+  0x0000_A53F. The crossing's edges are predicted from the clock phases as
+  simulated, and the first write is placed so that the second start arrives
+  on the test's last edge E, or as near to it as the two clocks allow before
+  or after it. The arrival is read from ``cell_ready``: low at E + 1 is a
+  start on E, and a rise at E + 1 followed by a fall is a start after E. A
+  start before E must be REFUSED. One on E or after it must run, keep
+  ``cell_ready`` low for 40,966 cycles from its acceptance and end with the
+  result of its own fields. The run fails unless one start arrived on E.
 - ``hresetn`` during a test leaves it running, and the status afterwards
   carries its result. MBIST_STATUS is read in each of the twelve hclk cycles
   after each release and must read zero before the third hclk edge after the
@@ -339,7 +350,10 @@ raised by the test, FAIL read as zero and a result copied while DONE is low.
 A DONE kept through a dmap reset fails the registers run at 7.142 and
 8.695 ns (r106): after the ``hresetn`` that follows the reset, MBIST_STATUS
 reads the second test's result from the third hclk edge after the release,
-and ``irq`` rises with IRQ_EN.
+and ``irq`` rises with IRQ_EN. A start on a test's last edge that runs with
+the fields of the start before it fails the registers run at both periods
+(r113): MBIST_STATUS reads 0x00FF_C106 after the test where its own fields
+give 0x00FF_A046.
 Three changes pass every port check and fail only in the monitor: the
 background stuck at solid, M3 running up instead of down, and a checkerboard
 built on the wrong address bits. The probe caught a result cleared while DONE
@@ -428,6 +442,11 @@ Not checked
   are excluded), so the later of the two edges that the interface notes allow
   for a late change is never taken. An answer that arrives while ``hresetn``
   is low, a dmap reset and ``irq`` are not exercised there.
+- The second start near a test's end reaches only some edges around E,
+  since each start arrives on the third clk_dmap edge after an hclk edge. At
+  7.140 ns the nearest before E is E - 2, and at 8.700 ns the nearest after
+  E is E + 2. A start before E is known from the ports only as before E, and
+  a start on E is checked with the block idle alone.
 - The top-level start across ``hresetn`` meets one synchronizer alignment in
   each grade: the acceptance falls after the first hclk edge after the
   release at 7.142 ns and after the second at 8.695 ns. The refusal case there

@@ -3,14 +3,39 @@ Viseu-DMAP integration notes
 
 Viseu-DMAP is delivered as one flat hard macro, ``viseu_dmap``, of 2,324.64 x
 1,425.06 um. Its ports and registers are specified in the interface notes.
-Release 2.5 is one layout in two speed grades, clk_dmap at 140 MHz (7.142 ns)
+Release 2.6 is one layout in two speed grades, clk_dmap at 140 MHz (7.142 ns)
 and at 115 MHz (8.695 ns). ``make handoff`` writes every view from the routed
 database and reads each one back as the chip will read it.
+
+Replacing release 2.5
+---------------------
+
+Release 2.6 has release 2.5's outline, pins, supply straps, clocks, port
+budgets, clock gates, datapath and registers, with five more registers in
+the memory self-test, and repairs a self-test start that arrives on the
+clk_dmap edge at which a running test ends. Release 2.5 ran such a start
+with the fields of the start before it, so its result could show a failure
+on good arrays or miss an injected one. Release 2.6 runs it with its own
+fields. A chip that takes it in place of release 2.5 must change the
+following:
+
+- Software. Nothing. A START written while a test runs still reads REFUSED,
+  or, if it arrives as the test ends, its own result (interface notes,
+  "Memory self-test").
+- Timing views and clock tree. The views are new and must be read again. The
+  block's clock tree paths are shorter than release 2.5's (see "Clocks and
+  resets"), so a chip that balanced its tree to release 2.5 must balance it
+  again.
+- Power. The sustained load draws about 5% more than release 2.5's at every
+  corner, in the clock tree, and every window stays within the budget (see
+  "Power").
+- Test and pins. Nothing changes.
 
 Replacing release 2.4
 ---------------------
 
-Release 2.5 has release 2.4's outline, pins, supply straps, clocks, port
+A chip that takes release 2.6 in place of release 2.4 makes the changes of
+"Replacing release 2.5" and these. Release 2.5 has release 2.4's outline, pins, supply straps, clocks, port
 budgets, clock gates, datapath and registers, and repairs two cases of
 MBIST_STATUS after ``hresetn``. A test that ends while the RUNNING and DONE
 synchronizers refill now shows DONE whichever hclk edge each of them takes
@@ -23,14 +48,14 @@ place of release 2.4 must change the following:
   repaired cases at most one hclk cycle after RUNNING falls (interface
   notes, "Memory self-test").
 - Timing views. The views are new and must be read again; the figures below
-  are release 2.5's.
+  are release 2.6's.
 - Power, test and pins. Nothing changes beyond the figures below.
 
 Replacing release 2.3
 ---------------------
 
-A chip that takes release 2.5 in place of release 2.3 makes the changes of
-"Replacing release 2.4" and these. Release 2.4 has release 2.3's outline, pins, supply straps, clocks, port
+A chip that takes release 2.6 in place of release 2.3 makes the changes of
+"Replacing release 2.5", "Replacing release 2.4" and these. Release 2.4 has release 2.3's outline, pins, supply straps, clocks, port
 budgets, clock gates, datapath and registers, and repairs what MBIST_STATUS
 shows after ``hresetn``. A chip that takes it in place of release 2.3 must
 change the following:
@@ -46,8 +71,8 @@ change the following:
 Replacing release 2.2
 ---------------------
 
-A chip that takes release 2.5 in place of release 2.2 makes the changes of
-"Replacing release 2.4", "Replacing release 2.3" and these. Release 2.3 has release 2.2's outline, pins, supply straps, clocks, port
+A chip that takes release 2.6 in place of release 2.2 makes the changes of
+"Replacing release 2.5", "Replacing release 2.4", "Replacing release 2.3" and these. Release 2.3 has release 2.2's outline, pins, supply straps, clocks, port
 budgets, clock gates and datapath, and repairs the memory self-test's start
 and status. A chip that takes it in place of release 2.2 must change the
 following:
@@ -156,13 +181,13 @@ than its slow one. It then times a chip top that holds the block once, through
 the LEF and the models, with the port budgets below as the outside delays and
 the outside registers clocked at the model's longest clock tree path. Every
 port group meets setup and hold in every mode at both corners. In release
-2.5's read-back (r103) the least setup slack is +0.639 ns through the models
-and +0.688 ns on the netlist with its SPEF (func at 140 MHz at slow, on
-``llr_ready``), and the least hold slack +0.087 ns through the models (at
-fast, on the LLR outputs) and +0.057 ns on the netlist (at fast, on the prior
+2.6's read-back (r115) the least setup slack is +0.664 ns through the models
+and +0.778 ns on the netlist with its SPEF (func at 140 MHz at slow, on
+``llr_ready``), and the least hold slack +0.121 ns through the models (at
+fast, on the resets) and +0.056 ns on the netlist (at fast, on the prior
 write inputs). The models' clock tree paths, which the chip's tree must allow
-for, are 0.831 to 1.880 ns on clk_dmap and 0.270 to 0.281 ns on hclk at slow,
-and 0.366 to 0.809 ns and 0.136 to 0.144 ns at fast.
+for, are 0.663 to 1.735 ns on clk_dmap and 0.267 to 0.278 ns on hclk at slow,
+and 0.302 to 0.759 ns and 0.135 to 0.143 ns at fast.
 
 Placement and pins
 ------------------
@@ -221,8 +246,8 @@ Supplies
   (signoff/chip_grid.toml lists them in block coordinates).
 - Static IR drop is limited to 3% of the supply on each rail, shared between
   block and chip. The block keeps 1% (12 mV) from the landing points down and
-  measures 0.051% (0.61 mV, on VSS) at the 140 MHz sign-off's power of
-  31.3 mW (r102), and 0.042% at 115 MHz. The chip has
+  measures 0.057% (0.68 mV, on VSS) at the 140 MHz sign-off's power of
+  32.6 mW (r114), and 0.047% at 115 MHz. The chip has
   2% (24 mV) from its bumps or pads down to the landing points, TopVia2 arrays
   included. Each landing point carries about 0.2 mA.
 - Nothing of the block is drawn on TopMetal2. The chip may route its grid and
@@ -268,33 +293,35 @@ without derates (``insertion_slow.rpt`` and ``insertion_fast.rpt``).
 ========= ========= ===== ======================= =======================
 Clock     Sinks     Count Slow min / mean / max   Fast min / mean / max
 ========= ========= ===== ======================= =======================
-clk_dmap  registers 5,294 1.669 / 1.767 / 1.885   0.712 / 0.778 / 0.874
-clk_dmap  SRAMs     8     0.876 / 0.901 / 0.929   0.402 / 0.412 / 0.424
-hclk      registers 167   0.406 / 0.411 / 0.416   0.189 / 0.192 / 0.196
+clk_dmap  registers 5,299 1.492 / 1.562 / 1.724   0.673 / 0.727 / 0.810
+clk_dmap  SRAMs     8     0.689 / 0.694 / 0.704   0.330 / 0.340 / 0.347
+hclk      registers 167   0.399 / 0.405 / 0.410   0.185 / 0.189 / 0.194
 ========= ========= ===== ======================= =======================
 
 All figures are in ns. The timing models carry clock tree paths of their own
 (see "Hand-off views"), which the chip's timing reads. This table is for
-building the chip's clock tree (release 2.5, r101). Against release 2.3's
-figures in these notes (r88), the registers' mean on clk_dmap is 0.192 ns
-earlier at slow and 0.098 ns earlier at fast, the SRAMs' 0.200 and 0.078 ns
-earlier, and hclk's 0.025 and 0.017 ns earlier, so a chip that balanced its
-tree to release 2.3 or 2.4 must balance it again. Against release 2.1 the
-registers' mean on clk_dmap is 0.189 ns later at slow and 0.033 ns later at
-fast, because each gated group hangs under a gate inside its unit's tree.
+building the chip's clock tree (release 2.6, r115). Against release 2.5's
+figures (r101), the registers' mean on clk_dmap is 0.205 ns earlier at slow
+and 0.051 ns earlier at fast, the SRAMs' 0.207 and 0.072 ns earlier, and
+hclk's 0.006 and 0.003 ns earlier, because the tree keeps its builder's
+stronger buffers, so a chip that balanced its tree to release 2.5 or earlier
+must balance it again. Against release 2.1 the registers' mean on clk_dmap
+is 0.016 ns earlier at slow and 0.018 ns earlier at fast.
 
 .. include:: tables/power_140.rst
 
 .. include:: tables/power_115.rst
 
-The tables are release 2.5's (r103): QPSK block at fast 44.00 mW at
-140 MHz and 36.20 mW at 115 MHz, sustained standard cells at typical
-24.64 mW, idle 2.32 mW (9.4%). The figures that follow in this paragraph
+The tables are release 2.6's (r115): QPSK block at fast 45.63 mW at
+140 MHz and 37.54 mW at 115 MHz, sustained standard cells at typical
+25.90 mW, idle 2.61 mW (10.1%). The sustained standard cells draw 1.27 mW
+more than in release 2.5, in the clock tree's buffers (3.66 against
+2.69 mW) and nets (4.40 against 4.16 mW). The figures that follow in this paragraph
 name the release they were measured on. Integration should budget 49 mW for the
 block at 140 MHz, 37.1 mA from VDD at 1.32 V, and 40.5 mW at 115 MHz, as for
 release 2.1, and hold that budget against the highest window at fast, which
-is the QPSK block of the rate run. The sustained window draws 32.43 and
-26.71 mW at fast. Release 2.1,
+is the QPSK block of the rate run. The sustained window draws 34.02 and
+28.01 mW at fast. Release 2.1,
 measured again in the same windows by the same script (r62), drew 43.55 mW
 sustained and 52.66 mW in the QPSK block at fast at 140 MHz, over the budget
 that its notes held against the sustained window alone. Release 2.2's
@@ -304,7 +331,7 @@ pins (12.64 to 7.46 mW) and the clock nets (6.97 to 4.36 mW). Wire capacitance 1
 the nominal extraction adds about 1.5% (as release 1.2's analysis found), and
 leakage at 125 C 0.05 mW. The slow and typical corners draw less power and
 less current. The idle window takes 9.4% of the sustained standard-cell
-power at typical at 140 MHz in release 2.5 (2.32 of 24.64 mW, the SRAMs left
+power at typical at 140 MHz in release 2.6 (2.61 of 25.90 mW, the SRAMs left
 out of both), against the limit of 15%. Both windows come from the same gate-level run,
 extraction and analysis.
 
@@ -327,16 +354,16 @@ inverse of ``A_WEN``.
 Grade       Measured at   With the view's  With the datasheet's Budget
             fast (mW)     SRAM figure (mW) SRAM figure (mW)     (mW)
 =========== ============= ================ ==================== ======
-140 MHz     37.10         42.09            45.58                49
-115 MHz     30.54         34.66            37.52                40.5
+140 MHz     37.68         42.67            46.16                49
+115 MHz     31.01         35.13            37.99                40.5
 =========== ============= ================ ==================== ======
 
-In release 2.5 (r103) the test draws more than the sustained load (32.43 mW
+In release 2.6 (r115) the test draws more than the sustained load (34.02 mW
 at fast and 140 MHz), whose fall under the gates is larger than the test's,
-most of whose power is the two active SRAM arrays (17.4 of 29.8 mW at
+most of whose power is the two active SRAM arrays (17.4 of 30.2 mW at
 typical), and less than the QPSK block.
 It stays within the budget with either estimate, for 0.3 ms at a time. Its
-static IR drop at fast and 140 MHz is 0.157% on VDD and 0.168% on VSS,
+static IR drop at fast and 140 MHz is 0.188% on VDD and 0.195% on VSS,
 within the block's 1%.
 
 The sign-off's power check reads more than this table, 37.03 mW at typical on
@@ -386,11 +413,11 @@ whole block. The kit's density rules run on this GDS in a sign-off
 configuration of their own, beside the block's sign-off, whose verdict leaves
 out the chip's TopMetal2 rule. With fill the layers have these densities over the die and over the 800 um windows of
 the window rules, in steps of 400 um, as the fill stage reports them for
-release 2.5 (r101):
+release 2.6 (r112):
 
 .. include:: tables/density.rst
 
-- Activ passes its global rule (AFil.g, 35%) by 0.66 points. Its fill
+- Activ passes its global rule (AFil.g, 35%) by 0.71 points. Its fill
   can go only where no cell stands, which is the lanes between the core and
   the die edge and the SRAM halos and channels. A chip-level Activ fill
   cannot add to it over the block.

@@ -727,14 +727,11 @@ context. Grounded fill couples more than the floating fill does, so the
 figures bound its effect from above. Each mode is then timed at slow and fast
 on both extractions, with capacitance scaled by 1.12 and 0.88 as the
 sign-off does. Without fill the sessions give exactly the sign-off's
-slacks. On release 2.5 (r101) the fill adds 9.9% of net capacitance (325.6
-to 357.7 pF). Func setup at slow reads +0.148 ns with fill against +0.544 ns
-without at 140 MHz, and 395 ps less in the 115 MHz grade too. The worst path
-with fill is the self-test's ``issue`` counter into a cell bank's address
-register (+0.580 ns without fill): its data path grows by 0.26 ns, most of it
-in two size-1 repair buffers that drive 0.19 and 0.22 pF of long wire, and
-its launching clock branch behind the self-test's gate by 0.21 ns, against
-0.05 ns at the capture. Hold gains 20 ps at slow and 13 ps at fast:
+slacks. On release 2.6 (r115) the fill adds 9.9% of net capacitance (319.5
+to 351.1 pF). Func setup at slow reads +0.523 ns with fill against +0.593 ns
+without at 140 MHz, 70 ps less, and 105 ps less in the 115 MHz grade. The
+worst path with fill was not traced. Hold gains 39 ps at slow and 6 ps at
+fast:
 
 .. include:: tables/fill_timing.rst
 

@@ -411,6 +411,13 @@ with that check and 67 s without it on the same machine (r110), so the rise
 is the machine's. Coverage and the mutants check gave r102's
 figures.
 
+Release 2.6 adds the registers run's starts around a test's last edge, which
+add about 8 to 10 s to that run at each period (r113). Its sign-off measured
+56 s at 140 MHz and 61 s at 115 MHz for the twelve runs (r114). The mutants
+check catches 28 of 30 and 20 of 20 in control in both grades, proves three
+mutants equal to the RTL and sets one aside, with release 2.1's two
+survivors, and coverage is 99.47% of lines and 98.88% of branches (r114).
+
 Where the interface notes are silent
 ------------------------------------
 

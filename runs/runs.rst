@@ -247,6 +247,18 @@ r110  967cf21,   bench check alone   n/a       n/a     n/a      n/a             
       d526eff                                                                             967cf21, 63 s on d526eff
 r111  d97860b    CI on a fresh       n/a       n/a     n/a      n/a                 n/a   passed in 10 min 29 s
                  clone
+r112  4e1ab04    finish, flow        +0.550    0       +0.068   7 edges after       0     fields kept at the claim;
+                                                                repair, free tracks       0 ECO leaves; 25,494 cells
+r113  84f0528    registers run,      n/a       n/a     n/a      n/a                 n/a   starts at a test's end: 2.5
+      + 2.5 RTL  both periods                                                             fails on E, 2.6 passes
+r114  84f0528    make signoff,       +0.593    0       +0.070   7 edges after       TM2.c SIGNOFF PASS for both
+                 both grades                                    repair                    grades; bench 56 s and 61 s
+r115  f8f9614    make handoff        n/a       n/a     n/a      n/a                 n/a   power of both grades; QPSK
+                                                                                          at fast 45.63 mW; fill -70 ps
+r116  c72eaa5    release sign-off,   +0.593    0       +0.070   n/a                 0     SIGNOFF PASS under the
+                 both grades                                                              release bars for both
+r117  32e33ad    finish, flow        +0.507    0       +0.068   0 edges after       0     release 2.5 again, to compare
+                                                                repair                    its clock tree
 ===== ========== =================== ========= ======= ======== =================== ===== ==============================
 
 Worst hold slack of each mode at each corner, from the sign-off, before hold
@@ -265,7 +277,7 @@ Records: r01-r03 in lane_count.rst, r04-r07 in clock_tree_and_route.rst, r08-r10
 freeze_and_signoff.rst, r11-r14 in review_fixes.rst, r15-r19 in closure.rst, r20-r21 in release.rst,
 r22 in fill.rst, r23-r25 in release.rst, r26-r32 in eco.rst, r33-r44 in release_2_0.rst, r45-r53 in
 release_2_1.rst, r54-r69 in release_2_2.rst, r70-r91 in release_2_3.rst, r92-r96 in release_2_4.rst, r97-r105 in release_2_5.rst,
-r106-r111 in done_reset_check.rst.
+r106-r111 in done_reset_check.rst, r112-r118 in release_2_6.rst.
 WNS and hold of r10, r12 to r16, r19 to r26, r28 to r32, r35, r40, r42 and r44 are the sign-off command's (r29 its slack check alone, r35
 its timing groups), r36, r37, r39, r41 and r43 the one-corner sessions of layout-timing, the others the flow's. From r33 on they are at
 the 140 MHz grade's 7.142 ns. From r45 on, r48 and r50 to r53 are the sign-off's, r46 and r47 the flow's.
@@ -275,3 +287,4 @@ global-route repair.
 From r92 on, r95 is the sign-off's, r93 and r94 the extracted timing of ``layout-timing``.
 From r97 on, r100 to r102 and r104 are the sign-off's, r97 and r99 the flow's two-corner view.
 From r106 on, r108 and r109 are the sign-off's, r107 the flow's two-corner view.
+From r112 on, r114 and r116 are the sign-off's, r112 and r117 the flow's two-corner view.

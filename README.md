@@ -8,36 +8,32 @@ hardened as one flat IHP SG13G2 macro, `viseu_dmap`, with eight 512x64 SRAMs,
 three metric lanes and a memory self-test of its SRAMs, and delivered in two
 speed grades on one layout: 140 MHz and 115 MHz.
 
-![Routed layout of release 2.5, drawn from the final DEF of r99](doc/layout.png)
+![Routed layout of release 2.6, drawn from the final DEF of r112](doc/layout.png)
 
-**Release 2.5** repairs how the register slave takes a memory self-test's
-DONE. RUNNING and DONE change on one clk_dmap edge but reach two
-synchronizers, which may take them on different hclk edges, and after
-`hresetn` release 2.4 could then read zero for good where DONE with the
-result was due. DONE is now taken from settled levels (DONE high, RUNNING
-low) and not while the answer to a start that has crossed is on its way, so
-a test that ends around the release shows DONE with its result, and a start
-that crosses around it shows RUNNING and its own DONE, or REFUSED, never the
-DONE of the test before it. Function, throughput, turnaround, outline and
-pins are release 2.4's. The netlist was laid out again with release 2.4's
-flow and settings, so there is no ECO patch to carry. On 201c545, `make
-signoff SIGNOFF_ARGS=--record` gave SIGNOFF PASS for `viseu_dmap_140` and
-`viseu_dmap` on one netlist, layout and GDS, with the density run open on
-TM2.c alone (r102); the own checks passed and the routed netlist was proved
-equal to the RTL. `make handoff` built and read back the views and power
-results of both grades (r101, r103), `signoff run --release` gave
-SIGNOFF PASS under the release bars for both configurations (r104), and CI
-passed on a fresh clone in 5 min 26 s (r105).
+**Release 2.6** repairs the memory self-test's start on a test's last edge.
+Release 2.5 loaded the fields of a start only if no test was claimed or
+running before the edge that brought the start, but took the start itself
+from the state after that edge, so a start that arrived on the clk_dmap edge
+at which a running test ended ran a whole test with the fields of the start
+before it and showed that start's injected result. The self-test now keeps a
+start's fields in a register of its own, loaded on the edge at which it
+claims the start and under the claim's condition: a start during a test is
+refused and leaves the test's fields, and a start on the test's last edge
+runs with its own. Function, throughput, turnaround, the test's 40,964
+cycles, outline and pins are release 2.5's. The netlist was laid out again
+with release 2.5's flow and settings, so there is no ECO patch to carry. On
+84f0528, `make signoff SIGNOFF_ARGS=--record` gave SIGNOFF PASS for
+`viseu_dmap_140` and `viseu_dmap` on one netlist, layout and GDS, with the
+density run open on TM2.c alone (r114); the own checks passed and the routed
+netlist was proved equal to the RTL. `make handoff` built and read back the
+views and power results of both grades (r115), `signoff run --release` gave
+SIGNOFF PASS under the release bars for both configurations (r116), and CI
+passed on a fresh clone (r118). The record of these runs is
+`runs/release_2_6.rst`.
 
-The registers run applies `hresetn` after the dmap reset that clears a
-finished test, and requires MBIST_STATUS to stay zero and `irq` low
-(d526eff). A self-test DONE that keeps its value through a dmap reset fails
-it at both periods (r106). The RTL and layout are release 2.5's; `make signoff SIGNOFF_ARGS=--record` on d526eff gave SIGNOFF PASS
-for both grades with the figures of r102 (r108), `signoff run --release`
-passed for both configurations (r109), CI passed on a fresh clone in
-10 min 29 s (r111), and the record of these runs is
-`runs/done_reset_check.rst`.
-
+**Release 2.5** (32e33ad) made the register slave take a self-test's DONE
+from settled levels (r97 to r111, `runs/release_2_5.rst` and
+`runs/done_reset_check.rst`).
 **Release 2.4** (611b1cc) made the register side take the dmap domain's last
 test as the last start's after `hresetn` (r92 to r96, `runs/release_2_4.rst`).
 **Release 2.3** is commit 1a651ed (tag `v2.3`); it repaired the memory
@@ -54,43 +50,131 @@ density").
 
 ## Targets
 
-Figures are release 2.5's, from the layout of r99 on 7223c95 (the RTL of
-201c545): the sign-off of both grades in r102 on 201c545, the hand-off views,
-fill timing and gate report in r101 and the power results in r103 (`runs/`).
-The sign-off on d526eff (r108), with the bench's added check, gave the same
-figures as r102 for every row that names r102.
+Figures are release 2.6's, from the layout of r112 on 4e1ab04 (the RTL of
+84f0528): the sign-off of both grades in r114 on 84f0528, and the hand-off
+views, fill timing, gate report and power results in r115 (`runs/`).
 Power targets are the project's own, against release 2.1 measured again by
 the same script (r62).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk_dmap setup, slow corner, 140 MHz grade | 7.142 ns, 260 ps uncertainty, 5% OCV; release 2.2 kept at least +0.30 ns | +0.544 ns worst slack (release 2.4: +0.407) | r102 |
-| clk_dmap setup, slow corner, 115 MHz grade | 8.695 ns, the same margins | +2.097 ns | r102 |
-| Hold, slow and fast, both modes | met | +0.211 ns at slow, +0.052 ns at fast, in func (both grades) and shift | r102 |
-| Flow against sign-off | within 50 ps after routing | the one-corner sessions of `layout-timing` equal the sign-off within 1 ps in both modes at both corners; the repair stages' two-corner view is up to 0.037 ns off | r102 `timing-compare` |
-| hclk, scan shift | 50 MHz; 25 MHz shift as its own mode | met in both modes | r102 |
-| Port budgets | cell 3.5 ns, decoder ports 4.3 ns, AHB 8 ns, the same in both grades | met; port register skew 0.068 ns on clk_dmap and 0.005 ns on hclk at slow | r102 |
-| Crossings and reset bound | under one 140 MHz period | 7.0 ns, both grades | r102 sdc and crossings checks |
-| Outline and pins | release 2.1's | 2,324.64 x 1,425.06 um; all 292 pins at release 1.2's to 2.1's places | r102 goals and own pin check |
-| Starting utilization | 53% +- 0.5 | 52.58% at the floorplan (453,838 um2 of cells) | own check, r102 |
-| Standard-cell area at synthesis | at most release 2.1's 489,313 um2 | 453,707 um2 (25,503 cells), every register kept | r99 synthesis |
-| Placed cells | about 31,000 | 32,587 standard cells and 8 SRAMs | r102 |
-| Static IR drop | at most 3% per rail | 0.051% at 140 MHz (0.042% at 115) at the chip grid's 413 landing points (block share 1%); in a self-test 0.157% on VDD and 0.168% on VSS at fast and 140 MHz | r102; r103 `power-results` |
-| Sustained standard-cell power, 140 MHz, typical | at most 0.80 times release 2.1's 33.658 mW (26.93 mW) | 24.637 mW, 0.732 times | r103 against r62 (58a6be7) |
-| Rate windows, 140 MHz, typical | no window above release 2.1's | 16-QAM 25.991 against 34.491 mW, QPSK 28.974 against 35.976 mW of standard cells (totals 29.299 against 37.800 and 35.161 against 42.164 mW) | r103 against r62 (58a6be7) |
-| Idle standard-cell power | at most 15% of sustained, and no more than release 2.1's 3.280 mW | 2.315 mW, 9.4% of 24.637 mW | own check, r102; r103 |
-| Budget at fast, highest window | 49 mW at 140 MHz, 40.5 mW at 115 MHz | 140 MHz: QPSK block 43.997 mW; 115 MHz: QPSK block 36.203 mW | r103 `power-results` |
-| Self-test power | within the budget | 140 MHz at fast: 37.102 mW measured, 45.581 mW with the datasheet's SRAM power; 115 MHz: 30.544 and 37.523 mW | r103 `power-results` |
-| Density | the kit's density rules | every rule but TM2.c (TopMetal2, the chip's layer) | r102 density run |
-| Throughput, 64/256-QAM | ceil(64 / lanes) = 22 cycles a point | 22.00 | r102 bench |
-| Throughput, 16-QAM | ceil(16 / lanes) = 6 cycles a point | 6.00 | r102 bench |
-| Decoder turnaround | at most 40 cycles | 35 cycles | r102 bench |
-| Clock tree | own bound: skew 0.3 ns, insertion 2.5 ns; at most eight clock pins or clock buffers only under a gate | skew 0.182 ns, insertion 1.643 to 1.824 ns (own check); each of the 71 register gates drives one clock buffer (`make gate-report`) | own check, r102; r101 |
-| Clock-pin slew | 150 ps | 74 ps at typical | r102 |
-| Coverage | 90% of lines and branches | 99.47% lines, 98.87% branches | r102 |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30; 3 proved equivalent, 1 set aside) in both grades, 100% (20 of 20) in control | r102 |
-| Self-test start and status | each keyed START's own outcome; injection fields of the START write; a START after a dmap reset runs; DONE never with a cleared result | met in the bench's registers, stress, ring, rate, passes, back_to_back and dmap_reset runs, which failed on release 2.2's RTL (r70) | r102 bench |
-| Self-test across `hresetn` | a test running at `hresetn` shows DONE with its result once it has ended, whenever it ended; a start that crosses around the release shows its own outcome | met in the bench's hresetn run, which fails on release 2.4's RTL at both periods (r98), and in `make sim-regs`, whose 4,468 reads a period show 123 wrong on release 2.4's register slave (r98); with no test since the last dmap reset MBIST_STATUS stays zero after `hresetn`, which the registers run checks and a DONE kept through a dmap reset fails (r106) | r102, r108 bench; `make sim-regs` |
+| clk_dmap setup, slow corner, 140 MHz grade | 7.142 ns, 260 ps uncertainty, 5% OCV; release 2.2 kept at least +0.30 ns | +0.593 ns worst slack (release 2.5: +0.544) | r114 |
+| clk_dmap setup, slow corner, 115 MHz grade | 8.695 ns, the same margins | +2.146 ns | r114 |
+| Hold, slow and fast, both modes | met | +0.200 ns at slow, +0.070 ns at fast, in func (both grades) and shift | r114 |
+| Flow against sign-off | within 50 ps after routing | the one-corner sessions of `layout-timing` equal the sign-off within 1 ps in both modes at both corners; the repair stages' two-corner view is up to 0.043 ns off | r114 `timing-compare` |
+| hclk, scan shift | 50 MHz; 25 MHz shift as its own mode | met in both modes | r114 |
+| Port budgets | cell 3.5 ns, decoder ports 4.3 ns, AHB 8 ns, the same in both grades | met; port register skew 0.058 ns on clk_dmap and 0.006 ns on hclk at slow | r114 |
+| Crossings and reset bound | under one 140 MHz period | 7.0 ns, both grades | r114 sdc and crossings checks |
+| Outline and pins | release 2.1's | 2,324.64 x 1,425.06 um; all 292 pins at release 1.2's to 2.1's places | r114 goals and own pin check |
+| Starting utilization | 53% +- 0.5 | 52.59% at the floorplan (454,119 um2 of cells) | own check, r114 |
+| Standard-cell area at synthesis | at most release 2.1's 489,313 um2 | 453,986 um2 (25,494 cells), every register kept (5,466, release 2.5's and the self-test's five field registers) | r112 synthesis |
+| Placed cells | about 31,000 | 32,189 standard cells and 8 SRAMs | r114 |
+| Static IR drop | at most 3% per rail | 0.057% at 140 MHz (0.047% at 115) at the chip grid's 413 landing points (block share 1%); in a self-test 0.188% on VDD and 0.195% on VSS at fast and 140 MHz | r114; r115 `power-results` |
+| Sustained standard-cell power, 140 MHz, typical | at most 0.80 times release 2.1's 33.658 mW (26.93 mW) | 25.903 mW, 0.770 times (release 2.5: 24.637 mW) | r115 against r62 (58a6be7) |
+| Rate windows, 140 MHz, typical | no window above release 2.1's | 16-QAM 27.161 against 34.491 mW, QPSK 30.288 against 35.976 mW of standard cells (totals 30.469 against 37.800 and 36.475 against 42.164 mW) | r115 against r62 (58a6be7) |
+| Idle standard-cell power | at most 15% of sustained, and no more than release 2.1's 3.280 mW | 2.614 mW, 10.1% of 25.903 mW | own check, r114; r115 |
+| Budget at fast, highest window | 49 mW at 140 MHz, 40.5 mW at 115 MHz | 140 MHz: QPSK block 45.633 mW; 115 MHz: QPSK block 37.544 mW | r115 `power-results` |
+| Self-test power | within the budget | 140 MHz at fast: 37.676 mW measured, 46.155 mW with the datasheet's SRAM power; 115 MHz: 31.014 and 37.993 mW | r115 `power-results` |
+| Density | the kit's density rules | every rule but TM2.c (TopMetal2, the chip's layer) | r114 density run |
+| Throughput, 64/256-QAM | ceil(64 / lanes) = 22 cycles a point | 22.00 | r114 bench |
+| Throughput, 16-QAM | ceil(16 / lanes) = 6 cycles a point | 6.00 | r114 bench |
+| Decoder turnaround | at most 40 cycles | 35 cycles | r114 bench |
+| Clock tree | own bound: skew 0.3 ns, insertion 2.5 ns; at most eight clock pins or clock buffers only under a gate | skew 0.240 ns, insertion 1.436 to 1.676 ns (own check); each of the 71 register gates drives one clock buffer (`make gate-report`) | own check, r114; r115 |
+| Clock-pin slew | 150 ps | 65 ps at typical | r114 |
+| Coverage | 90% of lines and branches | 99.47% lines, 98.88% branches | r114 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30; 3 proved equivalent, 1 set aside) in both grades, 100% (20 of 20) in control | r114 |
+| Self-test start and status | each keyed START's own outcome; injection fields of the START write; a START after a dmap reset runs; DONE never with a cleared result | met in the bench's registers, stress, ring, rate, passes, back_to_back and dmap_reset runs, which failed on release 2.2's RTL (r70) | r114 bench |
+| Self-test start on a test's last edge | a start that is taken runs with the fields of its own write; a start during a test is refused | met in the registers run's starts on, before and after a test's last edge, which fails on release 2.5's RTL at both periods (r113) | r114 bench |
+| Self-test across `hresetn` | a test running at `hresetn` shows DONE with its result once it has ended, whenever it ended; a start that crosses around the release shows its own outcome | met in the bench's hresetn run, which fails on release 2.4's RTL at both periods (r98), and in `make sim-regs`, whose 4,468 reads a period show 123 wrong on release 2.4's register slave (r98); with no test since the last dmap reset MBIST_STATUS stays zero after `hresetn`, which the registers run checks and a DONE kept through a dmap reset fails (r106) | r114 bench; `make sim-regs` in r118 |
+
+## Release 2.6
+
+Changed from 2.5:
+
+- The configuration crossing loads the fields of every start that it
+  captures, and the self-test copies them into a register of its own
+  (`fields`) on the edge at which it claims the start, under the claim's own
+  condition. A start that arrives on the clk_dmap edge at which a test ends
+  is checked idle at S + 2 and runs with its own fields; a start during a
+  test is refused and leaves the test's fields. The crossing's
+  `mbist_claimed` input is gone.
+- The registers run ends with three pairs of starts placed from the clock
+  phases on, just before and just after a test's last edge, and fails on
+  release 2.5's RTL at both periods (r113).
+- Release 2.5's flow and settings laid the new netlist out with 7 gcell
+  edges over the adjusted capacity after repair, each with free tracks, no
+  router DRC, and no clock leaf lifted by the ECO stage (release 2.5: 4). The
+  clock tree's skew is 0.240 ns (release 2.5: 0.182 ns), under the own bound
+  of 0.3 ns.
+
+No ECO script or metal patch of release 2.5 is left unneeded; the flow's ECO
+stage is the same scripted stage in both releases.
+
+What failed along the way (`runs/release_2_6.rst`):
+
+- The bench's twelve runs took 56 s at 140 MHz and 61 s at 115 MHz in the
+  recorded sign-off (r114), over the 40 s that the sign-off's repeated runs
+  allow for. The registers run's new starts add about 8 to 10 s at each
+  period (r113).
+
+Open, and not covered by the figures above:
+
+- TM2.c: the chip must bring TopMetal2 over the block to 25% or more; its
+  grid gives 10%.
+- Hold at fast is +0.070 ns (the prior store's `capture_bank[0]` into a
+  select register's scan data pin), the least hold margin of the block;
+  through the models the resets hold by +0.121 ns and the LLR outputs by
+  +0.124 ns at fast (r115).
+- With fill treated as grounded, an upper bound, setup at slow and 140 MHz
+  reads +0.523 ns, 70 ps under the figure without fill (r115); the path was
+  not traced (`doc/plan.rst`, "Fill").
+- The bench's run time, as above. Release 2.5's twelve runs took 34.1 s
+  and 38.8 s on the machine before (r102), and the bench check alone took
+  63 to 68 s on this machine with and without the registers run's later
+  `hresetn` check (r110), so most of the rise is the machine's.
+- The registers run's starts around a test's end reach only some edges,
+  since a start arrives on the third clk_dmap edge after an hclk edge: at
+  7.140 ns the nearest before the last edge E is E - 2, at 8.700 ns the
+  nearest after it E + 2. A start on E is checked with the block idle only.
+- `make sim-regs` takes the answer flag with no delay, holds the verdict and
+  result paths at their 7 ns bound and models no metastability, so the later
+  of the two hclk edges that the interface notes allow for a late change is
+  not exercised (`doc/verification.rst`, "Not checked").
+- The crossing notes' Bounds count each crossing as four receiving periods,
+  a conservative model; the figures were derived, not measured.
+- After `hresetn`, REFUSED shown before it is not shown again, and a start
+  lost in the reset leaves the earlier test's outcome showing; software that
+  resets AHB while a start is under way starts the test again (interface
+  notes, "Memory self-test").
+- A dmap reset drops a start that has not crossed and stops a running test
+  with no outcome shown; software that resets the dmap domain starts the test
+  again.
+- The bench does not check `irq` raised by REFUSED with IRQ_EN set; it reads
+  REFUSED in MBIST_STATUS and checks `irq` with DONE only.
+- The bench's standing check of `irq` with IRQ_ENABLE at zero leaves out the
+  self-test's term, so it would fail on a correct DONE or REFUSED with IRQ_EN
+  set; no run sets IRQ_EN with IRQ_ENABLE at zero while an outcome is shown.
+- tool: the sign-off's power engine adds the flops' unconditional internal
+  power tables to their state tables, which by our reading of the kit's
+  Liberty counts part of the clock-pin energy twice. Tried again on this
+  release, its figure is 32.60 mW at 140 MHz, typical (r114), against the
+  power results' 27.27 mW total (r115); the integration notes give the
+  budget.
+- The sustained standard cells draw 1.27 mW more than in release 2.5
+  (25.90 against 24.64 mW at 140 MHz and typical), in the clock tree's
+  buffers and nets. The tree's evening-out rounds after routing, which
+  downsized release 2.5's clock buffers, were taken back on this netlist, so
+  the tree keeps its builder's stronger buffers (r117). Every power target
+  is met; a layout that retries those rounds was not run.
+- The power engine takes the SRAMs' read and write enables as independent,
+  so it reads a test's SRAM power about a fifth under the Liberty's estimate.
+  The integration notes give both.
+- The testbench runs clk_dmap at 7.140 ns for 7.142 ns in the project's
+  simulator, since it takes the cell models' 10 ps precision.
+- Survivors of the mutants check: the root gates' enable register and the
+  candidate generator's `index_valid` without their resets, release 2.1's
+  own, which no port shows (`doc/verification.rst`).
+- The QPSK rate keeps one cycle of credit slack at 8 FIFO entries.
 
 ## Release 2.5
 
@@ -123,7 +207,11 @@ What failed along the way (`runs/release_2_5.rst`):
   sign-off's own checks rewrote the gate-level power runs it was reading;
   it was then run alone (r103).
 
-Open, and not covered by the figures above:
+After the release the registers run gained a check of MBIST_STATUS after an
+`hresetn` that follows a dmap reset (d526eff, r106 to r111,
+`runs/done_reset_check.rst`).
+
+Open at that release:
 
 - TM2.c: the chip must bring TopMetal2 over the block to 25% or more; its
   grid gives 10%.
@@ -334,11 +422,13 @@ project's own again. `signoff lock` on a checkout of each tag, run today
 which have no `signoff/viseu_dmap_140.limits.toml`. A rerun of their
 sign-off today would therefore fail that check (design review S5).
 
-Runs are listed in `runs/runs.rst`, each with its record. Release 2.5's are
-in `runs/release_2_5.rst`, with its worst paths in `runs/worst_paths_2_5.rst`
-and the bench's later check in `runs/done_reset_check.rst`,
-release 2.4's in `runs/release_2_4.rst`, and release 2.3's in
-`runs/release_2_3.rst`, with its worst paths in `runs/worst_paths_2_3.rst`.
+Runs are listed in `runs/runs.rst`, each with its record. Release 2.6's are
+in `runs/release_2_6.rst`, with its worst paths in `runs/worst_paths_2_6.rst`,
+release 2.5's in `runs/release_2_5.rst`, with its worst paths in
+`runs/worst_paths_2_5.rst` and the bench's later check in
+`runs/done_reset_check.rst`, release 2.4's in `runs/release_2_4.rst`, and
+release 2.3's in `runs/release_2_3.rst`, with its worst paths in
+`runs/worst_paths_2_3.rst`.
 
 ## Building
 

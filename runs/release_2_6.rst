@@ -208,3 +208,10 @@ against 0.182 ns, and more clock power. Every power target is still met
 (above). A layout run that retries those rounds was not made, since the
 delivered layout had passed sign-off and a new one would need the sign-off,
 hand-off and release runs again.
+
+CI (r118)
+---------
+
+``.ci/run`` on a fresh clone of c07ab2a with an empty HOME, which runs
+``make ci`` (``make sim-regs`` and the bench, coverage and mutants at
+140 MHz among its targets), passed in 8 min 16 s.

@@ -259,6 +259,8 @@ r116  c72eaa5    release sign-off,   +0.593    0       +0.070   n/a             
                  both grades                                                              release bars for both
 r117  32e33ad    finish, flow        +0.507    0       +0.068   0 edges after       0     release 2.5 again, to compare
                                                                 repair                    its clock tree
+r118  c07ab2a    CI on a fresh       n/a       n/a     n/a      n/a                 n/a   passed in 8 min 16 s
+                 clone
 ===== ========== =================== ========= ======= ======== =================== ===== ==============================
 
 Worst hold slack of each mode at each corner, from the sign-off, before hold

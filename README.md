@@ -28,7 +28,7 @@ density run open on TM2.c alone (r114); the own checks passed and the routed
 netlist was proved equal to the RTL. `make handoff` built and read back the
 views and power results of both grades (r115), `signoff run --release` gave
 SIGNOFF PASS under the release bars for both configurations (r116), and CI
-passed on a fresh clone (r118). The record of these runs is
+passed on a fresh clone in 8 min 16 s (r118). The record of these runs is
 `runs/release_2_6.rst`.
 
 **Release 2.5** (32e33ad) made the register slave take a self-test's DONE
